@@ -1,0 +1,130 @@
+Meizhou-DSP design review
+=========================
+
+The table keeps the faults found in the design, each with a case that fails, its severity, the fix
+or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 were found in the
+first version of the design, and rows R2-1 to R2-6 in the revised pipeline and interfaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At B = 4 the butterflies fill all eight cycles of a step, so no ALU is left to form the four
+       branch metrics, and a MAC pass for them makes a step 9 to 13 cycles long.
+     - high
+     - A branch-metric unit loads the four metrics and their differences from one X word per step
+       (BML).
+     - bench run workload (decoded words against the model, step_cycles)
+   * - DR-2
+     - Two Y words per step fill Y after 256 steps, and a traceback loop on the datapaths stops the
+       butterflies, so a 1,000-step decode runs at 9.3 to 14 cycles per step and the input overflows.
+     - high
+     - A traceback unit beside the butterflies reads both Y banks in one free cycle, with windows of
+       L = 64 and D = 64 in a ring of 192 words, and the writer stops at the read pointer.
+     - bench run workload at one beat per 8 cycles, step_cycles at most 8
+   * - DR-3
+     - Y data registered beside the macro reach DP0 over about 1.55 mm inside the multiply stage,
+       7.99 ns against 7.407 ns, and the AGU address, next PC and branch metrics cross the block the
+       same way.
+     - high
+     - Stage T registers read data at the consumers, the fetch unit sits beside the program SRAM, and
+       every stage is listed in the pipeline table.
+     - placed timing at the slow corner in runs/; model cycle counts in bench run workload
+   * - DR-4
+     - With three selector levels, a serial compare and 5 % OCV the ACS loop takes 7.2 ns, and 7.76 ns
+       when the butterflies share the datapath adders.
+     - medium
+     - Butterflies have their own adders, sit against the metric file, and compare in parallel from
+       registered branch-metric differences (about 5.9 ns).
+     - ``acs_loop`` path group at the slow corner in runs/
+   * - DR-5
+     - A host read forced into a bank that a filter reads every cycle takes the read in flight on
+       A_DOUT, so one multiply uses the host's word.
+     - high
+     - A slip with a holding register in each wrapper, so no core read is lost (superseded by R2-1).
+     - bench run host_busy
+   * - DR-6
+     - At one beat per 8 cycles the writer's single free cycle in eight equals the arrival rate, so
+       about eight host accesses to its bank fill the FIFO and drop ``s_axis_tready``.
+     - medium
+     - The writer ranks above the host, programs leave the writer two free cycles in eight, and the
+       writer forces a slip when its FIFO holds more than six beats.
+     - bench run stream_host
+   * - DR-7
+     - A core reset after the core raised its acknowledge still passes the acknowledge through the
+       ``hclk`` synchronizer, and the host takes cleared data; after the reset the sequencer runs
+       whatever the program SRAM holds.
+     - high
+     - ``rst_n`` synchronized into ``hclk`` holds ``host_ack`` low, the host side loads read data only
+       on the synchronized acknowledge, and the sequencer leaves reset halted.
+     - bench runs reset_core and reset_min
+   * - DR-8
+     - A host reset while the core waits for a busy bank lets the core write cleared or torn fields,
+       and after a short reset the core takes a new request for the old one with stale data.
+     - medium
+     - The core copies the fields on the first synchronized request, the host-side copies have no
+       reset, and ``hrst_n`` synchronized into ``clk`` cancels an ungranted request.
+     - bench runs reset_host and reset_min
+   * - DR-9
+     - A host write into a loop that runs from the loop buffer takes effect at a host-dependent time,
+       a half write can meet a fetch between the halves, and a restart can return into a stale loop
+       stack.
+     - medium
+     - Whole 64-bit writes through a low-half register, every program write clears the loop buffer's
+       valid bits, and a start clears the loop stack and the buffer.
+     - bench run loop_rewrite
+   * - DR-10
+     - The Y macros at x = 1083.4 um end at 1500.04 um in a 1500 um core.
+     - low
+     - The Y macros are placed at x = 1083.36 um and end on the core edge.
+     - CI floorplan check
+   * - DR-11
+     - Two candidates can differ by 28,665, so initial metrics more than 8,197 apart can wrap the
+       sign compare within the first six steps.
+     - low
+     - The VINIT register is bounded at 8,197 by the specification.
+     - bench run metric_bound; model case metric_bound
+   * - R2-1
+     - The slip of DR-5 held F1 to D and let a bubble into M1, which changed the spacing of the words
+       behind it, so a store met a read that the program had put in another cycle.
+     - high
+     - A slip freezes every stage, and each SRAM wrapper holds the read data in flight.
+     - bench runs host_busy and stream_host against the model
+   * - R2-2
+     - Nothing stopped the decoder when the output stream blocked or the input region was empty, so
+       it read stale symbols and overwrote decisions not yet traced.
+     - high
+     - Each step starts with WAIT INRDY (an input word present and room in the decision ring), and a
+       traceback window starts only with two free output FIFO entries.
+     - bench run workload with ``m_axis_tready`` and input gaps; model back-pressure case
+   * - R2-3
+     - With the region full and the FIFO nearly full, the writer forced slips that could never let it
+       write, and the core stalled for good.
+     - high
+     - The writer forces a slip only when the region has room for its beat.
+     - bench run stream_host
+   * - R2-4
+     - The loop buffer replayed words it did not hold, after a start or a program write.
+     - high
+     - Each entry has a valid bit, the source is chosen in F1 and carried to F3, and host writes clear
+       only the valid bits.
+     - bench runs loops and loop_rewrite
+   * - R2-5
+     - The bits after the last full window of a frame were never traced back, so the end of every
+       frame was lost.
+     - high
+     - VFLUSH traces back from END_STATE, zero-fills the last word and raises ``m_axis_tlast`` on it,
+       and a beat with ``s_axis_tlast`` records its address as FEND_ADDR.
+     - bench run workload (frame end and tlast against the model)
+   * - R2-6
+     - An asynchronous core reset assertion could cut an SRAM write and corrupt a word.
+     - high
+     - ``rst_n`` is synchronized on both edges, the SRAM enable is withdrawn one cycle before the other
+       registers reset, and the port handshakes are gated by the raw ``rst_n``.
+     - bench runs reset_core, reset_random and reset_min

@@ -1,0 +1,425 @@
+Meizhou-DSP interface specification
+===================================
+
+Meizhou-DSP has three interfaces besides its clocks and resets: a four-phase register port on the
+host clock ``hclk``, an AXI4-Stream slave for soft symbols and an AXI4-Stream master for decoded
+words, both on the core clock ``clk``. This document gives what is seen at the ports and through the
+registers. The programming model, the memory map and the decoder are in the specification.
+
+Ports
+-----
+
+The module header lists the ports in the order of this table.
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``hclk``
+     - in
+     - 1
+     - 
+     - host clock, 50 MHz, asynchronous to ``clk``
+   * - ``hrst_n``
+     - in
+     - 1
+     - 
+     - host reset, active low, asynchronous
+   * - ``host_req``
+     - in
+     - 1
+     - ``hclk``
+     - request, four-phase with ``host_ack``
+   * - ``host_we``
+     - in
+     - 1
+     - ``hclk``
+     - 1 for a write, stable while ``host_req`` is high
+   * - ``host_addr``
+     - in
+     - 11
+     - ``hclk``
+     - word address, stable while ``host_req`` is high
+   * - ``host_wdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data, stable while ``host_req`` is high
+   * - ``host_ack``
+     - out
+     - 1
+     - ``hclk``
+     - acknowledge
+   * - ``host_rdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data, valid while ``host_ack`` is high after a read
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, 135 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - 
+     - core reset, active low, asynchronous
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - input FIFO not full and input logic out of reset
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a frame
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - ``clk``
+     - bits 15:0 first soft symbol of a step, bits 31:16 second
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - output FIFO not empty and output logic out of reset
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - output word taken
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last word of a flush
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``clk``
+     - decoded bits, bit i is the earlier step of bit i + 1
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable, also the test input of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - 
+     - scan chain inputs (unused in RTL, stitched in the layout)
+   * - ``scan_out``
+     - out
+     - 8
+     - 
+     - scan chain outputs (0 in RTL)
+
+Timing at the ports: the register port has 10 ns of input and output delay on ``hclk``. The soft-symbol
+input has 3.0 ns of input delay and its ``s_axis_tready`` 3.3 ns of output delay. The decoded output
+has 3.3 ns of output delay and its ``m_axis_tready`` 3.0 ns of input delay.
+
+Host port
+---------
+
+An access is a four-phase handshake. The host raises ``host_req`` with ``host_we``, ``host_addr`` and
+``host_wdata`` stable. The block raises ``host_ack`` when the access is done, with ``host_rdata`` valid
+for a read. The host then drops ``host_req``, the block drops ``host_ack``, and the host may raise
+``host_req`` again once ``host_ack`` is low.
+
+The host side copies the fields into registers without reset when it takes the request, and passes
+the request into ``clk`` through a two-flop synchronizer. The core side copies the fields on the first
+synchronized request and makes the access. Register accesses are done in that cycle. A memory
+access waits for a cycle in which its bank is free (see Arbitration), so it is done within
+19 ``clk`` cycles of the core side taking it. The acknowledge returns through a two-flop synchronizer
+into ``hclk``, and ``host_rdata`` is loaded only on the synchronized acknowledge. An access therefore
+takes about three ``hclk`` cycles plus three ``clk`` cycles plus the bank wait before ``host_ack`` rises.
+
+A program memory word is written as two accesses. A write to the even address keeps the data in a
+low-half register, and a write to the odd address writes {data, low half} into the SRAM as one
+64-bit word and clears the valid bits of the loop buffer. Reads return the addressed half.
+
+Registers
+---------
+
+The registers are at host addresses 0x600 + n. Moves use n. Register reads have no side effect,
+unused bits read 0, and writes to read-only bits are ignored. Every register resets with the core
+reset.
+
+.. list-table:: Core registers
+   :header-rows: 1
+
+   * - n
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x00
+     - CTRL
+     - W (reads as STATUS)
+     - 0 RUN: start when halted, ignored while running; 1 ABORT: stop a run
+     - 0
+   * - 0x01
+     - START_PC
+     - RW
+     - 7:0 first fetch address
+     - 0
+   * - 0x02
+     - STATUS
+     - R
+     - 0 running, 1 FEND, 2 TBIDLE, 3 output FIFO empty, 15:8 address of the latest word
+       decoded in F3
+     - 0x0000000C
+   * - 0x03
+     - HFLAG
+     - RW
+     - 0 flag for condition HF
+     - 0
+   * - 0x04
+     - CYCLES
+     - R
+     - 31:0 cycles of the current or latest run, cleared at start
+     - 0
+   * - 0x05
+     - STEPS
+     - R
+     - 15:0 decision words stored since VINIT (S)
+     - 0
+   * - 0x06
+     - DST_FIRST
+     - R
+     - 31:0 CYCLES value in the S cycle of the first DST after VINIT
+     - 0
+   * - 0x07
+     - DST_LAST
+     - R
+     - 31:0 CYCLES value in the S cycle of the latest DST
+     - 0
+   * - 0x08
+     - BMU_CFG
+     - RW
+     - 15:0 OFFSET (signed), 19:16 SHIFT, 20 table mode
+     - 0
+   * - 0x09
+     - GEN
+     - RW
+     - 6:0 G0, 14:8 G1
+     - 0x5B79
+   * - 0x0A
+     - VINIT
+     - RW
+     - 15:0 initial metric of states 1 to 63, at most 8,197
+     - 0x1000
+   * - 0x0B
+     - TB_CFG
+     - RW
+     - 7:0 ring base RB, 13:8 END_STATE
+     - 0
+   * - 0x0C to 0x0F
+     - CNT0 to CNT3
+     - RW
+     - 15:0 loop counts for LOOPR
+     - 0
+   * - 0x10 to 0x13
+     - XP0 to XP3
+     - RW
+     - 8:0 pointer, bit 8 the bank
+     - 0
+   * - 0x14 to 0x17
+     - XM0 to XM3
+     - RW
+     - 8:0 signed modifier
+     - 0
+   * - 0x18 to 0x1B
+     - XB0 to XB3
+     - RW
+     - 8:0 base
+     - 0
+   * - 0x1C to 0x1F
+     - XL0 to XL3
+     - RW
+     - 7:0 length (0 is 256), 9:8 MODE (0 linear, 1 modulo, 2 bit-reversed)
+     - 0
+   * - 0x20 to 0x2F
+     - YP0 to YL3
+     - RW
+     - as 0x10 to 0x1F, for AGU Y
+     - 0
+   * - 0x30
+     - SIN_STAT
+     - R
+     - 7:0 region count, 15:8 WP[7:0], 24:16 FEND_ADDR, 25 frame end recorded, 31:28 input FIFO level
+     - 0
+   * - 0x31
+     - SOUT_STAT
+     - R
+     - 3:0 output FIFO level, 31:16 words sent since reset (wraps)
+     - 0
+   * - 0x32 to 0x3F
+     - 
+     - 
+     - reserved, read 0
+     - 0
+
+A host or move write of XP3, XB3 or XL3 empties the input region (WP = P3) and drops a recorded
+frame end. Beats already in the FIFO stay there and are written from the new WP.
+
+Streams
+-------
+
+A beat is taken on a ``clk`` edge with ``s_axis_tvalid`` and ``s_axis_tready`` high. Beats enter an
+8-entry FIFO and are written in order into the input region (words B3 to B3 + L3 - 1 of bank
+XP3[8]) at the writer's pointer WP. The region holds at most L3 - 1 unread words. When it is full
+the FIFO fills, and ``s_axis_tready`` falls when the FIFO is full. No beat is lost or repeated.
+``s_axis_tlast`` marks the beat whose X address becomes FEND_ADDR.
+
+Output words leave from an 8-entry FIFO. ``m_axis_tvalid`` is high while the FIFO holds a word and
+stays high until the word is taken, with ``m_axis_tdata`` and ``m_axis_tlast`` stable. Each traceback
+window gives two words with ``m_axis_tlast`` low, and each flush gives one to four words with
+``m_axis_tlast`` high on its last word only. A window starts only when the FIFO has two free entries,
+so a full FIFO stops the traceback and, through INRDY, the decoder, and never drops a word.
+
+Arbitration
+-----------
+
+Each bank serves one access per cycle. The order in each cycle is: the core (an M1 read or an S write
+of a word that is not frozen, or a fetch that misses the loop buffer), the stream writer on the region
+bank, the traceback unit on both Y banks, and the host. A host that has waited 16 cycles for its
+bank forces a slip, in which it goes first on its bank.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - core store and core read of one bank in the same cycle (six words apart)
+     - the store is done and the read data are undefined; this is a program error
+   * - core and stream writer on the region bank
+     - the core goes first and the writer waits; a writer with more than six beats in its FIFO and
+       room in the region forces one slip, in which it writes
+   * - core and traceback on Y
+     - the core goes first; the traceback reads in the next cycle in which neither Y bank is used
+   * - core, writer or traceback and the host on one bank
+     - the host waits; after 16 cycles it forces one slip and goes first in it
+   * - slips from the writer and the host in the same cycle
+     - one frozen cycle serves both; on the region bank the host goes first and the writer takes the
+       next free cycle
+   * - core or host write into the input region or the decision ring while it is in use
+     - done in the cycle it is granted; the order against the writer's, DST's or the traceback's use
+       of the same word is free, so a program must not write there while the region or the ring is in
+       use
+   * - host access and core access of one address
+     - each is done in its own cycle and the order is free; the host sees either the old or the new
+       data
+   * - host write to program memory while the sequencer runs
+     - the odd-address write reaches the SRAM in a cycle without a fetch miss and clears the loop
+       buffer's valid bits; words already in F2 or F3 run as they were, and every later fetch of the
+       address reads the new word; a fetch never sees half of a new word; the host cannot tell which
+       pass of a loop first runs the new word
+   * - host write to a register and a move to it in one cycle
+     - the move wins and the host write is lost, though acknowledged
+   * - host or move write to a pointer and that pointer's post-modify in one cycle
+     - the write wins
+   * - host write of CTRL RUN while running, or ABORT while halted
+     - ignored
+   * - input FIFO full
+     - ``s_axis_tready`` is low and the source holds its beat
+   * - output FIFO empty
+     - ``m_axis_tvalid`` is low
+   * - decision store into a full ring
+     - INRDY stops the decoder; at most one more step is stored, over a decision that the traceback
+       never uses
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``hrst_n`` the host domain. Both are asynchronous and active low,
+and both clocks must run while either is low. No port accepts a transfer while the logic behind it is
+in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low whenever ``rst_n`` or the synchronized core
+reset is low, and ``host_ack`` is low whenever ``hrst_n`` is low or the core is in reset as seen in
+``hclk``. In ``test_mode`` the synchronizers are bypassed.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` passes a three-flop chain on ``clk`` without asynchronous clear, so both edges are
+synchronized. The SRAM enable ``core_mem_en`` falls at the second flop, one cycle before the core
+reset ``core_rst_n`` falls at the third, so no SRAM access is cut by the reset. A core reset alone
+halts the sequencer, empties the pipeline, both FIFOs and the input region, stops the traceback and
+sets every register to its reset value. The SRAM contents are kept. Data registers without reset
+(accumulators, metric file, FIFO and loop buffer storage) hold no defined value, and the loop
+buffer's valid bits are clear. Beats in the input FIFO and words in the output FIFO are lost.
+
+A host access in progress is dropped: ``host_ack`` never rises for it, and the host side waits for
+``host_req`` to fall before it takes another. A request raised while the core is in reset waits and
+completes after the reset. A write that the core had already made stays done.
+
+The minimum length of ``rst_n`` comes from the last of these events:
+
+.. list-table:: Core reset length
+   :header-rows: 1
+
+   * - Event
+     - Time after rst_n falls
+   * - first ``clk`` flop samples the reset cleanly (one period, one more for a metastable sample)
+     - up to 2 x 7.407 = 14.8 ns
+   * - ``core_mem_en`` low, then ``core_rst_n`` low one cycle later
+     - up to 4 x 7.407 = 29.6 ns
+   * - the ``hclk`` copy samples the reset cleanly through its first flop
+     - up to 2 x 20 = 40 ns
+   * - the copy leaves the second ``hclk`` flop
+     - up to 60 ns
+   * - the host side drops its request to the core
+     - up to 80 ns
+
+The request synchronizer on ``clk`` must see the dropped request before ``core_rst_n`` rises, which
+happens at least two ``clk`` periods after ``rst_n`` rises. So ``rst_n`` must stay low for at least
+80 - 14.8 = 65.2 ns. The specification's minimum is 80 ns (four ``hclk`` periods), which covers
+every event above without counting on the release delay.
+
+After ``rst_n`` rises, ``core_mem_en`` rises two ``clk`` edges later and ``core_rst_n`` three.
+``s_axis_tready`` rises in the first cycle after ``core_rst_n`` rises, so a beat can be taken in that
+cycle. The host side sees the end of the reset two ``hclk`` edges after ``rst_n`` rises and takes a
+waiting request at the next edge.
+
+Host reset
+~~~~~~~~~~
+
+``hrst_n`` clears the host side at once and is released through two ``hclk`` flops. A copy passes two
+``clk`` flops into the core side. A host reset alone cancels a request that the core has not yet
+granted. An access that the core has granted completes in the core, a write taking effect, and its
+acknowledge is discarded. The host side then takes no request until the synchronized acknowledge
+is low. The core, the streams and every register keep running.
+
+.. list-table:: Host reset length
+   :header-rows: 1
+
+   * - Event
+     - Time after hrst_n falls
+   * - host side cleared, ``host_ack`` low
+     - at once
+   * - the ``clk`` copy samples the reset cleanly (one period, one more for a metastable sample)
+     - up to 2 x 7.407 = 14.8 ns
+   * - the core side cancels an ungranted request
+     - up to 3 x 7.407 = 22.2 ns
+
+The specification's minimum for ``hrst_n`` is 40 ns (two ``hclk`` periods), which covers the
+``clk`` copy and lets the release synchronizer see two clean edges. After ``hrst_n`` rises, the host
+side takes a request from the third ``hclk`` edge on.
+
+Both resets together act as each alone, and the longer minimum (80 ns) applies.

@@ -1,0 +1,767 @@
+Meizhou-DSP specification
+=========================
+
+Design
+------
+
+Meizhou-DSP is a flat hard macro on IHP SG13G2 that runs the channel decoder and the fixed-point
+filters behind the demodulator of a satellite IoT terminal. Two 16-bit MAC/ALU datapaths with
+40-bit accumulators turn into add-compare-select (ACS) butterflies for a 64-state Viterbi decoder
+(K = 7, rate 1/2). A 64-entry path-metric file in flops sits between the butterflies. Two address
+units feed the X and Y memories, and a sequencer fetches one 64-bit horizontal control word per
+cycle from a 256-word program SRAM, with nested zero-overhead loops served from a 16-word loop
+buffer. Soft symbols arrive on a 32-bit AXI4-Stream slave, decoded bits leave on a 32-bit AXI4-Stream
+master, and a host loads memories and registers through a four-phase register port on its own
+clock. The core clock is 135 MHz and the host clock 50 MHz, asynchronous to it.
+
+The top-level module is ``meizhou_dsp`` with one parameter, ``NUM_BFLY`` (B). Ports, registers and
+the behaviour at the ports are given in the interface specification.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_seq``
+     - ``seq_fetch``
+     - fetch unit, loop stack, loop buffer, freeze, WAIT and HALT, run control, cycle counter
+   * - ``u_agux``, ``u_aguy``
+     - ``agu_unit``
+     - four pointers each with modifier, base, length and mode
+   * - ``u_dp0``, ``u_dp1``
+     - ``dp_datapath``
+     - multiplier, accumulators A0 and A1, ALU, round and saturate, B/2 butterflies (``u_bfly[i]``)
+   * - ``u_pmf``
+     - ``pmf_file``
+     - 64 path metrics in 2B banks, read and write crossbars, step and cycle counters, decisions
+   * - ``u_bmu``
+     - ``vit_bmu``
+     - four 12-bit branch metrics per step from soft symbols or a table
+   * - ``u_tbu``
+     - ``vit_tbu``
+     - windowed traceback over the decision ring in Y, output words
+   * - ``u_xmem0``, ``u_xmem1``, ``u_ymem0``, ``u_ymem1``
+     - ``mem_bank32``
+     - 256 x 32 SRAM wrappers with holding registers and arbitration
+   * - ``u_pmem``
+     - ``mem_bank64``
+     - 256 x 64 program SRAM wrapper
+   * - ``u_hif``
+     - ``hif_port``
+     - host port on ``hclk`` and its core side on ``clk``, configuration register bus
+   * - ``u_sin``, ``u_sout``
+     - ``sin_stream``, ``sout_stream``
+     - input FIFO and region writer, output FIFO
+   * - ``u_crg``
+     - ``crg_reset``
+     - reset synchronizers of both domains and their cross-domain copies
+
+Pipeline
+--------
+
+Every word passes eleven stages. Long wires and deep logic never share a stage, so the read data
+travel in a stage of their own (T) and the fetch unit sits beside the program SRAM.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F1
+     - next fetch address computed beside the program SRAM, which samples it (or the loop buffer hits)
+   * - F2
+     - program SRAM read, word registered beside the macro
+   * - F3
+     - loop-buffer or SRAM word selected, sequencer field decoded (jumps, loops, WAIT, HALT), word
+       registered at each unit
+   * - D
+     - fields decoded, AGU address registered (the access uses the pointer before its update),
+       pointer updated
+   * - M1
+     - address travels to the macro, which samples it
+   * - M2
+     - SRAM read, data registered in the wrapper's core holding register
+   * - T
+     - read data travel to DP0, DP1, BMU and the move executor and are registered there, moves
+       write their register
+   * - E1
+     - product register, branch metrics (BML), ACS, VINIT
+   * - E2
+     - 40-bit accumulate or ALU operation into the accumulator, accumulator flags
+   * - W
+     - round half up and saturate into the 16-bit store register SR of each datapath
+   * - S
+     - SRAM write of the store, decision store (DST), VFLUSH request
+
+Freeze
+~~~~~~
+
+The only stall is the freeze. A one-bit register in ``u_seq`` holds every core register from F1 to S
+for one cycle: the pipeline registers, AGU pointers, accumulators, product and store registers,
+accumulator flags, the metric file, the step and cycle counters of the decoder, the decision
+registers and the loop stack. A frozen cycle makes no core memory access. Each SRAM wrapper keeps
+a core holding register that captures the macro output in the cycle after a core read was
+sampled, frozen or not, so a read in flight is never lost.
+
+The freeze is set for the next cycle by a slip request (exactly one cycle, from the stream writer or
+the host) or by a WAIT word whose condition is false when it is decoded in F3. A WAIT keeps the core
+frozen from the cycle after its F3 until the first cycle in which its condition is true, and the
+core runs again in the cycle after that. The traceback unit, the stream units and the host
+interface are never frozen.
+
+A slip freezes every stage. A slip that held F1 to D and let a bubble into M1 was rejected because
+it changes the word spacing behind the bubble: a store in S and a later read in M1 that were
+programmed six words apart would meet in another cycle, and a word's read data would reach T a
+cycle away from the word that uses it. With every stage held, the word spacing a program sees is
+the same with and without slips, so every latency below holds in words, and a program gives the same
+results whatever the stream and host traffic.
+
+Latencies
+~~~~~~~~~
+
+Distances are in words of program order (the freeze does not change them).
+
+.. list-table:: Latencies seen by a program
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - load to use
+     - a word's own X and Y reads are its operands in E1; a later word that reads nothing uses
+       the latest data read (each datapath, the BMU and the move executor keep their own copy)
+   * - pointer update to use
+     - the next word's address uses the updated pointer
+   * - store to load
+     - a read sees a store when the reading word is at least 7 words later; at exactly 6 words in
+       the same bank it is a program error, and at 5 words or fewer it reads the old data
+   * - branch delay
+     - a taken jump, and a loop with count 0, annul the next word (one cycle); a jump not taken
+       costs nothing
+   * - flag delay
+     - a JCC or JNC on Z0, N0, Z1 or N1 sees A0 as written by words at least 8 words earlier
+   * - move to use
+     - a move to an AGU register takes effect for the fourth following word; a move to HFLAG or a
+       count register is seen by a jump, WAIT or LOOPR five words later; a move to BMU_CFG or GEN
+       applies from the moving word's own E1
+   * - branch-metric lead
+     - BML of step t + 1 must lie after the last ACS word of step t - 1 and before the last ACS word
+       of step t, and its X data must be read in that word or earlier
+   * - decision-store lag
+     - DST of step t may lie from 2 words before the step's last ACS word to 32/B - 3 words after it
+   * - pointer 3 read to INRDY
+     - a WAIT INRDY sees a read through X pointer 3 made at least 3 words earlier
+   * - frame end
+     - a jump on FEND sees a read of FEND_ADDR made at least 2 words earlier
+   * - VFLUSH to TBIDLE
+     - a WAIT TBIDLE sees the flush when it is at least 10 words after the VFLUSH word
+   * - VINIT to ACS
+     - the next word may run ACS
+
+Control word
+------------
+
+An all-zero word is a NOP in every field. The field positions are the constants of package
+``mzd_pkg``.
+
+.. list-table:: Control word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Decoded in
+   * - 63:48
+     - ``seq``
+     - F3
+   * - 47:40
+     - ``agux``
+     - D
+   * - 39:32
+     - ``aguy``
+     - D
+   * - 31:22
+     - ``dp1``
+     - E1, E2, W
+   * - 21:12
+     - ``dp0``
+     - E1, E2, W
+   * - 11:8
+     - ``dec``
+     - E1 (ACS, BML, VINIT), S (DST, VFLUSH)
+   * - 7:0
+     - ``mov``
+     - T
+
+.. list-table:: Field seq
+   :header-rows: 1
+
+   * - seq[15:12]
+     - Name
+     - Action
+   * - 0
+     - NEXT
+     - fall through
+   * - 1
+     - JMP
+     - jump to seq[7:0]
+   * - 2
+     - JCC
+     - jump to seq[7:0] if condition seq[11:8] is true
+   * - 3
+     - JNC
+     - jump to seq[7:0] if condition seq[11:8] is false
+   * - 4
+     - LOOPI
+     - loop over the next word to seq[7:0] inclusive, seq[11:8] times (0 to 15)
+   * - 5
+     - LOOPR
+     - the same with the count taken from CNT0 to CNT3, selected by seq[9:8] (16 bits)
+   * - 6
+     - WAIT
+     - freeze while condition seq[11:8] is false
+   * - 7
+     - HALT
+     - stop fetching
+   * - 8 to 15
+     - NEXT
+     - fall through
+
+.. list-table:: Conditions
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - True when
+   * - 0
+     - ALWAYS
+     - always
+   * - 1, 2
+     - Z0, N0
+     - A0 of DP0 is zero, negative
+   * - 3, 4
+     - Z1, N1
+     - A0 of DP1 is zero, negative
+   * - 5
+     - HF
+     - HFLAG bit 0 is set
+   * - 6
+     - FEND
+     - the frame end has been read
+   * - 7
+     - INRDY
+     - the input region holds an unread word and the decision ring has room for a step
+   * - 8
+     - TBIDLE
+     - the traceback unit has no window due, running or pending, and no flush pending or running
+   * - 9 to 15
+     - 
+     - never
+
+Conditions are registered signals. The accumulator flags are registered at the end of E2 from the
+new A0 and registered again at the sequencer, and both registers hold under the freeze.
+
+.. list-table:: Fields agux and aguy
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 7:6
+     - 0 none, 1 read (M1), 2 write (the store, in S), 3 update the pointer only
+   * - 5:4
+     - pointer p
+   * - 3:2
+     - step: 0 none, 1 +1, 2 -1, 3 +M[p]
+   * - 1:0
+     - reserved, 0
+
+.. list-table:: Fields dp0 and dp1
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 3:0
+     - operation
+   * - 4
+     - accumulator A (0 A0, 1 A1)
+   * - 5
+     - X operand: 0 own half (DP0 bits 15:0, DP1 bits 31:16), 1 other half
+   * - 6
+     - Y operand, as bit 5
+   * - 7
+     - reserved, 0
+   * - 9:8
+     - store: 0 none, 1 SR = rs(A0), 2 SR = rs(A1), 3 reserved (no store)
+
+.. list-table:: Field dec
+   :header-rows: 1
+
+   * - dec[3:0]
+     - Meaning
+   * - 0xxx
+     - bit 0 ACS, bit 1 BML, bit 2 DST, in any combination
+   * - 1000
+     - VINIT
+   * - 1001
+     - VFLUSH
+   * - other
+     - NOP
+
+.. list-table:: Field mov
+   :header-rows: 1
+
+   * - mov[7:6]
+     - Meaning
+   * - 0, 3
+     - none
+   * - 1
+     - core register mov[5:0] = X data bits 15:0, zero-extended
+   * - 2
+     - core register mov[5:0] = Y data bits 15:0, zero-extended
+
+A move writes its register at the end of T with the word's own read data, or the latest data read
+before it. Moves write only the writable registers of the interface specification's register
+table other than CTRL; a move to CTRL, a read-only or a reserved register does nothing. A move wins
+over a host write of the same register in the same cycle, and over the post-modify of the same
+pointer.
+
+Sequencer
+---------
+
+The sequencer leaves reset halted. A host write of CTRL bit 0 while halted clears CYCLES, the loop
+stack and the loop buffer's valid bits, empties the pipeline, sets STATUS bit 0 and fetches
+START_PC in the next cycle. CYCLES counts every cycle from that first F1 until the HALT word leaves
+S, frozen cycles included. HALT in F3 stops fetching and annuls the word in F2; older words
+complete. CTRL bit 1 aborts a run: fetching stops at once, the words in F2 and F3 are annulled, a
+WAIT in progress ends, and the words from D on complete. STATUS bit 0 clears when the pipeline is
+empty.
+
+A taken jump in F3 redirects F1 in the same cycle and annuls the word in F2. It also suppresses
+the loop-end check of that cycle. A loop word in F3 pushes start (its own address + 1), end and
+count on a four-deep stack. When F1 sees the word in F2 at the end address of the top entry, it
+fetches the start again while the remaining count is above 1 and decrements it, and otherwise pops
+and falls through. The loop word's own fields execute once. A one-word body works. Nested loops
+must end at different addresses, the inner inside the outer. Jumping out of a loop body and a fifth
+level are not allowed.
+
+The loop buffer holds 16 words, direct mapped by address bits 3:0 with address bits 7:4 as tag.
+Every word read from the program SRAM is written into its entry in the cycle after the read,
+unless a program SRAM write clears the valid bits in that cycle. A hit makes no SRAM access, so the
+host can use the program SRAM while a loop replays. Start and every program SRAM write clear all
+valid bits. Words already in F2 and F3 are not affected.
+
+Address units
+-------------
+
+Each AGU has four pointers, each with P (9 bits, bit 8 selects the bank), M (9-bit signed),
+B (9 bits), L (8 bits, 0 meaning 256) and MODE. The access uses P, and P is updated at the end of D
+with step s.
+
+.. list-table:: Pointer update
+   :header-rows: 1
+
+   * - MODE
+     - Update
+   * - 0 linear
+     - P = (P + s) mod 512
+   * - 1 modulo
+     - o = P - B, o = o + s wrapped into 0 to L - 1 by adding or subtracting L once, P = B + o; the
+       program keeps P in the region and \|s\| <= L
+   * - 2 bit-reversed
+     - L = 2^k (k = 1 to 8), o = (P - B) mod 2^k, o = rev(rev(o) + rev(s mod 2^k)) mod 2^k,
+       P = B + o; with M = L/2 and step +M the offsets run in bit-reversed order
+   * - 3
+     - as linear
+
+X pointer 3 also defines the stream input region: words B3 to B3 + L3 - 1 of bank P3[8]. The unread
+words run from P3 up to the writer's pointer WP. A host or move write of XP3, XB3 or XL3 empties
+the region (WP = P3) and drops a recorded frame end.
+
+Datapaths
+---------
+
+Each datapath has accumulators A0 and A1 (40 bits, Q31 with eight guard bits), the product
+register P = (X * Y) << 1 sign-extended to 40 bits, and the store register SR. All arithmetic wraps
+modulo 2^40.
+
+.. list-table:: Datapath operations
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Result (A is the selected accumulator)
+   * - 0, 14, 15
+     - NOP
+     - A unchanged
+   * - 1
+     - CLR
+     - 0
+   * - 2, 3, 4
+     - MPY, MAC, MSU
+     - P, A + P, A - P
+   * - 5, 6, 7
+     - LDX, ADDX, SUBX
+     - sext(X) << 16, A + that, A - that
+   * - 8, 9
+     - SHR, SHL
+     - A >>> 1, A << 1
+   * - 10, 11
+     - NEG, ABS
+     - -A, \|A\|
+   * - 12, 13
+     - ADDO, MOVO
+     - A + other accumulator, other accumulator
+
+The store rs(A) rounds half up and saturates: r = A + 0x8000, then 0x7FFF if r > 0x7FFFFFFF,
+0x8000 if r < -0x80000000, else r[31:16]. An X write stores {SR of DP1, SR of DP0}, and a Y write
+the same.
+
+Memories
+--------
+
+Every bank has one port. In each cycle the core (an M1 read or an S write of a word that is not
+frozen) goes first, then the stream writer on the region bank, then the traceback unit on both Y
+banks together, then the host. In a slip that the host forced, the host goes first on its bank.
+The fetch unit is the core user of the program SRAM. Each 32-bit wrapper has a core holding
+register and an auxiliary register for traceback and host reads. The SRAM pins are
+A_MEN = access and ``core_mem_en``, A_BM all ones, A_DLY = 1 and every A_BIST pin 0.
+
+.. list-table:: Memory map (host word addresses, 11 bits)
+   :header-rows: 1
+
+   * - Range
+     - Target
+   * - 0x000 to 0x0FF
+     - ``u_xmem0`` words 0 to 255 (X pointer 0x000 to 0x0FF)
+   * - 0x100 to 0x1FF
+     - ``u_xmem1`` (X pointer 0x100 to 0x1FF)
+   * - 0x200 to 0x2FF
+     - ``u_ymem0`` (Y pointer 0x000 to 0x0FF)
+   * - 0x300 to 0x3FF
+     - ``u_ymem1`` (Y pointer 0x100 to 0x1FF)
+   * - 0x400 to 0x5FF
+     - ``u_pmem`` word addr[8:1], addr[0] = 0 bits 31:0, 1 bits 63:32
+   * - 0x600 to 0x63F
+     - core registers 0x00 to 0x3F
+   * - 0x640 to 0x7FF
+     - reserved, writes ignored, reads 0
+
+Decoder
+-------
+
+Trellis and branch metrics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+State s (6 bits) holds the last six input bits, s[0] the latest. Input u leads to s' = {s[4:0], u}.
+The encoder register is r = {s, u}, and output bit i is the parity of G_i and r (G0 = 0x79, G1 = 0x5B
+by default, both with bits 6 and 0 set). A branch carries the label L = 2 b0 + b1.
+
+In soft mode the BMU takes sym0 = X[15:0] and sym1 = X[31:16] (signed). Each is offset and scaled,
+q = clamp((sym + OFFSET) >>> SHIFT, -1024, 1023), and costs 1023 - q for bit 0 and 1024 + q for
+bit 1. So positive symbols mean bit 0. bm[L] is the sum of the two costs (0 to 4094). In table
+mode bm[k] = X[8k+7:8k] << 4. The BMU also forms d0 = bm[0] - bm[3] and d1 = bm[1] - bm[2].
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Butterfly j (0 to 31) reads the metrics of states j and j + 32 and writes states 2j and 2j + 1.
+With L = L(j, u = 0), the candidates for 2j are a = m[j] + bm[L] and b = m[j + 32] + bm[3 - L], and for
+2j + 1 a = m[j] + bm[3 - L] and b = m[j + 32] + bm[L]. Metrics are 16 bits and wrap. The decision is 1
+(take b) when (m[j] - m[j + 32]) + delta, as a signed 16-bit number, is above 0, with
+delta = bm[L] - bm[3 - L] for 2j and its negation for 2j + 1. Metrics are minimised. The compare is
+exact while two candidates differ by less than 2^15. After six steps the metrics of a step span at
+most 6 x 4095 = 24,570, so the initial metrics must lie within 32,767 - 24,570 = 8,197 of one another,
+which bounds the VINIT register at 8,197.
+
+In step t and cycle c (0 to 32/B - 1) butterfly i handles j = cB + i. Its decisions are bits 2j and
+2j + 1 of the step's 64-bit decision word, so bit n of the word belongs to state n. ACS in the last
+cycle of a step moves the decision word into ``dec_buf`` and ``next_bm`` into ``cur_bm``. BML loads
+``next_bm`` from the word's X data. VINIT sets state 0 to 0 and states 1 to 63 to the VINIT register,
+clears t, c, the stored steps S, the windows done and FEND, and moves ``next_bm`` into ``cur_bm``.
+
+Metric file
+~~~~~~~~~~~
+
+State s of step t lives at location a = s rotated right by t mod 6 (6 bits). Butterfly j then writes
+its two new metrics to the two locations it read, because rotating 2j right by one gives j and
+rotating 2j + 1 gives j + 32. Location a lies in a bank given by an XOR of columns, one column for
+each set bit of a, and the entry is given by the high bits.
+
+.. list-table:: Bank maps
+   :header-rows: 1
+
+   * - B
+     - Banks
+     - Columns for a[0] to a[5]
+     - Entry
+   * - 2
+     - 4
+     - 1, 2, 1, 2, 1, 2
+     - a[5:2]
+   * - 4
+     - 8
+     - 1, 2, 4, 1, 2, 4 (bank = a[2:0] xor a[5:3])
+     - a[5:3]
+   * - 8
+     - 16
+     - 1, 2, 4, 8, 5, 10
+     - a[5:4]
+
+These maps put the 2B reads and the 2B writes of every cycle in 2B different banks for every
+t mod 6, as ``model/bankmap.py`` checks. The crossbar selects are decoded one cycle ahead from
+t mod 6 and c and hold under the freeze.
+
+Decision ring and traceback
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+DST stores ``dec_buf[31:0]`` in ``u_ymem0`` and ``dec_buf[63:32]`` in ``u_ymem1`` at RB + (n mod 192),
+where n counts the steps stored since VINIT and RB = TB_CFG[7:0] (addresses wrap at 256). The ring
+takes 192 words of each Y bank and leaves 64 for coefficients. INRDY holds only while
+S - 64 x (windows done) < 192. Because a WAIT INRDY sees S a few words late, one more step can be
+stored into a full ring. It overwrites the oldest step of the window in progress, whose decisions
+the traceback reads but never uses, so no decoded bit changes.
+
+The traceback unit reads both Y banks in one cycle whenever the core leaves them free. Window k is
+due when S >= 64k + 128 and starts when the output FIFO has two free entries. It starts in state 0
+at time 64k + 128 and walks t = 64k + 127 down to 64k: with s the state at time t + 1, the decoded
+bit of step t is s[0] and the state at time t is (s >> 1) | (bit s of the decision word << 5). The
+bits of steps 64k to 64k + 63 leave as two words, bit i of the first being step 64k + i. The
+traceback depth is therefore L = 64 and the decoded length D = 64.
+
+VFLUSH asks for the last traceback. Once no window is due, it starts from END_STATE
+(TB_CFG[13:8]) at time S, walks down to step 64 x (windows done), and emits n = S - 64 x (windows done)
+bits (0 to 127) as ceil(n/32) words, at least one, zero-filled above the last bit, with
+``m_axis_tlast`` on the last word only.
+
+The reference model reads a decision three cycles after the traceback unit's read was granted,
+pushes the output words one a cycle, and counts the window done with its last word. These internal
+latencies are not part of the programming model. Only TBIDLE shows them, so a program's CYCLES
+after its final WAIT TBIDLE can differ from the model by a few cycles, while DST times, output
+words and their order cannot.
+
+Stream input region
+~~~~~~~~~~~~~~~~~~~
+
+Beats enter an 8-entry FIFO. The writer registers its request from the FIFO level and the region
+count of the previous cycle, and writes the head beat at WP when its bank has no core access. It
+writes only while the region count (WP - P3) mod L3 is below L3 - 1. A beat with tlast records its
+X address as FEND_ADDR. FEND is set when a read through X pointer 3 uses FEND_ADDR, which consumes
+the record. A newer tlast overwrites an unread record. The writer forces a slip when its FIFO holds
+more than six beats, the region has room and its request was refused, and requests no new slip
+while one is pending.
+
+Sizing parameter
+----------------
+
+``NUM_BFLY`` is 2, 4 or 8, because B must divide the 32 butterflies of a step. A step takes 32/B
+cycles. At B = 4 that is 8 cycles, or 135 MHz / 8 = 16.875 Mbit/s of decoded data, which is the
+throughput target. B = 2 halves it and misses the target. B = 8 doubles the butterflies, the metric
+banks (16) and the crossbars. B is fixed after the first synthesis at the value whose placed cell
+count comes nearest 32,000, and never below 4.
+
+Floorplan
+---------
+
+The core is 1500 x 1200 um inside a die about 10 um larger on each side. The five SRAMs form a band
+along the south edge, because the north edge carries every interface and the macros block Metal1
+to Metal4.
+
+.. list-table:: Macros (lower-left corner in the core)
+   :header-rows: 1
+
+   * - Instance
+     - Macro (size, um)
+     - Location (um)
+     - Orientation
+     - Pins face
+   * - ``u_pmem``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78)
+     - (0, 0)
+     - MX
+     - north
+   * - ``u_xmem0``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist (416.64 x 118.78)
+     - (0, 198.8)
+     - R0
+     - south
+   * - ``u_xmem1``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - (456.6, 198.8)
+     - R0
+     - south
+   * - ``u_ymem0``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - (1083.36, 0)
+     - MX
+     - north
+   * - ``u_ymem1``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - (1083.36, 198.8)
+     - R0
+     - south
+
+The band is 198.8 + 118.78 = 317.58 um high. The 80 um channels between facing pin rows hold the
+wrapper registers and the fetch unit. The 39.96 um gap between ``u_xmem0`` and ``u_xmem1`` lets X
+data rise to DP0. The hub between x = 873.24 and 1083.36 holds the address units. The Y macros end
+at 1083.36 + 416.64 = 1500.00 um, on the core edge. The metric file and the butterflies sit at the
+centre of the logic area with the BMU and the traceback unit beside them, DP0 to the west, DP1 to
+the east. The host interface lies in the north-west, the stream input in the north centre and the
+stream output in the north-east, each under its own pins. Nothing is placed within 10 um of a macro.
+
+Every signal pin is on the north edge, in this order from west to east, with bus bits from bit 0
+westward: ``hclk``, ``hrst_n``, the host port (``host_req``, ``host_we``, ``host_addr``, ``host_wdata``,
+``host_ack``, ``host_rdata``), ``clk``, ``rst_n``, ``s_axis`` (``tvalid``, ``tready``, ``tlast``, ``tdata``)
+and ``m_axis`` (the same order). That is 152 pins, or one per 9.9 um over the edge. The 18 scan and
+test pins (``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``) are on the west edge above the SRAM band.
+Signals route on Metal1 to Metal5. Over the SRAMs only Metal5 is free, running east-west. The grid
+has Metal1 followpins, TopMetal1 straps north-south as the block's power pins, and Metal5 straps
+over the SRAMs joining their supply pins on Metal4. TopMetal2 is left to the chip.
+
+.. list-table:: Area and utilisation
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - SRAM area, 4 x 416.64 x 118.78 + 784.48 x 118.78
+     - 291,135 um2
+   * - standard cells with scan flops, about 32,000 placed cells
+     - about 520,000 um2 (estimate before synthesis)
+   * - core area
+     - 1,800,000 um2
+   * - utilisation (cells + SRAM) / core
+     - 45 %
+
+Clocking and budgets
+--------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.407 ns (135 MHz)
+     - everything except the host side of ``u_hif``
+   * - ``hclk``
+     - 20 ns (50 MHz), asynchronous
+     - host side of ``u_hif``
+
+Every register group that shares an enable is clock gated through ``crg_clock_gate`` (on
+sg13g2_slgcp_1, with ``scan_en`` on its test input). The two clocks meet only in the host handshake
+and the reset copies, each through a two-flop synchronizer.
+
+At the slow corner (1.08 V, 125 C) a ``clk`` path has 7.407 - 0.22 (uncertainty) - 0.34 (scan flop
+setup) = 6.85 ns, or about 6.5 ns of logic and wire once 5 % OCV is taken off.
+
+.. list-table:: Budgets at the slow corner
+   :header-rows: 1
+
+   * - Path
+     - Need
+     - Available
+     - Margin
+   * - SRAM read, clock to A_DOUT into the wrapper register (kit data 5.13 to 5.30 ns, with wire)
+     - 5.5 ns
+     - 6.5 ns, plus up to 0.5 ns of useful skew on the SRAM clock pins
+     - 1.0 ns
+   * - ACS loop at B = 4: two crossbar levels, 16-bit adds with the parallel compare, select
+     - about 5.9 ns (estimate)
+     - 6.5 ns
+     - about 0.6 ns
+   * - 16 x 16 multiply from registered operands
+     - about 6.6 ns (estimate)
+     - 6.5 ns plus the product register in its own stage
+     - to be closed in synthesis
+   * - 40-bit accumulate loop
+     - about 3.7 ns
+     - 6.5 ns
+     - 2.8 ns
+   * - wire with repeaters at 0.5 ns/mm
+     - 0.3 ns per 600 um
+     - 6.5 ns
+     - any path longer than 600 um is registered at both ends
+
+The Y data cross about 1.55 mm to DP0, which is 0.8 ns of wire, and they do so alone in T. The ACS
+loop is reported as its own path group, ``acs_loop``. Figures marked as estimates were made before
+synthesis, and the synthesis and layout reports replace them.
+
+Reference model and assembler
+-----------------------------
+
+``model/mzdsp.py`` runs programs at the cycle level with the pipeline above and reports final
+memories, registers, output words with their last flags, CYCLES, STEPS, DST_FIRST and DST_LAST. It
+reports program errors: a store and a read of one bank in one cycle, AGU Y in a DST word, a fifth
+loop level, a read of an empty input region, a decision store into a ring slot that the traceback
+has not freed, VINIT while the traceback unit is busy, and a run without HALT. It needs only the
+Python 3 standard library::
+
+   python3 model/mzdsp.py --program tests/cases/decode.hex --writes tests/cases/decode_setup.hw \
+       --beats tests/cases/decode_beats.hex --rate 8 --out build/model/decode
+
+``--image xmem0=FILE`` preloads a bank (8 hex digits a line), ``--reg NAME=VALUE`` writes a register,
+``--rate N`` offers one beat every N cycles (0, the default, offers them as fast as they are taken)
+and ``--ready-period N`` raises ``m_axis_tready`` one cycle in N. The output directory receives
+``xmem0.hex`` to ``ymem1.hex``, ``pmem.hex``, ``output.hex`` (9 hex digits a word, bit 32 the last flag),
+``registers.txt`` and ``summary.json``.
+
+``model/asm.py`` assembles one control word per line. A line holds clauses separated by ``;``, each
+starting with a unit and its operation, followed by options. ``#`` starts a comment, ``name:`` is a
+label (alone or in front of a word), and ``.org N`` sets the address::
+
+   seq=loopr cnt=0 end=step_end ; dec=vinit
+   step:
+       seq=wait cond=inrdy ; agux=read p=3 step=+1 ; dec=acs,bml
+
+.. list-table:: Assembler clauses
+   :header-rows: 1
+
+   * - Clause
+     - Options
+   * - ``seq=next|jmp|jcc|jnc|loopi|loopr|wait|halt``
+     - ``target=LABEL``, ``cond=always|z0|n0|z1|n1|hf|fend|inrdy|tbidle``, ``end=LABEL``,
+       ``count=0..15``, ``cnt=0..3``
+   * - ``agux=`` or ``aguy=none|read|write|modify``
+     - ``p=0..3``, ``step=0|+1|-1|m``
+   * - ``dp0=``, ``dp1=`` or ``dp=`` (both) with an operation name
+     - ``acc=0|1``, ``x=own|other``, ``y=own|other``, ``store=none|a0|a1``
+   * - ``dec=acs,bml,dst`` (any combination), ``vinit``, ``vflush``, ``nop``
+     - 
+   * - ``mov=x|y``
+     - ``reg=NAME`` or a number
+   * - ``nop``, ``raw=VALUE``
+     - 
+
+``python3 model/asm.py PROG.asm -o PROG.hex -w PROG.hw`` writes the program for ``$readmemh``
+(16 hex digits a line) and a host write list (11 hex digits a line, the 3-digit address followed
+by the 8-digit data). The module also writes register and memory write lists and memory images.
+``python3 model/bankmap.py`` checks the bank maps of B = 2, 4 and 8 over every t mod 6 and cycle, and
+exits nonzero on a conflict. ``python3 model/encoder.py`` makes beat files from random bits through the K = 7 encoder, with
+``--sigma`` adding Gaussian noise to the soft symbols. ``python3 tests/cases/gen.py`` regenerates the
+canonical cases and checks them.
+
+Canonical programs
+------------------
+
+``tests/cases/decode.asm`` decodes a frame at B = 4 with one step in eight words. The prologue reads
+step 0's symbols, waits TBIDLE and runs VINIT on the LOOPR word. Each of the CNT0 = steps - 1 loop
+passes waits INRDY and reads the next step's symbols in its first ACS word and stores the decisions
+in its last. A last step without BML, VFLUSH, WAIT TBIDLE and HALT close the frame. The last step has
+no WAIT because INRDY would wait for an input word that the frame does not have.
+``tests/cases/fir.asm`` filters two channels (I in DP0, Q in DP1) with 16 real coefficients, over a
+64-word circular delay line in ``u_xmem0``, in 17 cycles an output pair.
+
+.. list-table:: Model figures
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - decode, 1,000 steps at one beat per 8 cycles, noiseless
+     - step_cycles 8.0, CYCLES 8,143, DST_FIRST 26, DST_LAST 8,018, 32 words, no bit error
+   * - decode, noise sigma 420 on amplitude 512
+     - step_cycles 8.0, 4 bit errors in 1,000, equal to the independent decoder in ``gen.py``
+   * - decode, beats offered as fast as taken
+     - step_cycles 8.004 (five slips while the FIFO first fills)
+   * - metric bound, VINIT = 8,197, saturated symbols with noise
+     - every decision equals that of an exact compare
+   * - fir, 48 outputs
+     - equal to a direct filter, 19 saturated halves, CYCLES 828
