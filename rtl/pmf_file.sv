@@ -1,0 +1,427 @@
+module pmf_file #(
+  parameter int NUM_BFLY = 4
+) (
+  input  logic                     clk,
+  input  logic                     core_rst_n,
+  input  logic                     freeze,
+  input  logic                     scan_en,
+  input  logic [63:0]              cw_f3,
+  input  logic                     cw_f3_valid,
+  input  logic                     cr_wr,
+  input  logic [5:0]               cr_addr,
+  input  logic [31:0]              cr_wdata,
+  output logic [31:0]              cr_rdata_pmf,
+  input  logic [47:0]              next_bm,
+  input  logic [12:0]              next_d0,
+  input  logic [12:0]              next_d1,
+  output logic                     bml_e1,
+  output logic [NUM_BFLY*16-1:0]   bf_m_a,
+  output logic [NUM_BFLY*16-1:0]   bf_m_b,
+  output logic [NUM_BFLY*12-1:0]   bf_bm_l,
+  output logic [NUM_BFLY*12-1:0]   bf_bm_n,
+  output logic [NUM_BFLY*13-1:0]   bf_delta,
+  input  logic [NUM_BFLY*16-1:0]   bf_m_even,
+  input  logic [NUM_BFLY*16-1:0]   bf_m_odd,
+  input  logic [NUM_BFLY-1:0]      bf_d_even,
+  input  logic [NUM_BFLY-1:0]      bf_d_odd,
+  output logic [63:0]              dec_buf,
+  output logic                     dst_s,
+  output logic                     vflush_s,
+  output logic                     vinit_e1
+);
+
+  import mzd_pkg::*;
+
+  localparam int NBANK = 2 * NUM_BFLY;
+  localparam int BANK_BITS = $clog2(NBANK);
+  localparam int ENTRY_BITS = 6 - BANK_BITS;
+  localparam int NENTRY = 64 / NBANK;
+  localparam int NCYCLE = 32 / NUM_BFLY;
+  localparam int CYCLE_BITS = $clog2(NCYCLE);
+  localparam int BFLY_BITS = $clog2(NUM_BFLY);
+
+  // bank map columns, bit k of a location toggles the bank by column k
+  localparam logic [23:0] COLUMNS = (NUM_BFLY == 2) ? {4'd2, 4'd1, 4'd2, 4'd1, 4'd2, 4'd1} :
+                                    (NUM_BFLY == 4) ? {4'd4, 4'd2, 4'd1, 4'd4, 4'd2, 4'd1} :
+                                                      {4'd10, 4'd5, 4'd8, 4'd4, 4'd2, 4'd1};
+
+  function automatic logic [BANK_BITS-1:0] bank_of(input logic [5:0] location);
+    logic [BANK_BITS-1:0] bank;
+    bank = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (location[k]) begin
+        bank = bank ^ COLUMNS[4*k +: BANK_BITS];
+      end
+    end
+    return bank;
+  endfunction
+
+  // port 2i reads state j, port 2i+1 state j+32, with j = cycle*NUM_BFLY + i
+  function automatic logic [5:0] port_location(input int port, input logic [2:0] rotation,
+                                               input logic [CYCLE_BITS-1:0] cycle);
+    logic [5:0] state;
+    state = {1'(port % 2), cycle, BFLY_BITS'(port / 2)};
+    return (state >> rotation) | (state << (3'd6 - rotation));
+  endfunction
+
+  function automatic logic [NBANK*ENTRY_BITS-1:0] entry_selects(input logic [2:0] rotation,
+                                                                input logic [CYCLE_BITS-1:0] cycle);
+    logic [NBANK*ENTRY_BITS-1:0] selects;
+    logic [5:0] location;
+    selects = '0;
+    for (int port = 0; port < NBANK; port++) begin
+      location = port_location(port, rotation, cycle);
+      selects[bank_of(location)*ENTRY_BITS +: ENTRY_BITS] = location[5:BANK_BITS];
+    end
+    return selects;
+  endfunction
+
+  function automatic logic [NBANK*BANK_BITS-1:0] read_selects(input logic [2:0] rotation,
+                                                              input logic [CYCLE_BITS-1:0] cycle);
+    logic [NBANK*BANK_BITS-1:0] selects;
+    for (int port = 0; port < NBANK; port++) begin
+      selects[port*BANK_BITS +: BANK_BITS] = bank_of(port_location(port, rotation, cycle));
+    end
+    return selects;
+  endfunction
+
+  function automatic logic [NBANK*BANK_BITS-1:0] write_selects(input logic [2:0] rotation,
+                                                               input logic [CYCLE_BITS-1:0] cycle);
+    logic [NBANK*BANK_BITS-1:0] selects;
+    selects = '0;
+    for (int port = 0; port < NBANK; port++) begin
+      selects[bank_of(port_location(port, rotation, cycle))*BANK_BITS +: BANK_BITS] = BANK_BITS'(port);
+    end
+    return selects;
+  endfunction
+
+  localparam logic [NBANK*ENTRY_BITS-1:0] ENTRY_SEL_RESET = entry_selects(3'd0, '0);
+  localparam logic [NBANK*BANK_BITS-1:0] READ_SEL_RESET = read_selects(3'd0, '0);
+  localparam logic [NBANK*BANK_BITS-1:0] WRITE_SEL_RESET = write_selects(3'd0, '0);
+
+  // configuration registers
+  logic        gen_write;
+  logic        vinit_write;
+  logic        gen_clk;
+  logic        vinit_clk;
+  logic [6:0]  gen0;
+  logic [6:0]  gen1;
+  logic [15:0] vinit_value;
+  logic        gen_fresh;
+
+  assign gen_write = cr_wr & (cr_addr == CR_GEN);
+  assign vinit_write = cr_wr & (cr_addr == CR_VINIT);
+
+  crg_clock_gate u_gen_gate (
+    .clk        (clk),
+    .enable     (gen_write),
+    .test_enable(scan_en),
+    .gclk       (gen_clk)
+  );
+
+  crg_clock_gate u_vinit_gate (
+    .clk        (clk),
+    .enable     (vinit_write),
+    .test_enable(scan_en),
+    .gclk       (vinit_clk)
+  );
+
+  always_ff @(posedge gen_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      gen0 <= 7'h79;
+      gen1 <= 7'h5B;
+    end else begin
+      gen0 <= cr_wdata[6:0];
+      gen1 <= cr_wdata[14:8];
+    end
+  end
+
+  always_ff @(posedge vinit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vinit_value <= 16'h1000;
+    end else begin
+      vinit_value <= cr_wdata[15:0];
+    end
+  end
+
+  // a new generator pair reloads the branch metric selection
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      gen_fresh <= 1'b0;
+    end else begin
+      gen_fresh <= gen_write;
+    end
+  end
+
+  always_comb begin
+    cr_rdata_pmf = '0;
+    case (cr_addr)
+      CR_GEN: cr_rdata_pmf = {17'd0, gen1, 1'b0, gen0};
+      CR_VINIT: cr_rdata_pmf = {16'd0, vinit_value};
+      default: cr_rdata_pmf = '0;
+    endcase
+  end
+
+  // dec field pipeline
+  logic       stage_clk;
+  logic [3:0] dec_d;
+  logic [4:0] flags_d;
+  logic [4:0] flags_m1;
+  logic [4:0] flags_m2;
+  logic [4:0] flags_t;
+  logic [4:0] flags_e1;
+  logic [1:0] late_e2;
+  logic [1:0] late_w;
+  logic [1:0] late_s;
+
+  crg_clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     (~freeze),
+    .test_enable(scan_en),
+    .gclk       (stage_clk)
+  );
+
+  // flags: vflush, vinit, dst, bml, acs
+  assign flags_d[0] = ~dec_d[3] & dec_d[0];
+  assign flags_d[1] = ~dec_d[3] & dec_d[1];
+  assign flags_d[2] = ~dec_d[3] & dec_d[2];
+  assign flags_d[3] = (dec_d == DEC_VINIT);
+  assign flags_d[4] = (dec_d == DEC_VFLUSH);
+
+  always_ff @(posedge stage_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dec_d <= '0;
+      flags_m1 <= '0;
+      flags_m2 <= '0;
+      flags_t <= '0;
+      flags_e1 <= '0;
+      late_e2 <= '0;
+      late_w <= '0;
+      late_s <= '0;
+    end else begin
+      dec_d <= cw_f3_valid ? cw_f3[CW_DEC_LSB +: 4] : 4'd0;
+      flags_m1 <= flags_d;
+      flags_m2 <= flags_m1;
+      flags_t <= flags_m2;
+      flags_e1 <= flags_t;
+      late_e2 <= {flags_e1[4], flags_e1[2]};
+      late_w <= late_e2;
+      late_s <= late_w;
+    end
+  end
+
+  logic acs_go;
+  logic vinit_go;
+
+  assign acs_go = flags_e1[0] & ~freeze;
+  assign vinit_go = flags_e1[3] & ~freeze;
+  assign bml_e1 = flags_e1[1] & ~freeze;
+  assign vinit_e1 = vinit_go;
+  assign dst_s = late_s[0] & ~freeze;
+  assign vflush_s = late_s[1] & ~freeze;
+
+  // step and cycle counters
+  logic                    count_go;
+  logic                    count_clk;
+  logic                    step_end;
+  logic [CYCLE_BITS-1:0]   cycle_q;
+  logic [CYCLE_BITS-1:0]   cycle_d;
+  logic [2:0]              rotation_q;
+  logic [2:0]              rotation_d;
+  logic [NBANK*ENTRY_BITS-1:0] entry_sel;
+  logic [NBANK*BANK_BITS-1:0]  read_sel;
+  logic [NBANK*BANK_BITS-1:0]  write_sel;
+
+  assign count_go = acs_go | vinit_go;
+  assign step_end = acs_go & (cycle_q == CYCLE_BITS'(NCYCLE - 1));
+
+  always_comb begin
+    cycle_d = cycle_q;
+    rotation_d = rotation_q;
+    if (vinit_go) begin
+      cycle_d = '0;
+      rotation_d = 3'd0;
+    end else if (acs_go) begin
+      cycle_d = cycle_q + 1'b1;
+      if (step_end) begin
+        rotation_d = (rotation_q == 3'd5) ? 3'd0 : rotation_q + 3'd1;
+      end
+    end
+  end
+
+  crg_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (count_go),
+    .test_enable(scan_en),
+    .gclk       (count_clk)
+  );
+
+  // The selects are decoded from the counters' next value, so they always match the
+  // counters and the loop sees only register outputs.
+  always_ff @(posedge count_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cycle_q <= '0;
+      rotation_q <= 3'd0;
+      entry_sel <= ENTRY_SEL_RESET;
+      read_sel <= READ_SEL_RESET;
+      write_sel <= WRITE_SEL_RESET;
+    end else begin
+      cycle_q <= cycle_d;
+      rotation_q <= rotation_d;
+      entry_sel <= entry_selects(rotation_d, cycle_d);
+      read_sel <= read_selects(rotation_d, cycle_d);
+      write_sel <= write_selects(rotation_d, cycle_d);
+    end
+  end
+
+  // branch metrics of the step
+  logic        load_bm;
+  logic        bm_clk;
+  logic [47:0] cur_bm;
+  logic [12:0] cur_d0;
+  logic [12:0] cur_d1;
+  logic [47:0] cur_bm_d;
+  logic [12:0] cur_d0_d;
+  logic [12:0] cur_d1_d;
+
+  assign load_bm = step_end | vinit_go;
+  assign cur_bm_d = load_bm ? next_bm : cur_bm;
+  assign cur_d0_d = load_bm ? next_d0 : cur_d0;
+  assign cur_d1_d = load_bm ? next_d1 : cur_d1;
+
+  crg_clock_gate u_bm_gate (
+    .clk        (clk),
+    .enable     (load_bm),
+    .test_enable(scan_en),
+    .gclk       (bm_clk)
+  );
+
+  always_ff @(posedge bm_clk) begin
+    cur_bm <= next_bm;
+    cur_d0 <= next_d0;
+    cur_d1 <= next_d1;
+  end
+
+  // butterfly branch metrics, one cycle ahead
+  logic pick_clk;
+
+  crg_clock_gate u_pick_gate (
+    .clk        (clk),
+    .enable     (count_go | gen_fresh),
+    .test_enable(scan_en),
+    .gclk       (pick_clk)
+  );
+
+  for (genvar i = 0; i < NUM_BFLY; i++) begin : g_pick
+    logic [4:0]  pair;
+    logic [1:0]  label;
+    logic [1:0]  label_other;
+    logic [12:0] delta_d;
+
+    assign pair = {cycle_d, BFLY_BITS'(i)};
+    assign label = {^(gen0[5:1] & pair), ^(gen1[5:1] & pair)};
+    assign label_other = ~label;
+
+    always_comb begin
+      case (label)
+        2'd0: delta_d = cur_d0_d;
+        2'd1: delta_d = cur_d1_d;
+        2'd2: delta_d = -cur_d1_d;
+        default: delta_d = -cur_d0_d;
+      endcase
+    end
+
+    always_ff @(posedge pick_clk) begin
+      bf_bm_l[i*12 +: 12] <= cur_bm_d[label*12 +: 12];
+      bf_bm_n[i*12 +: 12] <= cur_bm_d[label_other*12 +: 12];
+      bf_delta[i*13 +: 13] <= delta_d;
+    end
+  end
+
+  // metric banks
+  logic [15:0] metric [NBANK][NENTRY];
+  logic [15:0] bank_rdata [NBANK];
+  logic [15:0] bank_wdata [NBANK];
+  logic [15:0] port_rdata [NBANK];
+  logic [15:0] port_wdata [NBANK];
+
+  for (genvar b = 0; b < NBANK; b++) begin : g_bank
+    assign bank_rdata[b] = metric[b][entry_sel[b*ENTRY_BITS +: ENTRY_BITS]];
+    assign bank_wdata[b] = port_wdata[write_sel[b*BANK_BITS +: BANK_BITS]];
+
+    for (genvar e = 0; e < NENTRY; e++) begin : g_entry
+      logic        entry_write;
+      logic        entry_clk;
+      logic [15:0] stored;
+
+      assign entry_write = vinit_go | (acs_go & (entry_sel[b*ENTRY_BITS +: ENTRY_BITS] == ENTRY_BITS'(e)));
+
+      crg_clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (entry_write),
+        .test_enable(scan_en),
+        .gclk       (entry_clk)
+      );
+
+      // location 0 lies in bank 0, entry 0 in every map and takes state 0 at VINIT
+      always_ff @(posedge entry_clk) begin
+        if (flags_e1[3]) begin
+          stored <= (b == 0 && e == 0) ? 16'd0 : vinit_value;
+        end else begin
+          stored <= bank_wdata[b];
+        end
+      end
+
+      assign metric[b][e] = stored;
+    end
+  end
+
+  // crossbars
+  for (genvar p = 0; p < NBANK; p++) begin : g_port
+    assign port_rdata[p] = bank_rdata[read_sel[p*BANK_BITS +: BANK_BITS]];
+  end
+
+  for (genvar i = 0; i < NUM_BFLY; i++) begin : g_bfly
+    assign bf_m_a[i*16 +: 16] = port_rdata[2*i];
+    assign bf_m_b[i*16 +: 16] = port_rdata[2*i+1];
+    assign port_wdata[2*i] = bf_m_even[i*16 +: 16];
+    assign port_wdata[2*i+1] = bf_m_odd[i*16 +: 16];
+  end
+
+  // step decisions
+  logic [2*NUM_BFLY-1:0] new_bits;
+  logic [63-2*NUM_BFLY:0] dec_step;
+  logic [63:0]           dec_step_d;
+  logic                  shift_clk;
+  logic                  buf_clk;
+
+  for (genvar i = 0; i < NUM_BFLY; i++) begin : g_bits
+    assign new_bits[2*i] = bf_d_even[i];
+    assign new_bits[2*i+1] = bf_d_odd[i];
+  end
+
+  assign dec_step_d = {new_bits, dec_step};
+
+  crg_clock_gate u_shift_gate (
+    .clk        (clk),
+    .enable     (acs_go),
+    .test_enable(scan_en),
+    .gclk       (shift_clk)
+  );
+
+  crg_clock_gate u_buf_gate (
+    .clk        (clk),
+    .enable     (step_end),
+    .test_enable(scan_en),
+    .gclk       (buf_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    dec_step <= dec_step_d[63:2*NUM_BFLY];
+  end
+
+  always_ff @(posedge buf_clk) begin
+    dec_buf <= dec_step_d;
+  end
+
+endmodule
