@@ -1,0 +1,64 @@
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+PIN := taskset -c $(CPUS)
+
+RUN_SYNTH = $(PIN) $(SYNTH_TOOL) tools/synth.tcl
+RUN_LAYOUT = $(PIN) $(LAYOUT_TOOL) -exit
+RUN_REFERENCE = $(PIN) $(SYNTH_TOOL) ref
+RUN_EQUIV = $(PIN) $(EQUIV_TOOL)
+
+.PHONY: tool-versions equivalence
+
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(LAYOUT_TOOL) --version
+	@$(EQUIV_TOOL) --version
+
+# equivalence of the placed netlist with the RTL
+# eqcheck refuses paths through symbolic links and inputs in its working folder, so it runs in the
+# real folder with the reference, the netlist and the synthesis stages one folder below.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+view = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)) $(KIT_DIR)/$(2)/lib/$(1))
+KIT_LIBS := $(call view,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
+	$(call view,RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib,sg13g2_sram) \
+	$(call view,RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib,sg13g2_sram)
+EQUIV_DIR = $(BUILD)/equivalence
+EQUIV_WALL_S := 1800
+comma := ,
+space := $(subst x, ,x)
+
+$(EQUIV_DIR)/reference/$(TOP).v: $(SYN_DIR)/synth.stamp
+	@mkdir -p $(dir $@)
+	$(RUN_REFERENCE) --top $(TOP) $(addprefix --lib ,$(KIT_LIBS)) --remove-port scan_out \
+		--findings $(EQUIV_DIR)/reference/findings.txt -o $@ $(RTL_FILES)
+
+# the scan outputs leave the netlist's ports, as they left the reference's
+$(EQUIV_DIR)/netlist/$(TOP).v: $(PNR_DIR)/7_place.odb
+	@mkdir -p $(dir $@)
+	sed -e 's/^\(\s*\)scan_in,$$/\1scan_in);/' -e '/^\s*scan_out);$$/d' \
+		-e 's/^\(\s*\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' $(PNR_DIR)/7_place.v > $@
+	! grep -q 'output.*scan_out' $@
+
+$(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/reference/$(TOP).v $(EQUIV_DIR)/netlist/$(TOP).v
+	rm -rf $(EQUIV_DIR)/stages && cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
+	  echo "  - ['netlist/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(KIT_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'hclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['stages']"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equivalence.log'"; } > $@
+
+equivalence: $(EQUIV_DIR)/job.yaml
+	cd $(realpath $(EQUIV_DIR)) && $(RUN_EQUIV) --config job.yaml
