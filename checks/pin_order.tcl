@@ -1,0 +1,99 @@
+#!/usr/bin/env tclsh
+if {[llength $argv] != 1} {
+    puts stderr "usage: pin_order.tcl LAYOUT.def"
+    exit 2
+}
+set channel [open [lindex $argv 0]]
+set text [read $channel]
+close $channel
+
+proc bus {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+# the neighbours' order, west to east
+set north [concat hclk hrst_n host_req host_we [bus host_addr 11] [bus host_wdata 32] host_ack \
+    [bus host_rdata 32] clk rst_n s_axis_tvalid s_axis_tready s_axis_tlast [bus s_axis_tdata 32] \
+    m_axis_tvalid m_axis_tready m_axis_tlast [bus m_axis_tdata 32]]
+set west [concat scan_en test_mode [bus scan_in 8] [bus scan_out 8]]
+
+# die and pins
+if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> die_left die_bottom die_right die_top]} {
+    puts "FAIL no DIEAREA"
+    exit 1
+}
+if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+    puts "FAIL no PINS section"
+    exit 1
+}
+set places {}
+foreach record [lrange [split [string map {"\n    - " "\x01"} $pins] \x01] 1 end] {
+    set record [string map {\n " "} $record]
+    if {[string match "* + SPECIAL *" $record]} {
+        continue
+    }
+    if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} \
+            $record -> name layer x0 y0 x1 y1 x y orientation]} {
+        puts "FAIL pin record not understood: [string range $record 0 80]"
+        exit 1
+    }
+    if {$orientation ni {N S FN FS}} {
+        puts "FAIL pin $name has orientation $orientation"
+        exit 1
+    }
+    set gaps [dict create \
+        north [expr {$die_top - ($y + max($y0, $y1))}] \
+        south [expr {$y + min($y0, $y1) - $die_bottom}] \
+        west [expr {$x + min($x0, $x1) - $die_left}] \
+        east [expr {$die_right - ($x + max($x0, $x1))}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    dict set places $name [list $side $x $layer]
+}
+
+# sides and order
+set failures 0
+set previous ""
+foreach name $north {
+    if {![dict exists $places $name]} {
+        puts "FAIL $name is missing"
+        incr failures
+        continue
+    }
+    lassign [dict get $places $name] side x layer
+    if {$side ne "north"} {
+        puts "FAIL $name is on the $side edge"
+        incr failures
+        continue
+    }
+    if {$previous ne "" && $x <= [lindex [dict get $places $previous] 1]} {
+        puts "FAIL $name lies west of $previous"
+        incr failures
+    }
+    set previous $name
+}
+foreach name $west {
+    if {![dict exists $places $name]} {
+        puts "FAIL $name is missing"
+        incr failures
+    } elseif {[lindex [dict get $places $name] 0] ne "west"} {
+        puts "FAIL $name is on the [lindex [dict get $places $name] 0] edge"
+        incr failures
+    }
+}
+dict for {name place} $places {
+    if {$name ni $north && $name ni $west} {
+        puts "FAIL $name is not a port of the block"
+        incr failures
+    } elseif {[lindex $place 0] eq "north" && $name ni $north} {
+        puts "FAIL $name is on the north edge"
+        incr failures
+    }
+}
+if {$failures} {
+    exit 1
+}
+puts "pin order: [llength $north] north pins in order, [llength $west] west pins"

@@ -1,0 +1,88 @@
+set start netlist
+source [file dirname [info script]]/setup.tcl
+
+# area with scan flops
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        lappend macros $inst
+        continue
+    }
+    set name [$master getName]
+    if {[dict exists $scan_twins $name]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twins $name]]
+    }
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# core from utilisation and aspect
+set utilisation [expr {[info exists ::env(CORE_UTILISATION)] ? $::env(CORE_UTILISATION) : 0.45}]
+set aspect 1.25
+set site_width 0.48
+set row_height 3.78
+set core_area [expr {($cell_area + $macro_area) / $utilisation}]
+set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um (plan 1500 x 1200)" \
+    $cell_area $macro_area $core_width $core_height]
+
+# die about 10 um larger on each side, with the core on the site and row grid
+set margin_x 10.08
+set margin_y 11.34
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset [expr {$margin_x + 0.24}] -y_offset [expr {$margin_y + 0.21}]
+}
+make_tracks TopMetal1 -x_pitch 2.28 -y_pitch 2.28 -x_offset 1.46 -y_offset 1.46
+make_tracks TopMetal2 -x_pitch 4.0 -y_pitch 4.0 -x_offset 2.0 -y_offset 2.0
+set_routing_layers -signal Metal2-Metal5
+
+# macros
+set halo 10.0
+set band_width [expr {456.6 + 2 * 416.64 + 2 * $halo}]
+if {$core_width < $band_width} {
+    error "floorplan: core width $core_width is below the SRAM band's $band_width"
+}
+# The band keeps its height, and a change of core width is taken up by the hub between u_xmem1 and
+# the Y banks, which stay flush with the east edge.
+set east [expr {$core_width - 416.64}]
+set places [dict create \
+    u_pmem  [list 0.0    0.0   MX] \
+    u_xmem0 [list 0.0    198.8 R0] \
+    u_xmem1 [list 456.6  198.8 R0] \
+    u_ymem0 [list $east  0.0   MX] \
+    u_ymem1 [list $east  198.8 R0]]
+foreach inst $macros {
+    set name [$inst getName]
+    set wrapper [lindex [split $name ./] 0]
+    if {![dict exists $places $wrapper]} {
+        error "floorplan: no place for macro $name"
+    }
+    lassign [dict get $places $wrapper] x y orientation
+    place_macro -macro_name $name -location [list [expr {$margin_x + $x}] [expr {$margin_y + $y}]] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    dict unset places $wrapper
+}
+if {[dict size $places]} {
+    error "floorplan: macros not found: [dict keys $places]"
+}
+
+# keep-out around the macros
+cut_rows -halo_width_x $halo -halo_width_y $halo
+foreach inst $macros {
+    set box [$inst getBBox]
+    set keep_out [ord::microns_to_dbu $halo]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+        [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
+}
+
+save_stage 1_floorplan
