@@ -1,0 +1,122 @@
+module hif_host (
+  input  logic        hclk,
+  input  logic        host_rst_n,
+  input  logic        core_rst_h,
+  input  logic        scan_en,
+
+  input  logic        host_req,
+  input  logic        host_we,
+  input  logic [10:0] host_addr,
+  input  logic [31:0] host_wdata,
+  output logic        host_ack,
+  output logic [31:0] host_rdata,
+
+  output logic        req_h,
+  output logic        we_h,
+  output logic [10:0] addr_h,
+  output logic [31:0] wdata_h,
+  input  logic        ack_s,
+  input  logic [31:0] rdata_c
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    REQUEST,
+    ACKNOWLEDGE,
+    RELEASE,
+    DROP
+  } state_t;
+
+  state_t state;
+  logic   accept;
+  logic   take_ack;
+  logic   ack_q;
+  logic   field_clk;
+  logic   rdata_clk;
+
+  // a request is taken only while the core is out of reset and the last handshake has closed
+  assign accept = (state == IDLE) && host_req && core_rst_h && !ack_s;
+  assign take_ack = (state == REQUEST) && ack_s && core_rst_h;
+
+  // handshake
+  always_ff @(posedge hclk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      state <= IDLE;
+      req_h <= 1'b0;
+      ack_q <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (accept) begin
+            state <= REQUEST;
+            req_h <= 1'b1;
+          end
+        end
+        REQUEST: begin
+          if (!core_rst_h) begin
+            state <= DROP;
+            req_h <= 1'b0;
+          end else if (ack_s) begin
+            state <= ACKNOWLEDGE;
+            ack_q <= 1'b1;
+          end
+        end
+        ACKNOWLEDGE: begin
+          if (!core_rst_h) begin
+            state <= DROP;
+            req_h <= 1'b0;
+            ack_q <= 1'b0;
+          end else if (!host_req) begin
+            state <= RELEASE;
+            req_h <= 1'b0;
+            ack_q <= 1'b0;
+          end
+        end
+        RELEASE: begin
+          if (!ack_s) begin
+            state <= IDLE;
+          end
+        end
+        DROP: begin
+          if (!host_req && !ack_s) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+          req_h <= 1'b0;
+          ack_q <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  assign host_ack = ack_q && core_rst_h;
+
+  // request fields, held for the core without reset
+  crg_clock_gate u_field_gate (
+    .clk        (hclk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gclk       (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    we_h <= host_we;
+    addr_h <= host_addr;
+    wdata_h <= host_wdata;
+  end
+
+  // read data
+  crg_clock_gate u_rdata_gate (
+    .clk        (hclk),
+    .enable     (take_ack),
+    .test_enable(scan_en),
+    .gclk       (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    host_rdata <= rdata_c;
+  end
+
+endmodule

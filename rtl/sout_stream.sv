@@ -1,0 +1,70 @@
+module sout_stream (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+
+  input  logic        ow_valid,
+  input  logic [31:0] ow_data,
+  input  logic        ow_last,
+  output logic [3:0]  ow_room,
+  output logic        out_empty,
+
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready,
+  output logic        m_axis_tlast,
+  output logic [31:0] m_axis_tdata,
+
+  input  logic [5:0]  cr_addr,
+  output logic [31:0] cr_rdata_sout
+);
+
+  import mzd_pkg::*;
+
+  logic        fifo_full;
+  logic        fifo_empty;
+  logic        fifo_pop;
+  logic [3:0]  fifo_level;
+  logic [32:0] fifo_head;
+  logic [15:0] words_sent;
+
+  mzd_fifo #(
+    .WIDTH(33),
+    .DEPTH(8)
+  ) u_fifo (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
+    .push     (ow_valid),
+    .push_data({ow_last, ow_data}),
+    .pop      (fifo_pop),
+    .pop_data (fifo_head),
+    .full     (fifo_full),
+    .empty    (fifo_empty),
+    .level    (fifo_level)
+  );
+
+  assign ow_room = 4'd8 - fifo_level;
+  assign out_empty = fifo_empty;
+
+  // stream master
+  assign m_axis_tvalid = !fifo_empty && rst_n && core_rst_n;
+  assign m_axis_tlast = fifo_head[32];
+  assign m_axis_tdata = fifo_head[31:0];
+  assign fifo_pop = !fifo_empty && m_axis_tready;
+
+  // the traceback unit checks ow_room before it sends
+  assert property (@(posedge clk) !(ow_valid && fifo_full));
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      words_sent <= '0;
+    end else if (fifo_pop) begin
+      words_sent <= words_sent + 16'd1;
+    end
+  end
+
+  // status register
+  assign cr_rdata_sout = (cr_addr == CR_SOUT_STAT) ? {words_sent, 12'h000, fifo_level} : 32'h0;
+
+endmodule
