@@ -1,0 +1,621 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+import asm
+import encoder
+import mzdsp
+
+OUTPUT = os.path.join(HERE, "bench")
+MAGIC = 0x4D5A4442
+
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_BLOCK = 0x02
+OP_CHECK = 0x03
+OP_CBLOCK = 0x04
+OP_RUN = 0x05
+OP_BEATS = 0x06
+OP_WORDS = 0x07
+OP_VALUES = 0x08
+OP_BREAK = 0x09
+OP_LABEL = 0x0A
+OP_START = 0x0B
+OP_WAIT = 0x0C
+
+KEY_CYCLES = 1
+KEY_REFERENCE = 2
+KEY_BUSY = 3
+KEY_FREE = 4
+KEY_REWRITE = 5
+KEY_STREAM = 6
+
+REG = 0x600
+FULL_RATE = 8
+POINTER_REGISTERS = range(0x10, 0x30)
+STATUS_MASK = 0x0000000F
+
+
+class GenerationError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise GenerationError(message)
+
+
+def load_program(name):
+    with open(os.path.join(HERE, name)) as handle:
+        return asm.assemble(handle.read(), name)
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.words = []
+        self.model = mzdsp.Machine(4)
+
+    def emit(self, code, count, payload=()):
+        require(count < 1 << 24, "%s: operation too long" % self.name)
+        self.words.append(code << 24 | count)
+        self.words.extend(value & 0xFFFFFFFF for value in payload)
+
+    def label(self, text):
+        data = text.encode()
+        data += b"\0" * (-len(data) % 4)
+        self.emit(OP_LABEL, len(data) // 4, [int.from_bytes(data[i:i + 4], "big") for i in range(0, len(data), 4)])
+
+    def write(self, pairs):
+        pairs = list(pairs)
+        for address, data in pairs:
+            self.model.host_write(address, data)
+        if pairs:
+            self.emit(OP_WRITE, len(pairs), [item for pair in pairs for item in pair])
+
+    def block(self, address, data):
+        for index, value in enumerate(data):
+            self.model.host_write(address + index, value)
+        self.emit(OP_BLOCK, len(data), [address] + list(data))
+
+    def registers(self, pairs):
+        self.write(asm.register_writes(pairs))
+
+    def program(self, program):
+        self.write(asm.program_writes(program))
+
+    def check(self, triples):
+        triples = list(triples)
+        if triples:
+            self.emit(OP_CHECK, len(triples), [item for triple in triples for item in triple])
+
+    def check_words(self, address, count):
+        self.emit(OP_CBLOCK, count, [address] + [self.model.host_read(address + index) for index in range(count)])
+
+    def check_registers(self, numbers, mask=0xFFFFFFFF):
+        self.check((REG + number, self.model.read_register(number), mask) for number in numbers)
+
+    def run(self, limit=200000, output=False, **options):
+        result = self.model.run(**options)
+        require(not result["errors"], "%s: model reports %s" % (self.name, result["errors"][:3]))
+        if output:
+            self.expect_words(result["output"])
+        else:
+            require(not result["output"], "%s: unexpected output words" % self.name)
+        self.emit(OP_RUN, limit)
+        return result
+
+    def beats(self, beats):
+        self.emit(OP_BEATS, len(beats), [item for data, last in beats for item in (int(last), data)])
+
+    def expect_words(self, words):
+        self.emit(OP_WORDS, len(words), [item for data, last in words for item in (int(last), data)])
+
+    def values(self, key, values):
+        require(len(values) < 1 << 16, "%s: too many values" % self.name)
+        self.emit(OP_VALUES, key << 16 | len(values), values)
+
+    def pause(self):
+        self.emit(OP_BREAK, 0)
+
+    def save(self):
+        self.emit(OP_END, 0)
+        words = [MAGIC, len(self.words) + 2] + self.words
+        with open(os.path.join(OUTPUT, self.name + ".hex"), "w") as handle:
+            for word in words:
+                handle.write("%08x\n" % word)
+        return len(words)
+
+
+def pack_bits(bits):
+    words = []
+    for start in range(0, len(bits), 32):
+        word = 0
+        for index, bit in enumerate(bits[start:start + 32]):
+            word |= bit << index
+        words.append(word)
+    return words
+
+
+class LoggedBank(list):
+    def __init__(self, data, log, base):
+        super().__init__(data)
+        self.log = log
+        self.base = base
+
+    def __getitem__(self, index):
+        self.log.add(self.base + index)
+        return list.__getitem__(self, index)
+
+
+def words_read(program, setup, memories):
+    machine = mzdsp.Machine(4)
+    log = set()
+    for unit, base in (("xmem", 0x000), ("ymem", 0x200)):
+        banks = getattr(machine, unit)
+        for bank in (0, 1):
+            banks[bank] = LoggedBank(banks[bank], log, base + 0x100 * bank)
+    for address, data in memories:
+        machine.host_write(address, data)
+    machine.load_program(asm.program_words(program))
+    for name, value in setup:
+        machine.write_register(asm.register_number(name), value)
+    log.clear()
+    machine.run()
+    return log
+
+
+# decoder cases
+
+def decode_stream(steps, segments, seed, gen=(0x79, 0x5B)):
+    bits = encoder.random_bits(steps, seed)
+    pairs, _ = encoder.encode(bits, gen[0], gen[1])
+    beats = []
+    start = 0
+    for index, (count, amplitude, sigma) in enumerate(segments):
+        beats += encoder.soft_symbols(pairs[start:start + count], amplitude, sigma, seed + 10 * index + 1)
+        start += count
+    require(start == steps, "segments cover %d of %d steps" % (start, steps))
+    return bits, beats
+
+
+def decode_setup(case, steps, region_base, region_length, ring_base, bmu_cfg, vinit, gen=0x5B79):
+    decode, _ = load_program("decode.asm")
+    case.program(decode)
+    case.registers([("XB3", region_base), ("XL3", region_length | 1 << 8), ("XP3", region_base),
+                    ("CNT0", steps - 1), ("TB_CFG", ring_base), ("BMU_CFG", bmu_cfg), ("VINIT", vinit),
+                    ("GEN", gen)])
+
+
+def table_beats(beats, bmu_cfg):
+    machine = mzdsp.Machine(4)
+    machine.bmu_cfg = bmu_cfg
+    tables = []
+    for beat in beats:
+        tables.append(sum((metric >> 4) << (8 * k) for k, metric in enumerate(machine.branch_metrics(beat))))
+    return tables
+
+
+def check_ring(case, ring_base):
+    for bank in (0x200, 0x300):
+        first = ring_base
+        count = min(192, 256 - ring_base)
+        case.check_words(bank + first, count)
+        if count < 192:
+            case.check_words(bank, 192 - count)
+
+
+def decode_run(case, bits, beats, steady_from, reference_from, ring_base, hold=0):
+    steps = len(beats)
+    stream = [(beat, index == steps - 1) for index, beat in enumerate(beats)]
+    result = case.model.run(beats=stream, beat_rate=FULL_RATE)
+    require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
+    output = result["output"]
+    require(len(output) == (steps + 31) // 32, "%s: %d output words" % (case.name, len(output)))
+    reference = pack_bits(bits)
+    first = reference_from
+    require(output[first:] and [data for data, _ in output[first:]] == reference[first:],
+            "%s: model output differs from the source bits from word %d" % (case.name, first))
+    case.beats(stream)
+    case.expect_words(output)
+    case.values(KEY_STREAM, [FULL_RATE, steady_from, hold])
+    case.values(KEY_REFERENCE, [first, len(reference) - first] + reference[first:])
+    case.pause()
+    case.label("after the decode")
+    case.check_registers([0x05], 0xFFFF)
+    case.check_registers([0x02], STATUS_MASK)
+    case.check_registers([0x30, 0x31])
+    case.check_registers(POINTER_REGISTERS)
+    case.label("decision ring")
+    check_ring(case, ring_base)
+    return result
+
+
+def fir_phase(case):
+    fir, _ = load_program("fir.asm")
+    source = random.Random(11)
+    taps, outputs, history = 16, 48, 64
+    samples = [source.getrandbits(32) for _ in range(outputs)] + [0] * (history - outputs)
+    coefficients = [source.randrange(-20000, 20000) & 0xFFFF for _ in range(taps)]
+    case.label("filter")
+    case.block(0x000, samples)
+    case.block(0x200, coefficients)
+    case.program(fir)
+    case.registers([("XB0", 0), ("XL0", history | 1 << 8), ("XP0", 0), ("XM0", taps),
+                    ("YB0", 0), ("YL0", taps | 1 << 8), ("YP0", 0), ("XP1", 0x100), ("XL1", 0),
+                    ("CNT0", outputs), ("CNT1", taps - 2)])
+    result = case.run(20000)
+    case.check_words(0x100, outputs)
+    case.check_registers([0x04])
+    case.check_registers([0x02], STATUS_MASK)
+    return result
+
+
+def workload():
+    case = Case("workload")
+    steps, noisy = 1200, 600
+    bits, beats = decode_stream(steps, [(noisy, 1024, 330.0), (steps - noisy, 1024, 0.0)], 5)
+    case.label("decode setup")
+    decode_setup(case, steps, 0x100, 64, 0x50, 1 << 16, 0x1000)
+    result = decode_run(case, bits, beats, 64, (noisy + 64 + 31) // 32, 0x50)
+    require(result["step_cycles"] <= 8, "workload: model step_cycles %s" % result["step_cycles"])
+    case.pause()
+    fir_phase(case)
+    return case
+
+
+def metric_bound():
+    case = Case("metric_bound")
+    steps = 640
+    bits, beats = decode_stream(steps, [(steps, 2000, 0.0)], 41)
+    case.label("decode setup")
+    decode_setup(case, steps, 0x180, 32, 0xC0, 0, 8197)
+    case.check_registers([0x0A], 0xFFFF)
+    decode_run(case, bits, beats, steps, 0, 0xC0, hold=6000)
+    return case
+
+
+def stream_host():
+    case = Case("stream_host")
+    steps = 640
+    bits, beats = decode_stream(steps, [(320, 1024, 280.0), (320, 1024, 0.0)], 17, gen=(0x5B, 0x79))
+    beats = table_beats(beats, 1 << 16 | 0xFFF8)
+    case.label("decode setup")
+    decode_setup(case, steps, 0x100, 64, 0x00, 1 << 20, 0x1000, gen=0x795B)
+    free = list(range(0x1C0, 0x1D0))
+    case.values(KEY_FREE, free)
+    decode_run(case, bits, beats, 48, (320 + 64 + 31) // 32, 0x00)
+    return case
+
+
+# directed cases
+
+def pattern_x(address):
+    return ((0x1000 + 37 * address) & 0xFFFF) | ((0x7000 - 11 * address) & 0xFFFF) << 16
+
+
+def pattern_y(address):
+    return ((0x2000 + 29 * address) & 0xFFFF) | ((0x6000 - 13 * address) & 0xFFFF) << 16
+
+
+def load_words(case, words):
+    for start, data in runs_of(words):
+        case.block(start, data)
+
+
+def runs_of(words):
+    runs = []
+    for address in sorted(words):
+        if runs and runs[-1][0] + len(runs[-1][1]) == address:
+            runs[-1][1].append(words[address])
+        else:
+            runs.append((address, [words[address]]))
+    return runs
+
+
+def edge_records():
+    dp0 = [(0x7FFF, (0x4000, 1), (0, 0)), (0x7FFF, (0x3FFF, 1), (0, 0)), (0x8000, (0, 0), (0x4000, 1)),
+           (0x8000, (0, 0), (0x4001, 1)), (0, (0x4000, 1), (0, 0)), (0, (0x3FFF, 1), (0, 0)),
+           (0, (0, 0), (0x4000, 1)), (0, (0, 0), (0x4001, 1)), (0, (0x8000, 0x8000), (0, 0)),
+           (0x8000, (0x8000, 0x7FFF), (0, 0)), (0x7FFF, (0x7FFF, 0x7FFF), (0, 0)),
+           (0x0001, (0x4000, 1), (0, 0)), (0xFFFF, (0, 0), (0x4000, 1)), (0x1234, (0x0100, 0x0080), (0x0040, 0x0020))]
+    expected = [0x7FFF, 0x7FFF, 0x8000, 0x8000, 0x0001, 0x0000, 0x0000, 0xFFFF, 0x7FFF, 0x8000, 0x7FFF, 0x0002,
+                0xFFFF, None]
+    dp1 = list(reversed(dp0))
+    x_words, y_words = [], []
+    for low, high in zip(dp0, dp1):
+        x_words += [low[0] | high[0] << 16, low[1][0] | high[1][0] << 16, low[2][0] | high[2][0] << 16]
+        y_words += [0, low[1][1] | high[1][1] << 16, low[2][1] | high[2][1] << 16]
+    return x_words, y_words, expected
+
+
+def filters():
+    case = Case("filters")
+    program, labels = load_program("bench_filters.asm")
+    source = random.Random(3)
+    samples = []
+    for index in range(29):
+        low = source.choice([0x7FFF, 0x8000, 0x4000, 0xC000]) if index % 5 == 0 else source.randrange(0x10000)
+        samples.append(low | source.randrange(0x10000) << 16)
+    coefficients = [0x4000 | 0x7FFF << 16, 0x2000 | 0x8000 << 16, 0x7FFF | 0x0001 << 16, 0xE000 | 0x4000 << 16,
+                    0x1000 | 0xC000 << 16, 0x8000 | 0x7FFF << 16, 0x0800 | 0x2000 << 16, 0xFFFF | 0x0100 << 16]
+    edge_x, edge_y, edge_expected = edge_records()
+    alu = [(0x7FFF, 0x8000, 0x7FFF), (0x8000, 0x7FFF, 0x8000), (0x0001, 0xFFFF, 0x4000), (0x0000, 0x0000, 0x0001),
+           (0xC000, 0x3FFF, 0x8001), (0x1234, 0xEDCB, 0x5555)]
+    alu_words = []
+    for index, record in enumerate(alu):
+        other = alu[-1 - index]
+        alu_words += [record[k] | other[k] << 16 for k in range(3)]
+
+    case.label("filters setup")
+    case.block(0x000, samples)
+    case.block(0x040, edge_x)
+    case.block(0x080, alu_words)
+    case.block(0x200, coefficients)
+    case.block(0x240, edge_y)
+    case.program(program)
+    case.registers([("XP0", 0x000), ("XM0", -7 & 0x1FF), ("XL0", 0), ("XP1", 0x040), ("XL1", 0),
+                    ("XP2", 0x080), ("XL2", 0), ("YB0", 0), ("YL0", 8 | 1 << 8), ("YP0", 0),
+                    ("YP1", 0x100), ("YL1", 0), ("YP2", 0x040), ("YL2", 0)])
+    case.label("filters")
+    case.run(20000)
+    outputs = 12 + 9 + 14 + 6 * 19
+    require(case.model.agu[1].pointer[1] == 0x100 + outputs, "filters: %d outputs" % outputs)
+    edges = [case.model.ymem[1][12 + 9 + index] & 0xFFFF for index in range(14)]
+    for index, (seen, expected) in enumerate(zip(edges, edge_expected)):
+        if expected is not None:
+            require(seen == expected, "filters: edge %d gives %04x, not %04x" % (index, seen, expected))
+    saturated = sum(1 for word in case.model.ymem[1][:outputs] for half in (word & 0xFFFF, word >> 16)
+                    if half in (0x7FFF, 0x8000))
+    require(saturated >= 20, "filters: only %d saturated results" % saturated)
+    case.check_words(0x300, outputs)
+    case.check_registers([0x04])
+    case.check_registers([0x02], STATUS_MASK)
+    case.check_registers(POINTER_REGISTERS)
+    return case
+
+
+ADDRESSING_PHASES = [
+    [("XP0", 0x1FD), ("XL0", 0), ("XB1", 0x010), ("XL1", 5 | 1 << 8), ("XP1", 0x013), ("XM1", 3),
+     ("XB2", 0x1F0), ("XL2", 32 | 1 << 8), ("XP2", 0x1F2), ("XM2", -5 & 0x1FF),
+     ("YP0", 0x100), ("YL0", 0), ("YB1", 0x000), ("YL1", 0 | 1 << 8), ("YP1", 0x0FE),
+     ("YB2", 0x000), ("YL2", 0 | 2 << 8), ("YP2", 0x000), ("YM2", 0x080),
+     ("YB3", 0x031), ("YL3", 2 | 2 << 8), ("YP3", 0x031), ("YM3", 1)],
+    [("XB0", 0x100), ("XL0", 0 | 1 << 8), ("XP0", 0x1FD), ("XB1", 0x010), ("XL1", 6 | 1 << 8), ("XP1", 0x012),
+     ("XM1", 6), ("XB2", 0x100), ("XL2", 0 | 2 << 8), ("XP2", 0x100), ("XM2", 0x080),
+     ("YP0", 0x100), ("YB1", 0x050), ("YL1", 1 | 1 << 8), ("YP1", 0x050),
+     ("YB2", 0x060), ("YL2", 2 | 2 << 8), ("YP2", 0x060), ("YM2", 1),
+     ("YB3", 0x0F0), ("YL3", 16 | 1 << 8), ("YP3", 0x0FF), ("YM3", -16 & 0x1FF)],
+    [("XB0", 0), ("XL0", 0), ("XP0", 0x1FD), ("XB1", 0x010), ("XL1", 8 | 2 << 8), ("XP1", 0x012), ("XM1", 4),
+     ("XB2", 0x020), ("XL2", 16 | 2 << 8), ("XP2", 0x020), ("XM2", -8 & 0x1FF),
+     ("YP0", 0x100), ("YB1", 0x044), ("YL1", 4 | 2 << 8), ("YP1", 0x044), ("YM1", 2),
+     ("YB2", 0x070), ("YL2", 3 | 1 << 8), ("YP2", 0x072), ("YM2", -3 & 0x1FF),
+     ("YB3", 0x0E0), ("YL3", 0), ("YP3", 0x0E0), ("YM3", 0x1F0)],
+]
+
+
+def addressing():
+    case = Case("addressing")
+    program, _ = load_program("bench_addressing.asm")
+    contents = {}
+    for address in range(0x200):
+        contents[address] = pattern_x(address)
+    for address in range(0x100):
+        contents[0x200 + address] = pattern_y(address)
+    contents[0x1FD] = 0x40004000
+    contents[0x1FC] = (contents[0x1FC] & 0xFFFF0000) | 0x0012
+    needed = set()
+    memories = sorted(contents.items())
+    for phase in ADDRESSING_PHASES:
+        needed |= words_read(program, phase, memories)
+    needed |= set(range(0x010, 0x020))
+    case.label("addressing setup")
+    load_words(case, {address: contents[address] for address in needed})
+    case.program(program)
+    for number, phase in enumerate(ADDRESSING_PHASES):
+        case.label("addressing phase %d" % (number + 1))
+        case.registers(phase)
+        case.run(20000)
+        count = case.model.agu[1].pointer[0] - 0x100
+        require(count == 101, "addressing: phase %d stored %d words" % (number, count))
+        require(all(case.model.ymem[1][:count]), "addressing: phase %d copied an unloaded word" % number)
+        case.check_words(0x300, count)
+        case.check_words(0x010, 0x10)
+        case.check_registers([0x04])
+        case.check_registers(POINTER_REGISTERS)
+    return case
+
+
+def loops():
+    case = Case("loops")
+    program, _ = load_program("bench_loops.asm")
+    case.label("loops setup")
+    case.block(0x020, [0x00010001])
+    case.program(program)
+    case.registers([("XP0", 0x020), ("XL0", 0), ("YP0", 0x100), ("YL0", 0), ("CNT0", 3), ("CNT1", 300),
+                    ("HFLAG", 1)])
+    case.label("loops")
+    case.run(20000)
+    stored = case.model.agu[1].pointer[0] - 0x100
+    require(stored == 3 * 2 * 3 + 3 * 2 + 3 + 1 + 2, "loops: %d trace words" % stored)
+    case.check_words(0x300, stored)
+    case.check_registers([0x04, 0x0C, 0x0D, 0x03])
+    case.check_registers([0x02], STATUS_MASK)
+    case.check_registers(POINTER_REGISTERS)
+
+    case.label("abort of a long loop at START_PC 0x80")
+    spin, _ = load_program("bench_abort.asm")
+    case.program(spin)
+    case.registers([("START_PC", 0x80), ("CNT2", 60000)])
+    case.emit(OP_START, 0)
+    case.write([(REG + 0x00, 2)])
+    case.emit(OP_WAIT, 200)
+    case.check([(REG + 0x02, 0x0C, 0x0D)])
+
+    case.label("loops again after the abort")
+    case.registers([("START_PC", 0)])
+    case.run(20000)
+    case.check_words(0x300 + stored, stored)
+    case.check_registers([0x04])
+    case.check_registers([0x02], STATUS_MASK)
+    return case
+
+
+def busy_fir_setup(case, outputs):
+    program, _ = load_program("bench_busy_fir.asm")
+    source = random.Random(9)
+    samples = [source.getrandbits(32) for _ in range(outputs + 8)]
+    coefficients = [source.randrange(-12000, 12000) & 0xFFFF | (source.randrange(-12000, 12000) & 0xFFFF) << 16
+                    for _ in range(8)]
+    case.block(0x000, samples)
+    case.block(0x0F0, [0x0BAD0F0F])
+    case.block(0x200, coefficients)
+    case.program(program)
+    case.registers([("XP0", 0x000), ("XM0", -7 & 0x1FF), ("XL0", 0), ("XP2", 0x0F0), ("XL2", 0),
+                    ("YB0", 0), ("YL0", 8 | 1 << 8), ("YP0", 0), ("YP1", 0x100), ("YL1", 0), ("CNT0", outputs)])
+    return samples, coefficients
+
+
+def host_busy():
+    case = Case("host_busy")
+    outputs = 120
+    case.label("filter setup")
+    samples, coefficients = busy_fir_setup(case, outputs)
+    busy = []
+    for address in (0x003, 0x050, 0x0F0, 0x07F, 0x011, 0x06A):
+        busy += [address, case.model.host_read(address)]
+    for address in (0x203, 0x206):
+        busy += [address, case.model.host_read(address)]
+    result = case.model.run()
+    require(not result["errors"], "host_busy: model reports %s" % result["errors"][:3])
+    case.values(KEY_BUSY, busy)
+    case.values(KEY_CYCLES, [result["cycles"]])
+    case.pause()
+    case.label("filter results")
+    case.check_words(0x300, outputs)
+    case.check_registers([0x02], STATUS_MASK)
+    case.check_registers(POINTER_REGISTERS)
+    return case
+
+
+def loop_rewrite():
+    case = Case("loop_rewrite")
+    program, labels = load_program("bench_loop_rewrite.asm")
+    iterations = 120
+    replacement = program[labels["replacement"]]
+    target = labels["target"]
+    case.label("rewrite setup")
+    case.block(0x010, [0x00000001, 0x00000100])
+    case.program(program)
+    case.registers([("XP0", 0x010), ("XL0", 0), ("XP1", 0x011), ("XL1", 0), ("YP0", 0x100), ("YL0", 0),
+                    ("CNT1", iterations)])
+    case.values(KEY_REWRITE, [iterations, 1, -256 & 0xFFFFFFFF, 0x300, 0x400 + 2 * target,
+                              replacement & 0xFFFFFFFF, replacement >> 32, 1, 4])
+    case.pause()
+    case.label("rewritten word")
+    case.check([(0x400 + 2 * target, replacement & 0xFFFFFFFF, 0xFFFFFFFF),
+                (0x401 + 2 * target, replacement >> 32, 0xFFFFFFFF),
+                (REG + 0x02, 0, 0x1)])
+    return case
+
+
+def reset_busy_setup(case, spin):
+    program, _ = load_program("bench_reset_busy.asm")
+    case.block(0x080, [0xB0B00080])
+    case.block(0x3C0, [0x5EED03C0])
+    case.program(program)
+    case.registers([("XB0", 0), ("XL0", 0 | 1 << 8), ("XP0", 0), ("XB3", 0x100), ("XL3", 0 | 1 << 8),
+                    ("XP3", 0x100), ("CNT0", spin)])
+    case.values(KEY_BUSY, [0x080, 0xB0B00080])
+    case.values(KEY_FREE, [0x3C0, 0x5EED03C0])
+
+
+def reset_core():
+    case = Case("reset_core")
+    case.label("busy program setup")
+    reset_busy_setup(case, 0xFFFF)
+    case.pause()
+    case.model = mzdsp.Machine(4)
+    for address, data in ((0x080, 0xB0B00080), (0x3C0, 0xC0FFEE11)):
+        case.model.host_write(address, data)
+    program, _ = load_program("bench_reset_busy.asm")
+    case.model.load_program(asm.program_words(program))
+    case.label("program kept through rst_n")
+    case.registers([("XB0", 0), ("XL0", 0 | 1 << 8), ("XP0", 0), ("CNT0", 40)])
+    case.run(5000, output=True)
+    case.check_registers([0x04])
+    case.check_registers([0x02], STATUS_MASK)
+    case.check_words(0x080, 1)
+    return case
+
+
+def reset_host():
+    case = Case("reset_host")
+    case.label("busy program setup")
+    reset_busy_setup(case, 3000)
+    case.expect_words([(0, True)])
+    case.pause()
+    case.label("after the program")
+    case.check([(REG + 0x02, 0, 0x1), (REG + 0x31, 1 << 16, 0xFFFF000F)])
+    return case
+
+
+def short_program(case):
+    program, _ = load_program("bench_short.asm")
+    source = random.Random(23)
+    samples = [source.getrandbits(32) for _ in range(8)]
+    coefficients = [source.getrandbits(32) for _ in range(4)]
+    case.block(0x000, samples)
+    case.block(0x200, coefficients)
+    case.program(program)
+    case.registers([("XP0", 0), ("XM0", -3 & 0x1FF), ("XL0", 0), ("YB0", 0), ("YL0", 4 | 1 << 8), ("YP0", 0),
+                    ("YP1", 0x100), ("YL1", 0)])
+    case.run(5000)
+    case.check_words(0x300, 4)
+    case.check_registers([0x04])
+    case.check_registers([0x02], STATUS_MASK)
+
+
+def reset_min():
+    case = Case("reset_min")
+    case.label("sweep setup")
+    case.block(0x1F0, [0x13579BDF])
+    case.values(KEY_FREE, [0x1F0, 0x13579BDF])
+    case.pause()
+    case.model = mzdsp.Machine(4)
+    case.label("program in test_mode")
+    short_program(case)
+    return case
+
+
+def reset_random():
+    case = Case("reset_random")
+    case.label("first access")
+    case.write([(0x2A5, 0x2468ACE0)])
+    case.check_words(0x2A5, 1)
+    case.check_registers([0x01, 0x0A, 0x09], 0xFFFF)
+    case.label("short program")
+    short_program(case)
+    return case
+
+
+def main():
+    os.makedirs(OUTPUT, exist_ok=True)
+    builders = [workload, filters, addressing, loops, host_busy, stream_host, loop_rewrite, metric_bound,
+                reset_core, reset_host, reset_min, reset_random]
+    for builder in builders:
+        case = builder()
+        size = case.save()
+        print("%-13s %6d words" % (case.name, size))
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except GenerationError as error:
+        print("error: %s" % error, file=sys.stderr)
+        sys.exit(1)
