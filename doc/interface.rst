@@ -140,7 +140,9 @@ Host port
 An access is a four-phase handshake. The host raises ``host_req`` with ``host_we``, ``host_addr`` and
 ``host_wdata`` stable. The block raises ``host_ack`` when the access is done, with ``host_rdata`` valid
 for a read. The host then drops ``host_req``, the block drops ``host_ack``, and the host may raise
-``host_req`` again once ``host_ack`` is low.
+``host_req`` again once ``host_ack`` is low. Every host input is sampled on the rising edge of
+``hclk``, so ``host_req`` must be low at one rising edge at least between two accesses, and also
+after an access that a reset dropped.
 
 The host side copies the fields into registers without reset when it takes the request, and passes
 the request into ``clk`` through a two-flop synchronizer. The core side copies the fields on the first

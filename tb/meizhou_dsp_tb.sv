@@ -230,6 +230,7 @@ module meizhou_dsp_tb;
       end
     end
     host_req = 1'b0;
+    host_next_edge();
     waited = 0;
     while (host_ack !== 1'b0 && waited < limit) begin
       host_next_edge();
@@ -1007,14 +1008,15 @@ module meizhou_dsp_tb;
 
   // host reset in mid-write
   task automatic run_reset_host();
+    int attempt;
     logic [31:0] seen;
     logic [31:0] status_word;
     int status;
     real grant_ns;
     load_case("reset_host");
     play();
-    host_write(REG_START_PC, 32'h3c);
     start_program();
+    host_write(REG_START_PC, 32'h3c);
     wait_cycles(30);
 
     step_label = "write to a busy bank cancelled by hrst_n";
@@ -1040,25 +1042,33 @@ module meizhou_dsp_tb;
     // the reset falls one hclk cycle before the acknowledge would be seen, so the core has granted the write
     step_label = "granted write completes through hrst_n";
     host_write(value(KEY_FREE, 0), 32'h0dd0beef);
-    grant_ns = host_latency_ns - DRIVE_DELAY_NS - 15.0;
-    $display("INFO a write of the free bank is acknowledged %0.1f ns after host_req, hrst_n falls at %0.1f ns",
-             host_latency_ns, grant_ns);
-    fork
-      begin
-        host_transfer(1'b1, value(KEY_FREE, 0), 32'h600dcafe, HOST_LIMIT, seen, status);
-        expect_true("granted write cut by hrst_n reports the reset", status == HOST_RESET);
-      end
-      begin
-        wait (host_req === 1'b1);
-        #(grant_ns);
-        reset_host_side(HOST_RESET_MIN_NS + 7.3);
-      end
-    join
-    host_align();
+    // the latency moves by one hclk cycle with the clock phase, so a reset that came after the
+    // acknowledge is repeated one hclk cycle earlier
+    status = HOST_DONE;
+    attempt = 0;
+    while (status != HOST_RESET && attempt < 3) begin
+      grant_ns = host_latency_ns - DRIVE_DELAY_NS - 15.0 - 20.0 * attempt;
+      $display("INFO a write of the free bank is acknowledged %0.1f ns after host_req, hrst_n falls at %0.1f ns",
+               host_latency_ns, grant_ns);
+      fork
+        begin
+          host_transfer(1'b1, value(KEY_FREE, 0), 32'h600dcaf0 + attempt, HOST_LIMIT, seen, status);
+        end
+        begin
+          wait (host_req === 1'b1);
+          #(grant_ns);
+          reset_host_side(HOST_RESET_MIN_NS + 7.3);
+        end
+      join
+      host_align();
+      attempt++;
+    end
+    expect_true("granted write cut by hrst_n reports the reset", status == HOST_RESET);
+    attempt--;
     host_transfer(1'b1, REG_HFLAG, 32'h1, HOST_LIMIT, seen, status);
     expect_true("write in the first hclk cycle after hrst_n completes", status == HOST_DONE);
     host_check(REG_HFLAG, 32'h1, 32'h1, "HFLAG written in the first cycle after hrst_n");
-    host_check(value(KEY_FREE, 0), 32'h600dcafe, 32'hffffffff, "granted write after hrst_n");
+    host_check(value(KEY_FREE, 0), 32'h600dcaf0 + attempt, 32'hffffffff, "granted write after hrst_n");
 
     step_label = "program after hrst_n";
     wait_halted(200000, status_word);
