@@ -101,8 +101,10 @@ The only stall is the freeze. A one-bit register in ``u_seq`` holds every core r
 for one cycle: the pipeline registers, AGU pointers, accumulators, product and store registers,
 accumulator flags, the metric file, the step and cycle counters of the decoder, the decision
 registers and the loop stack. A frozen cycle makes no core memory access. Each SRAM wrapper keeps
-a core holding register that captures the macro output in the cycle after a core read was
-sampled, frozen or not, so a read in flight is never lost.
+two core holding registers that it fills in turn, one for the word in T and one for the word in
+M2, and it captures the macro output in the cycle after a core read was sampled, frozen or not.
+One register is not enough: when the word in T is frozen, the read in flight behind it would
+overwrite its data. So a freeze never loses a read and never changes the spacing of words.
 
 The freeze is set for the next cycle by a slip request (exactly one cycle, from the stream writer or
 the host) or by a WAIT word whose condition is false when it is decoded in F3. A WAIT keeps the core
@@ -421,8 +423,8 @@ Memories
 Every bank has one port. In each cycle the core (an M1 read or an S write of a word that is not
 frozen) goes first, then the stream writer on the region bank, then the traceback unit on both Y
 banks together, then the host. In a slip that the host forced, the host goes first on its bank.
-The fetch unit is the core user of the program SRAM. Each 32-bit wrapper has a core holding
-register and an auxiliary register for traceback and host reads. The SRAM pins are
+The fetch unit is the core user of the program SRAM. Each 32-bit wrapper has two core holding
+registers and an auxiliary register for traceback and host reads. The SRAM pins are
 A_MEN = access and ``core_mem_en``, A_BM all ones, A_DLY = 1 and every A_BIST pin 0.
 
 .. list-table:: Memory map (host word addresses, 11 bits)
