@@ -69,9 +69,13 @@ module pmf_file #(
     logic [NBANK*ENTRY_BITS-1:0] selects;
     logic [5:0] location;
     selects = '0;
-    for (int port = 0; port < NBANK; port++) begin
-      location = port_location(port, rotation, cycle);
-      selects[bank_of(location)*ENTRY_BITS +: ENTRY_BITS] = location[5:BANK_BITS];
+    for (int bank = 0; bank < NBANK; bank++) begin
+      for (int port = 0; port < NBANK; port++) begin
+        location = port_location(port, rotation, cycle);
+        if (bank_of(location) == BANK_BITS'(bank)) begin
+          selects[bank*ENTRY_BITS +: ENTRY_BITS] = location[5:BANK_BITS];
+        end
+      end
     end
     return selects;
   endfunction
@@ -89,8 +93,12 @@ module pmf_file #(
                                                                input logic [CYCLE_BITS-1:0] cycle);
     logic [NBANK*BANK_BITS-1:0] selects;
     selects = '0;
-    for (int port = 0; port < NBANK; port++) begin
-      selects[bank_of(port_location(port, rotation, cycle))*BANK_BITS +: BANK_BITS] = BANK_BITS'(port);
+    for (int bank = 0; bank < NBANK; bank++) begin
+      for (int port = 0; port < NBANK; port++) begin
+        if (bank_of(port_location(port, rotation, cycle)) == BANK_BITS'(bank)) begin
+          selects[bank*BANK_BITS +: BANK_BITS] = BANK_BITS'(port);
+        end
+      end
     end
     return selects;
   endfunction
