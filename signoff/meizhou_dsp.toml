@@ -58,3 +58,13 @@ name = "m_axis_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.3]
+
+[[coverage.exclude]]
+module = "hif_core"
+text = ["default: begin"]
+reason = "the access sequence register takes only the six named states from reset, so no input reaches its default arm"
+
+[[coverage.exclude]]
+module = "hif_host"
+text = ["default: begin"]
+reason = "the handshake register takes only the five named states from reset, so no input reaches its default arm"

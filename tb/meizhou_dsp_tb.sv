@@ -30,6 +30,7 @@ module meizhou_dsp_tb;
   localparam logic [7:0] OP_LABEL = 8'h0a;
   localparam logic [7:0] OP_START = 8'h0b;
   localparam logic [7:0] OP_WAIT = 8'h0c;
+  localparam logic [7:0] OP_HOLD = 8'h0d;
 
   // value keys
   localparam int KEY_CYCLES = 1;
@@ -196,6 +197,7 @@ module meizhou_dsp_tb;
 
   realtime host_req_ns = 0.0;
   real host_latency_ns = 0.0;
+  int host_hold_edges = 0;
 
   task automatic host_transfer(input bit write, input logic [10:0] address, input logic [31:0] data,
                                input int limit, output logic [31:0] read_data, output int status);
@@ -229,6 +231,16 @@ module meizhou_dsp_tb;
         host_latency_ns = $realtime - host_req_ns;
       end
     end
+
+    // the host may keep host_req high after the acknowledge, and the block must wait for it
+    if (status == HOST_DONE)
+      repeat (host_hold_edges) begin
+        host_next_edge();
+        checks++;
+        if (host_ack !== 1'b1 || (!write && host_rdata !== read_data))
+          fail($sformatf("host_ack %b, host_rdata %08h while host_req is held after the acknowledge of %03h (read %08h)",
+                         host_ack, host_rdata, address, read_data));
+      end
     host_req = 1'b0;
     host_next_edge();
     waited = 0;
@@ -600,6 +612,7 @@ module meizhou_dsp_tb;
         end
         OP_START: host_write(REG_CTRL, 32'h1);
         OP_WAIT: wait_halted(count, status_word);
+        OP_HOLD: host_hold_edges = count;
         OP_BEATS:
           for (int index = 0; index < count; index++) begin
             data = next_word();
@@ -791,14 +804,10 @@ module meizhou_dsp_tb;
       play();
   endtask
 
-  task automatic run_host_busy();
+  task automatic reads_while_running(output int reads);
     logic [31:0] seen;
     logic [31:0] status_word;
-    logic [31:0] cycles;
-    int reads;
     int pairs;
-    load_case("host_busy");
-    play();
     pairs = value_count[KEY_BUSY] / 2;
     start_program();
     reads = 0;
@@ -812,6 +821,14 @@ module meizhou_dsp_tb;
       end
       host_read(REG_STATUS, status_word);
     end
+  endtask
+
+  task automatic run_host_busy();
+    logic [31:0] cycles;
+    int reads;
+    load_case("host_busy");
+    play();
+    reads_while_running(reads);
     host_read(REG_CYCLES, cycles);
     $display("INFO %0d busy-bank reads, CYCLES %0d, model %0d without slips", reads, cycles,
              value(KEY_CYCLES, 0));
@@ -819,6 +836,14 @@ module meizhou_dsp_tb;
     if (cycles <= value(KEY_CYCLES, 0) || cycles > value(KEY_CYCLES, 0) + reads)
       fail($sformatf("CYCLES %0d outside %0d+1 .. %0d+%0d (one slip at most per busy read)", cycles,
                      value(KEY_CYCLES, 0), value(KEY_CYCLES, 0), reads));
+    play();
+
+    // the case file checks CYCLES against the model, which a single slip would exceed
+    step_label = "program reads while a loop replays";
+    play();
+    reads_while_running(reads);
+    $display("INFO %0d program memory reads while the loop replayed", reads);
+    expect_true("program memory reads during the replay", reads > 8);
     play();
   endtask
 
@@ -1087,6 +1112,7 @@ module meizhou_dsp_tb;
     real span;
     real offset;
     int status;
+    real grant_ns;
     int points;
     int completed;
     int dropped;
@@ -1196,6 +1222,25 @@ module meizhou_dsp_tb;
     hrst_n = 1'b1;
     host_check(word_address, word_value, 32'hffffffff, "word after the reset in test_mode");
     host_check(REG_START_PC, 32'h0, 32'hff, "START_PC after the reset in test_mode");
+
+    // with the synchronizers bypassed the core side sees hrst_n while its request is still high
+    step_label = "granted write cut by hrst_n in test_mode";
+    new_value = word_value ^ 32'h00ff00ff;
+    host_write(word_address, new_value);
+    grant_ns = host_latency_ns - DRIVE_DELAY_NS - 25.0;
+    new_value = word_value ^ 32'hff00ff00;
+    fork
+      host_transfer(1'b1, word_address, new_value, HOST_LIMIT, seen, status);
+      begin
+        wait (host_req === 1'b1);
+        #(grant_ns);
+        reset_host_side(HOST_RESET_MIN_NS);
+      end
+    join
+    expect_true("granted write cut by hrst_n in test_mode reports the reset", status == HOST_RESET);
+    host_align();
+    host_check(word_address, new_value, 32'hffffffff, "granted write after hrst_n in test_mode");
+    word_value = new_value;
     play();
     rst_n = 1'b0;
     hrst_n = 1'b0;

@@ -25,6 +25,7 @@ OP_BREAK = 0x09
 OP_LABEL = 0x0A
 OP_START = 0x0B
 OP_WAIT = 0x0C
+OP_HOLD = 0x0D
 
 KEY_CYCLES = 1
 KEY_REFERENCE = 2
@@ -231,6 +232,10 @@ def decode_run(case, bits, beats, steady_from, reference_from, ring_base, hold=0
     case.check_registers(POINTER_REGISTERS)
     case.label("decision ring")
     check_ring(case, ring_base)
+    case.label("word at the writer's pointer")
+    address = case.model.write_pointer
+    case.write([(address, 0xA5C30000 | address)])
+    case.check_words(address, 1)
     return result
 
 
@@ -461,7 +466,34 @@ def loops():
     case.check_words(0x300 + stored, stored)
     case.check_registers([0x04])
     case.check_registers([0x02], STATUS_MASK)
+    freeze_phase(case)
     return case
+
+
+def freeze_phase(case):
+    program, _ = load_program("bench_freeze.asm")
+    source = random.Random(29)
+    case.label("freeze setup")
+    for address in (0x0A0, 0x1A0, 0x2A0, 0x3A0):
+        case.block(address, [source.randrange(0x1000, 0x7000) | source.randrange(0x1000, 0x7000) << 16
+                             for _ in range(3)])
+    case.block(0x0BF, [0x00000001])
+    case.block(0x2BF, [0x00000000])
+    case.program(program)
+    case.registers([("XP0", 0x0A0), ("XL0", 0), ("XP1", 0x1A0), ("XL1", 0), ("XP2", 0x0BF), ("XL2", 0),
+                    ("YP0", 0x0A0), ("YL0", 0), ("YP1", 0x1A0), ("YL1", 0), ("YP2", 0x1C0), ("YL2", 0),
+                    ("YP3", 0x0BF), ("YL3", 0), ("XM3", 0x123), ("CNT2", 0), ("CNT3", 0), ("YM3", 0),
+                    ("HFLAG", 0)])
+    case.label("region emptied by writes of XB3 and XL3")
+    case.registers([("XP3", 0x05A), ("XB3", 0x050), ("XL3", 16 | 1 << 8)])
+    case.check_registers([0x30])
+    case.check_registers([0x13, 0x17, 0x1B, 0x1F])
+    case.label("frozen cycles and annulled moves")
+    case.run(20000)
+    case.check_words(0x3C0, 4)
+    case.check_registers([0x03, 0x04, 0x0E, 0x0F, 0x27])
+    case.check_registers([0x02], STATUS_MASK)
+    case.check_registers(POINTER_REGISTERS)
 
 
 def busy_fir_setup(case, outputs):
@@ -498,6 +530,28 @@ def host_busy():
     case.check_words(0x300, outputs)
     case.check_registers([0x02], STATUS_MASK)
     case.check_registers(POINTER_REGISTERS)
+    case.pause()
+
+    # a replayed loop leaves the program memory free, so host reads force no slip
+    program, labels = load_program("bench_replay.asm")
+    start = labels["start"]
+    case.label("replay setup")
+    case.block(0x0C0, [0x00010001])
+    case.program(program)
+    case.registers([("XP0", 0x0C0), ("XL0", 0), ("YP0", 0x1E0), ("YL0", 0), ("CNT0", 700),
+                    ("START_PC", start)])
+    reads = []
+    for address in (0x400 + 2 * start, 0x403 + 2 * start, 0x405 + 2 * start, 0x410, 0x401):
+        reads += [address, case.model.host_read(address)]
+    result = case.model.run()
+    require(not result["errors"], "host_busy: model reports %s" % result["errors"][:3])
+    case.values(KEY_BUSY, reads)
+    case.values(KEY_CYCLES, [result["cycles"]])
+    case.pause()
+    case.label("replay results")
+    case.check_words(0x3E0, 1)
+    case.check_registers([0x04])
+    case.check_registers([0x02], STATUS_MASK)
     return case
 
 
@@ -597,6 +651,15 @@ def reset_random():
     case.write([(0x2A5, 0x2468ACE0)])
     case.check_words(0x2A5, 1)
     case.check_registers([0x01, 0x0A, 0x09], 0xFFFF)
+    case.label("reserved addresses")
+    case.write([(0x640, 0x12345678), (0x7FF, 0x9ABCDEF0), (0x63F, 0x55AA55AA)])
+    case.check((address, 0, 0xFFFFFFFF) for address in (0x640, 0x6A5, 0x7FF, 0x632, 0x63F))
+    case.label("host_req held after host_ack")
+    case.emit(OP_HOLD, 3)
+    case.write([(REG + 0x03, 1)])
+    case.check([(0x2A5, 0x2468ACE0, 0xFFFFFFFF), (REG + 0x03, 1, 0xFFFFFFFF), (0x700, 0, 0xFFFFFFFF)])
+    case.emit(OP_HOLD, 0)
+    case.write([(REG + 0x03, 0)])
     case.label("short program")
     short_program(case)
     return case
