@@ -119,3 +119,30 @@ accesses are done in the cycle the core side takes them. No check of this was wr
 the specification gives the latency only approximately. The mutant figures were measured with
 ``pmf_file`` kept out of the draw, and the mutant check of the project configuration still stops
 at its first step.
+
+Project configuration after the select rewrite
+----------------------------------------------
+
+The two select functions of ``pmf_file`` were then rewritten so that every part-select has a
+constant index (each bank scans the ports), and the bench passed unchanged. With the project's own
+configuration, and no module kept out of the draw, the sign-off run of coverage and mutants gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Lines covered
+     - 99.80 %
+   * - Branches covered
+     - 99.78 %
+   * - Mutants caught, all modules
+     - 28 of 30 (93.3 %)
+   * - Mutants caught, control logic
+     - 20 of 20
+
+The two survivors are the ``hif_host`` state compare in ``take_ack`` (the read data are loaded
+again from a register that still holds them) and the inverted ``test_mode`` select of
+``core_mem_en`` (outside test mode the SRAM enable then falls with the raw ``rst_n``, two cycles
+early, which the SRAM model and the ports cannot tell from a slightly earlier reset). Both are
+listed here as weaknesses of the bench: neither is caught.
