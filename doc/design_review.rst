@@ -128,3 +128,31 @@ first version of the design, and rows R2-1 to R2-6 in the revised pipeline and i
      - ``rst_n`` is synchronized on both edges, the SRAM enable is withdrawn one cycle before the other
        registers reset, and the port handshakes are gated by the raw ``rst_n``.
      - bench runs reset_core, reset_random and reset_min
+   * - R3-1
+     - With one core holding register per wrapper, a freeze while a word sits in T let the read in
+       flight behind it overwrite that word's data (an accumulate under three host slips gave
+       0x4E87 for 0x4E84).
+     - high
+     - Two holding registers filled in turn, one for the word in T and one for the word in M2.
+     - bench runs host_busy and loops (one-cycle WAIT freeze with a read in M2)
+   * - R3-2
+     - In the cycles between ``rst_n`` falling and the synchronized core reset, the input FIFO
+       pushed on ``s_axis_tvalid`` alone and the output FIFO popped on ``m_axis_tready`` alone, so a
+       beat or a word could move while the port showed no handshake.
+     - medium
+     - Push and pop use the gated ``tready`` and ``tvalid``, and ``m_axis_tlast`` is gated by
+       ``m_axis_tvalid``.
+     - bench run reset_core; four-state reset simulation (``make reset-sim``)
+   * - R3-3
+     - After an access dropped by a reset, a host that raised ``host_req`` again within the same
+       ``hclk`` cycle was never seen to release it, and the port stayed busy.
+     - medium
+     - The interface requires ``host_req`` low at one rising edge of ``hclk`` between accesses.
+     - bench run reset_min
+   * - R3-4
+     - WAIT INRDY sees the stored-step count a few words late, so under output back-pressure one
+       more step can be stored into a full decision ring.
+     - low
+     - None in the design. The overwritten step is the oldest of the window being traced, whose
+       decision is read but decides no output bit, so no decoded bit changes.
+     - model back-pressure case; bench run metric_bound (output held until the input stalls)
