@@ -270,7 +270,7 @@ module agu_unit #(
 
   logic       read_m2;
   logic       read_t;
-  logic       write_valid [LATER_STAGES + 1];
+  logic [LATER_STAGES:0] write_valid;
   logic [8:0] address_later [LATER_STAGES];
   logic       address_clk;
 
@@ -298,17 +298,14 @@ module agu_unit #(
   // stages m2, t, e1, e2, w and s
   always_ff @(posedge address_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      write_valid[0] <= 1'b0;
+      write_valid <= '0;
       for (int s = 0; s < LATER_STAGES; s++) begin
-        write_valid[s + 1] <= 1'b0;
         address_later[s] <= '0;
       end
     end else begin
-      write_valid[0] <= access == AGU_WRITE;
-      write_valid[1] <= write_valid[0];
+      write_valid <= {write_valid[LATER_STAGES-1:0], access == AGU_WRITE};
       address_later[0] <= addr_m1;
       for (int s = 1; s < LATER_STAGES; s++) begin
-        write_valid[s + 1] <= write_valid[s];
         address_later[s] <= address_later[s - 1];
       end
     end

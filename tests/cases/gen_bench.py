@@ -541,7 +541,7 @@ def host_busy():
     case.registers([("XP0", 0x0C0), ("XL0", 0), ("YP0", 0x1E0), ("YL0", 0), ("CNT0", 700),
                     ("START_PC", start)])
     reads = []
-    for address in (0x400 + 2 * start, 0x403 + 2 * start, 0x405 + 2 * start, 0x410, 0x401):
+    for address in (0x400 + 2 * start, 0x403 + 2 * start, 0x405 + 2 * start, 0x404 + 2 * start, 0x401):
         reads += [address, case.model.host_read(address)]
     result = case.model.run()
     require(not result["errors"], "host_busy: model reports %s" % result["errors"][:3])
