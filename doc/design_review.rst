@@ -136,13 +136,15 @@ first version of the design, and rows R2-1 to R2-6 in the revised pipeline and i
      - Two holding registers filled in turn, one for the word in T and one for the word in M2.
      - bench runs host_busy and loops (one-cycle WAIT freeze with a read in M2)
    * - R3-2
-     - In the cycles between ``rst_n`` falling and the synchronized core reset, the input FIFO
-       pushed on ``s_axis_tvalid`` alone and the output FIFO popped on ``m_axis_tready`` alone, so a
-       beat or a word could move while the port showed no handshake.
-     - medium
-     - Push and pop use the gated ``tready`` and ``tvalid``, and ``m_axis_tlast`` is gated by
-       ``m_axis_tvalid``.
-     - bench run reset_core; four-state reset simulation (``make reset-sim``)
+     - In the two or three ``clk`` cycles between ``rst_n`` falling and the synchronized core reset,
+       the input FIFO can still push on ``s_axis_tvalid`` and the output FIFO pop on
+       ``m_axis_tready`` while the port shows no handshake, and ``m_axis_tlast`` was unknown after
+       reset.
+     - low
+     - The pushes and pops stay as they are, because the core reset that must follow clears both
+       FIFOs, and gating them with the raw ``rst_n`` would feed an unsynchronized input into
+       ``clk`` registers. ``m_axis_tlast`` is gated by ``m_axis_tvalid``.
+     - bench run reset_core; four-state reset simulation (``make reset-sim``); crossings check
    * - R3-3
      - After an access dropped by a reset, a host that raised ``host_req`` again within the same
        ``hclk`` cycle was never seen to release it, and the port stayed busy.

@@ -67,7 +67,7 @@ module sin_stream (
   logic        fend_hit;
 
   // input fifo
-  assign fifo_push = s_axis_tvalid && s_axis_tready;
+  assign fifo_push = s_axis_tvalid && !fifo_full;
   assign s_axis_tready = !fifo_full && rst_n && core_rst_n;
 
   mzd_fifo #(

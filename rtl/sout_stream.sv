@@ -51,7 +51,7 @@ module sout_stream (
   assign m_axis_tvalid = !fifo_empty && rst_n && core_rst_n;
   assign m_axis_tlast = fifo_head[32] && m_axis_tvalid;
   assign m_axis_tdata = fifo_head[31:0];
-  assign fifo_pop = m_axis_tvalid && m_axis_tready;
+  assign fifo_pop = !fifo_empty && m_axis_tready;
 
   // the traceback unit checks ow_room before it sends
   assert property (@(posedge clk) disable iff (!core_rst_n) !(ow_valid && fifo_full));

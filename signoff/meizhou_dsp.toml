@@ -68,3 +68,31 @@ reason = "the access sequence register takes only the six named states from rese
 module = "hif_host"
 text = ["default: begin"]
 reason = "the handshake register takes only the five named states from reset, so no input reaches its default arm"
+
+# crossings between clk, hclk and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset: both edges pass a three-flop chain into clk, and a two-flop copy into hclk holds the host side"
+
+[[crossing]]
+scheme = "reset"
+from = ["hrst_n"]
+modes = ["func"]
+reason = "host reset: asserted at once and released through two hclk flops, and copied into clk through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hif.u_host.req_h", "u_hif.u_core.ack_c"]
+reason = "four-phase request and acknowledge levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hif.u_host.we_h", "u_hif.u_host.addr_h", "u_hif.u_host.wdata_h"]
+reason = "host fields held from before the request rises until the acknowledge returns; the core copies them on its first synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hif.u_core.rdata_c"]
+reason = "read data held by the core until the request falls; the host side loads them only on the synchronized acknowledge"
