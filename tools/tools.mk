@@ -62,3 +62,13 @@ $(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/reference/$(TOP).v $(EQUIV_DIR)/netlist/$(TO
 
 equivalence: $(EQUIV_DIR)/job.yaml
 	cd $(realpath $(EQUIV_DIR)) && $(RUN_EQUIV) --config job.yaml
+
+# simulator runs of the netlists
+SIM_TOOL := poppy
+RUN_SIM = taskset -c $(SIM_CPUS) $(SIM_TOOL) sim -nospecify --threads 4 --seed 1
+
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL); do \
+		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
