@@ -25,11 +25,16 @@ export CORE_UTILISATION
 endif
 
 .PHONY: synth floorplan place report ci-flow check-pins check-floorplan FORCE
+.PHONY: cts route finish gds picture views checks signoff
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/4_pdn.odb
 place: $(PNR_DIR)/7_place.odb
 report: $(PNR_DIR)/report/summary.txt $(PNR_DIR)/report/layout.png
+cts: $(PNR_DIR)/8_cts.odb
+route: $(PNR_DIR)/10_route.odb
+finish: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
 
 # content stamps: a stage reruns only when the content of its inputs or settings changes
 define stamp
@@ -83,6 +88,111 @@ $(PNR_DIR)/6_stitch.odb: $(PNR_DIR)/6_stitch.stamp
 $(PNR_DIR)/7_place.odb: $(PNR_DIR)/7_place.stamp
 	PLACE_STEP=repair $(RUN_LAYOUT) flow/place.tcl 2>&1 | tee $(PNR_DIR)/7_place.log
 
+# clock tree, routing, ECO and finish
+LATE_COMMON := flow/views_corners.tcl flow/views.tcl $(SDC)
+
+$(PNR_DIR)/8_cts.stamp: $(PNR_DIR)/7_place.odb flow/cts.tcl $(LATE_COMMON) FORCE
+	$(call stamp)
+$(PNR_DIR)/9_groute.stamp: $(PNR_DIR)/8_cts.odb flow/route.tcl $(LATE_COMMON) FORCE
+	$(call stamp)
+$(PNR_DIR)/10_route.stamp: $(PNR_DIR)/9_groute.odb flow/route.tcl $(LATE_COMMON) FORCE
+	$(call stamp)
+$(PNR_DIR)/11_eco.stamp: $(PNR_DIR)/10_route.odb flow/eco.tcl $(LATE_COMMON) FORCE
+	$(call stamp)
+$(PNR_DIR)/final.stamp: $(PNR_DIR)/11_eco.odb flow/finish.tcl $(LATE_COMMON) FORCE
+	$(call stamp)
+
+$(PNR_DIR)/8_cts.odb: $(PNR_DIR)/8_cts.stamp
+	$(RUN_LAYOUT) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/8_cts.log
+$(PNR_DIR)/9_groute.odb: $(PNR_DIR)/9_groute.stamp
+	ROUTE_STEP=global $(RUN_LAYOUT) flow/route.tcl 2>&1 | tee $(PNR_DIR)/9_groute.log
+$(PNR_DIR)/10_route.odb: $(PNR_DIR)/10_route.stamp
+	ROUTE_STEP=detail $(RUN_LAYOUT) flow/route.tcl 2>&1 | tee $(PNR_DIR)/10_route.log
+$(PNR_DIR)/11_eco.odb: $(PNR_DIR)/11_eco.stamp
+	$(RUN_LAYOUT) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/11_eco.log
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.stamp
+	$(RUN_LAYOUT) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/final.log
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef: $(PNR_DIR)/final.odb
+	@test -s $@
+
+# merged GDS
+LAYOUT_LEFS = $(shell $(LIST_VIEWS) lefs)
+LAYOUT_GDS = $(shell $(LIST_VIEWS) gds)
+LIST_VIEWS := tclsh flow/views_list.tcl
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/views_gds.py flow/views.tcl
+	klayout -zz -rd design=$< -rd top=$(TOP) -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+		-rd lefs="$(LAYOUT_LEFS)" -rd gds="$(LAYOUT_GDS)" -r flow/views_gds.py 2>&1 | grep -v 'No mapping for purpose' | tee $(PNR_DIR)/gds.log
+	@test -s $@
+
+# picture of the routed layout
+$(PNR_DIR)/report_final/layout.png: $(PNR_DIR)/final.def flow/picture.tcl flow/picture.py flow/views.tcl
+	@mkdir -p $(dir $@)
+	LAYOUT_DEF=$< PICTURE=$(PNR_DIR)/report_final/layout_full.png QT_QPA_PLATFORM=offscreen \
+		$(PIN) openroad -exit flow/picture.tcl
+	klayout -zz -rd source=$(PNR_DIR)/report_final/layout_full.png -rd target=$@ -r flow/picture.py
+
+picture: $(PNR_DIR)/report_final/layout.png
+
+# hand-off views
+VIEWS_DIR := $(BUILD)/views
+MODEL_SDC := $(VIEWS_DIR)/model.sdc
+
+$(MODEL_SDC): $(SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^\s*set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final_%.spef $(MODEL_SDC) flow/views_model.tcl $(LATE_COMMON)
+	@mkdir -p $(dir $@)
+	VIEW_CORNER=$* VIEWS=$(VIEWS_DIR) MODEL_SDC=$(MODEL_SDC) $(RUN_LAYOUT) flow/views_model.tcl 2>&1 | tee $(VIEWS_DIR)/model_$*.log
+	@test -s $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_slow.lib
+	@test -s $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(VIEWS_DIR)/$(TOP)_%.spef: $(PNR_DIR)/final_%.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(VIEWS_DIR)/$(TOP).sdc: $(SDC)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef .sdc)
+views: $(VIEW_FILES)
+
+# checks of the routed layout
+FINAL_DEF := $(PNR_DIR)/final.def
+CHECK_ENV = LAYOUT_DEF=$(FINAL_DEF) RESULTS=$(PNR_DIR) SDC=$(SDC)
+OPENROAD := $(PIN) openroad -exit -no_init
+
+.PHONY: check-utilisation check-clocks check-acs-loop check-pins-final
+check-utilisation: $(FINAL_DEF)
+	$(CHECK_ENV) $(OPENROAD) checks/utilisation.tcl 2>&1 | grep -v '^\[INFO ODB'
+check-clocks: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner $(CHECK_ENV) $(OPENROAD) checks/clock_tree.tcl 2>&1 | grep -v '^\[INFO ODB' || exit 1; \
+	done
+check-acs-loop: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef
+	CHECK_CORNER=slow $(CHECK_ENV) $(OPENROAD) checks/acs_loop.tcl 2>&1 | grep -v '^\[INFO ODB'
+check-pins-final: $(FINAL_DEF)
+	tclsh checks/pin_order.tcl $(FINAL_DEF)
+
+checks: check-utilisation check-clocks check-acs-loop check-pins-final
+
+# sign-off: every view, the sign-off command and the project's own checks
+# The command writes to a folder of its own, since a run empties its folder first.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+signoff: views
+	$(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT); status=$$?; \
+		$(MAKE) -k checks scan-sim reset-sim || status=1; exit $$status
+
 # checks of the flow up to placement
 ci-flow: $(PNR_DIR)/7_place.odb flow/checks.tcl check-pins check-floorplan equivalence
 	$(RUN_LAYOUT) flow/checks.tcl 2>&1 | tee $(PNR_DIR)/checks.log
@@ -102,3 +212,54 @@ $(PNR_DIR)/report/layout.png: $(PNR_DIR)/7_place.odb flow/picture.tcl flow/pictu
 	LAYOUT_DEF=$(PNR_DIR)/7_place.def PICTURE=$(PNR_DIR)/report/layout_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl
 	klayout -zz -rd source=$(PNR_DIR)/report/layout_full.png -rd target=$@ -r flow/picture.py
+
+# netlist simulations
+SIM_DIR := $(BUILD)/sim
+SIM_CPUS := 0-5
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_LIBERTY := $(SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+KIT_CELL_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(addprefix $(SIM_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
+SCAN_NETLIST := $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/7_place.v)
+SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
+RESET_NETLIST := $(NETLIST)
+VERILATOR = taskset -c $(SIM_CPUS) verilator --binary --timing -j 4 --threads 1 --timescale 1ns/1ps -DFUNCTIONAL
+
+.PHONY: scan-sim reset-sim
+
+# Verilator drops the specify blocks that drive the kit models' delayed inputs, so the cells are built
+# from the Liberty functions instead. The clock gate is a state table there and takes tb/models.
+$(SIM_DIR)/cells.v: $(SIM_LIBERTY)
+	@mkdir -p $(dir $@)
+	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@.new'
+	! grep -q '^module sg13g2_slgcp_1\b' $@.new
+	mv $@.new $@
+
+# The scan enable buffers share their nets' names, which Verilator refuses, so their instances are
+# renamed in the copy.
+scan-sim: $(SIM_DIR)/cells.v tb/scan_shift_tb.sv tb/models/sg13g2_slgcp_1.v
+	@test -s $(SCAN_NETLIST) || { echo "scan-sim: missing $(SCAN_NETLIST)"; exit 1; }
+	@test -s $(SCAN_CHAINS) || { echo "scan-sim: missing $(SCAN_CHAINS)"; exit 1; }
+	@mkdir -p $(SIM_DIR)/scan
+	sed -E 's/^( *sg13g2_[a-z0-9_]+ )(scan_en_tree_)/\1cell_\2/' $(SCAN_NETLIST) > $(SIM_DIR)/scan/netlist.v
+	$(VERILATOR) --top-module scan_shift_tb -Mdir $(SIM_DIR)/scan/obj -o scan_shift_tb \
+		$(SIM_DIR)/cells.v tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(SIM_DIR)/scan/netlist.v \
+		tb/scan_shift_tb.sv > $(SIM_DIR)/scan/build.log 2>&1 || { tail -20 $(SIM_DIR)/scan/build.log; exit 1; }
+	@echo "scan-sim: $(SCAN_NETLIST) against $(SCAN_CHAINS)"
+	timeout 120 $(SIM_DIR)/scan/obj/scan_shift_tb +chains=$(SCAN_CHAINS) 2>&1 | tee $(SIM_DIR)/scan/run.log
+	grep -q '^scan: all 8 chains pass' $(SIM_DIR)/scan/run.log
+
+reset-sim: $(RESET_NETLIST) tb/reset_x_tb.sv
+	@mkdir -p $(SIM_DIR)/reset
+	@echo "reset-sim: $(RESET_NETLIST)"
+	timeout 120 $(RUN_SIM) --top reset_x_tb -DFUNCTIONAL $(KIT_CELL_MODELS) $(SRAM_MODELS) $(RESET_NETLIST) \
+		tb/reset_x_tb.sv 2>&1 | tee $(SIM_DIR)/reset/run.log
+	grep -q '^reset: pass' $(SIM_DIR)/reset/run.log
+
+# continuous integration
+.PHONY: ci
+ci:
+	$(PIN) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) ci-flow
+	$(PIN) signoff run signoff/$(TOP).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/ci-early

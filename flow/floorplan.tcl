@@ -76,7 +76,9 @@ if {[dict size $places]} {
 }
 
 # keep-out around the macros
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# The row pieces left in the 40 um X gap are dropped, so that the gap carries no rails or grid vias
+# and keeps every track for the traffic between the channel and the logic.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 30
 foreach inst $macros {
     set box [$inst getBBox]
     set keep_out [ord::microns_to_dbu $halo]

@@ -16,7 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 12.0 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks from the rails to TopMetal1 are four cuts wide. With a cut under the whole strap their
+# pads on Metal2 to Metal5 closed most tracks of each strap's column, which the SRAM channels and the
+# hub cannot spare.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # SRAM grid
 # The supply pins of the SRAMs stand upright on Metal4. Metal5 straps cross them and rise to

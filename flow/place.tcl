@@ -12,9 +12,76 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 if {$step eq "global"} {
     # scan_en gets its own tree once the chains are stitched
     set_dont_touch [get_nets scan_en]
+
+    # memory band
+    set halo [ord::microns_to_dbu 10.0]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set band [lindex [split [$inst getName] .] 0] [$inst getBBox]
+        }
+    }
+    set pmem [dict get $band u_pmem]
+    set xmem1 [dict get $band u_xmem1]
+    set ymem0 [dict get $band u_ymem0]
+
+    # wrapper guides
+    # The 40 um X gap is the only way north for the X memories west of it, and it fills with their own
+    # traffic. The program memory's read registers are therefore kept above the hub, so that its read
+    # data leaves the channel through the east mouth, and the core's copies of the host address and
+    # write data stand in that mouth, in line with the channel, where they reach all five memories
+    # without the gap. Below the channel's floor they made the write data turn round the corner of
+    # u_pmem, which overflowed there.
+    set hub_left [expr {[$xmem1 xMax] + $halo}]
+    set hub_right [expr {[$ymem0 xMin] - $halo}]
+    set guides [list \
+        program_read {u_pmem.*} [list $hub_left [expr {[$xmem1 yMax] + $halo}] $hub_right [expr {[$xmem1 yMax] + $halo + [ord::microns_to_dbu 140.0]}]] \
+        host_write {u_hif.u_core.wdata_c* u_hif.u_core.low_half* u_hif.u_core.addr_c* u_hif.u_core.we_c*} \
+            [list [expr {[$pmem xMax] + $halo}] [expr {[$pmem yMax] + $halo}] $hub_right [expr {[$xmem1 yMin] - $halo}]]]
+    foreach {name patterns box} $guides {
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region {*}$box
+        $region setRegionType INCLUSIVE
+        set group [odb::dbGroup_create $region $name]
+        set members 0
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+                    $group addInst $inst
+                    incr members
+                    break
+                }
+            }
+        }
+        if {!$members} {
+            error "placement: guide $name holds no cell"
+        }
+        puts "placement: guide $name holds $members cells"
+    }
+
     global_placement -timing_driven -density 0.6
     save_stage 5_global
 } else {
+    # net names that an instance also has
+    # The scan_en tree gives its buffers and nets the same names, which a Verilog netlist cannot hold.
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename [$net getName]_net
+            incr renamed
+        }
+    }
+    puts "placement: $renamed nets renamed apart from their instances"
+
+    # port buffers
+    # Every switching port gets a buffer of its own. The test controls stand under case analysis,
+    # which buffer_ports passes over, so they get theirs by hand.
+    set_opt_config -keep_port_buffers 1
+    buffer_ports -inputs -outputs
+    foreach port {scan_en test_mode} {
+        insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell sg13g2_buf_4 \
+            -buffer_name ${port}_port -net_name ${port}_port
+    }
+
     # repair and legalise
     estimate_parasitics -placement
     repair_design

@@ -87,6 +87,7 @@ if {$step eq "swap"} {
     # Each chain runs east along the lower half of its band and back west along the upper half, so it
     # starts and ends near its ports on the west edge. A synchronizer's first stage never ends a chain.
     set chain 0
+    set report [open $results/scan_chains.txt w]
     foreach band $bands {
         set half [expr {[llength $band] / 2}]
         set band [lsort -integer -index 1 $band]
@@ -119,8 +120,10 @@ if {$step eq "swap"} {
             odb::dbNet_destroy $tie
         }
         puts "scan: chain $chain has [llength $order] flops, first [[lindex $order 0] getName], last [$last getName]"
+        puts $report "chain $chain [expr {$chain < 7 ? "clk" : "hclk"}] [llength $order] [[lindex $order 0] getName] [$last getName]"
         incr chain
     }
+    close $report
 
     # scan enable tree
     # Loads are split in halves across the longer side until eight or fewer remain, and every group

@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] timing_setup.tcl]
+set failures {}
+
+# late arrival of a rising clock edge at a pin
+proc arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late]} {
+        return ""
+    }
+    return $late
+}
+
+foreach clock {clk hclk} {
+    set period [get_property [get_clocks $clock] period]
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_slgcp* $master]} {
+            continue
+        }
+        set late [arrival $pin]
+        if {$late eq ""} {
+            lappend failures "$clock: no arrival at [get_full_name $pin]"
+            continue
+        }
+        if {[string match RM_IHPSG13* $master]} {
+            lappend macros [get_full_name $pin] $late
+        } else {
+            lappend registers $late
+        }
+    }
+    if {![llength $registers]} {
+        lappend failures "$clock: no register clock pin is timed"
+        continue
+    }
+
+    # insertion delay and skew at the registers
+    set earliest [tcl::mathfunc::min {*}$registers]
+    set latest [tcl::mathfunc::max {*}$registers]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set skew [expr {$latest - $earliest}]
+    puts [format "clock %s %s: %d registers, insertion delay %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
+        $clock $corner [llength $registers] $earliest $latest $mean $skew]
+    # The insertion delay is held to a quarter of the period, which keeps the 5% derate on the tree
+    # near 0.1 ns, and the skew to twice the tree builder's bound of 0.15 ns.
+    if {$latest > 0.25 * $period} {
+        lappend failures [format "%s: insertion delay %.3f ns is over a quarter of the %.3f ns period" $clock $latest $period]
+    }
+    if {$skew > 0.3} {
+        lappend failures [format "%s: skew %.3f ns is over 0.3 ns" $clock $skew]
+    }
+
+    # SRAM clocks lead the registers by up to 0.5 ns
+    foreach {pin late} $macros {
+        set lead [expr {$mean - $late}]
+        puts [format "clock %s %s: %s at %.3f ns leads the mean by %.3f ns" $clock $corner $pin $late $lead]
+        if {$lead < 0.0 || $lead > 0.5} {
+            lappend failures [format "%s: %s leads the mean by %.3f ns, outside 0 to 0.5 ns" $clock $pin $lead]
+        }
+    }
+}
+
+foreach failure $failures {
+    puts "FAIL $failure"
+}
+if {[llength $failures]} {
+    exit 1
+}
+puts "clock trees at $corner passed"

@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] .. flow views.tcl]
+foreach lef $lefs {
+    read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+set block [ord::get_db_block]
+
+proc um2 {master} {
+    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+# cells and macros over the core, fill cells aside
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [um2 $master]}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+        set cell_area [expr {$cell_area + [um2 $master]}]
+        incr cells
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "utilisation: %d cells, %.0f um2 of cells and %.0f um2 of macros over %.0f um2 of core: %.1f%%" \
+    $cells $cell_area $macro_area $core_area $utilisation]
+
+# The floorplan starts at 45%, and the tree and the repairs may add up to ten points.
+if {$cells == 0 || $utilisation < 45.0 || $utilisation > 55.0} {
+    puts "FAIL utilisation [format %.1f $utilisation]% lies outside 45% to 55%"
+    exit 1
+}
+puts "utilisation passed"

@@ -1,0 +1,77 @@
+set step $::env(ROUTE_STEP)
+set ::clock_tree_built 1
+source [file dirname [info script]]/views_corners.tcl
+open_stage [dict get {global 8_cts detail 9_groute} $step]
+
+# routing resources
+# The X gap is the only way north for the memories west of it and carries about 150 nets on its 166
+# tracks of Metal2 and Metal4, and the channel's east mouth is nearly as full. The shares kept back
+# for pin access are therefore far smaller than the placement's 0.65, 0.5 and 0.15, at which the gap
+# overflowed by about 1,000 tracks. The detailed router closed every such route without a marker.
+set_global_routing_layer_adjustment Metal2 0.1
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+set_routing_layers -signal Metal2-Metal5
+
+# global route and its overflow
+# The congestion report keeps the markers of an earlier route where the last one left none, so the
+# router's own count is read instead.
+proc global_route_overflow {} {
+    with_output_to_variable text {global_route -congestion_report_file $::results/9_groute_congestion.rpt}
+    puts -nonewline $text
+    set edges 0
+    set tracks 0
+    regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $text -> edges tracks
+    puts "global route overflow $tracks tracks on $edges gcell edges"
+    list $tracks $edges
+}
+
+if {$step eq "global"} {
+    global_route_overflow
+
+    # repair on global routes
+    # Extraction reads the SRAM nets heavier than the global routes, so slew and load keep a fifth in hand.
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.25
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    check_placement
+
+    # crowding left by the repairs
+    # Buffers of the repairs can push a crowded corner of the band over by a track or two. The
+    # placement is then annealed for room to route, with the timer watching, and routed again.
+    lassign [global_route_overflow] tracks edges
+    for {set round 1} {$tracks && $round <= 3} {incr round} {
+        improve_placement
+        check_placement
+        lassign [global_route_overflow] tracks edges
+    }
+
+    # no detailed routing on an overflow
+    if {$tracks} {
+        error "route: the global route overflows by $tracks tracks on $edges gcell edges"
+    }
+
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    save_stage 9_groute
+} else {
+    # Signal wires keep off Metal1 but for pin access: along the SRAM edges they broke the kit's wide
+    # Metal1 spacing to the macros' own metal, which their LEF covers only as one obstruction.
+    # The router cures antennas with jumpers as it goes. Diodes come only for what it leaves, because
+    # diodes placed on the global routes pushed the crowded mouth of the channel back into overflow.
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+        -output_drc $results/10_route_drc.rpt -verbose 1
+    if {[check_antennas -report_file $results/10_route_antenna.rpt]} {
+        repair_antennas sg13g2_antennanp -ratio_margin 10
+        detailed_placement
+        global_connect
+        detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+            -output_drc $results/10_route_drc.rpt -verbose 1
+        check_antennas -report_file $results/10_route_antenna.rpt
+    }
+    save_stage 10_route
+}
