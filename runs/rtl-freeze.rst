@@ -1,0 +1,29 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ff5da36 ("Streams: FIFO push and pop off the raw reset; crossing
+entries"). At that commit every bench run passes, coverage stands at 99.8% of lines and 99.8% of
+branches, the mutant check catches 28 of 30 mutants and 20 of 20 in control logic, and the routed
+layout built from it passes every sign-off check (run 006 onwards in the runs table).
+
+From here an RTL change needs a reason from a report, a review or a failing test, recorded with
+the change in its commit message and in a run record. Coverage runs in CI with the bench and the
+mutants.
+
+The last changes before the freeze, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - two core holding registers in each SRAM wrapper
+     - integration smoke test: an accumulate under three host slips read 0x4E87 for 0x4E84
+   * - metric-file select decode with constant part-select indices
+     - the mutant check's RTL reader decoded the selects differently, and the decode failed there
+   * - AGU write-valid chain as a packed vector
+     - the sign-off RTL check could not pair its stages with the netlist (101 registers)
+   * - ``m_axis_tlast`` gated by ``m_axis_tvalid``
+     - the four-state reset simulation saw ``m_axis_tlast`` unknown after reset
+   * - stream FIFO push and pop kept off the raw ``rst_n``
+     - the crossings check found ``rst_n`` feeding ``clk`` registers directly
