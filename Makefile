@@ -184,7 +184,7 @@ check-acs-loop: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef
 check-pins-final: $(FINAL_DEF)
 	tclsh checks/pin_order.tcl $(FINAL_DEF)
 
-checks: check-utilisation check-clocks check-acs-loop check-pins-final
+checks: check-utilisation check-clocks check-acs-loop check-pins-final scan-sim reset-sim
 
 # sign-off: every view, the sign-off command and the project's own checks
 # The command writes to a folder of its own, since a run empties its folder first.

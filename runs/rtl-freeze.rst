@@ -4,7 +4,7 @@ RTL freeze
 The RTL is frozen at commit ff5da36 ("Streams: FIFO push and pop off the raw reset; crossing
 entries"). At that commit every bench run passes, coverage stands at 99.8% of lines and 99.8% of
 branches, the mutant check catches 28 of 30 mutants and 20 of 20 in control logic, and the routed
-layout built from it passes every sign-off check (run 006 onwards in the runs table).
+layout built from it passes every sign-off check (run 007 in the runs table).
 
 From here an RTL change needs a reason from a report, a review or a failing test, recorded with
 the change in its commit message and in a run record. Coverage runs in CI with the bench and the

@@ -13,11 +13,46 @@ AXI4-Stream ports, and a host loads memories and programs through a register por
 
 ## Targets and results
 
-@RESULTS@
+Figures from the sign-off run of run 007 on the layout built from commit ff5da36 (RTL freeze), at
+the slow (1.08 V, 125 C, maximum RC) and fast (1.32 V, -40 C, minimum RC) corners with 5% OCV,
+unless a row names another source.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock | 135 MHz (7.407 ns), setup uncertainty 0.22 ns | setup slack +0.527 ns (func, slow) | sign-off, run 007 |
+| Host clock | 50 MHz (20 ns), setup uncertainty 0.6 ns | met (worst slack of all clocks +0.527 ns) | sign-off, run 007 |
+| Hold, 50 ps uncertainty | met at both corners | +0.088 ns (fast), +0.319 ns (slow) | sign-off, run 007 |
+| Shift mode, 25 MHz (40 ns here) | met | setup +27.1 ns, hold +0.088 ns | sign-off, run 007 |
+| `acs_loop` group, one cycle | setup met at slow corner | +0.500 ns | `make check-acs-loop`, run 007 |
+| Port budgets | 3.0 ns in, 3.3 ns out (streams); 10 ns (host port) | met; port registers within 0.092 ns of the mean arrival | sign-off, run 007 |
+| Decoder throughput | at most 8 cycles a step (16.9 Mbit/s) | 8.000 cycles a step over 1,200 steps | bench run workload |
+| Size | about 32,000 placed cells | 33,088 placed, 25,126 synthesized | sign-off, run 007 |
+| Outline | about 1.25:1, long side north | core 1543.2 x 1236.06 um (1.25:1), die 1563.36 x 1258.74 um | sign-off, run 007 |
+| Utilisation | 45% at the start | 45% at the floorplan, 48.6% placed and routed | `make check-utilisation` |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as specified; 0 router and 0 DRC markers, LVS clean | sign-off, run 007 |
+| Static IR drop | within 3% per rail | 0.057% (0.69 mV), fed at the TopMetal1 pins | sign-off, run 007 |
+| Clock tree | no limit stated | `clk`: insertion 1.36 to 1.63 ns, skew 0.27 ns; `hclk`: 0.87 to 0.89 ns, 0.013 ns (slow) | `make check-clocks` |
+| North-edge pin order | the neighbours' order | passes | `make check-pins-final` |
+| Scan | full scan, eight chains | 5,954 flops in chains of 839 (six), 833 and 87 (`hclk`); shift passes on every chain | `make scan-sim` |
+| Reset | no control output unknown after reset | passes from an all-unknown start | `make reset-sim` |
+| Power | not limited | 14.9 mW on the workload at the typical corner | sign-off, run 007 |
+| Function | bench, coverage, mutants | 12 of 12 runs; lines 99.8%, branches 99.8%; mutants 28 of 30 and 20 of 20 | sign-off, run 007 |
 
 ## Status
 
-@STATUS@
+The design is signed off: the full sign-off run on the routed layout of the frozen RTL gives
+SIGNOFF PASS, and the project's own checks (utilisation, clock trees, `acs_loop`, pin order, scan
+shift and four-state reset) pass. The RTL is frozen at ff5da36 (runs/rtl-freeze.rst).
+
+Open points and weaknesses, none of which fails a check:
+
+- Two mutants survive the bench (runs/002-bench-closure.rst): a redundant state compare in the
+  host side's read-data load, and the test-mode select of the SRAM enable.
+- WAIT INRDY sees the stored-step count a few words late, so under output back-pressure one extra
+  step can be stored into a full decision ring. No decoded bit changes (doc/design_review.rst, R3-4).
+- The static IR drop is measured from the block's own TopMetal1 pins. The chip's grid adds its own
+  drop to it, within the 3% that the specification gives for both.
+- Both clocks are one flat level, so flat timing across a hierarchy has nothing to add.
 
 ## Using the repository
 
