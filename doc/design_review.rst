@@ -82,7 +82,8 @@ first version of the design, and rows R2-1 to R2-6 in the revised pipeline and i
    * - DR-10
      - The Y macros at x = 1083.4 um end at 1500.04 um in a 1500 um core.
      - low
-     - The Y macros are placed at x = 1083.36 um and end on the core edge.
+     - The Y macros are placed flush with the east edge of the core (x = 1126.56 um in the core
+       sized from synthesis), so they end on it.
      - CI floorplan check
    * - DR-11
      - Two candidates can differ by 28,665, so initial metrics more than 8,197 apart can wrap the

@@ -563,9 +563,15 @@ count comes nearest 32,000, and never below 4.
 Floorplan
 ---------
 
-The core is 1500 x 1200 um inside a die about 10 um larger on each side. The five SRAMs form a band
-along the south edge, because the north edge carries every interface and the macros block Metal1
-to Metal4.
+The core is sized from the synthesized netlist at 45 % utilisation and 1.25:1, long side north.
+Utilisation here is the standard-cell area with every flop counted as its scan twin, plus the SRAM
+area, over the core. The first synthesis at B = 4 gave 566,066 um2 of cells with scan flops, so the
+core is (566,066 + 291,135) / 0.45 = 1,904,891 um2, rounded to the site and row grid as
+1543.20 x 1236.06 um (the plan's estimate was 1500 x 1200 um). The die is 10.08 um larger in x and
+11.34 um in y on each side, 1563.36 x 1258.74 um, so the core lies on the cell grid. The five SRAMs
+form a band along the south edge, because the north edge carries every interface and the macros
+block Metal1 to Metal4. The west macros keep the plan's x, and the Y macros stay flush with the
+east edge of the core, so the hub takes up the extra width.
 
 .. list-table:: Macros (lower-left corner in the core)
    :header-rows: 1
@@ -592,19 +598,19 @@ to Metal4.
      - south
    * - ``u_ymem0``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
-     - (1083.36, 0)
+     - (1126.56, 0)
      - MX
      - north
    * - ``u_ymem1``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
-     - (1083.36, 198.8)
+     - (1126.56, 198.8)
      - R0
      - south
 
 The band is 198.8 + 118.78 = 317.58 um high. The 80 um channels between facing pin rows hold the
 wrapper registers and the fetch unit. The 39.96 um gap between ``u_xmem0`` and ``u_xmem1`` lets X
-data rise to DP0. The hub between x = 873.24 and 1083.36 holds the address units. The Y macros end
-at 1083.36 + 416.64 = 1500.00 um, on the core edge. The metric file and the butterflies sit at the
+data rise to DP0. The hub between x = 873.24 and 1126.56 holds the address units. The Y macros end
+at 1126.56 + 416.64 = 1543.20 um, on the core edge. The metric file and the butterflies sit at the
 centre of the logic area with the BMU and the traceback unit beside them, DP0 to the west, DP1 to
 the east. The host interface lies in the north-west, the stream input in the north centre and the
 stream output in the north-east, each under its own pins. Nothing is placed within 10 um of a macro.
@@ -625,12 +631,14 @@ over the SRAMs joining their supply pins on Metal4. TopMetal2 is left to the chi
      - Value
    * - SRAM area, 4 x 416.64 x 118.78 + 784.48 x 118.78
      - 291,135 um2
-   * - standard cells with scan flops, about 32,000 placed cells
-     - about 520,000 um2 (estimate before synthesis)
+   * - standard cells with scan flops, first synthesis at B = 4
+     - 566,066 um2 (plan estimate 520,000 um2)
    * - core area
-     - 1,800,000 um2
-   * - utilisation (cells + SRAM) / core
+     - 1,907,488 um2 (1543.20 x 1236.06 um)
+   * - utilisation (cells + SRAM) / core at the floorplan
      - 45 %
+   * - utilisation after placement, tree, repair and routing (run 007)
+     - 48.6 %, 33,088 placed cells
 
 Clocking and budgets
 --------------------
