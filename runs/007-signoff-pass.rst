@@ -72,7 +72,17 @@ rows removed, the second run gave::
 
     SIGNOFF PASS meizhou_dsp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The project's own checks passed on the same layout: utilisation 48.6%, ``acs_loop`` at +0.500 ns
+The project's own checks passed on the same layout: utilisation 48.6%, ``acs_loop`` at +0.760 ns
 (the flow's own extraction at the slow corner), the north-edge pin order, and both clock trees at
 both corners. Density was not checked by the sign-off run, and the scan shift and reset
 simulations were not run with it.
+
+The first reading of the ``acs_loop`` check gave +0.500 ns, but that was the worst slack of all
+groups: the timer printed the worst path of every group although the group was named, and the
+check took the minimum over them all (the ``clk`` group's +0.50 ns). The check now counts only
+paths whose group is ``acs_loop``, which gives +0.760 ns::
+
+    Startpoint: u_pmf.g_bank[0].g_entry[0].stored[7]$_DFF_P_
+    Endpoint: u_pmf.g_bank[4].g_entry[4].stored[8]$_DFF_P_
+    Path Group: acs_loop
+               0.76   slack (MET)

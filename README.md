@@ -23,7 +23,7 @@ unless a row names another source.
 | Host clock | 50 MHz (20 ns), setup uncertainty 0.6 ns | met (worst slack of all clocks +0.527 ns) | sign-off, run 007 |
 | Hold, 50 ps uncertainty | met at both corners | +0.088 ns (fast), +0.319 ns (slow) | sign-off, run 007 |
 | Shift mode, 25 MHz (40 ns here) | met | setup +27.1 ns, hold +0.088 ns | sign-off, run 007 |
-| `acs_loop` group, one cycle | setup met at slow corner | +0.500 ns | `make check-acs-loop`, run 007 |
+| `acs_loop` group, one cycle | setup met at slow corner | +0.760 ns | `make check-acs-loop`, run 007 |
 | Port budgets | 3.0 ns in, 3.3 ns out (streams); 10 ns (host port) | met; port registers within 0.092 ns of the mean arrival | sign-off, run 007 |
 | Decoder throughput | at most 8 cycles a step (16.9 Mbit/s) | 8.000 cycles a step over 1,200 steps | bench run workload |
 | Size | about 32,000 placed cells | 33,088 placed, 25,126 synthesized | sign-off, run 007 |
