@@ -86,3 +86,6 @@ paths whose group is ``acs_loop``, which gives +0.760 ns::
     Endpoint: u_pmf.g_bank[4].g_entry[4].stored[8]$_DFF_P_
     Path Group: acs_loop
                0.76   slack (MET)
+
+The corrected check was seen to fail on a bad input: with the core clock cut to 6.3 ns in a copy
+of the constraints, it printed ``FAIL acs_loop misses setup at slow by 0.350 ns`` and exited 1.
