@@ -4,3 +4,4 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 005,sign-off,0.390,0,0.005,0,6,634850,sign-off run 1: extracted; all modes and corners
 006,sign-off,0.568,0,0.067,0,0,636011,sign-off run 2: extracted; all modes and corners
 007,sign-off,0.527,0,0.088,0,0,635192,sign-off runs 3 and 4: extracted; all modes and corners; SIGNOFF PASS
+008,sign-off,0.527,0,0.088,0,0,635192,clean checkout: make signoff; SIGNOFF PASS; own checks pass

@@ -41,8 +41,9 @@ unless a row names another source.
 ## Status
 
 The design is signed off: the full sign-off run on the routed layout of the frozen RTL gives
-SIGNOFF PASS, and the project's own checks (utilisation, clock trees, `acs_loop`, pin order, scan
-shift and four-state reset) pass. The RTL is frozen at ff5da36 (runs/rtl-freeze.rst).
+SIGNOFF PASS (runs 007 and 008, the second from a clean checkout with `make signoff`), and the
+project's own checks (utilisation, clock trees, `acs_loop`, pin order, scan shift and four-state
+reset) pass. The RTL is frozen at ff5da36 (runs/rtl-freeze.rst).
 
 Open points and weaknesses, none of which fails a check:
 
