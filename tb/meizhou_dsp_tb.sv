@@ -39,6 +39,7 @@ module meizhou_dsp_tb;
   localparam int KEY_FREE = 4;
   localparam int KEY_REWRITE = 5;
   localparam int KEY_STREAM = 6;
+  localparam int KEY_REGION = 7;
 
   // registers
   localparam logic [10:0] REG_CTRL = 11'h600;
@@ -50,6 +51,7 @@ module meizhou_dsp_tb;
   localparam logic [10:0] REG_DST_FIRST = 11'h606;
   localparam logic [10:0] REG_DST_LAST = 11'h607;
   localparam logic [10:0] REG_VINIT = 11'h60a;
+  localparam logic [10:0] REG_SIN_STAT = 11'h630;
 
   localparam int HOST_DONE = 0;
   localparam int HOST_TIMEOUT = 1;
@@ -853,6 +855,87 @@ module meizhou_dsp_tb;
     stream_decode("decode with host traffic", SINK_RANDOM, 1'b1, 1'b0);
     expect_true("host traffic during the decode", host_traffic_count > 4);
     play();
+    play();
+    region_full();
+    play();
+  endtask
+
+  // input region and FIFO full while the program reads the region bank
+  bit ready_watch = 1'b0;
+  bit ready_was_low = 1'b0;
+  int ready_low_cycles = 0;
+  int ready_rises = 0;
+
+  always @(posedge clk)
+    if (ready_watch) begin
+      if (s_axis_tready !== 1'b1) begin
+        ready_low_cycles++;
+        ready_was_low = 1'b1;
+      end else if (ready_was_low) begin
+        ready_rises++;
+        ready_was_low = 1'b0;
+      end
+    end
+
+  task automatic region_full();
+    logic [31:0] stat;
+    logic [31:0] status_word;
+    longint started;
+    longint full_at;
+    int full_count;
+    int full_level;
+    int limit;
+    int beats;
+    int sent_before;
+    bit seen_full;
+    bit ready_when_full;
+    full_count = value(KEY_REGION, 0);
+    full_level = value(KEY_REGION, 1);
+    limit = value(KEY_REGION, 2);
+    beats = source_count - source_next;
+    sent_before = source_sent;
+
+    // one beat a cycle into a closed region fills the FIFO before the start
+    source_period = 1;
+    source_jitter = 1'b0;
+    source_credits = 0;
+    source_timer = 0;
+    source_on = 1'b1;
+    wait_cycles(40);
+    host_read(REG_SIN_STAT, stat);
+    expect_equal("SIN_STAT with the region closed", stat, full_level << 28, 32'hf00000ff);
+    expect_true("s_axis_tready low with the region closed and the FIFO full", s_axis_tready === 1'b0);
+
+    ready_low_cycles = 0;
+    ready_rises = 0;
+    ready_was_low = s_axis_tready !== 1'b1;
+    ready_watch = 1'b1;
+    start_program();
+    started = clk_count;
+    seen_full = 1'b0;
+    full_at = -1;
+    ready_when_full = 1'b1;
+    while (!seen_full && clk_count - started < limit) begin
+      host_read(REG_SIN_STAT, stat);
+      if (stat[7:0] == full_count && stat[31:28] == full_level) begin
+        seen_full = 1'b1;
+        full_at = clk_count - started;
+        ready_when_full = s_axis_tready;
+      end
+    end
+    expect_true($sformatf("region count %0d with %0d beats in the FIFO while the program ran", full_count,
+                          full_level), seen_full);
+    expect_true("s_axis_tready low with the region and the FIFO full", seen_full && ready_when_full === 1'b0);
+    wait_halted(limit, status_word);
+    $display("INFO region and FIFO full by cycle %0d, halted by cycle %0d", full_at, clk_count - started);
+    $display("INFO s_axis_tready low in %0d cycles, rose %0d times", ready_low_cycles, ready_rises);
+
+    wait_cycles(4);
+    ready_watch = 1'b0;
+    source_on = 1'b0;
+    expect_equal("beats taken into the full region", source_sent - sent_before, beats, 32'hffffffff);
+    expect_true("s_axis_tready rose again after the region and the FIFO were full", ready_rises > 0);
+    expect_true("s_axis_tready high after the drain", s_axis_tready === 1'b1);
   endtask
 
   task automatic run_metric_bound();

@@ -33,6 +33,7 @@ KEY_BUSY = 3
 KEY_FREE = 4
 KEY_REWRITE = 5
 KEY_STREAM = 6
+KEY_REGION = 7
 
 REG = 0x600
 FULL_RATE = 8
@@ -293,7 +294,40 @@ def stream_host():
     free = list(range(0x1C0, 0x1D0))
     case.values(KEY_FREE, free)
     decode_run(case, bits, beats, 48, (320 + 64 + 31) // 32, 0x00)
+    region_full_phase(case)
     return case
+
+
+def region_full_phase(case):
+    program, _ = load_program("bench_region_full.asm")
+    length, count = 8, 48
+    beats = [((0x1000 + 37 * index) | (0x6000 - 23 * index) << 16, index == count - 1) for index in range(count)]
+    case.pause()
+    case.label("region full with a nearly full input FIFO")
+    case.block(0x180, [0x00030003])
+    case.block(0x2F0, [length | 1 << 8])
+    case.program(program)
+    case.registers([("XP0", 0x180), ("XL0", 0), ("YP0", 0x140), ("YL0", 0), ("YP1", 0x0F0), ("YL1", 0),
+                    ("XB3", 0x1C0), ("XP3", 0x1C0), ("XL3", 1 | 1 << 8), ("CNT0", 6), ("CNT1", 40),
+                    ("CNT2", count), ("START_PC", 0)])
+    # the bench fills the input FIFO before the start and the model in the first eight cycles, which
+    # gives the same state because the region stays closed for the first 48 cycles
+    result = case.model.run(beats=beats, beat_rate=0)
+    require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
+    require(not result["output"], "%s: unexpected output words" % case.name)
+    require(result["beats_accepted"] == count, "%s: model took %d beats" % (case.name, result["beats_accepted"]))
+    stored = case.model.agu[1].pointer[0] - 0x140
+    drained = case.model.ymem[1][0x40:0x40 + stored]
+    require(drained == [data for data, _ in beats], "%s: drained words differ from the beats" % case.name)
+    case.beats(beats)
+    case.values(KEY_REGION, [length - 1, 8, 4 * count + 2000])
+    case.pause()
+    case.label("after the region drain")
+    case.check_words(0x340, count)
+    case.check_registers([0x04])
+    case.check_registers([0x30], 0xF00000FF)
+    case.check_registers([0x02], STATUS_MASK)
+    case.check_registers(POINTER_REGISTERS)
 
 
 # directed cases
@@ -467,6 +501,7 @@ def loops():
     case.check_registers([0x04])
     case.check_registers([0x02], STATUS_MASK)
     freeze_phase(case)
+    loop_branch_phase(case)
     return case
 
 
@@ -492,6 +527,25 @@ def freeze_phase(case):
     case.run(20000)
     case.check_words(0x3C0, 4)
     case.check_registers([0x03, 0x04, 0x0E, 0x0F, 0x27])
+    case.check_registers([0x02], STATUS_MASK)
+    case.check_registers(POINTER_REGISTERS)
+
+
+def loop_branch_phase(case):
+    program, _ = load_program("bench_loop_branch.asm")
+    case.label("jump inside a loop body on the first pass only")
+    case.block(0x0C8, [0x00010001, 0x00000000])
+    case.program(program)
+    case.registers([("XP0", 0x0C8), ("XL0", 0), ("XP1", 0x0C9), ("XL1", 0), ("YP0", 0x0D0), ("YL0", 0),
+                    ("HFLAG", 1), ("START_PC", 0)])
+    case.run(5000)
+    stored = case.model.agu[1].pointer[0] - 0x0D0
+    require(stored == 5, "loops: %d words from the jump loop" % stored)
+    trace = case.model.ymem[0][0xD0:0xD0 + stored]
+    steps = [trace[0]] + [after - before for before, after in zip(trace, trace[1:])]
+    require(steps[0] != steps[1] and len(set(steps[1:])) == 1, "loops: jump loop trace %s" % trace)
+    case.check_words(0x2D0, stored)
+    case.check_registers([0x03, 0x04])
     case.check_registers([0x02], STATUS_MASK)
     case.check_registers(POINTER_REGISTERS)
 
