@@ -109,13 +109,14 @@ first version of the design, and rows R2-1 to R2-6 in the revised pipeline and i
        write, and the core stalled for good.
      - high
      - The writer forces a slip only when the region has room for its beat.
-     - bench run stream_host
+     - bench run stream_host (region full with eight beats in the FIFO while the program reads the
+       writer's bank, then drained)
    * - R2-4
      - The loop buffer replayed words it did not hold, after a start or a program write.
      - high
      - Each entry has a valid bit, the source is chosen in F1 and carried to F3, and host writes clear
        only the valid bits.
-     - bench runs loops and loop_rewrite
+     - bench runs loops (a jump that skips body words on the first pass only) and loop_rewrite
    * - R2-5
      - The bits after the last full window of a frame were never traced back, so the end of every
        frame was lost.
