@@ -61,3 +61,13 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_step_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 1968000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.2
+max = 1.3
