@@ -146,11 +146,21 @@ after an access that a reset dropped.
 
 The host side copies the fields into registers without reset when it takes the request, and passes
 the request into ``clk`` through a two-flop synchronizer. The core side copies the fields on the first
-synchronized request and makes the access. Register accesses are done in that cycle. A memory
-access waits for a cycle in which its bank is free (see Arbitration), so it is done within
-19 ``clk`` cycles of the core side taking it. The acknowledge returns through a two-flop synchronizer
-into ``hclk``, and ``host_rdata`` is loaded only on the synchronized acknowledge. An access therefore
-takes about three ``hclk`` cycles plus three ``clk`` cycles plus the bank wait before ``host_ack`` rises.
+synchronized request and makes the access. A memory access waits for a cycle in which its bank is
+free (see Arbitration), so it is done within 19 ``clk`` cycles of the core side taking it. The
+acknowledge returns through a two-flop synchronizer into ``hclk``, and ``host_rdata`` is loaded only on
+the synchronized acknowledge. An access therefore takes about three ``hclk`` cycles plus three ``clk``
+cycles plus the wait for its bank or the register bus before ``host_ack`` rises.
+
+A register access shares the register bus with the moves of the program, and a move goes first. The
+access is made in the first cycle, from the second after the core side takes the request, in which
+no move writes a register, or, for a write, in which a move writes the same register (the move wins,
+see Requests that meet). After four cycles held off by moves, the core side freezes the sequencer for
+one cycle, as a slip, and the access is made in that cycle. A register access is therefore done
+within 7 ``clk`` cycles of the core side taking it, and 2 without moves. At the port, with the
+request sampled high at an ``hclk`` edge, ``host_ack`` rises at the latest at the third ``hclk`` edge
+after the tenth ``clk`` edge that follows it, or after the fifth without moves. The slip delays the
+program by one cycle, and the CYCLES count includes it.
 
 A program memory word is written as two accesses. A write to the even address keeps the data in a
 low-half register, and a write to the odd address writes {data, low half} into the SRAM as one

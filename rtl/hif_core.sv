@@ -37,7 +37,8 @@ module hif_core (
   output logic        cr_wr,
   output logic [5:0]  cr_addr,
   output logic [31:0] cr_wdata,
-  input  logic [31:0] cr_rdata
+  input  logic [31:0] cr_rdata,
+  output logic        slip_req
 );
 
   typedef enum logic [2:0] {
@@ -70,6 +71,8 @@ module hif_core (
   logic        host_cr_wr;
   logic        move_hit;
   logic        register_done;
+  logic        register_blocked;
+  logic [1:0]  register_wait;
   logic        rdata_load;
   logic [31:0] rdata_next;
 
@@ -148,6 +151,7 @@ module hif_core (
   // register bus, a move wins over the host
   assign move_hit = mv_wr && (mv_addr == addr_c[5:0]);
   assign register_done = (state == REGISTER) && (!mv_wr || (we_c && move_hit));
+  assign register_blocked = (state == REGISTER) && !register_done;
   assign host_cr_wr = (state == REGISTER) && we_c && !mv_wr;
   assign cr_wr = mv_wr || host_cr_wr;
   assign cr_addr = mv_wr ? mv_addr : addr_c[5:0];
@@ -187,7 +191,12 @@ module hif_core (
       state <= IDLE;
       bank_req <= '0;
       ack_c <= 1'b0;
+      register_wait <= '0;
+      slip_req <= 1'b0;
     end else begin
+      // a register access that moves have held off for four cycles freezes the sequencer for one
+      register_wait <= register_blocked ? register_wait + 2'd1 : 2'd0;
+      slip_req <= register_blocked && (register_wait == 2'd3);
       case (state)
         IDLE: begin
           if (capture) begin

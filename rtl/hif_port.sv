@@ -40,7 +40,8 @@ module hif_port (
   output logic        cr_wr,
   output logic [5:0]  cr_addr,
   output logic [31:0] cr_wdata,
-  input  logic [31:0] cr_rdata
+  input  logic [31:0] cr_rdata,
+  output logic        slip_req
 );
 
   logic        req_h;
@@ -122,7 +123,8 @@ module hif_port (
     .cr_wr        (cr_wr),
     .cr_addr      (cr_addr),
     .cr_wdata     (cr_wdata),
-    .cr_rdata     (cr_rdata)
+    .cr_rdata     (cr_rdata),
+    .slip_req     (slip_req)
   );
 
 endmodule

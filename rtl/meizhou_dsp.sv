@@ -131,6 +131,7 @@ module meizhou_dsp #(
   logic        in_avail;
   logic        fend;
   logic        sin_slip_req;
+  logic        host_slip_req;
   logic        ow_valid;
   logic [31:0] ow_data;
   logic        ow_last;
@@ -208,6 +209,7 @@ module meizhou_dsp #(
     .slip_req_ymem1 (slip_req_ymem1),
     .slip_req_pmem  (slip_req_pmem),
     .slip_req_sin   (sin_slip_req),
+    .slip_req_host  (host_slip_req),
     .slip_host_xmem0(slip_host_xmem0),
     .slip_host_xmem1(slip_host_xmem1),
     .slip_host_ymem0(slip_host_ymem0),
@@ -620,7 +622,8 @@ module meizhou_dsp #(
     .cr_wr        (cr_wr),
     .cr_addr      (cr_addr),
     .cr_wdata     (cr_wdata),
-    .cr_rdata     (cr_rdata)
+    .cr_rdata     (cr_rdata),
+    .slip_req     (host_slip_req)
   );
 
   assign cr_rdata = cr_rdata_seq | cr_rdata_agux | cr_rdata_aguy | cr_rdata_pmf | cr_rdata_bmu |

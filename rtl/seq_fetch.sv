@@ -19,6 +19,7 @@ module seq_fetch (
   input  logic        slip_req_ymem1,
   input  logic        slip_req_pmem,
   input  logic        slip_req_sin,
+  input  logic        slip_req_host,
   output logic        slip_host_xmem0,
   output logic        slip_host_xmem1,
   output logic        slip_host_ymem0,
@@ -520,7 +521,7 @@ module seq_fetch (
   logic wait_next;
 
   assign slip_any = slip_req_xmem0 || slip_req_xmem1 || slip_req_ymem0 || slip_req_ymem1 ||
-                    slip_req_pmem || slip_req_sin;
+                    slip_req_pmem || slip_req_sin || slip_req_host;
   assign wait_cond = cond_true[wait_code];
   assign wait_next = !abort && (wait_start || (wait_pending && !wait_cond));
 
