@@ -364,7 +364,10 @@ Resets
 and both clocks must run while either is low. No port accepts a transfer while the logic behind it is
 in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low whenever ``rst_n`` or the synchronized core
 reset is low, and ``host_ack`` is low whenever ``hrst_n`` is low or the core is in reset as seen in
-``hclk``. In ``test_mode`` the synchronizers are bypassed.
+``hclk``. In ``test_mode`` the synchronizers are bypassed: ``core_rst_n`` and the SRAM enable
+``core_mem_en`` follow ``rst_n`` directly, and the host side's resets follow ``hrst_n``. Shifting with
+``rst_n`` low therefore leaves every SRAM disabled and its contents intact, while shifting with
+``rst_n`` high may write any SRAM.
 
 Core reset
 ~~~~~~~~~~
