@@ -136,8 +136,17 @@ $(PNR_DIR)/report_final/layout.png: $(PNR_DIR)/final.def flow/picture.tcl flow/p
 picture: $(PNR_DIR)/report_final/layout.png
 
 # hand-off views
+# The constraints of each mode are written from the routed layout, so that they read with the
+# routed netlist alone.
 VIEWS_DIR := $(BUILD)/views
 MODEL_SDC := $(VIEWS_DIR)/model.sdc
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/final.odb $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef flow/views_sdc.tcl $(LATE_COMMON)
+	@mkdir -p $(dir $@)
+	SIGNOFF_MODE=$* VIEW_SDC=$@ $(RUN_LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/sdc_$*.log
+	@test -s $@
 
 $(MODEL_SDC): $(SDC)
 	@mkdir -p $(dir $@)
@@ -160,12 +169,28 @@ $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/final.v
 $(VIEWS_DIR)/$(TOP)_%.spef: $(PNR_DIR)/final_%.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
-$(VIEWS_DIR)/$(TOP).sdc: $(SDC)
-	@mkdir -p $(dir $@)
-	cp $< $@
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef .sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef _func.sdc _shift.sdc)
 views: $(VIEW_FILES)
+
+# checks of the views
+# Each mode's SDC is read in a fresh timer session at each corner with the kit's libraries, the
+# netlist and the SPEF.
+VIEW_STA = $(PIN) sta -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: check-views check-views-sdc
+check-views-sdc: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
+		$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc checks/views_sdc.tcl
+	for mode in $(VIEW_MODES); do \
+		for corner in $(VIEW_CORNERS); do \
+			CHECK_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc CHECK_CORNER=$$corner VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+				VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef $(VIEW_STA) checks/views_sdc.tcl > $(VIEWS_DIR)/check_$${mode}_$$corner.log 2>&1 \
+				|| { cat $(VIEWS_DIR)/check_$${mode}_$$corner.log; exit 1; }; \
+			tail -1 $(VIEWS_DIR)/check_$${mode}_$$corner.log; \
+		done; \
+	done
+
+check-views: check-views-sdc
 
 # checks of the routed layout
 FINAL_DEF := $(PNR_DIR)/final.def
