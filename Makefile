@@ -137,7 +137,7 @@ picture: $(PNR_DIR)/report_final/layout.png
 
 # hand-off views
 # The constraints of each mode are written from the routed layout, so that they read with the
-# routed netlist alone.
+# routed netlist alone. The models are written from the functional one.
 VIEWS_DIR := $(BUILD)/views
 MODEL_SDC := $(VIEWS_DIR)/model.sdc
 VIEW_MODES := func shift
@@ -148,9 +148,8 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/final.odb $(PNR_DIR)/final_slow.spef $(PNR
 	SIGNOFF_MODE=$* VIEW_SDC=$@ $(RUN_LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/sdc_$*.log
 	@test -s $@
 
-$(MODEL_SDC): $(SDC)
-	@mkdir -p $(dir $@)
-	grep -v '^\s*set_driving_cell' $< > $@
+$(MODEL_SDC): $(VIEWS_DIR)/$(TOP)_func.sdc
+	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.odb $(PNR_DIR)/final_%.spef $(MODEL_SDC) flow/views_model.tcl $(LATE_COMMON)
 	@mkdir -p $(dir $@)
@@ -175,10 +174,11 @@ views: $(VIEW_FILES)
 
 # checks of the views
 # Each mode's SDC is read in a fresh timer session at each corner with the kit's libraries, the
-# netlist and the SPEF.
+# netlist and the SPEF. Each Liberty view is held to the block's own port timing at its corner.
 VIEW_STA = $(PIN) sta -no_init -no_splash -exit -threads $(THREADS)
+VIEW_TIMER = $(PIN) openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: check-views check-views-sdc
+.PHONY: check-views check-views-sdc check-views-liberty
 check-views-sdc: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
 		$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc checks/views_sdc.tcl
 	for mode in $(VIEW_MODES); do \
@@ -190,7 +190,20 @@ check-views-sdc: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR
 		done; \
 	done
 
-check-views: check-views-sdc
+$(VIEWS_DIR)/ports_%.tsv: $(PNR_DIR)/final.def $(PNR_DIR)/final_%.spef $(MODEL_SDC) checks/views_ports.tcl flow/views.tcl
+	CHECK_CORNER=$* LAYOUT_DEF=$< RESULTS=$(PNR_DIR) MODEL_SDC=$(MODEL_SDC) PORT_TIMES=$@.new \
+		$(VIEW_TIMER) checks/views_ports.tcl > $(VIEWS_DIR)/ports_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/ports_$*.log; exit 1; }
+	grep -q '^port timing at $*' $(VIEWS_DIR)/ports_$*.log
+	mv $@.new $@
+
+check-views-liberty: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/ports_slow.tsv \
+		$(VIEWS_DIR)/ports_fast.tsv checks/views_liberty.py
+	for corner in $(VIEW_CORNERS); do \
+		python3 checks/views_liberty.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $(MODEL_SDC) $(VIEWS_DIR)/ports_$$corner.tsv \
+			--table $(VIEWS_DIR)/liberty_$$corner.txt || exit 1; \
+	done
+
+check-views: check-views-sdc check-views-liberty
 
 # checks of the routed layout
 FINAL_DEF := $(PNR_DIR)/final.def
