@@ -178,7 +178,7 @@ views: $(VIEW_FILES)
 VIEW_STA = $(PIN) sta -no_init -no_splash -exit -threads $(THREADS)
 VIEW_TIMER = $(PIN) openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: check-views check-views-sdc check-views-liberty
+.PHONY: check-views check-views-sdc check-views-liberty release-views
 check-views-sdc: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
 		$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc checks/views_sdc.tcl
 	for mode in $(VIEW_MODES); do \
@@ -204,6 +204,14 @@ check-views-liberty: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $
 	done
 
 check-views: check-views-sdc check-views-liberty
+
+# committed copies
+# views/ holds the abstract, the Liberty views and the constraints of the layout they were last
+# released from. The sign-off's rebuilt check holds them to the ones built here.
+RELEASED_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib _func.sdc _shift.sdc)
+release-views: check-views
+	@mkdir -p views
+	cp $(RELEASED_VIEWS) views/
 
 # checks of the routed layout
 FINAL_DEF := $(PNR_DIR)/final.def

@@ -155,9 +155,10 @@ foreach line $lines {
     lappend written $line
 }
 
-# The writer's own comments give way to one line that names the target.
+# The writer's own comments give way to lines that name the targets.
 set channel [open $library w]
 puts $channel "/* written by make views (flow/views_model.tcl) from the routed layout, $corner corner */"
+puts $channel "/* make release-views copies it into views/ */"
 puts -nonewline $channel [join [lmap line $written {expr {[regexp {^\s*/\*.*\*/\s*$} $line] ? [continue] : $line}}] \n]
 close $channel
 if {$corner eq "slow"} {
@@ -166,6 +167,7 @@ if {$corner eq "slow"} {
     close $channel
     set channel [open $views/$top.lef w]
     puts $channel "# written by make views (flow/views_model.tcl) from the routed layout"
+    puts $channel "# make release-views copies it into views/"
     puts -nonewline $channel [regsub {^#[^\n]*\n} $text {}]
     close $channel
 }

@@ -19,8 +19,8 @@ source $::env(SDC)
 write_sdc -no_timestamp -digits 6 $output
 
 # The written driving cells name the slow library, which a session at the fast corner lacks, so
-# the cell is left to be found by name. The writer's own comments give way to one line that
-# names the target.
+# the cell is left to be found by name. The writer's own comments give way to lines that name
+# the targets.
 set channel [open $output]
 set lines [lmap line [split [string trimright [read $channel]] \n] {
     if {[string match #* $line]} continue
@@ -29,5 +29,6 @@ set lines [lmap line [split [string trimright [read $channel]] \n] {
 close $channel
 set channel [open $output w]
 puts $channel "# written by make views (flow/views_sdc.tcl) from the routed layout, mode $mode"
+puts $channel "# make release-views copies it into views/"
 puts $channel [join $lines \n]
 close $channel

@@ -15,6 +15,19 @@ sdc = ["constraints/meizhou_dsp.sdc"]
 name = "shift"
 sdc = ["constraints/meizhou_dsp.sdc"]
 
+# hand-off views, renewed from the final layout by make release-views
+[[rebuilt]]
+committed = "views/meizhou_dsp.lef"
+built = "build/views/meizhou_dsp.lef"
+
+[[rebuilt]]
+committed = "views/meizhou_dsp_*.lib"
+built = "build/views/meizhou_dsp_*.lib"
+
+[[rebuilt]]
+committed = "views/meizhou_dsp_*.sdc"
+built = "build/views/meizhou_dsp_*.sdc"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
