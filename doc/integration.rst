@@ -9,7 +9,11 @@ specification (Floorplan).
 Views
 -----
 
-``make views`` builds every view under ``build/views`` from a clean checkout.
+``make views`` builds every view under ``build/views`` from a clean checkout, once ``make finish
+gds`` has built the layout. The abstract, the Liberty views and the constraints are also kept in
+``views/`` for the layout they were last released from. ``make release-views`` renews them from
+``build/views`` once ``make check-views`` has passed, and the sign-off holds the copies to the
+rebuilt views. The layout, netlist and parasitics are built only.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +37,43 @@ Views
      - ``meizhou_dsp_slow.spef``, ``meizhou_dsp_fast.spef``
      - maximum RC at the slow corner, minimum RC at the fast one
    * - Constraints
-     - ``meizhou_dsp.sdc``
-     - the block's own constraints, by mode (``SIGNOFF_MODE`` is ``func`` or ``shift``)
+     - ``meizhou_dsp_func.sdc``, ``meizhou_dsp_shift.sdc``
+     - the block's own constraints, one file for each mode, written from the routed layout
+
+Timing views
+------------
+
+Each constraint file reads on its own in a timer session that holds the routed netlist, the
+SPEF and the kit's cell and SRAM libraries of one corner. It names no other file and reads no
+environment variable. The port budgets count from the clock pin of one register for each clock,
+chosen where the clock arrives nearest the mean over the registers at both corners together.
+``make check-views`` reads each file at both corners and fails on a name that matches nothing, an
+unconstrained endpoint or any other warning.
+
+The Liberty views are written in the functional mode, with ``scan_en`` and ``test_mode`` held at 0.
+They follow these conventions, and ``make check-views`` holds every port figure of each view to the
+block's own timing at its corner, within 2% or 10 ps, whichever is larger.
+
+- Clock-to-output and input-to-output arcs carry no derate, since the chip's own cell derate
+  reaches them as it reaches any cell. With the 5% of the block's constraints they give the
+  block's own arrivals.
+- Each of these arcs is given twice: the group with ``sdf_cond : "1'b1"`` holds the early
+  times and the other the late times, so that a timer takes the least for hold and the most for
+  setup.
+- Setup and hold arcs include the block's derates, with the input slew and clock slew at the
+  pins as their indices.
+- An output's load index counts the pin's own capacitance, which is the net inside the block, and
+  a timer adds it to the load outside.
+- The setup arcs of ``rst_n`` and ``hrst_n`` count from the clock pin without the latency inside,
+  as the block bounds those inputs by one period of the capturing clock from the pin.
+
+Shift timing is not in the Liberty views. A chip that times the scan ports reads the shift-mode
+constraints with the netlist and the SPEF.
+
+The block was closed and signed off with the cell Liberty of the OpenROAD flow's IHP platform
+(revision 0.1.3), and the views were written with it. The kit's own cell Liberty (revision 0.1.4)
+gives larger pin capacitances, so the block's paths are slower with it than its views say. The
+chip should time with the same revision as the block.
 
 Outline and layers
 ------------------

@@ -62,6 +62,8 @@ Open points and weaknesses, none of which fails a check:
 | `make ci` | the CI test: sign-off of lock, design, bench and mutants; the flow through placement with its checks and the equivalence proof; the early sign-off on the placed layout |
 | `make place report` | synthesis, floorplan, scan, pins, grid and placement, with the timing report and picture |
 | `make finish gds views` | clock trees, routing, ECO, fill, GDS and the hand-off views |
+| `make check-views` | reads each mode's hand-off constraints alone at both corners, and holds the Liberty views to the block's own port timing |
+| `make release-views` | copies the checked abstract, Liberty views and constraints into `views/`, which the sign-off holds to the rebuilt ones |
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
 | `make scan-sim`, `make reset-sim` | the scan shift through every chain and the four-state reset simulation |
 | `python3 tests/cases/gen.py` | regenerates the model's cases; `tests/cases/gen_bench.py` those of the testbench |
