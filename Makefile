@@ -181,14 +181,16 @@ VIEW_TIMER = $(PIN) openroad -exit -no_init -threads $(THREADS)
 .PHONY: check-views check-views-sdc check-views-liberty release-views
 check-views-sdc: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
 		$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc checks/views_sdc.tcl
+	status=0; \
 	for mode in $(VIEW_MODES); do \
 		for corner in $(VIEW_CORNERS); do \
+			log=$(VIEWS_DIR)/check_$${mode}_$$corner.log; \
 			CHECK_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc CHECK_CORNER=$$corner VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v \
-				VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef $(VIEW_STA) checks/views_sdc.tcl > $(VIEWS_DIR)/check_$${mode}_$$corner.log 2>&1 \
-				|| { cat $(VIEWS_DIR)/check_$${mode}_$$corner.log; exit 1; }; \
-			tail -1 $(VIEWS_DIR)/check_$${mode}_$$corner.log; \
+				VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef $(VIEW_STA) checks/views_sdc.tcl > $$log 2>&1 \
+				&& tail -1 $$log || { cat $$log; status=1; }; \
 		done; \
-	done
+	done; \
+	exit $$status
 
 $(VIEWS_DIR)/ports_%.tsv: $(PNR_DIR)/final.def $(PNR_DIR)/final_%.spef $(MODEL_SDC) checks/views_ports.tcl flow/views.tcl
 	CHECK_CORNER=$* LAYOUT_DEF=$< RESULTS=$(PNR_DIR) MODEL_SDC=$(MODEL_SDC) PORT_TIMES=$@.new \
@@ -198,10 +200,12 @@ $(VIEWS_DIR)/ports_%.tsv: $(PNR_DIR)/final.def $(PNR_DIR)/final_%.spef $(MODEL_S
 
 check-views-liberty: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/ports_slow.tsv \
 		$(VIEWS_DIR)/ports_fast.tsv checks/views_liberty.py
+	status=0; \
 	for corner in $(VIEW_CORNERS); do \
 		python3 checks/views_liberty.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $(MODEL_SDC) $(VIEWS_DIR)/ports_$$corner.tsv \
-			--table $(VIEWS_DIR)/liberty_$$corner.txt || exit 1; \
-	done
+			--table $(VIEWS_DIR)/liberty_$$corner.txt || status=1; \
+	done; \
+	exit $$status
 
 check-views: check-views-sdc check-views-liberty
 
