@@ -134,6 +134,26 @@ against 2.0674 ns in the block. That run also showed that the early and late arc
 propagated clock at the chip. With an ideal clock the timer took off the view's clock tree delay
 and gave 1.2004 ns.
 
+A clean clone of the branch, given the same layout files, rebuilt all five released views byte
+for byte, passed ``make check-views``, and the sign-off's rebuilt check passed 5 of 5.
+
+A later layout
+--------------
+
+The main build's layout was rebuilt while this work went on (``final.def`` 9adf15ca, not signed
+off). From a clean clone on that layout, the constraints read clean, the reset arcs agreed, and
+the sign-off's rebuilt check failed on all five committed views, as it should for a new layout.
+The Liberty check failed on one port::
+
+    hold         s_axis_tvalid      clk      fall     0.8409    0.8027    +38.2 FAULT
+    hold         s_axis_tvalid      clk      rise     0.6825    0.6516    +30.9 FAULT
+
+At the fast corner the same arcs were 15.6 and 13.8 ps off. On the early path to
+``u_sin.u_fifo.write_ptr[0]``, the last gate is an ``sg13g2_a22oi_1`` entered at B2, whose Liberty
+has two conditional arcs beside the default one. The model writer's timer gave it 0.100 ns and
+OpenROAD, which the sign-off uses, 0.133 ns. The view then asks for more hold than the block
+needs, which is safe but beyond the bound, and it stays open for the final layout.
+
 Not checked
 -----------
 
