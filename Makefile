@@ -135,6 +135,18 @@ $(PNR_DIR)/report_final/layout.png: $(PNR_DIR)/final.def flow/picture.tcl flow/p
 
 picture: $(PNR_DIR)/report_final/layout.png
 
+# standard cells coloured by unit
+# The labels need Qt's font database, which klayout sets up with -z but not with -zz.
+UNITS_DEF := $(PNR_DIR)/final.def
+UNITS_PICTURE := $(PNR_DIR)/report_final/units.png
+
+.PHONY: picture-units
+picture-units: flow/units.py flow/views_list.tcl flow/views.tcl
+	@test -s $(UNITS_DEF) || { echo "picture-units: missing $(UNITS_DEF)"; exit 1; }
+	@mkdir -p $(dir $(UNITS_PICTURE))
+	QT_QPA_PLATFORM=offscreen $(PIN) klayout -z -rd layout_def=$(UNITS_DEF) -rd lefs="$(LAYOUT_LEFS)" \
+		-rd target=$(UNITS_PICTURE) -r flow/units.py 2>&1 | tee $(UNITS_PICTURE:.png=.txt)
+
 # hand-off views
 VIEWS_DIR := $(BUILD)/views
 MODEL_SDC := $(VIEWS_DIR)/model.sdc
