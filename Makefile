@@ -5,6 +5,7 @@ PNR_DIR := $(BUILD)/pnr
 SDC := constraints/meizhou_dsp.sdc
 NETLIST := $(SYN_DIR)/$(TOP).v
 THREADS := 8
+PYTHON_EXE ?= python3
 CPUS := 7-14
 
 SHELL := bash
@@ -185,6 +186,16 @@ check-pins-final: $(FINAL_DEF)
 	tclsh checks/pin_order.tcl $(FINAL_DEF)
 
 checks: check-utilisation check-clocks check-acs-loop check-pins-final scan-sim reset-sim
+
+# routing margin in the SRAM band and SRAM path slack at global route
+.PHONY: route-margin sram-paths
+route-margin: $(PNR_DIR)/8_cts.odb
+	$(RUN_LAYOUT) checks/route_margin.tcl 2>&1 | tee $(PNR_DIR)/route_margin.log
+	@mkdir -p $(PNR_DIR)/report
+	$(PYTHON_EXE) checks/route_margin_map.py $(PNR_DIR)/route_margin.guide $(PNR_DIR)/8_cts.def \
+		$(PNR_DIR)/report/route_margin.png
+sram-paths: $(PNR_DIR)/9_groute.odb
+	$(RUN_LAYOUT) checks/sram_paths.tcl 2>&1 | tee $(PNR_DIR)/sram_paths.log
 
 # sign-off: every view, the sign-off command and the project's own checks
 # The command writes to a folder of its own, since a run empties its folder first.

@@ -52,10 +52,10 @@ if {$utilisation < 45.0 || $utilisation > 55.0} {
 set east [expr {$core_width - 416.64}]
 set plan [dict create \
     u_pmem  [list 0.0   0.0   MX] \
-    u_xmem0 [list 0.0   198.8 R0] \
-    u_xmem1 [list 456.6 198.8 R0] \
+    u_xmem0 [list 0.0   198.8 MX] \
+    u_xmem1 [list 456.6 198.8 MX] \
     u_ymem0 [list $east 0.0   MX] \
-    u_ymem1 [list $east 198.8 R0]]
+    u_ymem1 [list $east 198.8 MX]]
 foreach inst $macros {
     set wrapper [lindex [split [$inst getName] ./] 0]
     if {![dict exists $plan $wrapper]} {

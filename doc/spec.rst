@@ -589,13 +589,13 @@ east edge of the core, so the hub takes up the extra width.
    * - ``u_xmem0``
      - RM_IHPSG13_1P_256x32_c2_bm_bist (416.64 x 118.78)
      - (0, 198.8)
-     - R0
-     - south
+     - MX
+     - north
    * - ``u_xmem1``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - (456.6, 198.8)
-     - R0
-     - south
+     - MX
+     - north
    * - ``u_ymem0``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - (1126.56, 0)
@@ -604,13 +604,17 @@ east edge of the core, so the hub takes up the extra width.
    * - ``u_ymem1``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - (1126.56, 198.8)
-     - R0
-     - south
+     - MX
+     - north
 
-The band is 198.8 + 118.78 = 317.58 um high. The 80 um channels between facing pin rows hold the
-wrapper registers and the fetch unit. The 39.96 um gap between ``u_xmem0`` and ``u_xmem1`` lets X
-data rise to DP0. The hub between x = 873.24 and 1126.56 holds the address units. The Y macros end
-at 1126.56 + 416.64 = 1543.20 um, on the core edge. The metric file and the butterflies sit at the
+The band is 198.8 + 118.78 = 317.58 um high. Every macro faces its pins north. The lower row's pins
+face the 80 um channel, which holds the program memory's and ``u_ymem0``'s wrapper registers, and
+the upper row's face the logic, with their wrapper registers just above the band. The 39.96 um gap
+between ``u_xmem0`` and ``u_xmem1`` and the hub carry the channel's traffic north. At global route,
+before any repair, the upper row turned north took the overflow from 3 tracks to none, the gap's
+use from 132 to 69 nets and the channel mouth's from 314 to 240, and gained 0.12 to 0.45 ns on
+the SRAM read paths (run 009). The hub between x = 873.24 and 1126.56 holds the address units. The
+Y macros end at 1126.56 + 416.64 = 1543.20 um, on the core edge. The metric file and the butterflies sit at the
 centre of the logic area with the BMU and the traceback unit beside them, DP0 to the west, DP1 to
 the east. The host interface lies in the north-west, the stream input in the north centre and the
 stream output in the north-east, each under its own pins. Nothing is placed within 10 um of a macro.

@@ -52,14 +52,16 @@ if {$core_width < $band_width} {
     error "floorplan: core width $core_width is below the SRAM band's $band_width"
 }
 # The band keeps its height, and a change of core width is taken up by the hub between u_xmem1 and
-# the Y banks, which stay flush with the east edge.
+# the Y banks, which stay flush with the east edge. Every macro is mirrored so that its pins face
+# north: the lower row's into the channel, the upper row's toward the logic, which keeps their
+# traffic out of the channel and the X gap.
 set east [expr {$core_width - 416.64}]
 set places [dict create \
     u_pmem  [list 0.0    0.0   MX] \
-    u_xmem0 [list 0.0    198.8 R0] \
-    u_xmem1 [list 456.6  198.8 R0] \
+    u_xmem0 [list 0.0    198.8 MX] \
+    u_xmem1 [list 456.6  198.8 MX] \
     u_ymem0 [list $east  0.0   MX] \
-    u_ymem1 [list $east  198.8 R0]]
+    u_ymem1 [list $east  198.8 MX]]
 foreach inst $macros {
     set name [$inst getName]
     set wrapper [lindex [split $name ./] 0]

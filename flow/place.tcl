@@ -25,12 +25,11 @@ if {$step eq "global"} {
     set ymem0 [dict get $band u_ymem0]
 
     # wrapper guides
-    # The 40 um X gap is the only way north for the X memories west of it, and it fills with their own
-    # traffic. The program memory's read registers are therefore kept above the hub, so that its read
-    # data leaves the channel through the east mouth, and the core's copies of the host address and
-    # write data stand in that mouth, in line with the channel, where they reach all five memories
-    # without the gap. Below the channel's floor they made the write data turn round the corner of
-    # u_pmem, which overflowed there.
+    # Only u_pmem and u_ymem0 face the channel. The program memory's read registers are kept above
+    # the hub, so that its read data leaves the channel through the east mouth rather than the 40 um
+    # X gap, and the core's copies of the host address and write data stand in that mouth, where
+    # they reach both channel memories and the upper row's pins through the hub. Placed inside the
+    # hub instead, they cost 1.5 % of wire length and 0.06 ns of hold at global route.
     set hub_left [expr {[$xmem1 xMax] + $halo}]
     set hub_right [expr {[$ymem0 xMin] - $halo}]
     set guides [list \

@@ -4,10 +4,9 @@ source [file dirname [info script]]/views_corners.tcl
 open_stage [dict get {global 8_cts detail 9_groute} $step]
 
 # routing resources
-# The X gap is the only way north for the memories west of it and carries about 150 nets on its 166
-# tracks of Metal2 and Metal4, and the channel's east mouth is nearly as full. The shares kept back
-# for pin access are therefore far smaller than the placement's 0.65, 0.5 and 0.15, at which the gap
-# overflowed by about 1,000 tracks. The detailed router closed every such route without a marker.
+# The channel's east mouth carries about 240 nets on its 380 tracks of Metal3 and Metal5, and the
+# X gap about 70 on its 166 of Metal2 and Metal4. The shares kept back for pin access are smaller than
+# the placement's 0.65, 0.5 and 0.15, at which about 50 tracks overflow near the mouth.
 set_global_routing_layer_adjustment Metal2 0.1
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
