@@ -4,7 +4,7 @@ EQUIV_TOOL := eqcheck
 PIN := taskset -c $(CPUS)
 
 RUN_SYNTH = $(PIN) $(SYNTH_TOOL) tools/synth.tcl
-RUN_LAYOUT = $(PIN) $(LAYOUT_TOOL) -exit
+RUN_LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl $(PIN) $(LAYOUT_TOOL) -exit
 RUN_REFERENCE = $(PIN) $(SYNTH_TOOL) ref
 RUN_EQUIV = $(PIN) $(EQUIV_TOOL)
 
