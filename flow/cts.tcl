@@ -6,7 +6,7 @@ open_stage 7_place
 # The builder puts the tree's first branch at the centre of each clock's registers and drives it from
 # a buffer beside the port.
 set_cts_config -sink_clustering_size 8
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+clock_tree_synthesis -sink_clustering_size 8 {*}[clock_tree_skew_options 0.15]
 report_cts
 
 # roots at the centre

@@ -36,9 +36,7 @@ puts "eco: before [expr {[llength $before] ? [join $before {, }] : {nothing fail
 # The repair extracts at nominal capacitance, which reads setup about 0.2 ns better than the slow
 # corner's 1.12 times and hold about 0.03 ns worse than the fast corner's 0.88, hence its margins.
 if {[llength $before]} {
-    repair_routed_timing -rounds 3 -setup_margin 0.25 -hold_margin 0.05 \
-        -extract_args [list -ext_model_file $extraction_rules] \
-        -route_args {-bottom_routing_layer Metal2 -top_routing_layer Metal5}
+    repair_routed 3 0.25 0.05
     read_extracted 11_eco
     set after [misses]
     puts "eco: after [expr {[llength $after] ? [join $after {, }] : {nothing fails}}]"

@@ -11,12 +11,12 @@ global_connect
 check_placement
 
 # layout checks
-detailed_route -check_only -output_drc $reports/drc.rpt
+check_route_markers $reports/drc.rpt
 set channel [open $reports/drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 set antennas [check_antennas -report_file $reports/antenna.rpt]
-set wiring [check_wiring]
+set wiring [wiring_faults]
 puts "finish: $markers router markers, $antennas antenna violations, $wiring wiring faults"
 
 # database, netlist and parasitics

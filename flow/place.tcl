@@ -74,7 +74,7 @@ if {$step eq "global"} {
     # port buffers
     # Every switching port gets a buffer of its own. The test controls stand under case analysis,
     # which buffer_ports passes over, so they get theirs by hand.
-    set_opt_config -keep_port_buffers 1
+    keep_port_buffers
     buffer_ports -inputs -outputs
     foreach port {scan_en test_mode} {
         insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell sg13g2_buf_4 \

@@ -17,3 +17,8 @@ foreach sram $srams {
     lappend lefs [view lef $sram.lef sg13g2_sram]
     lappend libs [view lib ${sram}_slow_1p08V_125C.lib sg13g2_sram]
 }
+
+# the layout tool's own commands, from the hook file that the tool set names
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
