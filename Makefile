@@ -6,7 +6,19 @@ SDC := constraints/meizhou_dsp.sdc
 NETLIST := $(SYN_DIR)/$(TOP).v
 THREADS := 8
 PYTHON_EXE ?= python3
+
+# processor sets
+# The layout's eight threads and the simulations get sets of their own where the machine has room
+# for both. A smaller machine runs everything on all of its processors, at the same thread counts,
+# so results repeat.
+PROCESSORS := $(shell nproc 2>/dev/null || echo 1)
+ifeq ($(shell test $(PROCESSORS) -ge 15 && echo wide),wide)
 CPUS := 7-14
+SIM_CPUS := 0-5
+else
+CPUS := $(shell taskset -cp $$$$ | sed 's/.*: //')
+SIM_CPUS := $(CPUS)
+endif
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -226,7 +238,6 @@ $(PNR_DIR)/report/layout.png: $(PNR_DIR)/7_place.odb flow/picture.tcl flow/pictu
 
 # netlist simulations
 SIM_DIR := $(BUILD)/sim
-SIM_CPUS := 0-5
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_LIBERTY := $(SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_CELL_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
