@@ -5,3 +5,6 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 006,sign-off,0.568,0,0.067,0,0,636011,sign-off run 2: extracted; all modes and corners
 007,sign-off,0.527,0,0.088,0,0,635192,sign-off runs 3 and 4: extracted; all modes and corners; SIGNOFF PASS
 008,sign-off,0.527,0,0.088,0,0,635192,clean checkout: make signoff; SIGNOFF PASS; own checks pass
+009a,global route,0.55,0,0.05,3,,,upper SRAM row south (R0) with the register access bound; global-route estimate after repair; overflow before annealing at adjustments 0.1 0.2 0.05
+009b,global route,0.50,0,0.03,0,,,upper SRAM row north (MX); kept; global-route estimate after repair; overflow before annealing at adjustments 0.1 0.2 0.05
+010,sign-off slack and electrical,0.363,0,0.089,0,0,636547,upper row north; layout of commit 3375c85; only the slack and electrical groups were run
