@@ -7,4 +7,4 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 008,sign-off,0.527,0,0.088,0,0,635192,clean checkout: make signoff; SIGNOFF PASS; own checks pass
 009a,global route,0.55,0,0.05,3,,,upper SRAM row south (R0) with the register access bound; global-route estimate after repair; overflow before annealing at adjustments 0.1 0.2 0.05
 009b,global route,0.50,0,0.03,0,,,upper SRAM row north (MX); kept; global-route estimate after repair; overflow before annealing at adjustments 0.1 0.2 0.05
-010,sign-off slack and electrical,0.363,0,0.089,0,0,636547,upper row north; layout of commit 3375c85; only the slack and electrical groups were run
+010,sign-off slack and electrical,0.363,0,0.089,0,,636547,upper row north; layout of commit 3375c85; only the slack and electrical groups were run
