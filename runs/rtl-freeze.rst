@@ -27,3 +27,16 @@ The last changes before the freeze, each with its reason:
      - the four-state reset simulation saw ``m_axis_tlast`` unknown after reset
    * - stream FIFO push and pop kept off the raw ``rst_n``
      - the crossings check found ``rst_n`` feeding ``clk`` registers directly
+
+Changes after the freeze, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - a host register access held off by moves for four cycles forces a one-cycle slip of the
+       sequencer (``hif_core``, ``hif_port``, ``seq_fetch``, top level; commit 953eeef)
+     - a host register access waited for as long as the program issued a register move in every
+       cycle, so the interface could give its latency no bound; the bench run with moves in every
+       cycle fails on the RTL before the change
