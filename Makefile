@@ -5,7 +5,20 @@ PNR_DIR := $(BUILD)/pnr
 SDC := constraints/meizhou_dsp.sdc
 NETLIST := $(SYN_DIR)/$(TOP).v
 THREADS := 8
+PYTHON_EXE ?= python3
+
+# processor sets
+# The layout's eight threads and the simulations get sets of their own where the machine has room
+# for both. A smaller machine runs everything on all of its processors, at the same thread counts,
+# so results repeat.
+PROCESSORS := $(shell nproc 2>/dev/null || echo 1)
+ifeq ($(shell test $(PROCESSORS) -ge 15 && echo wide),wide)
 CPUS := 7-14
+SIM_CPUS := 0-5
+else
+CPUS := $(shell taskset -cp $$$$ | sed 's/.*: //')
+SIM_CPUS := $(CPUS)
+endif
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -135,6 +148,18 @@ $(PNR_DIR)/report_final/layout.png: $(PNR_DIR)/final.def flow/picture.tcl flow/p
 
 picture: $(PNR_DIR)/report_final/layout.png
 
+# standard cells coloured by unit
+# The labels need Qt's font database, which klayout sets up with -z but not with -zz.
+UNITS_DEF := $(PNR_DIR)/final.def
+UNITS_PICTURE := $(PNR_DIR)/report_final/units.png
+
+.PHONY: picture-units
+picture-units: flow/units.py flow/views_list.tcl flow/views.tcl
+	@test -s $(UNITS_DEF) || { echo "picture-units: missing $(UNITS_DEF)"; exit 1; }
+	@mkdir -p $(dir $(UNITS_PICTURE))
+	QT_QPA_PLATFORM=offscreen $(PIN) klayout -z -rd layout_def=$(UNITS_DEF) -rd lefs="$(LAYOUT_LEFS)" \
+		-rd target=$(UNITS_PICTURE) -r flow/units.py 2>&1 | tee $(UNITS_PICTURE:.png=.txt)
+
 # hand-off views
 # The constraints of each mode are written from the routed layout, so that they read with the
 # routed netlist alone. The models are written from the functional one.
@@ -236,6 +261,16 @@ check-pins-final: $(FINAL_DEF)
 
 checks: check-utilisation check-clocks check-acs-loop check-pins-final scan-sim reset-sim
 
+# routing margin in the SRAM band and SRAM path slack at global route
+.PHONY: route-margin sram-paths
+route-margin: $(PNR_DIR)/8_cts.odb
+	$(RUN_LAYOUT) checks/route_margin.tcl 2>&1 | tee $(PNR_DIR)/route_margin.log
+	@mkdir -p $(PNR_DIR)/report
+	$(PYTHON_EXE) checks/route_margin_map.py $(PNR_DIR)/route_margin.guide $(PNR_DIR)/8_cts.def \
+		$(PNR_DIR)/report/route_margin.png
+sram-paths: $(PNR_DIR)/9_groute.odb
+	$(RUN_LAYOUT) checks/sram_paths.tcl 2>&1 | tee $(PNR_DIR)/sram_paths.log
+
 # sign-off: every view, the sign-off command and the project's own checks
 # The command writes to a folder of its own, since a run empties its folder first.
 SIGNOFF_OUT := $(BUILD)/signoff/full
@@ -265,7 +300,6 @@ $(PNR_DIR)/report/layout.png: $(PNR_DIR)/7_place.odb flow/picture.tcl flow/pictu
 
 # netlist simulations
 SIM_DIR := $(BUILD)/sim
-SIM_CPUS := 0-5
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_LIBERTY := $(SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_CELL_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
