@@ -1,4 +1,4 @@
-Run 009: hand-off views from the routed layout
+Run 011: hand-off views from the routed layout
 ==============================================
 
 The views were built from the routed layout whose last sign-off passed (``final.def`` 5ddd97c2),
