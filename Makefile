@@ -227,7 +227,7 @@ check-views-liberty: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $
 		$(VIEWS_DIR)/ports_fast.tsv checks/views_liberty.py
 	status=0; \
 	for corner in $(VIEW_CORNERS); do \
-		python3 checks/views_liberty.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $(MODEL_SDC) $(VIEWS_DIR)/ports_$$corner.tsv \
+		$(PYTHON_EXE) checks/views_liberty.py $(VIEWS_DIR)/$(TOP)_$$corner.lib $(MODEL_SDC) $(VIEWS_DIR)/ports_$$corner.tsv \
 			--table $(VIEWS_DIR)/liberty_$$corner.txt || status=1; \
 	done; \
 	exit $$status
