@@ -259,7 +259,7 @@ check-acs-loop: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef
 check-pins-final: $(FINAL_DEF)
 	tclsh checks/pin_order.tcl $(FINAL_DEF)
 
-checks: check-utilisation check-clocks check-acs-loop check-pins-final scan-sim reset-sim
+checks: check-utilisation check-clocks check-acs-loop check-pins-final scan-sim reset-sim check-views
 
 # routing margin in the SRAM band and SRAM path slack at global route
 .PHONY: route-margin sram-paths
