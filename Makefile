@@ -184,6 +184,17 @@ check-acs-loop: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef
 check-pins-final: $(FINAL_DEF)
 	tclsh checks/pin_order.tcl $(FINAL_DEF)
 
+# worst setup and hold path of each path group, one session for each mode and corner
+.PHONY: report-paths
+report-paths: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
+	@mkdir -p $(PNR_DIR)/report_final
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			SIGNOFF_MODE=$$mode CHECK_CORNER=$$corner REPORT_DIR=$(PNR_DIR)/report_final $(CHECK_ENV) \
+				$(OPENROAD) checks/path_groups.tcl 2>&1 | grep -v '^\[INFO ODB' || exit 1; \
+		done; \
+	done
+
 checks: check-utilisation check-clocks check-acs-loop check-pins-final scan-sim reset-sim
 
 # sign-off: every view, the sign-off command and the project's own checks

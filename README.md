@@ -64,6 +64,7 @@ Open points and weaknesses, none of which fails a check:
 | `make finish gds views` | clock trees, routing, ECO, fill, GDS and the hand-off views |
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
 | `make scan-sim`, `make reset-sim` | the scan shift through every chain and the four-state reset simulation |
+| `make report-paths` | the worst setup and hold path of every path group, in both modes at both corners, from the routed layout |
 | `python3 tests/cases/gen.py` | regenerates the model's cases; `tests/cases/gen_bench.py` those of the testbench |
 
 `.ci/run` installs what CI needs and calls `make ci`.
