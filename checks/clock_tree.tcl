@@ -13,6 +13,7 @@ proc arrival {pin} {
 foreach clock {clk hclk} {
     set period [get_property [get_clocks $clock] period]
     set registers {}
+    set names {}
     set macros {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
         set cell [get_cells -of_objects $pin]
@@ -29,6 +30,7 @@ foreach clock {clk hclk} {
             lappend macros [get_full_name $pin] $late
         } else {
             lappend registers $late
+            lappend names [get_full_name $pin]
         }
     }
     if {![llength $registers]} {
@@ -36,13 +38,16 @@ foreach clock {clk hclk} {
         continue
     }
 
-    # insertion delay and skew at the registers
-    set earliest [tcl::mathfunc::min {*}$registers]
-    set latest [tcl::mathfunc::max {*}$registers]
+    # insertion delay and skew at the registers, the SRAM clock pins apart
+    set order [lsort -real -indices $registers]
+    set earliest [lindex $registers [lindex $order 0]]
+    set latest [lindex $registers [lindex $order end]]
     set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     set skew [expr {$latest - $earliest}]
     puts [format "clock %s %s: %d registers, insertion delay %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
         $clock $corner [llength $registers] $earliest $latest $mean $skew]
+    puts [format "clock %s %s: earliest %s, latest %s" \
+        $clock $corner [lindex $names [lindex $order 0]] [lindex $names [lindex $order end]]]
     # The insertion delay is held to a quarter of the period, which keeps the 5% derate on the tree
     # near 0.1 ns, and the skew to twice the tree builder's bound of 0.15 ns.
     if {$latest > 0.25 * $period} {
