@@ -5,8 +5,11 @@ open_stage 7_place
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold eight sinks at most.
 # The builder puts the tree's first branch at the centre of each clock's registers and drives it from
 # a buffer beside the port.
+# Left to itself the builder fills the subtrees behind the clock gates, whose nets have few loads,
+# with sg13g2_buf_1 and sg13g2_buf_2. Those stages are slow and change most with their wires, and
+# they set the latest registers. The tree is therefore built from sg13g2_buf_4 upwards.
 set_cts_config -sink_clustering_size 8
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 report_cts
 
 # roots at the centre
