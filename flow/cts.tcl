@@ -67,7 +67,16 @@ foreach inst [macros] {
     set pin [get_pins [$inst getName]/A_CLK]
     set target [expr {$mean - $sram_lead}]
     set before [late_arrival $pin]
-    set net [$clock_pin getNet]
+
+    # tap buffer
+    # Hung straight on a tree net, the pin and its long wire slowed that net and every register under
+    # it by up to 0.12 ns. The pin gets a buffer of its own instead, whose input climbs the tree and
+    # which stands at the buffer that it climbs past, a load of the new net already, so that the net
+    # gains no wire. The registers then lose 0.05 ns at most.
+    set tap [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [$inst getName]/A_CLK] \
+        -buffer_name [$inst getName]_clock_tap -net_name [$inst getName]_clock_tap]]
+    set tap_input [$tap findITerm A]
+    set net [$tap_input getNet]
     set inverted 0
     while {[late_arrival $pin] > $target} {
         set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -86,11 +95,13 @@ foreach inst [macros] {
         # a net that already drives eight pins is passed, as the fanout limit binds the tree
         set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
         if {!$inverted && $loads < 8} {
-            $clock_pin disconnect
-            $clock_pin connect $net
+            $tap_input disconnect
+            $tap_input connect $net
+            $tap setLocation {*}[[$input getInst] getLocation]
             estimate_parasitics -placement
         }
     }
+    set_dont_touch [get_cells [$tap getName]]
     set box [$inst getBBox]
     set pin_box [$clock_pin getBBox]
     set above [expr {[$pin_box yMin] > ([$box yMin] + [$box yMax]) / 2}]
