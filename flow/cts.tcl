@@ -39,6 +39,23 @@ foreach clock {clk hclk} {
     puts [format "clock tree: %s branches first at %s, moved to (%.0f, %.0f) um" \
         $clock [$branch getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+# first buffers behind the clock gates
+# The builder places the first buffer behind a clock gate beside the tree buffer that drives the gate,
+# and the weak gate then drives the wire back to it, up to 130 um, which made the latest groups of
+# registers. That buffer is moved beside its gate.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        [[lindex $loads 0] getInst] setLocation {*}[$inst getLocation]
+        incr moved
+    }
+}
+puts "clock tree: first buffers behind $moved clock gates moved beside them"
 detailed_placement
 
 # timing behind the tree
