@@ -5,8 +5,12 @@ open_stage 7_place
 # Liberty's fanout limit of 8 binds the clock nets too, so leaf clusters hold eight sinks at most.
 # The builder puts the tree's first branch at the centre of each clock's registers and drives it from
 # a buffer beside the port.
+# Left to itself the builder fills the subtrees behind the clock gates, whose nets have few loads,
+# with sg13g2_buf_1 and sg13g2_buf_2. Those stages are slow and change most with their wires, and
+# they set the latest registers. The tree is therefore built from sg13g2_buf_4 upwards.
 set_cts_config -sink_clustering_size 8
-clock_tree_synthesis -sink_clustering_size 8 {*}[clock_tree_skew_options 0.15]
+clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    {*}[clock_tree_skew_options 0.15]
 report_cts
 
 # roots at the centre
@@ -36,6 +40,23 @@ foreach clock {clk hclk} {
     puts [format "clock tree: %s branches first at %s, moved to (%.0f, %.0f) um" \
         $clock [$branch getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+# first buffers behind the clock gates
+# The builder places the first buffer behind a clock gate beside the tree buffer that drives the gate,
+# and the weak gate then drives the wire back to it, up to 130 um, which made the latest groups of
+# registers. That buffer is moved beside its gate.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        [[lindex $loads 0] getInst] setLocation {*}[$inst getLocation]
+        incr moved
+    }
+}
+puts "clock tree: first buffers behind $moved clock gates moved beside them"
 detailed_placement
 
 # timing behind the tree
@@ -64,7 +85,16 @@ foreach inst [macros] {
     set pin [get_pins [$inst getName]/A_CLK]
     set target [expr {$mean - $sram_lead}]
     set before [late_arrival $pin]
-    set net [$clock_pin getNet]
+
+    # tap buffer
+    # Hung straight on a tree net, the pin and its long wire slowed that net and every register under
+    # it by up to 0.12 ns. The pin gets a buffer of its own instead, whose input climbs the tree and
+    # which stands at the buffer that it climbs past, a load of the new net already, so that the net
+    # gains no wire. The registers then lose 0.05 ns at most.
+    set tap [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [$inst getName]/A_CLK] \
+        -buffer_name [$inst getName]_clock_tap -net_name [$inst getName]_clock_tap]]
+    set tap_input [$tap findITerm A]
+    set net [$tap_input getNet]
     set inverted 0
     while {[late_arrival $pin] > $target} {
         set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -83,11 +113,13 @@ foreach inst [macros] {
         # a net that already drives eight pins is passed, as the fanout limit binds the tree
         set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
         if {!$inverted && $loads < 8} {
-            $clock_pin disconnect
-            $clock_pin connect $net
+            $tap_input disconnect
+            $tap_input connect $net
+            $tap setLocation {*}[[$input getInst] getLocation]
             estimate_parasitics -placement
         }
     }
+    set_dont_touch [get_cells [$tap getName]]
     set box [$inst getBBox]
     set pin_box [$clock_pin getBBox]
     set above [expr {[$pin_box yMin] > ([$box yMin] + [$box yMax]) / 2}]
