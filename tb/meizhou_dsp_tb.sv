@@ -40,6 +40,7 @@ module meizhou_dsp_tb;
   localparam int KEY_REWRITE = 5;
   localparam int KEY_STREAM = 6;
   localparam int KEY_REGION = 7;
+  localparam int KEY_MOVES = 8;
 
   // registers
   localparam logic [10:0] REG_CTRL = 11'h600;
@@ -197,6 +198,7 @@ module meizhou_dsp_tb;
     #(DRIVE_DELAY_NS);
   endtask
 
+  bit program_running = 1'b0;
   realtime host_req_ns = 0.0;
   real host_latency_ns = 0.0;
   int host_hold_edges = 0;
@@ -216,6 +218,8 @@ module meizhou_dsp_tb;
       fail($sformatf("host port not idle before the access to %03h", address));
       return;
     end
+    if (write && address == REG_CTRL && data[0])
+      program_running = 1'b1;
     host_we = write;
     host_addr = address;
     host_wdata = data;
@@ -231,6 +235,8 @@ module meizhou_dsp_tb;
         status = HOST_DONE;
         read_data = host_rdata;
         host_latency_ns = $realtime - host_req_ns;
+        if (!write && address == REG_STATUS && read_data[0] === 1'b0)
+          program_running = 1'b0;
       end
     end
 
@@ -469,6 +475,79 @@ module meizhou_dsp_tb;
     end
   end
 
+  // register access bound at the port
+  // A request raised as soon as host_ack falls waits until the previous acknowledge has left the
+  // synchronizer, so its count starts at the fifth hclk edge after host_req was sampled low.
+  localparam int BOUND_CLK_RUNNING = 10;
+  localparam int BOUND_CLK_HALTED = 5;
+  localparam int BOUND_HCLK_EDGES = 3;
+  localparam int BOUND_QUIET_EDGES = 5;
+
+  bit bound_open = 1'b0;
+  bit bound_valid = 1'b0;
+  logic bound_req_sampled = 1'b0;
+  logic [10:0] bound_address = '0;
+  int bound_limit = 0;
+  int bound_delay = 0;
+  int bound_clk_edges = 0;
+  int bound_late = 0;
+  int bound_quiet = 0;
+  int bound_checked = 0;
+  int bound_spaced = 0;
+  int bound_latest = 0;
+
+  always @(posedge clk)
+    if (bound_open && bound_delay == 0)
+      bound_clk_edges++;
+
+  always @(negedge rst_n or negedge hrst_n) begin
+    bound_valid = 1'b0;
+    bound_quiet = 0;
+  end
+
+  always @(negedge rst_n)
+    program_running = 1'b0;
+
+  always @(posedge hclk) begin
+    logic req_now;
+    req_now = host_req;
+    if (bound_open && bound_delay > 0)
+      bound_delay--;
+    else if (bound_open && bound_clk_edges >= bound_limit)
+      bound_late++;
+    if (!bound_open && req_now === 1'b1 && bound_req_sampled !== 1'b1) begin
+      bound_open = 1'b1;
+      bound_address = host_addr;
+      bound_clk_edges = 0;
+      bound_late = 0;
+      bound_limit = program_running ? BOUND_CLK_RUNNING : BOUND_CLK_HALTED;
+      bound_delay = bound_quiet < BOUND_QUIET_EDGES ? BOUND_QUIET_EDGES - bound_quiet : 0;
+      bound_valid = host_addr[10:6] == 5'b11000;
+      if (bound_valid && bound_delay == 0)
+        bound_spaced++;
+    end
+    bound_req_sampled = req_now;
+
+    // host_ack after this edge
+    #0.5;
+    if (bound_open && bound_valid && (host_ack === 1'b1 || bound_late > BOUND_HCLK_EDGES)) begin
+      checks++;
+      bound_checked++;
+      if (bound_late > bound_latest)
+        bound_latest = bound_late;
+      if (bound_late > BOUND_HCLK_EDGES)
+        fail($sformatf("register access %03h: host_ack low at hclk edge %0d after clk edge %0d", bound_address,
+                       bound_late, bound_limit));
+      bound_valid = 1'b0;
+    end
+    if (bound_open && (host_ack === 1'b1 || host_req !== 1'b1))
+      bound_open = 1'b0;
+    if (host_req === 1'b0 && host_ack === 1'b0 && rst_n === 1'b1 && hrst_n === 1'b1)
+      bound_quiet++;
+    else
+      bound_quiet = 0;
+  end
+
   // resets
   task automatic reset_host_side(input real length_ns);
     hrst_n = 1'b0;
@@ -659,6 +738,8 @@ module meizhou_dsp_tb;
   task automatic finish_run();
     if (sink_count > 0 && sink_received != sink_count)
       fail($sformatf("%0d output words taken, %0d expected", sink_received, sink_count));
+    $display("INFO %0d register accesses within the port bound (%0d spaced), latest at hclk edge %0d", bound_checked,
+             bound_spaced, bound_latest);
     $display("SUMMARY test=%s checks=%0d errors=%0d beats=%0d/%0d words=%0d/%0d time=%0.1f us", test_name,
              checks, errors, source_sent, source_count, sink_received, sink_count, $realtime / 1000.0);
     if (errors == 0 && checks > 0)
@@ -847,6 +928,161 @@ module meizhou_dsp_tb;
     $display("INFO %0d program memory reads while the loop replayed", reads);
     expect_true("program memory reads during the replay", reads > 8);
     play();
+
+    step_label = "register accesses while every word moves";
+    play();
+    registers_while_moving();
+    play();
+    play();
+    host_resets_while_moving();
+    play();
+  endtask
+
+  // register accesses while every word moves
+  localparam int MOVE_ROUNDS = 24;
+  localparam int MOVE_FREE_COUNT = 8;
+  localparam logic [10:0] REG_CNT0 = 11'h60c;
+  localparam logic [10:0] REG_CNT3 = 11'h60f;
+  localparam logic [10:0] REG_XM2 = 11'h616;
+  localparam logic [10:0] REG_XB2 = 11'h61a;
+  localparam logic [10:0] REG_YM2 = 11'h626;
+  localparam logic [10:0] REG_YB2 = 11'h62a;
+
+  // HFLAG, CNT3, XM3, YB3, GEN, TB_CFG, BMU_CFG and CNT2, which the program leaves alone
+  logic [10:0] move_free [MOVE_FREE_COUNT] = '{11'h603, 11'h60f, 11'h617, 11'h62b, 11'h609, 11'h60b, 11'h608, 11'h60e};
+  logic [31:0] move_mask [MOVE_FREE_COUNT] = '{32'h1, 32'hffff, 32'h1ff, 32'h1ff, 32'h7f7f, 32'h3fff, 32'h1fffff,
+                                               32'hffff};
+
+  task automatic host_idle(input int edges);
+    repeat (edges)
+      host_next_edge();
+  endtask
+
+  function automatic bit moved_value(input logic [31:0] seen);
+    for (int index = 3; index < value_count[KEY_MOVES]; index++)
+      if (seen === value(KEY_MOVES, index))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every access slips the program once, but for a write of XB2, which a move of XB2 within four
+  // cycles completes instead.
+  task automatic registers_while_moving();
+    logic [31:0] seen;
+    logic [31:0] data;
+    logic [31:0] status_word;
+    logic [31:0] cycles;
+    logic [31:0] rng;
+    longint started;
+    longint remaining;
+    int accesses;
+    int merged;
+    int index;
+    bit spaced;
+    rng = 32'h2545f491 ^ seed;
+    start_program();
+    started = clk_count;
+    accesses = 0;
+    merged = 0;
+    for (int round = 0; round < MOVE_ROUNDS; round++) begin
+      index = round % MOVE_FREE_COUNT;
+      spaced = round % 2;
+      rng = xorshift(rng);
+      data = rng & move_mask[index];
+      host_write(move_free[index], data);
+      if (spaced)
+        host_idle(BOUND_QUIET_EDGES);
+      host_check(move_free[index], data, move_mask[index], "register written while every word moves");
+      host_read(spaced ? REG_XM2 : REG_YM2, seen);
+      checks++;
+      if (!moved_value(seen))
+        fail($sformatf("%s read %08h, no value of the move table", spaced ? "XM2" : "YM2", seen));
+      if (spaced)
+        host_idle(BOUND_QUIET_EDGES);
+      host_write(REG_XB2, rng >> 16);
+      host_check(spaced ? REG_XB2 : REG_YB2, value(KEY_MOVES, 2), 32'h1ff, "register that a move overwrites");
+      host_check(REG_CNT0, value(KEY_MOVES, 1), 32'hffff, "loop count");
+      accesses += 6;
+      merged++;
+    end
+    host_read(REG_STATUS, status_word);
+    accesses++;
+    expect_true("program still running after the register accesses", status_word[0] === 1'b1);
+
+    // no access until the program has ended, so every slip falls in the loop
+    remaining = longint'(value(KEY_MOVES, 0)) + accesses + 40 - (clk_count - started);
+    if (remaining > 0)
+      wait_cycles(int'(remaining));
+    host_read(REG_STATUS, status_word);
+    expect_true("program halted after the moves", status_word[0] === 1'b0);
+    host_read(REG_CYCLES, cycles);
+    $display("INFO %0d register accesses while every word moved, CYCLES %0d, model %0d without slips", accesses,
+             cycles, value(KEY_MOVES, 0));
+    expect_equal("CYCLES with one slip for each register access", cycles,
+                 value(KEY_MOVES, 0) + accesses - merged, 32'hffffffff);
+  endtask
+
+  // hrst_n while a register write waits behind the moves
+  task automatic host_resets_while_moving();
+    logic [31:0] seen;
+    logic [31:0] status_word;
+    logic [31:0] cycles;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    real offset;
+    int status;
+    int accesses;
+    int points;
+    int taken;
+    start_program();
+    accesses = 0;
+    points = 0;
+    taken = 0;
+    offset = 20.0;
+    while (offset < 110.0) begin
+      old_value = 32'h1000 + points;
+      new_value = 32'h2000 + points;
+      host_write(REG_CNT3, old_value);
+      host_idle(BOUND_QUIET_EDGES);
+      fork
+        host_transfer(1'b1, REG_CNT3, new_value, HOST_LIMIT, seen, status);
+        begin
+          wait (host_req === 1'b1);
+          #(offset);
+          reset_host_side(HOST_RESET_MIN_NS);
+        end
+      join
+      expect_true($sformatf("register write cut by hrst_n %0.1f ns after host_req reports the reset", offset),
+                  status == HOST_RESET);
+      host_align();
+      host_read(REG_CNT3, seen);
+      checks++;
+      if (seen[15:0] === new_value[15:0])
+        taken++;
+      else if (seen[15:0] !== old_value[15:0])
+        fail($sformatf("CNT3 %04h after a write cut by hrst_n at %0.1f ns: neither old %04h nor new %04h", seen[15:0],
+                       offset, old_value[15:0], new_value[15:0]));
+      accesses += 3;
+      offset += 0.45 * clk_period_ns;
+      points++;
+    end
+    host_read(REG_STATUS, status_word);
+    accesses++;
+    expect_true("program still running after the host resets", status_word[0] === 1'b1);
+    $display("INFO %0d register writes cut by hrst_n, %0d took effect", points, taken);
+    expect_true("register writes both cancelled and completed by hrst_n", taken > 0 && taken < points);
+    while (status_word[0] === 1'b1 && accesses < 2000) begin
+      host_read(REG_STATUS, status_word);
+      accesses++;
+    end
+    expect_true("program halted after the host resets", status_word[0] === 1'b0);
+
+    // a cancelled write may still leave its slip behind
+    host_read(REG_CYCLES, cycles);
+    checks++;
+    if (cycles < value(KEY_CYCLES, 0) || cycles > value(KEY_CYCLES, 0) + accesses)
+      fail($sformatf("CYCLES %0d outside %0d .. %0d+%0d", cycles, value(KEY_CYCLES, 0), value(KEY_CYCLES, 0),
+                     accesses));
   endtask
 
   task automatic run_stream_host();

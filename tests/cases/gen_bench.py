@@ -34,6 +34,7 @@ KEY_FREE = 4
 KEY_REWRITE = 5
 KEY_STREAM = 6
 KEY_REGION = 7
+KEY_MOVES = 8
 
 REG = 0x600
 FULL_RATE = 8
@@ -606,7 +607,48 @@ def host_busy():
     case.check_words(0x3E0, 1)
     case.check_registers([0x04])
     case.check_registers([0x02], STATUS_MASK)
+    case.pause()
+    moves_phase(case)
     return case
+
+
+# The bench writes registers that the program leaves alone, so only the others are checked here.
+def moves_phase(case):
+    program, labels = load_program("bench_moves.asm")
+    source = random.Random(37)
+    passes = 2000
+    table = [source.randrange(0x10000) for _ in range(16)]
+    case.label("moves setup")
+    case.block(0x0D0, [0x00030001])
+    case.block(0x0E0, table)
+    case.program(program)
+    case.registers([("XP0", 0x0D0), ("XL0", 0), ("XB1", 0x0E0), ("XL1", 16 | 1 << 8), ("XP1", 0x0E0),
+                    ("YB0", 0x140), ("YL0", 64 | 1 << 8), ("YP0", 0x140), ("CNT0", passes),
+                    ("START_PC", labels["start"])])
+    moved = set(value & 0x1FF for value in table)
+    result = case.model.run()
+    require(not result["errors"], "host_busy: model reports %s" % result["errors"][:3])
+    require(result["cycles"] > 4 * passes, "host_busy: moves program took %d cycles" % result["cycles"])
+    require(case.model.read_register(0x1A) == 1 and case.model.read_register(0x2A) == 1,
+            "host_busy: XB2 and YB2 do not hold the constant move")
+    case.values(KEY_MOVES, [result["cycles"], passes, 1] + sorted(moved))
+    case.label("register accesses while every word moves")
+    case.pause()
+    case.label("after the moves")
+    case.check_words(0x340, 64)
+    case.check_registers([0x0C, 0x10, 0x11, 0x20])
+    case.check_registers([0x16, 0x1A, 0x26, 0x2A], 0x1FF)
+    case.check_registers([0x02], STATUS_MASK)
+    case.pause()
+    result = case.model.run()
+    require(not result["errors"], "host_busy: model reports %s" % result["errors"][:3])
+    case.values(KEY_CYCLES, [result["cycles"]])
+    case.label("hrst_n in register writes while every word moves")
+    case.pause()
+    case.label("after the second run")
+    case.check_words(0x340, 64)
+    case.check_registers([0x0C, 0x10, 0x11, 0x20])
+    case.check_registers([0x02], STATUS_MASK)
 
 
 def loop_rewrite():
