@@ -41,6 +41,7 @@ module meizhou_dsp_tb;
   localparam int KEY_STREAM = 6;
   localparam int KEY_REGION = 7;
   localparam int KEY_MOVES = 8;
+  localparam int KEY_STORES = 9;
 
   // registers
   localparam logic [10:0] REG_CTRL = 11'h600;
@@ -1348,6 +1349,121 @@ module meizhou_dsp_tb;
     step_label = "program after rst_n";
     play();
     wait_sink(sink_count, 2000);
+    store_cuts();
+  endtask
+
+  // stores in flight when rst_n falls
+  // Outside test mode the SRAM enable falls at the second flop after rst_n, so the stores sampled at
+  // the two clk edges after rst_n falls are made. In test mode it follows rst_n, and no store after
+  // the fall is made.
+  localparam int STORE_CUT_CYCLE = 20;
+  localparam int STORE_WORDS = 48;
+  localparam int STORE_EDGES_KEPT = 2;
+  localparam logic [10:0] STORE_REGION = 11'h340;
+
+  task automatic store_run(input int cycle);
+    longint started;
+    play();
+    start_program();
+    wait_cycles(40);
+
+    // one beat ends the program's WAIT INRDY
+    source_data[0] = 32'h0bea7000;
+    source_last[0] = 1'b0;
+    source_count = 1;
+    source_next = 0;
+    source_sent = 0;
+    source_credits = 0;
+    source_timer = 0;
+    source_period = 1;
+    source_jitter = 1'b0;
+    source_on = 1'b1;
+    started = clk_count;
+    do begin
+      @(posedge clk);
+      #0.1;
+    end while (source_sent == 0 && clk_count - started < 100);
+    source_on = 1'b0;
+    expect_true("beat taken for the store program", source_sent == 1);
+    repeat (cycle)
+      @(posedge clk);
+    #(0.3 * clk_period_ns);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic count_stores(output int stores);
+    logic [31:0] seen;
+    bit cut;
+    stores = 0;
+    cut = 1'b0;
+    for (int index = 0; index < STORE_WORDS; index++) begin
+      host_read(STORE_REGION + index[10:0], seen);
+      checks++;
+      if (!cut && seen === value(KEY_STORES, index))
+        stores++;
+      else if (seen === value(KEY_STORES, STORE_WORDS + index))
+        cut = 1'b1;
+      else
+        fail($sformatf("store word %03h: %08h after %0d stores, neither the store %08h nor the old word %08h",
+                       STORE_REGION + index[10:0], seen, stores, value(KEY_STORES, index),
+                       value(KEY_STORES, STORE_WORDS + index)));
+    end
+  endtask
+
+  // random shift with the clocks running
+  task automatic scan_shift(input int cycles);
+    logic [31:0] rng;
+    rng = 32'h6b43a9b5 ^ seed;
+    repeat (cycles) begin
+      @(negedge clk);
+      rng = xorshift(rng);
+      scan_en = rng[0] | rng[1];
+      scan_in = rng[15:8];
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+  endtask
+
+  task automatic store_cuts();
+    int normal [2];
+    int tested;
+    step_label = "store program";
+    play();
+    for (int run = 0; run < 2; run++) begin
+      store_run(STORE_CUT_CYCLE + run);
+      #(CORE_RESET_MIN_NS);
+      rst_n = 1'b1;
+      count_stores(normal[run]);
+    end
+
+    // test_mode changes only while both resets are low
+    rst_n = 1'b0;
+    hrst_n = 1'b0;
+    #(CORE_RESET_MIN_NS / 2.0);
+    test_mode = 1'b1;
+    #(CORE_RESET_MIN_NS / 2.0);
+    rst_n = 1'b1;
+    hrst_n = 1'b1;
+    store_run(STORE_CUT_CYCLE);
+    #(CORE_RESET_MIN_NS);
+    scan_shift(64);
+    #(CORE_RESET_MIN_NS);
+    hrst_n = 1'b0;
+    #(HOST_RESET_MIN_NS);
+    test_mode = 1'b0;
+    #(CORE_RESET_MIN_NS / 2.0);
+    rst_n = 1'b1;
+    hrst_n = 1'b1;
+    count_stores(tested);
+
+    step_label = "stores cut by rst_n";
+    $display("INFO stores left by rst_n %0d and %0d cycles after the beat: %0d and %0d, in test_mode %0d",
+             STORE_CUT_CYCLE, STORE_CUT_CYCLE + 1, normal[0], normal[1], tested);
+    expect_true("rst_n fell inside the store run", tested > 0 && normal[1] < value(KEY_STORES, 2 * STORE_WORDS));
+    expect_equal("stores left by rst_n one cycle later", normal[1], normal[0] + 1, 32'hffffffff);
+    expect_equal("stores left by rst_n outside test_mode", normal[0], tested + STORE_EDGES_KEPT, 32'hffffffff);
+    play();
   endtask
 
   // host reset in mid-write

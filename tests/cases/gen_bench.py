@@ -35,6 +35,7 @@ KEY_REWRITE = 5
 KEY_STREAM = 6
 KEY_REGION = 7
 KEY_MOVES = 8
+KEY_STORES = 9
 
 REG = 0x600
 FULL_RATE = 8
@@ -699,7 +700,47 @@ def reset_core():
     case.check_registers([0x04])
     case.check_registers([0x02], STATUS_MASK)
     case.check_words(0x080, 1)
+    store_cut_phase(case)
     return case
+
+
+# Three runs of one store program are cut by rst_n at the same cycle after their input beat: two
+# outside test mode and one in it, and the bench compares how many stores each left.
+STORE_REGION = 0x340
+STORE_WORDS = 48
+
+
+def store_cut_phase(case):
+    program, labels = load_program("bench_store_cut.asm")
+    count = 40
+    prefill = [0x5A000000 | 0x1000 * index | index for index in range(STORE_WORDS)]
+    kept = {0x0A0: [0x0A0A0A0A, 0xF0F0F0F0], 0x1F0: [0x1F01F01F, 0x0E10E10E],
+            0x2F0: [0x2F02F02F, 0xD20D20D2], 0x3F0: [0x3F03F03F, 0xC30C30C3]}
+    case.pause()
+    case.label("store program setup")
+    case.block(0x0D8, [0x00020001])
+    for address, words in sorted(kept.items()):
+        case.block(address, words)
+    case.program(program)
+    setup = [("XP0", 0x0D8), ("XL0", 0), ("XB3", 0x1E0), ("XL3", 8 | 1 << 8), ("XP3", 0x1E0),
+             ("YP1", STORE_REGION - 0x200), ("YL1", 0), ("CNT0", count), ("START_PC", labels["start"])]
+    for segment in range(3):
+        case.pause()
+        case.label("stores cut by rst_n, run %d" % (segment + 1))
+        case.block(STORE_REGION, prefill)
+        case.registers(setup)
+        result = case.model.run(beats=[(0x0BEA7000, False)], beat_rate=0)
+        require(not result["errors"], "reset_core: model reports %s" % result["errors"][:3])
+        region = case.model.ymem[1][STORE_REGION - 0x300:STORE_REGION - 0x300 + STORE_WORDS]
+        require(region[:count + 1] == [(2 * k) << 16 | k for k in range(1, count + 2)]
+                and region[count + 1:] == prefill[count + 1:], "reset_core: store program wrote %s" % region[:4])
+        case.values(KEY_STORES, region + prefill + [count + 1])
+    case.pause()
+    case.label("memories after the scan shift")
+    for address, words in sorted(kept.items()):
+        case.check_words(address, len(words))
+    case.check_words(0x400, 2 * (max(program) + 1))
+    case.check_words(0x0D8, 1)
 
 
 def reset_host():
