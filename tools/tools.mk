@@ -67,6 +67,12 @@ equivalence: $(EQUIV_DIR)/job.yaml
 SIM_TOOL := poppy
 RUN_SIM = taskset -c $(SIM_CPUS) $(SIM_TOOL) sim -nospecify --threads 4 --seed 1
 
+# simulator run of the RTL testbench
+# The design starts from zeros: from unknown values the output FIFO's assertion fails at the first
+# clk edges, before the reset has reached it.
+RUN_BENCH = taskset -c $(SIM_CPUS) $(SIM_TOOL) sim --threads 4 --seed 1 --timescale 1ns/1ps \
+	--two-state=0 --two-state-module $(TOP)
+
 .PHONY: tool-check
 tool-check:
 	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL); do \
