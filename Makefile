@@ -257,9 +257,21 @@ reset-sim: $(RESET_NETLIST) tb/reset_x_tb.sv
 		tb/reset_x_tb.sv 2>&1 | tee $(SIM_DIR)/reset/run.log
 	grep -q '^reset: pass' $(SIM_DIR)/reset/run.log
 
+# reset order: the testbench's reset_core run with a check bound into the reset unit
+BENCH_FILES = $(RTL_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) tb/meizhou_dsp_tb.sv
+
+.PHONY: reset-order
+reset-order: tb/reset_order_check.sv
+	@mkdir -p $(SIM_DIR)/order
+	timeout 120 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $(BENCH_FILES) tb/reset_order_check.sv \
+		+test=reset_core +period_ns=7.407 2>&1 | tee $(SIM_DIR)/order/run.log
+	grep -q '^BENCH PASS' $(SIM_DIR)/order/run.log
+	grep -Eq '^reset order: [1-9][0-9]* falls and [1-9][0-9]* rises' $(SIM_DIR)/order/run.log
+
 # continuous integration
 .PHONY: ci
 ci:
 	$(PIN) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) reset-order
 	$(MAKE) ci-flow
 	$(PIN) signoff run signoff/$(TOP).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/ci-early
