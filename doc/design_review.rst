@@ -160,3 +160,49 @@ first version of the design, and rows R2-1 to R2-6 in the revised pipeline and i
      - None in the design. The overwritten step is the oldest of the window being traced, whose
        decision is read but decides no output bit, so no decoded bit changes.
      - model back-pressure case; bench run metric_bound (output held until the input stalls)
+   * - R4-1
+     - A host register access waited for as long as the program moved into registers in consecutive
+       cycles. With a move in every cycle of a 2,000-pass loop, no access was acknowledged within
+       300 ``hclk`` cycles (RTL before the register slip).
+     - medium
+     - After four cycles held off by moves, the core side freezes the sequencer for one cycle and
+       makes the access in it, so an access is done within 7 ``clk`` cycles of being taken.
+     - bench run host_busy (register accesses while every word moves, CYCLES with one slip per
+       access); port bound checked on every register access of every run
+   * - R4-2
+     - The stated port bound of a register access is counted from the ``hclk`` edge that samples the
+       request. A request raised as soon as ``host_ack`` falls is taken only once the previous
+       acknowledge has left the synchronizer, so ``host_ack`` rises up to four ``hclk`` cycles after
+       the bound (at the seventh edge after the fifth ``clk`` edge while halted).
+     - low
+     - None in the design. The bound holds when counted from the later of that edge and the fifth
+       ``hclk`` edge after ``host_req`` was sampled low, and the interface text should state that
+       (open).
+     - port bound check in every run (tight: four edges fail); spaced accesses in bench run
+       host_busy
+   * - R4-3
+     - The reset order of R2-6 was seen only through its effects, and a program store in flight looks
+       the same whether the SRAM enable falls early or late. A reset unit whose enable falls with
+       ``core_rst_n`` (one store more, made in the cycle the registers clear) or with the raw
+       ``rst_n`` outside test mode (two stores fewer) passed every run.
+     - medium
+     - None in the design. The bench cuts a store in every cycle with ``rst_n`` at a fixed cycle
+       after an input beat, in and out of test mode, and requires exactly two more stores outside
+       it. An assertion bound into ``crg_reset`` checks that the enable falls and rises one cycle
+       before ``core_rst_n``.
+     - bench run reset_core (stores cut by rst_n); ``make reset-order``
+   * - R4-4
+     - With bit 1 of the ``hif_host`` state lost in the ``take_ack`` compare, ``host_rdata`` is
+       loaded again in RELEASE. No bench run sees it.
+     - low
+     - None needed. The reload changes ``host_rdata`` only while ``host_ack`` is low, and under the
+       specified use not at all, which a proof shows.
+     - ``tests/formal/take_ack.sh`` (defined and legal proved, undefined refuted)
+   * - R4-5
+     - From a four-state start the simulator fails every bench run on the assertion in
+       ``sout_stream``, whose ``disable iff (!core_rst_n)`` sees ``core_rst_n`` unknown at the first
+       two ``clk`` edges, before the reset chain has filled.
+     - low
+     - Open in the RTL (the assertion should also be off while ``core_rst_n`` is unknown). The
+       simulator runs of the bench start the design from zeros.
+     - ``make reset-order``
