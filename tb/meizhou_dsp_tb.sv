@@ -1024,6 +1024,12 @@ module meizhou_dsp_tb;
   endtask
 
   // hrst_n while a register write waits behind the moves
+  // The core side takes the request at the second clk edge after the hclk edge that samples it at
+  // the earliest and makes the write six cycles later, in the slip, so not before 51.8 ns after
+  // that edge. A host reset reaches it within three clk cycles, so a write whose hrst_n falls up to
+  // 29.6 ns after that edge (48.6 ns after host_req rose) must be cancelled.
+  localparam real RESET_CANCEL_NS = 48.6;
+
   task automatic host_resets_while_moving();
     logic [31:0] seen;
     logic [31:0] status_word;
@@ -1058,6 +1064,9 @@ module meizhou_dsp_tb;
       host_align();
       host_read(REG_CNT3, seen);
       checks++;
+      if (seen[15:0] === new_value[15:0] && offset <= RESET_CANCEL_NS)
+        fail($sformatf("CNT3 written by a write whose hrst_n fell %0.1f ns after host_req, before it could be made",
+                       offset));
       if (seen[15:0] === new_value[15:0])
         taken++;
       else if (seen[15:0] !== old_value[15:0])
