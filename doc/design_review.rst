@@ -176,8 +176,8 @@ first version of the design, and rows R2-1 to R2-6 in the revised pipeline and i
        the bound (at the seventh edge after the fifth ``clk`` edge while halted).
      - low
      - None in the design. The bound holds when counted from the later of that edge and the fifth
-       ``hclk`` edge after ``host_req`` was sampled low, and the interface text should state that
-       (open).
+       ``hclk`` edge after ``host_req`` was sampled low, and the interface specification (Host port,
+       register accesses) states it so.
      - port bound check in every run (tight: four edges fail); spaced accesses in bench run
        host_busy
    * - R4-3

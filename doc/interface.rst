@@ -159,8 +159,12 @@ see Requests that meet). After four cycles held off by moves, the core side free
 one cycle, as a slip, and the access is made in that cycle. A register access is therefore done
 within 7 ``clk`` cycles of the core side taking it, and 2 without moves. At the port, with the
 request sampled high at an ``hclk`` edge, ``host_ack`` rises at the latest at the third ``hclk`` edge
-after the tenth ``clk`` edge that follows it, or after the fifth without moves. The slip delays the
-program by one cycle, and the CYCLES count includes it.
+after the tenth ``clk`` edge that follows it, or after the fifth without moves. The count starts at
+the later of two ``hclk`` edges: the one that samples the request high, and the fifth after the one
+that sampled ``host_req`` low after the previous access. A request raised as soon as ``host_ack``
+falls is taken only once the previous acknowledge has left the synchronizer, so counted from its own
+edge it can come up to four ``hclk`` cycles later. The slip delays the program by one cycle, and the
+CYCLES count includes it.
 
 A program memory word is written as two accesses. A write to the even address keeps the data in a
 low-half register, and a write to the odd address writes {data, low half} into the SRAM as one
