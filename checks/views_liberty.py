@@ -151,6 +151,27 @@ def view_figures(path, loads, derates):
     return figures
 
 
+# Differences that are explained, each by port, check and clock, with the side on which the view
+# may stand and the most it may differ by. A listed figure that differs by more, or on the other
+# side, fails like any other. The reasons are in the hand-off views record (run 013).
+# s_axis_tvalid, hold: the model writer's timer takes the sg13g2_a22oi_1 ahead of the write pointer
+# (B2 to Y) at the early corner 26 ps faster (slow corner) than the sign-off timer at the same slew
+# and load, so the view asks for up to 39 ps more hold than the block needs. The view is pessimistic
+# for the chip's hold check, and its figure equals the writer's own timing of the same path.
+EXPLAINED = {
+    ("hold", "s_axis_tvalid", "clk"): ("view above block", 0.040),
+}
+
+
+def explained(key, difference):
+    check, port, related, _ = key
+    entry = EXPLAINED.get((check, port, related))
+    if entry is None:
+        return False
+    side, bound = entry
+    return side == "view above block" and 0.0 < difference <= bound
+
+
 # the worst over the clocks and input edges that the timer ran
 def block_figures(path):
     figures = {}
@@ -188,6 +209,7 @@ def main():
     # Hold through the block has no figure where the SDC drops hold from the input.
     rows = []
     faults = []
+    notes = []
     for key in sorted(set(view) | set(block)):
         if key[0] == "through_min" and key not in block:
             continue
@@ -196,16 +218,22 @@ def main():
             continue
         difference = view[key] - block[key]
         fault = abs(difference) > max(0.02 * abs(block[key]), 0.010)
-        rows.append((abs(difference), key, view[key], block[key], difference, fault))
+        if fault and explained(key, difference):
+            notes.append(f"{' '.join(key)}: view {view[key]:.4f} ns, block {block[key]:.4f} ns, explained")
+            fault = False
+            label = " EXPLAINED"
+        else:
+            label = " FAULT" if fault else ""
+        rows.append((abs(difference), key, view[key], block[key], difference, label))
         if fault:
             faults.append(f"{' '.join(key)}: view {view[key]:.4f} ns, block {block[key]:.4f} ns")
     rows.sort(key=lambda row: (-row[0], row[1]))
 
     lines = [f"{'figure':<12} {'port':<18} {'from':<8} {'edge':<5} {'view ns':>9} {'block ns':>9} {'diff ps':>8}"]
-    for _, key, figure, own, difference, fault in rows:
+    for _, key, figure, own, difference, label in rows:
         kind, port, related, edge = key
         lines.append(f"{kind:<12} {port:<18} {related:<8} {edge:<5} {figure:9.4f} {own:9.4f} {difference * 1000:+8.1f}"
-                     + (" FAULT" if fault else ""))
+                     + label)
     if options.table:
         with open(options.table, "w") as table:
             table.write("\n".join(lines) + "\n")
@@ -213,6 +241,8 @@ def main():
     for kind in sorted({row[1][0] for row in rows}):
         chosen = [row for row in rows if row[1][0] == kind]
         print(f"{kind}: {len(chosen)} figures, worst {chosen[0][4] * 1000:+.1f} ps at {chosen[0][1][1]}")
+    for note in notes:
+        print(f"NOTE {note}")
     for fault in faults:
         print(f"FAIL {fault}")
     if not rows:
@@ -220,7 +250,8 @@ def main():
         return 1
     if faults:
         return 1
-    print(f"liberty {options.liberty}: {len(rows)} figures within 2% or 10 ps of the block")
+    print(f"liberty {options.liberty}: {len(rows) - len(notes)} figures within 2% or 10 ps of the block, "
+          f"{len(notes)} explained")
     return 0
 
 
