@@ -33,9 +33,6 @@ export RESULTS := $(PNR_DIR)
 export NETLIST
 export SDC
 export FLOW_THREADS := $(THREADS)
-ifdef CORE_UTILISATION
-export CORE_UTILISATION
-endif
 
 .PHONY: synth floorplan place report ci-flow check-pins check-floorplan FORCE
 .PHONY: cts route finish gds picture views checks signoff
@@ -72,7 +69,7 @@ $(NETLIST): $(SYN_DIR)/synth.stamp
 FLOW_COMMON := flow/setup.tcl flow/views.tcl $(SDC)
 
 $(PNR_DIR)/1_floorplan.stamp: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(CORE_UTILISATION))
+	$(call stamp)
 $(PNR_DIR)/2_scan.stamp: $(PNR_DIR)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 $(PNR_DIR)/3_pins.stamp: $(PNR_DIR)/2_scan.odb flow/pins.tcl $(FLOW_COMMON) FORCE

@@ -18,14 +18,13 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - 1.25) > 0.02} {
-    fail [format "core aspect %.3f, not 1.25" $aspect]
-}
-foreach {side gap} [list west [um [expr {[$core xMin] - [$die xMin]}]] south [um [expr {[$core yMin] - [$die yMin]}]] \
-        east [um [expr {[$die xMax] - [$core xMax]}]] north [um [expr {[$die yMax] - [$core yMax]}]]] {
-    if {$gap < 9.0 || $gap > 12.0} {
-        fail [format "die margin on the %s side is %.2f um" $side $gap]
+# The outline is the one of the RTL freeze, to the database unit: die 1563.36 x 1258.74 um with the
+# core inset by 10.08 um in x and 11.34 um in y.
+set expected {die {0 0 1563360 1258740} core {10080 11340 1553280 1247400}}
+foreach {name box} [list die $die core $core] {
+    set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$found ne [dict get $expected $name]} {
+        fail "$name area [join $found] dbu, not [dict get $expected $name]"
     }
 }
 

@@ -19,18 +19,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# core from utilisation and aspect
-set utilisation [expr {[info exists ::env(CORE_UTILISATION)] ? $::env(CORE_UTILISATION) : 0.45}]
-set aspect 1.25
+# the outline of the RTL freeze
+# The core was sized at the freeze from 45% utilisation and an aspect of 1.25, and the outline is
+# now fixed: core 1543.20 x 1236.06 um (3,215 sites, 327 rows), die 1563.36 x 1258.74 um, whatever
+# the netlist's area. The utilisation that it gives is reported.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
-puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um (plan 1500 x 1200)" \
-    $cell_area $macro_area $core_width $core_height]
+set core_width [expr {3215 * $site_width}]
+set core_height [expr {327 * $row_height}]
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, utilisation %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# die about 10 um larger on each side, with the core on the site and row grid
+# die 10.08 um larger in x and 11.34 um in y on each side, with the core on the site and row grid
 set margin_x 10.08
 set margin_y 11.34
 initialize_floorplan -site CoreSite \
