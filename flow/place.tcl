@@ -27,15 +27,18 @@ if {$step eq "global"} {
     # wrapper guides
     # Only u_pmem and u_ymem0 face the channel. The program memory's read registers are kept above
     # the hub, so that its read data leaves the channel through the east mouth rather than the 40 um
-    # X gap, and the core's copies of the host address and write data stand in that mouth, where
-    # they reach both channel memories and the upper row's pins through the hub. Placed inside the
-    # hub instead, they cost 1.5 % of wire length and 0.06 ns of hold at global route.
+    # X gap. The core's copies of the host address and write data stand at the foot of the hub, from
+    # the channel's east end to 60 um above the upper row's lower edge: they reach the two channel
+    # memories through the mouth and the upper row's north pins up the hub. Kept below the upper row,
+    # along the channel east of u_pmem, their nets to the north pins climbed past the east corner of
+    # u_xmem1, where half of each gcell lies over the macro, and overflowed there by 3 tracks on the
+    # outline of the freeze (run 012).
     set hub_left [expr {[$xmem1 xMax] + $halo}]
     set hub_right [expr {[$ymem0 xMin] - $halo}]
     set guides [list \
         program_read {u_pmem.*} [list $hub_left [expr {[$xmem1 yMax] + $halo}] $hub_right [expr {[$xmem1 yMax] + $halo + [ord::microns_to_dbu 140.0]}]] \
         host_write {u_hif.u_core.wdata_c* u_hif.u_core.low_half* u_hif.u_core.addr_c* u_hif.u_core.we_c*} \
-            [list [expr {[$pmem xMax] + $halo}] [expr {[$pmem yMax] + $halo}] $hub_right [expr {[$xmem1 yMin] - $halo}]]]
+            [list $hub_left [expr {[$pmem yMax] + $halo}] $hub_right [expr {[$xmem1 yMin] + [ord::microns_to_dbu 60.0]}]]]
     foreach {name patterns box} $guides {
         set region [odb::dbRegion_create $block $name]
         odb::dbBox_create $region {*}$box
