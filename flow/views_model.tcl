@@ -20,7 +20,9 @@ read_spef $results/final_$corner.spef
 set library $views/${top}_$corner.lib
 write_timing_model -library_name ${top}_$corner $library
 if {$corner eq "slow"} {
-    write_abstract_lef $views/$top.lef
+    # The abstract blocks every layer that the block uses over the whole die, so that the chip routes
+    # over it on TopMetal2 alone and no wire of the chip runs beside the block's own.
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
 }
 
 # inputs bounded from the pin
