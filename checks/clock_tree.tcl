@@ -57,6 +57,40 @@ foreach clock {clk hclk} {
         lappend failures [format "%s: skew %.3f ns is over 0.3 ns" $clock $skew]
     }
 
+    # registers behind a clock gate and those on free branches, with the gates and buffers between the
+    # root and each, which shows whether the gates or the depth set the spread
+    set groups {}
+    foreach name $names late $registers {
+        set gated 0
+        set stages 0
+        set pin [get_pins $name]
+        while {1} {
+            set net [get_nets -of_objects $pin]
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {![llength $driver]} break
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            incr stages
+            if {[string match sg13g2_slgcp* $master]} {
+                set gated 1
+                set pin [get_pins [get_full_name $cell]/CLK]
+            } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+                set pin [get_pins [get_full_name $cell]/A]
+            } else {
+                break
+            }
+        }
+        dict lappend groups [expr {$gated ? "gated" : "free"}] [list $late $stages]
+    }
+    foreach kind {free gated} {
+        if {![dict exists $groups $kind]} continue
+        set lates [lmap item [dict get $groups $kind] {lindex $item 0}]
+        set depths [lmap item [dict get $groups $kind] {lindex $item 1}]
+        puts [format "clock %s %s: %s registers %d, arrival %.3f to %.3f ns (mean %.3f), %d to %d cells from the root" \
+            $clock $corner $kind [llength $lates] [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] \
+            [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
+    }
+
     # SRAM clocks lead the registers by up to 0.5 ns
     foreach {pin late} $macros {
         set lead [expr {$mean - $late}]
