@@ -91,6 +91,37 @@ foreach clock {clk hclk} {
             [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
     }
 
+    # the port registers: those that an input port reaches and those that reach an output port, for
+    # clock balancing at the chip's top
+    set ports_in [lmap port [all_inputs] {expr {[get_name $port] in {clk hclk} ? [continue] : $port}}]
+    set port_cells {}
+    foreach path [find_timing_paths -from $ports_in -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        lappend port_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 100] {
+        set start [get_property $path startpoint]
+        if {![$start is_top_level_port]} {
+            lappend port_cells [get_full_name [get_cells -of_objects $start]]
+        }
+    }
+    set port_lates {}
+    foreach cell [lsort -unique $port_cells] {
+        set clock_pin [get_pins -quiet $cell/CLK]
+        if {![llength $clock_pin]} continue
+        set name [get_full_name $clock_pin]
+        set index [lsearch -exact $names $name]
+        if {$index >= 0} {
+            lappend port_lates [lindex $registers $index]
+        }
+    }
+    if {[llength $port_lates]} {
+        puts [format "clock %s %s: port registers %d, arrival %.3f to %.3f ns (mean %.3f)" $clock $corner \
+            [llength $port_lates] [tcl::mathfunc::min {*}$port_lates] [tcl::mathfunc::max {*}$port_lates] \
+            [expr {[tcl::mathop::+ {*}$port_lates] / [llength $port_lates]}]]
+    } else {
+        lappend failures "$clock: no port register found"
+    }
+
     # SRAM clocks lead the registers by up to 0.5 ns
     foreach {pin late} $macros {
         set lead [expr {$mean - $late}]
