@@ -3,7 +3,9 @@ Meizhou-DSP design review
 
 The table keeps the faults found in the design, each with a case that fails, its severity, the fix
 or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 were found in the
-first version of the design, and rows R2-1 to R2-6 in the revised pipeline and interfaces.
+first version of the design, rows R2-1 to R2-6 in the revised pipeline and interfaces, rows R3-1 to
+R3-4 before the RTL freeze, and rows R4-1 to R4-15 in the closure on the frozen outline and the
+hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +208,80 @@ first version of the design, and rows R2-1 to R2-6 in the revised pipeline and i
      - Open in the RTL (the assertion should also be off while ``core_rst_n`` is unknown). The
        simulator runs of the bench start the design from zeros.
      - ``make reset-order``
+   * - R4-6
+     - The floorplan sized the core from the netlist's area, so the register access bound's cells
+       narrowed the die by one site: runs 009 to 011 were laid out at 1562.88 um, not the 1563.36 um
+       of the freeze outline.
+     - medium
+     - The outline is fixed in the floorplan script, and the floorplan check holds die and core to
+       the database unit (it fails on the layout of run 011).
+     - ``make check-floorplan`` in CI; run 012
+   * - R4-7
+     - Two layout stages called the router's own commands (``repair_routed_timing``,
+       ``check_wiring``) beside OpenROAD's, so the layout scripts did not keep to OpenROAD's commands.
+     - low
+     - The router's own commands and options stand in a hook file of the tool layer, which each
+       stage sources. Every command and option of the layout scripts, the checks and the constraints
+       was tried once by hand in ``openroad -no_init``; only those in the hook file were missing. That
+       reading is not scripted.
+     - ``make finish`` (the layout rebuilt unchanged through the hooks)
+   * - R4-8
+     - The Makefile pinned runs to processors 7 to 14 and 0 to 5, so on a machine with fewer than
+       15 processors ``make signoff`` and CI stopped at the first ``taskset``.
+     - medium
+     - The sets follow ``nproc``: on a smaller machine every run takes the processors that make may
+       use, at the same thread counts.
+     - CI from a clean clone with six processors (run 013)
+   * - R4-9
+     - The upper SRAM row faced its pins south into the channel, so all of its traffic crossed the
+       X gap and the channel's mouth, and global routing needed annealing to reach no overflow.
+     - medium
+     - Upper row in MX (run 009), and the host copies at the foot of the hub (run 012): no overflow
+       before annealing, the mouth at 59 % and the gap at 43 % of their tracks.
+     - ``make route-margin``; runs 009 and 012
+   * - R4-10
+     - ``clk`` spread over 0.25 ns at the registers against the tree builder's 0.15 ns bound.
+     - low
+     - The tree is built from sg13g2_buf_4 upwards, each SRAM clock pin has a tap buffer, and the
+       first buffer behind each clock gate stands beside the gate: 0.357 to 0.187 ns on one layout.
+       What remains (0.196 ns) is leaf wires and loads; gated and free registers are balanced to
+       13 ps in the mean.
+     - ``make check-clocks`` (skew held to 0.3 ns, gated and free registers reported); run 012
+   * - R4-11
+     - The records gave the ``acs_loop`` path but not the worst path behind the sign-off's setup
+       slack.
+     - low
+     - ``make report-paths`` writes the worst setup and hold path of every path group, both modes,
+       both corners, and fails when a group has no path; each signed-off layout's record carries an
+       excerpt.
+     - ``make report-paths`` (part of ``make checks``); run 013
+   * - R4-12
+     - The delivered constraints sourced a helper file of the sign-off installation by its absolute
+       path and took their mode from an environment variable, so the chip could not read them.
+     - high
+     - One self-contained SDC for each mode, written from the routed layout; the check reads each
+       alone with the netlist, the kit's Liberty and the SPEF, and fails on any warning.
+     - ``make check-views-sdc``; runs 011 and 013
+   * - R4-13
+     - The slow Liberty view asks for 31 to 39 ps more hold at ``s_axis_tvalid`` than the block's own
+       timing (14 to 16 ps at the fast corner), beyond the 2 % or 10 ps of the hand-off rule. The
+       model writer's timer takes the sg13g2_a22oi_1 ahead of the input FIFO's write pointer 26 ps
+       faster at the early corner than the sign-off timer, at the same slew and load.
+     - low
+     - None in the design. The view is pessimistic for the chip's hold check and equals the
+       writer's own timing of the path. The Liberty check lets this figure differ only on that side
+       and by 40 ps at most, and fails otherwise.
+     - ``make check-views-liberty``; run 013
+   * - R4-14
+     - The abstract's obstructions followed the block's shapes, so a chip router could run Metal2 to
+       Metal5 wires through the block's free tracks, beside nets whose parasitics do not include them.
+     - medium
+     - The abstract blocks every used layer, Metal1 to TopMetal1, over the whole die; the chip
+       crosses the block on TopMetal2 alone.
+     - committed abstract held to the rebuilt one by the sign-off; run 012
+   * - R4-15
+     - The integration notes gave the die as 1557.12 x 1251.18 um, and lacked the pin geometry,
+       insertion delays, IR drop share, fill, scan and reset figures that the chip needs.
+     - medium
+     - The notes give each figure with the run that made it.
+     - integration notes; run 013

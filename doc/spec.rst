@@ -563,12 +563,14 @@ count comes nearest 32,000, and never below 4.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist at 45 % utilisation and 1.25:1, long side north.
-Utilisation here is the standard-cell area with every flop counted as its scan twin, plus the SRAM
-area, over the core. The first synthesis at B = 4 gave 566,066 um2 of cells with scan flops, so the
-core is (566,066 + 291,135) / 0.45 = 1,904,891 um2, rounded to the site and row grid as
-1543.20 x 1236.06 um (the plan's estimate was 1500 x 1200 um). The die is 10.08 um larger in x and
-11.34 um in y on each side, 1563.36 x 1258.74 um, so the core lies on the cell grid. The five SRAMs
+The core was sized at the RTL freeze from the synthesized netlist at 45 % utilisation and 1.25:1,
+long side north. Utilisation here is the standard-cell area with every flop counted as its scan
+twin, plus the SRAM area, over the core. The first synthesis at B = 4 gave 566,066 um2 of cells with
+scan flops, so the core is (566,066 + 291,135) / 0.45 = 1,904,891 um2, rounded to the site and row
+grid as 1543.20 x 1236.06 um, 3,215 sites by 327 rows (the plan's estimate was 1500 x 1200 um). The
+die is 10.08 um larger in x and 11.34 um in y on each side, 1563.36 x 1258.74 um, so the core lies
+on the cell grid. This outline is frozen: the floorplan no longer follows the netlist's area, and
+the floorplan check holds the die and core to the database unit (run 012). The five SRAMs
 form a band along the south edge, because the north edge carries every interface and the macros
 block Metal1 to Metal4. The west macros keep the plan's x, and the Y macros stay flush with the
 east edge of the core, so the hub takes up the extra width.
@@ -609,15 +611,24 @@ east edge of the core, so the hub takes up the extra width.
 
 The band is 198.8 + 118.78 = 317.58 um high. Every macro faces its pins north. The lower row's pins
 face the 80 um channel, which holds the program memory's and ``u_ymem0``'s wrapper registers, and
-the upper row's face the logic, with their wrapper registers just above the band. The 39.96 um gap
+the upper row's face the logic, with their wrapper registers just above the band. The core's copies
+of the host address and write data are guided to the foot of the hub, from the channel's east end to
+60 um above the upper row's lower edge, so that they reach the channel memories through the mouth
+and the upper row's pins up the hub. Guided along the channel east of ``u_pmem`` instead, their nets
+climbed past the east corner of ``u_xmem1`` and overflowed there by 3 tracks; at the hub's foot the
+mouth carries 226 nets on its 380 tracks and the gap 71 on its 166 (run 012). The program memory's
+read registers are guided above the hub. The 39.96 um gap
 between ``u_xmem0`` and ``u_xmem1`` and the hub carry the channel's traffic north. At global route,
 before any repair, the upper row turned north took the overflow from 3 tracks to none, the gap's
 use from 132 to 69 nets and the channel mouth's from 314 to 240, and gained 0.12 to 0.45 ns on
-the SRAM read paths (run 009). The hub between x = 873.24 and 1126.56 holds the address units. The
-Y macros end at 1126.56 + 416.64 = 1543.20 um, on the core edge. The metric file and the butterflies sit at the
-centre of the logic area with the BMU and the traceback unit beside them, DP0 to the west, DP1 to
-the east. The host interface lies in the north-west, the stream input in the north centre and the
-stream output in the north-east, each under its own pins. Nothing is placed within 10 um of a macro.
+the SRAM read paths (run 009). The hub lies between x = 873.24 and 1126.56 um. The Y macros end at 1126.56 + 416.64 =
+1543.20 um, on the core edge. The placer, not a guide, sets where the units go; in the layout of
+run 012 (units picture from ``make picture-units``) the path-metric file and the butterflies fill the
+north-west and north centre of the logic, the sequencer the west above ``u_xmem0`` and part of the
+centre, the X address unit the centre above ``u_xmem1`` with the Y address unit beside it, the BMU
+and the traceback unit east of the metric file, and both datapaths the east, DP1 above DP0. The
+stream output lies in the north-east under its pins, the stream input at the foot of the hub and in
+the channel, and the SRAM wrappers above the upper row. Nothing is placed within 10 um of a macro.
 
 Every signal pin is on the north edge, in this order from west to east, with bus bits from bit 0
 westward: ``hclk``, ``hrst_n``, the host port (``host_req``, ``host_we``, ``host_addr``, ``host_wdata``,
@@ -641,8 +652,8 @@ over the SRAMs joining their supply pins on Metal4. TopMetal2 is left to the chi
      - 1,907,488 um2 (1543.20 x 1236.06 um)
    * - utilisation (cells + SRAM) / core at the floorplan
      - 45 %
-   * - utilisation after placement, tree, repair and routing (run 007)
-     - 48.6 %, 33,088 placed cells
+   * - utilisation after placement, tree, repair and routing (run 013)
+     - 47.7 %, 32,915 placed cells
 
 Clocking and budgets
 --------------------
