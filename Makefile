@@ -284,7 +284,13 @@ sram-paths: $(PNR_DIR)/9_groute.odb
 SIGNOFF_OUT := $(BUILD)/signoff/full
 signoff: views
 	$(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT); status=$$?; \
-		$(MAKE) -k checks scan-sim reset-sim || status=1; exit $$status
+		$(MAKE) -k checks scan-sim reset-sim signoff-paths || status=1; exit $$status
+
+# worst setup and hold path of each path group, from the sign-off run's own timing reports
+.PHONY: signoff-paths
+signoff-paths:
+	$(PYTHON_EXE) checks/signoff_paths.py $(SIGNOFF_OUT) > $(BUILD)/signoff/paths.txt || { cat $(BUILD)/signoff/paths.txt; exit 1; }
+	@echo "worst paths of the sign-off run: $(BUILD)/signoff/paths.txt"
 
 # checks of the flow up to placement
 ci-flow: $(PNR_DIR)/7_place.odb flow/checks.tcl check-pins check-floorplan equivalence
