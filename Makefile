@@ -283,7 +283,7 @@ sram-paths: $(PNR_DIR)/9_groute.odb
 # The command writes to a folder of its own, since a run empties its folder first.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 signoff: views
-	$(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT); status=$$?; \
+	status=0; $(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
 		$(MAKE) -k checks scan-sim reset-sim signoff-paths || status=1; exit $$status
 
 # worst setup and hold path of each path group, from the sign-off run's own timing reports

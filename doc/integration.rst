@@ -78,10 +78,22 @@ chip should time with the same revision as the block.
 Outline and layers
 ------------------
 
-The die is 1557.12 x 1251.18 um with the core inset by about 10 um on every side. Signals use
-Metal1 to Metal5 only. The supply grid ends on TopMetal1, and TopMetal2 is left entirely to the
-chip. The five SRAMs lie in a band along the south edge, so Metal1 to Metal4 are blocked there and
-only Metal5 (east-west) and TopMetal1 cross them.
+Figures in this section and below come from the layout of run 013 unless a line names another run.
+
+The die is 1563.36 x 1258.74 um (1,967,882 um2, aspect 1.242), with the core inset by 10.08 um in
+x and 11.34 um in y, 1543.20 x 1236.06 um. The outline is fixed; it does not follow the netlist.
+Signals use Metal1 to Metal5 only. The supply grid ends on TopMetal1, and TopMetal2 is left entirely
+to the chip. The five SRAMs lie in a band along the south edge, so Metal1 to Metal4 are blocked
+there and only Metal5 (east-west) and TopMetal1 cross them inside the block.
+
+The abstract blocks Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 over the whole die. The
+chip reaches each signal pin from outside the die edge on the pin's layer and crosses the block on
+TopMetal2 alone; no chip wire may run on Metal1 to TopMetal1 over the die, since the block's
+parasitics do not include it. No cell of the block stands in the 10 um margin between core and
+die, which holds only the pins' stubs and the ends of the supply grid. Keep-out: the chip's cells
+and macros may abut the south and east edges, spaced by the kit's rules to the block's edge shapes;
+on the north and west edges, keep a band free of the chip's macros and cells deep enough for the
+chip's router to reach every pin on Metal2 (north) and Metal3 (west), at least 10 um.
 
 Pins
 ----
@@ -93,29 +105,193 @@ the block fixed, west to east: ``hclk``, ``hrst_n``, the register port (``host_r
 The scan pins (``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``) are on the west edge.
 ``checks/pin_order.tcl`` holds a DEF to this order and is run on the routed layout.
 
+.. list-table:: Pin geometry (from the abstract)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Shape (um)
+     - Place and pitch
+   * - north
+     - 152 signal pins
+     - Metal2
+     - 0.20 wide, 0.72 deep from the die edge
+     - centres from x = 30.48 (``hclk``) to 1473.36 um (``m_axis_tdata[31]``) at 8.64 um, with a
+       43.2 um space before ``host_req``, ``clk``, ``s_axis_tvalid`` and ``m_axis_tvalid``
+   * - west
+     - 18 scan and test pins
+     - Metal3
+     - 0.20 high, 0.72 deep from the die edge
+     - centres from y = 371.91 (``scan_in[0]``) to 1214.43 um (``test_mode``) at 49.56 um, above the
+       SRAM band, ``scan_in[n]`` and ``scan_out[n]`` alternating, then ``scan_en`` and ``test_mode``
+   * - over the core
+     - ``VDD`` (30 straps), ``VSS`` (31 straps)
+     - TopMetal1
+     - 4.0 wide, running north-south over the core (y = 11.12 to 1248.03 um)
+     - VSS from x = 20.08 um and VDD from 45.28 um, each at 50.4 um, alternating every 25.2 um
+
+Every signal pin has a buffer of its own inside the block (sg13g2_buf_* at the pin), so each input
+presents one cell input and each output is driven by one cell. The pins' capacitances and the
+outputs' drive are in the Liberty views.
+
 Power
 -----
 
-The supply pins are TopMetal1 straps, 4 um wide at a 50.4 um pitch, running north-south over the
-whole core, VDD and VSS alternating. The chip joins them from TopMetal2. The static IR drop limit
-of 3% per rail is the specification's for the block and the chip together, so the block's own
-share must be kept small: the figure measured here is the drop from the TopMetal1 pins, and the
-chip's grid adds its own.
+The supply pins are the TopMetal1 straps above; the chip joins them from TopMetal2. The static IR
+drop limit of 3 % per rail is the specification's for the block and the chip together. Fed at its
+TopMetal1 pins, the block's own drop is IRDROP (sign-off, run 013, typical corner, the workload's
+activity), so POWERLEFT of the 3 % (of 1.20 V) is left for the chip's grid and bumps down to the
+straps. The block's power on the workload is POWERMW at the typical corner (run 013).
 
-Clocks and resets
------------------
+The block holds no metal fill and no fill cells beyond the standard-cell fillers of its rows:
+density on every layer is the chip's to meet, with the fill of its own flow over the whole die,
+and the block's obstructions do not forbid fill on TopMetal2. The kit's density rules were not run
+on the block alone.
+
+Clocks
+------
 
 ``clk`` (135 MHz) and ``hclk`` (50 MHz) are asynchronous. Each has its own tree inside the block,
-rooted near its pin. Port timing in the Liberty views is counted from the pin, and the port budgets
-of the specification (3.0 ns in and 3.3 ns out on the streams, 10 ns on the register port) are met
-against the mean clock arrival at the port registers. ``rst_n`` and ``hrst_n`` are asynchronous
-and active low, and each must stay low for its minimum length with both clocks running (interface
-specification, Resets).
+rooted near its pin. The insertion delays below are from the pin to the registers' clock pins,
+late arrival with the block's 5 % derate, at each corner (``make check-clocks``, run 013). The SRAM
+clock pins lead the registers on purpose and are not in them; the clock gates are not in them
+either.
+
+.. list-table:: Clock insertion delay (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - All registers
+     - Mean
+     - Port registers
+     - Skew
+   * - ``clk``
+     - slow
+     - 1.457 to 1.653
+     - 1.564
+     - 1.486 to 1.617 (mean 1.578), 315 registers
+     - 0.196
+   * - ``clk``
+     - fast
+     - 0.592 to 0.669
+     - 0.639
+     - 0.610 to 0.658 (mean 0.644)
+     - 0.078
+   * - ``hclk``
+     - slow
+     - 0.985 to 0.993
+     - 0.990
+     - 0.985 to 0.993 (mean 0.990), 84 registers
+     - 0.008
+   * - ``hclk``
+     - fast
+     - 0.412 to 0.425
+     - 0.421
+     - 0.412 to 0.425 (mean 0.421)
+     - 0.013
+
+The port registers are those that an input pin reaches and those that reach an output pin. A chip
+that balances its own tree against the block should aim its launching and capturing registers at
+the port registers' mean. The Liberty views give port timing from the pin, with these latencies
+inside the arcs, so a timer that reads them needs no latency of its own for the block.
+
+Port timing in the Liberty views is counted from the pin, and the port budgets of the specification
+(3.0 ns in and 3.3 ns out on the streams, 10 ns on the register port) are met against the port
+registers' clock arrival (sign-off, run 013).
+
+Resets
+------
+
+``rst_n`` and ``hrst_n`` are asynchronous and active low; both clocks must run while either is low
+(interface specification, Resets). Their minimum lengths are the specification's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low
+     - What it alone does at the ports
+   * - ``rst_n``
+     - 80 ns (four ``hclk`` periods)
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once (gated by the pin). ``s_axis_tready``
+       rises in the first ``clk`` cycle after the synchronized core reset rises, three ``clk`` edges
+       after ``rst_n`` rises; ``m_axis_tvalid`` stays low until a word is decoded after the reset,
+       and ``m_axis_tlast`` is low with it. Both FIFOs are emptied. An access in progress on the
+       register port is dropped (``host_ack`` never rises for it), and a request raised during the
+       reset completes after it. The SRAM contents are kept.
+   * - ``hrst_n``
+     - 40 ns (two ``hclk`` periods)
+     - ``host_ack`` falls at once. A request that the core has not granted is cancelled; a granted
+       one completes in the core and its acknowledge is discarded. The host side takes a request
+       from the third ``hclk`` edge after ``hrst_n`` rises. The streams and the core run on.
+
+Both together act as each alone, and the longer minimum applies. In ``test_mode`` the reset
+synchronizers are bypassed (below).
 
 Test
 ----
 
-In shift mode (``scan_en`` = 1, ``test_mode`` = 1) eight chains run at up to 25 MHz. Chains 0 to 6
-hold ``clk`` registers and chain 7 the ``hclk`` registers, so the two clocks can be pulsed together
-or apart. ``test_mode`` bypasses the reset synchronizers, so the resets are controlled from their
-pins during test.
+Scan is full: SCANFLOPS flops in eight chains, on the west pins. In shift mode (``scan_en`` = 1,
+``test_mode`` = 1) the chains shift at up to 25 MHz, the shift mode's constraint, with setup margin
+SHIFTSETUP at the slow corner and hold HOLDSHIFT at the fast one (sign-off, run 013).
+
+.. list-table:: Scan chains (``make scan-sim``, run 013)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length
+     - Pins
+   * - 0 to 5
+     - ``clk``
+     - 839 each
+     - ``scan_in[n]`` to ``scan_out[n]``
+   * - 6
+     - ``clk``
+     - 836
+     - ``scan_in[6]`` to ``scan_out[6]``
+   * - 7
+     - ``hclk``
+     - 87
+     - ``scan_in[7]`` to ``scan_out[7]``
+
+Each chain holds the flops of one clock only, so the two clocks can be pulsed together or apart,
+and no chain needs a lock-up latch. A chain shifts on the rising edge of its clock; ``scan_out[n]``
+changes after that edge, through the port buffer.
+
+``test_mode`` bypasses the reset synchronizers. With it high, the core reset and the SRAM enable
+follow ``rst_n`` directly and the host side's resets follow ``hrst_n``, so the resets are controlled
+from their pins during test. Shifting with ``rst_n`` low leaves every SRAM disabled and its contents
+intact; shifting with ``rst_n`` high may write any SRAM. The clock gates pass the clock whenever
+``scan_en`` is high. The SRAMs are not in the chains; their built-in self-test pins are tied off in
+the block and not brought out.
+
+Views
+-----
+
+.. list-table:: View files, their make targets and the run that built the released ones
+   :header-rows: 1
+
+   * - File
+     - Make target
+     - Committed in views/
+   * - ``meizhou_dsp.gds``
+     - ``make gds`` (``make views``)
+     - no; built
+   * - ``meizhou_dsp.lef``
+     - ``make views``, copied by ``make release-views``
+     - yes, from run 013
+   * - ``meizhou_dsp_slow.lib``, ``meizhou_dsp_fast.lib``
+     - ``make views``, copied by ``make release-views``
+     - yes, from run 013
+   * - ``meizhou_dsp_func.sdc``, ``meizhou_dsp_shift.sdc``
+     - ``make views``, copied by ``make release-views``
+     - yes, from run 013
+   * - ``meizhou_dsp.v``
+     - ``make views``
+     - no; built
+   * - ``meizhou_dsp_slow.spef``, ``meizhou_dsp_fast.spef``
+     - ``make views``
+     - no; built
