@@ -9,11 +9,12 @@ specification (Floorplan).
 Views
 -----
 
-``make views`` builds every view under ``build/views`` from a clean checkout, once ``make finish
-gds`` has built the layout. The abstract, the Liberty views and the constraints are also kept in
-``views/`` for the layout they were last released from. ``make release-views`` renews them from
-``build/views`` once ``make check-views`` has passed, and the sign-off holds the copies to the
-rebuilt views. The layout, netlist and parasitics are built only.
+``make views`` builds every view under ``build/views`` from a clean checkout, with synthesis and
+the layout ahead of it. The abstract, the Liberty views and the constraints are also kept in
+``views/``; ``make release-views`` renews them from ``build/views`` once ``make check-views`` has
+passed, and the sign-off holds the copies to the rebuilt views. The copies in ``views/`` are those of
+the layout of run 013, and each begins with a line that names the make target that wrote it. The
+layout, netlist and parasitics are built only, by ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +67,12 @@ block's own timing at its corner, within 2% or 10 ps, whichever is larger.
   a timer adds it to the load outside.
 - The setup arcs of ``rst_n`` and ``hrst_n`` count from the clock pin without the latency inside,
   as the block bounds those inputs by one period of the capturing clock from the pin.
+- One figure differs from the block's own timing by more than that and is explained: the hold
+  arcs of ``s_axis_tvalid`` ask for 31 to 39 ps more than the block needs at the slow corner and 14
+  to 16 ps more at the fast one. The model writer's timer takes the sg13g2_a22oi_1 ahead of the input
+  FIFO's write pointer about 26 ps faster at the early corner than the sign-off timer does, at the
+  same slew and load. The view is pessimistic for the chip's hold check at that pin, and the check
+  lets this figure differ on that side only, by 40 ps at most (run 013).
 
 Shift timing is not in the Liberty views. A chip that times the scan ports reads the shift-mode
 constraints with the netlist and the SPEF.
@@ -80,7 +87,7 @@ Outline and layers
 
 Figures in this section and below come from the layout of run 013 unless a line names another run.
 
-The die is 1563.36 x 1258.74 um (1,967,882 um2, aspect 1.242), with the core inset by 10.08 um in
+The die is 1563.36 x 1258.74 um (1,967,864 um2, aspect 1.242), with the core inset by 10.08 um in
 x and 11.34 um in y, 1543.20 x 1236.06 um. The outline is fixed; it does not follow the netlist.
 Signals use Metal1 to Metal5 only. The supply grid ends on TopMetal1, and TopMetal2 is left entirely
 to the chip. The five SRAMs lie in a band along the south edge, so Metal1 to Metal4 are blocked
@@ -140,11 +147,12 @@ Power
 
 The supply pins are the TopMetal1 straps above; the chip joins them from TopMetal2. The static IR
 drop limit of 3 % per rail is the specification's for the block and the chip together. Fed at its
-TopMetal1 pins, the block's own drop is IRDROP (sign-off, run 013, typical corner, the workload's
-activity), so POWERLEFT of the 3 % (of 1.20 V) is left for the chip's grid and bumps down to the
-straps. The block's power on the workload is POWERMW at the typical corner (run 013).
+TopMetal1 pins, the block's own drop is 0.044 % (0.53 mV, the worse rail; sign-off, run 013, typical corner, the
+workload's activity), so 2.956 % of the 3 % (35.5 mV of 1.20 V) is left for the chip's grid and
+bumps down to the straps. The block's power on the workload is 15.2 mW at the typical corner (run
+013), of which 4.5 mW is the clock network and 1.7 mW the SRAMs.
 
-The block holds no metal fill and no fill cells beyond the standard-cell fillers of its rows:
+The block holds no metal fill; its rows hold only the sg13g2_fill filler cells, no decap cells:
 density on every layer is the chip's to meet, with the fill of its own flow over the whole die,
 and the block's obstructions do not forbid fill on TopMetal2. The kit's density rules were not run
 on the block alone.
@@ -192,14 +200,16 @@ either.
      - 0.412 to 0.425 (mean 0.421)
      - 0.013
 
-The port registers are those that an input pin reaches and those that reach an output pin. A chip
-that balances its own tree against the block should aim its launching and capturing registers at
-the port registers' mean. The Liberty views give port timing from the pin, with these latencies
+The port registers are those that an input pin reaches and those that reach an output pin. The
+sign-off, with its own extraction, counts 577 port registers on ``clk`` and 81 on ``hclk`` (it takes
+in more paths, the resets' among them) and gives their mean arrival as 1.506, 0.957 and 0.649 ns for
+``clk`` and 0.963, 0.622 and 0.428 ns for ``hclk`` at the slow, typical and fast corners, with every
+port register within 0.078 ns of that mean (run 013). A chip that balances its own tree against the
+block should aim its launching and capturing registers at these means. The Liberty views give port timing from the pin, with these latencies
 inside the arcs, so a timer that reads them needs no latency of its own for the block.
 
-Port timing in the Liberty views is counted from the pin, and the port budgets of the specification
-(3.0 ns in and 3.3 ns out on the streams, 10 ns on the register port) are met against the port
-registers' clock arrival (sign-off, run 013).
+The port budgets of the specification (3.0 ns in and 3.3 ns out on the streams, 10 ns on the
+register port) are met against the port registers' clock arrival (sign-off, run 013).
 
 Resets
 ------
@@ -233,9 +243,9 @@ synchronizers are bypassed (below).
 Test
 ----
 
-Scan is full: SCANFLOPS flops in eight chains, on the west pins. In shift mode (``scan_en`` = 1,
+Scan is full: 5,957 flops in eight chains, on the west pins. In shift mode (``scan_en`` = 1,
 ``test_mode`` = 1) the chains shift at up to 25 MHz, the shift mode's constraint, with setup margin
-SHIFTSETUP at the slow corner and hold HOLDSHIFT at the fast one (sign-off, run 013).
++26.53 ns at the slow corner and hold +0.081 ns at the fast one (sign-off, run 013).
 
 .. list-table:: Scan chains (``make scan-sim``, run 013)
    :header-rows: 1
@@ -267,31 +277,3 @@ from their pins during test. Shifting with ``rst_n`` low leaves every SRAM disab
 intact; shifting with ``rst_n`` high may write any SRAM. The clock gates pass the clock whenever
 ``scan_en`` is high. The SRAMs are not in the chains; their built-in self-test pins are tied off in
 the block and not brought out.
-
-Views
------
-
-.. list-table:: View files, their make targets and the run that built the released ones
-   :header-rows: 1
-
-   * - File
-     - Make target
-     - Committed in views/
-   * - ``meizhou_dsp.gds``
-     - ``make gds`` (``make views``)
-     - no; built
-   * - ``meizhou_dsp.lef``
-     - ``make views``, copied by ``make release-views``
-     - yes, from run 013
-   * - ``meizhou_dsp_slow.lib``, ``meizhou_dsp_fast.lib``
-     - ``make views``, copied by ``make release-views``
-     - yes, from run 013
-   * - ``meizhou_dsp_func.sdc``, ``meizhou_dsp_shift.sdc``
-     - ``make views``, copied by ``make release-views``
-     - yes, from run 013
-   * - ``meizhou_dsp.v``
-     - ``make views``
-     - no; built
-   * - ``meizhou_dsp_slow.spef``, ``meizhou_dsp_fast.spef``
-     - ``make views``
-     - no; built
