@@ -653,7 +653,7 @@ over the SRAMs joining their supply pins on Metal4. TopMetal2 is left to the chi
    * - utilisation (cells + SRAM) / core at the floorplan
      - 45 %
    * - utilisation after placement, tree, repair and routing (run 013)
-     - 47.7 %, 32,915 placed cells
+     - 48.7 %, 32,915 placed cells
 
 Clocking and budgets
 --------------------

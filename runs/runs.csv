@@ -8,3 +8,7 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 009a,global route,0.55,0,0.05,3,,,upper SRAM row south (R0) with the register access bound; global-route estimate after repair; overflow before annealing at adjustments 0.1 0.2 0.05
 009b,global route,0.50,0,0.03,0,,,upper SRAM row north (MX); kept; global-route estimate after repair; overflow before annealing at adjustments 0.1 0.2 0.05
 010,sign-off slack and electrical,0.363,0,0.089,0,,636547,upper row north; layout of commit 3375c85; only the slack and electrical groups were run
+012a,global route,,,,3,,,freeze outline; host copies in the channel; overflow before annealing at adjustments 0.1 0.2 0.05; still 3 after three annealing rounds; stopped
+012b,detailed route,0.187,0,0.058,1,,,freeze outline; placer's routability mode; flow extraction (make report-paths); func mode; rejected
+012c,detailed route,0.350,0,0.082,0,,,freeze outline; host copies at the foot of the hub; flow extraction (make report-paths); func mode; kept
+013,sign-off,0.449,0,0.081,0,0,638032,extracted; all modes and corners; commit 06bd8b6; failed only rebuilt (views of run 011) and record (figures of run 007)
