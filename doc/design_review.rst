@@ -256,7 +256,7 @@ hand-off views.
        excerpt.
      - ``make report-paths`` (part of ``make checks``); run 013
    * - R4-12
-     - The delivered constraints sourced a helper file of the sign-off installation by its absolute
+     - The delivered constraints sourced a Tcl file of the sign-off installation by its absolute
        path and took their mode from an environment variable, so the chip could not read them.
      - high
      - One self-contained SDC for each mode, written from the routed layout; the check reads each
