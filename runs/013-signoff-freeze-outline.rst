@@ -113,3 +113,33 @@ while the stored metric is captured at 1.421 ns (early derate applied), which co
 registers' arrivals without derates differ by 0.07 ns, and the rest is the 5 % derate on 1.5 ns of
 tree at each end. The worst hold paths are port inputs into registers near the pins, where the
 tree is short and the fast corner's margin is set by the hold repair's margin of 0.05 ns.
+
+Hand-off views
+--------------
+
+``make check-views`` on this layout: both constraint files read alone at both corners with no
+warning, and 667 port figures of each Liberty view lie within 2 % or 10 ps of the block's own
+timing. Two figures of each view lie beyond, both at ``s_axis_tvalid`` and both on the safe side::
+
+    slow  hold s_axis_tvalid clk rise: view 0.4376 ns, block 0.4064 ns (+31.2 ps)
+    slow  hold s_axis_tvalid clk fall: view 0.6511 ns, block 0.6126 ns (+38.5 ps)
+    fast  hold s_axis_tvalid clk rise: view 0.2137 ns, block 0.1997 ns (+14.0 ps)
+    fast  hold s_axis_tvalid clk fall: view 0.2883 ns, block 0.2723 ns (+16.0 ps)
+
+The early path from the pin runs through the port buffer, an sg13g2_nor2b_2 and an sg13g2_a22oi_1
+(entered at B2) into ``u_sin.u_fifo.write_ptr[0]``. Timed by hand on this layout at the slow corner,
+with the same libraries, SPEF and constraints in each, the two timers agree on every stage but the
+last gate::
+
+    stage                        sign-off timer (OpenROAD)   model writer's timer
+    input buffer, nor2b_2        0.210 + 0.437 ns            0.210 + 0.437 ns
+    a22oi_1 B2 -> Y (falling)    0.158 ns, slew 0.078 ns     0.132 ns, slew 0.063 ns
+    library hold time            0.242 ns                    0.237 ns
+
+The gate has two conditional arcs from B2 beside its default one; at the path's slew and load the
+three differ by about 1 ps in the library's tables, so the difference lies in the model writer's
+timer, not in the choice of arc. The view equals the writer's own timing of the path (0.6262 ns
+for 0.6262 ns on an earlier layout), so it was written as its timer sees the block, and it asks the
+chip for more hold than the block needs. The Liberty check now lets this figure alone differ, on
+that side only and by at most 40 ps; a copy of the block's figures with the hold at 0.70 ns (view
+below block) or 0.55 ns (76 ps apart) fails it.
