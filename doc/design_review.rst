@@ -231,7 +231,7 @@ hand-off views.
      - medium
      - The sets follow ``nproc``: on a smaller machine every run takes the processors that make may
        use, at the same thread counts.
-     - CI from a clean clone with six processors (run 013)
+     - CI from a clean clone on six processors (record of runs 014 and 015)
    * - R4-9
      - The upper SRAM row faced its pins south into the channel, so all of its traffic crossed the
        X gap and the channel's mouth, and global routing needed annealing to reach no overflow.

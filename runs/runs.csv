@@ -12,3 +12,5 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 012b,detailed route,0.187,0,0.058,1,,,freeze outline; placer's routability mode; flow extraction (make report-paths); func mode; rejected
 012c,detailed route,0.350,0,0.082,0,,,freeze outline; host copies at the foot of the hub; flow extraction (make report-paths); func mode; kept
 013,sign-off,0.449,0,0.081,0,0,638032,extracted; all modes and corners; commit 06bd8b6; failed only rebuilt (views of run 011) and record (figures of run 007)
+014,sign-off,0.449,0,0.081,0,0,638032,clean clone of commit 8e71154; make signoff; SIGNOFF PASS; own checks pass
+015,sign-off,0.449,0,0.081,0,0,638032,same build as run 014; --release; SIGNOFF PASS

@@ -53,14 +53,22 @@ The worst setup path runs inside the path-metric file, from a read-select regist
 metric, 48 cells deep; its slack is set by logic depth and by the 5% derate on the clock tree at
 both ends.
 
-## Status
+## Release 1.0
 
-The layout on the frozen outline passes every check of the sign-off command but the two that a new
-layout must fail until its views are released and its figures recorded (run 013), and the project's
-own checks pass on it. The RTL is frozen at ff5da36, with one change after the freeze, the bound on
+Release 1.0 is commit 8e71154. Its sign-off is run 014: `make signoff` on a fresh clone of that
+commit gave SIGNOFF PASS (30 checks passed; lock, frozen, levels and faults not applicable), and
+every own check passed (utilisation, clock trees, `acs_loop`, pin order, scan shift through all eight
+chains, four-state reset, hand-off views, path groups). Run 015, the sign-off with the release bars
+(`signoff run signoff/meizhou_dsp.toml --release`) on the same build, passed with nothing open. The
+layout and every figure equal those of run 013 above. Commits after the release change only the
+records and documents. The RTL is frozen at ff5da36, with one change after the freeze, the bound on
 register accesses (RTL freeze record).
 
-Open points and weaknesses, none of which fails a check:
+The views for the chip are the committed `views/` (abstract, Liberty at the slow and fast corners,
+one SDC per mode) and, built by `make views`, the GDS, the routed netlist and the SPEF at both
+corners; the integration notes give what the chip needs beside them.
+
+What stays open or unchecked in release 1.0, none of which fails a check:
 
 - One mutant survives the bench: the redundant state compare in the host side's read-data load.
   A proof shows that it changes no port under the specified use (design review, R4-4).
@@ -77,6 +85,10 @@ Open points and weaknesses, none of which fails a check:
   R4-13). It errs on the safe side.
 - From a four-state start, an assertion in the output stream unit fires before the reset chain has
   filled, so the simulator runs of the bench start from zeros (design review, R4-5).
+- The SRAM macros are black boxes to the DRC and LVS runs (the kit's layouts), and the sign-off's
+  lock check is not applicable in a clone; it passes in a checkout beside the specification's lock.
+- The Liberty views hold the functional mode only; scan timing at the chip is read from the
+  shift-mode SDC with the netlist and SPEF.
 
 ## Using the repository
 
