@@ -373,3 +373,9 @@ ci:
 	$(MAKE) reset-order
 	$(MAKE) ci-flow
 	$(PIN) signoff run signoff/$(TOP).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/ci-early
+
+# proof that the surviving take_ack mutant changes no port under the specified use (design review,
+# R4-4): four tasks of the open prover, three that must pass and one that must find a difference
+.PHONY: proof-take-ack
+proof-take-ack:
+	taskset -c $(SIM_CPUS) bash tests/formal/take_ack.sh $(abspath $(BUILD))/formal/take_ack

@@ -199,7 +199,8 @@ hand-off views.
      - low
      - None needed. The reload changes ``host_rdata`` only while ``host_ack`` is low, and under the
        specified use not at all, which a proof shows.
-     - ``tests/formal/take_ack.sh`` (defined and legal proved, undefined refuted)
+     - ``make proof-take-ack`` (``tests/formal/take_ack.sh``: defined and legal proved, undefined
+       refuted, reach covered)
    * - R4-5
      - From a four-state start the simulator fails every bench run on the assertion in
        ``sout_stream``, whose ``disable iff (!core_rst_n)`` sees ``core_rst_n`` unknown at the first

@@ -44,8 +44,10 @@ What these runs did not cover:
 - The sign-off's DRC run does not check density (its note), and no own density check exists: the
   block holds no fill, and density is the chip's.
 - The SRAM macros are black boxes to DRC and LVS (the kit's layouts).
-- One mutant survives (the redundant state compare in the host side's read-data load); its proof
-  is scripted under ``tests/formal`` and not run by ``make signoff``.
+- One mutant survives (the redundant state compare in the host side's read-data load). Its proof
+  is not part of ``make signoff``; run afterwards in the working checkout with ``make
+  proof-take-ack`` (81 s), its four tasks ended as required: defined, legal and reach pass, and
+  undefined finds the difference that the specified use rules out.
 
 CI (``.ci/run`` from a fresh clone of commit 1e62626, with an empty home folder, pinned to six
 processors 0 to 5, so that the Makefile took the small-machine processor sets) passed in 3 minutes

@@ -103,6 +103,7 @@ What stays open or unchecked in release 1.0, none of which fails a check:
 | `make checks` | the project's own checks on the routed layout: utilisation, clock trees, `acs_loop`, pin order, scan shift, four-state reset, hand-off views and the path group report |
 | `make scan-sim`, `make reset-sim` | the scan shift through every chain and the four-state reset simulation |
 | `make reset-order` | the testbench's reset run with the SRAM enable order asserted inside the reset unit |
+| `make proof-take-ack` | the proof that the surviving mutant changes no port under the specified use |
 | `make check-floorplan` | the frozen outline, macro places and scan chains of the placed layout |
 | `make report-paths` | the worst setup and hold path of every path group, in both modes at both corners, from the routed layout |
 | `make signoff-paths` | the same from the sign-off run's own timing reports |
