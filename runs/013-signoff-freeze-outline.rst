@@ -74,6 +74,10 @@ Figures
      - 12 of 12 runs pass; lines and branches 100 %; 29 of 30 mutants and 20 of 20 control mutants
        caught
 
+``make check-clocks`` now also reports the clock arrival at the port registers (315 on ``clk``, 84
+on ``hclk``, found from the port paths of the constraints); with a copy of the constraints that has
+no port delays or bounds it fails with ``clk: no port register found``.
+
 The ECO stage found one hold miss on the extracted layout and mended it in one round::
 
     eco: before hold -0.038 ns

@@ -61,7 +61,7 @@ every own check passed (utilisation, clock trees, `acs_loop`, pin order, scan sh
 chains, four-state reset, hand-off views, path groups). Run 015, the sign-off with the release bars
 (`signoff run signoff/meizhou_dsp.toml --release`) on the same build, passed with nothing open. The
 layout and every figure equal those of run 013 above. Commits after the release change only the
-records and documents. The RTL is frozen at ff5da36, with one change after the freeze, the bound on
+records and documents, and add a make target for the surviving mutant's proof. The RTL is frozen at ff5da36, with one change after the freeze, the bound on
 register accesses (RTL freeze record).
 
 The views for the chip are the committed `views/` (abstract, Liberty at the slow and fast corners,
