@@ -14,10 +14,11 @@ AXI4-Stream ports, and a host loads memories and programs through a register por
 | ![units](runs/units.png) | ![layout](runs/layout.png) |
 
 The left picture shows the placed cells of each unit in colour and the five SRAMs labelled
-(`make picture-units`); the right one the routed layout (`make picture`). Both are of the layout of
+(`make picture-units`; 44% of the cells carry their unit's name, and the others are given to the
+unit that their nets reach, so unit edges are approximate); the right one the routed layout (`make picture`). Both are of the layout of
 run 013, built from commit 06bd8b6. The path-metric file and the butterflies fill the north-west and
 north centre, the sequencer the west, the address units the centre, the datapaths the east, and the
-SRAM band the south, with every interface pin on the north edge.
+SRAM band the south, with every functional pin on the north edge.
 
 ## Targets and results
 
