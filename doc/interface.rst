@@ -358,8 +358,9 @@ bank forces a slip, in which it goes first on its bank.
    * - output FIFO empty
      - ``m_axis_tvalid`` is low
    * - decision store into a full ring
-     - INRDY stops the decoder; at most one more step is stored, over a decision that the traceback
-       never uses
+     - never, for a program that waits INRDY at least once in every 8 words: INRDY falls at 191
+       stored steps that no finished window has released, and at most two steps are stored after
+       the count that let the last WAIT pass, so the ring holds 192 at most
 
 Resets
 ------

@@ -153,6 +153,8 @@ Distances are in words of program order (the freeze does not change them).
      - DST of step t may lie from 2 words before the step's last ACS word to 32/B - 3 words after it
    * - pointer 3 read to INRDY
      - a WAIT INRDY sees a read through X pointer 3 made at least 3 words earlier
+   * - decision store to INRDY
+     - a WAIT INRDY sees a DST made at least 10 words earlier
    * - frame end
      - a jump on FEND sees a read of FEND_ADDR made at least 2 words earlier
    * - VFLUSH to TBIDLE
@@ -517,10 +519,30 @@ Decision ring and traceback
 
 DST stores ``dec_buf[31:0]`` in ``u_ymem0`` and ``dec_buf[63:32]`` in ``u_ymem1`` at RB + (n mod 192),
 where n counts the steps stored since VINIT and RB = TB_CFG[7:0] (addresses wrap at 256). The ring
-takes 192 words of each Y bank and leaves 64 for coefficients. INRDY holds only while
-S - 64 x (windows done) < 192. Because a WAIT INRDY sees S a few words late, one more step can be
-stored into a full ring. It overwrites the oldest step of the window in progress, whose decisions
-the traceback reads but never uses, so no decoded bit changes.
+takes 192 words of each Y bank and leaves 64 for coefficients. The steps stored and not yet released
+by a finished window, S - 64 x (windows done), are the ring's occupancy. INRDY is true only while
+the occupancy is below 191, one step short of full, and the margin follows from the pipeline:
+
+* a WAIT INRDY sees a DST only when the storing word is at least 10 words earlier, so stores in the
+  9 words ahead of it are not yet counted when it passes;
+* once it has passed, the next WAIT INRDY sees everything up to 9 words ahead of that WAIT, and if it
+  then waits, the freeze holds every younger store;
+* by the decision-store lag, the DSTs of steps t - 1 and t + 1 lie at least 32/B + 1 words apart
+  (9 at B = 4), so any 9 consecutive words hold at most two DSTs.
+
+At B = 4, a program that waits INRDY at least once in every 8 words therefore stores at most two
+steps after the last occupancy that let a WAIT pass, which was at most 190. The ring never holds
+more than 192 steps, and no step is stored over a word that the traceback has not released. A
+program with fewer INRDY waits has no such bound. Only output back-pressure brings the occupancy
+near the limit. In the reference model's ``decode`` case it peaks at 147 steps with the output
+always ready, and at 192 with ``m_axis_tready`` high one cycle in 1,000.
+
+Release 1.0 kept INRDY true while the occupancy was below 192, and its WAIT INRDY saw a DST nine
+words after the storing word, one word sooner than this specification and the reference model give.
+The canonical decoder stopped at 192 steps, but a program with two DSTs in the eight words ahead of
+a WAIT INRDY stored a 193rd step over the oldest step of the window in progress. The traceback reads
+that step's decision but never uses it, so no decoded bit changed. Under back-pressure the DST times
+of release 1.0 could also differ from the model's.
 
 The traceback unit reads both Y banks in one cycle whenever the core leaves them free. Window k is
 due when S >= 64k + 128 and starts when the output FIFO has two free entries. It starts in state 0
