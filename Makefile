@@ -232,12 +232,14 @@ check-views-liberty: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $
 check-views: check-views-sdc check-views-liberty
 
 # committed copies
-# views/ holds the abstract, the Liberty views and the constraints of the layout they were last
-# released from. The sign-off's rebuilt check holds them to the ones built here.
+# views/ holds the abstract, the Liberty views and the constraints of the current release, and
+# views/release-1.0/ those of release 1.0. The sign-off's rebuilt check holds each set to the one
+# built here.
 RELEASED_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib _func.sdc _shift.sdc)
+RELEASE_DIR := views/release-1.0
 release-views: check-views
-	@mkdir -p views
-	cp $(RELEASED_VIEWS) views/
+	@mkdir -p $(RELEASE_DIR)
+	cp $(RELEASED_VIEWS) $(RELEASE_DIR)/
 
 # checks of the routed layout
 FINAL_DEF := $(PNR_DIR)/final.def
@@ -281,16 +283,22 @@ sram-paths: $(PNR_DIR)/9_groute.odb
 
 # sign-off: every view, the sign-off command and the project's own checks
 # The command writes to a folder of its own, since a run empties its folder first.
+# Release 1.0 is rebuilt and signed off first, then the ECO of release 1.1 is laid out on its
+# database and signed off with its own configuration.
 SIGNOFF_OUT := $(BUILD)/signoff/full
+SIGNOFF_PATHS := $(BUILD)/signoff/paths.txt
 signoff: views
 	status=0; $(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
-		$(MAKE) -k checks scan-sim reset-sim signoff-paths || status=1; exit $$status
+		$(MAKE) -k checks scan-sim reset-sim signoff-paths || status=1; \
+		$(MAKE) eco-views || status=1; \
+		$(PIN) signoff run signoff/$(TOP)_ring.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
+		$(ECO_MAKE) -k checks signoff-paths || status=1; exit $$status
 
 # worst setup and hold path of each path group, from the sign-off run's own timing reports
 .PHONY: signoff-paths
 signoff-paths:
-	$(PYTHON_EXE) checks/signoff_paths.py $(SIGNOFF_OUT) > $(BUILD)/signoff/paths.txt || { cat $(BUILD)/signoff/paths.txt; exit 1; }
-	@echo "worst paths of the sign-off run: $(BUILD)/signoff/paths.txt"
+	$(PYTHON_EXE) checks/signoff_paths.py $(SIGNOFF_OUT) > $(SIGNOFF_PATHS) || { cat $(SIGNOFF_PATHS); exit 1; }
+	@echo "worst paths of the sign-off run: $(SIGNOFF_PATHS)"
 
 # checks of the flow up to placement
 ci-flow: $(PNR_DIR)/7_place.odb flow/checks.tcl check-pins check-floorplan equivalence
@@ -370,6 +378,8 @@ reset-order: tb/reset_order_check.sv
 .PHONY: ci
 ci:
 	$(PIN) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) eco-src
+	$(PIN) signoff run signoff/$(TOP)_ring.toml --only lock,design,bench --out $(BUILD)/signoff/ci-ring
 	$(MAKE) reset-order
 	$(MAKE) ci-flow
 	$(PIN) signoff run signoff/$(TOP).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/ci-early
@@ -379,3 +389,129 @@ ci:
 .PHONY: proof-take-ack
 proof-take-ack:
 	taskset -c $(SIM_CPUS) bash tests/formal/take_ack.sh $(abspath $(BUILD))/formal/take_ack
+
+# release 1.1: the decision ring ECO on the release 1.0 layout
+# The patch in eco/ is applied to a copy of the sources, so that the release 1.0 sources, scripts
+# and constraints still rebuild the start database exactly.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/ring.patch
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SYN := $(ECO_DIR)/syn
+ECO_NETLIST := $(ECO_SYN)/$(TOP).v
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_SOURCES := $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f) design.json
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/ring
+
+# the rules below are the top make's alone: the release's rules run the ECO's finish and checks
+ifneq ($(PNR_DIR),$(ECO_PNR))
+
+$(ECO_DIR)/src.stamp: $(ECO_PATCH) eco/design_json.py $(ECO_SOURCES) FORCE
+	$(call stamp)
+
+$(ECO_DESIGN): $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
+	patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 eco/design_json.py design.json $(ECO_SRC) $@
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_DESIGN)
+
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+# the patched copy's sources are read from its design file, which exists only once it is made
+$(ECO_SYN)/synth.stamp: $(ECO_DESIGN) tools/synth.tcl flow/views.tcl $(SDC) FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^) $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'); \
+		echo '$(THREADS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ECO_NETLIST): $(ECO_SYN)/synth.stamp
+	@mkdir -p $(ECO_SYN)
+	printf '%s\n' $(abspath $(ECO_RTL_FILES)) > $(ECO_SYN)/files.f
+	$(RUN_SYNTH) $(ECO_SYN)/files.f $(SDC) $(ECO_SYN) $(THREADS) 2>&1 | tee $(ECO_SYN)/synth.log
+
+eco-synth: $(ECO_NETLIST)
+
+# the ECO's metric_bound run on the release 1.0 RTL, which must fail on the ring occupancy
+.PHONY: eco-bench-release-1.0
+eco-bench-release-1.0: $(ECO_DESIGN)
+	@mkdir -p $(SIM_DIR)/release-1.0
+	timeout 300 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $(RTL_FILES) $(ECO_SRC)/tb/models/sg13g2_slgcp_1.v \
+		$(SRAM_MODELS) $(ECO_SRC)/tb/meizhou_dsp_tb.sv +test=metric_bound +cases=$(ECO_SRC)/tests/cases/bench \
+		+period_ns=7.407 > $(SIM_DIR)/release-1.0/metric_bound.log 2>&1 || true
+	grep -E 'MISMATCH|FIGURE ring_peak|BENCH' $(SIM_DIR)/release-1.0/metric_bound.log
+	grep -q 'decision ring occupancy 193 > 192' $(SIM_DIR)/release-1.0/metric_bound.log
+	! grep -q '^BENCH PASS' $(SIM_DIR)/release-1.0/metric_bound.log
+
+# the ECO's testbench from a four-state start, each run once (design review, R4-5)
+ECO_BENCH_FILES = $(ECO_RTL_FILES) $(ECO_SRC)/tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(ECO_SRC)/tb/meizhou_dsp_tb.sv
+ECO_X_DIR := $(BUILD)/sim/four_state
+
+.PHONY: eco-bench-x
+eco-bench-x: $(ECO_DESIGN)
+	@mkdir -p $(ECO_X_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))' > $(ECO_X_DIR)/runs.txt
+	status=0; index=0; \
+	while read -r run; do \
+		index=$$((index + 1)); log=$(ECO_X_DIR)/run_$$index.log; \
+		if timeout 300 $(RUN_BENCH_X) --top meizhou_dsp_tb -DFUNCTIONAL $(ECO_BENCH_FILES) $$run +period_ns=7.407 \
+				> $$log 2>&1 && [ "$$(grep -v '^\S*: warning' $$log | tail -1)" = "BENCH PASS" ]; then \
+			echo "four-state pass: $$run"; \
+		else \
+			echo "four-state FAIL: $$run ($$log)"; grep -m3 -E 'FAIL|rror|ssert' $$log || tail -3 $$log; status=1; \
+		fi; \
+	done < $(ECO_X_DIR)/runs.txt; \
+	exit $$status
+
+# ECO layout stages
+# The start is the release 1.0 database. The patch list holds the gates that the patched netlist
+# brings into the changed cones, derived in a session of its own. The edit stage applies it with
+# every other cell held, and the release's finish stage then runs on the result unchanged.
+$(ECO_PNR)/0_start.odb: $(PNR_DIR)/final.odb
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(ECO_PNR)/scan_chains.txt: $(PNR_DIR)/final.odb
+	@mkdir -p $(dir $@)
+	cp $(PNR_DIR)/scan_chains.txt $@
+
+$(ECO_PNR)/1_patch.stamp: $(ECO_PNR)/0_start.odb $(ECO_NETLIST) flow/eco_patch.tcl tools/layout_hooks.tcl $(LATE_COMMON) FORCE
+	$(call stamp)
+$(ECO_PNR)/2_edit.stamp: $(ECO_PNR)/0_start.odb $(ECO_PNR)/1_patch.txt flow/eco_ring.tcl $(LATE_COMMON) FORCE
+	$(call stamp)
+
+ECO_ENV = RESULTS=$(ECO_PNR) ECO_NETLIST=$(ECO_NETLIST) ECO_PATCH_LIST=$(ECO_PNR)/1_patch.txt
+$(ECO_PNR)/1_patch.txt: $(ECO_PNR)/1_patch.stamp
+	$(ECO_ENV) $(RUN_LAYOUT) flow/eco_patch.tcl 2>&1 | tee $(ECO_PNR)/1_patch.log
+	@test -s $@
+$(ECO_PNR)/2_edit.odb: $(ECO_PNR)/2_edit.stamp
+	$(ECO_ENV) $(RUN_LAYOUT) flow/eco_ring.tcl 2>&1 | tee $(ECO_PNR)/2_edit.log
+
+# the release's finish stage opens 11_eco
+$(ECO_PNR)/11_eco.odb: $(ECO_PNR)/2_edit.odb
+	cp $< $@
+
+# finish, views and checks of the ECO layout: the release's rules, run on the ECO's folders
+ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_DIR)/views NETLIST=$(ECO_NETLIST) \
+	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_PATHS=$(BUILD)/signoff/ring-paths.txt RELEASE_DIR=views \
+	-o $(ECO_PNR)/11_eco.odb -o $(ECO_NETLIST)
+
+.PHONY: eco eco-views eco-checks eco-release-views
+eco: $(ECO_PNR)/11_eco.odb $(ECO_PNR)/scan_chains.txt
+	$(ECO_MAKE) $(ECO_PNR)/final.gds $(ECO_PNR)/report_final/layout.png
+eco-views: eco
+	$(ECO_MAKE) views
+eco-checks: eco-views
+	$(ECO_MAKE) -k checks
+eco-release-views: eco-views
+	$(ECO_MAKE) release-views
+
+# what the ECO changed in the Liberty views, port by port; fails where a pin or arc came or went
+.PHONY: eco-liberty-delta
+eco-liberty-delta: eco-views
+	for corner in $(VIEW_CORNERS); do \
+		$(PYTHON_EXE) checks/liberty_delta.py views/release-1.0/$(TOP)_$$corner.lib $(ECO_DIR)/views/$(TOP)_$$corner.lib || exit 1; \
+	done
+endif
