@@ -4,8 +4,9 @@ Meizhou-DSP design review
 The table keeps the faults found in the design, each with a case that fails, its severity, the fix
 or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 were found in the
 first version of the design, rows R2-1 to R2-6 in the revised pipeline and interfaces, rows R3-1 to
-R3-4 before the RTL freeze, and rows R4-1 to R4-15 in the closure on the frozen outline and the
-hand-off views.
+R3-4 before the RTL freeze, rows R4-1 to R4-15 in the closure on the frozen outline and the
+hand-off views, and rows R5-1 to R5-5 in the review of the release 1.1 ECO, which changes the
+decision ring's INRDY threshold.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +160,13 @@ hand-off views.
      - WAIT INRDY sees the stored-step count a few words late, so under output back-pressure one
        more step can be stored into a full decision ring.
      - low
-     - None in the design. The overwritten step is the oldest of the window being traced, whose
-       decision is read but decides no output bit, so no decoded bit changes.
-     - model back-pressure case; bench run metric_bound (output held until the input stalls)
+     - Release 1.0 had none: the overwritten step is the oldest of the window being traced, whose
+       decision is read but decides no output bit. Release 1.1 (ECO) makes INRDY false at an
+       occupancy of 191, so that the at most two stores in flight fill the ring to 192 and never
+       beyond (specification, Decision ring and traceback).
+     - bench run metric_bound (three frames with the output held, occupancy read through the
+       register port, fails on release 1.0 with 193); assertion in ``vit_tbu`` on every store;
+       runs 016 and 017
    * - R4-1
      - A host register access waited for as long as the program moved into registers in consecutive
        cycles. With a move in every cycle of a 2,000-pass loop, no access was acknowledged within
@@ -206,9 +211,9 @@ hand-off views.
        ``sout_stream``, whose ``disable iff (!core_rst_n)`` sees ``core_rst_n`` unknown at the first
        two ``clk`` edges, before the reset chain has filled.
      - low
-     - Open in the RTL (the assertion should also be off while ``core_rst_n`` is unknown). The
-       simulator runs of the bench start the design from zeros.
-     - ``make reset-order``
+     - Release 1.1 (ECO): the assertion is off while ``core_rst_n`` is anything but 1. The release 1.0
+       bench runs in the simulator still start from zeros.
+     - ``make eco-bench-x`` (every run of the release 1.1 bench once from a four-state start); run 016
    * - R4-6
      - The floorplan sized the core from the netlist's area, so the register access bound's cells
        narrowed the die by one site: runs 009 to 011 were laid out at 1562.88 um, not the 1563.36 um
@@ -286,3 +291,47 @@ hand-off views.
      - medium
      - The notes give each figure with the run that made it.
      - integration notes; run 013
+   * - R5-1
+     - The release 1.0 RTL's WAIT INRDY saw a decision store nine words after the storing word, one
+       word sooner than the reference model, because ``ring_room`` was registered from the next
+       occupancy. Under back-pressure its DST times could differ from the model's, against the
+       specification's statement that they equal it. The canonical decoder stopped at 192 steps, and a
+       program with two stores in the eight words ahead of a WAIT stored a 193rd.
+     - medium
+     - Release 1.1 takes ``ring_room`` from the registered occupancy, so a WAIT INRDY sees a store ten
+       words later, as the specification and the model give. The ECO's first patch kept the old
+       timing and failed the bench's check of the stopped occupancy (191 against the model's 192).
+     - bench run metric_bound (stopped occupancy equal to the model's in all three frames); run 016
+   * - R5-2
+     - The ring's bound of 192 steps rests on a program that waits INRDY at least once in every 8
+       words at B = 4. A program that waits less often can still store into a full ring, since INRDY
+       stops no DST.
+     - low
+     - None in the design. The specification states the rule. In simulation the assertion in
+       ``vit_tbu`` fails on any store that leaves more than 192 steps, and the model reports a store
+       into a full ring.
+     - assertion in ``vit_tbu`` (every bench run); model error on every store; run 016
+   * - R5-3
+     - The router's own netlist update, given the patched RTL's netlist, also swaps the 5,957 scan
+       flops back to plain flops, removes the ``scan_en`` tree and ties the scan outputs low, because
+       that netlist has no scan.
+     - high
+     - The update runs in a session that writes only the patch list (the gates that drive a changed
+       register, macro or port input), and the ECO stage applies that list to the release database.
+     - sign-off ``frozen`` (placement and clock tree unchanged, one listed removal); ``make scan-sim``
+       on the ECO layout; run 016
+   * - R5-4
+     - The bench reads the occupancy through the register port about once in 58 cycles, so a
+       transient above 192 between samples before the output FIFO fills, or after it is released,
+       is not seen. Only the value at the stop, where the occupancy peaks, is exact.
+     - low
+     - None in the bench, which may not look inside the design. The assertion in ``vit_tbu`` checks
+       the occupancy at every store in every run.
+     - assertion in ``vit_tbu``; run 016
+   * - R5-5
+     - The specification does not say when a window counts as finished relative to its second output
+       word, so an occupancy read at the ports is exact only while the traceback is idle.
+     - low
+     - None. The bench counts a sample only when the words sent plus the FIFO level are even and
+       equal before and after its STEPS read.
+     - bench run metric_bound; run 016

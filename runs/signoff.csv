@@ -14,3 +14,19 @@ meizhou_dsp,setup_slack_ns,0.448662
 meizhou_dsp,synth_cells,25041
 meizhou_dsp,timed_endpoints,28698
 meizhou_dsp,wire_length_um,2.26597e+06
+meizhou_dsp_ring,bench_ring_peak,192
+meizhou_dsp_ring,bench_step_cycles,8
+meizhou_dsp_ring,cell_area_um2,638056
+meizhou_dsp_ring,core_area_um2,1.90749e+06
+meizhou_dsp_ring,die_area_um2,1.96786e+06
+meizhou_dsp_ring,die_aspect,1.242
+meizhou_dsp_ring,excepted_endpoints,4818
+meizhou_dsp_ring,exceptions,10
+meizhou_dsp_ring,hold_slack_ns,0.080981
+meizhou_dsp_ring,max_delays_ns,67.407
+meizhou_dsp_ring,period_ns,7.407
+meizhou_dsp_ring,power_mw,15.2322
+meizhou_dsp_ring,setup_slack_ns,0.448662
+meizhou_dsp_ring,synth_cells,25025
+meizhou_dsp_ring,timed_endpoints,28698
+meizhou_dsp_ring,wire_length_um,2.26608e+06
