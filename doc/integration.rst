@@ -9,12 +9,14 @@ specification (Floorplan).
 Views
 -----
 
-``make views`` builds every view under ``build/views`` from a clean checkout, with synthesis and
-the layout ahead of it. The abstract, the Liberty views and the constraints are also kept in
-``views/``; ``make release-views`` renews them from ``build/views`` once ``make check-views`` has
-passed, and the sign-off holds the copies to the rebuilt views. The copies in ``views/`` are those of
-the layout of run 013, and each begins with a line that names the make target that wrote it. The
-layout, netlist and parasitics are built only, by ``make views``.
+The current release is 1.1, an ECO on the release 1.0 layout. ``make eco-views`` builds its views
+under ``build/eco/views`` from a clean checkout, with release 1.0's synthesis and layout and the ECO
+ahead of them, and ``make views`` builds release 1.0's under ``build/views``. The abstract, the
+Liberty views and the constraints are also kept in ``views/`` (release 1.1, from the layout of run
+016) and ``views/release-1.0/`` (from the layout of run 013). ``make eco-release-views`` and ``make
+release-views`` renew them once the views' checks have passed, and each sign-off configuration holds
+its copies to the rebuilt views. Each file begins with a line that names the make target that wrote
+it. The layout, netlist and parasitics are built only.
 
 .. list-table::
    :header-rows: 1
@@ -79,13 +81,61 @@ constraints with the netlist and the SPEF.
 
 The block was closed and signed off with the cell Liberty of the OpenROAD flow's IHP platform
 (revision 0.1.3), and the views were written with it. The kit's own cell Liberty (revision 0.1.4)
-gives larger pin capacitances, so the block's paths are slower with it than its views say. The
-chip should time with the same revision as the block.
+gives larger pin capacitances, so the block's paths are slower with it than its views say. ``make
+check-views`` reads each mode's constraints with the kit's 0.1.4 libraries, the routed netlist and
+the flow's SPEF. On the layouts of both releases it gives a worst setup slack of +0.045 ns at the
+slow corner and a hold slack of +0.065 ns at the fast one (run 016 record), against +0.449 ns and
++0.081 ns at sign-off with revision 0.1.3. A chip that times the block with revision 0.1.4 therefore
+has about 45 ps of setup margin at the slow corner. The chip should time with the same revision as
+the block.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the decoder's INRDY condition inside the block and nothing at its boundary.
+The ports, pins, pin order, outline, clock tree and the place of every release 1.0 cell are
+unchanged (sign-off ``frozen``, run 016). Three gates were added and one removed beside the
+traceback unit, and 16 nets were routed again, two of them neighbours that the router moved for pin
+access, among them the clock leaf ``clknet_leaf_91_clk``. The abstract is the same file. The
+Liberty views moved by a few picoseconds, because the extraction of the rerouted wires and their
+neighbours changed, and the constraint views name another ``clk`` reference register
+(``u_sout.u_fifo.g_entry[2].entry_data[6]``), the one nearest the mean arrival, which moved by a
+fraction of a picosecond.
+
+.. list-table:: Largest change of a Liberty figure from release 1.0 to 1.1 (``make eco-liberty-delta``, run 016)
+   :header-rows: 1
+
+   * - Port
+     - Slow corner
+     - Fast corner
+   * - ``m_axis_tready``
+     - -3.66 ps (setup)
+     - -1.14 ps (setup)
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - +2.67 ps (clock to output)
+     - +0.76 ps (clock to output)
+   * - ``s_axis_tdata``
+     - -0.06 to +2.32 ps (hold)
+     - -0.74 to +0.02 ps (setup)
+   * - ``m_axis_tdata``
+     - -0.17 ps (clock to output)
+     - -0.06 ps (clock to output)
+   * - ``clk`` tree path
+     - -0.14 ps
+     - -0.05 ps
+   * - every other port
+     - 0.17 ps or less
+     - 0.06 ps or less
+
+No pin or arc came or went. A chip that had closed on the release 1.0 views keeps its margins to
+within these figures.
 
 Outline and layers
 ------------------
 
-Figures in this section and below come from the layout of run 013 unless a line names another run.
+Figures in this section and below come from the release 1.0 layout of run 013, unless a line names
+another run. The release 1.1 layout of run 016 gives the same figures: its insertion delays, skew, IR
+drop, scan chains and port timing equal release 1.0's.
 
 The die is 1563.36 x 1258.74 um (1,967,864 um2, aspect 1.242), with the core inset by 10.08 um in
 x and 11.34 um in y, 1543.20 x 1236.06 um. The outline is fixed; it does not follow the netlist.

@@ -14,3 +14,5 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 013,sign-off,0.449,0,0.081,0,0,638032,extracted; all modes and corners; commit 06bd8b6; failed only rebuilt (views of run 011) and record (figures of run 007)
 014,sign-off,0.449,0,0.081,0,0,638032,clean clone of commit 8e71154; make signoff; SIGNOFF PASS; own checks pass
 015,sign-off,0.449,0,0.081,0,0,638032,same build as run 014; --release; SIGNOFF PASS
+016a,ECO edit,0.350,0,0.080,,0,,first patch of the ring ECO (five gates; ring_room from the next occupancy); flow extraction; layout groups of the sign-off passed; drc stopped once superseded; bench failed on the stopped occupancy (191 against 192)
+016,sign-off,0.449,0,0.081,,0,638056,ring ECO configuration (three gates added and one removed); working checkout of commit ce3ef2a; SIGNOFF PASS with frozen and goals; recorded
