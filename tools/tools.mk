@@ -26,23 +26,30 @@ KIT_LIBS := $(call view,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
 	$(call view,RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib,sg13g2_sram)
 EQUIV_DIR = $(BUILD)/equivalence
 EQUIV_WALL_S := 1800
+
+# what is compared: the placed netlist with the RTL, unless a caller names others
+EQUIV_RTL = $(RTL_FILES)
+EQUIV_REFERENCE_AFTER = $(SYN_DIR)/synth.stamp
+EQUIV_NETLIST = $(PNR_DIR)/7_place.v
+EQUIV_NETLIST_AFTER = $(PNR_DIR)/7_place.odb
+EQUIV_STAGES = $(SYN_DIR)/stages
 comma := ,
 space := $(subst x, ,x)
 
-$(EQUIV_DIR)/reference/$(TOP).v: $(SYN_DIR)/synth.stamp
+$(EQUIV_DIR)/reference/$(TOP).v: $(EQUIV_REFERENCE_AFTER)
 	@mkdir -p $(dir $@)
 	$(RUN_REFERENCE) --top $(TOP) $(addprefix --lib ,$(KIT_LIBS)) --remove-port scan_out \
-		--findings $(EQUIV_DIR)/reference/findings.txt -o $@ $(RTL_FILES)
+		--findings $(EQUIV_DIR)/reference/findings.txt -o $@ $(EQUIV_RTL)
 
 # the scan outputs leave the netlist's ports, as they left the reference's
-$(EQUIV_DIR)/netlist/$(TOP).v: $(PNR_DIR)/7_place.odb
+$(EQUIV_DIR)/netlist/$(TOP).v: $(EQUIV_NETLIST_AFTER)
 	@mkdir -p $(dir $@)
 	sed -e 's/^\(\s*\)scan_in,$$/\1scan_in);/' -e '/^\s*scan_out);$$/d' \
-		-e 's/^\(\s*\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' $(PNR_DIR)/7_place.v > $@
+		-e 's/^\(\s*\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' $(EQUIV_NETLIST) > $@
 	! grep -q 'output.*scan_out' $@
 
 $(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/reference/$(TOP).v $(EQUIV_DIR)/netlist/$(TOP).v
-	rm -rf $(EQUIV_DIR)/stages && cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/stages
+	rm -rf $(EQUIV_DIR)/stages && cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
 	  echo "  - ['netlist/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
