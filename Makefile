@@ -508,6 +508,14 @@ eco-checks: eco-views
 eco-release-views: eco-views
 	$(ECO_MAKE) release-views
 
+# equivalence of the ECO's routed netlist with the patched RTL
+# The routed netlist descends from release 1.0's synthesis, whose inner stages guide the proof.
+.PHONY: eco-equivalence
+eco-equivalence: eco synth
+	$(MAKE) --no-print-directory EQUIV_DIR=$(ECO_DIR)/equivalence EQUIV_RTL="$(ECO_RTL_FILES)" \
+		EQUIV_REFERENCE_AFTER=$(ECO_DESIGN) EQUIV_NETLIST=$(ECO_PNR)/final.v EQUIV_NETLIST_AFTER=$(ECO_PNR)/final.v \
+		equivalence
+
 # what the ECO changed in the Liberty views, port by port; fails where a pin or arc came or went
 .PHONY: eco-liberty-delta
 eco-liberty-delta: eco-views
