@@ -16,3 +16,5 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 015,sign-off,0.449,0,0.081,0,0,638032,same build as run 014; --release; SIGNOFF PASS
 016a,ECO edit,0.350,0,0.080,,0,,first patch of the ring ECO (five gates; ring_room from the next occupancy); flow extraction; layout groups of the sign-off passed; drc stopped once superseded; bench failed on the stopped occupancy (191 against 192)
 016,sign-off,0.449,0,0.081,,0,638056,ring ECO configuration (three gates added and one removed); working checkout of commit ce3ef2a; SIGNOFF PASS with frozen and goals; recorded
+017,sign-off,0.449,0,0.081,0,0,638056,clean clone of commit 638215b; make signoff; release 1.0 and the ring ECO both SIGNOFF PASS; own checks pass on both layouts
+018,sign-off,0.449,0,0.081,0,0,638056,same build as run 017; --release on both configurations; SIGNOFF PASS
