@@ -39,10 +39,11 @@ The patch list
 --------------
 
 Synthesis of the patched copy gave 25,025 cells (25,041 for release 1.0). The router's own netlist
-update, run on the release database in a session that writes only the patch list, reported::
+update, run on the release database in a session that writes only the patch list, found 9 of the
+19,508 inputs of registers, macros and output ports driven anew, brought 3 gates of the new netlist,
+proved 1,815 nets equal to nets of the release database, and changed the kind of 5,957 registers
+(its messages are quoted in the tool notes). The stage then wrote::
 
-    [INFO ECO-0020] Of 19508 inputs of registers, blocks and output ports 9 get another signal. 3 gates of the new netlist come, 0 signals are mended by a few gates, 0 inputs of gates move. The solver proved 1815 nets equal and gave up on 0.
-    [INFO ECO-0022] Registers, blocks and cells that pair by name: 0 come, 0 go, 5957 change their kind, 0 their name, 0 hold the inverse. Ports: 0 come, 0 go.
     eco patch: 1 endpoints, 3 gates, 8 nets read
 
 The nine inputs are ``u_tbu.ring_room``'s D pin and the eight scan outputs, which the new netlist
