@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/views_corners.tcl
+source [file dirname [info script]]/eco_common.tcl
 open_stage 0_start
 set patch_list $::env(ECO_PATCH_LIST)
 
@@ -13,15 +14,6 @@ foreach inst [$block getInsts] {
 # undoes those. This session is only read: the gates that the new netlist brings into the changed
 # cones are written out and applied to the start in a session of their own.
 adopt_netlist $::env(ECO_NETLIST)
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
 
 proc brought {iterm} {
     expr {$iterm ne "" && ![dict exists $::start [[$iterm getInst] getName]]}

@@ -1,13 +1,10 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/views_corners.tcl
+source [file dirname [info script]]/eco_common.tcl
 open_stage 0_start
 set report [open $results/2_edit.txt w]
 
-# routing resources as in the route stage
-set_global_routing_layer_adjustment Metal2 0.1
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
-set_routing_layers -signal Metal2-Metal5
+eco_routing_resources
 
 # patch list of the changed cones
 set endpoints {}
@@ -26,19 +23,6 @@ foreach line [split [read $channel] \n] {
 close $channel
 if {![llength $endpoints] || ![llength $cells]} {
     error "eco: the patch list has no endpoint or no gate"
-}
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # Every net that the patch reads must still come from the same driver in the start, since the
@@ -332,12 +316,7 @@ global_connect
 check_placement
 
 # the touched nets lose their wires and are routed again
-foreach net [concat [dict values $touched] [dict values $new_nets]] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+destroy_wires [concat [dict values $touched] [dict values $new_nets]]
 global_route -end_incremental
 puts $report "nets rerouted: [join [lsort [lmap net [concat [dict values $touched] [dict values $new_nets]] {$net getName}]] { }]"
 
