@@ -32,3 +32,8 @@ proc keep_port_buffers {} {
 proc adopt_netlist {netlist} {
     update_netlist $netlist
 }
+
+# setup repair by sizing alone: no buffer, no cell moved by the repair itself
+proc repair_setup_by_sizing {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence size -skip_cell_moves -skip_placing_again
+}
