@@ -195,8 +195,9 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v _
 views: $(VIEW_FILES)
 
 # checks of the views
-# Each mode's SDC is read in a fresh timer session at each corner with the kit's libraries, the
-# netlist and the SPEF. Each Liberty view is held to the block's own port timing at its corner.
+# Each mode's SDC is read in a fresh timer session at each corner with the kit's libraries (revision
+# 0.1.4), the netlist and the SPEF, and once more with the flow platform's (revision 0.1.3) for the
+# figure beside it. Each Liberty view is held to the block's own port timing at its corner.
 VIEW_STA = $(PIN) sta -no_init -no_splash -exit -threads $(THREADS)
 VIEW_TIMER = $(PIN) openroad -exit -no_init -threads $(THREADS)
 
@@ -210,6 +211,10 @@ check-views-sdc: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR
 			CHECK_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc CHECK_CORNER=$$corner VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v \
 				VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef $(VIEW_STA) checks/views_sdc.tcl > $$log 2>&1 \
 				&& tail -1 $$log || { cat $$log; status=1; }; \
+			log=$(VIEWS_DIR)/check_$${mode}_$${corner}_platform.log; \
+			CHECK_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc CHECK_CORNER=$$corner VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+				VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef CHECK_LIB_DIR=$(PLATFORM_DIR)/lib \
+				$(VIEW_STA) checks/views_sdc.tcl > $$log 2>&1 && tail -1 $$log || { cat $$log; status=1; }; \
 		done; \
 	done; \
 	exit $$status
@@ -284,7 +289,10 @@ sram-paths: $(PNR_DIR)/9_groute.odb
 # sign-off: every view, the sign-off command and the project's own checks
 # The command writes to a folder of its own, since a run empties its folder first.
 # Release 1.0 is rebuilt and signed off first, then the ECO of release 1.1 is laid out on its
-# database and signed off with its own configuration.
+# database and signed off with its own configuration, and then the timing ECO of release 1.2 on
+# release 1.1's database, signed off with the kit's cell Liberty. Each layout gets the project's own
+# checks; each ECO also its equivalence proof and its Liberty deltas, and the ring ECO its bench runs
+# from a four-state start and on the release 1.0 RTL.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_PATHS := $(BUILD)/signoff/paths.txt
 signoff: views
@@ -292,7 +300,12 @@ signoff: views
 		$(MAKE) -k checks scan-sim reset-sim signoff-paths || status=1; \
 		$(MAKE) eco-views || status=1; \
 		$(PIN) signoff run signoff/$(TOP)_ring.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
-		$(ECO_MAKE) -k checks signoff-paths || status=1; exit $$status
+		$(ECO_MAKE) -k checks signoff-paths || status=1; \
+		$(MAKE) -k eco-equivalence eco-bench-x eco-bench-release-1.0 eco-liberty-delta || status=1; \
+		$(MAKE) timing-views || status=1; \
+		$(PIN) signoff run signoff/$(TOP)_timing.toml --out $(TIMING_SIGNOFF_OUT) || status=1; \
+		$(TIMING_MAKE) -k checks signoff-paths || status=1; \
+		$(MAKE) -k timing-except timing-equivalence timing-liberty-delta || status=1; exit $$status
 
 # worst setup and hold path of each path group, from the sign-off run's own timing reports
 .PHONY: signoff-paths
@@ -379,7 +392,8 @@ reset-order: tb/reset_order_check.sv
 ci:
 	$(PIN) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) eco-src
-	$(PIN) signoff run signoff/$(TOP)_ring.toml --only lock,design,bench --out $(BUILD)/signoff/ci-ring
+	$(PIN) signoff run signoff/$(TOP)_timing.toml --only lock,design,bench --out $(BUILD)/signoff/ci-timing
+	$(PIN) signoff run signoff/$(TOP)_ring.toml --only lock --out $(BUILD)/signoff/ci-ring
 	$(MAKE) reset-order
 	$(MAKE) ci-flow
 	$(PIN) signoff run signoff/$(TOP).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/ci-early
@@ -403,8 +417,9 @@ ECO_PNR := $(ECO_DIR)/pnr
 ECO_SOURCES := $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f) design.json
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/ring
 
-# the rules below are the top make's alone: the release's rules run the ECO's finish and checks
-ifneq ($(PNR_DIR),$(ECO_PNR))
+# the rules below are the top make's alone: the release's rules run the ECOs' finish and checks
+TIMING_PNR := $(BUILD)/timing/pnr
+ifeq ($(filter $(ECO_PNR) $(TIMING_PNR),$(PNR_DIR)),)
 
 $(ECO_DIR)/src.stamp: $(ECO_PATCH) eco/design_json.py $(ECO_SOURCES) FORCE
 	$(call stamp)
@@ -477,9 +492,10 @@ $(ECO_PNR)/scan_chains.txt: $(PNR_DIR)/final.odb
 	@mkdir -p $(dir $@)
 	cp $(PNR_DIR)/scan_chains.txt $@
 
-$(ECO_PNR)/1_patch.stamp: $(ECO_PNR)/0_start.odb $(ECO_NETLIST) flow/eco_patch.tcl tools/layout_hooks.tcl $(LATE_COMMON) FORCE
+$(ECO_PNR)/1_patch.stamp: $(ECO_PNR)/0_start.odb $(ECO_NETLIST) flow/eco_patch.tcl flow/eco_common.tcl \
+		tools/layout_hooks.tcl $(LATE_COMMON) FORCE
 	$(call stamp)
-$(ECO_PNR)/2_edit.stamp: $(ECO_PNR)/0_start.odb $(ECO_PNR)/1_patch.txt flow/eco_ring.tcl $(LATE_COMMON) FORCE
+$(ECO_PNR)/2_edit.stamp: $(ECO_PNR)/0_start.odb $(ECO_PNR)/1_patch.txt flow/eco_ring.tcl flow/eco_common.tcl $(LATE_COMMON) FORCE
 	$(call stamp)
 
 ECO_ENV = RESULTS=$(ECO_PNR) ECO_NETLIST=$(ECO_NETLIST) ECO_PATCH_LIST=$(ECO_PNR)/1_patch.txt
@@ -495,7 +511,7 @@ $(ECO_PNR)/11_eco.odb: $(ECO_PNR)/2_edit.odb
 
 # finish, views and checks of the ECO layout: the release's rules, run on the ECO's folders
 ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_DIR)/views NETLIST=$(ECO_NETLIST) \
-	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_PATHS=$(BUILD)/signoff/ring-paths.txt RELEASE_DIR=views \
+	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_PATHS=$(BUILD)/signoff/ring-paths.txt RELEASE_DIR=views/release-1.1 \
 	-o $(ECO_PNR)/11_eco.odb -o $(ECO_NETLIST)
 
 .PHONY: eco eco-views eco-checks eco-release-views
@@ -522,4 +538,85 @@ eco-liberty-delta: eco-views
 	for corner in $(VIEW_CORNERS); do \
 		$(PYTHON_EXE) checks/liberty_delta.py views/release-1.0/$(TOP)_$$corner.lib $(ECO_DIR)/views/$(TOP)_$$corner.lib || exit 1; \
 	done
+# release 1.2: the timing ECO on the release 1.1 layout, timed with the kit's own cell Liberty
+# The measurement is the sign-off's timing group on the release 1.1 layout with the kit's corners;
+# the ECO stage reads the parasitics that it extracted. The ECO's finish, views and checks are the
+# release's rules, run on the ECO's folders with the kit's cell Liberty.
+KIT_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+TIMING_DIR := $(BUILD)/timing
+TIMING_SETUP_MARGIN := 0.3
+MEASURE_OUT := $(BUILD)/signoff/kit-before
+TIMING_SIGNOFF_OUT := $(BUILD)/signoff/timing
+TIMING_CONFIGS := signoff/$(TOP)_kit.toml signoff/$(TOP).kit_corners.toml signoff/$(TOP).common.toml \
+	signoff/$(TOP).limits.toml
+
+$(MEASURE_OUT).stamp: $(ECO_PNR)/final.def $(ECO_PNR)/final.gds $(ECO_NETLIST) $(TIMING_CONFIGS) $(SDC) FORCE
+	$(call stamp)
+$(MEASURE_OUT)/parasitics/slow_1p08V_125C.spef: $(MEASURE_OUT).stamp
+	$(PIN) signoff run signoff/$(TOP)_kit.toml --only timing --out $(MEASURE_OUT) | tee $(MEASURE_OUT).log
+	grep -q '^SIGNOFF PARTIAL' $(MEASURE_OUT).log
+	test -s $@ && test -s $(MEASURE_OUT)/parasitics/fast_1p32V_m40C.spef
+
+$(TIMING_PNR)/0_start.odb: $(ECO_PNR)/final.odb
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(TIMING_PNR)/scan_chains.txt: $(ECO_PNR)/final.odb
+	@mkdir -p $(dir $@)
+	cp $(ECO_PNR)/scan_chains.txt $@
+
+$(TIMING_PNR)/2_edit.stamp: $(TIMING_PNR)/0_start.odb $(MEASURE_OUT)/parasitics/slow_1p08V_125C.spef \
+		flow/eco_timing.tcl flow/eco_common.tcl tools/layout_hooks.tcl $(LATE_COMMON) FORCE
+	$(call stamp,$(TIMING_SETUP_MARGIN) $(KIT_LIB_DIR))
+$(TIMING_PNR)/2_edit.odb: $(TIMING_PNR)/2_edit.stamp
+	STDCELL_LIB_DIR=$(KIT_LIB_DIR) RESULTS=$(TIMING_PNR) SIGNOFF_PARASITICS=$(MEASURE_OUT)/parasitics \
+		ECO_SETUP_MARGIN=$(TIMING_SETUP_MARGIN) $(RUN_LAYOUT) flow/eco_timing.tcl 2>&1 | tee $(TIMING_PNR)/2_edit.log
+$(TIMING_PNR)/11_eco.odb: $(TIMING_PNR)/2_edit.odb
+	cp $< $@
+
+TIMING_MAKE = STDCELL_LIB_DIR=$(KIT_LIB_DIR) $(MAKE) --no-print-directory PNR_DIR=$(TIMING_PNR) \
+	VIEWS_DIR=$(TIMING_DIR)/views NETLIST=$(ECO_NETLIST) SIGNOFF_OUT=$(TIMING_SIGNOFF_OUT) \
+	SIGNOFF_PATHS=$(BUILD)/signoff/timing-paths.txt RELEASE_DIR=views -o $(TIMING_PNR)/11_eco.odb -o $(ECO_NETLIST)
+
+.PHONY: measure-kit timing-eco timing-views timing-checks timing-release-views timing-except
+measure-kit: eco
+	$(MAKE) --no-print-directory $(MEASURE_OUT)/parasitics/slow_1p08V_125C.spef
+timing-eco: measure-kit
+	$(MAKE) --no-print-directory $(TIMING_PNR)/11_eco.odb $(TIMING_PNR)/scan_chains.txt
+	$(TIMING_MAKE) $(TIMING_PNR)/final.gds $(TIMING_PNR)/report_final/layout.png
+timing-views: timing-eco
+	$(TIMING_MAKE) views
+timing-checks: timing-views
+	$(TIMING_MAKE) -k checks
+timing-release-views: timing-views
+	$(TIMING_MAKE) release-views
+
+# the release 1.2 layout timed by the sign-off with the platform's cell Liberty, for the record
+.PHONY: measure-platform
+measure-platform: timing-eco
+	$(PIN) signoff run signoff/$(TOP)_timing_platform.toml --only timing --out $(BUILD)/signoff/timing-platform
+
+# equivalence of the timing ECO's routed netlist with the patched RTL
+.PHONY: timing-equivalence timing-liberty-delta
+timing-equivalence: timing-eco synth
+	$(MAKE) --no-print-directory EQUIV_DIR=$(TIMING_DIR)/equivalence EQUIV_RTL="$(ECO_RTL_FILES)" \
+		EQUIV_REFERENCE_AFTER=$(ECO_DESIGN) EQUIV_NETLIST=$(TIMING_PNR)/final.v EQUIV_NETLIST_AFTER=$(TIMING_PNR)/final.v \
+		equivalence
+
+# what the timing ECO changed in the Liberty views, port by port, against release 1.1's; fails where
+# a pin or arc came or went
+timing-liberty-delta: timing-views
+	for corner in $(VIEW_CORNERS); do \
+		$(PYTHON_EXE) checks/liberty_delta.py views/release-1.1/$(TOP)_$$corner.lib $(TIMING_DIR)/views/$(TOP)_$$corner.lib || exit 1; \
+	done
+
+# The sign-off's [frozen] exceptions of release 1.2 are the sized cells that moved. The stage
+# writes them; signoff/$(TOP)_timing.except.toml is generated from that list by this rule, and
+# the rule fails while the committed copy differs.
+timing-except: timing-eco
+	{ echo '# generated by make timing-except from the timing ECO stage'"'"'s list of sized cells; do not edit'; \
+	  echo '[frozen]'; echo 'except = ['; sed -e 's/\\//g' -e 's/.*/    "&",/' $(TIMING_PNR)/frozen_except.txt; echo ']'; } \
+		> $(TIMING_DIR)/except.toml
+	cmp $(TIMING_DIR)/except.toml signoff/$(TOP)_timing.except.toml || \
+		{ echo "signoff/$(TOP)_timing.except.toml differs from the stage's list: cp $(TIMING_DIR)/except.toml signoff/$(TOP)_timing.except.toml"; exit 1; }
+
 endif

@@ -24,7 +24,10 @@ set corner_files [dict get {
     slow {sg13g2_stdcell_slow_1p08V_125C.lib _slow_1p08V_125C.lib}
     fast {sg13g2_stdcell_fast_1p32V_m40C.lib _fast_1p32V_m55C.lib}
 } $corner]
-set inputs [list $kit/sg13g2_stdcell/lib/[lindex $corner_files 0]]
+# The cell Liberty is the kit's own unless CHECK_LIB_DIR names another folder (the flow platform's
+# copy, for the figure at the older revision).
+set lib_dir [expr {[info exists ::env(CHECK_LIB_DIR)] ? $::env(CHECK_LIB_DIR) : "$kit/sg13g2_stdcell/lib"}]
+set inputs [list $lib_dir/[lindex $corner_files 0]]
 foreach sram $srams {
     lappend inputs $kit/sg13g2_sram/lib/$sram[lindex $corner_files 1]
 }
@@ -47,6 +50,14 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+set revision unknown
+set channel [open [lindex $inputs 0]]
+regexp {revision\s*:\s*"\$Revision:\s*([0-9.]+)\s*\$"} [read $channel 20000] -> revision
+close $channel
+if {$revision eq "unknown"} {
+    lappend failures "no revision in [lindex $inputs 0]"
+}
+
 foreach file [lrange $inputs 0 end-3] {
     step liberty [list read_liberty $file]
 }
@@ -67,5 +78,5 @@ foreach failure $failures {
 if {[llength $failures]} {
     exit 1
 }
-puts [format "views sdc %s at %s: %d clocks, %d inputs, read clean, check_setup clean, worst setup %.3f ns, hold %.3f ns" \
-    [file tail $sdc] $corner $clocks $inputs [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "views sdc %s at %s, cell Liberty %s: %d clocks, %d inputs, read clean, check_setup clean, worst setup %.3f ns, hold %.3f ns" \
+    [file tail $sdc] $corner $revision $clocks $inputs [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -14,17 +14,17 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["_38009_"]
 reason = "_38009_ drove only the old ring threshold and reads nothing after the ECO"
 
-# current hand-off views, renewed from the ECO layout by make release-views
+# release 1.1 hand-off views, held to the ones built from the ECO layout
 [[rebuilt]]
-committed = "views/meizhou_dsp.lef"
+committed = "views/release-1.1/meizhou_dsp.lef"
 built = "build/eco/views/meizhou_dsp.lef"
 
 [[rebuilt]]
-committed = "views/meizhou_dsp_*.lib"
+committed = "views/release-1.1/meizhou_dsp_*.lib"
 built = "build/eco/views/meizhou_dsp_*.lib"
 
 [[rebuilt]]
-committed = "views/meizhou_dsp_*.sdc"
+committed = "views/release-1.1/meizhou_dsp_*.sdc"
 built = "build/eco/views/meizhou_dsp_*.sdc"
 
 # the ECO's own targets
