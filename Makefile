@@ -237,9 +237,9 @@ check-views-liberty: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $
 check-views: check-views-sdc check-views-liberty
 
 # committed copies
-# views/ holds the abstract, the Liberty views and the constraints of the current release, and
-# views/release-1.0/ those of release 1.0. The sign-off's rebuilt check holds each set to the one
-# built here.
+# views/ holds the abstract, the Liberty views and the constraints of the current release (1.2),
+# and views/release-1.0/ and views/release-1.1/ those of the earlier ones. The sign-off's rebuilt
+# check holds each set to the one built here.
 RELEASED_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib _func.sdc _shift.sdc)
 RELEASE_DIR := views/release-1.0
 release-views: check-views

@@ -5,8 +5,9 @@ The table keeps the faults found in the design, each with a case that fails, its
 or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 were found in the
 first version of the design, rows R2-1 to R2-6 in the revised pipeline and interfaces, rows R3-1 to
 R3-4 before the RTL freeze, rows R4-1 to R4-15 in the closure on the frozen outline and the
-hand-off views, and rows R5-1 to R5-5 in the review of the release 1.1 ECO, which changes the
-decision ring's INRDY threshold.
+hand-off views, rows R5-1 to R5-5 in the review of the release 1.1 ECO, which changes the
+decision ring's INRDY threshold, and rows R6-1 to R6-5 in the timing of the release 1.1 layout with
+the kit's own cell Liberty and the release 1.2 timing ECO.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +336,45 @@ decision ring's INRDY threshold.
      - None. The bench counts a sample only when the words sent plus the FIFO level are even and
        equal before and after its STEPS read.
      - bench run metric_bound; run 016
+   * - R6-1
+     - Releases 1.0 and 1.1 were closed, signed off and given views with the flow platform's cell
+       Liberty, revision 0.1.3, while a chip times with the kit's revision 0.1.4. At 0.1.4 the
+       sign-off's worst setup slack on the release 1.1 layout is +0.150 ns against +0.449 ns.
+     - medium
+     - Release 1.2 is signed off at 0.1.4 at every corner, after a timing ECO, and its views are
+       written with 0.1.4. Releases 1.0 and 1.1 keep 0.1.3 so that they rebuild exactly.
+     - ``signoff/meizhou_dsp_timing.toml``; runs 019 and 020
+   * - R6-2
+     - The hand-off SPEF (the flow's extraction) reads about 0.1 ns less setup slack than the
+       sign-off's own extraction on the worst path (+0.045 against +0.150 ns on release 1.1 at
+       0.1.4), the opposite sign to the run 013 record's comparison, which had taken the routed
+       repair's own estimate (+0.496 ns) for the flow's extraction.
+     - low
+     - The release 1.2 goal is +0.200 ns at sign-off, so that the hand-off views read about +0.1 ns
+       at 0.1.4 (+0.159 ns measured). The two extractions are not reconciled.
+     - ``make check-views`` (both revisions); runs 019 and 020
+   * - R6-3
+     - Every setup path within 0.35 ns of failing at 0.1.4 (749 of 753) starts at one of four
+       ``u_pmf.entry_sel`` registers, which sit one clock buffer level deeper under their clock gate
+       than the stored metrics that they feed (launch 1.627 ns, capture 1.387 ns at the slow
+       corner).
+     - low
+     - Sized in the release 1.2 ECO. Useful skew (an earlier clock for those registers) could gain up
+       to about the leaf buffer's 0.2 ns, at the cost of changing the clock tree; not tried, since
+       sizing met the goal.
+     - run 020
+   * - R6-4
+     - The liberty delta check failed between views written with different cell Liberty revisions,
+       because the view writer fits each output transition table's index points to its curve and
+       five tables got other points.
+     - low
+     - Tables with other index points are compared at the points that both share; under two shared
+       points is a fault (seen to fail on a copy with every index moved).
+     - ``make timing-liberty-delta``; run 020
+   * - R6-5
+     - The timing ECO's size goal of at most 150 resized cells, stated before its first run from a
+       trial, was exceeded by that run (152): the stage takes the fill out before sizing and the
+       trial had not.
+     - low
+     - The bound was raised to 160 with the reason written beside it; the other size bounds held.
+     - ``signoff/meizhou_dsp_timing.toml``; run 020

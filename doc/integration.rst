@@ -9,14 +9,22 @@ specification (Floorplan).
 Views
 -----
 
-The current release is 1.1, an ECO on the release 1.0 layout. ``make eco-views`` builds its views
-under ``build/eco/views`` from a clean checkout, with release 1.0's synthesis and layout and the ECO
-ahead of them, and ``make views`` builds release 1.0's under ``build/views``. The abstract, the
-Liberty views and the constraints are also kept in ``views/`` (release 1.1, from the layout of run
-016) and ``views/release-1.0/`` (from the layout of run 013). ``make eco-release-views`` and ``make
-release-views`` renew them once the views' checks have passed, and each sign-off configuration holds
-its copies to the rebuilt views. Each file begins with a line that names the make target that wrote
-it. The layout, netlist and parasitics are built only.
+The current release is 1.2, a timing ECO on the release 1.1 layout, which is itself an ECO on the
+release 1.0 layout. ``make timing-views`` builds release 1.2's views under ``build/timing/views``
+from a clean checkout, with the earlier releases' synthesis, layouts and ECOs ahead of them; ``make
+eco-views`` builds release 1.1's under ``build/eco/views`` and ``make views`` release 1.0's under
+``build/views``. The abstract, the Liberty views and the constraints are also kept in ``views/``
+(release 1.2, from the layout of run 020), ``views/release-1.1/`` (run 016) and
+``views/release-1.0/`` (run 013). ``make timing-release-views``, ``make eco-release-views`` and
+``make release-views`` renew them once the views' checks have passed, and each sign-off
+configuration holds its copies to the rebuilt views. Each file begins with a line that names the
+make target that wrote it. The layout, netlist and parasitics are built only.
+
+Cell Liberty revision of each release's views: release 1.2's views were written with the kit's own
+standard-cell Liberty, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), and
+releases 1.1 and 1.0's with the OpenROAD flow platform's copy, revision 0.1.3, which those releases
+keep so that they rebuild exactly. The SRAM views are the kit's in every release. The parasitics
+(the flow's extraction) do not depend on the revision.
 
 .. list-table::
    :header-rows: 1
@@ -79,15 +87,38 @@ block's own timing at its corner, within 2% or 10 ps, whichever is larger.
 Shift timing is not in the Liberty views. A chip that times the scan ports reads the shift-mode
 constraints with the netlist and the SPEF.
 
-The block was closed and signed off with the cell Liberty of the OpenROAD flow's IHP platform
-(revision 0.1.3), and the views were written with it. The kit's own cell Liberty (revision 0.1.4)
-gives larger pin capacitances, so the block's paths are slower with it than its views say. ``make
-check-views`` reads each mode's constraints with the kit's 0.1.4 libraries, the routed netlist and
-the flow's SPEF. On the layouts of both releases it gives a worst setup slack of +0.045 ns at the
-slow corner and a hold slack of +0.065 ns at the fast one (run 016 record), against +0.449 ns and
-+0.081 ns at sign-off with revision 0.1.3. A chip that times the block with revision 0.1.4 therefore
-has about 45 ps of setup margin at the slow corner. The chip should time with the same revision as
-the block.
+Releases 1.0 and 1.1 were closed and signed off with the cell Liberty of the OpenROAD flow's IHP
+platform (revision 0.1.3), and their views were written with it. The kit's own cell Liberty
+(revision 0.1.4) is slower: on the release 1.1 layout the sign-off's worst setup slack falls from
++0.449 ns to +0.150 ns at the slow corner (run 019). Release 1.2 was closed and signed off with
+revision 0.1.4 at every corner, and its views were written with it. ``make check-views`` reads each
+mode's constraints with the routed netlist and the flow's SPEF, with the kit's 0.1.4 libraries (the
+check) and again with the platform's 0.1.3 (the figure beside it):
+
+.. list-table:: Worst slack of the hand-off views, functional mode (``make check-views``)
+   :header-rows: 1
+
+   * - Views
+     - Setup, slow, 0.1.4
+     - Setup, slow, 0.1.3
+     - Hold, fast, 0.1.4
+     - Hold, fast, 0.1.3
+   * - release 1.1 (run 019)
+     - +0.045 ns
+     - +0.350 ns
+     - +0.065 ns
+     - +0.082 ns
+   * - release 1.2 (run 020)
+     - +0.159 ns
+     - +0.434 ns
+     - +0.065 ns
+     - +0.082 ns
+
+The flow's extraction, which the hand-off SPEF carries, reads about 0.1 ns less setup slack than
+the sign-off's own on these layouts (+0.045 against +0.150 ns on release 1.1, +0.159 against
++0.245 ns on release 1.2, both at 0.1.4), so a chip that times the block with the hand-off views
+errs on the safe side. The chip should time with the revision that the views were written with:
+0.1.4 for release 1.2.
 
 Release 1.1
 -----------
@@ -129,6 +160,81 @@ fraction of a picosecond.
 
 No pin or arc came or went. A chip that had closed on the release 1.0 views keeps its margins to
 within these figures.
+
+Release 1.2
+-----------
+
+Release 1.2 sizes cells inside the block and changes nothing at its boundary. The ports, pins, pin
+order, outline and clock tree are release 1.1's, and every cell that was not sized keeps its place
+(sign-off ``frozen``, run 020): 152 cells were sized, 38 of them moved by up to 20 um to fit, and
+487 nets were routed again. The abstract and the constraint views are the same files as release
+1.1's. The Liberty views differ by more than the ECO itself, because they were written with the
+kit's revision 0.1.4 and release 1.1's with 0.1.3: the change is mostly the library's.
+
+.. list-table:: Change of the Liberty figures from release 1.1 to 1.2, by port (``make timing-liberty-delta``, run 020)
+   :header-rows: 1
+
+   * - Port
+     - Slow corner
+     - Fast corner
+   * - ``clk`` (minimum period)
+     - +190.9 ps
+     - +166.4 ps
+   * - ``hclk`` (minimum period)
+     - +58.8 ps
+     - +35.7 ps
+   * - ``m_axis_tdata`` (clock to output)
+     - +83.9 to +287.2 ps
+     - +57.3 to +67.9 ps
+   * - ``m_axis_tlast`` (clock to output)
+     - +287.0 ps
+     - +61.7 ps
+   * - ``m_axis_tvalid`` (clock to output)
+     - +25.5 ps
+     - +15.6 ps
+   * - ``m_axis_tready`` (setup)
+     - +96.4 ps
+     - +52.9 ps
+   * - ``s_axis_tvalid`` (setup)
+     - +68.5 ps
+     - +42.4 ps
+   * - ``s_axis_tdata``, ``s_axis_tlast`` (hold)
+     - +25.5 to +32.2 ps
+     - +14.6 to +17.5 ps
+   * - ``s_axis_tready`` (clock to output)
+     - +33.4 ps
+     - +20.6 ps
+   * - ``host_req`` (setup)
+     - +45.1 ps
+     - +26.6 ps
+   * - ``host_addr``, ``host_wdata``, ``host_we`` (setup)
+     - +12.6 to +14.2 ps
+     - +7.3 to +8.6 ps
+   * - ``host_ack`` (clock to output)
+     - +32.2 ps
+     - +21.4 ps
+   * - ``host_rdata`` (clock to output)
+     - -26.6 to +19.1 ps
+     - -13.4 to +9.8 ps
+   * - ``scan_in`` (hold and setup)
+     - +13.8 to +20.7 ps
+     - +8.0 to +11.7 ps
+   * - ``scan_out`` (clock to output)
+     - -24.0 to -15.4 ps
+     - -14.1 to -9.1 ps
+   * - ``rst_n``, ``hrst_n`` (setup)
+     - +5.3 to +8.0 ps
+     - +3.5 to +6.2 ps
+   * - ``scan_en``, ``test_mode`` (capacitance)
+     - +0.1 to +0.2 fF
+     - +0.2 fF
+
+Each row gives the range of the largest change of each pin of the port over all its tables. No pin
+or arc came or went. Five output transition tables of ``m_axis_tdata`` bits have other index points
+in release 1.2's views, because the view writer fits each table's points to its curve; they were
+compared at the points that both share. A chip that moves from the release 1.1 views at 0.1.3 to
+the release 1.2 views at 0.1.4 sees the block slower at its ports by these figures, which is the
+library's change; the block's own setup slack at 0.1.4 grew by 95 ps (runs 019 and 020).
 
 Outline and layers
 ------------------

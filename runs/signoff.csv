@@ -30,3 +30,19 @@ meizhou_dsp_ring,setup_slack_ns,0.448662
 meizhou_dsp_ring,synth_cells,25025
 meizhou_dsp_ring,timed_endpoints,28698
 meizhou_dsp_ring,wire_length_um,2.26608e+06
+meizhou_dsp_timing,bench_ring_peak,192
+meizhou_dsp_timing,bench_step_cycles,8
+meizhou_dsp_timing,cell_area_um2,638525
+meizhou_dsp_timing,core_area_um2,1.90749e+06
+meizhou_dsp_timing,die_area_um2,1.96786e+06
+meizhou_dsp_timing,die_aspect,1.242
+meizhou_dsp_timing,excepted_endpoints,4818
+meizhou_dsp_timing,exceptions,10
+meizhou_dsp_timing,hold_slack_ns,0.062401
+meizhou_dsp_timing,max_delays_ns,67.407
+meizhou_dsp_timing,period_ns,7.407
+meizhou_dsp_timing,power_mw,15.4554
+meizhou_dsp_timing,setup_slack_ns,0.24535
+meizhou_dsp_timing,synth_cells,25025
+meizhou_dsp_timing,timed_endpoints,28698
+meizhou_dsp_timing,wire_length_um,2.26669e+06
