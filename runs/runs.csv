@@ -20,3 +20,4 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 018,sign-off,0.449,0,0.081,0,0,638056,same build as run 017; --release on both configurations; SIGNOFF PASS
 019,sign-off timing,0.150,0,0.062,,,638056,release 1.1 layout (f3af3200) timed by the sign-off with the kit's cell Liberty 0.1.4 at three corners; --only timing; hand-off views +0.045 ns
 020,sign-off,0.245,0,0.062,,0,638525,release 1.2 timing ECO (152 cells sized; 38 moved; 487 nets rerouted) at 0.1.4; working checkout of commit ebeaaa4; SIGNOFF PASS with frozen and goals; recorded; at 0.1.3 the same layout gives +0.523 and +0.081 (--only timing)
+021,sign-off,0.245,0,0.062,0,0,638525,clean clone of commit ebeaaa4; make signoff; releases 1.0 and 1.1 SIGNOFF PASS; release 1.2 failed only record (figures committed later); own checks pass on all three layouts; brought to d6e0b41 the release 1.2 sign-off gave SIGNOFF PASS; --release on run 020's checkout passed

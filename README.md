@@ -75,7 +75,14 @@ are release 1.1's. The sign-off's setup slack rose to +0.245 ns and the hand-off
 ns, and hold stayed at +0.062 ns at the fast corner. The ECO is a stage of the flow
 (`flow/eco_timing.tcl`, `make timing-eco`), so `make` rebuilds it; no source or constraint changed.
 
-The release commit and its clean-clone sign-off are given in the run 021 record.
+Release 1.2 is commit d6e0b41. Run 021 built it from a clean clone with `make signoff`: releases
+1.0 and 1.1 gave SIGNOFF PASS with their layouts unchanged, release 1.2's layout came out the same
+as run 020's (final.def prefix 6bad584d), and every own check, proof, bench run and Liberty delta
+passed on each layout. Its release 1.2 sign-off failed only the `record` item, because the clone
+was first made at ebeaaa4, before run 020's figures were committed; brought to d6e0b41, the clone
+gave SIGNOFF PASS for release 1.2 (32 checks passed, lock and `frozen` among them). The sign-off with the release bars
+(`--release`) on run 020's checkout passed with nothing open. Commits after d6e0b41 change only
+records and documents.
 
 Which cell Liberty each stage of each release times with:
 
