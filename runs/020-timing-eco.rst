@@ -181,10 +181,14 @@ placement, so the list holds only the cells that moved.
 The project's own checks
 ------------------------
 
-``make timing-checks`` (utilisation, clock trees, ``acs_loop``, pin order, scan shift through every
-chain, the four-state reset, the hand-off views and the path groups, all with the kit's 0.1.4
-libraries), ``make timing-liberty-delta`` and ``make timing-equivalence``: see the release record
-(run 021), which repeats them from a clean clone.
+``make timing-checks``, with the kit's 0.1.4 libraries, in this checkout: utilisation 48.7%
+(passes); ``clk`` insertion 1.472 to 1.674 ns and skew 0.202 ns at the slow corner, 0.082 ns at the
+fast one, ``hclk`` skew 0.012 ns (passes); ``acs_loop`` +0.430 ns on the flow's extraction; 152
+north pins in order; scan shift through all eight chains; the four-state reset; the hand-off
+constraints read alone at both corners and both revisions, and the Liberty views within 2% or
+10 ps of the block but two explained figures; the path group report. All pass.
+``make timing-liberty-delta`` passes and ``make timing-equivalence`` proved the routed netlist
+equal to the patched RTL. Run 021 repeats all of them from a clean clone.
 
 The Liberty views changed from release 1.1's by up to 287 ps (``m_axis_tdata`` clock to output at
 the slow corner), almost all of it the library's change; the integration notes give the table by
