@@ -13,6 +13,8 @@ D, M1, M2, T, E1, E2, W, S = range(8)
 BANK_COLUMNS = {2: (1, 2, 1, 2, 1, 2), 4: (1, 2, 4, 1, 2, 4), 8: (1, 2, 4, 8, 5, 10)}
 WINDOW = 64
 RING = 192
+# a WAIT INRDY sees a decision store ten words late, so the ring stops taking steps one short of full
+RING_STOP = 191
 TB_LATENCY = 3
 
 
@@ -211,6 +213,7 @@ class Machine:
         self.stored = 0
         self.ring_index = 0
         self.windows_done = 0
+        self.ring_peak = 0
         self.dst_seen = False
         self.dst_first = 0
         self.dst_last = 0
@@ -498,7 +501,7 @@ class Machine:
         self.slip_host = self.slip_host_request
 
         self.in_avail = snapshot["count"] >= 1
-        self.ring_room = snapshot["stored"] - WINDOW * snapshot["done"] < RING
+        self.ring_room = snapshot["stored"] - WINDOW * snapshot["done"] < RING_STOP
         self.tb_idle = snapshot["tb_state"] == "idle" and not snapshot["flush"] \
             and not self.window_due(snapshot["stored"], snapshot["done"])
         self.now += 1
@@ -533,9 +536,10 @@ class Machine:
             if word.is_dst():
                 if reader is not None and reader.read[1]:
                     self.error("decision store and Y read in one cycle")
-                # the oldest step of a window is read but never used, so only a deeper overrun is an error
-                if self.stored - WINDOW * self.windows_done > RING:
-                    self.error("decision ring overrun at step %d" % self.stored)
+                occupancy = self.stored - WINDOW * self.windows_done
+                if occupancy >= RING:
+                    self.error("decision store into a full ring at step %d" % self.stored)
+                self.ring_peak = max(self.ring_peak, occupancy + 1)
                 ring = self.ring_address(self.ring_index)
                 self.ymem[0][ring] = self.dec_buf & 0xFFFFFFFF
                 self.ymem[1][ring] = self.dec_buf >> 32
@@ -919,7 +923,8 @@ class Machine:
         if steps > 1:
             step_cycles = (self.dst_last - self.dst_first) / (steps - 1)
         return {"cycles": self.cycles, "steps": steps, "dst_first": self.dst_first,
-                "dst_last": self.dst_last, "step_cycles": step_cycles, "registers": registers,
+                "dst_last": self.dst_last, "step_cycles": step_cycles, "ring_peak": self.ring_peak,
+                "registers": registers,
                 "output": [(data, last) for data, last, _ in self.output],
                 "output_cycles": [cycle for _, _, cycle in self.output],
                 "beats_accepted": len(self.beats_accepted), "host_reads": self.host_reads,
@@ -949,7 +954,8 @@ def write_results(directory, machine, result):
             handle.write("%-10s %08x\n" % (name, value))
     with open(os.path.join(directory, "summary.json"), "w") as handle:
         summary = {key: result[key] for key in ("cycles", "steps", "dst_first", "dst_last",
-                                                "step_cycles", "beats_accepted", "end", "errors")}
+                                                "step_cycles", "ring_peak", "beats_accepted", "end",
+                                                "errors")}
         summary["output_words"] = len(result["output"])
         json.dump(summary, handle, indent=1)
         handle.write("\n")
@@ -994,9 +1000,9 @@ def main():
     result = machine.run(beats, beat_rate=args.rate, max_cycles=args.max_cycles)
     if args.out:
         write_results(args.out, machine, result)
-    print("cycles %d steps %d dst_first %d dst_last %d step_cycles %s output_words %d"
+    print("cycles %d steps %d dst_first %d dst_last %d step_cycles %s ring_peak %d output_words %d"
           % (result["cycles"], result["steps"], result["dst_first"], result["dst_last"],
-             result["step_cycles"], len(result["output"])))
+             result["step_cycles"], result["ring_peak"], len(result["output"])))
     for cycle, message in result["errors"]:
         print("error: cycle %d: %s" % (cycle, message))
     return 1 if result["errors"] else 0

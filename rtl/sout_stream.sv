@@ -54,7 +54,9 @@ module sout_stream (
   assign fifo_pop = !fifo_empty && m_axis_tready;
 
   // the traceback unit checks ow_room before it sends
-  assert property (@(posedge clk) disable iff (!core_rst_n) !(ow_valid && fifo_full));
+  // Off while core_rst_n is unknown too, so that a four-state start does not fire it before the
+  // reset chain has filled.
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(ow_valid && fifo_full));
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -28,6 +28,11 @@ module vit_tbu (
 
   localparam logic [7:0] RING_LAST = 8'd191;
 
+  // A WAIT INRDY sees a decision store ten words late, and at one step in eight words two stores
+  // can follow the last count that a passing WAIT saw, so the ring stops taking steps one short of
+  // full.
+  localparam logic [7:0] RING_STOP = 8'd191;
+
   typedef enum logic [1:0] {
     IDLE,
     TRACE,
@@ -402,8 +407,11 @@ module vit_tbu (
       ow_valid <= (state == EMIT);
       ow_last <= (state == EMIT) & job_last & (word_select == job_two);
       tb_idle <= (state_d == IDLE) & ~flush_pending_d & (pending_d < 8'd128);
-      ring_room <= (pending_d < 8'd192);
+      ring_room <= (pending < RING_STOP);
     end
   end
+
+  // no store leaves more steps in the ring than it has words
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) (dst_s & ~vinit_e1) |-> (pending_d <= 8'd192));
 
 endmodule

@@ -40,3 +40,9 @@ Changes after the freeze, each with its reason:
      - a host register access waited for as long as the program issued a register move in every
        cycle, so the interface could give its latency no bound; the bench run with moves in every
        cycle fails on the RTL before the change
+   * - decision ring room taken from the registered occupancy and falling at 191 steps, with an
+       assertion on any store that leaves more than 192 steps (``vit_tbu``), and the output FIFO
+       assertion held off while ``core_rst_n`` is not 1 (``sout_stream``)
+     - the ring occupancy reached 193 of 192 under held output in the ``metric_bound`` bench run;
+       released as the release 1.1 ECO on the routed release 1.0 database (runs 016 and 017), and
+       in ``rtl/`` itself from release 2.0 on, which is synthesized and laid out afresh

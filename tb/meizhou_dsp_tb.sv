@@ -42,6 +42,7 @@ module meizhou_dsp_tb;
   localparam int KEY_REGION = 7;
   localparam int KEY_MOVES = 8;
   localparam int KEY_STORES = 9;
+  localparam int KEY_RING = 10;
 
   // registers
   localparam logic [10:0] REG_CTRL = 11'h600;
@@ -54,6 +55,7 @@ module meizhou_dsp_tb;
   localparam logic [10:0] REG_DST_LAST = 11'h607;
   localparam logic [10:0] REG_VINIT = 11'h60a;
   localparam logic [10:0] REG_SIN_STAT = 11'h630;
+  localparam logic [10:0] REG_SOUT_STAT = 11'h631;
 
   localparam int HOST_DONE = 0;
   localparam int HOST_TIMEOUT = 1;
@@ -1184,12 +1186,157 @@ module meizhou_dsp_tb;
     expect_true("s_axis_tready high after the drain", s_axis_tready === 1'b1);
   endtask
 
+  // decision ring occupancy through the register port
+  // The occupancy is STEPS less 64 for each finished window. Every window pushes two words, so words
+  // sent plus FIFO level in SOUT_STAT count two for each finished window while no window is between
+  // its words. A sample counts only when that count is even and equal in the SOUT_STAT reads on both
+  // sides of the STEPS read. It is exact once the decoder has stopped with the output held, and
+  // otherwise shows one instant in about sixty cycles (seven steps) and nothing in between.
+  localparam int RING_WINDOW_STEPS = 64;
+  localparam int RING_WINDOW_WORDS = 2;
+  localparam int OUTPUT_FIFO_DEPTH = 8;
+  localparam int RING_STOP_CYCLES = 80;
+  localparam int RING_FILL_LIMIT = 20000;
+
+  logic [15:0] ring_sent_base = '0;
+  int ring_limit = 0;
+  int ring_peak = 0;
+  int fill_peak = 0;
+  int ring_samples = 0;
+
+  function automatic int words_pushed(input logic [31:0] stat);
+    logic [15:0] sent;
+    sent = stat[31:16] - ring_sent_base;
+    return int'(sent) + int'(stat[3:0]);
+  endfunction
+
+  task automatic ring_sample(inout logic [31:0] stat, output logic [31:0] steps, output bit valid,
+                             output int occupancy, output int windows);
+    logic [31:0] later;
+    host_read(REG_STEPS, steps);
+    host_read(REG_SOUT_STAT, later);
+    valid = words_pushed(later) == words_pushed(stat) && words_pushed(later) % RING_WINDOW_WORDS == 0;
+    windows = words_pushed(later) / RING_WINDOW_WORDS;
+    occupancy = int'(steps[15:0]) - RING_WINDOW_STEPS * windows;
+    stat = later;
+  endtask
+
+  task automatic ring_record(input int occupancy, input logic [31:0] steps, input int windows);
+    ring_samples++;
+    checks++;
+    if (occupancy > ring_peak)
+      ring_peak = occupancy;
+    if (occupancy > fill_peak) begin
+      fill_peak = occupancy;
+      if (occupancy > ring_limit)
+        fail($sformatf("decision ring occupancy %0d > %0d (STEPS %0d, %0d windows finished)", occupancy, ring_limit,
+                       steps[15:0], windows));
+    end
+  endtask
+
+  task automatic ring_fill();
+    logic [31:0] stat;
+    logic [31:0] steps;
+    logic [31:0] last_steps;
+    logic [31:0] old_steps;
+    logic [31:0] region;
+    logic [31:0] status_word;
+    longint started;
+    longint changed_at;
+    longint spacing;
+    int frame_steps;
+    int occupancy;
+    int windows;
+    int stopped_occupancy;
+    bit valid;
+    bit armed;
+    bit stopped;
+    ring_limit = value(KEY_RING, 0);
+    frame_steps = value(KEY_RING, 1);
+    fill_peak = 0;
+    ring_samples = 0;
+    host_read(REG_STEPS, old_steps);
+    host_read(REG_SOUT_STAT, stat);
+    expect_equal("output FIFO level before the ring fills", stat, 32'h0, 32'hf);
+    ring_sent_base = stat[31:16];
+
+    // output held, beats offered as fast as they are taken
+    sink_pattern = SINK_HOLD;
+    sink_received = 0;
+    source_next = 0;
+    source_sent = 0;
+    source_credits = 0;
+    source_timer = 0;
+    source_period = 1;
+    source_jitter = 1'b0;
+    start_program();
+    source_on = 1'b1;
+    started = clk_count;
+
+    // STEPS keeps the previous frame's count until the program's VINIT, so sampling starts at its
+    // first change
+    armed = 1'b0;
+    stopped = 1'b0;
+    last_steps = old_steps;
+    changed_at = clk_count;
+    while (!stopped && clk_count - started < RING_FILL_LIMIT) begin
+      ring_sample(stat, steps, valid, occupancy, windows);
+      if (steps != last_steps) begin
+        armed = 1'b1;
+        last_steps = steps;
+        changed_at = clk_count;
+      end
+      if (armed && valid)
+        ring_record(occupancy, steps, windows);
+      stopped = armed && stat[3:0] == OUTPUT_FIFO_DEPTH && clk_count - changed_at >= RING_STOP_CYCLES;
+    end
+    expect_true("decoder stopped while the output was held", stopped);
+
+    // stopped on INRDY with input waiting, so the ring holds it
+    host_read(REG_SIN_STAT, region);
+    expect_true($sformatf("unread input while the decoder is stopped (SIN_STAT %08h)", region), region[7:0] != 0);
+    ring_sample(stat, steps, valid, occupancy, windows);
+    expect_true("no change in STEPS or SOUT_STAT while the decoder is stopped",
+                valid && steps == last_steps && stat[3:0] == OUTPUT_FIFO_DEPTH);
+    ring_record(occupancy, steps, windows);
+    stopped_occupancy = occupancy;
+    $display("INFO decoder stopped after cycle %0d at STEPS %0d, %0d windows finished, ring occupancy %0d (model %0d)",
+             changed_at - started, steps[15:0], windows, occupancy, value(KEY_RING, 2));
+    checks++;
+    if (stopped_occupancy != int'(value(KEY_RING, 2)))
+      fail($sformatf("decoder stopped with %0d steps in the ring, model %0d", stopped_occupancy, value(KEY_RING, 2)));
+
+    // output released, sampled until the last step is stored
+    sink_pattern = SINK_RANDOM;
+    while (int'(steps[15:0]) < frame_steps && clk_count - started < RING_FILL_LIMIT) begin
+      ring_sample(stat, steps, valid, occupancy, windows);
+      if (valid && int'(steps[15:0]) < frame_steps)
+        ring_record(occupancy, steps, windows);
+    end
+    spacing = (clk_count - started) / (ring_samples + 1);
+    wait_sink(sink_count, RING_FILL_LIMIT);
+    wait_halted(RING_FILL_LIMIT, status_word);
+    source_on = 1'b0;
+    expect_equal("beats accepted", source_sent, source_count, 32'hffffffff);
+    expect_equal("output words", sink_received, sink_count, 32'hffffffff);
+    $display("INFO %0d ring occupancy samples, one in %0d cycles, highest %0d", ring_samples, spacing, fill_peak);
+    check_reference_words();
+  endtask
+
   task automatic run_metric_bound();
     load_case("metric_bound");
     play();
     stream_decode("bound", SINK_RANDOM, 1'b0, 1'b0);
     check_reference_words();
     play();
+    while (!script_ended) begin
+      source_count = 0;
+      sink_count = 0;
+      play();
+      ring_fill();
+      play();
+    end
+    $display("FIGURE ring_peak %0d", ring_peak);
   endtask
 
   task automatic run_loop_rewrite();

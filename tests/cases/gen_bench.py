@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import sys
@@ -36,6 +37,7 @@ KEY_STREAM = 6
 KEY_REGION = 7
 KEY_MOVES = 8
 KEY_STORES = 9
+KEY_RING = 10
 
 REG = 0x600
 FULL_RATE = 8
@@ -228,6 +230,11 @@ def decode_run(case, bits, beats, steady_from, reference_from, ring_base, hold=0
     case.values(KEY_STREAM, [FULL_RATE, steady_from, hold])
     case.values(KEY_REFERENCE, [first, len(reference) - first] + reference[first:])
     case.pause()
+    decode_checks(case, ring_base)
+    return result
+
+
+def decode_checks(case, ring_base):
     case.label("after the decode")
     case.check_registers([0x05], 0xFFFF)
     case.check_registers([0x02], STATUS_MASK)
@@ -239,7 +246,6 @@ def decode_run(case, bits, beats, steady_from, reference_from, ring_base, hold=0
     address = case.model.write_pointer
     case.write([(address, 0xA5C30000 | address)])
     case.check_words(address, 1)
-    return result
 
 
 def fir_phase(case):
@@ -283,7 +289,59 @@ def metric_bound():
     decode_setup(case, steps, 0x180, 32, 0xC0, 0, 8197)
     case.check_registers([0x0A], 0xFFFF)
     decode_run(case, bits, beats, steps, 0, 0xC0, hold=6000)
+
+    # the decode program leaves one store ahead of a WAIT INRDY, the paired program two ahead of
+    # every other one, and HFLAG moves the pairs by one step
+    decode, _ = load_program("decode.asm")
+    paired, _ = load_program("bench_ring.asm")
+    ring_fill_phase(case, "ring filled by the decode program", decode, 512, 0x20, 53, [("CNT0", 511)])
+    for flag in (0, 1):
+        ring_fill_phase(case, "ring filled by the paired program with HFLAG %d" % flag, paired,
+                        2 * RING_PAIRS + 1 + flag, 0x60 + 0x40 * flag, 59 + flag,
+                        [("CNT0", RING_PAIRS), ("HFLAG", flag)])
     return case
+
+
+# The bench holds m_axis_tready low until the decoder has stopped on INRDY, so the model holds it
+# for twice the time the ring takes to fill, which gives the same occupancy at the stop.
+RING_HOLD = 2 * 8 * (mzdsp.RING + 4 * mzdsp.WINDOW)
+RING_PAIRS = 255
+RING_NOISY = 192
+
+
+def ring_fill_phase(case, title, program, steps, ring_base, seed, registers):
+    bits, beats = decode_stream(steps, [(RING_NOISY, 1024, 300.0), (steps - RING_NOISY, 1024, 0.0)], seed)
+    stream = [(beat, index == steps - 1) for index, beat in enumerate(beats)]
+    case.pause()
+    case.label(title)
+    case.program(program)
+    case.registers([("XB3", 0x180), ("XL3", 32 | 1 << 8), ("XP3", 0x180), ("TB_CFG", ring_base),
+                    ("BMU_CFG", 1 << 16), ("VINIT", 0x1000)] + registers)
+    ready = copy.deepcopy(case.model)
+    free = ready.run(beats=stream, beat_rate=0)
+    # the model keeps its ring peak from one run to the next
+    case.model.ring_peak = 0
+    case.model.out_ready = lambda cycle: cycle >= RING_HOLD
+    result = case.model.run(beats=stream, beat_rate=0)
+    case.model.out_ready = None
+    require(not free["errors"] and not result["errors"],
+            "%s: model reports %s" % (case.name, (free["errors"] + result["errors"])[:3]))
+    require(result["steps"] == steps, "%s: %d steps stored" % (case.name, result["steps"]))
+    output = result["output"]
+    require(output == free["output"], "%s: held output changes the decoded words" % case.name)
+    require(len(output) == (steps + 31) // 32, "%s: %d output words" % (case.name, len(output)))
+    first = (RING_NOISY + mzdsp.WINDOW + 31) // 32
+    reference = pack_bits(bits)
+    require([data for data, _ in output[first:]] == reference[first:],
+            "%s: model output differs from the source bits from word %d" % (case.name, first))
+    require(result["ring_peak"] >= mzdsp.RING_STOP, "%s: the held output leaves the ring at %d steps"
+            % (case.name, result["ring_peak"]))
+    case.beats(stream)
+    case.expect_words(output)
+    case.values(KEY_RING, [mzdsp.RING, steps, result["ring_peak"]])
+    case.values(KEY_REFERENCE, [first, len(reference) - first] + reference[first:])
+    case.pause()
+    decode_checks(case, ring_base)
 
 
 def stream_host():
