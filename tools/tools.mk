@@ -21,7 +21,7 @@ tool-versions:
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 view = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)) $(KIT_DIR)/$(2)/lib/$(1))
-KIT_LIBS := $(call view,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
+KIT_LIBS := $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(call view,RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib,sg13g2_sram) \
 	$(call view,RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib,sg13g2_sram)
 EQUIV_DIR = $(BUILD)/equivalence
