@@ -19,15 +19,12 @@ proc step {label command} {
     }
 }
 
-# the kit's own libraries of the corner, the routed netlist and its parasitics
+# the libraries of the corner, the routed netlist and its parasitics
 set corner_files [dict get {
     slow {sg13g2_stdcell_slow_1p08V_125C.lib _slow_1p08V_125C.lib}
     fast {sg13g2_stdcell_fast_1p32V_m40C.lib _fast_1p32V_m55C.lib}
 } $corner]
-# The cell Liberty is the kit's own unless CHECK_LIB_DIR names another folder (the flow platform's
-# copy, for the figure at the older revision).
-set lib_dir [expr {[info exists ::env(CHECK_LIB_DIR)] ? $::env(CHECK_LIB_DIR) : "$kit/sg13g2_stdcell/lib"}]
-set inputs [list $lib_dir/[lindex $corner_files 0]]
+set inputs [list [view lib [lindex $corner_files 0] sg13g2_stdcell]]
 foreach sram $srams {
     lappend inputs $kit/sg13g2_sram/lib/$sram[lindex $corner_files 1]
 }
@@ -72,6 +69,14 @@ set inputs [llength [all_inputs]]
 if {!$clocks} {
     lappend failures "no clock defined"
 }
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup < $::env(CHECK_MIN_SETUP)} {
+    lappend failures [format "worst setup %.3f ns is under %.3f ns" $setup $::env(CHECK_MIN_SETUP)]
+}
+if {$hold < 0.0} {
+    lappend failures [format "worst hold %.3f ns" $hold]
+}
 foreach failure $failures {
     puts "FAIL $failure"
 }
@@ -79,4 +84,4 @@ if {[llength $failures]} {
     exit 1
 }
 puts [format "views sdc %s at %s, cell Liberty %s: %d clocks, %d inputs, read clean, check_setup clean, worst setup %.3f ns, hold %.3f ns" \
-    [file tail $sdc] $corner $revision $clocks $inputs [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    [file tail $sdc] $corner $revision $clocks $inputs $setup $hold]

@@ -1,11 +1,15 @@
-# the platform's view where it has one, else the kit's, as the sign-off reads them by default
+# the platform's view where it has one, else the kit's
+# The cell Liberty comes from the folder that STDCELL_LIB_DIR names, the kit's own revision, which the
+# sign-off's corners also read.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {![info exists ::env(STDCELL_LIB_DIR)]} {
+    error "STDCELL_LIB_DIR is not set"
+}
 
 proc view {kind name library} {
-    # STDCELL_LIB_DIR names another folder of the cell Liberty, such as the kit's own revision
-    if {$kind eq "lib" && [string match sg13g2_stdcell_* $name] && [info exists ::env(STDCELL_LIB_DIR)]} {
+    if {$kind eq "lib" && [string match sg13g2_stdcell_* $name]} {
         return $::env(STDCELL_LIB_DIR)/$name
     }
     set path $::platform/$kind/$name

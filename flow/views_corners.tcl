@@ -70,9 +70,26 @@ proc macros {} {
 }
 
 # extracted parasitics, scaled per corner
+# OpenROAD's extractor runs in a session of its own on a DEF copy of the layout, as the sign-off's
+# does. The layout session's own extractor read about 6% more capacitance from the same rules, and
+# setRC.tcl had left 2 ohm on each via against the LEF's 20, so its SPEF gave the worst setup path
+# 0.086 ns less slack than the sign-off's (design review, R6-2). The rules hold one model, so the
+# corners are made by scaling the capacitance unit, as the sign-off does.
 proc read_extracted {name} {
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef $::results/$name.spef
+    set layout $::results/$name.extract.def
+    set script $::results/$name.extract.tcl
+    write_def $layout
+    set channel [open $script w]
+    foreach lef $::lefs {
+        puts $channel [list read_lef $lef]
+    }
+    puts $channel [list read_def $layout]
+    puts $channel [list extract_parasitics -ext_model_file $::extraction_rules]
+    puts $channel [list write_spef $::results/$name.spef]
+    close $channel
+    exec openroad -no_splash -no_init -threads $::threads -exit $script >@ stdout 2>@ stderr
+    file delete $layout
+
     set channel [open $::results/$name.spef]
     set text [read $channel]
     close $channel
