@@ -12,11 +12,16 @@ proc um2 {master} {
 # cells and macros over the core, fill cells aside
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + [um2 $master]}]
+    } elseif {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [um2 $master]}]
+        incr spares
     } elseif {[$master getType] ne "CORE_SPACER"} {
         set cell_area [expr {$cell_area + [um2 $master]}]
         incr cells
@@ -24,9 +29,10 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "utilisation: %d cells, %.0f um2 of cells and %.0f um2 of macros over %.0f um2 of core: %.1f%%" \
-    $cells $cell_area $macro_area $core_area $utilisation]
+set utilisation [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+set functional [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "utilisation: %d functional cells (%.0f um2), %d spare cells (%.0f um2) and %.0f um2 of macros over %.0f um2 of core: %.1f%%, %.1f%% without the spares" \
+    $cells $cell_area $spares $spare_area $macro_area $core_area $utilisation $functional]
 
 # The floorplan starts at 45%, and the tree and the repairs may add up to ten points.
 if {$cells == 0 || $utilisation < 45.0 || $utilisation > 55.0} {

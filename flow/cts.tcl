@@ -13,6 +13,14 @@ clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_
     {*}[clock_tree_skew_options 0.15]
 report_cts
 
+# spare flops
+# They joined the tree as free sinks, and from here no repair may size or remove them.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # roots at the centre
 # The builder drives each tree from a buffer beside its port and may leave the first branch well off
 # the centre. That buffer is moved to the middle of the buffers that it drives, which cut 0.04 ns of
@@ -137,6 +145,50 @@ foreach inst [macros] {
         [$inst getName] $before [late_arrival $pin] $mean $added]
 }
 detailed_placement
+
+# select registers' gate
+# The path metric file's entry, read and write select registers share one clock gate with about 80
+# registers, whose branch the builder made a level deeper than the entry gates of the metrics that
+# they select. They launched the worst setup paths about 0.27 ns after the metrics were captured
+# (design review, R6-3). That gate is hung higher up the tree, a level at a time, until its registers'
+# mean arrival at the slow corner is no later than the metrics' mean.
+proc mean_late_arrival {pattern} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -quiet $pattern] {
+        set total [expr {$total + [late_arrival $pin]}]
+        incr count
+    }
+    if {!$count} {
+        error "no clock pins match $pattern"
+    }
+    expr {$total / $count}
+}
+
+set select_gate [$block findInst u_pmf.u_count_gate.u_cell]
+set select_pins {u_pmf.entry_sel*/CLK}
+set metric_pins {u_pmf.g_bank*.g_entry*.stored*/CLK}
+set metric_mean [mean_late_arrival $metric_pins]
+set before [mean_late_arrival $select_pins]
+set gate_clock [$select_gate findITerm CLK]
+set levels 0
+while {[mean_late_arrival $select_pins] > $metric_mean} {
+    set driver [lindex [lmap iterm [[$gate_clock getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set input [expr {$driver eq "" ? "NULL" : [[$driver getInst] findITerm A]}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getBTerms] ne ""} {
+        break
+    }
+    set net [$input getNet]
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] >= 8} {
+        break
+    }
+    $gate_clock disconnect
+    $gate_clock connect $net
+    estimate_parasitics -placement
+    incr levels
+}
+puts [format "select gate: %d levels up, select registers from %.3f to %.3f ns, metrics %.3f ns" \
+    $levels $before [mean_late_arrival $select_pins] $metric_mean]
 
 # setup and hold repair
 # Setup keeps 0.3 ns in hand, about what routing and the sign-off's slow extraction take from a

@@ -1,5 +1,5 @@
 set step $::env(PLACE_STEP)
-set start [dict get {global 4_pdn repair 6_stitch} $step]
+set start [dict get {global 4_pdn repair 6_spares} $step]
 source [file dirname [info script]]/setup.tcl
 
 # routing resources

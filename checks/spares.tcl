@@ -1,0 +1,162 @@
+source [file join [file dirname [info script]] .. flow views.tcl]
+foreach lef $lefs {
+    read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+set block [ord::get_db_block]
+set failures {}
+set dbu [$block getDbUnitsPerMicron]
+
+proc fail {text} {
+    lappend ::failures $text
+    puts "FAIL $text"
+}
+
+# plan and mix
+# A group's cells may stand no further than 40 um from its site: it is laid in rows 30 um wide and
+# the legaliser packs it among the logic.
+set reach [ord::microns_to_dbu 40.0]
+set bound_um 250.0
+set plan {}
+set channel [open $::env(SPARE_PLAN)]
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line]} {
+        continue
+    }
+    lassign [split $line \t] group unit x y name master
+    dict set plan $name [list $group $unit [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $master]
+    dict set sites $group [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+}
+close $channel
+set mix {}
+set channel [open [file join [file dirname [info script]] .. flow spare_mix.tsv]]
+foreach line [split [read $channel] \n] {
+    if {$line ne "" && ![string match #* $line]} {
+        lassign [split $line \t] master count
+        dict set mix $master $count
+    }
+}
+close $channel
+if {![dict size $plan]} {
+    fail "the plan holds no spare"
+}
+
+# each group's mix
+dict for {group site} $sites {
+    set counts {}
+    dict for {name entry} $plan {
+        if {[lindex $entry 0] eq $group && ![string match sg13g2_tie* [lindex $entry 4]]} {
+            dict incr counts [lindex $entry 4]
+        }
+    }
+    if {[lsort -stride 2 $counts] ne [lsort -stride 2 $mix]} {
+        fail "$group plans $counts, not the mix"
+    }
+}
+
+proc tie_driven {net group} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set name [[$iterm getInst] getName]
+            return [expr {[dict exists $::plan $name] && [lindex [dict get $::plan $name] 0] eq $group \
+                && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]}]
+        }
+    }
+    return 0
+}
+
+# every planned cell: present, unresized, placed by its site, inputs tied, output open
+set checked 0
+dict for {name entry} $plan {
+    lassign $entry group unit x y master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "$name is missing"
+        continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        fail "$name is [[$inst getMaster] getName], planned $master"
+    }
+    if {![$inst isPlaced]} {
+        fail "$name is not placed"
+    }
+    lassign [$inst getLocation] cell_x cell_y
+    set distance [expr {hypot($cell_x - $x, $cell_y - $y)}]
+    if {$distance > $reach} {
+        fail [format "%s stands %.1f um from its group's site" $name [expr {$distance / $dbu}]]
+    }
+    set tie [string match sg13g2_tie* $master]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$tie} {
+                if {$net eq "NULL"} {
+                    fail "$name/$pin drives nothing"
+                    continue
+                }
+                foreach load [$net getITerms] {
+                    set load_name [[$load getInst] getName]
+                    if {$load ne $iterm && (![dict exists $plan $load_name] || [lindex [dict get $plan $load_name] 0] ne $group)} {
+                        fail "$name/$pin drives $load_name/[[$load getMTerm] getName] outside its group"
+                    }
+                }
+                if {[llength [$net getITerms]] - 1 > 8} {
+                    fail "$name/$pin drives [expr {[llength [$net getITerms]] - 1}] pins, over the fanout limit of 8"
+                }
+                if {[llength [$net getBTerms]]} {
+                    fail "$name/$pin reaches a port"
+                }
+            } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                fail "$name/$pin is connected to [$net getName]"
+            }
+        } elseif {$pin eq "CLK"} {
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} {
+                fail "$name/CLK is on no clock net"
+            }
+        } elseif {$net eq "NULL" || ![tie_driven $net $group]} {
+            fail "$name/$pin is not tied by its group"
+        }
+    }
+    incr checked
+}
+
+# reach of the groups
+# Every functional cell has a group within the stated distance of it.
+set worst 0.0
+set worst_cell ""
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest Inf
+    dict for {group site} $sites {
+        set nearest [expr {min($nearest, hypot($cx - [lindex $site 0], $cy - [lindex $site 1]))}]
+    }
+    if {$nearest > $worst} {
+        set worst $nearest
+        set worst_cell [$inst getName]
+    }
+}
+set worst_um [expr {$worst / $dbu}]
+puts [format "spares: %d planned cells in %d groups checked; farthest functional cell %s, %.0f um from a group" \
+    $checked [dict size $sites] $worst_cell $worst_um]
+if {$worst_um > $bound_um} {
+    fail [format "%s lies %.0f um from the nearest group, over %.0f um" $worst_cell $worst_um $bound_um]
+}
+
+if {[llength $failures]} {
+    puts "spares: [llength $failures] faults"
+    exit 1
+}
+puts "spares passed"
