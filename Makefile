@@ -24,6 +24,11 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# cell library
+# Synthesis, every layout stage, the views and the project's checks read the kit's own cell
+# Liberty, revision 0.1.4, at the sign-off's corners.
+export STDCELL_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
 include tools/tools.mk
 
 PACKAGES := $(wildcard rtl/*_pkg.sv)
@@ -49,7 +54,7 @@ gds: $(PNR_DIR)/final.gds
 # content stamps: a stage reruns only when the content of its inputs or settings changes
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1) $(STDCELL_LIB_DIR)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -80,7 +85,9 @@ $(PNR_DIR)/5_global.stamp: $(PNR_DIR)/4_pdn.odb flow/place.tcl $(FLOW_COMMON) FO
 	$(call stamp)
 $(PNR_DIR)/6_stitch.stamp: $(PNR_DIR)/5_global.odb flow/scan.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
-$(PNR_DIR)/7_place.stamp: $(PNR_DIR)/6_stitch.odb flow/place.tcl $(FLOW_COMMON) FORCE
+$(PNR_DIR)/6_spares.stamp: $(PNR_DIR)/6_stitch.odb flow/spares.tcl flow/spare_mix.tsv $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(PNR_DIR)/7_place.stamp: $(PNR_DIR)/6_spares.odb flow/place.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.stamp
@@ -95,6 +102,8 @@ $(PNR_DIR)/5_global.odb: $(PNR_DIR)/5_global.stamp
 	PLACE_STEP=global $(RUN_LAYOUT) flow/place.tcl 2>&1 | tee $(PNR_DIR)/5_global.log
 $(PNR_DIR)/6_stitch.odb: $(PNR_DIR)/6_stitch.stamp
 	SCAN_STEP=stitch $(RUN_LAYOUT) flow/scan.tcl 2>&1 | tee $(PNR_DIR)/6_stitch.log
+$(PNR_DIR)/6_spares.odb: $(PNR_DIR)/6_spares.stamp
+	$(RUN_LAYOUT) flow/spares.tcl 2>&1 | tee $(PNR_DIR)/6_spares.log
 $(PNR_DIR)/7_place.odb: $(PNR_DIR)/7_place.stamp
 	PLACE_STEP=repair $(RUN_LAYOUT) flow/place.tcl 2>&1 | tee $(PNR_DIR)/7_place.log
 
@@ -195,11 +204,12 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v _
 views: $(VIEW_FILES)
 
 # checks of the views
-# Each mode's SDC is read in a fresh timer session at each corner with the kit's libraries (revision
-# 0.1.4), the netlist and the SPEF, and once more with the flow platform's (revision 0.1.3) for the
-# figure beside it. Each Liberty view is held to the block's own port timing at its corner.
+# Each mode's SDC is read in a fresh timer session at each corner with the netlist and the SPEF,
+# and must leave at least 0.100 ns of setup slack, the release's goal for a chip that times the block
+# with these views. Each Liberty view is held to the block's own port timing at its corner.
 VIEW_STA = $(PIN) sta -no_init -no_splash -exit -threads $(THREADS)
 VIEW_TIMER = $(PIN) openroad -exit -no_init -threads $(THREADS)
+VIEW_SETUP_GOAL := 0.100
 
 .PHONY: check-views check-views-sdc check-views-liberty release-views
 check-views-sdc: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef \
@@ -209,11 +219,7 @@ check-views-sdc: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR
 		for corner in $(VIEW_CORNERS); do \
 			log=$(VIEWS_DIR)/check_$${mode}_$$corner.log; \
 			CHECK_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc CHECK_CORNER=$$corner VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v \
-				VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef $(VIEW_STA) checks/views_sdc.tcl > $$log 2>&1 \
-				&& tail -1 $$log || { cat $$log; status=1; }; \
-			log=$(VIEWS_DIR)/check_$${mode}_$${corner}_platform.log; \
-			CHECK_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc CHECK_CORNER=$$corner VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v \
-				VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef CHECK_LIB_DIR=$(PLATFORM_DIR)/lib \
+				VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef CHECK_MIN_SETUP=$(VIEW_SETUP_GOAL) \
 				$(VIEW_STA) checks/views_sdc.tcl > $$log 2>&1 && tail -1 $$log || { cat $$log; status=1; }; \
 		done; \
 	done; \
@@ -237,11 +243,11 @@ check-views-liberty: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $
 check-views: check-views-sdc check-views-liberty
 
 # committed copies
-# views/ holds the abstract, the Liberty views and the constraints of the current release (1.2),
-# and views/release-1.0/ and views/release-1.1/ those of the earlier ones. The sign-off's rebuilt
-# check holds each set to the one built here.
+# views/ holds the abstract, the Liberty views and the constraints of the current release, and
+# views/release-*/ those of the earlier ones. The sign-off's rebuilt check holds views/ to the set
+# built here.
 RELEASED_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib _func.sdc _shift.sdc)
-RELEASE_DIR := views/release-1.0
+RELEASE_DIR := views
 release-views: check-views
 	@mkdir -p $(RELEASE_DIR)
 	cp $(RELEASED_VIEWS) $(RELEASE_DIR)/
@@ -251,7 +257,7 @@ FINAL_DEF := $(PNR_DIR)/final.def
 CHECK_ENV = LAYOUT_DEF=$(FINAL_DEF) RESULTS=$(PNR_DIR) SDC=$(SDC)
 OPENROAD := $(PIN) openroad -exit -no_init
 
-.PHONY: check-utilisation check-clocks check-acs-loop check-pins-final
+.PHONY: check-utilisation check-clocks check-acs-loop check-pins-final check-spares check-spares-faults
 check-utilisation: $(FINAL_DEF)
 	$(CHECK_ENV) $(OPENROAD) checks/utilisation.tcl 2>&1 | grep -v '^\[INFO ODB'
 check-clocks: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
@@ -274,7 +280,27 @@ report-paths: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
 		done; \
 	done
 
-checks: check-utilisation check-clocks check-acs-loop check-pins-final scan-sim reset-sim check-views report-paths
+# spare cells: every planned one present, unresized, tied and open, and where the plan put it
+SPARE_PLAN = $(PNR_DIR)/spare_plan.tsv
+check-spares: $(FINAL_DEF) checks/spares.tcl flow/spare_mix.tsv
+	LAYOUT_DEF=$(FINAL_DEF) SPARE_PLAN=$(SPARE_PLAN) $(OPENROAD) checks/spares.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+# The spare check must fail on a copy of the layout with one spare removed, and on one with a
+# spare's output joined to a net.
+SPARE_FAULTS := $(BUILD)/spare_faults
+check-spares-faults: $(FINAL_DEF) checks/spares.tcl checks/spare_faults.py
+	@mkdir -p $(SPARE_FAULTS)
+	for fault in removed connected; do \
+		$(PYTHON_EXE) checks/spare_faults.py $$fault $(FINAL_DEF) $(SPARE_PLAN) $(SPARE_FAULTS)/$$fault.def; \
+		if LAYOUT_DEF=$(SPARE_FAULTS)/$$fault.def SPARE_PLAN=$(SPARE_PLAN) $(OPENROAD) checks/spares.tcl \
+				> $(SPARE_FAULTS)/$$fault.log 2>&1; then \
+			echo "spare check passed a layout with a spare $$fault"; exit 1; \
+		fi; \
+		grep '^FAIL' $(SPARE_FAULTS)/$$fault.log; \
+	done
+
+checks: check-utilisation check-clocks check-acs-loop check-pins-final check-spares check-spares-faults scan-sim \
+	reset-sim check-views report-paths
 
 # routing margin in the SRAM band and SRAM path slack at global route
 .PHONY: route-margin sram-paths
@@ -286,26 +312,21 @@ route-margin: $(PNR_DIR)/8_cts.odb
 sram-paths: $(PNR_DIR)/9_groute.odb
 	$(RUN_LAYOUT) checks/sram_paths.tcl 2>&1 | tee $(PNR_DIR)/sram_paths.log
 
-# sign-off: every view, the sign-off command and the project's own checks
-# The command writes to a folder of its own, since a run empties its folder first.
-# Release 1.0 is rebuilt and signed off first, then the ECO of release 1.1 is laid out on its
-# database and signed off with its own configuration, and then the timing ECO of release 1.2 on
-# release 1.1's database, signed off with the kit's cell Liberty. Each layout gets the project's own
-# checks; each ECO also its equivalence proof and its Liberty deltas, and the ring ECO its bench runs
-# from a four-state start and on the release 1.0 RTL.
-SIGNOFF_OUT := $(BUILD)/signoff/full
+# sign-off of the current release
+# The sign-off's frozen check compares the layout with the release 1.0 layout, rebuilt from its
+# release commit. The project's own checks, the equivalence of the routed netlist with the RTL and
+# the reset order follow.
+SIGNOFF_OUT := $(BUILD)/signoff/base
 SIGNOFF_PATHS := $(BUILD)/signoff/paths.txt
-signoff: views
-	status=0; $(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
-		$(MAKE) -k checks scan-sim reset-sim signoff-paths || status=1; \
-		$(MAKE) eco-views || status=1; \
-		$(PIN) signoff run signoff/$(TOP)_ring.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
-		$(ECO_MAKE) -k checks signoff-paths || status=1; \
-		$(MAKE) -k eco-equivalence eco-bench-x eco-bench-release-1.0 eco-liberty-delta || status=1; \
-		$(MAKE) timing-views || status=1; \
-		$(PIN) signoff run signoff/$(TOP)_timing.toml --out $(TIMING_SIGNOFF_OUT) || status=1; \
-		$(TIMING_MAKE) -k checks signoff-paths || status=1; \
-		$(MAKE) -k timing-except timing-equivalence timing-liberty-delta || status=1; exit $$status
+signoff: views release-start
+	status=0; $(PIN) signoff run signoff/$(TOP)_base.toml --out $(SIGNOFF_OUT) || status=1; \
+		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence || status=1; exit $$status
+
+# equivalence of the routed netlist with the RTL
+.PHONY: routed-equivalence
+routed-equivalence: $(PNR_DIR)/final.v
+	$(MAKE) --no-print-directory EQUIV_DIR=$(BUILD)/equivalence_routed EQUIV_NETLIST=$(PNR_DIR)/final.v \
+		EQUIV_NETLIST_AFTER=$(PNR_DIR)/final.v equivalence
 
 # worst setup and hold path of each path group, from the sign-off run's own timing reports
 .PHONY: signoff-paths
@@ -387,16 +408,32 @@ reset-order: tb/reset_order_check.sv
 	grep -q '^BENCH PASS' $(SIM_DIR)/order/run.log
 	grep -Eq '^reset order: [1-9][0-9]* falls and [1-9][0-9]* rises' $(SIM_DIR)/order/run.log
 
+# every testbench run from a four-state start (design review, R4-5)
+X_DIR := $(BUILD)/sim/four_state
+
+.PHONY: bench-x
+bench-x:
+	@mkdir -p $(X_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(X_DIR)/runs.txt
+	status=0; index=0; \
+	while read -r run; do \
+		index=$$((index + 1)); log=$(X_DIR)/run_$$index.log; \
+		if timeout 300 $(RUN_BENCH_X) --top meizhou_dsp_tb -DFUNCTIONAL $(BENCH_FILES) $$run +period_ns=7.407 \
+				> $$log 2>&1 && [ "$$(grep -v '^\S*: warning' $$log | tail -1)" = "BENCH PASS" ]; then \
+			echo "four-state pass: $$run"; \
+		else \
+			echo "four-state FAIL: $$run ($$log)"; grep -m3 -E 'FAIL|rror|ssert' $$log || tail -3 $$log; status=1; \
+		fi; \
+	done < $(X_DIR)/runs.txt; \
+	exit $$status
+
 # continuous integration
 .PHONY: ci
 ci:
-	$(PIN) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) eco-src
-	$(PIN) signoff run signoff/$(TOP)_timing.toml --only lock,design,bench --out $(BUILD)/signoff/ci-timing
-	$(PIN) signoff run signoff/$(TOP)_ring.toml --only lock --out $(BUILD)/signoff/ci-ring
+	$(PIN) signoff run signoff/$(TOP)_base.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) reset-order
 	$(MAKE) ci-flow
-	$(PIN) signoff run signoff/$(TOP).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/ci-early
+	$(PIN) signoff run signoff/$(TOP)_base.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/ci-early
 
 # proof that the surviving take_ack mutant changes no port under the specified use (design review,
 # R4-4): four tasks of the open prover, three that must pass and one that must find a difference
@@ -404,219 +441,42 @@ ci:
 proof-take-ack:
 	taskset -c $(SIM_CPUS) bash tests/formal/take_ack.sh $(abspath $(BUILD))/formal/take_ack
 
-# release 1.1: the decision ring ECO on the release 1.0 layout
-# The patch in eco/ is applied to a copy of the sources, so that the release 1.0 sources, scripts
-# and constraints still rebuild the start database exactly.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/ring.patch
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_SYN := $(ECO_DIR)/syn
-ECO_NETLIST := $(ECO_SYN)/$(TOP).v
-ECO_PNR := $(ECO_DIR)/pnr
-ECO_SOURCES := $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f) design.json
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/ring
+# earlier releases
+# Releases 1.0, 1.1 and 1.2 are built from their release commit, in a clone of this repository under
+# build/. Their own make signoff rebuilds each layout and signs each off with its own configuration,
+# checks and proofs. Each layout must keep the prefix of its final.def's hash, and each release's
+# views must equal the copies kept in views/release-*/.
+RELEASE_COMMIT := d6e0b41
+RELEASES_DIR := $(BUILD)/releases/src
+RELEASES_MAKE = $(MAKE) --no-print-directory -C $(RELEASES_DIR) \
+	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
+RELEASE_LAYOUTS := pnr:19a7aee3:release-1.0 eco/pnr:f3af3200:release-1.1 timing/pnr:6bad584d:release-1.2
 
-# the rules below are the top make's alone: the release's rules run the ECOs' finish and checks
-TIMING_PNR := $(BUILD)/timing/pnr
-ifeq ($(filter $(ECO_PNR) $(TIMING_PNR),$(PNR_DIR)),)
+.PHONY: release-tree release-start signoff-releases
+release-tree:
+	if [ "$$(git -C $(RELEASES_DIR) rev-parse --short=7 HEAD 2>/dev/null)" != "$(RELEASE_COMMIT)" ]; then \
+		rm -rf $(RELEASES_DIR); \
+		git clone -q --shared . $(RELEASES_DIR); \
+		git -C $(RELEASES_DIR) checkout -q --detach $(RELEASE_COMMIT); \
+	fi
 
-$(ECO_DIR)/src.stamp: $(ECO_PATCH) eco/design_json.py $(ECO_SOURCES) FORCE
-	$(call stamp)
+# the release 1.0 layout, the start of the current release's frozen check
+release-start: release-tree
+	$(RELEASES_MAKE) build/pnr/final.def
+	sha256sum $(RELEASES_DIR)/build/pnr/final.def | grep -q '^19a7aee3' || \
+		{ echo "release 1.0 layout differs from its release"; exit 1; }
 
-$(ECO_DESIGN): $(ECO_DIR)/src.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
-	patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 eco/design_json.py design.json $(ECO_SRC) $@
-
-.PHONY: eco-src eco-synth
-eco-src: $(ECO_DESIGN)
-
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-
-# the patched copy's sources are read from its design file, which exists only once it is made
-$(ECO_SYN)/synth.stamp: $(ECO_DESIGN) tools/synth.tcl flow/views.tcl $(SDC) FORCE
-	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^) $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'); \
-		echo '$(THREADS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
-
-$(ECO_NETLIST): $(ECO_SYN)/synth.stamp
-	@mkdir -p $(ECO_SYN)
-	printf '%s\n' $(abspath $(ECO_RTL_FILES)) > $(ECO_SYN)/files.f
-	$(RUN_SYNTH) $(ECO_SYN)/files.f $(SDC) $(ECO_SYN) $(THREADS) 2>&1 | tee $(ECO_SYN)/synth.log
-
-eco-synth: $(ECO_NETLIST)
-
-# the ECO's metric_bound run on the release 1.0 RTL, which must fail on the ring occupancy
-.PHONY: eco-bench-release-1.0
-eco-bench-release-1.0: $(ECO_DESIGN)
-	@mkdir -p $(SIM_DIR)/release-1.0
-	timeout 300 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $(RTL_FILES) $(ECO_SRC)/tb/models/sg13g2_slgcp_1.v \
-		$(SRAM_MODELS) $(ECO_SRC)/tb/meizhou_dsp_tb.sv +test=metric_bound +cases=$(ECO_SRC)/tests/cases/bench \
-		+period_ns=7.407 > $(SIM_DIR)/release-1.0/metric_bound.log 2>&1 || true
-	grep -E 'MISMATCH|FIGURE ring_peak|BENCH' $(SIM_DIR)/release-1.0/metric_bound.log
-	grep -q 'decision ring occupancy 193 > 192' $(SIM_DIR)/release-1.0/metric_bound.log
-	! grep -q '^BENCH PASS' $(SIM_DIR)/release-1.0/metric_bound.log
-
-# the ECO's testbench from a four-state start, each run once (design review, R4-5)
-ECO_BENCH_FILES = $(ECO_RTL_FILES) $(ECO_SRC)/tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(ECO_SRC)/tb/meizhou_dsp_tb.sv
-ECO_X_DIR := $(BUILD)/sim/four_state
-
-.PHONY: eco-bench-x
-eco-bench-x: $(ECO_DESIGN)
-	@mkdir -p $(ECO_X_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))' > $(ECO_X_DIR)/runs.txt
-	status=0; index=0; \
-	while read -r run; do \
-		index=$$((index + 1)); log=$(ECO_X_DIR)/run_$$index.log; \
-		if timeout 300 $(RUN_BENCH_X) --top meizhou_dsp_tb -DFUNCTIONAL $(ECO_BENCH_FILES) $$run +period_ns=7.407 \
-				> $$log 2>&1 && [ "$$(grep -v '^\S*: warning' $$log | tail -1)" = "BENCH PASS" ]; then \
-			echo "four-state pass: $$run"; \
-		else \
-			echo "four-state FAIL: $$run ($$log)"; grep -m3 -E 'FAIL|rror|ssert' $$log || tail -3 $$log; status=1; \
-		fi; \
-	done < $(ECO_X_DIR)/runs.txt; \
+signoff-releases: release-tree
+	status=0; $(RELEASES_MAKE) signoff || status=1; \
+	for entry in $(RELEASE_LAYOUTS); do \
+		IFS=: read -r folder prefix views <<< "$$entry"; \
+		hash=$$(sha256sum $(RELEASES_DIR)/build/$$folder/final.def | cut -c1-8); \
+		if [ "$$hash" = "$$prefix" ]; then echo "$$views layout: final.def $$hash"; \
+		else echo "$$views layout: final.def $$hash, released $$prefix"; status=1; fi; \
+	done; \
+	for file in $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc; do \
+		cmp $(RELEASES_DIR)/views/release-1.0/$$file views/release-1.0/$$file || status=1; \
+		cmp $(RELEASES_DIR)/views/release-1.1/$$file views/release-1.1/$$file || status=1; \
+		cmp $(RELEASES_DIR)/views/$$file views/release-1.2/$$file || status=1; \
+	done; \
 	exit $$status
-
-# ECO layout stages
-# The start is the release 1.0 database. The patch list holds the gates that the patched netlist
-# brings into the changed cones, derived in a session of its own. The edit stage applies it with
-# every other cell held, and the release's finish stage then runs on the result unchanged.
-$(ECO_PNR)/0_start.odb: $(PNR_DIR)/final.odb
-	@mkdir -p $(dir $@)
-	cp $< $@
-$(ECO_PNR)/scan_chains.txt: $(PNR_DIR)/final.odb
-	@mkdir -p $(dir $@)
-	cp $(PNR_DIR)/scan_chains.txt $@
-
-$(ECO_PNR)/1_patch.stamp: $(ECO_PNR)/0_start.odb $(ECO_NETLIST) flow/eco_patch.tcl flow/eco_common.tcl \
-		tools/layout_hooks.tcl $(LATE_COMMON) FORCE
-	$(call stamp)
-$(ECO_PNR)/2_edit.stamp: $(ECO_PNR)/0_start.odb $(ECO_PNR)/1_patch.txt flow/eco_ring.tcl flow/eco_common.tcl $(LATE_COMMON) FORCE
-	$(call stamp)
-
-ECO_ENV = RESULTS=$(ECO_PNR) ECO_NETLIST=$(ECO_NETLIST) ECO_PATCH_LIST=$(ECO_PNR)/1_patch.txt
-$(ECO_PNR)/1_patch.txt: $(ECO_PNR)/1_patch.stamp
-	$(ECO_ENV) $(RUN_LAYOUT) flow/eco_patch.tcl 2>&1 | tee $(ECO_PNR)/1_patch.log
-	@test -s $@
-$(ECO_PNR)/2_edit.odb: $(ECO_PNR)/2_edit.stamp
-	$(ECO_ENV) $(RUN_LAYOUT) flow/eco_ring.tcl 2>&1 | tee $(ECO_PNR)/2_edit.log
-
-# the release's finish stage opens 11_eco
-$(ECO_PNR)/11_eco.odb: $(ECO_PNR)/2_edit.odb
-	cp $< $@
-
-# finish, views and checks of the ECO layout: the release's rules, run on the ECO's folders
-ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_DIR)/views NETLIST=$(ECO_NETLIST) \
-	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_PATHS=$(BUILD)/signoff/ring-paths.txt RELEASE_DIR=views/release-1.1 \
-	-o $(ECO_PNR)/11_eco.odb -o $(ECO_NETLIST)
-
-.PHONY: eco eco-views eco-checks eco-release-views
-eco: $(ECO_PNR)/11_eco.odb $(ECO_PNR)/scan_chains.txt
-	$(ECO_MAKE) $(ECO_PNR)/final.gds $(ECO_PNR)/report_final/layout.png
-eco-views: eco
-	$(ECO_MAKE) views
-eco-checks: eco-views
-	$(ECO_MAKE) -k checks
-eco-release-views: eco-views
-	$(ECO_MAKE) release-views
-
-# equivalence of the ECO's routed netlist with the patched RTL
-# The routed netlist descends from release 1.0's synthesis, whose inner stages guide the proof.
-.PHONY: eco-equivalence
-eco-equivalence: eco synth
-	$(MAKE) --no-print-directory EQUIV_DIR=$(ECO_DIR)/equivalence EQUIV_RTL="$(ECO_RTL_FILES)" \
-		EQUIV_REFERENCE_AFTER=$(ECO_DESIGN) EQUIV_NETLIST=$(ECO_PNR)/final.v EQUIV_NETLIST_AFTER=$(ECO_PNR)/final.v \
-		equivalence
-
-# what the ECO changed in the Liberty views, port by port; fails where a pin or arc came or went
-.PHONY: eco-liberty-delta
-eco-liberty-delta: eco-views
-	for corner in $(VIEW_CORNERS); do \
-		$(PYTHON_EXE) checks/liberty_delta.py views/release-1.0/$(TOP)_$$corner.lib $(ECO_DIR)/views/$(TOP)_$$corner.lib || exit 1; \
-	done
-# release 1.2: the timing ECO on the release 1.1 layout, timed with the kit's own cell Liberty
-# The measurement is the sign-off's timing group on the release 1.1 layout with the kit's corners;
-# the ECO stage reads the parasitics that it extracted. The ECO's finish, views and checks are the
-# release's rules, run on the ECO's folders with the kit's cell Liberty.
-KIT_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-TIMING_DIR := $(BUILD)/timing
-TIMING_SETUP_MARGIN := 0.3
-MEASURE_OUT := $(BUILD)/signoff/kit-before
-TIMING_SIGNOFF_OUT := $(BUILD)/signoff/timing
-TIMING_CONFIGS := signoff/$(TOP)_kit.toml signoff/$(TOP).kit_corners.toml signoff/$(TOP).common.toml \
-	signoff/$(TOP).limits.toml
-
-$(MEASURE_OUT).stamp: $(ECO_PNR)/final.def $(ECO_PNR)/final.gds $(ECO_NETLIST) $(TIMING_CONFIGS) $(SDC) FORCE
-	$(call stamp)
-$(MEASURE_OUT)/parasitics/slow_1p08V_125C.spef: $(MEASURE_OUT).stamp
-	$(PIN) signoff run signoff/$(TOP)_kit.toml --only timing --out $(MEASURE_OUT) | tee $(MEASURE_OUT).log
-	grep -q '^SIGNOFF PARTIAL' $(MEASURE_OUT).log
-	test -s $@ && test -s $(MEASURE_OUT)/parasitics/fast_1p32V_m40C.spef
-
-$(TIMING_PNR)/0_start.odb: $(ECO_PNR)/final.odb
-	@mkdir -p $(dir $@)
-	cp $< $@
-$(TIMING_PNR)/scan_chains.txt: $(ECO_PNR)/final.odb
-	@mkdir -p $(dir $@)
-	cp $(ECO_PNR)/scan_chains.txt $@
-
-$(TIMING_PNR)/2_edit.stamp: $(TIMING_PNR)/0_start.odb $(MEASURE_OUT)/parasitics/slow_1p08V_125C.spef \
-		flow/eco_timing.tcl flow/eco_common.tcl tools/layout_hooks.tcl $(LATE_COMMON) FORCE
-	$(call stamp,$(TIMING_SETUP_MARGIN) $(KIT_LIB_DIR))
-$(TIMING_PNR)/2_edit.odb: $(TIMING_PNR)/2_edit.stamp
-	STDCELL_LIB_DIR=$(KIT_LIB_DIR) RESULTS=$(TIMING_PNR) SIGNOFF_PARASITICS=$(MEASURE_OUT)/parasitics \
-		ECO_SETUP_MARGIN=$(TIMING_SETUP_MARGIN) $(RUN_LAYOUT) flow/eco_timing.tcl 2>&1 | tee $(TIMING_PNR)/2_edit.log
-$(TIMING_PNR)/11_eco.odb: $(TIMING_PNR)/2_edit.odb
-	cp $< $@
-
-TIMING_MAKE = STDCELL_LIB_DIR=$(KIT_LIB_DIR) $(MAKE) --no-print-directory PNR_DIR=$(TIMING_PNR) \
-	VIEWS_DIR=$(TIMING_DIR)/views NETLIST=$(ECO_NETLIST) SIGNOFF_OUT=$(TIMING_SIGNOFF_OUT) \
-	SIGNOFF_PATHS=$(BUILD)/signoff/timing-paths.txt RELEASE_DIR=views -o $(TIMING_PNR)/11_eco.odb -o $(ECO_NETLIST)
-
-.PHONY: measure-kit timing-eco timing-views timing-checks timing-release-views timing-except
-measure-kit: eco
-	$(MAKE) --no-print-directory $(MEASURE_OUT)/parasitics/slow_1p08V_125C.spef
-timing-eco: measure-kit
-	$(MAKE) --no-print-directory $(TIMING_PNR)/11_eco.odb $(TIMING_PNR)/scan_chains.txt
-	$(TIMING_MAKE) $(TIMING_PNR)/final.gds $(TIMING_PNR)/report_final/layout.png
-timing-views: timing-eco
-	$(TIMING_MAKE) views
-timing-checks: timing-views
-	$(TIMING_MAKE) -k checks
-timing-release-views: timing-views
-	$(TIMING_MAKE) release-views
-
-# the release 1.2 layout timed by the sign-off with the platform's cell Liberty, for the record
-.PHONY: measure-platform
-measure-platform: timing-eco
-	$(PIN) signoff run signoff/$(TOP)_timing_platform.toml --only timing --out $(BUILD)/signoff/timing-platform
-
-# equivalence of the timing ECO's routed netlist with the patched RTL
-.PHONY: timing-equivalence timing-liberty-delta
-timing-equivalence: timing-eco synth
-	$(MAKE) --no-print-directory EQUIV_DIR=$(TIMING_DIR)/equivalence EQUIV_RTL="$(ECO_RTL_FILES)" \
-		EQUIV_REFERENCE_AFTER=$(ECO_DESIGN) EQUIV_NETLIST=$(TIMING_PNR)/final.v EQUIV_NETLIST_AFTER=$(TIMING_PNR)/final.v \
-		equivalence
-
-# what the timing ECO changed in the Liberty views, port by port, against release 1.1's; fails where
-# a pin or arc came or went
-timing-liberty-delta: timing-views
-	for corner in $(VIEW_CORNERS); do \
-		$(PYTHON_EXE) checks/liberty_delta.py views/release-1.1/$(TOP)_$$corner.lib $(TIMING_DIR)/views/$(TOP)_$$corner.lib || exit 1; \
-	done
-
-# The sign-off's [frozen] exceptions of release 1.2 are the sized cells that moved. The stage
-# writes them; signoff/$(TOP)_timing.except.toml is generated from that list by this rule, and
-# the rule fails while the committed copy differs.
-timing-except: timing-eco
-	{ echo '# generated by make timing-except from the timing ECO stage'"'"'s list of the sized cells that moved; do not edit'; \
-	  echo '[frozen]'; echo 'except = ['; sed -e 's/\\//g' -e 's/.*/    "&",/' $(TIMING_PNR)/frozen_except.txt; echo ']'; } \
-		> $(TIMING_DIR)/except.toml
-	cmp $(TIMING_DIR)/except.toml signoff/$(TOP)_timing.except.toml || \
-		{ echo "signoff/$(TOP)_timing.except.toml differs from the stage's list: cp $(TIMING_DIR)/except.toml signoff/$(TOP)_timing.except.toml"; exit 1; }
-
-endif
