@@ -80,7 +80,7 @@ RUN_SIM = taskset -c $(SIM_CPUS) $(SIM_TOOL) sim -nospecify --threads 4 --seed 1
 RUN_BENCH = taskset -c $(SIM_CPUS) $(SIM_TOOL) sim --threads 4 --seed 1 --timescale 1ns/1ps \
 	--two-state=0 --two-state-module $(TOP)
 
-# the same from a four-state start, for the ECO's patched RTL
+# the same from a four-state start
 RUN_BENCH_X = taskset -c $(SIM_CPUS) $(SIM_TOOL) sim --threads 4 --seed 1 --timescale 1ns/1ps
 
 .PHONY: tool-check
