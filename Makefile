@@ -377,13 +377,13 @@ $(SIM_DIR)/cells.v: $(SIM_LIBERTY)
 	mv $@.new $@
 
 # The scan enable buffers share their nets' names, which Verilator refuses, so their instances are
-# renamed in the copy.
+# renamed in the copy. The spare cells' outputs are open, which Verilator reports as missing pins.
 scan-sim: $(SIM_DIR)/cells.v tb/scan_shift_tb.sv tb/models/sg13g2_slgcp_1.v
 	@test -s $(SCAN_NETLIST) || { echo "scan-sim: missing $(SCAN_NETLIST)"; exit 1; }
 	@test -s $(SCAN_CHAINS) || { echo "scan-sim: missing $(SCAN_CHAINS)"; exit 1; }
 	@mkdir -p $(SIM_DIR)/scan
 	sed -E 's/^( *sg13g2_[a-z0-9_]+ )(scan_en_tree_)/\1cell_\2/' $(SCAN_NETLIST) > $(SIM_DIR)/scan/netlist.v
-	$(VERILATOR) --top-module scan_shift_tb -Mdir $(SIM_DIR)/scan/obj -o scan_shift_tb \
+	$(VERILATOR) -Wno-PINMISSING --top-module scan_shift_tb -Mdir $(SIM_DIR)/scan/obj -o scan_shift_tb \
 		$(SIM_DIR)/cells.v tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(SIM_DIR)/scan/netlist.v \
 		tb/scan_shift_tb.sv > $(SIM_DIR)/scan/build.log 2>&1 || { tail -20 $(SIM_DIR)/scan/build.log; exit 1; }
 	@echo "scan-sim: $(SCAN_NETLIST) against $(SCAN_CHAINS)"

@@ -10,6 +10,7 @@ proc arrival {pin} {
     return $late
 }
 
+set skew_target 0.3
 foreach clock {clk hclk} {
     set period [get_property [get_clocks $clock] period]
     set registers {}
@@ -48,13 +49,12 @@ foreach clock {clk hclk} {
         $clock $corner [llength $registers] $earliest $latest $mean $skew]
     puts [format "clock %s %s: earliest %s, latest %s" \
         $clock $corner [lindex $names [lindex $order 0]] [lindex $names [lindex $order end]]]
-    # The insertion delay is held to a quarter of the period, which keeps the 5% derate on the tree
-    # near 0.1 ns, and the skew to twice the tree builder's bound of 0.15 ns.
+    # targets of the specification, Clock tree
     if {$latest > 0.25 * $period} {
         lappend failures [format "%s: insertion delay %.3f ns is over a quarter of the %.3f ns period" $clock $latest $period]
     }
-    if {$skew > 0.3} {
-        lappend failures [format "%s: skew %.3f ns is over 0.3 ns" $clock $skew]
+    if {$skew > $skew_target} {
+        lappend failures [format "%s: skew %.3f ns is over %.3f ns" $clock $skew $skew_target]
     }
 
     # registers behind a clock gate and those on free branches, with the gates and buffers between the
@@ -129,6 +129,34 @@ foreach clock {clk hclk} {
         if {$lead < 0.0 || $lead > 0.5} {
             lappend failures [format "%s: %s leads the mean by %.3f ns, outside 0 to 0.5 ns" $clock $pin $lead]
         }
+    }
+}
+
+# the path metric file's select registers against the metrics that they feed
+# The select registers are hung a level higher in the tree, so that they launch no later than the
+# metrics they feed by more than the skew target, and the hold of their paths is shown here.
+set select_lates {}
+foreach pin [get_pins {u_pmf.entry_sel*/CLK u_pmf.read_sel*/CLK u_pmf.write_sel*/CLK}] {
+    lappend select_lates [arrival $pin]
+}
+set metric_lates [lmap pin [get_pins u_pmf.g_bank*.g_entry*.stored*/CLK] {arrival $pin}]
+if {![llength $select_lates] || ![llength $metric_lates]} {
+    lappend failures "no select register or metric found"
+} else {
+    set select_latest [tcl::mathfunc::max {*}$select_lates]
+    set metric_earliest [tcl::mathfunc::min {*}$metric_lates]
+    set hold_paths [find_timing_paths -from [get_cells {u_pmf.entry_sel* u_pmf.read_sel* u_pmf.write_sel*}] -path_delay min]
+    set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : "none"}]
+    puts [format "clock clk %s: select registers %.3f to %.3f ns (mean %.3f), metrics %.3f to %.3f ns (mean %.3f); latest select after earliest metric %.3f ns; worst hold from the selects %s ns" \
+        $corner [tcl::mathfunc::min {*}$select_lates] $select_latest [expr {[tcl::mathop::+ {*}$select_lates] / [llength $select_lates]}] \
+        $metric_earliest [tcl::mathfunc::max {*}$metric_lates] [expr {[tcl::mathop::+ {*}$metric_lates] / [llength $metric_lates]}] \
+        [expr {$select_latest - $metric_earliest}] $hold]
+    if {$select_latest - $metric_earliest > $skew_target} {
+        lappend failures [format "select registers launch %.3f ns after the earliest metric, over the skew target" \
+            [expr {$select_latest - $metric_earliest}]]
+    }
+    if {$hold eq "none" || $hold < 0.0} {
+        lappend failures "hold from the select registers: $hold"
     }
 }
 

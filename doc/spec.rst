@@ -661,6 +661,84 @@ Signals route on Metal1 to Metal5. Over the SRAMs only Metal5 is free, running e
 has Metal1 followpins, TopMetal1 straps north-south as the block's power pins, and Metal5 straps
 over the SRAMs joining their supply pins on Metal4. TopMetal2 is left to the chip.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a fix after tape-out be made on the metal masks alone. They stand in groups, and
+every group holds the same mix, chosen for the changes that this design is most likely to need
+late: a handshake or decode term in the sequencer, the host port or a stream port, a status or
+counter bit, a register with or without its own enable, and a repeater for a new long wire.
+
+.. list-table:: Mix of one group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - sg13g2_nand2_2
+     - 2
+     - decode and handshake terms, such as a valid and ready pair
+   * - sg13g2_nor2_2
+     - 2
+     - decode, clear and stall terms
+   * - sg13g2_nand3_1
+     - 1
+     - a three-input decode, such as a register address match
+   * - sg13g2_a21oi_2
+     - 1
+     - the set-or-hold term of a status bit
+   * - sg13g2_o21ai_1
+     - 1
+     - an enable taken from either of two conditions
+   * - sg13g2_a22oi_1
+     - 1
+     - a two-way select of a handshake or a read-back field
+   * - sg13g2_mux2_2
+     - 1
+     - load or hold of an ungated register, or a bypass
+   * - sg13g2_xor2_1
+     - 1
+     - a counter bit's toggle, a compare or a parity bit
+   * - sg13g2_inv_4
+     - 2
+     - a polarity change, or a driver for a few loads
+   * - sg13g2_buf_8
+     - 1
+     - a repeater on a long new wire
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - a status or counter bit with reset and a scan input
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 5, 1
+     - ties for the 35 inputs held low and the two resets held high
+
+A group has 15 spare gates and 6 tie cells, 338 um2. A gated register is made from a spare flop by
+moving its clock pin to a leaf net of the unit's clock gate, and an ungated one with enable from a
+spare flop and the mux. The spare gates are set at about 2% of the placed cells: a late fix of a
+few gates to a few tens can then find a group within reach in any unit, and several in the units
+most likely to change, for 0.7% of the core's area.
+
+The groups are placed by rule after global placement. A grid of 230 um squares covers the die, and
+every square that holds at least 20 cells or ports gets a group at their centre. The sequencer gets
+three more, the host port two, each stream port one, and the decision ring and traceback control
+two, each at the centre of one part of the unit's registers, cut along their longer spread. No
+group stands within 30 um of a macro, nor above or below one inside the SRAM band, so the channel
+and the gap stay free and the hub counts as logic; a site there moves to the nearest point outside.
+A site within 60 um of one kept before is dropped, the units' own first. Groups are then added
+until every cell and port lies within 250 um of one, each at the centre of the cells within 125 um
+of the farthest. Every functional cell of the final layout must lie within 250 um of a group.
+
+Each group is laid on the rows at its site, about 30 um wide, and fixed there, so that the
+legaliser moves the logic around it. Every input is tied through the group's own tie cells, eight
+inputs to a tie at most (the Liberty fanout limit), so that a fix frees an input by moving it to
+another net. Outputs stay open. The gates and ties are ``dont_touch`` from the start, and the flops
+once the clock tree is built, since the tree builder stops at a ``dont_touch`` sink. The spare flops
+take ``clk`` at the root before the tree is built, so they are leaves of the tree like any register:
+a fix needs no new clock wire, and the tree's balance already counts their load. A fix in the
+``hclk`` domain moves the clock pin to a leaf net of ``hclk``. The spare flops are kept out of the
+scan chains, so their outputs stay open and the chains keep their lengths; a fix that uses one adds
+it to a chain with two net changes. Their resets are tied high.
+
 .. list-table:: Area and utilisation
    :header-rows: 1
 
@@ -696,6 +774,39 @@ Clocking and budgets
 Every register group that shares an enable is clock gated through ``crg_clock_gate`` (on
 sg13g2_slgcp_1, with ``scan_en`` on its test input). The two clocks meet only in the host handshake
 and the reset copies, each through a two-flop synchronizer.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock's tree is built from sg13g2_buf_4 upwards, with leaf clusters of eight sinks at most,
+the Liberty fanout limit. Its targets at the slow corner are:
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - insertion delay at every register
+     - a quarter of the period at most (1.85 ns for ``clk``)
+     - keeps the 5 % derate on the part of the tree that launch and capture do not share near 0.1 ns
+   * - skew across the registers of one clock
+     - 0.30 ns at most
+     - twice the tree builder's own bound of 0.15 ns, since the builder balances the branches behind
+       the 219 clock gates against each other only coarsely
+   * - SRAM clock pins
+     - 0 to 0.5 ns ahead of the mean register arrival
+     - the SRAM read budget below
+   * - latest select register against the earliest metric it feeds
+     - no later by more than the skew target
+     - the worst setup paths run from the path metric file's select registers to the metrics
+
+The path metric file's entry, read and write select registers share one clock gate with about 80
+registers, and the builder makes that gate's branch a level deeper than the entry gates of the
+metrics. They launched the worst setup paths 0.27 ns after the metrics were captured (design
+review, R6-3). That gate is therefore hung a level higher in the tree, until its registers' mean
+arrival is no later than the metrics' mean. The figures are reported from the routed layout at
+both corners by ``make check-clocks``, with the hold of the select registers' paths.
 
 At the slow corner (1.08 V, 125 C) a ``clk`` path has 7.407 - 0.22 (uncertainty) - 0.34 (scan flop
 setup) = 6.85 ns, or about 6.5 ns of logic and wire once 5 % OCV is taken off.

@@ -22,6 +22,7 @@ UNITS = [
     ("symbol input", ["u_sin."], "#f2c500"),
     ("decoded output", ["u_sout."], "#7fd4f5"),
     ("SRAM wrappers", ["u_pmem.", "u_xmem0.", "u_xmem1.", "u_ymem0.", "u_ymem1."], "#1a1a4d"),
+    ("spare cells", ["spare_"], "#000000"),
     ("clock tree", ["clkbuf_"], "#5a5a5a"),
     ("other buffers", ["rebuffer", "fanout", "hold", "input", "output", "max_cap", "load_slew",
                        "scan_en_tree", "scan_en_port", "test_mode_port"], "#b4b4b4"),
