@@ -252,6 +252,20 @@ release-views: check-views
 	@mkdir -p $(RELEASE_DIR)
 	cp $(RELEASED_VIEWS) $(RELEASE_DIR)/
 
+# against the previous release: the abstract's pins, outline and blockages must equal release 1.2's,
+# since the chip's top level stays as it is (the antenna figures follow the wiring inside), and the
+# Liberty views' change is listed port by port, failing where a pin or arc came or went
+PREVIOUS_VIEWS := views/release-1.2
+
+.PHONY: abstract-pins liberty-delta
+abstract-pins: $(VIEWS_DIR)/$(TOP).lef
+	diff <(grep -v ANTENNA $(PREVIOUS_VIEWS)/$(TOP).lef) <(grep -v ANTENNA $<)
+	@echo "abstract: pins, outline and blockages equal $(PREVIOUS_VIEWS)'s"
+liberty-delta: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib checks/liberty_delta.py
+	for corner in $(VIEW_CORNERS); do \
+		$(PYTHON_EXE) checks/liberty_delta.py $(PREVIOUS_VIEWS)/$(TOP)_$$corner.lib $(VIEWS_DIR)/$(TOP)_$$corner.lib || exit 1; \
+	done
+
 # checks of the routed layout
 FINAL_DEF := $(PNR_DIR)/final.def
 CHECK_ENV = LAYOUT_DEF=$(FINAL_DEF) RESULTS=$(PNR_DIR) SDC=$(SDC)
@@ -320,7 +334,8 @@ SIGNOFF_OUT := $(BUILD)/signoff/base
 SIGNOFF_PATHS := $(BUILD)/signoff/paths.txt
 signoff: views release-start
 	status=0; $(PIN) signoff run signoff/$(TOP)_base.toml --out $(SIGNOFF_OUT) || status=1; \
-		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence || status=1; exit $$status
+		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins liberty-delta || status=1; \
+		exit $$status
 
 # equivalence of the routed netlist with the RTL
 .PHONY: routed-equivalence

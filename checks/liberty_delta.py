@@ -17,8 +17,8 @@ def load(path):
     return cells[0], templates
 
 
-# every number of a pin, keyed by where it stands; a one-index table also keeps its index, so that
-# two views whose writer chose other index points can be compared at the points they share
+# every number of a pin, keyed by where it stands; each table also keeps its index points, so that
+# two views whose writer chose other points can be compared at the points they share
 def pin_figures(pin, templates):
     figures = {}
     indices = {}
@@ -33,11 +33,25 @@ def pin_figures(pin, templates):
             figures.setdefault(key, []).extend(values)
             template = templates.get(table["args"][0] if table.get("args") else "", {"attrs": {}})
             index = table["attrs"].get("index_1", template["attrs"].get("index_1"))
-            two_dimensional = "index_2" in table["attrs"] or "index_2" in template["attrs"]
-            if index is not None and not two_dimensional:
-                points = [value for row in (index if isinstance(index, list) else [index]) for value in numbers(row)]
-                indices[key] = points
+            second = table["attrs"].get("index_2", template["attrs"].get("index_2"))
+            if index is not None:
+                indices[key] = (points_of(index), points_of(second) if second is not None else None)
     return figures, indices
+
+
+def points_of(index):
+    return [value for row in (index if isinstance(index, list) else [index]) for value in numbers(row)]
+
+
+# positions in two lists of index points that agree to 1 %
+def shared(first_points, second_points):
+    found = []
+    for position, point in enumerate(first_points):
+        for other_position, other in enumerate(second_points):
+            if abs(other - point) <= 0.01 * max(abs(point), 1e-9):
+                found.append((position, other_position))
+                break
+    return found
 
 
 def pins(cell):
@@ -77,19 +91,21 @@ for name in sorted(set(before) & set(after)):
     for key in old:
         pairs = list(zip(old[key], new[key]))
         if len(old[key]) != len(new[key]):
-            # a one-index table that the writer gave other index points: compared where the points
-            # agree to 1 %; with fewer than two such points it is a fault
-            first_points = old_index.get(key, [])
-            second_points = new_index.get(key, [])
-            if len(first_points) != len(old[key]) or len(second_points) != len(new[key]):
+            # a table that the writer gave other index points: compared where the points agree to
+            # 1 %; with fewer than two such points it is a fault
+            if key not in old_index or key not in new_index:
                 faults.append(f"{name}: table {key} changed size")
                 continue
-            pairs = []
-            for point, first in zip(first_points, old[key]):
-                for other, second in zip(second_points, new[key]):
-                    if abs(other - point) <= 0.01 * max(abs(point), 1e-9):
-                        pairs.append((first, second))
-                        break
+            (first_rows, first_columns), (second_rows, second_columns) = old_index[key], new_index[key]
+            first_columns = first_columns or [0.0]
+            second_columns = second_columns or [0.0]
+            if len(first_rows) * len(first_columns) != len(old[key]) or \
+                    len(second_rows) * len(second_columns) != len(new[key]):
+                faults.append(f"{name}: table {key} changed size")
+                continue
+            pairs = [(old[key][row * len(first_columns) + column], new[key][other_row * len(second_columns) + other_column])
+                     for row, other_row in shared(first_rows, second_rows)
+                     for column, other_column in shared(first_columns, second_columns)]
             if len(pairs) < 2:
                 faults.append(f"{name}: table {key} changed size and shares under two index points")
                 continue
