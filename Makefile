@@ -313,6 +313,11 @@ check-spares-faults: $(FINAL_DEF) checks/spares.tcl checks/spare_faults.py
 		grep '^FAIL' $(SPARE_FAULTS)/$$fault.log; \
 	done
 
+# the spare groups' table of the integration notes
+.PHONY: spare-table
+spare-table: $(SPARE_PLAN) flow/spare_table.py
+	python3 flow/spare_table.py $(SPARE_PLAN)
+
 checks: check-utilisation check-clocks check-acs-loop check-pins-final check-spares check-spares-faults scan-sim \
 	reset-sim check-views report-paths
 

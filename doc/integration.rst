@@ -9,22 +9,16 @@ specification (Floorplan).
 Views
 -----
 
-The current release is 1.2, a timing ECO on the release 1.1 layout, which is itself an ECO on the
-release 1.0 layout. ``make timing-views`` builds release 1.2's views under ``build/timing/views``
-from a clean checkout, with the earlier releases' synthesis, layouts and ECOs ahead of them; ``make
-eco-views`` builds release 1.1's under ``build/eco/views`` and ``make views`` release 1.0's under
-``build/views``. The abstract, the Liberty views and the constraints are also kept in ``views/``
-(release 1.2, from the layout of run 020), ``views/release-1.1/`` (run 016) and
-``views/release-1.0/`` (run 013). ``make timing-release-views``, ``make eco-release-views`` and
-``make release-views`` renew them once the views' checks have passed, and each sign-off
-configuration holds its copies to the rebuilt views. Each file begins with a line that names the
-make target that wrote it. The layout, netlist and parasitics are built only.
-
-Cell Liberty revision of each release's views: release 1.2's views were written with the kit's own
-standard-cell Liberty, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), and
-releases 1.1 and 1.0's with the OpenROAD flow platform's copy, revision 0.1.3, which those releases
-keep so that they rebuild exactly. The SRAM views are the kit's in every release. The parasitics
-(the flow's extraction) do not depend on the revision.
+The current release is 2.0, a base layout closed from synthesis on with the kit's own
+standard-cell Liberty, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), at
+every stage, with spare cells for metal-only fixes. ``make views`` builds its views under
+``build/views`` from a clean checkout. The abstract, the Liberty views and the constraints are also
+kept in ``views/`` (release 2.0, from the layout of run 023), and those of the earlier releases in
+``views/release-1.2/``, ``views/release-1.1/`` and ``views/release-1.0/``. ``make release-views``
+renews ``views/`` once the views' checks have passed, and the sign-off holds it to the rebuilt views.
+``make signoff-releases`` rebuilds the earlier releases and their views from their release commit.
+Each file begins with a line that names the make target that wrote it. The layout, netlist and
+parasitics are built only. The SRAM views are the kit's in every release.
 
 .. list-table::
    :header-rows: 1
@@ -88,40 +82,344 @@ Shift timing is not in the Liberty views. A chip that times the scan ports reads
 constraints with the netlist and the SPEF.
 
 Releases 1.0 and 1.1 were closed and signed off with the cell Liberty of the OpenROAD flow's IHP
-platform (revision 0.1.3), and their views were written with it. The kit's own cell Liberty
-(revision 0.1.4) is slower: on the release 1.1 layout the sign-off's worst setup slack falls from
-+0.449 ns to +0.150 ns at the slow corner (run 019). Release 1.2 was closed and signed off with
-revision 0.1.4 at every corner, and its views were written with it. ``make check-views`` reads each
-mode's constraints with the routed netlist and the flow's SPEF, with the kit's 0.1.4 libraries (the
-check) and again with the platform's 0.1.3 (the figure beside it):
+platform (revision 0.1.3), release 1.2 was signed off at 0.1.4 after a timing ECO, and release 2.0
+was closed and signed off at 0.1.4 throughout. ``make check-views`` reads each mode's constraints
+with the routed netlist and the hand-off SPEF and the kit's 0.1.4 libraries, and fails under
++0.100 ns of setup slack or on a hold miss:
 
-.. list-table:: Worst slack of the hand-off views, functional mode (``make check-views``)
+.. list-table:: Worst slack of the hand-off views at 0.1.4, functional mode, against the sign-off's own extraction
    :header-rows: 1
 
    * - Views
-     - Setup, slow, 0.1.4
-     - Setup, slow, 0.1.3
-     - Hold, fast, 0.1.4
-     - Hold, fast, 0.1.3
+     - Setup, slow, hand-off SPEF
+     - Setup, slow, sign-off
+     - Hold, fast, hand-off SPEF
+     - Hold, fast, sign-off
    * - release 1.1 (run 019)
      - +0.045 ns
-     - +0.350 ns
+     - +0.150 ns
      - +0.065 ns
-     - +0.082 ns
+     - +0.062 ns
    * - release 1.2 (run 020)
      - +0.159 ns
-     - +0.434 ns
+     - +0.245 ns
      - +0.065 ns
-     - +0.082 ns
+     - +0.062 ns
+   * - release 2.0 (run 023)
+     - +0.361 ns
+     - +0.361 ns
+     - +0.054 ns
+     - +0.054 ns
 
-The flow's extraction, which the hand-off SPEF carries, reads about 0.1 ns less setup slack than
-the sign-off's own on these layouts (+0.045 against +0.150 ns on release 1.1, +0.159 against
-+0.245 ns on release 1.2, both at 0.1.4), so a chip that times the block with the hand-off views
-errs on the safe side. The chip should time with the revision that the views were written with:
-0.1.4 for release 1.2.
+Up to release 1.2 the hand-off SPEF came from the layout tool's own extractor, which read about 6 %
+more capacitance than OpenROAD's extractor from the same rules file (median +8 % a net, most of it
+at pin accesses and vias), and left 2 ohm on each via where the LEF gives 20. The sign-off extracts
+with OpenROAD's extractor on the DEF, so the hand-off SPEF gave the worst path 0.086 ns less setup
+slack on release 1.2. One net of that path, ``_03809_`` at the slow corner, read 48.93 fF and
+134 ohm in the hand-off SPEF and 47.69 fF and 370 ohm in the sign-off's; the extra capacitance cost
+0.117 ns and the low via resistance gave 0.031 ns back (design review, R6-2). Release 2.0 writes
+the hand-off SPEF with OpenROAD's extractor in a session of its own on the DEF, with the same rules
+and the same capacitance scaling as the sign-off (1.12 at the slow corner, 0.88 at the fast one),
+and its worst setup and hold slacks equal the sign-off's to the picosecond. The remaining
+difference is the SPEF header, which names the writing session.
+
+The chip should time with the revision that the views were written with: 0.1.4 for releases 1.2
+and 2.0.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the same RTL as release 1.1 (the decision ring change is now in the
+sources) in the same slot of the chip. The ports, pins, pin order, outline, power pins, macro
+places and grid are release 1.2's (sign-off ``frozen`` against the release 1.0 layout, which
+releases 1.1 and 1.2 kept). ``make abstract-pins`` holds the abstract to release 1.2's: it differs
+only in the pins' antenna figures, which follow the wiring inside. The constraint views differ only
+in the register that each port budget counts from. Everything inside the block was synthesized,
+placed, clocked and routed again, so the Liberty views change at every port:
+
+.. list-table:: Largest change of the Liberty figures from release 1.2 to 2.0, by port (``make liberty-delta``, run 023)
+   :header-rows: 1
+
+   * - Port
+     - Slow corner
+     - Fast corner
+     - Largest at (slow)
+   * - ``clk``
+     - -200.9 ps
+     - +87.8 ps
+     - minimum period
+   * - ``hclk``
+     - -154.7 ps
+     - -56.5 ps
+     - clock tree path
+   * - ``host_req``
+     - +299.5 ps
+     - +160.5 ps
+     - setup
+   * - ``host_addr``, ``host_wdata``, ``host_we``
+     - -186.4 to -95.8 ps
+     - -74.3 to -35.2 ps
+     - hold
+   * - ``host_ack``
+     - -467.9 ps
+     - -147.6 ps
+     - clock to output
+   * - ``host_rdata``
+     - -449.4 to +38.0 ps
+     - -142.4 to -10.0 ps
+     - clock to output
+   * - ``hrst_n``, ``rst_n``
+     - -276.2 to -138.2 ps
+     - -85.1 to -68.5 ps
+     - setup
+   * - ``s_axis_tdata``
+     - -740.9 to +653.7 ps
+     - -241.6 to +194.2 ps
+     - hold
+   * - ``s_axis_tvalid``
+     - -361.9 ps
+     - -115.7 ps
+     - hold
+   * - ``s_axis_tlast``
+     - +110.0 ps
+     - +74.7 ps
+     - setup
+   * - ``s_axis_tready``
+     - +140.6 ps
+     - +89.5 ps
+     - clock to output
+   * - ``m_axis_tdata``
+     - -660.1 to +706.3 ps
+     - -169.3 to +335.8 ps
+     - clock to output
+   * - ``m_axis_tlast``, ``m_axis_tvalid``
+     - -378.9 to -353.3 ps
+     - -146.1 to -145.7 ps
+     - clock to output, reset to output
+   * - ``m_axis_tready``
+     - -438.9 ps
+     - -180.9 ps
+     - setup
+   * - ``scan_in``
+     - -229.7 to +657.5 ps
+     - -84.5 to +349.0 ps
+     - setup
+   * - ``scan_out``
+     - -199.6 to +243.7 ps
+     - -111.0 to +124.9 ps
+     - clock to output
+   * - ``scan_en``, ``test_mode``
+     - under 0.5 ps
+     - under 0.5 ps
+     - capacitance, transition
+
+Each row gives the range, over the port's pins, of each pin's largest change over all its tables
+and index points; the largest changes stand at the tables' extreme slew and load points. No pin or
+arc came or went. 162 tables have other index points in release 2.0's views and were compared at
+the points that both share. A chip that moves from the release 1.2 views to release 2.0's must time
+the block again with the new views; the port budgets of the specification are met in both.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 42 groups of spare cells for metal-only fixes, 630 spare gates and 252 tie cells
+in all. Each group holds the mix that the specification gives (Floorplan, Spare cells): two
+sg13g2_nand2_2, two sg13g2_nor2_2, one each of sg13g2_nand3_1, sg13g2_a21oi_2, sg13g2_o21ai_1,
+sg13g2_a22oi_1, sg13g2_mux2_2, sg13g2_xor2_1 and sg13g2_buf_8, two sg13g2_inv_4 and two
+sg13g2_sdfrbpq_1, with five sg13g2_tielo and one sg13g2_tiehi. Cells are named
+``spare_NN_CELL_INDEX`` (``spare_07_nand2_2_1``) and ties ``spare_NN_tielo_INDEX``, each tie driving the
+net of its own name. Every input of a group is on one of its tie nets, eight inputs to a tie at
+most, and every output is open. The spare flops' clock pins are on ``clk`` leaves of the tree,
+their resets tied high, and they are in no scan chain. All spare cells are fixed in place and
+``dont_touch``.
+
+A fix takes an input off its tie net and onto the new signal, and joins the output to its load; a
+spare flop used in the ``hclk`` domain moves its clock pin to an ``hclk`` leaf, and one that must be
+tested joins a scan chain with two net changes. Every functional cell lies within 250 um of a group
+(``make check-spares``, 242 um at most in run 023). The sites are:
+
+.. generated by make spare-table from the spare plan of the layout stage
+
+.. list-table:: Spare groups (site in die coordinates)
+   :header-rows: 1
+
+   * - Group
+     - Placed for
+     - Site x, y (um)
+     - Cells
+   * - ``spare_00``
+     - sequencer
+     - 159.8, 515.7
+     - 21
+   * - ``spare_01``
+     - sequencer
+     - 331.4, 561.4
+     - 21
+   * - ``spare_02``
+     - sequencer
+     - 631.1, 585.2
+     - 21
+   * - ``spare_03``
+     - host port
+     - 913.3, 296.3
+     - 21
+   * - ``spare_04``
+     - host port
+     - 566.5, 814.0
+     - 21
+   * - ``spare_05``
+     - stream input
+     - 913.3, 197.4
+     - 21
+   * - ``spare_06``
+     - stream output
+     - 1290.3, 1140.3
+     - 21
+   * - ``spare_07``
+     - decision ring and traceback
+     - 1091.6, 560.5
+     - 21
+   * - ``spare_08``
+     - decision ring and traceback
+     - 1197.1, 958.0
+     - 21
+   * - ``spare_09``
+     - grid square
+     - 124.6, 358.9
+     - 21
+   * - ``spare_10``
+     - grid square
+     - 164.7, 717.5
+     - 21
+   * - ``spare_11``
+     - grid square
+     - 130.6, 1217.4
+     - 21
+   * - ``spare_12``
+     - grid square
+     - 339.9, 358.9
+     - 21
+   * - ``spare_13``
+     - grid square
+     - 386.7, 779.5
+     - 21
+   * - ``spare_14``
+     - grid square
+     - 388.5, 1031.2
+     - 21
+   * - ``spare_15``
+     - grid square
+     - 398.2, 1207.5
+     - 21
+   * - ``spare_16``
+     - grid square
+     - 591.6, 358.9
+     - 21
+   * - ``spare_17``
+     - grid square
+     - 590.2, 1033.7
+     - 21
+   * - ``spare_18``
+     - grid square
+     - 582.2, 1194.0
+     - 21
+   * - ``spare_19``
+     - grid square
+     - 817.3, 388.7
+     - 21
+   * - ``spare_20``
+     - grid square
+     - 795.3, 572.5
+     - 21
+   * - ``spare_21``
+     - grid square
+     - 779.3, 813.4
+     - 21
+   * - ``spare_22``
+     - grid square
+     - 787.4, 1032.0
+     - 21
+   * - ``spare_23``
+     - grid square
+     - 775.9, 1191.8
+     - 21
+   * - ``spare_24``
+     - grid square
+     - 983.2, 134.7
+     - 21
+   * - ``spare_25``
+     - grid square
+     - 1000.0, 351.4
+     - 21
+   * - ``spare_26``
+     - grid square
+     - 1022.7, 571.6
+     - 21
+   * - ``spare_27``
+     - grid square
+     - 1051.0, 808.5
+     - 21
+   * - ``spare_28``
+     - grid square
+     - 980.8, 997.4
+     - 21
+   * - ``spare_29``
+     - grid square
+     - 1008.3, 1217.4
+     - 21
+   * - ``spare_30``
+     - grid square
+     - 1106.6, 170.1
+     - 21
+   * - ``spare_31``
+     - grid square
+     - 1257.8, 393.3
+     - 21
+   * - ``spare_32``
+     - grid square
+     - 1277.3, 588.9
+     - 21
+   * - ``spare_33``
+     - grid square
+     - 1267.3, 786.7
+     - 21
+   * - ``spare_34``
+     - grid square
+     - 1461.2, 358.9
+     - 21
+   * - ``spare_35``
+     - grid square
+     - 1450.3, 565.5
+     - 21
+   * - ``spare_36``
+     - grid square
+     - 1389.2, 754.9
+     - 21
+   * - ``spare_37``
+     - grid square
+     - 1404.6, 1127.9
+     - 21
+   * - ``spare_38``
+     - grid square
+     - 1416.6, 1201.6
+     - 21
+   * - ``spare_39``
+     - reach
+     - 40.1, 966.6
+     - 21
+   * - ``spare_40``
+     - reach
+     - 236.0, 358.9
+     - 21
+   * - ``spare_41``
+     - reach
+     - 440.8, 358.9
+     - 21
 
 Release 1.1
 -----------
+
+The make targets named in this section and the next are those of release commit d6e0b41.
 
 Release 1.1 changes the decoder's INRDY condition inside the block and nothing at its boundary.
 The ports, pins, pin order, outline, clock tree and the place of every release 1.0 cell are
@@ -239,9 +537,8 @@ library's change; the block's own setup slack at 0.1.4 grew by 95 ps (runs 019 a
 Outline and layers
 ------------------
 
-Figures in this section and below come from the release 1.0 layout of run 013, unless a line names
-another run. The release 1.1 layout of run 016 gives the same figures: its insertion delays, skew, IR
-drop, scan chains and port timing equal release 1.0's.
+Figures in this section and below come from the release 2.0 layout of run 023, unless a line names
+another run.
 
 The die is 1563.36 x 1258.74 um (1,967,864 um2, aspect 1.242), with the core inset by 10.08 um in
 x and 11.34 um in y, 1543.20 x 1236.06 um. The outline is fixed; it does not follow the netlist.
@@ -303,10 +600,10 @@ Power
 
 The supply pins are the TopMetal1 straps above; the chip joins them from TopMetal2. The static IR
 drop limit of 3 % per rail is the specification's for the block and the chip together. Fed at its
-TopMetal1 pins, the block's own drop is 0.044 % (0.53 mV, the worse rail; sign-off, run 013, typical corner, the
-workload's activity), so 2.956 % of the 3 % (35.5 mV of 1.20 V) is left for the chip's grid and
-bumps down to the straps. The block's power on the workload is 15.2 mW at the typical corner (run
-013), of which 4.5 mW is the clock network and 1.7 mW the SRAMs.
+TopMetal1 pins, the block's own drop is 0.062 % (0.75 mV, the worse rail; sign-off, run 023, typical
+corner, the workload's activity), so 2.938 % of the 3 % (35.3 mV of 1.20 V) is left for the chip's
+grid and bumps down to the straps. The block's power on the workload is 16.6 mW at the typical
+corner (run 023), of which 5.1 mW is the clock network and 1.7 mW the SRAMs.
 
 The block holds no metal fill; its rows hold only the sg13g2_fill filler cells, no decap cells:
 density on every layer is the chip's to meet, with the fill of its own flow over the whole die,
@@ -318,9 +615,10 @@ Clocks
 
 ``clk`` (135 MHz) and ``hclk`` (50 MHz) are asynchronous. Each has its own tree inside the block,
 rooted near its pin. The insertion delays below are from the pin to the registers' clock pins,
-late arrival with the block's 5 % derate, at each corner (``make check-clocks``, run 013). The SRAM
+late arrival with the block's 5 % derate, at each corner (``make check-clocks``, run 023). The SRAM
 clock pins lead the registers on purpose and are not in them; the clock gates are not in them
-either.
+either. The path metric file's select registers are clocked a level higher in the tree on purpose
+(specification, Clock tree), and they are the earliest ``clk`` registers at the slow corner.
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -333,39 +631,39 @@ either.
      - Skew
    * - ``clk``
      - slow
-     - 1.457 to 1.653
-     - 1.564
-     - 1.486 to 1.617 (mean 1.578), 315 registers
-     - 0.196
+     - 1.437 to 1.737
+     - 1.599
+     - 1.495 to 1.645 (mean 1.612), 315 registers
+     - 0.300
    * - ``clk``
      - fast
-     - 0.592 to 0.669
-     - 0.639
-     - 0.610 to 0.658 (mean 0.644)
-     - 0.078
+     - 0.624 to 0.742
+     - 0.692
+     - 0.651 to 0.728 (mean 0.705)
+     - 0.118
    * - ``hclk``
      - slow
-     - 0.985 to 0.993
-     - 0.990
-     - 0.985 to 0.993 (mean 0.990), 84 registers
-     - 0.008
+     - 0.814 to 0.855
+     - 0.844
+     - 0.814 to 0.855 (mean 0.845), 85 registers
+     - 0.041
    * - ``hclk``
      - fast
-     - 0.412 to 0.425
-     - 0.421
-     - 0.412 to 0.425 (mean 0.421)
-     - 0.013
+     - 0.357 to 0.377
+     - 0.372
+     - 0.357 to 0.377 (mean 0.373)
+     - 0.020
 
 The port registers are those that an input pin reaches and those that reach an output pin. The
-sign-off, with its own extraction, counts 577 port registers on ``clk`` and 81 on ``hclk`` (it takes
-in more paths, the resets' among them) and gives their mean arrival as 1.506, 0.957 and 0.649 ns for
-``clk`` and 0.963, 0.622 and 0.428 ns for ``hclk`` at the slow, typical and fast corners, with every
-port register within 0.078 ns of that mean (run 013). A chip that balances its own tree against the
-block should aim its launching and capturing registers at these means. The Liberty views give port timing from the pin, with these latencies
-inside the arcs, so a timer that reads them needs no latency of its own for the block.
+sign-off, with its own extraction, takes in more paths (the resets' among them) and gives the port
+registers' mean arrival as 1.506, 0.957 and 0.648 ns for ``clk`` and 0.792, 0.508 and 0.347 ns for
+``hclk`` at the slow, typical and fast corners, with every port register within 0.117 ns of that
+mean (run 023). A chip that balances its own tree against the block should aim its launching and
+capturing registers at these means. The Liberty views give port timing from the pin, with these
+latencies inside the arcs, so a timer that reads them needs no latency of its own for the block.
 
 The port budgets of the specification (3.0 ns in and 3.3 ns out on the streams, 10 ns on the
-register port) are met against the port registers' clock arrival (sign-off, run 013).
+register port) are met against the port registers' clock arrival (sign-off, run 023).
 
 Resets
 ------
@@ -401,9 +699,10 @@ Test
 
 Scan is full: 5,957 flops in eight chains, on the west pins. In shift mode (``scan_en`` = 1,
 ``test_mode`` = 1) the chains shift at up to 25 MHz, the shift mode's constraint, with setup margin
-+26.53 ns at the slow corner and hold +0.081 ns at the fast one (sign-off, run 013).
++26.88 ns at the slow corner and hold +0.054 ns at the fast one (sign-off, run 023). The spare flops
+are in no chain.
 
-.. list-table:: Scan chains (``make scan-sim``, run 013)
+.. list-table:: Scan chains (``make scan-sim``, run 023)
    :header-rows: 1
 
    * - Chain
