@@ -6,8 +6,9 @@ or the reason for none, and the test or run that covers it. Rows DR-1 to DR-11 w
 first version of the design, rows R2-1 to R2-6 in the revised pipeline and interfaces, rows R3-1 to
 R3-4 before the RTL freeze, rows R4-1 to R4-15 in the closure on the frozen outline and the
 hand-off views, rows R5-1 to R5-5 in the review of the release 1.1 ECO, which changes the
-decision ring's INRDY threshold, and rows R6-1 to R6-5 in the timing of the release 1.1 layout with
-the kit's own cell Liberty and the release 1.2 timing ECO.
+decision ring's INRDY threshold, rows R6-1 to R6-5 in the timing of the release 1.1 layout with
+the kit's own cell Liberty and the release 1.2 timing ECO, and rows R7-1 to R7-10 in the release 2.0
+base layout.
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +379,80 @@ the kit's own cell Liberty and the release 1.2 timing ECO.
      - low
      - The bound was raised to 160 with the reason written beside it; the other size bounds held.
      - ``signoff/meizhou_dsp_timing.toml``; run 020
+   * - R7-1
+     - Cause of R6-2: the layout tool's own extractor read about 6 % more capacitance than OpenROAD's
+       extractor from the same rules file (341.5 against 322.1 pF over the release 1.2 layout, most
+       of it at pin accesses and vias), and the platform's RC script left 2 ohm on each via against
+       the LEF's 20. Net ``_03809_`` at slow: 48.93 fF and 134 ohm against 47.69 fF and 370 ohm.
+     - low
+     - The hand-off SPEF is written by OpenROAD's extractor in a session of its own on the DEF, as
+       the sign-off does. On release 2.0 the hand-off views and the sign-off give the same worst
+       setup (+0.361 ns) and hold (+0.054 ns). Closes R6-2.
+     - ``make check-views``; runs 022 and 023
+   * - R7-2
+     - Cause of R6-3: the path metric file's entry, read and write select registers share one clock
+       gate with about 80 registers, whose branch the tree builder makes a level deeper than the
+       metrics' entry gates, so the selects launched about 0.27 ns after the metrics were captured.
+     - medium
+     - The clock tree stage hangs that gate a level higher. The selects now launch 0.064 ns before
+       the earliest metric at slow, the worst setup rose from +0.140 to +0.226 ns on the same
+       extraction, and the hold of the selects' paths is +0.097 ns at fast. Closes R6-3.
+     - ``make check-clocks``; runs 022 and 023
+   * - R7-3
+     - The ``clk`` skew at the slow corner is 0.300 ns, on its target: the select registers (early on
+       purpose) at 1.437 ns and the SRAM wrappers' hold registers at 1.737 ns. Hanging every late
+       gated branch a level higher (61 gates) made it 0.448 ns, since the wires to the raised gates
+       loaded the upper tree nets, and was dropped.
+     - low
+     - None beyond the target; the late branches are not balanced further.
+     - ``make check-clocks``; run 022
+   * - R7-4
+     - The ``acs_loop`` check parsed a report that held one path of every group, so it counted one
+       path of the group and reported it as the group's five, and the release 1.2 record named a
+       reset path from the report.
+     - low
+     - The check takes the group's five worst paths from the timer's path search; with the clock
+       cut to 6.5 ns it fails (misses by 0.387 ns).
+     - ``make check-acs-loop``; run 022
+   * - R7-5
+     - Closed at revision 0.1.4, the layout has 33,707 functional placed cells, 5 % over the plan's
+       32,000 (release 1.2: 32,917), most of the rise in repair buffers; 882 spare cells come on top.
+     - low
+     - None. No limit binds (the locked cell count is an upper bound of 64,000).
+     - sign-off ``size``; run 023
+   * - R7-6
+     - The first spare plans left groups up to 58 um from their sites after legalisation, one in a
+       macro halo, and the port buffers, added after the spare stage, 380 um from any group.
+     - low
+     - Groups are fixed on the rows at their sites, 30 um clear of the macros, the ports count as
+       cells, and groups are added until every cell lies within 250 um of one. The spare check
+       holds each cell to 40 um of its site and the reach to 250 um, and fails on a copy with a
+       spare removed or its output joined to a net.
+     - ``make check-spares``, ``make check-spares-faults``; run 022
+   * - R7-7
+     - The release 2.0 goals were written into the sign-off configuration after the first routed
+       layouts of run 022, which the flow alone had timed, and before the first sign-off run.
+     - low
+     - The goals are those that the release asked for (+0.200 ns at sign-off, +0.100 ns with the
+       hand-off views), and none was changed after a run.
+     - ``signoff/meizhou_dsp_base.toml``; run 023
+   * - R7-8
+     - The scan shift simulation's build stopped on the spare cells' open outputs, which Verilator
+       reports as missing pins.
+     - low
+     - That warning is turned off for the build; the chains are checked as before.
+     - ``make scan-sim``; run 023
+   * - R7-9
+     - The Liberty delta failed between release 1.2's views and release 2.0's, because the view
+       writer gave two-index tables other index points in the new layout.
+     - low
+     - Two-index tables are compared at the points that both share; under two is a fault (seen on
+       a copy with every load point moved).
+     - ``make liberty-delta``; run 023
+   * - R7-10
+     - Power on the workload rose from 15.5 to 16.6 mW against release 1.2 at the same revision,
+       0.5 mW of it in the clock network, which now also clocks the 84 spare flops.
+     - low
+     - None; power is not limited, and the spare flops' clocking is kept so that a fix needs no new
+       clock wire.
+     - sign-off ``power``; run 023

@@ -1,0 +1,412 @@
+Meizhou-DSP release notes
+=========================
+
+The block's releases are given newest first, and each release is a commit of this repository.
+Releases 1.0 to 1.2 are rebuilt and signed off from their release commit, d6e0b41, by ``make
+signoff-releases``. It clones the repository at that commit under ``build/releases/src`` and runs
+that commit's ``make signoff``. It then holds each layout's final.def hash to its released prefix
+(19a7aee3, f3af3200 and 6bad584d) and the views to those in ``views/release-1.0/``,
+``views/release-1.1/`` and ``views/release-1.2/``. The make targets, sign-off configurations and
+ECO scripts named in the sections of releases 1.0 to 1.2 are those of commit d6e0b41 and its
+Makefile, not those of the current tree.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout of the release 1.1 RTL for a re-spin of the chip on all masks.
+The decision ring change that release 1.1 made as an ECO is now in ``rtl/`` itself (RTL freeze
+record). Synthesis, floorplan, placement, clock tree, routing, repair, finish, views and the
+project's own checks all use the kit's own cell Liberty, revision 0.1.4, at the sign-off's corners,
+named once in the Makefile. Ports, pins, pin order, outline, power pins, macro places and grid are
+those of releases 1.0 to 1.2, which the sign-off's ``frozen`` check holds against the release 1.0
+layout that the same ``make signoff`` rebuilds from its release commit. The abstract's pins equal
+release 1.2's (``make abstract-pins``).
+
+What changed inside the block (runs 022 and 023):
+
+- 42 groups of spare cells for metal-only fixes, 630 spare gates and 252 tie cells, placed by rule
+  after global placement, inputs tied, outputs open, fixed and ``dont_touch`` (specification,
+  Floorplan, Spare cells; integration notes, Spare cells). ``make check-spares`` holds the layout
+  to the plan.
+- The path-metric file's select registers are clocked a level higher in the tree, so they no
+  longer launch after the metrics that they feed (design review, R7-2).
+- The hand-off SPEF comes from OpenROAD's extractor, as the sign-off's does, and now gives the same
+  slack (R7-1).
+
+The sign-off of run 023 gives a worst setup slack of +0.361 ns at the slow corner and hold of
++0.054 ns at the fast one, against the goals of +0.200 ns at sign-off and +0.100 ns with the
+hand-off views (+0.361 ns). ``acs_loop`` has +0.520 ns.
+
+.. list-table:: Release 2.0 against release 1.2, both at revision 0.1.4 (sign-off, runs 020 and 023)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - setup, func, slow / typical / fast
+     - +0.245 / +2.153 / +2.807 ns
+     - +0.361 / +2.179 / +2.784 ns
+   * - setup, shift, slow / typical / fast
+     - +26.479 / +27.816 / +28.573 ns
+     - +26.882 / +28.051 / +28.544 ns
+   * - hold, func, slow / typical / fast
+     - +0.269 / +0.139 / +0.062 ns
+     - +0.237 / +0.129 / +0.054 ns
+   * - hold, shift, slow / typical / fast
+     - +0.269 / +0.139 / +0.062 ns
+     - +0.237 / +0.129 / +0.054 ns
+   * - ``acs_loop`` setup, slow
+     - +0.507 ns
+     - +0.520 ns
+   * - hand-off views, setup slow / hold fast
+     - +0.159 / +0.065 ns
+     - +0.361 / +0.054 ns
+   * - placed cells, functional and spare
+     - 32,917 and none
+     - 33,707 and 882
+   * - cell area
+     - 638,525 um2
+     - 658,856 um2
+   * - utilisation, with and without the spares
+     - 48.7 %
+     - 49.8 % and 49.1 %
+   * - wire length
+     - 2,266,691 um
+     - 2,296,715 um
+   * - power on the workload, typical (clock network)
+     - 15.5 mW (4.6 mW)
+     - 16.6 mW (5.1 mW)
+   * - static IR drop
+     - 0.045 %
+     - 0.062 %
+   * - ``clk`` insertion and skew, slow (project check)
+     - 1.472 to 1.674 ns, 0.202 ns
+     - 1.437 to 1.737 ns, 0.300 ns
+   * - ``clk`` port register arrival and skew, slow (sign-off)
+     - 1.506 ns, 0.078 ns
+     - 1.506 ns, 0.117 ns
+
+What stays open or unchecked in release 2.0, none of which fails a check:
+
+- The ``clk`` skew at the slow corner is on its 0.30 ns target. The select registers are early on
+  purpose, and the SRAM wrappers' hold registers are the latest. Raising the late branches was
+  tried and made it worse (R7-3).
+- The layout has 33,707 functional cells, about 5 % over the plan's 32,000, at the slower revision
+  (R7-5). Power rose by 1.1 mW (R7-10).
+- The release 2.0 goals were written into its configuration after the flow's first routed layouts
+  and before the first sign-off run, with the values that the release asked for (R7-7).
+- Everything that release 1.2 left open on the RTL and the views stays open: the surviving mutant
+  (R4-4), the ring bound's program rule (R5-2, R5-4), the IR drop measured from the block's own
+  pins, density, the ``s_axis_tvalid`` hold pessimism (R4-13), the SRAMs as black boxes to DRC and
+  LVS, and the Liberty views holding the functional mode only.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a timing ECO, made on the routed release 1.1 database and signed
+off at all corners with the kit's cell Liberty, revision 0.1.4. The release 1.1 layout was measured
+first (run 019). At 0.1.4 its worst setup slack was +0.150 ns with the sign-off's extraction and
++0.045 ns with the flow's extraction, which the hand-off SPEF carries. The ECO (run 020) sized 152
+cells on the paths from the entry-select registers of the path-metric file and moved 38 of them to
+fit. Only the nets on sized cells were rerouted. All other cells, the clock tree, the pins and the
+outline are those of release 1.1. The setup slack rose to +0.245 ns at sign-off and to +0.159 ns
+with the hand-off views, and hold stayed at +0.062 ns at the fast corner. The ECO is a stage of the
+flow (``flow/eco_timing.tcl``, ``make timing-eco``), so ``make`` rebuilds it. No source or
+constraint was changed.
+
+Release 1.2 is commit d6e0b41. Run 021 built it from a clean clone with ``make signoff``. Releases
+1.0 and 1.1 gave SIGNOFF PASS with their layouts unchanged, and the release 1.2 layout came out the
+same as that of run 020 (final.def prefix 6bad584d). The project's own checks, proofs, bench runs
+and Liberty deltas passed on each layout. The release 1.2 sign-off of that run failed only the
+``record`` item, because the clone was first made at ebeaaa4, before the figures of run 020 were
+committed. Brought to d6e0b41, the clone gave SIGNOFF PASS for release 1.2 with 32 checks passed,
+lock and ``frozen`` among them. The sign-off with the release bars (``--release``) on the checkout
+of run 020 passed with nothing open. The commits that follow d6e0b41 up to 0740da6 change only
+records and documents.
+
+The cell Liberty that each stage of each release times with is given below.
+
+.. list-table:: Cell Liberty revision by release and stage
+   :header-rows: 1
+
+   * - Release
+     - Synthesis and layout
+     - Sign-off
+     - Hand-off views
+     - ``make check-views``
+   * - 1.0
+     - platform copy, 0.1.3
+     - 0.1.3 (``signoff/meizhou_dsp.toml``)
+     - 0.1.3
+     - 0.1.4, and 0.1.3 beside it
+   * - 1.1 (ring ECO)
+     - release 1.0's, ECO stages at 0.1.3
+     - 0.1.3 (``signoff/meizhou_dsp_ring.toml``)
+     - 0.1.3
+     - 0.1.4, and 0.1.3 beside it
+   * - 1.2 (timing ECO)
+     - release 1.1's, with the timing ECO, finish, views and own checks at 0.1.4
+     - 0.1.4 (``signoff/meizhou_dsp_timing.toml``)
+     - 0.1.4
+     - 0.1.4, and 0.1.3 beside it
+
+Releases 1.0 and 1.1 keep 0.1.3 so that they rebuild exactly (final.def prefixes 19a7aee3 and
+f3af3200). The configuration ``signoff/meizhou_dsp_kit.toml`` (``make measure-kit``) times the
+release 1.1 layout at 0.1.4. The configuration ``signoff/meizhou_dsp_timing_platform.toml`` (``make
+measure-platform``) times the release 1.2 layout at 0.1.3, which gave +0.523 ns of setup slack and
++0.081 ns of hold slack in run 020.
+
+``make signoff`` rebuilds release 1.0 and signs it off, lays out the ring ECO and signs off release
+1.1, then measures the release 1.1 layout at 0.1.4, lays out the timing ECO and signs off release
+1.2. It runs the project's own checks on each layout. It also runs the equivalence proofs of the
+ring ECO and the timing ECO, the four-state bench of the ring ECO and its case on the release 1.0
+RTL (which must fail), the Liberty deltas of both ECOs, and the check that the committed
+``[frozen]`` list of release 1.2 equals the stage's. It does not run ``make measure-platform``, the
+proof of the surviving mutant (``make proof-take-ack``) or the route-margin and SRAM-path reports.
+At d6e0b41, CI runs the lock, design and bench groups of the release 1.2 configuration. The release
+1.1 configuration has the same RTL and bench, so CI runs its lock group alone.
+
+The views of release 1.2 (the abstract, Liberty at the slow and fast corners and one SDC per mode,
+from the layout of run 020) are kept in ``views/release-1.2/``. At commit d6e0b41 they are in
+``views/``. ``make timing-views`` builds them with the GDS, the routed netlist and the SPEF at both
+corners under ``build/timing/views``.
+
+The figures below are from the sign-off of run 020 on the timing ECO layout
+(``signoff/meizhou_dsp_timing.toml``, working checkout of commit ebeaaa4), with the kit's cell
+Liberty, revision 0.1.4. The corners are slow (1.08 V, 125 C, maximum RC), typical and fast
+(1.32 V, -40 C, minimum RC), with 5% OCV. A row that names another source was measured there. Run
+021 repeats the sign-offs of all three releases from a clean clone with ``make signoff``. Releases
+1.0 and 1.1 were signed off with the flow platform's revision 0.1.3, and a row gives their figures
+where they differ.
+
+.. list-table:: Release 1.2 figures
+   :header-rows: 1
+   :widths: 16 24 38 22
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Core clock
+     - 135 MHz (7.407 ns), setup uncertainty 0.22 ns
+     - setup slack +0.245 ns (func, slow). Release 1.1: +0.449 ns at 0.1.3, +0.150 ns at 0.1.4
+     - sign-off, runs 020, 016 and 019
+   * - Release 1.2 setup goal
+     - at least +0.100 ns at 0.1.4, and the ECO's goal +0.200 ns
+     - +0.245 ns, and +0.159 ns with the hand-off views
+     - sign-off goals and ``make check-views``, run 020
+   * - Host clock
+     - 50 MHz (20 ns), setup uncertainty 0.6 ns
+     - setup slack +7.41 ns (func, slow)
+     - sign-off, run 020 (``make signoff-paths``)
+   * - Hold, 50 ps uncertainty
+     - met at all corners
+     - +0.062 ns (fast), +0.139 ns (typical), +0.269 ns (slow). Release 1.1 at 0.1.3: +0.081,
+       +0.162, +0.300 ns
+     - sign-off, runs 020 and 016
+   * - Shift mode, 25 MHz (40 ns here)
+     - met
+     - setup +26.48 ns, hold +0.062 ns
+     - sign-off, run 020
+   * - ``acs_loop`` group, one cycle
+     - setup met at the slow corner
+     - +0.507 ns (sign-off), +0.430 ns (flow extraction). Release 1.1: +0.739 ns at 0.1.3,
+       +0.473 ns at 0.1.4
+     - sign-off and ``make timing-checks``, runs 020 and 019
+   * - Port budgets
+     - 3.0 ns in and 3.3 ns out (streams), 10 ns (host port)
+     - met, with the port registers within 0.078 ns of the mean arrival
+     - sign-off, run 020
+   * - Decoder throughput
+     - at most 8 cycles a step (16.9 Mbit/s)
+     - 8.000 cycles a step
+     - bench run workload, run 020
+   * - Decision ring (since release 1.1)
+     - no step stored over an unreleased one
+     - peak occupancy 192 of 192 (release 1.0: 193)
+     - bench run metric_bound, runs 016 and 020
+   * - ECO size (release 1.2)
+     - goals stated before the first run
+     - 152 cells sized (bound 160, stated as 150, see design review, R6-5), 38 moved, none added
+       or removed, 487 nets rerouted
+     - sign-off ``frozen`` and goals, run 020
+   * - ECO size (release 1.1)
+     - the cells that the change needs
+     - 3 cells added, 1 removed, none moved or resized, 16 nets rerouted
+     - sign-off ``frozen``, run 016
+   * - Size
+     - about 32,000 placed cells
+     - 32,917 placed (release 1.0: 32,915), 25,025 synthesized from the patched RTL
+     - sign-off, run 020
+   * - Outline
+     - die at most 1,968,000 um2, aspect 1.2 to 1.3, long side north
+     - die 1563.36 x 1258.74 um (1,967,864 um2, 1.242), core 1543.20 x 1236.06 um
+     - sign-off goals, run 020
+   * - Utilisation
+     - 45% at the start
+     - 44.9% at the floorplan (run 012), 48.7% placed and routed (run 020)
+     - ``make check-utilisation``
+   * - Routing layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free
+     - as specified, with 0 router and 0 DRC markers, LVS clean
+     - sign-off, run 020
+   * - Routing margin in the SRAM band
+     - (closure finding)
+     - no overflow before annealing, mouth 226 of 380 tracks, X gap 71 of 166
+     - ``make route-margin``, run 012
+   * - Static IR drop
+     - within 3% per rail
+     - 0.045% (0.535 mV), fed at the TopMetal1 pins
+     - sign-off, run 020
+   * - Clock tree
+     - no limit stated
+     - ``clk``: insertion 1.472 to 1.674 ns, skew 0.202 ns. ``hclk``: 0.994 to 1.007 ns,
+       0.012 ns (slow, 0.1.4)
+     - ``make timing-checks``, run 020
+   * - North-edge pin order
+     - the neighbours' order
+     - passes
+     - ``make timing-checks``, run 020
+   * - Scan
+     - full scan, eight chains
+     - 5,957 flops in chains of 839 (six), 836 and 87 (``hclk``), shift passes on all chains
+     - ``make timing-checks``, run 020
+   * - Reset
+     - no control output unknown after reset
+     - passes from an all-unknown start
+     - ``make timing-checks``, run 020
+   * - Power
+     - not limited
+     - 15.5 mW on the workload at the typical corner (release 1.1 at 0.1.3: 15.2 mW)
+     - sign-off, runs 020 and 016
+   * - Function
+     - bench, coverage, mutants
+     - 12 of 12 runs, also from a four-state start, lines and branches 100%, mutants 29 of 30 and
+       20 of 20
+     - sign-off, run 020, and ``make eco-bench-x``
+   * - Equivalence
+     - routed netlist equal to the RTL
+     - proved for the release 1.2 and release 1.1 layouts against the patched RTL
+     - ``make timing-equivalence``, ``make eco-equivalence``, runs 020 and 021
+   * - Hand-off views
+     - LEF, Liberty at two corners, SDC per mode
+     - written with 0.1.4. The constraints read alone at both revisions. Liberty within 2% or
+       10 ps but for two explained figures. Abstract and constraints equal those of release 1.1
+     - ``make timing-checks``, ``make timing-liberty-delta``, run 020
+
+The worst path of each path group, in both modes and at all corners, is kept with the run 019
+record (release 1.1 at 0.1.4) and the run 020 record (release 1.2 at 0.1.4). The worst setup path
+runs inside the path-metric file, from an entry-select register to a stored metric, and is 39
+cells deep.
+
+What stays open or unchecked in release 1.2, none of which fails a check:
+
+- The hand-off SPEF (the flow's extraction) reads about 0.1 ns less setup slack than the
+  sign-off's extraction on these layouts. The difference was measured, not explained (design
+  review, R6-2). The goal of +0.200 ns at sign-off leaves the chip +0.159 ns with the hand-off views
+  at 0.1.4.
+- A chip that times the block should use the revision that the views were written with, which is
+  0.1.4 for release 1.2. The views of release 1.1 leave 45 ps of setup margin at 0.1.4.
+- Useful skew on the entry-select registers, which launch 0.24 ns later than the registers they
+  feed, was reasoned about and not laid out (design review, R6-3).
+- The ECO's bound on resized cells was raised from 150 to 160 after its first run (design review,
+  R6-5).
+- The points that release 1.1 left open stay open. These are the surviving mutant (design review,
+  R4-4), the program rule of the ring bound (design review, R5-2 and R5-4), the IR drop measured
+  from the block's pins, density, the hold pessimism at ``s_axis_tvalid`` (design review, R4-13),
+  the SRAMs as black boxes to DRC and LVS, and the Liberty views holding the functional mode only.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 638215b. It is release 1.0 with one functional change, made as an ECO on the
+routed release 1.0 database. INRDY stops the decoder before the decision ring is full, and a WAIT
+INRDY sees a decision store ten words late, as the reference model always had it (specification,
+Decision ring and traceback, and design review, R3-4 and R5-1). The same patch turns the output
+FIFO's assertion off while the core reset is unknown, so the bench also runs from a four-state
+start (design review, R4-5). The layout differs from that of release 1.0 by three gates added and
+one removed, with no cell moved and 16 nets routed again (run 016). The change is the patch in
+``eco/``, and the release 1.0 sources and scripts still rebuild the release 1.0 database exactly.
+
+``make signoff`` rebuilds release 1.0 and signs it off with ``signoff/meizhou_dsp.toml``. It then
+lays out the ECO on that database and signs it off with ``signoff/meizhou_dsp_ring.toml``, whose
+``[frozen]`` table holds the ports, pins, pin order, outline, clock tree and placement to those of
+release 1.0, and runs the project's own checks on both layouts. Run 017, that command on a fresh
+clone of the release commit, gave SIGNOFF PASS for both configurations (lock and ``frozen``
+included), and the project's own checks passed on both layouts. Run 018, both sign-offs with the
+release bars on the same build, passed with nothing open. The routed netlist of the ECO was also
+proved equal to the patched RTL (``make eco-equivalence``, added after the release commit and run
+on the same layout).
+
+The views of release 1.1 are the abstract, Liberty at the slow and fast corners and one SDC per
+mode. They were kept in ``views/`` until release 1.2 and are now in ``views/release-1.1/``. ``make
+eco-views`` builds the GDS, the routed netlist and the SPEF at both corners under
+``build/eco/views``. Nothing changed at the pins. The abstract is the same file, and no Liberty
+figure moved by more than 3.7 ps (integration notes, Release 1.1). The views of release 1.0 stay in
+``views/release-1.0/``.
+
+What stays open or unchecked in release 1.1, none of which fails a check:
+
+- One mutant survives the bench, the redundant state compare in the read-data load of the host
+  side. A proof shows that it changes no port under the specified use (design review, R4-4).
+- The ring holds at most 192 steps only for a program that waits INRDY at least once in 8 words
+  (design review, R5-2). The bench reads the occupancy through the register port, which is exact
+  only where the decoder stops, and an assertion in the RTL checks each store (design review,
+  R5-4).
+- The block was closed with the cell Liberty of the IHP platform of the OpenROAD flow (revision
+  0.1.3). Measured with the kit's revision 0.1.4 (run 019), the sign-off gives +0.150 ns of setup
+  slack at the slow corner and +0.062 ns of hold slack at the fast one. The hand-off views (the
+  flow's SPEF) give +0.045 ns and +0.065 ns. Release 1.2 closes this at 0.1.4.
+- The router moved two neighbouring wires by 5 um for pin access beside a new gate, and one of
+  them is a clock leaf. The cells, places, sinks and skew of the tree are unchanged.
+- The static IR drop is measured from the block's TopMetal1 pins. The chip's grid adds its own
+  drop to it, within the 3% that the specification gives for both.
+- Density was not checked. The block holds no metal fill, and fill belongs to the chip.
+- The slow Liberty view asks for up to 39 ps more hold at ``s_axis_tvalid`` than the block needs,
+  because the timer of the model writer and the sign-off timer differ on one cell (design review,
+  R4-13). It errs on the safe side.
+- The SRAM macros are black boxes to the DRC and LVS runs (the kit's layouts).
+- The Liberty views hold the functional mode only. Scan timing at the chip is read from the
+  shift-mode SDC with the netlist and SPEF.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 8e71154. Its sign-off is run 014, in which ``make signoff`` on a fresh clone
+of that commit gave SIGNOFF PASS. Thirty checks passed, and lock, frozen, levels and faults were
+not applicable. The project's own checks passed, namely utilisation, clock trees, ``acs_loop``, pin
+order, scan shift through all eight chains, four-state reset, hand-off views and path groups. Run
+015, the sign-off with the release bars (``signoff run signoff/meizhou_dsp.toml --release``) on the
+same build, passed with nothing open. The layout and its figures equal those of run 013. The
+commits between the release and the start of the release 1.1 work changed only records and
+documents, and added a make target for the proof of the surviving mutant. The RTL was frozen at
+ff5da36, with one change after the freeze, the bound on register accesses (RTL freeze record).
+
+The views of release 1.0 are kept in ``views/release-1.0/``, and ``make views`` builds the GDS, the
+routed netlist and the SPEF under ``build/views``.
+
+What stayed open or unchecked in release 1.0, none of which failed a check:
+
+- One mutant survives the bench, the redundant state compare in the read-data load of the host
+  side. A proof shows that it changes no port under the specified use (design review, R4-4).
+- WAIT INRDY sees the stored-step count late, so under output back-pressure one extra step can be
+  stored into a full decision ring. No decoded bit changes (design review, R3-4). Release 1.1
+  closes this.
+- The static IR drop is measured from the block's TopMetal1 pins. The chip's grid adds its own
+  drop to it, within the 3% that the specification gives for both.
+- Density was not checked. The block holds no metal fill, and fill belongs to the chip.
+- The block was closed with the cell Liberty of the IHP platform of the OpenROAD flow (revision
+  0.1.3). The kit's revision 0.1.4 times the released layout slower, with a worst setup slack of
+  +0.045 ns at the slow corner and a hold slack of +0.065 ns at the fast one (``make check-views``,
+  run 016 record). The figures given at the release, +0.194 against +0.496 ns, were those of the
+  layout of run 011.
+- The slow Liberty view asks for up to 39 ps more hold at ``s_axis_tvalid`` than the block needs,
+  because the timer of the model writer and the sign-off timer differ on one cell (design review,
+  R4-13). It errs on the safe side.
+- From a four-state start, an assertion in the output stream unit fires before the reset chain has
+  filled, so the simulator runs of the bench start from zeros (design review, R4-5). Release 1.1
+  closes this.
+- The SRAM macros are black boxes to the DRC and LVS runs (the kit's layouts). The sign-off's lock
+  check is not applicable in a clone, and it passes in a checkout beside the specification's lock.
+- The Liberty views hold the functional mode only. Scan timing at the chip is read from the
+  shift-mode SDC with the netlist and SPEF.
