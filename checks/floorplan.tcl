@@ -225,9 +225,10 @@ proc reaches_port {net port} {
 }
 
 # scan chains
+# The spare flops stay out of the chains by design.
 set scan_flops 0
 foreach cell $cells {
-    if {[[$cell getMaster] findMTerm SCD] ne "NULL"} {
+    if {[[$cell getMaster] findMTerm SCD] ne "NULL" && ![string match spare_* [$cell getName]]} {
         incr scan_flops
     }
 }
