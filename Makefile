@@ -464,11 +464,12 @@ proof-take-ack:
 # earlier releases
 # Releases 1.0, 1.1 and 1.2 are built from their release commit, in a clone of this repository under
 # build/. Their own make signoff rebuilds each layout and signs each off with its own configuration,
-# checks and proofs. Each layout must keep the prefix of its final.def's hash, and each release's
+# checks and proofs. The cell Liberty folder of the current release is kept from them, since their
+# flow would take it in place of the revision that each was built with. Each layout must keep the prefix of its final.def's hash, and each release's
 # views must equal the copies kept in views/release-*/.
 RELEASE_COMMIT := d6e0b41
 RELEASES_DIR := $(BUILD)/releases/src
-RELEASES_MAKE = $(MAKE) --no-print-directory -C $(RELEASES_DIR) \
+RELEASES_MAKE = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 RELEASE_LAYOUTS := pnr:19a7aee3:release-1.0 eco/pnr:f3af3200:release-1.1 timing/pnr:6bad584d:release-1.2
 
