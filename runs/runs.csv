@@ -21,3 +21,9 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 019,sign-off timing,0.150,0,0.062,,,638056,release 1.1 layout (f3af3200) timed by the sign-off with the kit's cell Liberty 0.1.4 at three corners; --only timing; hand-off views +0.045 ns
 020,sign-off,0.245,0,0.062,,0,638525,release 1.2 timing ECO (152 cells sized; 38 moved; 487 nets rerouted) at 0.1.4; working checkout of commit ebeaaa4; SIGNOFF PASS with frozen and goals; recorded; at 0.1.3 the same layout gives +0.523 and +0.081 (--only timing)
 021,sign-off,0.245,0,0.062,0,0,638525,clean clone of commit ebeaaa4; make signoff; releases 1.0 and 1.1 SIGNOFF PASS; release 1.2 failed only record (figures committed later); own checks pass on all three layouts; brought to d6e0b41 the release 1.2 sign-off gave SIGNOFF PASS; --release on run 020's checkout passed
+022a,detailed route,0.140,0,0.08,0,0,,release 2.0 flow at the kit's cell Liberty 0.1.4 from synthesis; no spares; layout tool's extraction; func mode
+022b,detailed route,0.226,0,0.06,0,0,,select registers' clock gate one level higher; layout tool's extraction; kept
+022c,detailed route,0.08 to 0.33,0,0.01 to 0.06,0,0,,four spare plans; layout tool's extraction; last plan kept (42 groups)
+022d,detailed route,0.29,0,0.03,0,0,,late gated branches one level higher (61 gates); skew 0.448 ns failed the clock check; rejected
+022e,detailed route,0.361,0,0.054,0,0,658856,hand-off SPEF from OpenROAD's extractor; release 2.0 layout (final.def b466db60)
+023,sign-off,0.361,0,0.054,0,0,658856,release 2.0 configuration at 0.1.4; working checkout; first run failed only rebuilt and record; after the views were committed SIGNOFF PASS with --record; own checks pass

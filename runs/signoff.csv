@@ -14,6 +14,22 @@ meizhou_dsp,setup_slack_ns,0.448662
 meizhou_dsp,synth_cells,25041
 meizhou_dsp,timed_endpoints,28698
 meizhou_dsp,wire_length_um,2.26597e+06
+meizhou_dsp_base,bench_ring_peak,192
+meizhou_dsp_base,bench_step_cycles,8
+meizhou_dsp_base,cell_area_um2,658856
+meizhou_dsp_base,core_area_um2,1.90749e+06
+meizhou_dsp_base,die_area_um2,1.96786e+06
+meizhou_dsp_base,die_aspect,1.242
+meizhou_dsp_base,excepted_endpoints,4818
+meizhou_dsp_base,exceptions,10
+meizhou_dsp_base,hold_slack_ns,0.053643
+meizhou_dsp_base,max_delays_ns,67.407
+meizhou_dsp_base,period_ns,7.407
+meizhou_dsp_base,power_mw,16.5543
+meizhou_dsp_base,setup_slack_ns,0.360695
+meizhou_dsp_base,synth_cells,25345
+meizhou_dsp_base,timed_endpoints,28698
+meizhou_dsp_base,wire_length_um,2.29672e+06
 meizhou_dsp_ring,bench_ring_peak,192
 meizhou_dsp_ring,bench_step_cycles,8
 meizhou_dsp_ring,cell_area_um2,638056
