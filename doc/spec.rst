@@ -752,8 +752,10 @@ it to a chain with two net changes. Their resets are tied high.
      - 1,907,488 um2 (1543.20 x 1236.06 um)
    * - utilisation (cells + SRAM) / core at the floorplan
      - 45 %
-   * - utilisation after placement, tree, repair and routing (run 013)
+   * - utilisation after placement, tree, repair and routing, release 1.0 (run 013)
      - 48.7 %, 32,915 placed cells
+   * - the same, release 2.0 at revision 0.1.4, with and without the spare cells (run 023)
+     - 49.8 % and 49.1 %, 33,707 functional and 882 spare cells
 
 Clocking and budgets
 --------------------

@@ -92,6 +92,13 @@ reach (the west scan pins, the north-west corner and the channel's west end). 63
 ``u_ymem0.u_sram_6638`` in the channel, is 242 um from a group (bound 250 um). The sites are in the
 integration notes (Spare cells).
 
+Floorplan
+---------
+
+The floorplan, macro places and grid were kept as designed: no variant overflowed at global route,
+the SRAM read paths were not among the worst paths of any group, and the IR drop stayed under
+0.1 % (run 023), so no report called for a change.
+
 Checks seen to fail
 -------------------
 
