@@ -86,6 +86,14 @@ hand-off views (+0.361 ns). ``acs_loop`` has +0.520 ns.
      - 1.506 ns, 0.078 ns
      - 1.506 ns, 0.117 ns
 
+Release 2.0 is commit 2e31ce4; later commits change only documents and records. Run 024 built it
+from a clean clone with ``make signoff``: SIGNOFF PASS with 32 checks passed (lock, ``frozen``,
+``rebuilt``, goals and record among them), the same layout as run 023 (final.def prefix b466db60),
+and every own check, the spare check and its fault copies, the four-state bench, the reset order,
+the routed netlist's equivalence, the abstract against release 1.2's and the Liberty delta passing.
+``make signoff-releases`` in a second clean clone signed off releases 1.0, 1.1 and 1.2 again with
+their hashes and views unchanged. CI passed in 3 minutes 31 seconds.
+
 What stays open or unchecked in release 2.0, none of which fails a check:
 
 - The ``clk`` skew at the slow corner is on its 0.30 ns target. The select registers are early on

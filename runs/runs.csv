@@ -27,3 +27,4 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 022d,detailed route,0.29,0,0.03,0,0,,late gated branches one level higher (61 gates); skew 0.448 ns failed the clock check; rejected
 022e,detailed route,0.361,0,0.054,0,0,658856,hand-off SPEF from OpenROAD's extractor; release 2.0 layout (final.def b466db60)
 023,sign-off,0.361,0,0.054,0,0,658856,release 2.0 configuration at 0.1.4; working checkout; first run failed only rebuilt and record; after the views were committed SIGNOFF PASS with --record; own checks pass
+024,sign-off,0.361,0,0.054,0,0,658856,clean clones: make signoff at 2e31ce4 SIGNOFF PASS for release 2.0 with own checks (35 min); make signoff-releases at 0c8c6cc SIGNOFF PASS for releases 1.0 to 1.2 with hashes and views unchanged (94 min); CI 3m31s

@@ -24,8 +24,10 @@ cells for metal-only fixes, its clock tree hangs the path-metric file's select r
 higher (design review, R6-3), and its hand-off SPEF now comes from the same extractor as the
 sign-off's (R6-2). Figures are from the sign-off of run 023 at the slow (1.08 V, 125 C, maximum RC),
 typical and fast (1.32 V, -40 C, minimum RC) corners with 5% OCV, unless a row names another
-source. Run 024 repeats the sign-offs of all releases from a clean clone. The release history is
-in the release notes.
+source. Run 024 repeated them from a clean clone with `make signoff` (SIGNOFF PASS, 32 checks, every
+own check passing), and `make signoff-releases` signed off releases 1.0 to 1.2 again with their
+layouts unchanged. Release 2.0 is commit 2e31ce4; later commits change only documents and records.
+The release history is in the release notes.
 
 | Target | Specification or goal | Measured | Source |
 |---|---|---|---|
