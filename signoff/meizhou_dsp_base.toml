@@ -15,19 +15,20 @@ start = "build/releases/src/build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[rebuilt]]
-committed = "views/meizhou_dsp.lef"
+committed = "views/release-2.0/meizhou_dsp.lef"
 built = "build/views/meizhou_dsp.lef"
 
 [[rebuilt]]
-committed = "views/meizhou_dsp_*.lib"
+committed = "views/release-2.0/meizhou_dsp_*.lib"
 built = "build/views/meizhou_dsp_*.lib"
 
 [[rebuilt]]
-committed = "views/meizhou_dsp_*.sdc"
+committed = "views/release-2.0/meizhou_dsp_*.sdc"
 built = "build/views/meizhou_dsp_*.sdc"
 
 # closure goals
-# Stated before the first routed run. The chip times the block with the hand-off SPEF, which read
+# Written after the first routed flow layouts of run 022 and before the first sign-off run (design
+# review, R7-7); the values are the ones that the release asked for, and none was moved. The chip times the block with the hand-off SPEF, which read
 # about 0.1 ns less setup slack than the sign-off's own extraction on release 1.1 and 1.2 (design
 # review, R6-2), so a sign-off slack of +0.200 ns leaves about +0.1 ns with the hand-off views;
 # make check-views holds those to +0.100 ns at the slow corner. Hold is met at every corner by the
