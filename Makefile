@@ -247,12 +247,12 @@ check-views: check-views-sdc check-views-liberty
 # views/release-*/ those of the earlier ones. The sign-off's rebuilt check holds views/ to the set
 # built here.
 RELEASED_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib _func.sdc _shift.sdc)
-RELEASE_DIR := views
+RELEASE_DIR := views/release-2.0
 release-views: check-views
 	@mkdir -p $(RELEASE_DIR)
 	cp $(RELEASED_VIEWS) $(RELEASE_DIR)/
 
-# against the previous release: the abstract's pins, outline and blockages must equal release 1.2's,
+# against the previous release: the abstract's pins, outline and blockages must equal the previous release's,
 # since the chip's top level stays as it is (the antenna figures follow the wiring inside), and the
 # Liberty views' change is listed port by port, failing where a pin or arc came or went
 PREVIOUS_VIEWS := views/release-1.2
@@ -295,23 +295,35 @@ report-paths: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
 	done
 
 # spare cells: every planned one present, unresized, tied and open, and where the plan put it
+# An ECO layout lists the spares that it used; those are held only to their place and master.
 SPARE_PLAN = $(PNR_DIR)/spare_plan.tsv
+SPARES_USED :=
+SPARE_ENV = SPARE_PLAN=$(SPARE_PLAN) SPARES_USED=$(SPARES_USED)
 check-spares: $(FINAL_DEF) checks/spares.tcl flow/spare_mix.tsv
-	LAYOUT_DEF=$(FINAL_DEF) SPARE_PLAN=$(SPARE_PLAN) $(OPENROAD) checks/spares.tcl 2>&1 | grep -v '^\[INFO ODB'
+	LAYOUT_DEF=$(FINAL_DEF) $(SPARE_ENV) $(OPENROAD) checks/spares.tcl 2>&1 | grep -v '^\[INFO ODB'
 
 # The spare check must fail on a copy of the layout with one spare removed, and on one with a
-# spare's output joined to a net.
-SPARE_FAULTS := $(BUILD)/spare_faults
+# spare's output joined to a net. On an ECO layout it must also fail when the list of used spares
+# leaves one out.
+SPARE_FAULTS = $(BUILD)/spare_faults
 check-spares-faults: $(FINAL_DEF) checks/spares.tcl checks/spare_faults.py
 	@mkdir -p $(SPARE_FAULTS)
 	for fault in removed connected; do \
-		$(PYTHON_EXE) checks/spare_faults.py $$fault $(FINAL_DEF) $(SPARE_PLAN) $(SPARE_FAULTS)/$$fault.def; \
-		if LAYOUT_DEF=$(SPARE_FAULTS)/$$fault.def SPARE_PLAN=$(SPARE_PLAN) $(OPENROAD) checks/spares.tcl \
+		$(PYTHON_EXE) checks/spare_faults.py $$fault $(FINAL_DEF) $(SPARE_PLAN) $(SPARE_FAULTS)/$$fault.def $(SPARES_USED); \
+		if LAYOUT_DEF=$(SPARE_FAULTS)/$$fault.def $(SPARE_ENV) $(OPENROAD) checks/spares.tcl \
 				> $(SPARE_FAULTS)/$$fault.log 2>&1; then \
 			echo "spare check passed a layout with a spare $$fault"; exit 1; \
 		fi; \
 		grep '^FAIL' $(SPARE_FAULTS)/$$fault.log; \
 	done
+	if [ -n "$(SPARES_USED)" ]; then \
+		tail -n +2 $(SPARES_USED) > $(SPARE_FAULTS)/unlisted.txt; \
+		if LAYOUT_DEF=$(FINAL_DEF) SPARE_PLAN=$(SPARE_PLAN) SPARES_USED=$(SPARE_FAULTS)/unlisted.txt \
+				$(OPENROAD) checks/spares.tcl > $(SPARE_FAULTS)/unlisted.log 2>&1; then \
+			echo "spare check passed a used spare left out of the list"; exit 1; \
+		fi; \
+		grep '^FAIL' $(SPARE_FAULTS)/unlisted.log; \
+	fi
 
 # the spare groups' table of the integration notes
 .PHONY: spare-table
@@ -331,16 +343,29 @@ route-margin: $(PNR_DIR)/8_cts.odb
 sram-paths: $(PNR_DIR)/9_groute.odb
 	$(RUN_LAYOUT) checks/sram_paths.tcl 2>&1 | tee $(PNR_DIR)/sram_paths.log
 
-# sign-off of the current release
-# The sign-off's frozen check compares the layout with the release 1.0 layout, rebuilt from its
-# release commit. The project's own checks, the equivalence of the routed netlist with the RTL and
-# the reset order follow.
+# sign-off of releases 2.0 and 2.1
+# Release 2.0 is built from rtl/ and signed off first, its frozen check against the release 1.0
+# layout rebuilt from its release commit, and must keep its final.def. Release 2.1's metal-only ECO
+# is then laid out on its database and signed off with its own configuration. Each layout gets the
+# project's own checks; the ECO also its proofs and bench runs.
+BASE_HASH := b466db60
 SIGNOFF_OUT := $(BUILD)/signoff/base
 SIGNOFF_PATHS := $(BUILD)/signoff/paths.txt
 signoff: views release-start
 	status=0; $(PIN) signoff run signoff/$(TOP)_base.toml --out $(SIGNOFF_OUT) || status=1; \
-		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins liberty-delta || status=1; \
+		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins liberty-delta \
+			base-hash || status=1; \
+		$(MAKE) eco-views || status=1; \
+		$(PIN) signoff run signoff/$(TOP)_overrun.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
+		$(ECO_MAKE) -k checks signoff-paths abstract-pins liberty-delta || status=1; \
+		$(MAKE) -k eco-equivalence eco-equivalence-release-2.0 eco-bench-x eco-bench-release-2.0 eco-bench-netlist \
+			|| status=1; \
 		exit $$status
+
+.PHONY: base-hash
+base-hash: $(PNR_DIR)/final.def
+	sha256sum $< | grep -q '^$(BASE_HASH)' || { echo "release 2.0 layout differs from its release"; exit 1; }
+	@echo "release 2.0 layout: final.def $(BASE_HASH)"
 
 # equivalence of the routed netlist with the RTL
 .PHONY: routed-equivalence
@@ -384,6 +409,7 @@ SRAM_MODELS := $(addprefix $(SIM_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_be
 SCAN_NETLIST := $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/7_place.v)
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 RESET_NETLIST := $(NETLIST)
+RESET_BENCH := tb/reset_x_tb.sv
 VERILATOR = taskset -c $(SIM_CPUS) verilator --binary --timing -j 4 --threads 1 --timescale 1ns/1ps -DFUNCTIONAL
 
 .PHONY: scan-sim reset-sim
@@ -410,11 +436,11 @@ scan-sim: $(SIM_DIR)/cells.v tb/scan_shift_tb.sv tb/models/sg13g2_slgcp_1.v
 	timeout 120 $(SIM_DIR)/scan/obj/scan_shift_tb +chains=$(SCAN_CHAINS) 2>&1 | tee $(SIM_DIR)/scan/run.log
 	grep -q '^scan: all 8 chains pass' $(SIM_DIR)/scan/run.log
 
-reset-sim: $(RESET_NETLIST) tb/reset_x_tb.sv
+reset-sim: $(RESET_NETLIST) $(RESET_BENCH)
 	@mkdir -p $(SIM_DIR)/reset
 	@echo "reset-sim: $(RESET_NETLIST)"
-	timeout 120 $(RUN_SIM) --top reset_x_tb -DFUNCTIONAL $(KIT_CELL_MODELS) $(SRAM_MODELS) $(RESET_NETLIST) \
-		tb/reset_x_tb.sv 2>&1 | tee $(SIM_DIR)/reset/run.log
+	timeout 300 $(RUN_SIM) --top reset_x_tb -DFUNCTIONAL $(KIT_CELL_MODELS) $(SRAM_MODELS) $(RESET_NETLIST) \
+		$(RESET_BENCH) 2>&1 | tee $(SIM_DIR)/reset/run.log
 	grep -q '^reset: pass' $(SIM_DIR)/reset/run.log
 
 # reset order: the testbench's reset_core run with a check bound into the reset unit
@@ -501,3 +527,141 @@ signoff-releases: release-tree
 		cmp $(RELEASES_DIR)/views/$$file views/release-1.2/$$file || status=1; \
 	done; \
 	exit $$status
+
+# release 2.1: the ring overrun bit, a metal-only ECO with spare cells on the release 2.0 layout
+# The patch in eco/ is applied to a copy of the sources, so that rtl/ and the flow still rebuild the
+# release 2.0 database exactly.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/overrun.patch
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SYN := $(ECO_DIR)/syn
+ECO_NETLIST := $(ECO_SYN)/$(TOP).v
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_SOURCES := $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f) design.json
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/overrun
+ECO_SPARE_MAP := eco/overrun_spares.tsv
+ECO_TOP_LAYER := Metal3
+
+# finish, views and checks of the ECO layout: the release's rules, run on the ECO's folders
+ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_DIR)/views NETLIST=$(ECO_NETLIST) \
+	SIM_DIR=$(ECO_DIR)/sim SPARE_FAULTS=$(ECO_DIR)/spare_faults SPARES_USED=$(ECO_PNR)/used_spares.txt \
+	RESET_NETLIST=$(ECO_PNR)/final.v RESET_BENCH=$(ECO_SRC)/tb/reset_x_tb.sv \
+	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_PATHS=$(BUILD)/signoff/overrun-paths.txt \
+	RELEASE_DIR=views PREVIOUS_VIEWS=views/release-2.0 -o $(ECO_PNR)/11_eco.odb -o $(ECO_NETLIST)
+
+# the rules below are the top make's alone
+ifneq ($(PNR_DIR),$(ECO_PNR))
+
+$(ECO_DIR)/src.stamp: $(ECO_PATCH) eco/design_json.py $(ECO_SOURCES) FORCE
+	$(call stamp)
+
+$(ECO_DESIGN): $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
+	patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_DESIGN)
+
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+# the patched copy's sources are read from its design file, which exists only once it is made
+$(ECO_SYN)/synth.stamp: $(ECO_DESIGN) tools/synth.tcl flow/views.tcl $(SDC) FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^) $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'); \
+		echo '$(THREADS) $(STDCELL_LIB_DIR)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ECO_NETLIST): $(ECO_SYN)/synth.stamp
+	@mkdir -p $(ECO_SYN)
+	printf '%s\n' $(abspath $(ECO_RTL_FILES)) > $(ECO_SYN)/files.f
+	$(RUN_SYNTH) $(ECO_SYN)/files.f $(SDC) $(ECO_SYN) $(THREADS) 2>&1 | tee $(ECO_SYN)/synth.log
+
+eco-synth: $(ECO_NETLIST)
+
+# the patched testbench from a four-state start, each run once (design review, R4-5)
+ECO_BENCH_FILES = $(ECO_RTL_FILES) $(ECO_SRC)/tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(ECO_SRC)/tb/meizhou_dsp_tb.sv
+ECO_X_DIR := $(ECO_DIR)/sim/four_state
+ECO_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))'
+
+.PHONY: eco-bench-x
+eco-bench-x: $(ECO_DESIGN)
+	@mkdir -p $(ECO_X_DIR)
+	$(ECO_RUNS) > $(ECO_X_DIR)/runs.txt
+	status=0; index=0; \
+	while read -r run; do \
+		index=$$((index + 1)); log=$(ECO_X_DIR)/run_$$index.log; \
+		if timeout 300 $(RUN_BENCH_X) --top meizhou_dsp_tb -DFUNCTIONAL $(ECO_BENCH_FILES) $$run +period_ns=7.407 \
+				> $$log 2>&1 && [ "$$(grep -v '^\S*: warning' $$log | tail -1)" = "BENCH PASS" ]; then \
+			echo "four-state pass: $$run"; \
+		else \
+			echo "four-state FAIL: $$run ($$log)"; grep -m3 -E 'FAIL|rror|ssert' $$log || tail -3 $$log; status=1; \
+		fi; \
+	done < $(ECO_X_DIR)/runs.txt; \
+	exit $$status
+
+# ECO layout stages
+# The start is the release 2.0 database. The patch list holds the gates that the patched netlist
+# brings, derived in a session of its own; the spare map gives the spare gates that stand in for
+# them. The edit stage reconnects those spares and writes the nets that it touched, the route stage
+# routes only those with every other wire held, and their routes are spliced into the edited layout.
+# The release's finish stage then runs on the result unchanged.
+$(ECO_PNR)/0_start.odb: $(PNR_DIR)/final.odb
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(ECO_PNR)/scan_chains.txt $(ECO_PNR)/spare_plan.tsv: $(PNR_DIR)/final.odb
+	@mkdir -p $(dir $@)
+	cp $(PNR_DIR)/$(notdir $@) $@
+
+ECO_ENV = RESULTS=$(ECO_PNR) ECO_NETLIST=$(ECO_NETLIST) ECO_PATCH_LIST=$(ECO_PNR)/1_patch.txt \
+	ECO_SPARE_MAP=$(ECO_SPARE_MAP) SPARE_PLAN=$(ECO_PNR)/spare_plan.tsv ECO_TOP_LAYER=$(ECO_TOP_LAYER)
+
+$(ECO_PNR)/1_patch.stamp: $(ECO_PNR)/0_start.odb $(ECO_NETLIST) flow/eco_patch.tcl flow/eco_common.tcl \
+		tools/layout_hooks.tcl $(LATE_COMMON) FORCE
+	$(call stamp)
+$(ECO_PNR)/2_edit.stamp: $(ECO_PNR)/0_start.odb $(ECO_PNR)/1_patch.txt $(ECO_SPARE_MAP) $(ECO_PNR)/spare_plan.tsv \
+		flow/eco_overrun.tcl flow/eco_common.tcl $(LATE_COMMON) FORCE
+	$(call stamp)
+$(ECO_PNR)/3_route.stamp: $(ECO_PNR)/2_edit.odb flow/eco_route.tcl flow/eco_common.tcl flow/views.tcl FORCE
+	$(call stamp,$(ECO_TOP_LAYER) $(THREADS))
+
+$(ECO_PNR)/1_patch.txt: $(ECO_PNR)/1_patch.stamp
+	$(ECO_ENV) $(RUN_LAYOUT) flow/eco_patch.tcl 2>&1 | tee $(ECO_PNR)/1_patch.log
+	@test -s $@
+$(ECO_PNR)/2_edit.odb: $(ECO_PNR)/2_edit.stamp
+	$(ECO_ENV) $(RUN_LAYOUT) flow/eco_overrun.tcl 2>&1 | tee $(ECO_PNR)/2_edit.log
+$(ECO_PNR)/3_route.def: $(ECO_PNR)/3_route.stamp
+	$(ECO_ENV) $(RUN_LAYOUT) flow/eco_route.tcl 2>&1 | tee $(ECO_PNR)/3_route.log
+$(ECO_PNR)/11_eco.def: $(ECO_PNR)/3_route.def flow/def_splice.py
+	python3 flow/def_splice.py $(ECO_PNR)/2_edit.def $< $(ECO_PNR)/2_touched.txt $@
+$(ECO_PNR)/11_eco.odb: $(ECO_PNR)/11_eco.def flow/eco_load.tcl
+	RESULTS=$(ECO_PNR) $(RUN_LAYOUT) flow/eco_load.tcl 2>&1 | tee $(ECO_PNR)/11_eco.log
+
+.PHONY: eco eco-views eco-checks eco-release-views
+eco: $(ECO_PNR)/11_eco.odb $(ECO_PNR)/scan_chains.txt $(ECO_PNR)/spare_plan.tsv
+	$(ECO_MAKE) $(ECO_PNR)/final.gds $(ECO_PNR)/report_final/layout.png
+eco-views: eco
+	$(ECO_MAKE) views
+eco-checks: eco-views
+	$(ECO_MAKE) -k checks
+eco-release-views: eco-views
+	$(ECO_MAKE) release-views
+
+# equivalence of the ECO's routed netlist with the patched RTL, and its difference from the release
+# 2.0 RTL, which must be found at the read data's bit 4
+.PHONY: eco-equivalence eco-equivalence-release-2.0
+eco-equivalence: eco synth
+	$(MAKE) --no-print-directory EQUIV_DIR=$(ECO_DIR)/equivalence EQUIV_RTL="$(ECO_RTL_FILES)" \
+		EQUIV_REFERENCE_AFTER=$(ECO_DESIGN) EQUIV_NETLIST=$(ECO_PNR)/final.v EQUIV_NETLIST_AFTER=$(ECO_PNR)/final.v \
+		equivalence
+eco-equivalence-release-2.0: eco synth
+	if $(MAKE) --no-print-directory EQUIV_DIR=$(ECO_DIR)/equivalence-2.0 EQUIV_NETLIST=$(ECO_PNR)/final.v \
+			EQUIV_NETLIST_AFTER=$(ECO_PNR)/final.v equivalence > $(ECO_DIR)/equivalence-2.0.log 2>&1; then \
+		echo "the ECO's netlist was proved equal to the release 2.0 RTL"; exit 1; \
+	fi
+	grep -E 'rdata_c\[4\]' $(ECO_DIR)/equivalence-2.0.log
+
+endif

@@ -4,9 +4,13 @@ import re
 import sys
 
 fault, source, plan_path, target = sys.argv[1:5]
+used = set()
+if len(sys.argv) > 5:
+    with open(sys.argv[5]) as handle:
+        used = set(handle.read().split())
 with open(plan_path) as handle:
     planned = [line.split("\t")[4] for line in handle if not line.startswith("#")]
-spare = next(name for name in planned if "_nand2_" in name)
+spare = next(name for name in planned if "_nand2_" in name and name not in used)
 with open(source) as handle:
     lines = handle.read().split("\n")
 

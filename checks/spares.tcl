@@ -28,6 +28,19 @@ foreach line [split [read $channel] \n] {
     dict set sites $group [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
 }
 close $channel
+# spares that an ECO used
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set channel [open $::env(SPARES_USED)]
+    foreach name [split [string trim [read $channel]] \n] {
+        if {![dict exists $plan $name]} {
+            fail "used spare $name is not in the plan"
+        }
+        dict set used $name 1
+    }
+    close $channel
+}
+
 set mix {}
 set channel [open [file join [file dirname [info script]] .. flow spare_mix.tsv]]
 foreach line [split [read $channel] \n] {
@@ -85,6 +98,10 @@ dict for {name entry} $plan {
     if {$distance > $reach} {
         fail [format "%s stands %.1f um from its group's site" $name [expr {$distance / $dbu}]]
     }
+    if {[dict exists $used $name]} {
+        incr checked
+        continue
+    }
     set tie [string match sg13g2_tie* $master]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -100,6 +117,9 @@ dict for {name entry} $plan {
                 }
                 foreach load [$net getITerms] {
                     set load_name [[$load getInst] getName]
+                    if {$load ne $iterm && [dict exists $used $load_name]} {
+                        continue
+                    }
                     if {$load ne $iterm && (![dict exists $plan $load_name] || [lindex [dict get $plan $load_name] 0] ne $group)} {
                         fail "$name/$pin drives $load_name/[[$load getMTerm] getName] outside its group"
                     }
@@ -149,8 +169,8 @@ foreach inst [$block getInsts] {
     }
 }
 set worst_um [expr {$worst / $dbu}]
-puts [format "spares: %d planned cells in %d groups checked; farthest functional cell %s, %.0f um from a group" \
-    $checked [dict size $sites] $worst_cell $worst_um]
+puts [format "spares: %d planned cells in %d groups checked, %d of them used; farthest functional cell %s, %.0f um from a group" \
+    $checked [dict size $sites] [dict size $used] $worst_cell $worst_um]
 if {$worst_um > $bound_um} {
     fail [format "%s lies %.0f um from the nearest group, over %.0f um" $worst_cell $worst_um $bound_um]
 }
