@@ -164,7 +164,7 @@ picture-units: flow/units.py flow/views_list.tcl flow/views.tcl
 	@test -s $(UNITS_DEF) || { echo "picture-units: missing $(UNITS_DEF)"; exit 1; }
 	@mkdir -p $(dir $(UNITS_PICTURE))
 	QT_QPA_PLATFORM=offscreen $(PIN) klayout -z -rd layout_def=$(UNITS_DEF) -rd lefs="$(LAYOUT_LEFS)" \
-		-rd target=$(UNITS_PICTURE) -r flow/units.py 2>&1 | tee $(UNITS_PICTURE:.png=.txt)
+		-rd target=$(UNITS_PICTURE) -rd used=$(SPARES_USED) -r flow/units.py 2>&1 | tee $(UNITS_PICTURE:.png=.txt)
 
 # hand-off views
 # The constraints of each mode are written from the routed layout, so that they read with the
@@ -258,9 +258,19 @@ release-views: check-views
 PREVIOUS_VIEWS := views/release-1.2
 
 .PHONY: abstract-pins liberty-delta
-abstract-pins: $(VIEWS_DIR)/$(TOP).lef
-	diff <(grep -v ANTENNA $(PREVIOUS_VIEWS)/$(TOP).lef) <(grep -v ANTENNA $<)
-	@echo "abstract: pins, outline and blockages equal $(PREVIOUS_VIEWS)'s"
+abstract-pins: $(VIEWS_DIR)/$(TOP).lef checks/abstract_pins.py
+	$(PYTHON_EXE) checks/abstract_pins.py $(PREVIOUS_VIEWS)/$(TOP).lef $<
+
+# The abstract check must fail on a copy of the abstract with one pin shape moved.
+.PHONY: abstract-pins-fault
+abstract-pins-fault: $(VIEWS_DIR)/$(TOP).lef checks/abstract_pins.py
+	$(PYTHON_EXE) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		print(re.sub(r"(RECT +)([0-9.]+)", lambda m: "%s%.2f" % (m.group(1), float(m.group(2)) + 1), text, count=1), end="")' \
+		$< > $(VIEWS_DIR)/abstract_fault.lef
+	if $(PYTHON_EXE) checks/abstract_pins.py $< $(VIEWS_DIR)/abstract_fault.lef; then \
+		echo "abstract check passed a moved pin shape"; exit 1; \
+	fi
+
 liberty-delta: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib checks/liberty_delta.py
 	for corner in $(VIEW_CORNERS); do \
 		$(PYTHON_EXE) checks/liberty_delta.py $(PREVIOUS_VIEWS)/$(TOP)_$$corner.lib $(VIEWS_DIR)/$(TOP)_$$corner.lib || exit 1; \
@@ -328,7 +338,7 @@ check-spares-faults: $(FINAL_DEF) checks/spares.tcl checks/spare_faults.py
 # the spare groups' table of the integration notes
 .PHONY: spare-table
 spare-table: $(SPARE_PLAN) flow/spare_table.py
-	python3 flow/spare_table.py $(SPARE_PLAN)
+	python3 flow/spare_table.py $(SPARE_PLAN) $(SPARES_USED)
 
 checks: check-utilisation check-clocks check-acs-loop check-pins-final check-spares check-spares-faults scan-sim \
 	reset-sim check-views report-paths
@@ -357,8 +367,8 @@ signoff: views release-start
 			base-hash || status=1; \
 		$(MAKE) eco-views || status=1; \
 		$(PIN) signoff run signoff/$(TOP)_overrun.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
-		$(ECO_MAKE) -k checks signoff-paths abstract-pins liberty-delta || status=1; \
-		$(MAKE) -k eco-equivalence eco-equivalence-release-2.0 eco-bench-x eco-bench-release-2.0 eco-bench-netlist \
+		$(ECO_MAKE) -k checks signoff-paths abstract-pins abstract-pins-fault liberty-delta || status=1; \
+		$(MAKE) -k eco-equivalence eco-equivalence-release-2.0 eco-bench-x eco-bench-release-2.0 eco-reset-fault \
 			|| status=1; \
 		exit $$status
 
@@ -410,6 +420,7 @@ SCAN_NETLIST := $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/7_place.v)
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 RESET_NETLIST := $(NETLIST)
 RESET_BENCH := tb/reset_x_tb.sv
+RESET_ARGS :=
 VERILATOR = taskset -c $(SIM_CPUS) verilator --binary --timing -j 4 --threads 1 --timescale 1ns/1ps -DFUNCTIONAL
 
 .PHONY: scan-sim reset-sim
@@ -440,7 +451,7 @@ reset-sim: $(RESET_NETLIST) $(RESET_BENCH)
 	@mkdir -p $(SIM_DIR)/reset
 	@echo "reset-sim: $(RESET_NETLIST)"
 	timeout 300 $(RUN_SIM) --top reset_x_tb -DFUNCTIONAL $(KIT_CELL_MODELS) $(SRAM_MODELS) $(RESET_NETLIST) \
-		$(RESET_BENCH) 2>&1 | tee $(SIM_DIR)/reset/run.log
+		$(RESET_BENCH) $(RESET_ARGS) 2>&1 | tee $(SIM_DIR)/reset/run.log
 	grep -q '^reset: pass' $(SIM_DIR)/reset/run.log
 
 # reset order: the testbench's reset_core run with a check bound into the reset unit
@@ -477,6 +488,8 @@ bench-x:
 .PHONY: ci
 ci:
 	$(PIN) signoff run signoff/$(TOP)_base.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) eco-src
+	$(PIN) signoff run signoff/$(TOP)_overrun.toml --only lock,design,bench --out $(BUILD)/signoff/ci-overrun
 	$(MAKE) reset-order
 	$(MAKE) ci-flow
 	$(PIN) signoff run signoff/$(TOP)_base.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/ci-early
@@ -546,7 +559,7 @@ ECO_TOP_LAYER := Metal3
 # finish, views and checks of the ECO layout: the release's rules, run on the ECO's folders
 ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_DIR)/views NETLIST=$(ECO_NETLIST) \
 	SIM_DIR=$(ECO_DIR)/sim SPARE_FAULTS=$(ECO_DIR)/spare_faults SPARES_USED=$(ECO_PNR)/used_spares.txt \
-	RESET_NETLIST=$(ECO_PNR)/final.v RESET_BENCH=$(ECO_SRC)/tb/reset_x_tb.sv \
+	RESET_NETLIST=$(ECO_PNR)/final.v RESET_BENCH=$(ECO_SRC)/tb/reset_x_tb.sv RESET_ARGS=+scan_stitched \
 	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_PATHS=$(BUILD)/signoff/overrun-paths.txt \
 	RELEASE_DIR=views PREVIOUS_VIEWS=views/release-2.0 -o $(ECO_PNR)/11_eco.odb -o $(ECO_NETLIST)
 
@@ -603,6 +616,32 @@ eco-bench-x: $(ECO_DESIGN)
 	done < $(ECO_X_DIR)/runs.txt; \
 	exit $$status
 
+# The patched bench's overrun run on the release 2.0 RTL, which must fail on OVERRUN (STATUS bit 4)
+.PHONY: eco-bench-release-2.0
+eco-bench-release-2.0: $(ECO_DESIGN)
+	@mkdir -p $(ECO_DIR)/sim/release-2.0
+	run="$$($(ECO_RUNS) | grep -e '+ring_overrun')"; test -n "$$run"; \
+	timeout 300 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $(RTL_FILES) $(ECO_SRC)/tb/models/sg13g2_slgcp_1.v \
+		$(SRAM_MODELS) $(ECO_SRC)/tb/meizhou_dsp_tb.sv $$run +period_ns=7.407 \
+		> $(ECO_DIR)/sim/release-2.0/overrun.log 2>&1 || true
+	grep -E 'MISMATCH.*host 60[02]' $(ECO_DIR)/sim/release-2.0/overrun.log | head -5
+	! grep -q '^BENCH PASS' $(ECO_DIR)/sim/release-2.0/overrun.log
+
+# The reset simulation must fail on a copy of the ECO's netlist in which the OVERRUN flop keeps the
+# spare's reset tied high, since its state is then unknown after reset.
+.PHONY: eco-reset-fault
+eco-reset-fault: $(ECO_PNR)/final.v
+	@mkdir -p $(ECO_DIR)/reset_fault
+	flop=$$(awk -F'\t' '$$2 == "RESET_B" {print $$1}' $(ECO_SPARE_MAP)); test -n "$$flop"; \
+	perl -0pe "s/(\\b$$flop \\([^;]*?\\.RESET_B\\()\\w+\\)/\$${1}$${flop%_sdfrbpq*}_tiehi_0_net)/" $< \
+		> $(ECO_DIR)/reset_fault/netlist.v
+	! cmp -s $< $(ECO_DIR)/reset_fault/netlist.v
+	if $(ECO_MAKE) SIM_DIR=$(ECO_DIR)/reset_fault RESET_NETLIST=$(ECO_DIR)/reset_fault/netlist.v reset-sim \
+			> $(ECO_DIR)/reset_fault/make.log 2>&1; then \
+		echo "the reset simulation passed a netlist whose OVERRUN flop has no reset"; exit 1; \
+	fi
+	grep 'STATUS' $(ECO_DIR)/reset_fault/reset/run.log | head -3
+
 # ECO layout stages
 # The start is the release 2.0 database. The patch list holds the gates that the patched netlist
 # brings, derived in a session of its own; the spare map gives the spare gates that stand in for
@@ -651,7 +690,7 @@ eco-release-views: eco-views
 	$(ECO_MAKE) release-views
 
 # equivalence of the ECO's routed netlist with the patched RTL, and its difference from the release
-# 2.0 RTL, which must be found at the read data's bit 4
+# 2.0 RTL, which must be found at the host's read data bit 4 and traced to the new flop's output
 .PHONY: eco-equivalence eco-equivalence-release-2.0
 eco-equivalence: eco synth
 	$(MAKE) --no-print-directory EQUIV_DIR=$(ECO_DIR)/equivalence EQUIV_RTL="$(ECO_RTL_FILES)" \
@@ -662,6 +701,7 @@ eco-equivalence-release-2.0: eco synth
 			EQUIV_NETLIST_AFTER=$(ECO_PNR)/final.v equivalence > $(ECO_DIR)/equivalence-2.0.log 2>&1; then \
 		echo "the ECO's netlist was proved equal to the release 2.0 RTL"; exit 1; \
 	fi
-	grep -E 'rdata_c\[4\]' $(ECO_DIR)/equivalence-2.0.log
+	grep -E 'host_rdata\[4\]' $(ECO_DIR)/equivalence-2.0.log
+	grep -E 'overrun_q\b' $(ECO_DIR)/equivalence-2.0.log
 
 endif

@@ -198,8 +198,8 @@ reset.
    * - 0x02
      - STATUS
      - R
-     - 0 running, 1 FEND, 2 TBIDLE, 3 output FIFO empty, 15:8 address of the latest word
-       decoded in F3
+     - 0 running, 1 FEND, 2 TBIDLE, 3 output FIFO empty, 4 OVERRUN (release 2.1 on; see Ring
+       overrun), 15:8 address of the latest word decoded in F3
      - 0x0000000C
    * - 0x03
      - HFLAG
@@ -360,7 +360,31 @@ bank forces a slip, in which it goes first on its bank.
    * - decision store into a full ring
      - never, for a program that waits INRDY at least once in every 8 words: INRDY falls at 191
        stored steps that no finished window has released, and at most two steps are stored after
-       the count that let the last WAIT pass, so the ring holds 192 at most
+       the count that let the last WAIT pass, so the ring holds 192 at most. A program that breaks
+       the rule can store over a step that the traceback has not released: the store is done as
+       any other, and from release 2.1 on it sets STATUS bit 4 (see Ring overrun)
+
+Ring overrun
+------------
+
+From release 2.1 on, STATUS bit 4 (OVERRUN, also read at CTRL) reports a decision ring overrun. It
+is sticky:
+
+* Set: by every DST whose store leaves more than 192 steps in the ring, that is whose occupancy
+  after the store, the steps stored since VINIT less 64 for each finished window, exceeds 192. The
+  condition is taken in the S cycle of the DST, the cycle in which it stores, and a window that
+  finishes in that cycle counts as released. A register read of STATUS or CTRL made (see Host
+  port) in the next cycle or later returns 1. The occupancy is counted in 8 bits, as the
+  traceback counts it: an overrun of more than 63 steps wraps the count, and only stores that
+  leave a count of 193 to 255 set the bit.
+* Cleared: by the core reset, and by the CTRL write that starts a run (RUN = 1 while halted,
+  whatever ABORT is). A register read made in a later cycle than that write returns 0. A CTRL
+  write that starts no run leaves the bit as it is.
+* A set and a clear in one cycle leave the bit set, so that no overrun goes unreported.
+* The store itself is done as before: the bit reports the overrun, it does not block it. A DST in
+  the cycle of VINIT sets nothing, since VINIT empties the ring.
+
+Release 2.0 and earlier read 0 at bit 4 in every case.
 
 Resets
 ------

@@ -544,6 +544,13 @@ a WAIT INRDY stored a 193rd step over the oldest step of the window in progress.
 that step's decision but never uses it, so no decoded bit changed. Under back-pressure the DST times
 of release 1.0 could also differ from the model's.
 
+From release 2.1 on, a program that breaks the rule is reported: every DST whose store leaves more
+than 192 steps in the ring sets the sticky STATUS bit 4 (OVERRUN), which the core reset and the
+start of a run clear (interface specification, Ring overrun). The store is still done, over the
+oldest step that the traceback has not released, so firmware reads the bit after a run to learn
+that its decoded output can't be trusted. The bit is built from spare cells in a metal-only ECO on
+the release 2.0 layout (integration notes, Release 2.1 ECO).
+
 The traceback unit reads both Y banks in one cycle whenever the core leaves them free. Window k is
 due when S >= 64k + 128 and starts when the output FIFO has two free entries. It starts in state 0
 at time 64k + 128 and walks t = 64k + 127 down to 64k: with s the state at time t + 1, the decoded

@@ -115,7 +115,7 @@ index 8ce029b..0103b8a 100644
  
  endmodule
 diff --git a/tb/reset_x_tb.sv b/tb/reset_x_tb.sv
-index 2fa96ed..b1d6e5e 100644
+index 2fa96ed..18f5392 100644
 --- a/tb/reset_x_tb.sv
 +++ b/tb/reset_x_tb.sv
 @@ -11,6 +11,9 @@ module reset_x_tb;
@@ -128,7 +128,36 @@ index 2fa96ed..b1d6e5e 100644
  
    // ports
    logic hclk = 1'b0;
-@@ -142,6 +145,29 @@ module reset_x_tb;
+@@ -65,6 +68,7 @@ module reset_x_tb;
+   always #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+ 
+   // checks
++  bit scan_stitched = $test$plusargs("scan_stitched");
+   int errors = 0;
+   int samples = 0;
+   int report_limit = 20;
+@@ -98,13 +102,17 @@ module reset_x_tb;
+     expect_known("s_axis_tready", {7'b0, s_axis_tready}, 1);
+     expect_known("m_axis_tvalid", {7'b0, m_axis_tvalid}, 1);
+     expect_known("m_axis_tlast", {7'b0, m_axis_tlast}, 1);
+-    expect_known("scan_out", scan_out, 8);
+     expect_value("host_ack", host_ack, 1'b0);
+     expect_value("m_axis_tvalid", m_axis_tvalid, 1'b0);
+     if (stage != LEAVING)
+       expect_value("s_axis_tready", s_axis_tready, stage == RUNNING);
+-    for (int index = 0; index < 8; index++)
+-      expect_value($sformatf("scan_out[%0d]", index), scan_out[index], 1'b0);
++    // In a netlist with stitched chains each scan output is the last register of its chain, which
++    // may have no reset, so the outputs are held only where synthesis ties them low.
++    if (!scan_stitched) begin
++      expect_known("scan_out", scan_out, 8);
++      for (int index = 0; index < 8; index++)
++        expect_value($sformatf("scan_out[%0d]", index), scan_out[index], 1'b0);
++    end
+   endtask
+ 
+   // Outputs are sampled on the falling edge of clk, away from both clocks' rising edges.
+@@ -142,6 +150,29 @@ module reset_x_tb;
      phase = "running";
      check_until(released + SETTLE_NS + RUN_NS, RUNNING);
  

@@ -73,7 +73,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-set held 0
+set held_nets {}
 set shapes 0
 set tech [ord::get_db_tech]
 foreach net [$block getNets] {
@@ -89,9 +89,9 @@ foreach net [$block getNets] {
         odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
         incr shapes
     }
-    incr held
+    lappend held_nets $net
 }
-puts "eco route: $held nets held with $shapes shapes, [dict size $touched] nets to route"
+puts "eco route: [llength $held_nets] nets held with $shapes shapes, [dict size $touched] nets to route"
 
 # routing of the touched nets
 # Metal5 and above stay as they are: the changed nets use Metal2 to ECO_TOP_LAYER, and Metal1 only
@@ -118,5 +118,12 @@ foreach name [dict keys $touched] {
 puts "eco route: $markers router markers, [llength $unrouted] touched nets without wires $unrouted"
 if {$markers || [llength $unrouted]} {
     error "eco route: the touched nets did not route clean"
+}
+# Only the touched nets leave this session, and the held nets' patches can't be written as special
+# wiring, so their shapes are dropped before the layout is written.
+foreach net $held_nets {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
 }
 write_def $results/3_route.def

@@ -139,6 +139,11 @@ def unit_of(name, prefixes):
 
 
 def main():
+    global used_spares
+    used_spares = []
+    if globals().get("used", ""):
+        with open(used) as handle:
+            used_spares = handle.read().split()
     if not os.path.isfile(layout_def) or os.path.getsize(layout_def) == 0:
         fail(f"missing layout {layout_def}")
     masters = {}
@@ -320,6 +325,31 @@ def draw(design, masters, placed, macros, tally, total):
             painter.setPen(pya.QPen(pya.QColor("#202020")))
             painter.drawText(outline, pya.Qt.AlignCenter.to_i(), label.split(".")[0])
 
+        # spares that an ECO used, ringed and labelled by group
+        if used_spares:
+            font.setPixelSize(12)
+            painter.setFont(font)
+            pen = pya.QPen(pya.QColor("#e00000"))
+            pen.setWidth(2)
+            painter.setBrush(pya.QBrush())
+            groups = {}
+            for name in used_spares:
+                if name not in design["cells"]:
+                    fail(f"used spare {name} is not in the layout")
+                left, top, right, bottom = box(name)
+                groups.setdefault(name.split("_")[0] + "_" + name.split("_")[1], []).append(
+                    ((left + right) / 2, (top + bottom) / 2))
+            for group, centres in sorted(groups.items()):
+                x = MARGIN + sum(point[0] for point in centres) / len(centres)
+                y = MARGIN + sum(point[1] for point in centres) / len(centres)
+                painter.setPen(pen)
+                painter.drawEllipse(pya.QPointF(x, y), 9, 9)
+                label = f"{group} ({len(centres)} used)"
+                width = painter.fontMetrics().horizontalAdvance(label)
+                painter.fillRect(pya.QRectF(x + 10, y - 9, width + 6, 17), pya.QColor("#ffffff"))
+                painter.setPen(pya.QPen(pya.QColor("#a00000")))
+                painter.drawText(pya.QPointF(x + 13, y + 4), label)
+
         # legend
         font.setBold(False)
         font.setPixelSize(12)
@@ -339,6 +369,8 @@ def draw(design, masters, placed, macros, tally, total):
         painter.setPen(pya.QPen(pya.QColor("#606060")))
         caption = (f"{design.get('name', '')}: {total:,} placed cells by unit, from "
                    f"{os.path.basename(layout_def)} (make picture-units)")
+        if used_spares:
+            caption += f"; the {len(used_spares)} spares that the ECO used are ringed in red"
         painter.drawText(pya.QPointF(MARGIN, height_total - 8), caption)
     finally:
         painter.end()
