@@ -7,8 +7,9 @@ first version of the design, rows R2-1 to R2-6 in the revised pipeline and inter
 R3-4 before the RTL freeze, rows R4-1 to R4-15 in the closure on the frozen outline and the
 hand-off views, rows R5-1 to R5-5 in the review of the release 1.1 ECO, which changes the
 decision ring's INRDY threshold, rows R6-1 to R6-5 in the timing of the release 1.1 layout with
-the kit's own cell Liberty and the release 1.2 timing ECO, and rows R7-1 to R7-10 in the release 2.0
-base layout.
+the kit's own cell Liberty and the release 1.2 timing ECO, rows R7-1 to R7-10 in the release 2.0
+base layout, and rows R8-1 to R8-10 in the release 2.1 ECO, which adds the OVERRUN status bit from
+spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +457,82 @@ base layout.
      - None; power is not limited, and the spare flops' clocking is kept so that a fix needs no new
        clock wire.
      - sign-off ``power``; run 023
+   * - R8-1
+     - A program that stores decisions without waiting INRDY overwrites steps that the traceback has
+       not released, and in silicon nothing tells firmware so (R5-2): the RTL assertion and the
+       model's error exist only in simulation.
+     - medium
+     - Release 2.1: STATUS bit 4 (OVERRUN), sticky, set by every store that leaves more than 192
+       steps, cleared by the core reset and the start of a run, built from 12 spare cells.
+     - bench run ``metric_bound +ring_overrun`` (bit 0 at 192 steps, 1 after the overrun, 0 after a
+       new start); ``make eco-bench-release-2.0`` fails on the release 2.0 RTL; run 025
+   * - R8-2
+     - The sign-off's bench rules allow 12 runs and no reference into the design, so the overrun case
+       can neither be a 13th run nor tell the ring assertion by a force on an RTL signal, and the
+       netlists that the sign-off simulates have no such signal.
+     - medium
+     - The assertion's ``disable iff`` reads ``$test$plusargs("ring_overrun")``, and the case runs at
+       the end of the ``metric_bound`` run, which carries the plusarg.
+     - sign-off ``design`` (12 runs, nothing reached inside); run 025
+   * - R8-3
+     - With ``+ring_overrun`` the ring assertion is off for the whole ``metric_bound`` run, its
+       frames at 192 steps included, so an unplanned overrun there would not fail it.
+     - low
+     - The testbench reads OVERRUN after every frame and requires 0, and the second assertion, that
+       every such store sets the bit, stays on.
+     - bench run ``metric_bound +ring_overrun``
+   * - R8-4
+     - The occupancy count has 8 bits. An overrun passes 193 first and sets the bit, but a start of a
+       run that clears it while the count has wrapped past 255 leaves later overrunning stores of
+       that episode unreported until VINIT empties the ring.
+     - low
+     - None; the interface specification states the 8-bit count, and such a program has already
+       overrun by 64 steps.
+     - not tested (the bench overruns by four steps)
+   * - R8-5
+     - The core reset clearing a set bit, a set and a clear in the same cycle, a DST in the cycle of
+       VINIT and a store in the cycle in which a window finishes near 192 steps are specified but not
+       reached by the bench.
+     - low
+     - None in the bench. The routed netlist is proved equal to the patched RTL (``make
+       eco-equivalence``), so these cases behave as the RTL's three lines say; the RTL itself is
+       read, not simulated, for them.
+     - ``make eco-equivalence``; reading of ``vit_tbu``
+   * - R8-6
+     - The OVERRUN flop stays out of the scan chains, so scan can neither load nor observe it, and the
+       set logic behind it is tested in function only.
+     - low
+     - Accepted to keep the chains, their length and the shift test of release 2.0: 66 stuck-at
+       faults of about 250,000 (0.03%), counted from the pins.
+     - integration notes, Release 2.1; ``make scan-sim`` (chains unchanged)
+   * - R8-7
+     - The route stage rips up the old wiring of every touched net. Four start nets that gain a load
+       (``_05741_``, ``net3137``, ``net9063``) or lose one (``spare_27_tielo_2_net``) had Metal4
+       wiring, so Via3 and Metal4 change although no new route uses them.
+     - low
+     - None in this release; a route of only the new branch, keeping the old trunk, would hold Via3
+       and Metal4 as well.
+     - sign-off ``frozen`` (Via4 up held); run 025 record
+   * - R8-8
+     - The reset simulation held ``scan_out`` at 0, which only a synthesized netlist gives: in the
+       routed netlist each scan output is the last register of its chain, and some have no reset.
+     - low
+     - With ``+scan_stitched`` the check leaves the scan outputs free and reads STATUS through the
+       register port, every bit known and bit 4 at 0. ``make eco-reset-fault`` shows it failing on a
+       copy whose OVERRUN flop has no reset.
+     - ``make reset-sim`` on the routed release 2.1 netlist
+   * - R8-9
+     - The release 2.1 abstract lists the supply pins in another order, since the database was read
+       back from the spliced DEF, so a plain ``diff`` against release 2.0's failed on equal pins.
+     - low
+     - ``make abstract-pins`` compares the abstracts pin by pin; ``make abstract-pins-fault`` shows
+       it failing on a copy with one pin shape moved.
+     - ``make abstract-pins`` on both releases
+   * - R8-10
+     - The interface specification first said that a CTRL write with ABORT leaves OVERRUN as it is,
+       but a write of RUN and ABORT while halted starts a run and clears it; and it did not say how a
+       window that finishes in the store's cycle counts.
+     - low
+     - The specification now says that the write that starts a run clears the bit whatever ABORT is,
+       and that such a window counts as released, as the RTL does; the model follows.
+     - interface specification, Ring overrun; model

@@ -9,14 +9,18 @@ specification (Floorplan).
 Views
 -----
 
-The current release is 2.0, a base layout closed from synthesis on with the kit's own
-standard-cell Liberty, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), at
-every stage, with spare cells for metal-only fixes. ``make views`` builds its views under
-``build/views`` from a clean checkout. The abstract, the Liberty views and the constraints are also
-kept in ``views/`` (release 2.0, from the layout of run 023), and those of the earlier releases in
-``views/release-1.2/``, ``views/release-1.1/`` and ``views/release-1.0/``. ``make release-views``
-renews ``views/`` once the views' checks have passed, and the sign-off holds it to the rebuilt views.
-``make signoff-releases`` rebuilds the earlier releases and their views from their release commit.
+The current release is 2.1, a metal-only ECO on the release 2.0 layout that adds the decision
+ring's OVERRUN status bit (interface specification, Ring overrun) from spare cells. Release 2.0 is
+a base layout closed from synthesis on with the kit's own standard-cell Liberty, revision 0.1.4
+(``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), at every stage, with spare cells for
+metal-only fixes. ``make views`` builds release 2.0's views under ``build/views`` and ``make
+eco-views`` release 2.1's under ``build/eco/views``, from a clean checkout. The abstract, the
+Liberty views and the constraints are also kept in ``views/`` (release 2.1, from the layout of run
+025), and those of the earlier releases in ``views/release-2.0/``, ``views/release-1.2/``,
+``views/release-1.1/`` and ``views/release-1.0/``. ``make eco-release-views`` and ``make
+release-views`` renew ``views/`` and ``views/release-2.0/`` once the views' checks have passed, and
+each release's sign-off holds its copy to the rebuilt views. ``make signoff-releases`` rebuilds
+releases 1.0 to 1.2 and their views from their release commit.
 Each file begins with a line that names the make target that wrote it. The layout, netlist and
 parasitics are built only. The SRAM views are the kit's in every release.
 
@@ -125,6 +129,92 @@ difference is the SPEF header, which names the writing session.
 
 The chip should time with the revision that the views were written with: 0.1.4 for releases 1.2
 and 2.0.
+
+Release 2.1
+-----------
+
+Release 2.1 adds STATUS bit 4 (OVERRUN) as a metal-only ECO on the routed release 2.0 database. No
+cell was added, removed, resized or moved, the clock tree is release 2.0's, and the layers from
+Via4 up are unchanged (sign-off ``frozen``, run 025). Twelve placed spare cells were
+reconnected: nine of group ``spare_27`` beside the traceback's occupancy count and three of group
+``spare_20`` beside the host port's read data. 31 nets were routed again, on Metal2 and Metal3 with
+Via1 to the pins, with every other wire held. The wiring of the four start nets that reached Metal4
+was removed with the rest of their old routes, so Via3 and Metal4 lose shapes and gain none. The
+changed masks are Metal1 (the new Via1 landings), Via1, Metal2, Via2, Metal3, Via3 and Metal4.
+
+.. list-table:: Spare cells used by release 2.1 (``eco/overrun_spares.tsv``)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Function
+   * - ``spare_27``
+     - both ``nor2_2``, ``nand3_1``, both ``nand2_2``, ``a21oi_2``, ``inv_4_0``, ``o21ai_1``,
+       ``sdfrbpq_1_0``
+     - the set condition from the occupancy's next value, the sticky flop and its next state
+   * - ``spare_20``
+     - both ``nand2_2``, ``inv_4_0``
+     - bit 4 of the register read data, gated by the STATUS and CTRL select
+
+The OVERRUN flop is ``spare_27_sdfrbpq_1_0``. Its clock pin stays on its ``clk`` leaf, and its
+reset moved from the group's tie onto the core reset branch of the traceback's registers. It stays
+out of the scan chains, so the chains and ``scan_out`` are release 2.0's (``make scan-sim``). The
+cost is in test coverage: with the flop outside the chains, a single-capture scan test can't set
+or observe it, so the stuck-at faults on the 32 pins of the nine cells of ``spare_27`` and on the
+flop's input to ``spare_20_nand2_2_0`` are not covered by scan: 66 of about 250,000 in the block
+(0.03%, counted from the routed netlist's pins, not from an ATPG run, which the project has not). The bit is tested in function: the
+testbench run ``metric_bound`` with ``+ring_overrun`` sets and clears it through the register port.
+
+618 spare cells remain in the 42 groups, 83 of them flops: ``spare_27`` keeps its a22oi, mux2,
+xor2, buf_8, one inv_4 and one flop, and ``spare_20`` its two nor2, nand3, a21oi, o21ai, a22oi,
+mux2, xor2, buf_8, one inv_4 and both flops. ``make spare-table SPARE_PLAN=build/eco/pnr/spare_plan.tsv
+SPARES_USED=build/eco/pnr/used_spares.txt`` adds the used count to the spare table below.
+``make check-spares`` on the release 2.1 layout holds the used spares to their place and master
+and every other spare to its ties and open output.
+
+The abstract's pins, outline and blockages equal release 2.0's (``make abstract-pins``, which
+compares them pin by pin; the file lists the supply pins in another order). The constraint views
+are release 2.0's but for the registers that the port budgets count from. The Liberty views moved
+by a few picoseconds at most:
+
+.. list-table:: Largest change of a Liberty figure from release 2.0 to 2.1 (``make liberty-delta`` on the ECO's views, run 025)
+   :header-rows: 1
+
+   * - Port
+     - Slow corner
+     - Fast corner
+     - Largest at
+   * - ``m_axis_tready``
+     - +6.50 ps
+     - +1.90 ps
+     - setup
+   * - ``m_axis_tvalid``
+     - +0.61 ps
+     - +0.20 ps
+     - clock to output
+   * - ``s_axis_tready``
+     - +0.31 ps
+     - +0.10 ps
+     - clock to output
+   * - ``s_axis_tdata``
+     - -0.17 to +0.26 ps
+     - -0.06 to +0.10 ps
+     - setup
+   * - ``s_axis_tlast``
+     - +0.15 ps
+     - -0.05 ps
+     - setup, hold
+   * - ``host_rdata``
+     - +0.01 to +0.13 ps
+     - +0.01 to +0.04 ps
+     - clock to output
+   * - every other port
+     - 0.05 ps or less
+     - 0.02 ps or less
+     -
+
+No pin or arc came or went. A chip that closed on the release 2.0 views keeps its margins to within
+these figures.
 
 Release 2.0
 -----------

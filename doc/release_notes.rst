@@ -10,6 +10,38 @@ that commit's ``make signoff``. It then holds each layout's final.def hash to it
 ECO scripts named in the sections of releases 1.0 to 1.2 are those of commit d6e0b41 and its
 Makefile, not those of the current tree.
 
+Release 2.1
+-----------
+
+Release 2.1 adds the decision ring's OVERRUN status bit, STATUS bit 4 (interface specification,
+Ring overrun), as a metal-only ECO on the routed release 2.0 database. A program that stores
+decisions without waiting INRDY can overwrite steps that the traceback has not released (design
+review, R5-2), and the bit now tells firmware so. The store itself is unchanged.
+
+``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay at release 2.0, so that ``make`` rebuilds release
+2.0's database unchanged (final.def b466db60). The RTL, model and test change is the patch
+``eco/overrun.patch``, which ``make eco-src`` applies to a copy in ``build/eco/src``. ``make eco``
+synthesizes the copy, derives the patch list, reconnects the spare cells that ``eco/overrun_spares.tsv``
+names, routes the touched nets with every other wire held and runs the release's finish stage.
+
+What changed (run 025):
+
+- 12 spare cells of groups ``spare_27`` and ``spare_20`` were reconnected; no cell was added,
+  removed, resized or moved, and the clock tree and base layers are release 2.0's.
+- 31 nets were routed again, on Metal2 and Metal3. Every layer from Via4 up is unchanged. Metal1
+  (the new Via1 landings on the pins), Via1, Metal2, Via2 and Metal3 changed, and Via3 and Metal4
+  lost the old wiring of four of the rerouted nets (integration notes, Release 2.1).
+- The OVERRUN flop stays out of the scan chains (integration notes, Release 2.1, for the coverage
+  that this costs).
+- The abstract's pins equal release 2.0's, and the Liberty views moved by 6.5 ps at most.
+
+The goals of ``signoff/meizhou_dsp_overrun.toml`` were written before the first routed ECO run:
+no cell added, removed, resized or moved, at most 31 nets rerouted, setup at least +0.200 ns at
+sign-off and hold met at every corner. The ECO layout met them at its first run, with 31 nets,
+setup +0.361 ns and hold +0.054 ns. Metal1 was then added to the held layers on a reading of the
+wiring that missed the Via1 landings, and the first full sign-off failed ``frozen`` on it (26
+changes); it was taken out again, so the held layers are those written before the first run.
+
 Release 2.0
 -----------
 

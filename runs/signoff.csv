@@ -30,6 +30,22 @@ meizhou_dsp_base,setup_slack_ns,0.360695
 meizhou_dsp_base,synth_cells,25345
 meizhou_dsp_base,timed_endpoints,28698
 meizhou_dsp_base,wire_length_um,2.29672e+06
+meizhou_dsp_overrun,bench_ring_peak,192
+meizhou_dsp_overrun,bench_step_cycles,8
+meizhou_dsp_overrun,cell_area_um2,658856
+meizhou_dsp_overrun,core_area_um2,1.90749e+06
+meizhou_dsp_overrun,die_area_um2,1.96786e+06
+meizhou_dsp_overrun,die_aspect,1.242
+meizhou_dsp_overrun,excepted_endpoints,4820
+meizhou_dsp_overrun,exceptions,10
+meizhou_dsp_overrun,hold_slack_ns,0.053662
+meizhou_dsp_overrun,max_delays_ns,67.407
+meizhou_dsp_overrun,period_ns,7.407
+meizhou_dsp_overrun,power_mw,16.5548
+meizhou_dsp_overrun,setup_slack_ns,0.360687
+meizhou_dsp_overrun,synth_cells,25466
+meizhou_dsp_overrun,timed_endpoints,28702
+meizhou_dsp_overrun,wire_length_um,2.29846e+06
 meizhou_dsp_ring,bench_ring_peak,192
 meizhou_dsp_ring,bench_step_cycles,8
 meizhou_dsp_ring,cell_area_um2,638056

@@ -10,13 +10,11 @@ def = "build/eco/pnr/final.def"
 gds = "build/eco/pnr/final.gds"
 
 # The base layers, the clock tree and the chip's view of the block stay as release 2.0 built them.
-# The changed nets may use Metal2 to Metal4, so every layer from Via4 up is held. Metal1 was added
-# to the list after the first routed ECO run (run 025), which left it unchanged: the new routes
-# reach the pins through Via1 alone.
+# The changed nets may use Metal2 to Metal4, so every layer from Via4 up is held.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[rebuilt]]
 committed = "views/meizhou_dsp.lef"
