@@ -554,7 +554,6 @@ ECO_PNR := $(ECO_DIR)/pnr
 ECO_SOURCES := $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f) design.json
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/overrun
 ECO_SPARE_MAP := eco/overrun_spares.tsv
-ECO_TOP_LAYER := Metal3
 
 # finish, views and checks of the ECO layout: the release's rules, run on the ECO's folders
 ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_DIR)/views NETLIST=$(ECO_NETLIST) \
@@ -656,7 +655,7 @@ $(ECO_PNR)/scan_chains.txt $(ECO_PNR)/spare_plan.tsv: $(PNR_DIR)/final.odb
 	cp $(PNR_DIR)/$(notdir $@) $@
 
 ECO_ENV = RESULTS=$(ECO_PNR) ECO_NETLIST=$(ECO_NETLIST) ECO_PATCH_LIST=$(ECO_PNR)/1_patch.txt \
-	ECO_SPARE_MAP=$(ECO_SPARE_MAP) SPARE_PLAN=$(ECO_PNR)/spare_plan.tsv ECO_TOP_LAYER=$(ECO_TOP_LAYER)
+	ECO_SPARE_MAP=$(ECO_SPARE_MAP) SPARE_PLAN=$(ECO_PNR)/spare_plan.tsv
 
 $(ECO_PNR)/1_patch.stamp: $(ECO_PNR)/0_start.odb $(ECO_NETLIST) flow/eco_patch.tcl flow/eco_common.tcl \
 		tools/layout_hooks.tcl $(LATE_COMMON) FORCE
@@ -665,7 +664,7 @@ $(ECO_PNR)/2_edit.stamp: $(ECO_PNR)/0_start.odb $(ECO_PNR)/1_patch.txt $(ECO_SPA
 		flow/eco_overrun.tcl flow/eco_common.tcl $(LATE_COMMON) FORCE
 	$(call stamp)
 $(ECO_PNR)/3_route.stamp: $(ECO_PNR)/2_edit.odb flow/eco_route.tcl flow/eco_common.tcl flow/views.tcl FORCE
-	$(call stamp,$(ECO_TOP_LAYER) $(THREADS))
+	$(call stamp,$(THREADS))
 
 $(ECO_PNR)/1_patch.txt: $(ECO_PNR)/1_patch.stamp
 	$(ECO_ENV) $(RUN_LAYOUT) flow/eco_patch.tcl 2>&1 | tee $(ECO_PNR)/1_patch.log

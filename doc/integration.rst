@@ -789,8 +789,9 @@ Test
 
 Scan is full: 5,957 flops in eight chains, on the west pins. In shift mode (``scan_en`` = 1,
 ``test_mode`` = 1) the chains shift at up to 25 MHz, the shift mode's constraint, with setup margin
-+26.88 ns at the slow corner and hold +0.054 ns at the fast one (sign-off, run 023). The spare flops
-are in no chain.
++26.88 ns at the slow corner and hold +0.054 ns at the fast one (sign-off, runs 023 and 025). The
+spare flops are in no chain, the release 2.1 OVERRUN flop among them, so the chains are the same in
+both releases.
 
 .. list-table:: Scan chains (``make scan-sim``, run 023)
    :header-rows: 1

@@ -94,13 +94,12 @@ foreach net [$block getNets] {
 puts "eco route: [llength $held_nets] nets held with $shapes shapes, [dict size $touched] nets to route"
 
 # routing of the touched nets
-# Metal5 and above stay as they are: the changed nets use Metal2 to ECO_TOP_LAYER, and Metal1 only
-# for pin access.
-set top_layer $::env(ECO_TOP_LAYER)
-set_routing_layers -signal Metal2-$top_layer
-set_global_routing_layer_adjustment Metal2-$top_layer 0.1
+# Metal4 and above stay as they are: the changed nets use Metal2 and Metal3, and Metal1 only for pin
+# access.
+set_routing_layers -signal Metal2-Metal3
+set_global_routing_layer_adjustment Metal2-Metal3 0.1
 global_route -verbose
-detailed_route -output_drc $results/3_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_layer \
+detailed_route -output_drc $results/3_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal3 \
     -verbose 1
 
 set markers 0

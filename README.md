@@ -28,9 +28,9 @@ figures stand in the release notes. Figures below are from the sign-off of run 0
 (1.08 V, 125 C, maximum RC), typical and fast (1.32 V, -40 C, minimum RC) corners with 5% OCV,
 unless a row names another source.
 
-| Target | Specification or goal | Release 2.1 | Release 2.0 | Source |
+| Target | Specification or goal | Release 2.1 (run 025) | Release 2.0 (run 023) | Source |
 |---|---|---|---|---|
-| Core clock | 135 MHz (7.407 ns), setup uncertainty 0.22 ns | +0.361 ns (func, slow) | +0.361 ns | sign-off, runs 025 and 023 |
+| Core clock | 135 MHz (7.407 ns), setup uncertainty 0.22 ns | +0.361 ns (func, slow) | +0.361 ns | sign-off |
 | Release setup goal | at least +0.200 ns at sign-off, +0.100 ns with the hand-off views | +0.361 ns; views +0.361 ns | +0.361 ns; +0.361 ns | sign-off goals, `make check-views` |
 | Hold, 50 ps uncertainty | met at every corner | +0.054 ns (fast) | +0.054 ns | sign-off |
 | `acs_loop` group, one cycle | setup met at the slow corner, own group | +0.520 ns | +0.520 ns | `make check-acs-loop` |
