@@ -35,6 +35,10 @@ What changed (run 025):
   that this costs).
 - The abstract's pins equal release 2.0's, and the Liberty views moved by 6.5 ps at most.
 
+Release 2.1 is commit b5c0d82. Run 026 signed it off from a clean clone with ``make signoff``
+(SIGNOFF PASS for releases 2.0 and 2.1, every own check passing), and ``make signoff-releases``
+signed off releases 1.0 to 1.2 again from their release commit.
+
 The goals of ``signoff/meizhou_dsp_overrun.toml`` were written before the first routed ECO run:
 no cell added, removed, resized or moved, at most 31 nets rerouted, setup at least +0.200 ns at
 sign-off and hold met at every corner. The ECO layout met them at its first run, with 31 nets,
@@ -118,8 +122,9 @@ hand-off views (+0.361 ns). ``acs_loop`` has +0.520 ns.
      - 1.506 ns, 0.078 ns
      - 1.506 ns, 0.117 ns
 
-Release 2.0 is commit 2e31ce4; later commits change only documents and records. Run 024 built it
-from a clean clone with ``make signoff``: SIGNOFF PASS with 32 checks passed (lock, ``frozen``,
+Release 2.0 is commit 2e31ce4; the commits after it up to cfa92b4 change only documents and
+records, and release 2.1's leave its layout unchanged. Run 024 built it from a clean clone with
+``make signoff``: SIGNOFF PASS with 32 checks passed (lock, ``frozen``,
 ``rebuilt``, goals and record among them), the same layout as run 023 (final.def prefix b466db60),
 and every own check, the spare check and its fault copies, the four-state bench, the reset order,
 the routed netlist's equivalence, the abstract against release 1.2's and the Liberty delta passing.

@@ -30,3 +30,4 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 024,sign-off,0.361,0,0.054,0,0,658856,clean clones: make signoff at 2e31ce4 SIGNOFF PASS for release 2.0 with own checks (35 min); make signoff-releases at 0c8c6cc SIGNOFF PASS for releases 1.0 to 1.2 with hashes and views unchanged (94 min); CI 3m31s
 025a,ECO route,0.361,0,0.054,0,0,658856,release 2.1 metal-only ECO: 12 spares reconnected; 31 nets routed on Metal2 and Metal3 with every other wire held; first full sign-off failed frozen on Metal1 (added after the route; taken out again)
 025,sign-off,0.361,0,0.054,0,0,658856,release 2.1 configuration; working checkout; SIGNOFF PASS with --record; goals 0 cells added removed resized moved and 31 nets rerouted; own checks pass
+026,sign-off,0.361,0,0.054,0,0,658856,clean clones at b5c0d82: make signoff SIGNOFF PASS for releases 2.0 (b466db60) and 2.1 (0008efe8) with every own check (73 min); make signoff-releases SIGNOFF PASS for 1.0 to 1.2 with hashes and views unchanged (102 min); CI 360 s

@@ -26,7 +26,10 @@ layout `make` rebuilds unchanged; the RTL, model and bench change is the patch i
 2.0 is a base layout closed with the kit's own cell Liberty (revision 0.1.4), with spare cells; its
 figures stand in the release notes. Figures below are from the sign-off of run 025 at the slow
 (1.08 V, 125 C, maximum RC), typical and fast (1.32 V, -40 C, minimum RC) corners with 5% OCV,
-unless a row names another source.
+unless a row names another source. Run 026 repeated them from a clean clone with `make signoff`
+(SIGNOFF PASS for releases 2.0 and 2.1, 32 checks each, every own check passing), and `make
+signoff-releases` signed off releases 1.0 to 1.2 again. Release 2.1 is commit b5c0d82; later
+commits change only documents and records.
 
 | Target | Specification or goal | Release 2.1 (run 025) | Release 2.0 (run 023) | Source |
 |---|---|---|---|---|
