@@ -26,9 +26,3 @@ proc clock_tree_skew_options {bound} {
 proc keep_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
-
-# the new netlist's signals taken on by a routed design: cells that still serve are kept and the
-# rest come from the new netlist
-proc adopt_netlist {netlist} {
-    update_netlist $netlist
-}
