@@ -247,7 +247,7 @@ check-views: check-views-sdc check-views-liberty
 # views/release-*/ those of the earlier ones. The sign-off's rebuilt check holds views/ to the set
 # built here.
 RELEASED_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _slow.lib _fast.lib _func.sdc _shift.sdc)
-RELEASE_DIR := views/release-2.0
+RELEASE_DIR := views
 release-views: check-views
 	@mkdir -p $(RELEASE_DIR)
 	cp $(RELEASED_VIEWS) $(RELEASE_DIR)/
@@ -255,7 +255,7 @@ release-views: check-views
 # against the previous release: the abstract's pins, outline and blockages must equal the previous release's,
 # since the chip's top level stays as it is (the antenna figures follow the wiring inside), and the
 # Liberty views' change is listed port by port, failing where a pin or arc came or went
-PREVIOUS_VIEWS := views/release-1.2
+PREVIOUS_VIEWS := views/release-2.1
 
 .PHONY: abstract-pins liberty-delta
 abstract-pins: $(VIEWS_DIR)/$(TOP).lef checks/abstract_pins.py
@@ -353,29 +353,40 @@ route-margin: $(PNR_DIR)/8_cts.odb
 sram-paths: $(PNR_DIR)/9_groute.odb
 	$(RUN_LAYOUT) checks/sram_paths.tcl 2>&1 | tee $(PNR_DIR)/sram_paths.log
 
-# sign-off of releases 2.0 and 2.1
-# Release 2.0 is built from rtl/ and signed off first, its frozen check against the release 1.0
-# layout rebuilt from its release commit, and must keep its final.def. Release 2.1's metal-only ECO
-# is then laid out on its database and signed off with its own configuration. Each layout gets the
-# project's own checks; the ECO also its proofs and bench runs.
-BASE_HASH := b466db60
-SIGNOFF_OUT := $(BUILD)/signoff/base
+# sign-off of release 3.0
+# The layout is built from rtl/ and signed off with its own configuration, its frozen check against
+# the release 1.0 layout rebuilt from its release commit, and gets the project's own checks and proofs.
+SIGNOFF_OUT := $(BUILD)/signoff/release
 SIGNOFF_PATHS := $(BUILD)/signoff/paths.txt
 signoff: views release-start
-	status=0; $(PIN) signoff run signoff/$(TOP)_base.toml --out $(SIGNOFF_OUT) || status=1; \
-		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins liberty-delta \
-			base-hash || status=1; \
-		$(MAKE) eco-views || status=1; \
-		$(PIN) signoff run signoff/$(TOP)_overrun.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
-		$(ECO_MAKE) -k checks signoff-paths abstract-pins abstract-pins-fault liberty-delta || status=1; \
-		$(MAKE) -k eco-equivalence eco-equivalence-release-2.0 eco-bench-x eco-bench-release-2.0 eco-reset-fault \
-			|| status=1; \
+	status=0; $(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins abstract-pins-fault \
+			liberty-delta buffer-causes buffer-causes-fault proof-overrun || status=1; \
 		exit $$status
 
-.PHONY: base-hash
-base-hash: $(PNR_DIR)/final.def
-	sha256sum $< | grep -q '^$(BASE_HASH)' || { echo "release 2.0 layout differs from its release"; exit 1; }
-	@echo "release 2.0 layout: final.def $(BASE_HASH)"
+# buffers and inverters of the routed layout by cause, and power by group, from the sign-off's
+# copy of the layout and its power report
+# The placed layout tells the buffers of the placement's design repair from those of setup repair.
+CAUSES_DIR = $(BUILD)/buffer_causes
+CAUSES_NETLIST = $(SIGNOFF_OUT)/layout/final.v
+CAUSES_INPUTS = --def $(SIGNOFF_OUT)/layout/final.def --placed $(PNR_DIR)/7_place.def --spares $(SPARE_PLAN) \
+	--power $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json
+
+.PHONY: buffer-causes buffer-causes-fault
+buffer-causes: checks/buffer_causes.py
+	@mkdir -p $(CAUSES_DIR)
+	$(PIN) $(PYTHON_EXE) checks/buffer_causes.py --netlist $(CAUSES_NETLIST) $(CAUSES_INPUTS) \
+		--tsv $(CAUSES_DIR)/causes.tsv | tee $(CAUSES_DIR)/causes.txt
+
+# The cause table must fail on a copy of the netlist with one connection cut short.
+buffer-causes-fault: checks/buffer_causes.py
+	@mkdir -p $(CAUSES_DIR)
+	sed '0,/\.X(/s//.X /' $(CAUSES_NETLIST) > $(CAUSES_DIR)/fault.v
+	if $(PIN) $(PYTHON_EXE) checks/buffer_causes.py --netlist $(CAUSES_DIR)/fault.v $(CAUSES_INPUTS) \
+			> $(CAUSES_DIR)/fault.log 2>&1; then \
+		echo "cause table passed a netlist with a broken line"; exit 1; \
+	fi
+	grep FAIL $(CAUSES_DIR)/fault.log
 
 # equivalence of the routed netlist with the RTL
 .PHONY: routed-equivalence
@@ -487,12 +498,10 @@ bench-x:
 # continuous integration
 .PHONY: ci
 ci:
-	$(PIN) signoff run signoff/$(TOP)_base.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) eco-src
-	$(PIN) signoff run signoff/$(TOP)_overrun.toml --only lock,design,bench --out $(BUILD)/signoff/ci-overrun
+	$(PIN) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) reset-order
 	$(MAKE) ci-flow
-	$(PIN) signoff run signoff/$(TOP)_base.toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/ci-early
+	$(PIN) signoff run signoff/$(TOP).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/ci-early
 
 # proof that the surviving take_ack mutant changes no port under the specified use (design review,
 # R4-4): four tasks of the open prover, three that must pass and one that must find a difference
@@ -500,25 +509,49 @@ ci:
 proof-take-ack:
 	taskset -c $(SIM_CPUS) bash tests/formal/take_ack.sh $(abspath $(BUILD))/formal/take_ack
 
+# proof of the OVERRUN rules of the traceback unit: two tasks of the open prover that must pass and
+# one, on a copy with the run start ahead of the set, that must fail at set_wins
+.PHONY: proof-overrun
+proof-overrun:
+	taskset -c $(SIM_CPUS) bash tests/formal/overrun.sh $(abspath $(BUILD))/formal/overrun
+
 # earlier releases
-# Releases 1.0, 1.1 and 1.2 are built from their release commit, in a clone of this repository under
-# build/. Their own make signoff rebuilds each layout and signs each off with its own configuration,
-# checks and proofs. The cell Liberty folder of the current release is kept from them, since their
-# flow would take it in place of the revision that each was built with. Each layout must keep the prefix of its final.def's hash, and each release's
-# views must equal the copies kept in views/release-*/.
+# Releases 1.0, 1.1 and 1.2 are built from their release commit d6e0b41, and releases 2.0 and 2.1
+# from b5c0d82, each in a clone of this repository under build/. Each commit's own make signoff
+# rebuilds its layouts and signs each off with its own configuration, checks and proofs, and its
+# rebuilt check holds the views built there to the ones it committed. The cell Liberty folder of the
+# current release is kept from them, since their flow would take it in place of the revision that
+# each was built with. Each layout must keep the prefix of its final.def's hash, and the views that
+# each commit holds for it must equal the copies kept in views/release-*/.
 RELEASE_COMMIT := d6e0b41
 RELEASES_DIR := $(BUILD)/releases/src
+RELEASE_COMMIT_2 := b5c0d82
+RELEASES_DIR_2 := $(BUILD)/releases/src-2
 RELEASES_MAKE = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
-RELEASE_LAYOUTS := pnr:19a7aee3:release-1.0 eco/pnr:f3af3200:release-1.1 timing/pnr:6bad584d:release-1.2
+RELEASES_MAKE_2 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_2) \
+	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 
-.PHONY: release-tree release-start signoff-releases
+# clone, layout folder in its build, prefix of the final.def's hash, the views' folder in the clone
+# and the release's folder here
+RELEASE_LAYOUTS := \
+	src:pnr:19a7aee3:views/release-1.0:release-1.0 \
+	src:eco/pnr:f3af3200:views/release-1.1:release-1.1 \
+	src:timing/pnr:6bad584d:views:release-1.2 \
+	src-2:pnr:b466db60:views/release-2.0:release-2.0 \
+	src-2:eco/pnr:0008efe8:views:release-2.1
+RELEASE_VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc
+
+.PHONY: release-tree release-start signoff-releases release-layouts
 release-tree:
-	if [ "$$(git -C $(RELEASES_DIR) rev-parse --short=7 HEAD 2>/dev/null)" != "$(RELEASE_COMMIT)" ]; then \
-		rm -rf $(RELEASES_DIR); \
-		git clone -q --shared . $(RELEASES_DIR); \
-		git -C $(RELEASES_DIR) checkout -q --detach $(RELEASE_COMMIT); \
-	fi
+	for entry in $(RELEASES_DIR):$(RELEASE_COMMIT) $(RELEASES_DIR_2):$(RELEASE_COMMIT_2); do \
+		IFS=: read -r folder commit <<< "$$entry"; \
+		if [ "$$(git -C $$folder rev-parse --short=7 HEAD 2>/dev/null)" != "$$commit" ]; then \
+			rm -rf $$folder; \
+			git clone -q --shared . $$folder; \
+			git -C $$folder checkout -q --detach $$commit; \
+		fi; \
+	done
 
 # the release 1.0 layout, the start of the current release's frozen check
 release-start: release-tree
@@ -527,180 +560,21 @@ release-start: release-tree
 		{ echo "release 1.0 layout differs from its release"; exit 1; }
 
 signoff-releases: release-tree
-	status=0; $(RELEASES_MAKE) signoff || status=1; \
+	status=0; \
+		$(RELEASES_MAKE) signoff || status=1; \
+		$(RELEASES_MAKE_2) signoff || status=1; \
+		$(MAKE) --no-print-directory release-layouts || status=1; \
+		exit $$status
+
+release-layouts:
+	status=0; \
 	for entry in $(RELEASE_LAYOUTS); do \
-		IFS=: read -r folder prefix views <<< "$$entry"; \
-		hash=$$(sha256sum $(RELEASES_DIR)/build/$$folder/final.def | cut -c1-8); \
-		if [ "$$hash" = "$$prefix" ]; then echo "$$views layout: final.def $$hash"; \
-		else echo "$$views layout: final.def $$hash, released $$prefix"; status=1; fi; \
-	done; \
-	for file in $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc; do \
-		cmp $(RELEASES_DIR)/views/release-1.0/$$file views/release-1.0/$$file || status=1; \
-		cmp $(RELEASES_DIR)/views/release-1.1/$$file views/release-1.1/$$file || status=1; \
-		cmp $(RELEASES_DIR)/views/$$file views/release-1.2/$$file || status=1; \
+		IFS=: read -r clone folder prefix views kept <<< "$$entry"; \
+		hash=$$(sha256sum $(BUILD)/releases/$$clone/build/$$folder/final.def | cut -c1-8); \
+		if [ "$$hash" = "$$prefix" ]; then echo "$$kept layout: final.def $$hash"; \
+		else echo "$$kept layout: final.def $$hash, released $$prefix"; status=1; fi; \
+		for file in $(RELEASE_VIEW_FILES); do \
+			cmp $(BUILD)/releases/$$clone/$$views/$$file views/$$kept/$$file || status=1; \
+		done; \
 	done; \
 	exit $$status
-
-# release 2.1: the ring overrun bit, a metal-only ECO with spare cells on the release 2.0 layout
-# The patch in eco/ is applied to a copy of the sources, so that rtl/ and the flow still rebuild the
-# release 2.0 database exactly.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/overrun.patch
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_SYN := $(ECO_DIR)/syn
-ECO_NETLIST := $(ECO_SYN)/$(TOP).v
-ECO_PNR := $(ECO_DIR)/pnr
-ECO_SOURCES := $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f) design.json
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/overrun
-ECO_SPARE_MAP := eco/overrun_spares.tsv
-
-# finish, views and checks of the ECO layout: the release's rules, run on the ECO's folders
-ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEWS_DIR=$(ECO_DIR)/views NETLIST=$(ECO_NETLIST) \
-	SIM_DIR=$(ECO_DIR)/sim SPARE_FAULTS=$(ECO_DIR)/spare_faults SPARES_USED=$(ECO_PNR)/used_spares.txt \
-	RESET_NETLIST=$(ECO_PNR)/final.v RESET_BENCH=$(ECO_SRC)/tb/reset_x_tb.sv RESET_ARGS=+scan_stitched \
-	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_PATHS=$(BUILD)/signoff/overrun-paths.txt \
-	RELEASE_DIR=views PREVIOUS_VIEWS=views/release-2.0 -o $(ECO_PNR)/11_eco.odb -o $(ECO_NETLIST)
-
-# the rules below are the top make's alone
-ifneq ($(PNR_DIR),$(ECO_PNR))
-
-$(ECO_DIR)/src.stamp: $(ECO_PATCH) eco/design_json.py $(ECO_SOURCES) FORCE
-	$(call stamp)
-
-$(ECO_DESIGN): $(ECO_DIR)/src.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
-	patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $@
-
-.PHONY: eco-src eco-synth
-eco-src: $(ECO_DESIGN)
-
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-
-# the patched copy's sources are read from its design file, which exists only once it is made
-$(ECO_SYN)/synth.stamp: $(ECO_DESIGN) tools/synth.tcl flow/views.tcl $(SDC) FORCE
-	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^) $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'); \
-		echo '$(THREADS) $(STDCELL_LIB_DIR)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
-
-$(ECO_NETLIST): $(ECO_SYN)/synth.stamp
-	@mkdir -p $(ECO_SYN)
-	printf '%s\n' $(abspath $(ECO_RTL_FILES)) > $(ECO_SYN)/files.f
-	$(RUN_SYNTH) $(ECO_SYN)/files.f $(SDC) $(ECO_SYN) $(THREADS) 2>&1 | tee $(ECO_SYN)/synth.log
-
-eco-synth: $(ECO_NETLIST)
-
-# the patched testbench from a four-state start, each run once (design review, R4-5)
-ECO_BENCH_FILES = $(ECO_RTL_FILES) $(ECO_SRC)/tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(ECO_SRC)/tb/meizhou_dsp_tb.sv
-ECO_X_DIR := $(ECO_DIR)/sim/four_state
-ECO_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))'
-
-.PHONY: eco-bench-x
-eco-bench-x: $(ECO_DESIGN)
-	@mkdir -p $(ECO_X_DIR)
-	$(ECO_RUNS) > $(ECO_X_DIR)/runs.txt
-	status=0; index=0; \
-	while read -r run; do \
-		index=$$((index + 1)); log=$(ECO_X_DIR)/run_$$index.log; \
-		if timeout 300 $(RUN_BENCH_X) --top meizhou_dsp_tb -DFUNCTIONAL $(ECO_BENCH_FILES) $$run +period_ns=7.407 \
-				> $$log 2>&1 && [ "$$(grep -v '^\S*: warning' $$log | tail -1)" = "BENCH PASS" ]; then \
-			echo "four-state pass: $$run"; \
-		else \
-			echo "four-state FAIL: $$run ($$log)"; grep -m3 -E 'FAIL|rror|ssert' $$log || tail -3 $$log; status=1; \
-		fi; \
-	done < $(ECO_X_DIR)/runs.txt; \
-	exit $$status
-
-# The patched bench's overrun run on the release 2.0 RTL, which must fail on OVERRUN (STATUS bit 4)
-.PHONY: eco-bench-release-2.0
-eco-bench-release-2.0: $(ECO_DESIGN)
-	@mkdir -p $(ECO_DIR)/sim/release-2.0
-	run="$$($(ECO_RUNS) | grep -e '+ring_overrun')"; test -n "$$run"; \
-	timeout 300 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $(RTL_FILES) $(ECO_SRC)/tb/models/sg13g2_slgcp_1.v \
-		$(SRAM_MODELS) $(ECO_SRC)/tb/meizhou_dsp_tb.sv $$run +period_ns=7.407 \
-		> $(ECO_DIR)/sim/release-2.0/overrun.log 2>&1 || true
-	grep -E 'MISMATCH.*host 60[02]' $(ECO_DIR)/sim/release-2.0/overrun.log | head -5
-	! grep -q '^BENCH PASS' $(ECO_DIR)/sim/release-2.0/overrun.log
-
-# The reset simulation must fail on a copy of the ECO's netlist in which the OVERRUN flop keeps the
-# spare's reset tied high, since its state is then unknown after reset.
-.PHONY: eco-reset-fault
-eco-reset-fault: $(ECO_PNR)/final.v
-	@mkdir -p $(ECO_DIR)/reset_fault
-	flop=$$(awk -F'\t' '$$2 == "RESET_B" {print $$1}' $(ECO_SPARE_MAP)); test -n "$$flop"; \
-	perl -0pe "s/(\\b$$flop \\([^;]*?\\.RESET_B\\()\\w+\\)/\$${1}$${flop%_sdfrbpq*}_tiehi_0_net)/" $< \
-		> $(ECO_DIR)/reset_fault/netlist.v
-	! cmp -s $< $(ECO_DIR)/reset_fault/netlist.v
-	if $(ECO_MAKE) SIM_DIR=$(ECO_DIR)/reset_fault RESET_NETLIST=$(ECO_DIR)/reset_fault/netlist.v reset-sim \
-			> $(ECO_DIR)/reset_fault/make.log 2>&1; then \
-		echo "the reset simulation passed a netlist whose OVERRUN flop has no reset"; exit 1; \
-	fi
-	grep 'STATUS' $(ECO_DIR)/reset_fault/reset/run.log | head -3
-
-# ECO layout stages
-# The start is the release 2.0 database. The patch list holds the gates that the patched netlist
-# brings, derived in a session of its own; the spare map gives the spare gates that stand in for
-# them. The edit stage reconnects those spares and writes the nets that it touched, the route stage
-# routes only those with every other wire held, and their routes are spliced into the edited layout.
-# The release's finish stage then runs on the result unchanged.
-$(ECO_PNR)/0_start.odb: $(PNR_DIR)/final.odb
-	@mkdir -p $(dir $@)
-	cp $< $@
-$(ECO_PNR)/scan_chains.txt $(ECO_PNR)/spare_plan.tsv: $(PNR_DIR)/final.odb
-	@mkdir -p $(dir $@)
-	cp $(PNR_DIR)/$(notdir $@) $@
-
-ECO_ENV = RESULTS=$(ECO_PNR) ECO_NETLIST=$(ECO_NETLIST) ECO_PATCH_LIST=$(ECO_PNR)/1_patch.txt \
-	ECO_SPARE_MAP=$(ECO_SPARE_MAP) SPARE_PLAN=$(ECO_PNR)/spare_plan.tsv
-
-$(ECO_PNR)/1_patch.stamp: $(ECO_PNR)/0_start.odb $(ECO_NETLIST) flow/eco_patch.tcl flow/eco_common.tcl \
-		tools/layout_hooks.tcl $(LATE_COMMON) FORCE
-	$(call stamp)
-$(ECO_PNR)/2_edit.stamp: $(ECO_PNR)/0_start.odb $(ECO_PNR)/1_patch.txt $(ECO_SPARE_MAP) $(ECO_PNR)/spare_plan.tsv \
-		flow/eco_overrun.tcl flow/eco_common.tcl $(LATE_COMMON) FORCE
-	$(call stamp)
-$(ECO_PNR)/3_route.stamp: $(ECO_PNR)/2_edit.odb flow/eco_route.tcl flow/eco_common.tcl flow/views.tcl FORCE
-	$(call stamp,$(THREADS))
-
-$(ECO_PNR)/1_patch.txt: $(ECO_PNR)/1_patch.stamp
-	$(ECO_ENV) $(RUN_LAYOUT) flow/eco_patch.tcl 2>&1 | tee $(ECO_PNR)/1_patch.log
-	@test -s $@
-$(ECO_PNR)/2_edit.odb: $(ECO_PNR)/2_edit.stamp
-	$(ECO_ENV) $(RUN_LAYOUT) flow/eco_overrun.tcl 2>&1 | tee $(ECO_PNR)/2_edit.log
-$(ECO_PNR)/3_route.def: $(ECO_PNR)/3_route.stamp
-	$(ECO_ENV) $(RUN_LAYOUT) flow/eco_route.tcl 2>&1 | tee $(ECO_PNR)/3_route.log
-$(ECO_PNR)/11_eco.def: $(ECO_PNR)/3_route.def flow/def_splice.py
-	python3 flow/def_splice.py $(ECO_PNR)/2_edit.def $< $(ECO_PNR)/2_touched.txt $@
-$(ECO_PNR)/11_eco.odb: $(ECO_PNR)/11_eco.def flow/eco_load.tcl
-	RESULTS=$(ECO_PNR) $(RUN_LAYOUT) flow/eco_load.tcl 2>&1 | tee $(ECO_PNR)/11_eco.log
-
-.PHONY: eco eco-views eco-checks eco-release-views
-eco: $(ECO_PNR)/11_eco.odb $(ECO_PNR)/scan_chains.txt $(ECO_PNR)/spare_plan.tsv
-	$(ECO_MAKE) $(ECO_PNR)/final.gds $(ECO_PNR)/report_final/layout.png
-eco-views: eco
-	$(ECO_MAKE) views
-eco-checks: eco-views
-	$(ECO_MAKE) -k checks
-eco-release-views: eco-views
-	$(ECO_MAKE) release-views
-
-# equivalence of the ECO's routed netlist with the patched RTL, and its difference from the release
-# 2.0 RTL, which must be found at the host's read data bit 4 and traced to the new flop's output
-.PHONY: eco-equivalence eco-equivalence-release-2.0
-eco-equivalence: eco synth
-	$(MAKE) --no-print-directory EQUIV_DIR=$(ECO_DIR)/equivalence EQUIV_RTL="$(ECO_RTL_FILES)" \
-		EQUIV_REFERENCE_AFTER=$(ECO_DESIGN) EQUIV_NETLIST=$(ECO_PNR)/final.v EQUIV_NETLIST_AFTER=$(ECO_PNR)/final.v \
-		equivalence
-eco-equivalence-release-2.0: eco synth
-	if $(MAKE) --no-print-directory EQUIV_DIR=$(ECO_DIR)/equivalence-2.0 EQUIV_NETLIST=$(ECO_PNR)/final.v \
-			EQUIV_NETLIST_AFTER=$(ECO_PNR)/final.v equivalence > $(ECO_DIR)/equivalence-2.0.log 2>&1; then \
-		echo "the ECO's netlist was proved equal to the release 2.0 RTL"; exit 1; \
-	fi
-	grep -E 'host_rdata\[4\]' $(ECO_DIR)/equivalence-2.0.log
-	grep -E 'overrun_q\b' $(ECO_DIR)/equivalence-2.0.log
-
-endif

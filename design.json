@@ -65,7 +65,7 @@
       "+test=host_busy",
       "+test=stream_host",
       "+test=loop_rewrite",
-      "+test=metric_bound",
+      "+test=metric_bound +ring_overrun",
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_min",

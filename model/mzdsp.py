@@ -154,7 +154,10 @@ class AddressUnit:
 
 
 class Machine:
-    def __init__(self, bfly=4, out_ready=None):
+    # A case that overruns the ring on purpose builds the machine with overrun_expected=True, as its
+    # bench run passes +ring_overrun to the traceback unit's assertion. A store that overruns the
+    # ring then only sets the OVERRUN bit and records no error.
+    def __init__(self, bfly=4, out_ready=None, overrun_expected=False):
         if bfly not in (2, 4, 8):
             raise ValueError("NUM_BFLY must be 2, 4 or 8")
         self.bfly = bfly
@@ -162,6 +165,7 @@ class Machine:
         self.ymem = [[0] * 256, [0] * 256]
         self.pmem = [0] * 256
         self.out_ready = out_ready
+        self.overrun_expected = overrun_expected
         self.errors = []
         self.reset()
 
@@ -214,6 +218,8 @@ class Machine:
         self.ring_index = 0
         self.windows_done = 0
         self.ring_peak = 0
+        self.overrun = False
+        self.overrun_set = False
         self.dst_seen = False
         self.dst_first = 0
         self.dst_last = 0
@@ -245,7 +251,7 @@ class Machine:
         if number in (0x00, 0x02):
             pc = self.f3.address if self.f3 is not None else self.f3_address
             return (int(self.running) | int(self.fend) << 1 | int(self.tb_idle) << 2
-                    | int(not self.out_fifo) << 3 | pc << 8)
+                    | int(not self.out_fifo) << 3 | int(self.overrun) << 4 | pc << 8)
         simple = {0x01: self.start_pc, 0x03: self.hflag, 0x04: self.cycles, 0x05: self.stored,
                   0x06: self.dst_first, 0x07: self.dst_last, 0x08: self.bmu_cfg, 0x09: self.gen,
                   0x0A: self.vinit_value, 0x0B: self.tb_cfg}
@@ -328,6 +334,7 @@ class Machine:
 
     def start(self):
         self.running = True
+        self.overrun = False
         self.fetching = True
         self.cycles = 0
         self.loop_stack = []
@@ -504,6 +511,12 @@ class Machine:
         self.ring_room = snapshot["stored"] - WINDOW * snapshot["done"] < RING_STOP
         self.tb_idle = snapshot["tb_state"] == "idle" and not snapshot["flush"] \
             and not self.window_due(snapshot["stored"], snapshot["done"])
+
+        # the bit is a register: reads see a store's set from the next cycle, and a set wins over
+        # the start that cleared it in the same cycle
+        if self.overrun_set:
+            self.overrun = True
+            self.overrun_set = False
         self.now += 1
 
     def window_due(self, stored, done):
@@ -537,8 +550,19 @@ class Machine:
                 if reader is not None and reader.read[1]:
                     self.error("decision store and Y read in one cycle")
                 occupancy = self.stored - WINDOW * self.windows_done
-                if occupancy >= RING:
+
+                # A window whose last word is pushed in this cycle counts as released, as in the
+                # traceback's own count, because its reads of the ring are over.
+                job = self.tb_job
+                finishing = self.tb_state == "push" and job["kind"] == "window" and len(job["words"]) == 1
+                left = occupancy + 1 - WINDOW * int(finishing)
+                if left > RING and not self.overrun_expected:
                     self.error("decision store into a full ring at step %d" % self.stored)
+
+                # the traceback counts the occupancy in eight bits, and VINIT empties the ring
+                vinit_now = pipe[E1] is not None and pipe[E1].dec == 0x8
+                if RING < left & 0xFF and not vinit_now:
+                    self.overrun_set = True
                 self.ring_peak = max(self.ring_peak, occupancy + 1)
                 ring = self.ring_address(self.ring_index)
                 self.ymem[0][ring] = self.dec_buf & 0xFFFFFFFF

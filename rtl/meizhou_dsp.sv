@@ -121,6 +121,8 @@ module meizhou_dsp #(
   logic [31:0] tb_q0;
   logic [31:0] tb_q1;
   logic        ring_room;
+  logic        ring_over;
+  logic        run_start;
   logic        tb_idle;
 
   // streams
@@ -222,6 +224,7 @@ module meizhou_dsp #(
     .in_avail       (in_avail),
     .ring_room      (ring_room),
     .tb_idle        (tb_idle),
+    .ring_over      (ring_over),
     .out_empty      (out_empty),
     .xd_m2          (xd_m2),
     .xv_m2          (xv_m2),
@@ -234,7 +237,8 @@ module meizhou_dsp #(
     .cr_addr        (cr_addr),
     .cr_wdata       (cr_wdata),
     .cr_rdata_seq   (cr_rdata_seq),
-    .cycles         (cycles)
+    .cycles         (cycles),
+    .run_start      (run_start)
   );
 
   // address units
@@ -428,6 +432,8 @@ module meizhou_dsp #(
     .ow_last     (ow_last),
     .ow_room     (ow_room),
     .ring_room   (ring_room),
+    .run_start   (run_start),
+    .ring_over   (ring_over),
     .tb_idle     (tb_idle)
   );
 

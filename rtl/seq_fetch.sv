@@ -34,6 +34,7 @@ module seq_fetch (
   input  logic        ring_room,
   input  logic        tb_idle,
   input  logic        out_empty,
+  input  logic        ring_over,
 
   input  logic [31:0] xd_m2,
   input  logic        xv_m2,
@@ -47,7 +48,8 @@ module seq_fetch (
   input  logic [5:0]  cr_addr,
   input  logic [31:0] cr_wdata,
   output logic [31:0] cr_rdata_seq,
-  output logic [31:0] cycles
+  output logic [31:0] cycles,
+  output logic        run_start
 );
 
   import mzd_pkg::*;
@@ -626,7 +628,8 @@ module seq_fetch (
   // register reads
   logic [31:0] status;
 
-  assign status = {16'd0, f3_pc, 4'd0, out_empty, tb_idle, fend, running};
+  assign status = {16'd0, f3_pc, 3'd0, ring_over, out_empty, tb_idle, fend, running};
+  assign run_start = start;
 
   always_comb begin
     case (cr_addr)

@@ -21,6 +21,8 @@ module vit_tbu (
   output logic        ow_last,
   input  logic [3:0]  ow_room,
   output logic        ring_room,
+  input  logic        run_start,
+  output logic        ring_over,
   output logic        tb_idle
 );
 
@@ -411,7 +413,28 @@ module vit_tbu (
     end
   end
 
-  // no store leaves more steps in the ring than it has words
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) (dst_s & ~vinit_e1) |-> (pending_d <= 8'd192));
+  // ring overrun: set by every decision store that leaves more steps in the ring than it has words,
+  // and cleared by the core reset and by the CTRL write that starts a run; a store and a start in one
+  // cycle leave it set. The store itself is done as before.
+  logic ring_over_set;
+
+  assign ring_over_set = dst_s & ~vinit_e1 & (pending_d > 8'd192);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ring_over <= 1'b0;
+    end else if (ring_over_set) begin
+      ring_over <= 1'b1;
+    end else if (run_start) begin
+      ring_over <= 1'b0;
+    end
+  end
+
+  // No store leaves more steps in the ring than it has words. The testbench's one case that
+  // overruns the ring on purpose runs with +ring_overrun, which tells the first assertion to expect
+  // the overrun; the second, which always holds, checks that the overrun is reported.
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || $test$plusargs("ring_overrun"))
+    (dst_s & ~vinit_e1) |-> (pending_d <= 8'd192));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) ring_over_set |=> ring_over);
 
 endmodule

@@ -43,6 +43,7 @@ module meizhou_dsp_tb;
   localparam int KEY_MOVES = 8;
   localparam int KEY_STORES = 9;
   localparam int KEY_RING = 10;
+  localparam int KEY_OVERRUN = 11;
 
   // registers
   localparam logic [10:0] REG_CTRL = 11'h600;
@@ -1316,6 +1317,8 @@ module meizhou_dsp_tb;
     spacing = (clk_count - started) / (ring_samples + 1);
     wait_sink(sink_count, RING_FILL_LIMIT);
     wait_halted(RING_FILL_LIMIT, status_word);
+    expect_true($sformatf("OVERRUN clear after a frame whose ring held at most %0d steps (STATUS %08h)", ring_limit,
+                          status_word), status_word[4] === 1'b0);
     source_on = 1'b0;
     expect_equal("beats accepted", source_sent, source_count, 32'hffffffff);
     expect_equal("output words", sink_received, sink_count, 32'hffffffff);
@@ -1337,6 +1340,55 @@ module meizhou_dsp_tb;
       play();
     end
     $display("FIGURE ring_peak %0d", ring_peak);
+
+    // The frames above end with OVERRUN clear. With +ring_overrun the run goes on to overrun the
+    // ring on purpose, and the same plusarg turns off the traceback's assertion against overruns.
+    if ($test$plusargs("ring_overrun"))
+      run_ring_overrun();
+  endtask
+
+  // decision ring overrun
+  // The program stores without waiting INRDY and waits for HFLAG at each point that the case file
+  // checks. STEPS tells the bench that it has arrived, and its later reads of STATUS are in a later
+  // cycle than the last store.
+  localparam int OVERRUN_LIMIT = 4000;
+  localparam int OVERRUN_HELD_POINTS = 3;
+
+  task automatic wait_steps(input logic [31:0] target, input longint limit_cycles);
+    logic [31:0] steps;
+    longint started;
+    started = clk_count;
+    host_read(REG_STEPS, steps);
+    while (steps[15:0] !== target[15:0] && clk_count - started < limit_cycles)
+      host_read(REG_STEPS, steps);
+    expect_equal("STEPS where the program waits for HFLAG", steps, target, 32'hffff);
+  endtask
+
+  task automatic run_ring_overrun();
+    // core reset for a clean start
+    step_label = "core reset before the overrun";
+    reset_core_side(CORE_RESET_MIN_NS);
+    repeat (8) @(posedge hclk);
+
+    load_case("ring_overrun");
+    play();
+    sink_pattern = SINK_HOLD;
+    sink_received = 0;
+    start_program();
+
+    // ring full and overrun with the output held
+    for (int point = 0; point < OVERRUN_HELD_POINTS; point++) begin
+      wait_steps(value(KEY_OVERRUN, point), OVERRUN_LIMIT);
+      play();
+    end
+
+    // output released, then VINIT, ABORT and a second run
+    sink_pattern = SINK_READY;
+    wait_sink(sink_count, OVERRUN_LIMIT);
+    for (int point = OVERRUN_HELD_POINTS; point < value_count[KEY_OVERRUN]; point++) begin
+      wait_steps(value(KEY_OVERRUN, point), OVERRUN_LIMIT);
+      play();
+    end
   endtask
 
   task automatic run_loop_rewrite();

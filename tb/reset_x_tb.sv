@@ -11,6 +11,9 @@ module reset_x_tb;
 
   // the longer reset minimum of the interface specification
   localparam real RESET_EFFECT_NS = 80.0;
+  localparam real ACCESS_NS = 2000.0;
+  localparam logic [10:0] STATUS_ADDRESS = 11'h602;
+  localparam logic [31:0] STATUS_RESET = 32'h0000000C;
 
   // ports
   logic hclk = 1'b0;
@@ -65,6 +68,7 @@ module reset_x_tb;
   always #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
 
   // checks
+  bit scan_stitched = $test$plusargs("scan_stitched");
   int errors = 0;
   int samples = 0;
   int report_limit = 20;
@@ -98,13 +102,17 @@ module reset_x_tb;
     expect_known("s_axis_tready", {7'b0, s_axis_tready}, 1);
     expect_known("m_axis_tvalid", {7'b0, m_axis_tvalid}, 1);
     expect_known("m_axis_tlast", {7'b0, m_axis_tlast}, 1);
-    expect_known("scan_out", scan_out, 8);
     expect_value("host_ack", host_ack, 1'b0);
     expect_value("m_axis_tvalid", m_axis_tvalid, 1'b0);
     if (stage != LEAVING)
       expect_value("s_axis_tready", s_axis_tready, stage == RUNNING);
-    for (int index = 0; index < 8; index++)
-      expect_value($sformatf("scan_out[%0d]", index), scan_out[index], 1'b0);
+    // In a netlist with stitched chains each scan output is the last register of its chain, which
+    // may have no reset, so the outputs are held only where synthesis ties them low.
+    if (!scan_stitched) begin
+      expect_known("scan_out", scan_out, 8);
+      for (int index = 0; index < 8; index++)
+        expect_value($sformatf("scan_out[%0d]", index), scan_out[index], 1'b0);
+    end
   endtask
 
   // Outputs are sampled on the falling edge of clk, away from both clocks' rising edges.
@@ -141,6 +149,29 @@ module reset_x_tb;
     check_until(released + SETTLE_NS, LEAVING);
     phase = "running";
     check_until(released + SETTLE_NS + RUN_NS, RUNNING);
+
+    // STATUS through the register port: every bit known and at its reset value, OVERRUN (bit 4)
+    // included
+    phase = "status";
+    @(negedge hclk);
+    host_addr = STATUS_ADDRESS;
+    host_we = 1'b0;
+    host_req = 1'b1;
+    fork
+      wait (host_ack === 1'b1);
+      #(ACCESS_NS) fail("host_ack", "did not rise for the STATUS read");
+    join_any
+    disable fork;
+    @(negedge hclk);
+    for (int index = 0; index < 32; index++)
+      if (host_rdata[index] !== 1'b0 && host_rdata[index] !== 1'b1)
+        fail("STATUS", $sformatf("bit %0d is %b", index, host_rdata[index]));
+    expect_value("STATUS OVERRUN", host_rdata[4], 1'b0);
+    if (host_rdata !== STATUS_RESET)
+      fail("STATUS", $sformatf("reads %h, expected %h", host_rdata, STATUS_RESET));
+    $display("reset: STATUS reads %h after reset", host_rdata);
+    host_req = 1'b0;
+    wait (host_ack === 1'b0);
 
     if (samples == 0)
       fail("testbench", "took no sample");

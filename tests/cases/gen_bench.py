@@ -38,11 +38,12 @@ KEY_REGION = 7
 KEY_MOVES = 8
 KEY_STORES = 9
 KEY_RING = 10
+KEY_OVERRUN = 11
 
 REG = 0x600
 FULL_RATE = 8
 POINTER_REGISTERS = range(0x10, 0x30)
-STATUS_MASK = 0x0000000F
+STATUS_MASK = 0x0000001F
 
 
 class GenerationError(Exception):
@@ -344,6 +345,88 @@ def ring_fill_phase(case, title, program, steps, ring_base, seed, registers):
     decode_checks(case, ring_base)
 
 
+# The overrun program waits for HFLAG at four points, so the model's host accesses are placed at
+# fixed cycles well after it arrives at each, and the bench makes the same accesses once STEPS shows
+# that the program has arrived. Each phase is (cycle, STEPS there, accesses).
+OVERRUN_BASE = 0x30
+OVERRUN_FILL = mzdsp.RING
+OVERRUN_PAST = 3
+OVERRUN_AGAIN = 8
+OVERRUN_RELEASE = 2600
+
+
+def overrun_phases(parked):
+    steps = OVERRUN_FILL + 1 + OVERRUN_PAST
+    ring = [("r", bank + OVERRUN_BASE + index) for bank in (0x200, 0x300) for index in range(OVERRUN_PAST + 2)]
+    return [
+        ("ring full", 2000, OVERRUN_FILL,
+         [("r", REG + 0x02), ("w", REG + 0x03, 1)]),
+        ("first overrun", 2200, OVERRUN_FILL + 1,
+         [("r", REG + 0x02), ("r", REG + 0x00), ("w", REG + 0x00, 1), ("r", REG + 0x02), ("w", REG + 0x03, 0)]),
+        ("overrun by %d steps" % (OVERRUN_PAST + 1), 2400, steps,
+         [("r", REG + 0x02)] + ring),
+        ("output released", 3200, steps,
+         [("r", REG + 0x02), ("r", REG + 0x31), ("w", REG + 0x03, 1)]),
+        ("steps after VINIT", 3400, OVERRUN_AGAIN,
+         [("r", REG + 0x02), ("w", REG + 0x00, 2), ("wait",), ("r", REG + 0x02),
+          ("w", REG + 0x01, parked), ("w", REG + 0x00, 1), ("r", REG + 0x02), ("w", REG + 0x03, 0), ("wait",),
+          ("r", REG + 0x02)]),
+    ]
+
+
+def ring_overrun():
+    case = Case("ring_overrun")
+    case.model = mzdsp.Machine(4, overrun_expected=True)
+    program, labels = load_program("bench_overrun.asm")
+    source = random.Random(43)
+    case.label("overrun setup")
+    case.block(0x000, [source.getrandbits(32) for _ in range(32)])
+    case.program(program)
+    case.registers([("XB0", 0), ("XL0", 32 | 1 << 8), ("XP0", 0), ("TB_CFG", OVERRUN_BASE), ("BMU_CFG", 1 << 16),
+                    ("CNT0", OVERRUN_FILL), ("CNT1", OVERRUN_PAST), ("CNT2", OVERRUN_AGAIN), ("HFLAG", 0),
+                    ("START_PC", 0)])
+    case.check_registers([0x02], STATUS_MASK)
+
+    # accesses of a phase are 20 cycles apart, a wait for the halt 60
+    phases = overrun_phases(labels["parked"])
+    host_ops = []
+    for _, cycle, steps, accesses in phases:
+        host_ops.append((cycle, "r", REG + 0x05, 0))
+        for access in accesses:
+            cycle += 60 if access[0] == "wait" else 20
+            if access[0] == "r":
+                host_ops.append((cycle, "r", access[1], 0))
+            elif access[0] == "w":
+                host_ops.append((cycle, "w", access[1], access[2]))
+    case.model.out_ready = lambda cycle: cycle >= OVERRUN_RELEASE
+    result = case.model.run(host_ops=host_ops)
+    require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
+    reads = [value for _, _, value in result["host_reads"]]
+    require(len(reads) == len([op for op in host_ops if op[1] == "r"]), "%s: model made %d reads" % (case.name, len(reads)))
+    status = [value for (_, address, value) in result["host_reads"] if address == REG + 0x02]
+    require([value >> 4 & 1 for value in status] == [0, 1, 1, 1, 1, 1, 1, 0, 0],
+            "%s: model OVERRUN bits %s" % (case.name, [value >> 4 & 1 for value in status]))
+    output = result["output"]
+    require(len(output) == 7 + 2 * 2 and all(last for _, last in output[:7]),
+            "%s: model output %s" % (case.name, output))
+
+    case.values(KEY_OVERRUN, [steps for _, _, steps, _ in phases])
+    case.expect_words(output)
+    for title, _, steps, accesses in phases:
+        require(reads.pop(0) == steps, "%s: model not at the %s point" % (case.name, title))
+        case.pause()
+        case.label(title)
+        for access in accesses:
+            if access[0] == "r":
+                mask = STATUS_MASK if access[1] in (REG + 0x00, REG + 0x02) else 0xFFFFFFFF
+                case.check([(access[1], reads.pop(0), mask)])
+            elif access[0] == "w":
+                case.emit(OP_WRITE, 1, access[1:])
+            else:
+                case.emit(OP_WAIT, 2000)
+    return case
+
+
 def stream_host():
     case = Case("stream_host")
     steps = 640
@@ -552,7 +635,7 @@ def loops():
     case.emit(OP_START, 0)
     case.write([(REG + 0x00, 2)])
     case.emit(OP_WAIT, 200)
-    case.check([(REG + 0x02, 0x0C, 0x0D)])
+    case.check([(REG + 0x02, 0x0C, 0x1D)])
 
     case.label("loops again after the abort")
     case.registers([("START_PC", 0)])
@@ -727,7 +810,7 @@ def loop_rewrite():
     case.label("rewritten word")
     case.check([(0x400 + 2 * target, replacement & 0xFFFFFFFF, 0xFFFFFFFF),
                 (0x401 + 2 * target, replacement >> 32, 0xFFFFFFFF),
-                (REG + 0x02, 0, 0x1)])
+                (REG + 0x02, 0, 0x11)])
     return case
 
 
@@ -808,7 +891,7 @@ def reset_host():
     case.expect_words([(0, True)])
     case.pause()
     case.label("after the program")
-    case.check([(REG + 0x02, 0, 0x1), (REG + 0x31, 1 << 16, 0xFFFF000F)])
+    case.check([(REG + 0x02, 0, 0x11), (REG + 0x31, 1 << 16, 0xFFFF000F)])
     return case
 
 
@@ -863,7 +946,7 @@ def reset_random():
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     builders = [workload, filters, addressing, loops, host_busy, stream_host, loop_rewrite, metric_bound,
-                reset_core, reset_host, reset_min, reset_random]
+                reset_core, reset_host, reset_min, reset_random, ring_overrun]
     for builder in builders:
         case = builder()
         size = case.save()
