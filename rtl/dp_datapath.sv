@@ -5,6 +5,7 @@ module dp_datapath #(
   input  logic                           clk,
   input  logic                           core_rst_n,
   input  logic                           freeze,
+  input  logic                           running,
   input  logic                           scan_en,
 
   input  logic [63:0]                    cw_f3,
@@ -54,12 +55,19 @@ module dp_datapath #(
   // the reserved bit 7 is dropped here, store moves down to [8:7]
   assign field_f3 = cw_f3_valid ? {cw_f3[FIELD_LSB + 8 +: 2], cw_f3[FIELD_LSB +: 7]} : 9'd0;
 
+  // The stages hold only zeros once the sequencer has drained and stopped, so their gate closes
+  // then too. It stays open while the core reset is low, so that a simulation that starts in
+  // reset clears them.
   crg_clock_gate u_cg_stage (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (!core_rst_n || (advance && running)),
     .test_enable (scan_en),
     .gclk        (stage_clk)
   );
+
+  // what the closed gate holds: zeros in, zeros held
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    !running |-> (field_f3 == '0) && ({field_d, field_m1, field_m2, field_t, control_e1, store_e2, store_w} == '0));
 
   always_ff @(posedge stage_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -36,6 +36,7 @@ module meizhou_dsp #(
 
   // sequencer
   logic        freeze;
+  logic        running;
   logic [63:0] cw_f3;
   logic        cw_f3_valid;
   logic [31:0] cycles;
@@ -238,7 +239,8 @@ module meizhou_dsp #(
     .cr_wdata       (cr_wdata),
     .cr_rdata_seq   (cr_rdata_seq),
     .cycles         (cycles),
-    .run_start      (run_start)
+    .run_start      (run_start),
+    .running        (running)
   );
 
   // address units
@@ -308,6 +310,7 @@ module meizhou_dsp #(
     .clk        (clk),
     .core_rst_n (core_rst_n),
     .freeze     (freeze),
+    .running    (running),
     .scan_en    (scan_en),
     .cw_f3      (cw_f3),
     .cw_f3_valid(cw_f3_valid),
@@ -336,6 +339,7 @@ module meizhou_dsp #(
     .clk        (clk),
     .core_rst_n (core_rst_n),
     .freeze     (freeze),
+    .running    (running),
     .scan_en    (scan_en),
     .cw_f3      (cw_f3),
     .cw_f3_valid(cw_f3_valid),
@@ -366,6 +370,7 @@ module meizhou_dsp #(
     .clk         (clk),
     .core_rst_n  (core_rst_n),
     .freeze      (freeze),
+    .running     (running),
     .scan_en     (scan_en),
     .cw_f3       (cw_f3),
     .cw_f3_valid (cw_f3_valid),

@@ -4,6 +4,7 @@ module pmf_file #(
   input  logic                     clk,
   input  logic                     core_rst_n,
   input  logic                     freeze,
+  input  logic                     running,
   input  logic                     scan_en,
   input  logic [63:0]              cw_f3,
   input  logic                     cw_f3_valid,
@@ -182,9 +183,11 @@ module pmf_file #(
   logic [1:0] late_w;
   logic [1:0] late_s;
 
+  // closed once the sequencer has drained and stopped, when every stage holds zeros, and open
+  // in reset as the datapaths' stage gates are
   crg_clock_gate u_stage_gate (
     .clk        (clk),
-    .enable     (~freeze),
+    .enable     (~core_rst_n | (~freeze & running)),
     .test_enable(scan_en),
     .gclk       (stage_clk)
   );
@@ -195,6 +198,10 @@ module pmf_file #(
   assign flags_d[2] = ~dec_d[3] & dec_d[2];
   assign flags_d[3] = (dec_d == DEC_VINIT);
   assign flags_d[4] = (dec_d == DEC_VFLUSH);
+
+  // what the closed gate holds: zeros in, zeros held
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    !running |-> !cw_f3_valid && ({dec_d, flags_m1, flags_m2, flags_t, flags_e1, late_e2, late_w, late_s} == '0));
 
   always_ff @(posedge stage_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -49,7 +49,8 @@ module seq_fetch (
   input  logic [31:0] cr_wdata,
   output logic [31:0] cr_rdata_seq,
   output logic [31:0] cycles,
-  output logic        run_start
+  output logic        run_start,
+  output logic        running
 );
 
   import mzd_pkg::*;
@@ -58,7 +59,6 @@ module seq_fetch (
   localparam int LOOP_DEPTH = 4;
 
   // run state
-  logic        running;
   logic        fetching;
   logic        ctrl_write;
   logic        start;
