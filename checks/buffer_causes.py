@@ -348,10 +348,12 @@ def classify(name, root, leaves):
         return "reset"
     if start is None and port in scan_ports:
         return "scan"
-    if driver[source[name]][0] is None or any(load is None for load, _ in loads.get(target.get(name), [])):
-        return "port"
+    # hold cells before port buffers, as hold repair also pads input ports
     if name.startswith("hold") or cells[name].startswith("sg13g2_dlygate"):
         return "hold"
+    if start is None or any(load is None for load, _ in loads.get(target.get(name), [])) \
+            or any(load is None for load, _ in leaves):
+        return "port"
     # Timing-driven placement names its design-rule buffers like the setup repair does, so those
     # already in the placed layout are classed by their tree. Synthesized inverters are logic,
     # however large the tree they sit in.

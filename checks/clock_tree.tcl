@@ -10,7 +10,7 @@ proc arrival {pin} {
     return $late
 }
 
-set skew_target 0.3
+set skew_target 0.27
 foreach clock {clk hclk} {
     set period [get_property [get_clocks $clock] period]
     set registers {}
@@ -19,7 +19,8 @@ foreach clock {clk hclk} {
     foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
         set cell [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
-        if {[string match sg13g2_slgcp* $master]} {
+        # spare flops stand behind a spare clock gate that is held closed
+        if {[string match sg13g2_slgcp* $master] || [string match spare_* [get_full_name $cell]]} {
             continue
         }
         set late [arrival $pin]

@@ -130,6 +130,19 @@ dict for {name entry} $plan {
                 if {[llength [$net getBTerms]]} {
                     fail "$name/$pin reaches a port"
                 }
+            } elseif {$pin eq "GCLK"} {
+                # the spare clock gate clocks its group's flops, and nothing else
+                if {$net eq "NULL" || [llength [$net getBTerms]]} {
+                    fail "$name/GCLK clocks no spare flop"
+                    continue
+                }
+                foreach load [$net getITerms] {
+                    set load_name [[$load getInst] getName]
+                    if {$load ne $iterm && ([[$load getMTerm] getName] ne "CLK" || ![dict exists $plan $load_name]
+                            || [lindex [dict get $plan $load_name] 0] ne $group)} {
+                        fail "$name/GCLK drives $load_name/[[$load getMTerm] getName] outside its group's flops"
+                    }
+                }
             } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
                 fail "$name/$pin is connected to [$net getName]"
             }
@@ -148,6 +161,7 @@ dict for {name entry} $plan {
 # Every functional cell has a group within the stated distance of it.
 set worst 0.0
 set worst_cell ""
+set functional 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
@@ -156,6 +170,7 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
         continue
     }
+    incr functional
     set box [$inst getBBox]
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -173,6 +188,13 @@ puts [format "spares: %d planned cells in %d groups checked, %d of them used; fa
     $checked [dict size $sites] [dict size $used] $worst_cell $worst_um]
 if {$worst_um > $bound_um} {
     fail [format "%s lies %.0f um from the nearest group, over %.0f um" $worst_cell $worst_um $bound_um]
+}
+
+# share of the placed cells, ties included
+set share [expr {100.0 * [dict size $plan] / ($functional + [dict size $plan])}]
+puts [format "spares: %d of %d placed cells, %.2f%%" [dict size $plan] [expr {$functional + [dict size $plan]}] $share]
+if {$share < 1.0 || $share > 3.0} {
+    fail [format "spares take %.2f%% of the placed cells, outside 1%% to 3%%" $share]
 }
 
 if {[llength $failures]} {

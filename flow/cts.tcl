@@ -146,6 +146,22 @@ foreach inst [macros] {
 }
 detailed_placement
 
+# a buffer that a trial put in, taken out again by hand: remove_buffers with a name that matched
+# nothing would take out every buffer
+proc take_out_buffer {buffer} {
+    set inst [sta::sta_to_db_inst $buffer]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 # select registers' gate
 # The path metric file's entry, read and write select registers share one clock gate with about 80
 # registers, whose branch the builder made a level deeper than the entry gates of the metrics that
@@ -190,12 +206,145 @@ while {[mean_late_arrival $select_pins] > $metric_mean} {
 puts [format "select gate: %d levels up, select registers from %.3f to %.3f ns, metrics %.3f ns" \
     $levels $before [mean_late_arrival $select_pins] $metric_mean]
 
+# Hung a level up, the select registers come about 0.15 ns before the metrics, which alone takes
+# half the skew target. A buffer before the gate's clock pin brings them back towards the metrics'
+# mean, but never later than it.
+set select_buffer ""
+if {[mean_late_arrival $select_pins] < $metric_mean - 0.06} {
+    set select_buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [$select_gate getName]/CLK] \
+        -buffer_name u_pmf_select_clock_delay -net_name u_pmf_select_clock_delay]
+    estimate_parasitics -placement
+    if {[mean_late_arrival $select_pins] > $metric_mean} {
+        take_out_buffer $select_buffer
+        estimate_parasitics -placement
+        set select_buffer ""
+    } else {
+        set_dont_touch $select_buffer
+    }
+}
+puts [format "select gate: %s, select registers at %.3f ns, metrics %.3f ns" \
+    [expr {$select_buffer eq "" ? "no delay buffer" : "delay buffer"}] [mean_late_arrival $select_pins] $metric_mean]
+
+# gated branches off the mean
+# Routing makes the loop buffer's entry branches the latest, about 0.06 ns more than the placement
+# shows (run 027). Gates whose registers come more than 0.08 ns after the mean of all registers are
+# hung a level up the tree, and gates whose registers come more than 0.1 ns before it get a buffer
+# before their clock pin, one at a time, where that leaves their registers within those bounds.
+set late_bound 0.08
+set early_bound 0.10
+proc gate_of {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {1} {
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+}
+proc gate_arrivals {gate} {
+    set arrivals {}
+    set stack [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $stack]} {
+        set stack [lassign $stack net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend arrivals [late_arrival [get_pins [$inst getName]/CLK]]
+            } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+                lappend stack [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $arrivals
+}
+proc within {gate low high} {
+    set arrivals [gate_arrivals $gate]
+    expr {[tcl::mathfunc::max {*}$arrivals] <= $high && [tcl::mathfunc::min {*}$arrivals] >= $low}
+}
+set register_pins {}
+foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+    if {![string match spare_* [get_full_name $pin]] && ![string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend register_pins $pin
+    }
+}
+set total 0.0
+foreach pin $register_pins {
+    set total [expr {$total + [late_arrival $pin]}]
+}
+set register_mean [expr {$total / [llength $register_pins]}]
+set low [expr {$register_mean - $early_bound}]
+set high [expr {$register_mean + $late_bound}]
+set late_gates [dict create]
+set early_gates [dict create]
+foreach pin $register_pins {
+    set arrival [late_arrival $pin]
+    if {$arrival > $high && [set gate [gate_of $pin]] ne ""} {
+        dict set late_gates [$gate getName] $gate
+    } elseif {$arrival < $low && [set gate [gate_of $pin]] ne "" && $gate ne $select_gate} {
+        dict set early_gates [$gate getName] $gate
+    }
+}
+set raised 0
+dict for {name gate} $late_gates {
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set driver [lindex [lmap iterm [$old_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+        continue
+    }
+    set up_net [[[$driver getInst] findITerm A] getNet]
+    if {$up_net eq "NULL" || [llength [$up_net getBTerms]]
+            || [llength [lmap iterm [$up_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] >= 8} {
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $up_net
+    estimate_parasitics -placement
+    if {[within $gate $low $high]} {
+        incr raised
+    } else {
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        estimate_parasitics -placement
+    }
+}
+set delayed 0
+dict for {name gate} $early_gates {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $name/CLK] \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+    estimate_parasitics -placement
+    if {[within $gate $low $high]} {
+        set_dont_touch $buffer
+        incr delayed
+    } else {
+        take_out_buffer $buffer
+        estimate_parasitics -placement
+    }
+}
+puts [format "clock tree: %d of %d late gates hung a level up, %d of %d early gates delayed, register mean %.3f ns" \
+    $raised [dict size $late_gates] $delayed [dict size $early_gates] $register_mean]
+detailed_placement
+
 # setup and hold repair
-# Setup keeps 0.3 ns in hand, about what routing and the sign-off's slow extraction take from a
-# placement. Hold is repaired at both corners with 0.05 ns in hand, and 0.1 ns more at the SRAM
-# inputs, which the flow's uncertainty on their clock pins adds.
+# The placement's wire estimate reads setup slower than the global routes and the sign-off do: a
+# repair to 0.3 ns here read +0.47 ns on global routes and +0.53 ns at sign-off (run 027), so setup
+# keeps only 0.1 ns in hand here and the global route stage repairs to its own margin. Hold is
+# repaired at both corners with 0.05 ns in hand, and 0.1 ns more at the SRAM inputs, which the
+# flow's uncertainty on their clock pins adds.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement

@@ -34,6 +34,11 @@ if {$step eq "global"} {
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.25
     repair_timing -hold -hold_margin 0.05
+
+    # power recovery
+    # Cells on paths that keep slack beyond the setup margin after repair are sized down, and
+    # buffers that no longer pay are taken out.
+    repair_timing -recover_power 100 -setup_margin 0.25 -hold_margin 0.05
     detailed_placement
     check_placement
 

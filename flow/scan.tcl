@@ -86,14 +86,34 @@ if {$step eq "swap"} {
     # stitch
     # Each chain runs east along the lower half of its band and back west along the upper half, so it
     # starts and ends near its ports on the west edge. A synchronizer's first stage never ends a chain.
+    # Flops behind one clock gate follow each other in a chain, in runs ordered by the runs' mean x.
+    # Chained by place alone, a chain stepped between gated branches of the tree at every few flops,
+    # and the shift paths from a late branch to an early one took 127 of 399 hold buffers (run 027).
+    proc gate_runs {flops direction} {
+        set runs [dict create]
+        foreach flop $flops {
+            dict lappend runs [[[lindex $flop 2] findITerm CLK] getNet] $flop
+        }
+        set keyed {}
+        dict for {net run} $runs {
+            set mean [expr {[tcl::mathop::+ {*}[lmap flop $run {lindex $flop 0}]] / [llength $run]}]
+            lappend keyed [list $mean [lsort -integer $direction -index 0 $run]]
+        }
+        set order {}
+        foreach run [lsort -integer $direction -index 0 $keyed] {
+            lappend order {*}[lindex $run 1]
+        }
+        return $order
+    }
+
     set chain 0
     set report [open $results/scan_chains.txt w]
     foreach band $bands {
         set half [expr {[llength $band] / 2}]
         set band [lsort -integer -index 1 $band]
         set order [concat \
-            [lsort -integer -increasing -index 0 [lrange $band 0 [expr {$half - 1}]]] \
-            [lsort -integer -decreasing -index 0 [lrange $band $half end]]]
+            [gate_runs [lrange $band 0 [expr {$half - 1}]] -increasing] \
+            [gate_runs [lrange $band $half end] -decreasing]]
         set order [lmap flop $order {lindex $flop 2}]
         set plain [lindex [lsearch -all -not -glob [lmap inst $order {$inst getName}] *sync_q1*] end]
         set last [lindex $order $plain]
@@ -125,49 +145,177 @@ if {$step eq "swap"} {
     }
     close $report
 
-    # scan enable tree
-    # Loads are split in halves across the longer side until eight or fewer remain, and every group
-    # gets a buffer at its centre, level by level up to the port.
+    # fanout trees
+    # Loads are cut across the longer side of their box into groups of eight, the Liberty fanout
+    # limit, with every group but one full, and each group gets a buffer at its centre, level by
+    # level up to the root. The leaves drive eight pins at a few microns and take the smallest
+    # buffer; the levels above take larger ones. The trees are kept from repair, which rebuilt
+    # them a level deeper, and only their root nets are left to it.
     proc split_groups {points} {
-        if {[llength $points] <= 8} {
+        set count [llength $points]
+        if {$count <= 8} {
             return [list $points]
         }
         set xs [lmap point $points {lindex $point 0}]
         set ys [lmap point $points {lindex $point 1}]
         set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
         set points [lsort -integer -index $axis $points]
-        set half [expr {[llength $points] / 2}]
-        concat [split_groups [lrange $points 0 [expr {$half - 1}]]] [split_groups [lrange $points $half end]]
+        set first [expr {8 * ((($count + 7) / 8 + 1) / 2)}]
+        concat [split_groups [lrange $points 0 [expr {$first - 1}]]] [split_groups [lrange $points $first end]]
+    }
+    proc centre {group} {
+        list [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    }
+    proc build_tree {root prefix master_names} {
+        set loads [lmap iterm [$root getITerms] {
+            expr {[$iterm isInputSignal] ? [list {*}[location [$iterm getInst]] $iterm] : [continue]}
+        }]
+        set level 0
+        set added 0
+        set kept {}
+        while {[llength $loads] > 8} {
+            set master [[ord::get_db] findMaster [lindex $master_names [expr {min($level, [llength $master_names] - 1)}]]]
+            set drivers {}
+            foreach group [split_groups $loads] {
+                lassign [centre $group] x y
+                set name ${prefix}_${level}_[llength $drivers]
+                set buffer [odb::dbInst_create $::block $master $name]
+                set net [odb::dbNet_create $::block $name]
+                [$buffer findITerm X] connect $net
+                foreach point $group {
+                    set iterm [lindex $point 2]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+                $buffer setPlacementStatus PLACED
+                lappend kept $buffer $net
+                [$buffer findITerm A] connect $root
+                lappend drivers [list $x $y [$buffer findITerm A]]
+            }
+            puts "scan: $prefix level $level has [llength $drivers] buffers"
+            incr added [llength $drivers]
+            set loads $drivers
+            incr level
+        }
+        foreach object $kept {
+            $object setDoNotTouch 1
+        }
+        return $added
     }
 
+    # Timing-driven placement buffers the core reset and the tie nets as it goes. Those buffers and
+    # inverter pairs, which synthesis did not make, are taken out, and every load goes back on the
+    # root net, before the tree is built.
+    proc inverse_of {net} {
+        set driver [driver_iterm $net]
+        set master [[ord::get_db] findMaster sg13g2_inv_4]
+        set name [$net getName]_inverse
+        set inverter [odb::dbInst_create $::block $master $name]
+        set output [odb::dbNet_create $::block $name]
+        [$inverter findITerm Y] connect $output
+        [$inverter findITerm A] connect $net
+        $inverter setLocation {*}[[$driver getInst] getLocation]
+        $inverter setPlacementStatus PLACED
+        return $output
+    }
+    proc collapse_tree {root} {
+        set inverse ""
+        set stack [list $root 0]
+        set removed {}
+        set moved 0
+        while {[llength $stack]} {
+            set stack [lassign $stack net inverted]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^sg13g2_(buf|inv)_} $master] && ![regexp {^_[0-9]+_$} [$inst getName]]} {
+                    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+                    lappend stack [$output getNet] [expr {$inverted ^ [string match sg13g2_inv* $master]}]
+                    lappend removed $inst
+                } elseif {$net ne $root} {
+                    if {$inverted && $inverse eq ""} {
+                        set inverse [inverse_of $root]
+                    }
+                    $iterm disconnect
+                    $iterm connect [expr {$inverted ? $inverse : $root}]
+                    incr moved
+                }
+            }
+        }
+        foreach inst $removed {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                $iterm disconnect
+                if {$net ne "NULL" && $net ne $root && ![llength [$net getITerms]]} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $inst
+        }
+        puts "scan: [llength $removed] placement buffers taken off [$root getName], $moved loads moved back"
+        expr {$inverse eq "" ? [list $root] : [list $root $inverse]}
+    }
+
+    # scan enable tree
     unset_dont_touch [get_nets scan_en]
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-    set loads [lmap iterm [$scan_enable getITerms] {
-        list {*}[location [$iterm getInst]] $iterm
-    }]
-    set level 0
-    while {[llength $loads] > 8} {
-        set drivers {}
-        foreach group [split_groups $loads] {
-            set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
-            set index [llength $drivers]
-            set buffer [odb::dbInst_create $block $buffer_master scan_en_tree_${level}_$index]
-            set net [odb::dbNet_create $block scan_en_tree_${level}_$index]
-            [$buffer findITerm X] connect $net
+    build_tree $scan_enable scan_en_tree {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+    # core reset tree
+    # The reset synchronizer's output reaches every register of clk with a reset. It gets a tree
+    # like the scan enable's, placed from the registers, in place of one grown by repair.
+    set index 0
+    foreach net [collapse_tree [core_reset_net]] {
+        build_tree $net core_reset_tree_$index {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+        incr index
+    }
+
+    # tie cells of the registers without reset
+    # These take RESET_B from one tie cell in synthesis, which repair would buffer as a tree of
+    # hundreds. Each group of eight gets a tie cell of its own at its centre instead, kept from
+    # repair. The SRAMs' tied pins are left to repair, which gives each a tie cell beside it: tie
+    # cells of eight SRAM pins, kept from repair, crowded the X gap by 3 tracks (run 027).
+    set ties 0
+    foreach net [tie_nets] {
+        if {[llength [collapse_tree $net]] > 1} {
+            error "scan: the tree of [$net getName] holds an odd count of inverters"
+        }
+        set driver [driver_iterm $net]
+        set tie_master [[$driver getInst] getMaster]
+        set loads [lmap iterm [$net getITerms] {
+            expr {[[$iterm getMTerm] getName] eq "RESET_B" ? [list {*}[location [$iterm getInst]] $iterm] : [continue]}
+        }]
+        if {[llength $loads] <= 8} {
+            continue
+        }
+        set groups [split_groups $loads]
+        foreach group $groups {
+            lassign [centre $group] x y
+            set name [$net getName]_tie_$ties
+            set tie [odb::dbInst_create $block $tie_master $name]
+            set tie_net [odb::dbNet_create $block $name]
+            [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
             foreach point $group {
                 set iterm [lindex $point 2]
                 $iterm disconnect
-                $iterm connect $net
+                $iterm connect $tie_net
             }
-            $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
-            $buffer setPlacementStatus PLACED
-            [$buffer findITerm A] connect $scan_enable
-            lappend drivers [list $x $y [$buffer findITerm A]]
+            $tie setLocation [expr {$x - [$tie_master getWidth] / 2}] $y
+            $tie setPlacementStatus PLACED
+            $tie setDoNotTouch 1
+            $tie_net setDoNotTouch 1
+            incr ties
         }
-        puts "scan: scan_en tree level $level has [llength $drivers] buffers"
-        set loads $drivers
-        incr level
+        puts "scan: [llength $loads] register resets of [$net getName] split over [llength $groups] cells of [$tie_master getName]"
+        if {[llength [$net getITerms]] == 1} {
+            set tie_inst [$driver getInst]
+            odb::dbNet_destroy $net
+            odb::dbInst_destroy $tie_inst
+        }
     }
     global_connect
 

@@ -98,13 +98,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each signal port gets its buffer at the pin only in the placement stage, so the ports count as
-# cells here.
+# Each signal port gets its buffer at the pin only in the placement stage, and each tied SRAM pin
+# its tie cell beside it, so the ports and the SRAMs' signal pins count as cells here.
 set cell_count [llength $points]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] eq "SIGNAL"} {
         set box [$bterm getBBox]
         lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                set box [$iterm getBBox]
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
     }
 }
 
@@ -198,9 +208,12 @@ while 1 {
 # groups
 # Every input is tied through tie cells of eight loads at most, the Liberty fanout limit, so that a
 # fix frees an input by moving it to another net. Outputs stay open. The gates and ties are
-# dont_touch from here, the flops only once the clock tree is built, since the tree builder stops
-# at a dont_touch sink. The flops take clk at the root and so get leaves of the tree; they stay out
-# of the scan chains.
+# dont_touch from here, the clock gate and the flop only once the clock tree is built, since the
+# tree builder stops at a dont_touch sink. The flop stays out of the scan chains, and is clocked
+# through a spare clock gate whose enable and test enable are tied low. Clocked from the tree
+# directly, release 2.1's 84 spare flops and their leaves took about 1 mW of 16.6 on the workload
+# (run 027). A fix that needs the flop ties the gate's enable high, or gives it the enable of the
+# fix. One flop a group is kept, as the release 2.1 fix used one of 84.
 # Each group is laid on the rows at its site, four rows of about 30 um, and fixed there, so that
 # the legaliser moves the logic around it.
 set row_width [ord::microns_to_dbu 30.0]
@@ -253,12 +266,18 @@ foreach {unit site} $sites {
         for {set index 0} {$index < $count} {incr index} {
             set inst [odb::dbInst_create $block $master ${name}_[string range $master_name 7 end]_$index]
             lay $inst
+            if {[$master findMTerm GCLK] ne "NULL"} {
+                set gated_net [odb::dbNet_create $block ${name}_gated_clk]
+                [$inst findITerm GCLK] connect $gated_net
+            }
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
                     continue
                 }
-                if {$pin eq "CLK"} {
+                if {$pin eq "CLK" && [$master findMTerm GCLK] eq "NULL"} {
+                    $iterm connect $gated_net
+                } elseif {$pin eq "CLK"} {
                     $iterm connect $clock_net
                 } else {
                     dict lappend ties [expr {$pin in $high ? "tiehi" : "tielo"}] $iterm
