@@ -494,17 +494,18 @@ spare cells.
        VINIT and a store in the cycle in which a window finishes near 192 steps are specified but not
        reached by the bench.
      - low
-     - None in the bench. The routed netlist is proved equal to the patched RTL (``make
-       eco-equivalence``), so these cases behave as the RTL's three lines say; the RTL itself is
-       read, not simulated, for them.
-     - ``make eco-equivalence``; reading of ``vit_tbu``
+     - Release 3.0: a proof on ``vit_tbu`` with every input free and from any state: the reset
+       clears the bit, a set wins over a run start, a store with VINIT sets nothing, and the bit
+       rises and falls only by those rules, with the occupancy counted as the specification does
+       when a window finishes in the store's cycle. It fails at ``set_wins`` on a copy with set and
+       clear swapped. That the proof's occupancy count is right is taken from the RTL, not proved.
+     - ``make proof-overrun``
    * - R8-6
      - The OVERRUN flop stays out of the scan chains, so scan can neither load nor observe it, and the
        set logic behind it is tested in function only.
      - low
-     - Accepted to keep the chains, their length and the shift test of release 2.0: 66 stuck-at
-       faults of about 250,000 (0.03%), counted from the pins.
-     - integration notes, Release 2.1; ``make scan-sim`` (chains unchanged)
+     - Release 3.0: the flop is an ordinary register of the sources and sits in a chain.
+     - ``make scan-sim`` (5,958 flops in eight chains); run 028
    * - R8-7
      - The route stage rips up the old wiring of every touched net. Four start nets that gain a load
        (``_05741_``, ``net3137``, ``net9063``) or lose one (``spare_27_tielo_2_net``) had Metal4
@@ -536,3 +537,88 @@ spare cells.
      - The specification now says that the write that starts a run clears the bit whatever ABORT is,
        and that such a window counts as released, as the RTL does; the model follows.
      - interface specification, Ring overrun; model
+   * - R9-1
+     - The locked testbench is release 2.1's patched bench, which failed the lock against the 2.0
+       sources; and a plain ``rsync`` of the locked files skipped case files of the same size and
+       date, so a first lock comparison looked clean with old files in place.
+     - medium
+     - The OVERRUN patch is folded into the sources, and the copies were compared byte by byte.
+       Releases 2.0 and 2.1 are rebuilt from b5c0d82 with their hashes held.
+     - sign-off ``lock``; ``make signoff-releases``
+   * - R9-2
+     - Timing-driven placement names its design-repair buffers as setup repair does, so a count by
+       name put 4,969 cells in setup repair where 1,925 were.
+     - medium
+     - The cause table takes the placed layout and classes the cells already there by their tree; it
+       fails if that layout is not the routed one's placement.
+     - ``make buffer-causes``, ``make buffer-causes-fault``; run 027
+   * - R9-3
+     - Kept from placement to be built later, the unbuffered core reset read -7.2 ns of recovery slack
+       in timing-driven placement, which then weighted the wrong nets: placement WNS -0.76 ns
+       against +0.23 ns.
+     - high
+     - The reset and tie nets are left to placement; its buffers on them are taken out, their loads
+       moved back to the root and the trees rebuilt after. Where placement turned the reset's
+       polarity, an inverter at the root feeds the tree.
+     - run 028, layouts 1 to 3
+   * - R9-4
+     - Tie cells of eight SRAM pins, kept from repair, crowded the X gap by 3 tracks at global route.
+     - medium
+     - SRAM pins keep the tie cell of their own that repair gives them (about 600 cells of 7.3 um2 each).
+     - run 028, layout 5
+   * - R9-5
+     - Setup repair aimed at 0.3 ns on the placement's estimate gave +0.53 ns at sign-off, and at
+       0.1 ns it gave +0.194 ns on one layout.
+     - medium
+     - Repair aims at 0.1 ns after the tree and 0.25 ns on global routes, and the routed repair
+       stage takes setup under +0.200 ns as a miss, at 0.45 ns on its own extraction.
+     - sign-off ``slack`` and goals; run 028
+   * - R9-6
+     - Behind their closed spare clock gate the spare flops get no clock in timing, and the own
+       clock check read their arrival as minus infinity.
+     - low
+     - The clock check leaves the spare flops out; sign-off ``constrained`` and ``clocks`` pass with
+       them unclocked.
+     - ``make check-clocks``; sign-off ``constrained``
+   * - R9-7
+     - Scan chains ordered by place alone stepped between gated branches every few flops, and the
+       shift paths from late branches to early ones took about 130 of 399 hold cells.
+     - low
+     - Chains take each clock gate's flops in a run; hold cells fell to 165, and 302 in the release
+       layout.
+     - ``make scan-sim``; run 028, layouts 5 and 7
+   * - R9-8
+     - The stage gates' new enables have mutants that change no output, such as ``running`` tied
+       high, which no test can kill; the mutants check samples them.
+     - low
+     - None; the closed stages hold zeros, which an assertion in each unit checks in every bench
+       run. A sampled one of these would survive and be listed here.
+     - sign-off ``mutants`` (2 of 2 items passed)
+   * - R9-9
+     - Cell area 645,505 um2 against the release goal of 632,500.
+     - medium
+     - Three attempts (designed trees and ties with spare changes; repair aimed at the sign-off and
+       synthesis at high effort; placement's buffers rebuilt or placement untimed) reached 644,243 at
+       best. Setup at +0.27 ns leaves no slack to size down.
+     - ``signoff/pending``; run 028
+   * - R9-10
+     - ``clk`` skew 0.316 ns at the slow corner against 0.27 ns.
+     - medium
+     - Three attempts (the layout tool's evening of the standing tree, a delay buffer on the select
+       gate, gated branches moved on the placement's estimate) reached 0.264 ns once, but the routed
+       loop buffer branches come 0.06 ns later than the placement shows.
+     - ``make check-clocks``, ``signoff/pending``; run 028
+   * - R9-11
+     - 7,237 buffers and inverters outside the clock tree and spares against at most 6,697.
+     - medium
+     - The reset, scan and tie trees and the lower repair margins took 1,692 out; the fanout and
+       slew repair of timing-driven placement (2,886) remain, and rebuilding them after placement
+       cost more setup repair.
+     - ``make buffer-causes``, ``signoff/pending``; run 028
+   * - R9-12
+     - With the routed repair stage repairing only on misses, an SRAM output net read 64.33 fF
+       against 64 fF in one layout, which that stage cannot mend on a macro's pin.
+     - low
+     - None in the flow; the release layout passes ``electrical``. A buffer beside the SRAM's read
+       pins would give margin.
+     - sign-off ``electrical``; run 028, layout 14

@@ -9,18 +9,17 @@ specification (Floorplan).
 Views
 -----
 
-The current release is 2.1, a metal-only ECO on the release 2.0 layout that adds the decision
-ring's OVERRUN status bit (interface specification, Ring overrun) from spare cells. Release 2.0 is
-a base layout closed from synthesis on with the kit's own standard-cell Liberty, revision 0.1.4
+The current release is 3.0, a new base layout of the release 2.1 function (the OVERRUN status bit
+now in the sources) with less area and power, at the same clock, outline and pins. It is built from
+synthesis on with the kit's own standard-cell Liberty, revision 0.1.4
 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), at every stage, with spare cells for
-metal-only fixes. ``make views`` builds release 2.0's views under ``build/views`` and ``make
-eco-views`` release 2.1's under ``build/eco/views``, from a clean checkout. The abstract, the
-Liberty views and the constraints are also kept in ``views/`` (release 2.1, from the layout of run
-025), and those of the earlier releases in ``views/release-2.0/``, ``views/release-1.2/``,
-``views/release-1.1/`` and ``views/release-1.0/``. ``make eco-release-views`` and ``make
-release-views`` renew ``views/`` and ``views/release-2.0/`` once the views' checks have passed, and
-each release's sign-off holds its copy to the rebuilt views. ``make signoff-releases`` rebuilds
-releases 1.0 to 1.2 and their views from their release commit.
+metal-only fixes. ``make views`` builds its views under ``build/views`` from a clean checkout. The
+abstract, the Liberty views and the constraints are also kept in ``views/`` (release 3.0, from the
+layout of run 028), and those of the earlier releases in ``views/release-2.1/``,
+``views/release-2.0/``, ``views/release-1.2/``, ``views/release-1.1/`` and ``views/release-1.0/``.
+``make release-views`` renews ``views/`` once the views' checks have passed, and the release's
+sign-off holds it to the rebuilt views. ``make signoff-releases`` rebuilds releases 1.0 to 2.1 and
+their views from their release commits, d6e0b41 and b5c0d82.
 Each file begins with a line that names the make target that wrote it. The layout, netlist and
 parasitics are built only. The SRAM views are the kit's in every release.
 
@@ -129,6 +128,76 @@ difference is the SPEF header, which names the writing session.
 
 The chip should time with the revision that the views were written with: 0.1.4 for releases 1.2
 and 2.0.
+
+Release 3.0
+-----------
+
+Release 3.0 replaces the whole layout: every cell is placed and routed anew, so the chip takes all
+masks of the block again. What the chip sees:
+
+- The abstract's pins, outline and blockages equal release 2.1's (``make abstract-pins``, pin by
+  pin, 172 pins). The supply pins and the grid are unchanged.
+- Every Liberty figure moved, as in any new layout; the largest change of each port over all its
+  tables is below. The block's setup slack at the slow corner is +0.271 ns against +0.361 ns, and
+  the hand-off views read the same (``make check-views``).
+- Power on the workload is 14.49 mW at the slow corner against 16.56 mW (sign-off ``power``,
+  run 028). The stage registers of the datapaths and the path-metric file are no longer clocked
+  once the sequencer has stopped, and the spare flops never are.
+- ``scan_en`` and ``test_mode`` present 17.7 and 14.7 fF more input capacitance at the slow corner.
+  The cause was not traced.
+- The OVERRUN flop is in a scan chain like every other register: the chains hold 5,958 flops.
+
+.. list-table:: Largest change of a Liberty figure from release 2.1 to 3.0 (``make liberty-delta``, run 028)
+   :header-rows: 1
+
+   * - Port
+     - Slow corner
+     - Fast corner
+   * - ``clk``, ``hclk`` (pulse width, minimum period)
+     - +104.2 ps, +596.9 ps
+     - -64.5 ps, +149.4 ps
+   * - ``host_req`` (setup)
+     - -727.6 ps
+     - -284.0 ps
+   * - ``host_addr``, ``host_wdata``, ``host_we`` (setup)
+     - +221.4 to +459.8 ps
+     - +67.7 to +146.5 ps
+   * - ``host_ack`` (clock to output)
+     - +398.5 ps
+     - +112.4 ps
+   * - ``host_rdata`` (clock to output)
+     - -244.5 to +348.6 ps
+     - -87.0 to +112.4 ps
+   * - ``hrst_n``, ``rst_n`` (setup)
+     - +170.0 ps, +485.6 ps
+     - +66.1 ps, +162.0 ps
+   * - ``s_axis_tdata``, ``s_axis_tlast``, ``s_axis_tvalid`` (setup)
+     - -1029.3 to +977.1 ps
+     - -357.8 to +294.6 ps
+   * - ``s_axis_tready`` (clock to output)
+     - -543.6 ps
+     - -217.7 ps
+   * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` (clock to output)
+     - -892.7 to +1182.5 ps
+     - -384.4 to +406.6 ps
+   * - ``m_axis_tready`` (setup)
+     - +541.6 ps
+     - +288.5 ps
+   * - ``scan_in`` (setup), ``scan_out`` (clock to output)
+     - -491.5 to +191.4 ps
+     - -318.8 to +70.3 ps
+   * - ``scan_en``, ``test_mode`` (capacitance)
+     - +17.7 fF, +14.7 fF
+     - +14.0 fF, +11.5 fF
+
+Each row is the largest change of any point of any table of the port's pins, the corners of the
+slew and load tables included, so it bounds what a chip timing run sees. No pin or arc came or went.
+Every port still meets its budget in the block (sign-off ``slack``, port budgets).
+
+Spare groups are placed by the same rule as in release 2.0, now 46 of them, 2.9% of the placed cells,
+every cell within 241 um of one. A group holds one spare flop and a spare clock gate in place of two
+flops (specification, Spare cells), so a fix that needs two new registers in one place takes them
+from two groups.
 
 Release 2.1
 -----------
@@ -628,7 +697,8 @@ Outline and layers
 ------------------
 
 Figures in this section and below come from the release 2.0 layout of run 023, unless a line names
-another run.
+another run. Release 3.0 keeps the outline, pins, layers and grid; its own figures are in Release
+3.0 above and in the run 028 record.
 
 The die is 1563.36 x 1258.74 um (1,967,864 um2, aspect 1.242), with the core inset by 10.08 um in
 x and 11.34 um in y, 1543.20 x 1236.06 um. The outline is fixed; it does not follow the netlist.
@@ -787,7 +857,8 @@ synchronizers are bypassed (below).
 Test
 ----
 
-Scan is full: 5,957 flops in eight chains, on the west pins. In shift mode (``scan_en`` = 1,
+Scan is full: 5,957 flops in eight chains, on the west pins (5,958 from release 3.0, with the
+OVERRUN flop; chains 0 to 5 hold 839, chain 6 837 and chain 7 87, run 028). In shift mode (``scan_en`` = 1,
 ``test_mode`` = 1) the chains shift at up to 25 MHz, the shift mode's constraint, with setup margin
 +26.88 ns at the slow corner and hold +0.054 ns at the fast one (sign-off, runs 023 and 025). The
 spare flops are in no chain, the release 2.1 OVERRUN flop among them, so the chains are the same in

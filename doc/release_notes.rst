@@ -8,7 +8,42 @@ that commit's ``make signoff``. It then holds each layout's final.def hash to it
 (19a7aee3, f3af3200 and 6bad584d) and the views to those in ``views/release-1.0/``,
 ``views/release-1.1/`` and ``views/release-1.2/``. The make targets, sign-off configurations and
 ECO scripts named in the sections of releases 1.0 to 1.2 are those of commit d6e0b41 and its
-Makefile, not those of the current tree.
+Makefile, not those of the current tree. Releases 2.0 and 2.1 are rebuilt the same way from their
+release commit, b5c0d82, in ``build/releases/src-2``, with their hashes (b466db60 and 0008efe8)
+and the views in ``views/release-2.0/`` and ``views/release-2.1/`` held; the targets and files named
+in their sections (``make eco``, ``eco/``) are those of that commit.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout that recovers power and area at the same clock, outline and pins.
+The release 2.1 change is folded into ``rtl/``, ``model/``, ``tb/``, ``tests/`` and
+``design.json``, and the testbench equals release 2.1's patched bench. A cause table of release
+2.1 (``make buffer-causes``, run 027) counted its buffers and inverters by the net that each serves
+and its power by group; the fixes follow from it (run 028):
+
+- The core reset, ``scan_en`` and the tie of the registers without reset get trees of full
+  eight-load groups after placement, kept from repair, in place of the trees that repair grew
+  (specification, Reset, scan enable and tie distribution).
+- Setup repair after the tree aims at 0.1 ns in place of 0.3 ns, power recovery follows the
+  global-route repair, and the routed repair stage repairs setup under the +0.200 ns goal.
+- Synthesis runs at high effort.
+- The stage gates of both datapaths and the path-metric file close once the sequencer has drained
+  and stopped (RTL), and the spare flops are clocked through a spare clock gate held closed, one flop
+  a group.
+- Scan chains take each clock gate's flops together, and the OVERRUN flop is in a chain.
+- The select registers' gate gets a delay buffer, and gated branches off the mean are moved.
+
+Against release 2.1: power 14.489 mW against 16.555 (goal 15.70, met), cell area 645,505 um2
+against 658,856 (goal 632,500, not met), setup +0.271 ns (goal +0.200, met), hold +0.094 ns, buffers
+and inverters 7,237 against 8,929 (goal 6,697, not met), ``clk`` skew 0.316 ns against 0.300 (goal
+0.27, not met). The three misses stand in ``signoff/pending``, each after three different attempts
+(run 028 record). The abstract's pins equal release 2.1's, and every Liberty figure moved, as in
+any new layout (integration notes, Release 3.0).
+
+The OVERRUN rules are proved on ``vit_tbu`` (``make proof-overrun``): the core reset clears the
+bit, a set in the cycle of a run start wins, and a store in the cycle of VINIT sets nothing. The
+proof fails on a copy with the set and clear swapped.
 
 Release 2.1
 -----------

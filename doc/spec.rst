@@ -712,16 +712,22 @@ counter bit, a register with or without its own enable, and a repeater for a new
    * - sg13g2_buf_8
      - 1
      - a repeater on a long new wire
+   * - sg13g2_slgcp_1
+     - 1
+     - the flop's clock, held off; or a clock gate for a new register group
    * - sg13g2_sdfrbpq_1
-     - 2
+     - 1
      - a status or counter bit with reset and a scan input
    * - sg13g2_tielo, sg13g2_tiehi
      - 5, 1
-     - ties for the 35 inputs held low and the two resets held high
+     - ties for the 34 inputs held low and the reset held high
 
-A group has 15 spare gates and 6 tie cells, 338 um2. A gated register is made from a spare flop by
-moving its clock pin to a leaf net of the unit's clock gate, and an ungated one with enable from a
-spare flop and the mux. The spare gates are set at about 2% of the placed cells: a late fix of a
+A group has 15 spare cells and 6 tie cells, 305 um2. A register is made from the spare flop by
+tying its clock gate's enable high, or by giving the gate the enable of the fix, and an ungated one
+with enable from the flop and the mux. Until then the gate's enable and test enable are tied low,
+so the flop is never clocked: clocked from the tree at every edge, release 2.1's 84 spare flops and
+the leaves that served them took about 1 mW of 16.6 on the workload (run 027). From release 3.0 a
+group holds one flop, as release 2.1's fix used one of 84. The spare gates are set at about 2% of the placed cells: a late fix of a
 few gates to a few tens can then find a group within reach in any unit, and several in the units
 most likely to change, for 0.7% of the core's area.
 
@@ -738,13 +744,29 @@ of the farthest. Every functional cell of the final layout must lie within 250 u
 Each group is laid on the rows at its site, about 30 um wide, and fixed there, so that the
 legaliser moves the logic around it. Every input is tied through the group's own tie cells, eight
 inputs to a tie at most (the Liberty fanout limit), so that a fix frees an input by moving it to
-another net. Outputs stay open. The gates and ties are ``dont_touch`` from the start, and the flops
-once the clock tree is built, since the tree builder stops at a ``dont_touch`` sink. The spare flops
-take ``clk`` at the root before the tree is built, so they are leaves of the tree like any register:
-a fix needs no new clock wire, and the tree's balance already counts their load. A fix in the
-``hclk`` domain moves the clock pin to a leaf net of ``hclk``. The spare flops are kept out of the
-scan chains, so their outputs stay open and the chains keep their lengths; a fix that uses one adds
-it to a chain with two net changes. Their resets are tied high.
+another net. Outputs stay open, but for the spare clock gate's, which clocks the flop. The gates and
+ties are ``dont_touch`` from the start, and the clock gate and flop once the clock tree is built,
+since the tree builder stops at a ``dont_touch`` sink. The spare clock gate takes ``clk`` at the
+root before the tree is built, so it is a leaf of the tree like any gate: a fix needs no new clock
+wire. A fix in the ``hclk`` domain moves the clock pin to a leaf net of ``hclk``. The spare flops are
+kept out of the scan chains, so their outputs stay open and the chains keep their lengths; a fix
+that uses one adds it to a chain with two net changes. Their resets are tied high. The groups take
+1 to 3 % of the placed cells, tie cells included, which ``make check-spares`` holds.
+
+Reset, scan enable and tie distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three nets reach thousands of register pins: the core reset (1,897 pins), ``scan_en`` (6,177) and
+the tie of the registers without a reset (4,061 RESET_B pins). Each gets a tree once the chains are
+stitched, after global placement: the loads are cut across the longer side of their box into groups
+of eight, the Liberty fanout limit, with every group but one full, and each group gets a buffer at
+its centre, level by level up to the root. Leaves are sg13g2_buf_1, the level above sg13g2_buf_2 and
+the rest sg13g2_buf_4, and the trees are kept from repair, which grew them a level deeper and in
+chains of buf_1 when it built them (run 027). The tie gets a tie cell for each group of eight instead
+of a buffer tree. The buffers that timing-driven placement put on these nets are taken out first,
+with every load moved back to the net's root; where placement turned the reset's polarity in its
+buffers, one inverter at the root feeds the tree. The core reset's worst recovery slack at the slow
+corner is +4.20 ns (run 028), against +1.52 ns through release 2.1's repair tree.
 
 .. list-table:: Area and utilisation
    :header-rows: 1
@@ -763,6 +785,8 @@ it to a chain with two net changes. Their resets are tied high.
      - 48.7 %, 32,915 placed cells
    * - the same, release 2.0 at revision 0.1.4, with and without the spare cells (run 023)
      - 49.8 % and 49.1 %, 33,707 functional and 882 spare cells
+   * - the same, release 3.0 (run 028)
+     - 49.1 % and 48.4 %, 31,856 functional and 966 spare cells
 
 Clocking and budgets
 --------------------
@@ -781,7 +805,10 @@ Clocking and budgets
      - host side of ``u_hif``
 
 Every register group that shares an enable is clock gated through ``crg_clock_gate`` (on
-sg13g2_slgcp_1, with ``scan_en`` on its test input). The two clocks meet only in the host handshake
+sg13g2_slgcp_1, with ``scan_en`` on its test input). The stage registers of both datapaths and of
+the path-metric file's decoder control advance with every cycle that does not stall, and from
+release 3.0 their gates also close once the sequencer has drained and stopped, when those stages
+hold only zeros; an assertion in each unit holds that they do. The two clocks meet only in the host handshake
 and the reset copies, each through a two-flop synchronizer.
 
 Clock tree
@@ -800,9 +827,10 @@ the Liberty fanout limit. Its targets at the slow corner are:
      - a quarter of the period at most (1.85 ns for ``clk``)
      - keeps the 5 % derate on the part of the tree that launch and capture do not share near 0.1 ns
    * - skew across the registers of one clock
-     - 0.30 ns at most
+     - 0.30 ns at most; 0.27 ns from release 3.0
      - twice the tree builder's own bound of 0.15 ns, since the builder balances the branches behind
-       the 219 clock gates against each other only coarsely
+       the 219 clock gates against each other only coarsely; release 3.0 asks for 10 % less. The
+       spare flops, behind their closed spare gate, are left out
    * - SRAM clock pins
      - 0 to 0.5 ns ahead of the mean register arrival
      - the SRAM read budget below
@@ -814,7 +842,13 @@ The path metric file's entry, read and write select registers share one clock ga
 registers, and the builder makes that gate's branch a level deeper than the entry gates of the
 metrics. They launched the worst setup paths 0.27 ns after the metrics were captured (design
 review, R6-3). That gate is therefore hung a level higher in the tree, until its registers' mean
-arrival is no later than the metrics' mean. The figures are reported from the routed layout at
+arrival is no later than the metrics' mean. A level puts them about 0.15 ns ahead of the metrics, so
+from release 3.0 a buffer before the gate's clock pin brings them back, where that leaves them no
+later than the metrics' mean. Gates whose registers come more than 0.08 ns after the mean of all
+registers are then hung a level up, and gates whose registers come more than 0.1 ns before it get a
+buffer before their clock pin, each only where that leaves their registers within those bounds.
+These figures come from the placement's estimate, which reads the loop buffer's entry branches
+about 0.06 ns earlier than the routed tree does. The figures are reported from the routed layout at
 both corners by ``make check-clocks``, with the hold of the select registers' paths.
 
 At the slow corner (1.08 V, 125 C) a ``clk`` path has 7.407 - 0.22 (uncertainty) - 0.34 (scan flop

@@ -31,3 +31,10 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 025a,ECO route,0.361,0,0.054,0,0,658856,release 2.1 metal-only ECO: 12 spares reconnected; 31 nets routed on Metal2 and Metal3 with every other wire held; first full sign-off failed frozen on Metal1 (added after the route; taken out again)
 025,sign-off,0.361,0,0.054,0,0,658856,release 2.1 configuration; working checkout; SIGNOFF PASS with --record; goals 0 cells added removed resized moved and 31 nets rerouted; own checks pass
 026,sign-off,0.361,0,0.054,0,0,658856,clean clones at b5c0d82: make signoff SIGNOFF PASS for releases 2.0 (b466db60) and 2.1 (0008efe8) with every own check (73 min); make signoff-releases SIGNOFF PASS for 1.0 to 1.2 with hashes and views unchanged (102 min); CI 360 s
+027,cause table,0.361,0,0.054,0,0,658856,release 2.1 rebuilt from b5c0d82: 8929 buffers and inverters outside the tree and spares by cause; power by group 16.555 mW; goals of release 3.0 committed before its first layout
+028a,route,,,,0,,671408,release 3.0 layout 1: reset scan and tie trees left to repair; spare clock gates; power 15.943 mW
+028b,route,0.533,0,,0,,663628,layout 4: trees rebuilt after placement; synthesis at high effort; repair after the tree at 0.3 ns; power 15.909 mW
+028c,route,0.251,0,0.061,0,,646957,layout 5: stage gates in the RTL; repair after the tree at 0.1 ns; power 14.549 mW
+028d,route,0.194,0,0.083,0,,654670,layout 6: synthesis at medium effort; setup under the goal
+028e,route,,,,0,,676120,layout 8: placement without timing
+028,sign-off,0.271,0,0.094,0,0,645505,release 3.0 (layout 16) with --record: SIGNOFF OPEN; cell area goal missed (pending); own checks pass but clk skew 0.316 ns and buffer count 7237 (pending); power 14.489 mW

@@ -1,19 +1,20 @@
 name,figure,value
+meizhou_dsp,bench_ring_peak,192
 meizhou_dsp,bench_step_cycles,8
-meizhou_dsp,cell_area_um2,638032
+meizhou_dsp,cell_area_um2,645505
 meizhou_dsp,core_area_um2,1.90749e+06
 meizhou_dsp,die_area_um2,1.96786e+06
 meizhou_dsp,die_aspect,1.242
-meizhou_dsp,excepted_endpoints,4818
+meizhou_dsp,excepted_endpoints,4826
 meizhou_dsp,exceptions,10
-meizhou_dsp,hold_slack_ns,0.080981
+meizhou_dsp,hold_slack_ns,0.09369
 meizhou_dsp,max_delays_ns,67.407
 meizhou_dsp,period_ns,7.407
-meizhou_dsp,power_mw,15.232
-meizhou_dsp,setup_slack_ns,0.448662
-meizhou_dsp,synth_cells,25041
-meizhou_dsp,timed_endpoints,28698
-meizhou_dsp,wire_length_um,2.26597e+06
+meizhou_dsp,power_mw,14.4886
+meizhou_dsp,setup_slack_ns,0.271293
+meizhou_dsp,synth_cells,24907
+meizhou_dsp,timed_endpoints,28704
+meizhou_dsp,wire_length_um,2.26933e+06
 meizhou_dsp_base,bench_ring_peak,192
 meizhou_dsp_base,bench_step_cycles,8
 meizhou_dsp_base,cell_area_um2,658856

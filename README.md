@@ -11,57 +11,54 @@ AXI4-Stream ports, and a host loads memories and programs through a register por
 
 ![layout](runs/layout.png)
 
-The picture shows the placed cells of release 2.1 coloured by unit, the 42 spare cell groups in
-black, the two groups whose spares the release 2.1 ECO used ringed in red, and the five SRAMs
-labelled (`make picture-units`, run 025). Every functional pin is on the north edge and the SRAM
-band lies along the south edge.
+The picture shows the placed cells of release 3.0 coloured by unit, the 46 spare cell groups in
+black and the five SRAMs labelled (`make picture-units`, run 028). Every functional pin is on the
+north edge and the SRAM band lies along the south edge.
 
-## Release 2.1
+## Release 3.0
 
-Release 2.1 adds the decision ring's OVERRUN status bit, STATUS bit 4 (interface specification, Ring
-overrun), as a metal-only ECO on the routed release 2.0 database: 12 placed spare cells
-reconnected, 31 nets routed again on Metal2 and Metal3, no cell added, removed, resized or moved,
-and every layer from Via4 up unchanged. Since then `rtl/`, `model/`, `tb/` and `tests/` hold the
-change, and release 3.0, a new base layout, is under way; releases 2.0 and 2.1 are rebuilt from
-their release commit by `make signoff-releases`. Release
-2.0 is a base layout closed with the kit's own cell Liberty (revision 0.1.4), with spare cells; its
-figures stand in the release notes. Figures below are from the sign-off of run 025 at the slow
+Release 3.0 is a new base layout that recovers power and area at the same clock, outline and pins,
+with release 2.1's OVERRUN status bit now in `rtl/`, `model/`, `tb/` and `tests/`. A cause table of
+release 2.1 (run 027) set the fixes: designed reset, scan enable and tie distributions in place of
+repair trees, setup repair aimed at the sign-off's own reading, synthesis at high effort, stage
+gates that close when the sequencer stops, spare flops behind a closed spare clock gate, and scan
+chains kept to one clock gate's flops. Figures are from the sign-off of run 028 at the slow
 (1.08 V, 125 C, maximum RC), typical and fast (1.32 V, -40 C, minimum RC) corners with 5% OCV,
-unless a row names another source. Run 026 repeated them from a clean clone with `make signoff`
-(SIGNOFF PASS for releases 2.0 and 2.1, 32 checks each, every own check passing), and `make
-signoff-releases` signed off releases 1.0 to 1.2 again. Release 2.1 is commit b5c0d82.
+unless a row names another source. The sign-off ends SIGNOFF OPEN: everything passes but three
+goals of the release, which stand in `signoff/pending`, so release 3.0 is not signed off against its
+own area, skew and buffer goals. Releases 1.0 to 2.1 are rebuilt and signed off from their release
+commits by `make signoff-releases`.
 
-| Target | Specification or goal | Release 2.1 (run 025) | Release 2.0 (run 023) | Source |
+| Target | Specification or goal | Release 3.0 (run 028) | Release 2.1 (run 025) | Source |
 |---|---|---|---|---|
-| Core clock | 135 MHz (7.407 ns), setup uncertainty 0.22 ns | +0.361 ns (func, slow) | +0.361 ns | sign-off |
-| Release setup goal | at least +0.200 ns at sign-off, +0.100 ns with the hand-off views | +0.361 ns; views +0.361 ns | +0.361 ns; +0.361 ns | sign-off goals, `make check-views` |
-| Hold, 50 ps uncertainty | met at every corner | +0.054 ns (fast) | +0.054 ns | sign-off |
-| `acs_loop` group, one cycle | setup met at the slow corner, own group | +0.520 ns | +0.520 ns | `make check-acs-loop` |
-| Metal-only ECO | no cell added, removed, resized or moved; at most 31 nets rerouted; Via4 and above held | 0, 0, 0, 0; 31 nets; Via4 to TopMetal2 unchanged | | sign-off `frozen` and goals, run 025 |
-| Decision ring | a store over an unreleased step is reported | OVERRUN set at 193 steps, cleared by the next start; 0 at the 192-step peak | not reported | bench run `metric_bound +ring_overrun`, run 025 |
-| Size | about 32,000 placed cells | 33,707 functional and 882 spare cells, 12 of them used | the same, none used | `make check-spares`, `make check-utilisation` |
-| Spare cells | 1 to 3% of the placed cells, within reach of all logic | 618 unused in 42 groups; every cell within 242 um of a group | 630 | `make check-spares` |
-| Outline | die at most 1,968,000 um2, aspect 1.2 to 1.3 | 1563.36 x 1258.74 um (1.242), as release 2.0 | the same | sign-off `frozen` |
+| Core clock | 135 MHz (7.407 ns), setup uncertainty 0.22 ns | +0.271 ns (func, slow) | +0.361 ns | sign-off |
+| Release setup goal | at least +0.200 ns at sign-off, +0.100 ns with the hand-off views | +0.271 ns; views +0.271 ns | +0.361 ns | sign-off goals, `make check-views` |
+| Hold, 50 ps uncertainty | met at every corner | +0.094 ns (fast) | +0.054 ns | sign-off |
+| `acs_loop` group, one cycle | setup met at the slow corner, own group | +0.505 ns | +0.520 ns | `make check-acs-loop` |
+| Power | at most 15.70 mW on the workload | 14.489 mW, met | 16.555 mW | sign-off goals |
+| Cell area | at most 632,500 um2 | 645,505 um2, **not met** | 658,856 um2 | sign-off goals, `signoff/pending` |
+| Buffers and inverters | at most 6,697 outside the clock tree and spares | 7,237, **not met** | 8,929 | `make buffer-causes`, `signoff/pending` |
+| Clock tree | `clk` skew at most 0.27 ns (slow) | 0.316 ns, **not met** | 0.300 ns | `make check-clocks`, `signoff/pending` |
+| Size | about 32,000 placed cells | 31,856 functional and 966 spare cells | 33,707 and 882 | `make check-utilisation` |
+| Spare cells | 1 to 3% of the placed cells, within 250 um of all logic | 2.9% in 46 groups, 241 um | 2.6%, 242 um | `make check-spares` |
+| Utilisation | reported | 49.1%, 48.4% without spares | 49.8%, 49.1% | `make check-utilisation` |
+| Outline | die at most 1,968,000 um2, aspect 1.2 to 1.3 | 1563.36 x 1258.74 um (1.242), as release 1.0 | the same | sign-off `frozen` |
 | Routing, DRC, LVS | signals Metal1 to Metal5 | 0 router and 0 DRC markers, LVS clean | the same | sign-off |
-| Clock tree | skew at most 0.30 ns (slow) | 0.300 ns slow, 0.118 ns fast; tree unchanged | the same | `make check-clocks`, sign-off `frozen` |
-| Scan and reset | full scan; no control output unknown after reset | eight chains as release 2.0, the OVERRUN flop outside them; STATUS known after reset | eight chains | `make scan-sim`, `make reset-sim` on the routed netlist |
-| Function | bench, coverage, mutants, equivalence | 12 of 12 runs, also from a four-state start; routed netlist proved equal to the patched RTL and seen to differ from the release 2.0 RTL at `host_rdata[4]` | 12 of 12; proved equal | sign-off, run 025 |
+| Scan and reset | full scan; no control output unknown after reset | eight chains, 5,958 flops with OVERRUN; known after reset | OVERRUN outside the chains | `make scan-sim`, `make reset-sim` |
+| Function | bench, coverage, mutants, equivalence | 12 of 12 runs, also from a four-state start; routed netlist proved equal to `rtl/`; OVERRUN rules proved on `vit_tbu` | 12 of 12 | sign-off, `make bench-x`, `make routed-equivalence`, `make proof-overrun` |
 
 The sign-off's worst path of every group, both modes and all corners, is in
-`runs/025-worst-paths.txt`, beside release 2.0's in `runs/023-worst-paths.txt`.
+`runs/028-worst-paths.txt`, beside release 2.1's in `runs/025-worst-paths.txt`.
 
 ## Open
 
-- The `clk` skew at the slow corner is 0.300 ns, on its target. The select registers, clocked early
-  on purpose, are the earliest and the SRAM wrappers' hold registers the latest (R7-3).
-- The functional cell count is 33,707, about 5% over the plan's 32,000, with the kit's slower
-  Liberty (R7-5).
+- Cell area, `clk` skew and the buffer count missed their release goals after three attempts each
+  (run 028 record, `signoff/pending`). Setup at +0.27 ns leaves no slack to size down, and the
+  loop buffer's gated branches set the skew once routed.
 - One mutant survives the bench; a proof shows it changes no port under the specified use (R4-4).
+  The stage gates' enables add mutants that no test can see (R9-8).
 - The ring holds at most 192 steps only for a program that waits INRDY at least once in every
-  8 words (R5-2, R5-4); from release 2.1 a store beyond that sets OVERRUN, but the store is still
-  made. The 8-bit count and the cases that the bench does not reach are in R8-4 and R8-5.
-- The release 2.1 ECO changed Via3 and Metal4 by removing the old wiring of four rerouted nets,
-  though no new route uses them (R8-7). The OVERRUN flop is outside the scan chains (R8-6).
+  8 words (R5-2, R5-4); a store beyond that sets OVERRUN, but the store is still made (R8-4).
 - The IR drop is measured from the block's own pins, density is the chip's, the SRAMs are black
   boxes to DRC and LVS, the Liberty views hold the functional mode only, and the slow view asks
   for more hold at `s_axis_tvalid` than the block needs (R4-13).
@@ -80,7 +77,8 @@ The sign-off's worst path of every group, both modes and all corners, is in
 | `make proof-take-ack`, `make route-margin`, `make sram-paths` | the surviving mutant's proof, and the SRAM band's track use and SRAM paths at global route |
 
 `make signoff` leaves out `make proof-take-ack`, `make route-margin`, `make sram-paths` and the
-earlier releases. `.ci/run` installs what CI needs and calls `make ci`.
+earlier releases. It includes the cause table (`make buffer-causes`) and the OVERRUN proof (`make
+proof-overrun`). `.ci/run` installs what CI needs and calls `make ci`.
 
 The project needs the installed `signoff` command, which is the project's sign-off (only its
 SIGNOFF PASS signs the design off), the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD, Yosys,
