@@ -37,11 +37,25 @@ set failures {}
 
 # constrained endpoints
 estimate_parasitics -placement
+# The spare flops stand behind their spare clock gate, held closed, so they are the only registers
+# that may be unclocked; any other line of the report fails.
 check_setup -verbose > $results/check_setup.rpt
-if {[file size $results/check_setup.rpt]} {
-    lappend failures "check_setup: [string trim [lindex [split [read [set channel [open $results/check_setup.rpt]]] \n] 0]]"
-    close $channel
+set channel [open $results/check_setup.rpt]
+set warning ""
+foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {[string match Warning:* $line]} {
+        set warning $line
+        if {![string match "*unclocked register/latch pins*" $line]} {
+            lappend failures "check_setup: $line"
+        }
+    } elseif {![string match "*unclocked register/latch pins*" $warning] || ![string match spare_*/CLK [string trim $line]]} {
+        lappend failures "check_setup: $warning [string trim $line]"
+    }
 }
+close $channel
 
 # legal cells and macros
 if {[catch {check_placement -verbose} message]} {
