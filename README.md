@@ -74,6 +74,8 @@ The sign-off's worst path of every group, both modes and all corners, is in
 | `make checks` | utilisation, clock trees, `acs_loop`, pin order, spare cells and their fault copies, scan shift, four-state reset, hand-off views and the path group report |
 | `make release-views` | copies the checked abstract, Liberty views and constraints into `views/` |
 | `make spare-table` | the spare groups' table of the integration notes, from the layout stage's plan |
+| `make buffer-causes`, `make buffer-causes-fault` | the cause table of the signed-off layout (buffers and inverters by the net they serve, power by group), and its failure on a broken netlist |
+| `make proof-overrun` | the OVERRUN rules proved on the traceback unit, and the proof failing on a copy with set and clear swapped |
 | `make proof-take-ack`, `make route-margin`, `make sram-paths` | the surviving mutant's proof, and the SRAM band's track use and SRAM paths at global route |
 
 `make signoff` leaves out `make proof-take-ack`, `make route-margin`, `make sram-paths` and the
