@@ -372,11 +372,14 @@ CAUSES_NETLIST = $(SIGNOFF_OUT)/layout/final.v
 CAUSES_INPUTS = --def $(SIGNOFF_OUT)/layout/final.def --placed $(PNR_DIR)/7_place.def --spares $(SPARE_PLAN) \
 	--power $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json
 
+# Release 3.0 holds at most 6,697, a quarter fewer than release 2.1's 8,929 (run 027).
+CAUSES_MAX := 6697
+
 .PHONY: buffer-causes buffer-causes-fault
 buffer-causes: checks/buffer_causes.py
 	@mkdir -p $(CAUSES_DIR)
 	$(PIN) $(PYTHON_EXE) checks/buffer_causes.py --netlist $(CAUSES_NETLIST) $(CAUSES_INPUTS) \
-		--tsv $(CAUSES_DIR)/causes.tsv | tee $(CAUSES_DIR)/causes.txt
+		--tsv $(CAUSES_DIR)/causes.tsv --max-total $(CAUSES_MAX) | tee $(CAUSES_DIR)/causes.txt
 
 # The cause table must fail on a copy of the netlist with one connection cut short.
 buffer-causes-fault: checks/buffer_causes.py

@@ -161,6 +161,7 @@ parser.add_argument("--power", required=True, help="power of each instance")
 parser.add_argument("--report", required=True, help="sign-off report.json")
 parser.add_argument("--placed", help="DEF of the same layout before clock tree and timing repair")
 parser.add_argument("--tsv", help="summary table to write")
+parser.add_argument("--max-total", type=int, help="most buffers and inverters that may be counted")
 parser.add_argument("--clocks", default="clk,hclk")
 parser.add_argument("--resets", default="rst_n,hrst_n")
 parser.add_argument("--scan", default="scan_en,test_mode")
@@ -511,3 +512,9 @@ if args.tsv:
         for table, row, count, size, value, reference, example in summary:
             handle.write(f"{table}\t{row}\t{count}\t{size:.2f}\t{value:.6f}\t{reference}\t{example}\n")
     print(f"\nsummary: {args.tsv}")
+
+# the release's bound
+if args.max_total is not None:
+    if len(counted) > args.max_total:
+        fail(f"{len(counted)} buffers and inverters, over the bound of {args.max_total}")
+    print(f"buffer causes: {len(counted)} buffers and inverters, within the bound of {args.max_total}")
