@@ -13,8 +13,9 @@ test mode, port buffers, hold repair, setup repair, other nets held to the Liber
 slew and capacitance repair, and inverters from synthesis. A cell that fits no class fails the
 script. ``make buffer-causes-fault`` shows it failing on a netlist with one connection cut short.
 Power is grouped from the sign-off's per-instance report, and each group equals the sign-off's
-own figure to 0.0005 mW. A reading of which registers are clocked while idle, flop by flop from
-the same report and the workload's activity, was made beside it.
+own figure to 0.0005 mW. Which registers are clocked while idle was read beside it, flop by flop,
+from the same report and the workload's activity, by a throwaway script that is not in the
+repository; its figures below are measured per flop, and the savings it gave were estimates.
 
 Buffers and inverters
 ---------------------
