@@ -26,8 +26,9 @@ chains kept to one clock gate's flops. Figures are from the sign-off of run 028 
 (1.08 V, 125 C, maximum RC), typical and fast (1.32 V, -40 C, minimum RC) corners with 5% OCV,
 unless a row names another source. The sign-off ends SIGNOFF OPEN: everything passes but three
 goals of the release, which stand in `signoff/pending`, so release 3.0 is not signed off against its
-own area, skew and buffer goals. Releases 1.0 to 2.1 are rebuilt and signed off from their release
-commits by `make signoff-releases`.
+own area, skew and buffer goals. Run 029 repeated it from a clean clone with `make signoff` (same
+layout, final.def ad22dc9d), and releases 1.0 to 2.1 were rebuilt and signed off again from their
+release commits with their hashes and views held (`make signoff-releases`).
 
 | Target | Specification or goal | Release 3.0 (run 028) | Release 2.1 (run 025) | Source |
 |---|---|---|---|---|
