@@ -41,6 +41,11 @@ and inverters 7,237 against 8,929 (goal 6,697, not met), ``clk`` skew 0.316 ns a
 (run 028 record). The abstract's pins equal release 2.1's, and every Liberty figure moved, as in
 any new layout (integration notes, Release 3.0).
 
+Release 3.0 is commit 8e6b349. Run 029 signed it off from a clean clone with ``make signoff``
+(SIGNOFF OPEN, the cell area pending), and signed off releases 1.0 to 2.1 again from their release
+commits. Later commits change the CI flow check, the cause table's bound and documents, not the
+layout.
+
 The OVERRUN rules are proved on ``vit_tbu`` (``make proof-overrun``): the core reset clears the
 bit, a set in the cycle of a run start wins, and a store in the cycle of VINIT sets nothing. The
 proof fails on a copy with the set and clear swapped.
