@@ -24,9 +24,9 @@ repair trees, setup repair aimed at the sign-off's own reading, synthesis at hig
 gates that close when the sequencer stops, spare flops behind a closed spare clock gate, and scan
 chains kept to one clock gate's flops. Figures are from the sign-off of run 028 at the slow
 (1.08 V, 125 C, maximum RC), typical and fast (1.32 V, -40 C, minimum RC) corners with 5% OCV,
-unless a row names another source. The sign-off ends SIGNOFF OPEN: everything passes but three
-goals of the release, which stand in `signoff/pending`, so release 3.0 is not signed off against its
-own area, skew and buffer goals. Run 029 repeated it from a clean clone with `make signoff` (same
+unless a row names another source. The sign-off ends SIGNOFF OPEN: every check passes but the
+cell area goal, and of the own checks the skew and the buffer count fail. The three stand in
+`signoff/pending`, so release 3.0 is not signed off against its own area, skew and buffer goals. Run 029 repeated it from a clean clone with `make signoff` (same
 layout, final.def ad22dc9d), and releases 1.0 to 2.1 were rebuilt and signed off again from their
 release commits with their hashes and views held (`make signoff-releases`).
 
