@@ -622,3 +622,11 @@ spare cells.
      - None in the flow; the release layout passes ``electrical``. A buffer beside the SRAM's read
        pins would give margin.
      - sign-off ``electrical``; run 028, layout 14
+   * - R9-13
+     - The port buffers of ``scan_en`` and ``test_mode`` stand 126 and 95 um from their pins, since
+       they are put in after the new trees and go towards their tops; each pin sees 15 to 18 fF
+       more than in release 2.1.
+     - low
+     - None in this release; the chip's driver has 10 fF in the budget and the limits pass. The
+       buffers can be given the pin's place when they are put in.
+     - sign-off ``electrical``; ``make liberty-delta``

@@ -144,7 +144,9 @@ masks of the block again. What the chip sees:
   run 028). The stage registers of the datapaths and the path-metric file are no longer clocked
   once the sequencer has stopped, and the spare flops never are.
 - ``scan_en`` and ``test_mode`` present 17.7 and 14.7 fF more input capacitance at the slow corner.
-  The cause was not traced.
+  Their port buffers stand 126 and 95 um from the pins, against 10 and 12 um in release 2.1, so the
+  pins see that much more wire; the buffer is put in between the port and the tops of the new
+  trees, towards those (design review, R9-13).
 - The OVERRUN flop is in a scan chain like every other register: the chains hold 5,958 flops.
 
 .. list-table:: Largest change of a Liberty figure from release 2.1 to 3.0 (``make liberty-delta``, run 028)
