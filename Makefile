@@ -356,10 +356,11 @@ sram-paths: $(PNR_DIR)/9_groute.odb
 # sign-off of release 3.0
 # The layout is built from rtl/ and signed off with its own configuration, its frozen check against
 # the release 1.0 layout rebuilt from its release commit, and gets the project's own checks and proofs.
+CONFIG := signoff/meizhou_dsp_150.toml
 SIGNOFF_OUT := $(BUILD)/signoff/release
 SIGNOFF_PATHS := $(BUILD)/signoff/paths.txt
 signoff: views release-start
-	status=0; $(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	status=0; $(PIN) signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins abstract-pins-fault \
 			liberty-delta buffer-causes buffer-causes-fault proof-overrun || status=1; \
 		exit $$status
@@ -390,6 +391,27 @@ buffer-causes-fault: checks/buffer_causes.py
 		echo "cause table passed a netlist with a broken line"; exit 1; \
 	fi
 	grep FAIL $(CAUSES_DIR)/fault.log
+
+# setup endpoints by class and start register, at the slow corner of one layout stage
+CAUSE_STAGE := 7_place
+CAUSE_SLACK := 0.74
+CAUSE_TABLE = $(PNR_DIR)/causes_$(CAUSE_STAGE)
+
+.PHONY: timing-causes timing-causes-fault
+timing-causes: $(PNR_DIR)/$(CAUSE_STAGE).odb checks/timing_causes.tcl checks/timing_causes.py
+	CAUSE_STAGE=$(CAUSE_STAGE) CAUSE_SLACK=$(CAUSE_SLACK) CAUSE_TABLE=$(CAUSE_TABLE).tsv \
+		$(RUN_LAYOUT) checks/timing_causes.tcl 2>&1 | tee $(CAUSE_TABLE).log
+	$(PYTHON_EXE) checks/timing_causes.py $(CAUSE_TABLE).tsv | tee $(CAUSE_TABLE).txt
+
+# The grouping must fail on a table with a line cut short.
+timing-causes-fault: checks/timing_causes.py
+	@mkdir -p $(BUILD)/timing_causes
+	head -1 $(CAUSE_TABLE).tsv > $(BUILD)/timing_causes/fault.tsv
+	sed -n '2p' $(CAUSE_TABLE).tsv | cut -f1-5 >> $(BUILD)/timing_causes/fault.tsv
+	if $(PYTHON_EXE) checks/timing_causes.py $(BUILD)/timing_causes/fault.tsv > $(BUILD)/timing_causes/fault.log; then \
+		echo "cause grouping passed a table with a cut line"; exit 1; \
+	fi
+	grep FAIL $(BUILD)/timing_causes/fault.log
 
 # equivalence of the routed netlist with the RTL
 .PHONY: routed-equivalence
@@ -475,7 +497,7 @@ BENCH_FILES = $(RTL_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) tb/meizhou_
 reset-order: tb/reset_order_check.sv
 	@mkdir -p $(SIM_DIR)/order
 	timeout 120 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $(BENCH_FILES) tb/reset_order_check.sv \
-		+test=reset_core +period_ns=7.407 2>&1 | tee $(SIM_DIR)/order/run.log
+		+test=reset_core +period_ns=6.667 2>&1 | tee $(SIM_DIR)/order/run.log
 	grep -q '^BENCH PASS' $(SIM_DIR)/order/run.log
 	grep -Eq '^reset order: [1-9][0-9]* falls and [1-9][0-9]* rises' $(SIM_DIR)/order/run.log
 
@@ -489,7 +511,7 @@ bench-x:
 	status=0; index=0; \
 	while read -r run; do \
 		index=$$((index + 1)); log=$(X_DIR)/run_$$index.log; \
-		if timeout 300 $(RUN_BENCH_X) --top meizhou_dsp_tb -DFUNCTIONAL $(BENCH_FILES) $$run +period_ns=7.407 \
+		if timeout 300 $(RUN_BENCH_X) --top meizhou_dsp_tb -DFUNCTIONAL $(BENCH_FILES) $$run +period_ns=6.667 \
 				> $$log 2>&1 && [ "$$(grep -v '^\S*: warning' $$log | tail -1)" = "BENCH PASS" ]; then \
 			echo "four-state pass: $$run"; \
 		else \
@@ -501,10 +523,10 @@ bench-x:
 # continuous integration
 .PHONY: ci
 ci:
-	$(PIN) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(PIN) signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) reset-order
 	$(MAKE) ci-flow
-	$(PIN) signoff run signoff/$(TOP).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/ci-early
+	$(PIN) signoff run $(CONFIG) --early $(PNR_DIR)/7_place.def --out $(BUILD)/signoff/ci-early
 
 # proof that the surviving take_ack mutant changes no port under the specified use (design review,
 # R4-4): four tasks of the open prover, three that must pass and one that must find a difference

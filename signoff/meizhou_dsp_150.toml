@@ -1,8 +1,8 @@
-include = ["signoff/meizhou_dsp.limits.toml", "signoff/meizhou_dsp.common.toml", "signoff/meizhou_dsp.kit_corners.toml"]
+include = ["signoff/meizhou_dsp_150.limits.toml", "signoff/meizhou_dsp.common.toml", "signoff/meizhou_dsp.kit_corners.toml"]
 design = "design.json"
 patience = 3
 
-# release 3.0: a new base layout from synthesis on, with the OVERRUN bit in the sources
+# release 4.0: the 150 MHz grade, a new layout from synthesis on
 [files]
 synth = "build/syn/meizhou_dsp.v"
 def = "build/pnr/final.def"
@@ -27,22 +27,22 @@ committed = "views/meizhou_dsp_*.sdc"
 built = "build/views/meizhou_dsp_*.sdc"
 
 # closure goals
-# Derived from the cause table of release 2.1 (run 027) and written before the first routed layout
-# of this release. Power and cell area are 5% and 4% under release 2.1's sign-off figures on the
-# same workload and corner (16.555 mW, 658,856 um2). Setup keeps +0.200 ns at sign-off, which leaves
-# about +0.1 ns with the hand-off SPEF (design review, R6-2), held by make check-views. Hold is met
-# at every corner.
+# Derived in the cause table record of release 3.0's sources at 6.667 ns (run 030) and written
+# before the first routed layout of this release. Power is release 3.0's 14.489 mW scaled to
+# 150 MHz (16.10 mW) plus 5%, and cell area release 3.0's 645,505 um2 plus 3%. Setup keeps
+# +0.100 ns at sign-off and +0.050 ns with the hand-off views, held by make check-views. Hold is
+# met at every corner.
 [[goal]]
 figure = "power_mw"
-max = 15.70
+max = 16.90
 
 [[goal]]
 figure = "cell_area_um2"
-max = 632500
+max = 665000
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.200
+min = 0.100
 
 [[goal]]
 figure = "hold_slack_ns"
