@@ -6,6 +6,7 @@ import re
 import sys
 
 CLASSES = [
+    ("freeze and other high-fanout controls", lambda s, e: re.search(r"core_in_reset|freeze|slip", s) is not None),
     ("ACS loop", lambda s, e: "u_pmf.g_bank" in s and "u_pmf.g_bank" in e),
     ("selects into the metrics", lambda s, e: s.startswith("u_pmf.") and "u_pmf.g_bank" in e),
     ("metric file counters", lambda s, e: s.startswith("u_pmf.") and e.startswith("u_pmf.")),
@@ -14,7 +15,6 @@ CLASSES = [
     ("address units", lambda s, e: s.startswith(("u_agux.", "u_aguy.")) or e.startswith(("u_agux.", "u_aguy."))),
     ("SRAM reads into the wrapper registers", lambda s, e: "u_sram/A_DOUT" in s),
     ("program SRAM address and fetch", lambda s, e: s.startswith(("u_pmem.", "u_seq."))),
-    ("freeze and other high-fanout controls", lambda s, e: re.search(r"core_in_reset|freeze|slip", s) is not None),
     ("input and output port cones", lambda s, e: is_port(s) or is_port(e)),
     ("crossings", lambda s, e: "sync_q" in e or "sync_q" in s),
 ]

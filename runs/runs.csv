@@ -39,3 +39,5 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 028e,route,,,,0,,676120,layout 8: placement without timing
 028,sign-off,0.271,0,0.094,0,0,645505,release 3.0 (layout 16) with --record: SIGNOFF OPEN; cell area goal missed (pending); own checks pass but clk skew 0.316 ns and buffer count 7237 (pending); power 14.489 mW
 029,sign-off,0.271,0,0.094,0,0,645505,clean clone of 8e6b349: make signoff SIGNOFF OPEN (area pending) with final.def ad22dc9d reproduced and own checks passing but check-clocks (pending) (34 min); releases 1.0 to 2.1 signed off again from d6e0b41 and b5c0d82 with hashes and views held; CI at 8580813 6m19s
+030,global route,0.240,0,0.05,0,,666032,release 3.0 sources at 6.667 ns: cause table at placement (805 failing of 2909 under +0.74 ns; WNS -0.562 TNS -111.8); area is movable instances at global route
+030b,global route,0.220,0,0.05,0,,674311,the same with the reset tree on reset pins only and the test-control port buffers at their pins (placement WNS -0.289 TNS -97.75)
