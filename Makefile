@@ -255,7 +255,7 @@ release-views: check-views
 # against the previous release: the abstract's pins, outline and blockages must equal the previous release's,
 # since the chip's top level stays as it is (the antenna figures follow the wiring inside), and the
 # Liberty views' change is listed port by port, failing where a pin or arc came or went
-PREVIOUS_VIEWS := views/release-2.1
+PREVIOUS_VIEWS := views/release-3.0
 
 .PHONY: abstract-pins liberty-delta
 abstract-pins: $(VIEWS_DIR)/$(TOP).lef checks/abstract_pins.py
@@ -350,8 +350,10 @@ route-margin: $(PNR_DIR)/8_cts.odb
 	@mkdir -p $(PNR_DIR)/report
 	$(PYTHON_EXE) checks/route_margin_map.py $(PNR_DIR)/route_margin.guide $(PNR_DIR)/8_cts.def \
 		$(PNR_DIR)/report/route_margin.png
-sram-paths: $(PNR_DIR)/9_groute.odb
-	$(RUN_LAYOUT) checks/sram_paths.tcl 2>&1 | tee $(PNR_DIR)/sram_paths.log
+# each SRAM's read and address slack at the slow corner, on the routed layout or a stage given
+SRAM_STAGE := final
+sram-paths: $(PNR_DIR)/$(SRAM_STAGE).odb
+	MARGIN_STAGE=$(SRAM_STAGE) $(RUN_LAYOUT) checks/sram_paths.tcl 2>&1 | tee $(PNR_DIR)/sram_paths_$(SRAM_STAGE).log
 
 # sign-off of release 3.0
 # The layout is built from rtl/ and signed off with its own configuration, its frozen check against
@@ -552,9 +554,13 @@ RELEASE_COMMIT := d6e0b41
 RELEASES_DIR := $(BUILD)/releases/src
 RELEASE_COMMIT_2 := b5c0d82
 RELEASES_DIR_2 := $(BUILD)/releases/src-2
+RELEASE_COMMIT_3 := 8e6b349
+RELEASES_DIR_3 := $(BUILD)/releases/src-3
 RELEASES_MAKE = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 RELEASES_MAKE_2 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_2) \
+	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
+RELEASES_MAKE_3 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_3) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 
 # clone, layout folder in its build, prefix of the final.def's hash, the views' folder in the clone
@@ -564,12 +570,14 @@ RELEASE_LAYOUTS := \
 	src:eco/pnr:f3af3200:views/release-1.1:release-1.1 \
 	src:timing/pnr:6bad584d:views:release-1.2 \
 	src-2:pnr:b466db60:views/release-2.0:release-2.0 \
-	src-2:eco/pnr:0008efe8:views:release-2.1
+	src-2:eco/pnr:0008efe8:views:release-2.1 \
+	src-3:pnr:ad22dc9d:views:release-3.0
 RELEASE_VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc
 
 .PHONY: release-tree release-start signoff-releases release-layouts
 release-tree:
-	for entry in $(RELEASES_DIR):$(RELEASE_COMMIT) $(RELEASES_DIR_2):$(RELEASE_COMMIT_2); do \
+	for entry in $(RELEASES_DIR):$(RELEASE_COMMIT) $(RELEASES_DIR_2):$(RELEASE_COMMIT_2) \
+			$(RELEASES_DIR_3):$(RELEASE_COMMIT_3); do \
 		IFS=: read -r folder commit <<< "$$entry"; \
 		if [ "$$(git -C $$folder rev-parse --short=7 HEAD 2>/dev/null)" != "$$commit" ]; then \
 			rm -rf $$folder; \
@@ -588,6 +596,7 @@ signoff-releases: release-tree
 	status=0; \
 		$(RELEASES_MAKE) signoff || status=1; \
 		$(RELEASES_MAKE_2) signoff || status=1; \
+		$(RELEASES_MAKE_3) signoff || status=1; \
 		$(MAKE) --no-print-directory release-layouts || status=1; \
 		exit $$status
 

@@ -161,6 +161,18 @@ if {![llength $select_lates] || ![llength $metric_lates]} {
     }
 }
 
+# the path metric file's metrics among themselves
+# The compare-select loop runs from metric to metric, so their spread is bounded at the slow corner,
+# where the loop binds.
+set metric_skew_target 0.10
+if {[llength $metric_lates]} {
+    set metric_skew [expr {[tcl::mathfunc::max {*}$metric_lates] - [tcl::mathfunc::min {*}$metric_lates]}]
+    puts [format "clock clk %s: %d metric registers, skew %.3f ns" $corner [llength $metric_lates] $metric_skew]
+    if {$corner eq "slow" && $metric_skew > $metric_skew_target} {
+        lappend failures [format "metric registers: skew %.3f ns is over %.3f ns" $metric_skew $metric_skew_target]
+    }
+}
+
 foreach failure $failures {
     puts "FAIL $failure"
 }

@@ -5,6 +5,10 @@ open_stage $stage
 if {$stage eq "9_groute"} {
     global_route -allow_congestion
     estimate_parasitics -global_routing
+} elseif {$stage eq "final"} {
+    foreach corner [dict keys $::corner_libs] {
+        read_spef -corner $corner $::results/final_$corner.spef
+    }
 } else {
     read_extracted $stage
 }
@@ -19,9 +23,18 @@ proc worst {args} {
     }
     tcl::mathfunc::min {*}$slacks
 }
+set failures {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macros]] {
     set name [$inst getName]
     set read [worst -from [get_pins $name/A_CLK]]
     set write [worst -to [get_pins -of_objects [get_cells $name] -filter "direction == input"]]
     puts [format "sram paths: %-16s read %.3f ns, address and write %.3f ns" $name $read $write]
+    if {$read < 0.0 || $write < 0.0} {
+        lappend failures $name
+    }
 }
+if {[llength $failures]} {
+    puts "FAIL sram paths: setup missed at [join $failures {, }]"
+    exit 1
+}
+puts "sram paths at $stage passed"

@@ -79,9 +79,16 @@ if {$step eq "global"} {
     # which buffer_ports passes over, so they get theirs by hand.
     keep_port_buffers
     buffer_ports -inputs -outputs
+    # Each stands at its pin on the west edge, where the legaliser takes it, since the insertion
+    # otherwise puts it towards its loads, up to 126 um in (design review, R9-13).
+    set core [$block getCoreArea]
     foreach port {scan_en test_mode} {
-        insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell sg13g2_buf_4 \
-            -buffer_name ${port}_port -net_name ${port}_port
+        set bterm [$block findBTerm $port]
+        set buffer [sta::sta_to_db_inst [insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_4 \
+            -buffer_name ${port}_port -net_name ${port}_port]]
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
     }
 
     # repair and legalise

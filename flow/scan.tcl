@@ -167,9 +167,10 @@ if {$step eq "swap"} {
         list [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}] \
             [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
     }
-    proc build_tree {root prefix master_names} {
+    proc build_tree {root prefix master_names {pin_name *}} {
         set loads [lmap iterm [$root getITerms] {
-            expr {[$iterm isInputSignal] ? [list {*}[location [$iterm getInst]] $iterm] : [continue]}
+            expr {[$iterm isInputSignal] && [string match $pin_name [[$iterm getMTerm] getName]]
+                ? [list {*}[location [$iterm getInst]] $iterm] : [continue]}
         }]
         set level 0
         set added 0
@@ -267,10 +268,12 @@ if {$step eq "swap"} {
 
     # core reset tree
     # The reset synchronizer's output reaches every register of clk with a reset. It gets a tree
-    # like the scan enable's, placed from the registers, in place of one grown by repair.
+    # like the scan enable's, placed from the registers, in place of one grown by repair. Its logic
+    # loads, the port qualifiers and clock gate enables among them, stay on the root and are left to
+    # repair, since five levels of the tree took 0.5 ns of m_axis_tlast's output budget (run 030).
     set index 0
     foreach net [collapse_tree [core_reset_net]] {
-        build_tree $net core_reset_tree_$index {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+        build_tree $net core_reset_tree_$index {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} RESET_B
         incr index
     }
 
