@@ -10,11 +10,13 @@ module dp_bfly (
   output logic        d_odd
 );
 
+  // The candidates are kept whole, because synthesis may otherwise choose the operands and add
+  // after the compare, which puts a carry chain behind the decision.
   logic [15:0] delta_wide;
-  logic [15:0] even_a;
-  logic [15:0] even_b;
-  logic [15:0] odd_a;
-  logic [15:0] odd_b;
+  (* keep *) logic [15:0] even_a;
+  (* keep *) logic [15:0] even_b;
+  (* keep *) logic [15:0] odd_a;
+  (* keep *) logic [15:0] odd_b;
   logic [15:0] even_sum;
   logic [15:0] even_carry;
   logic [15:0] odd_sum;

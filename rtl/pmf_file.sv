@@ -104,9 +104,96 @@ module pmf_file #(
     return selects;
   endfunction
 
-  localparam logic [NBANK*ENTRY_BITS-1:0] ENTRY_SEL_RESET = entry_selects(3'd0, '0);
-  localparam logic [NBANK*BANK_BITS-1:0] READ_SEL_RESET = read_selects(3'd0, '0);
-  localparam logic [NBANK*BANK_BITS-1:0] WRITE_SEL_RESET = write_selects(3'd0, '0);
+  // one-hot forms: entry e of bank b, bank b of read port p, port p of bank b's write
+  function automatic logic [NBANK*NENTRY-1:0] entry_one_hot(input logic [2:0] rotation,
+                                                            input logic [CYCLE_BITS-1:0] cycle);
+    logic [NBANK*ENTRY_BITS-1:0] selects;
+    logic [NBANK*NENTRY-1:0] one_hot;
+    selects = entry_selects(rotation, cycle);
+    for (int bank = 0; bank < NBANK; bank++) begin
+      for (int entry = 0; entry < NENTRY; entry++) begin
+        one_hot[bank*NENTRY + entry] = (selects[bank*ENTRY_BITS +: ENTRY_BITS] == ENTRY_BITS'(entry));
+      end
+    end
+    return one_hot;
+  endfunction
+
+  function automatic logic [NBANK*NBANK-1:0] read_one_hot(input logic [2:0] rotation,
+                                                          input logic [CYCLE_BITS-1:0] cycle);
+    logic [NBANK*BANK_BITS-1:0] selects;
+    logic [NBANK*NBANK-1:0] one_hot;
+    selects = read_selects(rotation, cycle);
+    for (int port = 0; port < NBANK; port++) begin
+      for (int bank = 0; bank < NBANK; bank++) begin
+        one_hot[port*NBANK + bank] = (selects[port*BANK_BITS +: BANK_BITS] == BANK_BITS'(bank));
+      end
+    end
+    return one_hot;
+  endfunction
+
+  function automatic logic [NBANK*NBANK-1:0] write_one_hot(input logic [2:0] rotation,
+                                                           input logic [CYCLE_BITS-1:0] cycle);
+    logic [NBANK*BANK_BITS-1:0] selects;
+    logic [NBANK*NBANK-1:0] one_hot;
+    selects = write_selects(rotation, cycle);
+    for (int bank = 0; bank < NBANK; bank++) begin
+      for (int port = 0; port < NBANK; port++) begin
+        one_hot[bank*NBANK + port] = (selects[bank*BANK_BITS +: BANK_BITS] == BANK_BITS'(port));
+      end
+    end
+    return one_hot;
+  endfunction
+
+  // position after one ACS cycle, indexed by {rotation, cycle}
+  localparam int POSITIONS = 2 ** (3 + CYCLE_BITS);
+
+  function automatic logic [2+CYCLE_BITS:0] advanced(input int position);
+    logic [2:0] rotation;
+    logic [CYCLE_BITS-1:0] cycle;
+    {rotation, cycle} = (3 + CYCLE_BITS)'(position);
+    if (cycle == CYCLE_BITS'(NCYCLE - 1)) begin
+      rotation = (rotation == 3'd5) ? 3'd0 : rotation + 3'd1;
+    end
+    cycle = cycle + 1'b1;
+    return {rotation, cycle};
+  endfunction
+
+  function automatic logic [POSITIONS-1:0][NBANK*NENTRY-1:0] entry_table();
+    logic [POSITIONS-1:0][NBANK*NENTRY-1:0] table_value;
+    logic [2+CYCLE_BITS:0] next;
+    for (int position = 0; position < POSITIONS; position++) begin
+      next = advanced(position);
+      table_value[position] = entry_one_hot(next[2+CYCLE_BITS -: 3], next[CYCLE_BITS-1:0]);
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [POSITIONS-1:0][NBANK*NBANK-1:0] read_table();
+    logic [POSITIONS-1:0][NBANK*NBANK-1:0] table_value;
+    logic [2+CYCLE_BITS:0] next;
+    for (int position = 0; position < POSITIONS; position++) begin
+      next = advanced(position);
+      table_value[position] = read_one_hot(next[2+CYCLE_BITS -: 3], next[CYCLE_BITS-1:0]);
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [POSITIONS-1:0][NBANK*NBANK-1:0] write_table();
+    logic [POSITIONS-1:0][NBANK*NBANK-1:0] table_value;
+    logic [2+CYCLE_BITS:0] next;
+    for (int position = 0; position < POSITIONS; position++) begin
+      next = advanced(position);
+      table_value[position] = write_one_hot(next[2+CYCLE_BITS -: 3], next[CYCLE_BITS-1:0]);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [NBANK*NENTRY-1:0] ENTRY_SEL_RESET = entry_one_hot(3'd0, '0);
+  localparam logic [NBANK*NBANK-1:0] READ_SEL_RESET = read_one_hot(3'd0, '0);
+  localparam logic [NBANK*NBANK-1:0] WRITE_SEL_RESET = write_one_hot(3'd0, '0);
+  localparam logic [POSITIONS-1:0][NBANK*NENTRY-1:0] ENTRY_SEL_NEXT = entry_table();
+  localparam logic [POSITIONS-1:0][NBANK*NBANK-1:0] READ_SEL_NEXT = read_table();
+  localparam logic [POSITIONS-1:0][NBANK*NBANK-1:0] WRITE_SEL_NEXT = write_table();
 
   // configuration registers
   logic        gen_write;
@@ -243,9 +330,13 @@ module pmf_file #(
   logic [CYCLE_BITS-1:0]   cycle_d;
   logic [2:0]              rotation_q;
   logic [2:0]              rotation_d;
-  logic [NBANK*ENTRY_BITS-1:0] entry_sel;
-  logic [NBANK*BANK_BITS-1:0]  read_sel;
-  logic [NBANK*BANK_BITS-1:0]  write_sel;
+  logic [NBANK*NENTRY-1:0] entry_sel;
+  logic [NBANK*NENTRY-1:0] entry_sel_high;
+  logic [NBANK*NBANK-1:0]  read_sel;
+  logic [NBANK*NBANK-1:0]  write_sel;
+  logic [NBANK*NENTRY-1:0] entry_sel_d;
+  logic [NBANK*NBANK-1:0]  read_sel_d;
+  logic [NBANK*NBANK-1:0]  write_sel_d;
 
   assign count_go = acs_go | vinit_go;
   assign step_end = acs_go & (cycle_q == CYCLE_BITS'(NCYCLE - 1));
@@ -271,23 +362,44 @@ module pmf_file #(
     .gclk       (count_clk)
   );
 
-  // The selects are decoded from the counters' next value, so they always match the
-  // counters and the loop sees only register outputs.
+  // The one-hot selects are looked up from the counters' present value rather than decoded from
+  // cycle_d. The gate opens only for VINIT (flags_e1[3], back to the reset position) or for an
+  // ACS cycle (one position on), so freeze stays off the path.
+  assign entry_sel_d = flags_e1[3] ? ENTRY_SEL_RESET : ENTRY_SEL_NEXT[{rotation_q, cycle_q}];
+  assign read_sel_d = flags_e1[3] ? READ_SEL_RESET : READ_SEL_NEXT[{rotation_q, cycle_q}];
+  assign write_sel_d = flags_e1[3] ? WRITE_SEL_RESET : WRITE_SEL_NEXT[{rotation_q, cycle_q}];
+
+  // entry_sel_high is a copy for the upper read bits, so that no select bit drives more than
+  // nine pins and none needs a buffer
   always_ff @(posedge count_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cycle_q <= '0;
       rotation_q <= 3'd0;
       entry_sel <= ENTRY_SEL_RESET;
+      entry_sel_high <= ENTRY_SEL_RESET;
       read_sel <= READ_SEL_RESET;
       write_sel <= WRITE_SEL_RESET;
     end else begin
       cycle_q <= cycle_d;
       rotation_q <= rotation_d;
-      entry_sel <= entry_selects(rotation_d, cycle_d);
-      read_sel <= read_selects(rotation_d, cycle_d);
-      write_sel <= write_selects(rotation_d, cycle_d);
+      entry_sel <= entry_sel_d;
+      entry_sel_high <= entry_sel_d;
+      read_sel <= read_sel_d;
+      write_sel <= write_sel_d;
     end
   end
+
+  // selects against the counters
+  // Each check waits for core_rst_n to have been high a clock, because a two-state simulation
+  // starts with it high for one clock and every register at 0.
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    $past(core_rst_n) |-> entry_sel == entry_one_hot(rotation_q, cycle_q));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    $past(core_rst_n) |-> entry_sel_high == entry_one_hot(rotation_q, cycle_q));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    $past(core_rst_n) |-> read_sel == read_one_hot(rotation_q, cycle_q));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    $past(core_rst_n) |-> write_sel == write_one_hot(rotation_q, cycle_q));
 
   // branch metrics of the step
   logic        load_bm;
@@ -356,20 +468,38 @@ module pmf_file #(
   // metric banks
   logic [15:0] metric [NBANK][NENTRY];
   logic [15:0] bank_rdata [NBANK];
+  logic [15:0] bank_acs [NBANK];
   logic [15:0] bank_wdata [NBANK];
   logic [15:0] port_rdata [NBANK];
   logic [15:0] port_wdata [NBANK];
+  logic [NBANK*NBANK-1:0] write_pick;
+  logic [15:0] vinit_term;
+
+  // VINIT enters the write crossbar as one more term, so it adds no mux after the crossbar
+  assign write_pick = write_sel & {(NBANK*NBANK){~flags_e1[3]}};
+  assign vinit_term = vinit_value & {16{flags_e1[3]}};
 
   for (genvar b = 0; b < NBANK; b++) begin : g_bank
-    assign bank_rdata[b] = metric[b][entry_sel[b*ENTRY_BITS +: ENTRY_BITS]];
-    assign bank_wdata[b] = port_wdata[write_sel[b*BANK_BITS +: BANK_BITS]];
+    always_comb begin
+      bank_rdata[b] = '0;
+      bank_acs[b] = '0;
+      for (int e = 0; e < NENTRY; e++) begin
+        bank_rdata[b][7:0] = bank_rdata[b][7:0] | (metric[b][e][7:0] & {8{entry_sel[b*NENTRY + e]}});
+        bank_rdata[b][15:8] = bank_rdata[b][15:8] | (metric[b][e][15:8] & {8{entry_sel_high[b*NENTRY + e]}});
+      end
+      for (int p = 0; p < NBANK; p++) begin
+        bank_acs[b] = bank_acs[b] | (port_wdata[p] & {16{write_pick[b*NBANK + p]}});
+      end
+    end
+
+    assign bank_wdata[b] = bank_acs[b] | vinit_term;
 
     for (genvar e = 0; e < NENTRY; e++) begin : g_entry
       logic        entry_write;
       logic        entry_clk;
       logic [15:0] stored;
 
-      assign entry_write = vinit_go | (acs_go & (entry_sel[b*ENTRY_BITS +: ENTRY_BITS] == ENTRY_BITS'(e)));
+      assign entry_write = vinit_go | (acs_go & entry_sel[b*NENTRY + e]);
 
       crg_clock_gate u_entry_gate (
         .clk        (clk),
@@ -378,13 +508,10 @@ module pmf_file #(
         .gclk       (entry_clk)
       );
 
-      // location 0 lies in bank 0, entry 0 in every map and takes state 0 at VINIT
+      // location 0 lies in bank 0, entry 0 in every map and takes state 0 at VINIT, so it reads
+      // the crossbar without the VINIT term
       always_ff @(posedge entry_clk) begin
-        if (flags_e1[3]) begin
-          stored <= (b == 0 && e == 0) ? 16'd0 : vinit_value;
-        end else begin
-          stored <= bank_wdata[b];
-        end
+        stored <= (b == 0 && e == 0) ? bank_acs[b] : bank_wdata[b];
       end
 
       assign metric[b][e] = stored;
@@ -393,7 +520,12 @@ module pmf_file #(
 
   // crossbars
   for (genvar p = 0; p < NBANK; p++) begin : g_port
-    assign port_rdata[p] = bank_rdata[read_sel[p*BANK_BITS +: BANK_BITS]];
+    always_comb begin
+      port_rdata[p] = '0;
+      for (int b = 0; b < NBANK; b++) begin
+        port_rdata[p] = port_rdata[p] | (bank_rdata[b] & {16{read_sel[p*NBANK + b]}});
+      end
+    end
   end
 
   for (genvar i = 0; i < NUM_BFLY; i++) begin : g_bfly
