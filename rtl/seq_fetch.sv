@@ -143,16 +143,34 @@ module seq_fetch (
   logic        halt_now;
   logic        wait_start;
   logic        redirect;
-  logic [7:0]  redirect_pc;
 
-  assign seq_op = cw_f3[CW_SEQ_LSB + 12 +: 4];
-  assign seq_code = cw_f3[CW_SEQ_LSB + 8 +: 4];
-  assign seq_target = cw_f3[CW_SEQ_LSB +: 8];
+  // Every use of these fields is qualified by f3_active, so they skip the valid gate of cw_f3.
+  assign seq_op = f3_word[CW_SEQ_LSB + 12 +: 4];
+  assign seq_code = f3_word[CW_SEQ_LSB + 8 +: 4];
+  assign seq_target = f3_word[CW_SEQ_LSB +: 8];
   assign f3_active = f3_valid && !freeze;
   assign f3_cond = cond_true[seq_code];
 
   assign is_loop = (seq_op == SEQ_LOOPI) || (seq_op == SEQ_LOOPR);
   assign loop_count = (seq_op == SEQ_LOOPI) ? {12'd0, seq_code} : count_reg[seq_code[1:0]];
+
+  // loop count tests and decrement, from the registers before the word's select
+  logic [3:0]  count_zero;
+  logic [3:0]  count_one;
+  logic [15:0] count_less [4];
+  logic        loop_zero;
+  logic        loop_one;
+  logic [15:0] loop_less;
+
+  for (genvar n = 0; n < 4; n++) begin : g_count_test
+    assign count_zero[n] = (count_reg[n] == 16'd0);
+    assign count_one[n] = (count_reg[n] == 16'd1);
+    assign count_less[n] = count_reg[n] - 16'd1;
+  end
+
+  assign loop_zero = (seq_op == SEQ_LOOPI) ? (seq_code == 4'd0) : count_zero[seq_code[1:0]];
+  assign loop_one = (seq_op == SEQ_LOOPI) ? (seq_code == 4'd1) : count_one[seq_code[1:0]];
+  assign loop_less = (seq_op == SEQ_LOOPI) ? {12'd0, seq_code} - 16'd1 : count_less[seq_code[1:0]];
 
   always_comb begin
     case (seq_op)
@@ -163,12 +181,11 @@ module seq_fetch (
     endcase
   end
 
-  assign loop_skip = f3_active && is_loop && (loop_count == 16'd0);
-  assign loop_push = f3_active && is_loop && (loop_count != 16'd0);
+  assign loop_skip = f3_active && is_loop && loop_zero;
+  assign loop_push = f3_active && is_loop && !loop_zero;
   assign halt_now = f3_active && (seq_op == SEQ_HALT);
   assign wait_start = f3_active && (seq_op == SEQ_WAIT) && !f3_cond;
   assign redirect = jump_taken || loop_skip;
-  assign redirect_pc = loop_skip ? seq_target + 8'd1 : seq_target;
 
   // loop stack, top entry first
   logic [7:0]  loop_start [LOOP_DEPTH];
@@ -195,31 +212,97 @@ module seq_fetch (
   assign loop_exit = end_hit && (top_left == 16'd1);
 
   // next fetch address
+  // Each candidate address and its loop buffer lookup come from registers or from the target field
+  // alone, so the decoded word only selects among them. This keeps the program SRAM's enable and
+  // the host grant a few gates behind the holding register.
   logic        fetch_en;
   logic [7:0]  fetch_pc;
-  logic [3:0]  fetch_index;
   logic        lb_hit;
   logic        lb_clear;
+  logic [7:0]  next_pc;
+  logic [7:0]  restart_pc;
+  logic [7:0]  skip_pc;
+  logic        stack_again;
+  logic        push_again;
+  logic [7:0]  plain_pc;
+  logic [7:0]  push_pc;
 
   assign fetch_en = fetching && !freeze && !halt_now;
 
+  assign next_pc = f2_pc + 8'd1;
+  assign restart_pc = f3_pc + 8'd1;
+  assign skip_pc = seq_target + 8'd1;
+
+  // loop end check against the stack's top entry and against a loop word in F3
+  assign stack_again = !freeze && f2_valid && loop_valid[0] && (f2_pc == loop_end[0]) &&
+                       (loop_left[0] != 16'd1);
+  assign push_again = f2_valid && (f2_pc == seq_target) && !loop_one;
+
+  assign plain_pc = stack_again ? loop_start[0] : next_pc;
+  assign push_pc = push_again ? restart_pc : next_pc;
+
   always_comb begin
-    if (redirect) begin
-      fetch_pc = redirect_pc;
-    end else if (loop_again) begin
-      fetch_pc = top_start;
+    if (jump_taken) begin
+      fetch_pc = seq_target;
+    end else if (loop_skip) begin
+      fetch_pc = skip_pc;
+    end else if (loop_push) begin
+      fetch_pc = push_pc;
+    end else if (halt_now) begin
+      fetch_pc = next_pc;
     end else begin
-      fetch_pc = f2_pc + 8'd1;
+      fetch_pc = plain_pc;
     end
   end
 
-  // loop buffer lookup
+  // loop buffer lookup, one for each candidate
   logic [63:0] lb_data [LB_ENTRIES];
   logic [3:0]  lb_tag [LB_ENTRIES];
   logic [LB_ENTRIES-1:0] lb_valid;
 
-  assign fetch_index = fetch_pc[3:0];
-  assign lb_hit = lb_valid[fetch_index] && (lb_tag[fetch_index] == fetch_pc[7:4]);
+  logic [LB_ENTRIES-1:0] target_match;
+  logic [LB_ENTRIES-1:0] skip_match;
+  logic        next_hit;
+  logic        restart_hit;
+  logic        start_hit;
+  logic        target_hit;
+  logic        skip_hit;
+  logic        plain_hit;
+  logic        push_hit;
+
+  assign next_hit = lb_valid[next_pc[3:0]] && (lb_tag[next_pc[3:0]] == next_pc[7:4]);
+  assign restart_hit = lb_valid[restart_pc[3:0]] && (lb_tag[restart_pc[3:0]] == restart_pc[7:4]);
+  assign start_hit = lb_valid[loop_start[0][3:0]] && (lb_tag[loop_start[0][3:0]] == loop_start[0][7:4]);
+
+  // The entry after the target is found by rotating the target's match vector by one, so the
+  // lookup of target + 1 needs no adder. Only entry 0 takes the carry into the tag.
+  for (genvar i = 0; i < LB_ENTRIES; i++) begin : g_lb_match
+    assign target_match[i] = lb_valid[i] && (lb_tag[i] == seq_target[7:4]);
+    if (i == LB_ENTRIES - 1) begin : g_wrap
+      assign skip_match[i] = lb_valid[0] && (lb_tag[0] == seq_target[7:4] + 4'd1);
+    end else begin : g_step
+      assign skip_match[i] = target_match[i + 1];
+    end
+  end
+
+  assign target_hit = target_match[seq_target[3:0]];
+  assign skip_hit = skip_match[seq_target[3:0]];
+  assign plain_hit = stack_again ? start_hit : next_hit;
+  assign push_hit = push_again ? restart_hit : next_hit;
+
+  always_comb begin
+    if (jump_taken) begin
+      lb_hit = target_hit;
+    end else if (loop_skip) begin
+      lb_hit = skip_hit;
+    end else if (loop_push) begin
+      lb_hit = push_hit;
+    end else if (halt_now) begin
+      lb_hit = next_hit;
+    end else begin
+      lb_hit = plain_hit;
+    end
+  end
 
   assign pm_rd = fetch_en && !lb_hit;
   assign pm_addr = fetch_pc;
@@ -389,7 +472,7 @@ module seq_fetch (
   assign stack_push = loop_push && !loop_exit;
   assign stack_pop = loop_exit && !loop_push;
   assign stack_count = loop_again && !loop_push;
-  assign push_left = loop_again ? loop_count - 16'd1 : loop_count;
+  assign push_left = push_again ? loop_less : loop_count;
 
   crg_clock_gate u_stack_gate (
     .clk        (clk),
