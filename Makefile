@@ -281,13 +281,21 @@ FINAL_DEF := $(PNR_DIR)/final.def
 CHECK_ENV = LAYOUT_DEF=$(FINAL_DEF) RESULTS=$(PNR_DIR) SDC=$(SDC)
 OPENROAD := $(PIN) openroad -exit -no_init
 
-.PHONY: check-utilisation check-clocks check-acs-loop check-pins-final check-spares check-spares-faults
+.PHONY: check-clocks-fault check-utilisation check-clocks check-acs-loop check-pins-final check-spares check-spares-faults
 check-utilisation: $(FINAL_DEF)
 	$(CHECK_ENV) $(OPENROAD) checks/utilisation.tcl 2>&1 | grep -v '^\[INFO ODB'
 check-clocks: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
 	for corner in slow fast; do \
 		CHECK_CORNER=$$corner $(CHECK_ENV) $(OPENROAD) checks/clock_tree.tcl 2>&1 | grep -v '^\[INFO ODB' || exit 1; \
 	done
+# The metric skew bound must fail on release 3.0's routed layout, whose metrics spread 0.152 ns.
+RELEASE_3_PNR = $(RELEASES_DIR_3)/build/pnr
+check-clocks-fault:
+	if CHECK_CORNER=slow LAYOUT_DEF=$(RELEASE_3_PNR)/final.def RESULTS=$(RELEASE_3_PNR) SDC=$(SDC) \
+			$(OPENROAD) checks/clock_tree.tcl > $(BUILD)/clocks_fault.log 2>&1; then \
+		echo "clock check passed release 3.0's metric spread"; exit 1; \
+	fi
+	grep 'FAIL metric registers: skew' $(BUILD)/clocks_fault.log
 check-acs-loop: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef
 	CHECK_CORNER=slow $(CHECK_ENV) $(OPENROAD) checks/acs_loop.tcl 2>&1 | grep -v '^\[INFO ODB'
 check-pins-final: $(FINAL_DEF)
@@ -340,7 +348,7 @@ check-spares-faults: $(FINAL_DEF) checks/spares.tcl checks/spare_faults.py
 spare-table: $(SPARE_PLAN) flow/spare_table.py
 	python3 flow/spare_table.py $(SPARE_PLAN) $(SPARES_USED)
 
-checks: check-utilisation check-clocks check-acs-loop check-pins-final check-spares check-spares-faults scan-sim \
+checks: check-utilisation check-clocks check-clocks-fault check-acs-loop check-pins-final check-spares check-spares-faults scan-sim \
 	reset-sim check-views report-paths
 
 # routing margin in the SRAM band and SRAM path slack at global route
@@ -364,7 +372,8 @@ SIGNOFF_PATHS := $(BUILD)/signoff/paths.txt
 signoff: views release-start
 	status=0; $(PIN) signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins abstract-pins-fault \
-			liberty-delta buffer-causes buffer-causes-fault proof-overrun || status=1; \
+			liberty-delta buffer-causes buffer-causes-fault proof-overrun stage-gates stage-gates-fault \
+			register-faults timing-causes timing-causes-fault sram-paths || status=1; \
 		exit $$status
 
 # buffers and inverters of the routed layout by cause, and power by group, from the sign-off's
@@ -502,6 +511,81 @@ reset-order: tb/reset_order_check.sv
 		+test=reset_core +period_ns=6.667 2>&1 | tee $(SIM_DIR)/order/run.log
 	grep -q '^BENCH PASS' $(SIM_DIR)/order/run.log
 	grep -Eq '^reset order: [1-9][0-9]* falls and [1-9][0-9]* rises' $(SIM_DIR)/order/run.log
+
+# stage gates: the datapaths' and the decoder's stage clocks stay off while the sequencer is stopped
+STAGE_GATE_DIR = $(BUILD)/sim/stage_gates
+STAGE_GATE_RUNS := +test=loops +test=host_busy +test=metric_bound,+ring_overrun
+STAGE_GATES := u_dp0.u_cg_stage u_dp1.u_cg_stage u_pmf.u_stage_gate
+
+.PHONY: stage-gates stage-gates-fault
+stage-gates: tb/stage_gate_check.sv
+	@mkdir -p $(STAGE_GATE_DIR)
+	status=0; \
+	for run in $(STAGE_GATE_RUNS); do \
+		name=$${run#+test=}; log=$(STAGE_GATE_DIR)/$${name//,+/_}.log; \
+		timeout 300 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $(BENCH_FILES) tb/stage_gate_check.sv \
+			$${run//,/ } +period_ns=6.667 > $$log 2>&1 || status=1; \
+		grep -q '^BENCH PASS' $$log || status=1; \
+		for gate in $(STAGE_GATES); do \
+			grep -q "^stage gate pass: $$gate$$" $$log || status=1; \
+		done; \
+		grep '^stage gate' $$log | sed "s|^|$${run//,/ }: |" || status=1; \
+	done; \
+	exit $$status
+
+# Each copy holds one stage gate open, always or only while the sequencer is stopped. The second
+# kind passes every testbench run, so only the stage gate check finds it.
+STAGE_GATE_FAULTS := \
+	dp0_open:dp_datapath:u_dp0.u_cg_stage:"s/(!core_rst_n || (advance && running))/(SIDE == 0 || !core_rst_n || (advance \&\& running))/" \
+	dp1_open:dp_datapath:u_dp1.u_cg_stage:"s/(!core_rst_n || (advance && running))/(SIDE == 1 || !core_rst_n || (advance \&\& running))/" \
+	pmf_open:pmf_file:u_pmf.u_stage_gate:"s/(~core_rst_n | (~freeze & running))/(1'b1)/" \
+	dp0_stopped:dp_datapath:u_dp0.u_cg_stage:"s/(advance && running)/(advance \&\& (running || SIDE == 0))/" \
+	dp1_stopped:dp_datapath:u_dp1.u_cg_stage:"s/(advance && running)/(advance \&\& (running || SIDE == 1))/" \
+	pmf_stopped:pmf_file:u_pmf.u_stage_gate:"s/(~freeze & running)/(~freeze)/"
+
+stage-gates-fault: tb/stage_gate_check.sv
+	@mkdir -p $(STAGE_GATE_DIR)
+	status=0; \
+	for fault in $(STAGE_GATE_FAULTS); do \
+		IFS=: read -r name module gate edit <<< "$$fault"; \
+		folder=$(STAGE_GATE_DIR)/fault_$$name; mkdir -p $$folder; \
+		sed "$$edit" rtl/$$module.sv > $$folder/$$module.sv; \
+		if cmp -s rtl/$$module.sv $$folder/$$module.sv; then echo "fault $$name: copy unchanged"; status=1; continue; fi; \
+		files="$(BENCH_FILES)"; \
+		timeout 300 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $${files/rtl\/$$module.sv/$$folder\/$$module.sv} \
+			tb/stage_gate_check.sv +test=workload +period_ns=6.667 > $$folder/run.log 2>&1 || true; \
+		failed=$$(grep -o 'stage gate FAIL: .*' $$folder/run.log || true); \
+		if [ "$$failed" = "stage gate FAIL: $$gate" ] && grep -q '^BENCH PASS' $$folder/run.log; then \
+			echo "fault $$name: $$failed, testbench passed"; \
+		else \
+			echo "fault $$name: not found by the stage gate check alone ($$folder/run.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# re-encoded registers: each row of tests/faults/registers.tsv cuts one bit of a register in a copy
+# of its file, and the bench run named there must fail on the register's assertion
+FAULT_DIR := $(BUILD)/sim/register_faults
+
+.PHONY: register-faults
+register-faults: tests/faults/registers.tsv
+	@mkdir -p $(FAULT_DIR)
+	status=0; \
+	while IFS=$$'\t' read -r name file edit test; do \
+		mkdir -p $(FAULT_DIR)/$$name; copy=$(FAULT_DIR)/$$name/$$(basename $$file); \
+		sed "$$edit" $$file > $$copy; \
+		if cmp -s $$file $$copy; then echo "register fault $$name: the edit changed nothing"; status=1; continue; fi; \
+		files="$(BENCH_FILES)"; files="$${files/$$file/$$copy}"; \
+		timeout 600 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $$files +test=$$test +period_ns=6.667 \
+			> $(FAULT_DIR)/$$name/run.log 2>&1 || true; \
+		if grep -q "$$copy:[0-9]*: \[ProcAssertFail\]" $(FAULT_DIR)/$$name/run.log && \
+				! grep -q '^BENCH PASS' $(FAULT_DIR)/$$name/run.log; then \
+			echo "register fault $$name: caught by $$(grep -m1 -o "$$copy:[0-9]*" $(FAULT_DIR)/$$name/run.log)"; \
+		else \
+			echo "register fault $$name: NOT caught ($(FAULT_DIR)/$$name/run.log)"; status=1; \
+		fi; \
+	done < $<; \
+	exit $$status
 
 # every testbench run from a four-state start (design review, R4-5)
 X_DIR := $(BUILD)/sim/four_state
