@@ -64,6 +64,97 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
+
+# branches behind the metric gates
+# The builder gives the 16 metrics of an entry two or three leaf buffers under a first buffer,
+# loaded unevenly, which spread one entry's metrics by up to 0.07 ns once routed. Each entry's
+# branch is rebuilt the same way for all 64 entries: a sg13g2_buf_4 beside the gate, and under it a
+# sg13g2_buf_4 for each eight metrics of one half of the entry, at their centre. The buffers and
+# nets are kept from repair.
+proc branch_sinks {net} {
+    set sinks {}
+    set buffers {}
+    set stack [list $net]
+    while {[llength $stack]} {
+        set stack [lassign $stack net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend stack [[$inst findITerm X] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    list $sinks $buffers
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set rebuilt 0
+foreach gate_name [lsort [lmap inst [$block getInsts] {
+        expr {[string match u_pmf.g_bank*.g_entry*.u_entry_gate.u_cell [$inst getName]] ? [$inst getName] : [continue]}}]] {
+    set gate [$block findInst $gate_name]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    lassign [branch_sinks $gate_net] sinks buffers
+    foreach buffer $buffers {
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            $iterm disconnect
+            if {$net ne "NULL" && $net ne $gate_net && ![llength [$net getITerms]]} {
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $buffer
+    }
+    set points {}
+    foreach iterm $sinks {
+        set net [$iterm getNet]
+        $iterm disconnect
+        if {$net ne "NULL" && $net ne $gate_net && ![llength [$net getITerms]]} {
+            odb::dbNet_destroy $net
+        }
+        lappend points [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+    set trunk [odb::dbInst_create $block $buffer_master metric_trunk_$rebuilt]
+    set trunk_net [odb::dbNet_create $block metric_trunk_$rebuilt]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $gate_net
+    [$trunk findITerm X] connect $trunk_net
+    $trunk setLocation {*}[$gate getLocation]
+    $trunk setPlacementStatus PLACED
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set leaves 0
+    for {set first 0} {$first < [llength $points]} {incr first 8} {
+        set group [lrange $points $first [expr {$first + 7}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+        set leaf [odb::dbInst_create $block $buffer_master metric_leaf_${rebuilt}_$leaves]
+        set leaf_net [odb::dbNet_create $block metric_leaf_${rebuilt}_$leaves]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $trunk_net
+        [$leaf findITerm X] connect $leaf_net
+        foreach point $group {
+            [lindex $point 2] connect $leaf_net
+        }
+        $leaf setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+        $leaf setPlacementStatus PLACED
+        foreach object [list $leaf $leaf_net] {
+            $object setDoNotTouch 1
+        }
+        incr leaves
+    }
+    foreach object [list $trunk $trunk_net] {
+        $object setDoNotTouch 1
+    }
+    incr rebuilt
+}
+puts "clock tree: branches of $rebuilt metric gates rebuilt"
 puts "clock tree: first buffers behind $moved clock gates moved beside them"
 detailed_placement
 
@@ -181,14 +272,16 @@ proc mean_late_arrival {pattern} {
     expr {$total / $count}
 }
 
+# The routed tree brings the metrics 0.04 ns nearer the select registers than this estimate shows
+# (run 031), so the select registers aim 0.04 ns ahead of the metrics' mean.
 set select_gate [$block findInst u_pmf.u_count_gate.u_cell]
 set select_pins {u_pmf.entry_sel*/CLK}
 set metric_pins {u_pmf.g_bank*.g_entry*.stored*/CLK}
-set metric_mean [mean_late_arrival $metric_pins]
+set select_aim [expr {[mean_late_arrival $metric_pins] - 0.04}]
 set before [mean_late_arrival $select_pins]
 set gate_clock [$select_gate findITerm CLK]
 set levels 0
-while {[mean_late_arrival $select_pins] > $metric_mean} {
+while {[mean_late_arrival $select_pins] > $select_aim} {
     set driver [lindex [lmap iterm [[$gate_clock getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set input [expr {$driver eq "" ? "NULL" : [[$driver getInst] findITerm A]}]
     if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getBTerms] ne ""} {
@@ -203,18 +296,18 @@ while {[mean_late_arrival $select_pins] > $metric_mean} {
     estimate_parasitics -placement
     incr levels
 }
-puts [format "select gate: %d levels up, select registers from %.3f to %.3f ns, metrics %.3f ns" \
-    $levels $before [mean_late_arrival $select_pins] $metric_mean]
+puts [format "select gate: %d levels up, select registers from %.3f to %.3f ns, aim %.3f ns" \
+    $levels $before [mean_late_arrival $select_pins] $select_aim]
 
 # Hung a level up, the select registers come about 0.15 ns before the metrics, which alone takes
 # half the skew target. A buffer before the gate's clock pin brings them back towards the metrics'
 # mean, but never later than it.
 set select_buffer ""
-if {[mean_late_arrival $select_pins] < $metric_mean - 0.06} {
+if {[mean_late_arrival $select_pins] < $select_aim - 0.06} {
     set select_buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [$select_gate getName]/CLK] \
         -buffer_name u_pmf_select_clock_delay -net_name u_pmf_select_clock_delay]
     estimate_parasitics -placement
-    if {[mean_late_arrival $select_pins] > $metric_mean} {
+    if {[mean_late_arrival $select_pins] > $select_aim} {
         take_out_buffer $select_buffer
         estimate_parasitics -placement
         set select_buffer ""
@@ -222,8 +315,8 @@ if {[mean_late_arrival $select_pins] < $metric_mean - 0.06} {
         set_dont_touch $select_buffer
     }
 }
-puts [format "select gate: %s, select registers at %.3f ns, metrics %.3f ns" \
-    [expr {$select_buffer eq "" ? "no delay buffer" : "delay buffer"}] [mean_late_arrival $select_pins] $metric_mean]
+puts [format "select gate: %s, select registers at %.3f ns, aim %.3f ns" \
+    [expr {$select_buffer eq "" ? "no delay buffer" : "delay buffer"}] [mean_late_arrival $select_pins] $select_aim]
 
 # gated branches off the mean
 # Routing makes the loop buffer's entry branches the latest, about 0.06 ns more than the placement
@@ -323,7 +416,7 @@ dict for {name gate} $late_gates {
 set delayed 0
 dict for {name gate} $early_gates {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $name/CLK] \
-        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+        -buffer_name gate_clock_delay -net_name gate_clock_delay]
     estimate_parasitics -placement
     if {[within $gate $low $high]} {
         set_dont_touch $buffer
@@ -335,6 +428,83 @@ dict for {name gate} $early_gates {
 }
 puts [format "clock tree: %d of %d late gates hung a level up, %d of %d early gates delayed, register mean %.3f ns" \
     $raised [dict size $late_gates] $delayed [dict size $early_gates] $register_mean]
+
+# metric gates among themselves
+# The compare-select loop runs from metric to metric, and the specification bounds their skew at
+# 0.10 ns. The 64 entry gates of the metric file are brought within 0.035 ns of the metrics' mean:
+# a late gate is hung a level up, with a delay buffer after it where that lands it too early, and an
+# early gate gets a delay buffer, the smallest that lands it inside. A move that leaves the gate
+# outside is taken back.
+set metric_window 0.035
+proc gate_mean {gate} {
+    set arrivals [gate_arrivals $gate]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+# the buffers take plain names, since a bracket in a buffer's name breaks the extracted SPEF
+proc try_delay {gate low high} {
+    foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
+        set name [$gate getName]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $name/CLK] \
+            -buffer_name metric_clock_delay -net_name metric_clock_delay]
+        estimate_parasitics -placement
+        if {[within $gate $low $high]} {
+            set_dont_touch $buffer
+            return 1
+        }
+        take_out_buffer $buffer
+        estimate_parasitics -placement
+    }
+    return 0
+}
+set metric_gates [dict create]
+foreach pin [get_pins $metric_pins] {
+    set gate [gate_of $pin]
+    if {$gate ne ""} {
+        dict set metric_gates [$gate getName] $gate
+    }
+}
+set metric_mean [mean_late_arrival $metric_pins]
+set low [expr {$metric_mean - $metric_window}]
+set high [expr {$metric_mean + $metric_window}]
+set hung 0
+set slowed 0
+set missed 0
+dict for {name gate} $metric_gates {
+    if {[within $gate $low $high]} {
+        continue
+    }
+    if {[gate_mean $gate] < $low} {
+        if {[try_delay $gate $low $high]} {
+            incr slowed
+        } else {
+            incr missed
+        }
+        continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set driver [lindex [lmap iterm [$old_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set up_net [expr {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL" ? "NULL" : [[[$driver getInst] findITerm A] getNet]}]
+    if {$up_net eq "NULL" || [llength [$up_net getBTerms]]
+            || [llength [lmap iterm [$up_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] >= 8} {
+        incr missed
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $up_net
+    estimate_parasitics -placement
+    if {[within $gate $low $high] || ([gate_mean $gate] < $low && [try_delay $gate $low $high])} {
+        incr hung
+    } else {
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        estimate_parasitics -placement
+        incr missed
+    }
+}
+set metric_lates [lmap pin [get_pins $metric_pins] {late_arrival $pin}]
+puts [format "clock tree: metric gates %d, %d hung a level up, %d delayed, %d left outside; metrics %.3f to %.3f ns" \
+    [dict size $metric_gates] $hung $slowed $missed [tcl::mathfunc::min {*}$metric_lates] [tcl::mathfunc::max {*}$metric_lates]]
 detailed_placement
 
 # setup and hold repair
