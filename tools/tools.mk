@@ -88,3 +88,27 @@ tool-check:
 	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL); do \
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# units changed for 150 MHz whose registers are unchanged, each proved equal to its release 3.0
+# version; the path metric file's selects are re-encoded and stand on their assertions instead
+UNIT_EQUIV = CPUS=$(SIM_CPUS) tools/unit_equivalence.sh
+UNIT_FAULT_DIR = $(BUILD)/equivalence_unit/fault
+
+.PHONY: unit-equivalence unit-equivalence-fault
+unit-equivalence:
+	$(UNIT_EQUIV) seq_fetch
+	$(UNIT_EQUIV) dp_datapath SIDE=0 NUM_BFLY=4
+	$(UNIT_EQUIV) dp_datapath SIDE=1 NUM_BFLY=4
+	$(UNIT_EQUIV) -b mzd_fifo sout_stream
+	$(UNIT_EQUIV) -R rst_n=0 mzd_fifo WIDTH=33 DEPTH=8
+
+# The proof must fail on a copy whose zero flag is inverted.
+unit-equivalence-fault:
+	rm -rf $(UNIT_FAULT_DIR) && mkdir -p $(UNIT_FAULT_DIR) && cp -r rtl $(UNIT_FAULT_DIR)/rtl
+	sed -i 's/      a0_zero <= next_zero;/      a0_zero <= !next_zero;/' $(UNIT_FAULT_DIR)/rtl/dp_datapath.sv
+	! cmp -s rtl/dp_datapath.sv $(UNIT_FAULT_DIR)/rtl/dp_datapath.sv
+	if $(UNIT_EQUIV) -r $(UNIT_FAULT_DIR)/rtl -o $(UNIT_FAULT_DIR)/run dp_datapath SIDE=0 NUM_BFLY=4 \
+			> $(UNIT_FAULT_DIR)/run.log 2>&1; then \
+		echo "unit equivalence passed an inverted zero flag"; exit 1; \
+	fi
+	grep 'FAIL' $(UNIT_FAULT_DIR)/run.log
