@@ -373,7 +373,8 @@ signoff: views release-start
 	status=0; $(PIN) signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins abstract-pins-fault \
 			liberty-delta buffer-causes buffer-causes-fault proof-overrun stage-gates stage-gates-fault \
-			register-faults timing-causes timing-causes-fault sram-paths || status=1; \
+			register-faults timing-causes timing-causes-fault sram-paths \
+			unit-equivalence unit-equivalence-fault || status=1; \
 		exit $$status
 
 # buffers and inverters of the routed layout by cause, and power by group, from the sign-off's

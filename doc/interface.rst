@@ -309,6 +309,8 @@ stays high until the word is taken, with ``m_axis_tdata`` and ``m_axis_tlast`` s
 window gives two words with ``m_axis_tlast`` low, and each flush gives one to four words with
 ``m_axis_tlast`` high on its last word only. A window starts only when the FIFO has two free entries,
 so a full FIFO stops the traceback and, through INRDY, the decoder, and never drops a word.
+While ``m_axis_tvalid`` is low, ``m_axis_tdata`` holds no defined word: from release 4.0 it shows
+the FIFO's head register, which keeps the word from before a core reset for the reset's first cycle.
 
 Arbitration
 -----------

@@ -298,6 +298,10 @@ module dp_datapath #(
   logic [39:0] sum;
   logic [39:0] shifted;
   logic [39:0] acc_next;
+  logic [39:0] operand_b;
+  logic [39:0] carry_for_zero;
+  logic        sum_zero;
+  logic        next_zero;
 
   assign product_q31 = {{7{product[31]}}, product, 1'b0};
   assign x_q31 = {{8{x_e2[15]}}, x_e2, 16'd0};
@@ -315,6 +319,14 @@ module dp_datapath #(
                  | ({acc0[38:0], 1'b0} & {40{shift_left_acc0}})
                  | ({acc1[38:0], 1'b0} & {40{shift_left_acc1}});
   assign acc_next = shift ? shifted : sum;
+
+  // zero flag without the carry chain
+  // A zero sum needs a carry into each bit equal to its operand bits' exclusive or, and with every
+  // lower sum bit zero that carry is the or of the operand bits below it.
+  assign operand_b = addend_b ^ {40{subtract}};
+  assign carry_for_zero = {addend_a[38:0] | operand_b[38:0], subtract};
+  assign sum_zero = ((addend_a ^ operand_b) == carry_for_zero);
+  assign next_zero = shift ? (shifted == 40'd0) : sum_zero;
 
   // accumulators and flags
   logic acc0_clk;
@@ -341,7 +353,7 @@ module dp_datapath #(
       a0_neg <= 1'b0;
     end else begin
       acc0 <= acc_next;
-      a0_zero <= acc_next == 40'd0;
+      a0_zero <= next_zero;
       a0_neg <= acc_next[39];
     end
   end

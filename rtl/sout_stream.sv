@@ -27,10 +27,12 @@ module sout_stream (
   logic [3:0]  fifo_level;
   logic [32:0] fifo_head;
   logic [15:0] words_sent;
+  logic        count_clk;
 
   mzd_fifo #(
     .WIDTH(33),
-    .DEPTH(8)
+    .DEPTH(8),
+    .HEAD_REGISTER(1'b1)
   ) u_fifo (
     .clk      (clk),
     .rst_n    (core_rst_n),
@@ -58,10 +60,19 @@ module sout_stream (
   // reset chain has filled.
   assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(ow_valid && fifo_full));
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // words sent
+  // The pop only opens the gate, so m_axis_tready stays out of the increment.
+  crg_clock_gate u_cg_count (
+    .clk        (clk),
+    .enable     (fifo_pop),
+    .test_enable(scan_en),
+    .gclk       (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       words_sent <= '0;
-    end else if (fifo_pop) begin
+    end else begin
       words_sent <= words_sent + 16'd1;
     end
   end
