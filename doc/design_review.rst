@@ -8,8 +8,13 @@ R3-4 before the RTL freeze, rows R4-1 to R4-15 in the closure on the frozen outl
 hand-off views, rows R5-1 to R5-5 in the review of the release 1.1 ECO, which changes the
 decision ring's INRDY threshold, rows R6-1 to R6-5 in the timing of the release 1.1 layout with
 the kit's own cell Liberty and the release 1.2 timing ECO, rows R7-1 to R7-10 in the release 2.0
-base layout, and rows R8-1 to R8-10 in the release 2.1 ECO, which adds the OVERRUN status bit from
-spare cells.
+base layout, rows R8-1 to R8-10 in the release 2.1 ECO, which adds the OVERRUN status bit from
+spare cells, and rows R9-1 to R9-13 in the release 3.0 base layout.
+
+Release 4.0 is the 150 MHz grade. Rows DR-12 to DR-16 were found in its plan, before the cause
+table, and rows R10-1 to R10-20 in the review of the changed specification (section 150 MHz
+grade), by reading it against the requirements and the Liberty data, with each change worked
+through cycle by cycle.
 
 .. list-table::
    :header-rows: 1
@@ -627,6 +632,183 @@ spare cells.
        they are put in after the new trees and go towards their tops; each pin sees 15 to 18 fF
        more than in release 2.1.
      - low
-     - None in this release; the chip's driver has 10 fF in the budget and the limits pass. The
-       buffers can be given the pin's place when they are put in.
+     - From release 4.0 each buffer is placed at its pin when it is put in, and the legaliser keeps
+       it there (x = 10.08 um on the west edge).
      - sign-off ``electrical``; ``make liberty-delta``
+   * - DR-12
+     - ``u_pmf.entry_sel[12]`` to ``g_bank[5].g_entry[7].stored[1]`` arrives at 7.902 ns against
+       7.434 ns at 6.667 ns (-0.468 ns): one 3-bit field a bank drives the bank's entries through a
+       0.5 ns buf_1 rebuffer and an and4 decode, and per-bank copies of the field would change
+       nothing.
+     - high
+     - Entry selects registered one-hot, a bit an entry, with a copy for the upper read bits; read
+       and write selects one-hot too.
+     - run 030 (cause table, 770 failing endpoints); the RTL's select assertions, seen failing on a
+       cut bit (``make register-faults``); sign-off ``slack``
+   * - DR-13
+     - The worst ``acs_loop`` path (6.16 ns of data, launch 1.577 ns, capture 1.300 ns) has -0.235 ns
+       at 6.667 ns, and balancing the metrics alone gains little.
+     - medium
+     - The loop's data path is budgeted at 5.75 ns from fewer selector levels (one-hot selects, VINIT
+       folded into the write crossbar, candidates kept whole in the butterfly), and the metrics'
+       skew is bounded at 0.10 ns.
+     - ``make check-acs-loop``; ``make check-clocks`` (metric skew, seen failing on release 3.0's
+       layout by ``make check-clocks-fault``)
+   * - DR-14
+     - ``m_axis_tready`` to ``u_sout.words_sent[15]`` runs 16 cells with the pop as the carry-in of the
+       increment, about -0.2 ns at 6.667 ns with the 3.0 ns input budget kept.
+     - high
+     - The count advances behind a clock gate on the pop, and every input cone holds 2.5 ns of logic
+       at most.
+     - run 030 (-0.290 ns at placement); sign-off ``slack`` (port budgets in ``func``)
+   * - DR-15
+     - Every endpoint under +0.74 ns at 135 MHz fails at 150 MHz, and release 3.0's report lists only
+       each group's worst path, so the multiply and the address units were missing from the plan's
+       table.
+     - medium
+     - A full endpoint table of the first 6.667 ns placement, by class and start register, names
+       the changes. The multiply (+0.32 ns) and ``field_d`` (+0.26 ns) stay inside the 5.8 ns
+       budget there and pass at global route with the tree, so neither changes.
+     - run 030 (``make timing-causes``, seen failing on a cut line); sign-off ``slack``
+   * - DR-16
+     - ``u_pmem`` read and address slacks at global route become +0.27 and -0.12 ns at 6.667 ns, and
+       more clock lead for the read takes the address to -0.33 ns.
+     - low
+     - ``u_pmem`` keeps its lead. Every next-address candidate and its loop buffer lookup are formed
+       from registers beside the fetched word, which takes 1.6 ns off the paths from ``u_pmem.hold1``
+       to A_MEN and A_ADDR in synthesis, and the unit is proved equal to release 3.0's.
+     - ``make sram-paths`` on the routed layout; ``make unit-equivalence``
+   * - R10-1
+     - The output budget read as 3.15 ns from the clock root leaves 0.8 ns of logic after the
+       register's 1.58 ns of insertion, so a cone built to 2.3 ns would miss by 1.35 ns.
+     - high
+     - The specification states that the port delays count from the mean register arrival, as the
+       sign-off sets them, so the 2.3 ns counts from the launching register's clock.
+     - sign-off ``slack`` (port budgets in ``func`` at the slow corner)
+   * - R10-2
+     - With a clock lead L, a path into A_MEN has 5.72 - 0.95 L ns; at L = 0.5 a 5.5 ns fetch path
+       passes the 5.8 ns register budget and misses by 0.15 ns.
+     - medium
+     - Budget rows for the SRAM enable pins; the fetch change takes 1.6 ns off those paths, so
+       ``u_pmem`` keeps its lead.
+     - ``make sram-paths``
+   * - R10-3
+     - A pair of registers in different units at the 0.27 ns skew target with 0.3 ns of common path
+       needs 5.59 ns of data for the goal, so a 5.8 ns path misses by 0.11 ns.
+     - medium
+     - A 5.6 ns budget across units.
+     - sign-off ``slack``
+   * - R10-4
+     - The scan flop's setup is 0.34 ns only at the table's smallest slews, and 0.36 to 0.39 ns at
+       the layout's.
+     - low
+     - The derivation takes 0.38 ns.
+     - sign-off ``slack``
+   * - R10-5
+     - The budgets did not say whether they were derated, and read without derate the 5.8 ns becomes
+       6.09 ns at sign-off.
+     - medium
+     - The specification states that the budgets are derated arrivals.
+     - sign-off ``slack``
+   * - R10-6
+     - The text called most of the 0.28 ns between launch and capture OCV, where 0.14 ns of it is skew
+       among the metrics.
+     - low
+     - Text corrected; the metric skew bound of 0.10 ns takes part of it back.
+     - ``make check-clocks``
+   * - R10-7
+     - The multiply and ``field_d`` slacks of run 030 are with ideal clocks, and a tree within the
+       targets can cost them 0.2 to 0.4 ns.
+     - medium
+     - Their slack with the tree is read at global route (above +0.3 ns) and at sign-off.
+     - run 030 (global route); sign-off ``slack``
+   * - R10-8
+     - The clock tree table still gave 1.85 ns of insertion delay, and the select rule's "skew target"
+       could be read as 0.27 ns, which leaves a select-to-metric path built to 5.75 ns at +0.03 ns.
+     - medium
+     - The table gives 1.667 ns and the metric skew bound, and the select registers are clocked no
+       later than the metrics' mean.
+     - ``make check-clocks``
+   * - R10-9
+     - A clock gate's enable is captured about 0.3 ns before its registers, which the 5.8 ns budget
+       did not count.
+     - low
+     - A 5.5 ns budget into clock gate enables.
+     - sign-off ``slack``
+   * - R10-10
+     - The plan did not say whether the demodulator and the deframer share the 150 MHz clock; if not,
+       the streams become a crossing.
+     - low
+     - The specification states that the chip runs them on the same ``clk``.
+     - integration notes
+   * - R10-11
+     - Next-address terms registered a cycle ahead can go stale: a 19-word loop body whose word 16
+       refills the loop start's entry, a host write that clears the loop buffer, a scan load, or a
+       jump back 17 words would each run a wrong word.
+     - high
+     - No fetch term is registered. Every candidate and its lookup are formed in the cycle of use
+       from registers, so the fetch is the same function as release 3.0's.
+     - ``make unit-equivalence`` (``seq_fetch`` against release 3.0); bench run loops
+   * - R10-12
+     - VINIT as one more AND-OR term at a bank's write crossbar reaches one entry a bank and gives
+       bank 0 a single value, so 56 metrics would keep old values.
+     - medium
+     - VINIT still opens every entry's write enable; the term gives the data, and location 0 takes
+       the crossbar without it.
+     - bench runs workload and metric_bound; the select assertions
+   * - R10-13
+     - With one-hot selects a select-to-metric path is as long as the loop, and one clock gate now
+       holds about 200 select registers.
+     - medium
+     - The select gate is hung up the tree until its registers' mean is no later than the metrics'
+       mean, and ``make check-clocks`` reports the latest select against the earliest metric.
+     - ``make check-clocks``; sign-off ``slack``
+   * - R10-14
+     - Loop-stack terms registered a cycle ahead need the next values of the stack, the counts and
+       the address (nested ends, one-word bodies, a jump to the end).
+     - medium
+     - None registered (R10-11).
+     - ``make unit-equivalence``; bench run loops
+   * - R10-15
+     - One-hot selects after a scan load can hold several bits, and a closed gate would keep them.
+     - low
+     - The selects sit behind the counters' gate and reset to the start position with the core
+       reset; the crossbars are plain AND-OR logic, so a multi-hot pattern only ORs values until
+       then.
+     - the select assertions in every bench run
+   * - R10-16
+     - The core reset's logic loads on the root were not counted, and more than seven would break
+       the fanout limit.
+     - low
+     - The root is left to repair, which buffers it to the limit.
+     - sign-off ``electrical`` (fanout)
+   * - R10-17
+     - A freeze folded into registered write enables would lose the writes of a slipped ACS word.
+     - low
+     - The freeze stays at the gate enables.
+     - bench runs host_busy and stream_host (slips)
+   * - R10-18
+     - A ``words_sent`` gate on the pop alone loses any other writer of the count.
+     - low
+     - The count has no other writer than the pop and the reset.
+     - ``make unit-equivalence`` (``sout_stream`` against release 3.0)
+   * - R10-19
+     - An output head register is easy to get wrong: an empty FIFO with a push must show the word in
+       the next cycle, one entry with a push and a pop must take the pushed word, two entries with a
+       push and a pop must take entry rp + 1, and a ninth slot would change the depth that the
+       traceback's free-entry rule counts.
+     - medium
+     - The head is a copy of the entry at the read pointer, not a slot, loaded with the pushed word
+       when that word becomes the head and with the next entry on a pop; an assertion holds it equal
+       to the entry at the read pointer in every cycle. Only ``m_axis_tdata`` while
+       ``m_axis_tvalid`` is low differs from release 3.0 (the first cycle of a core reset), which the
+       interface leaves undefined.
+     - bench runs workload, stream_host and metric_bound; ``make register-faults`` (fifo_head);
+       ``make unit-equivalence`` (``sout_stream`` with the FIFO at its pins, ``mzd_fifo`` without
+       the head)
+   * - R10-20
+     - The FIFO flags kept from registers must equal the level in every cycle, and a wrong full
+       test reaches no bench run that keeps the FIFO below four words.
+     - low
+     - An assertion in both FIFOs holds ``full`` and ``empty`` to the level.
+     - ``make register-faults`` (fifo_full, caught in metric_bound)

@@ -798,7 +798,7 @@ Clocking and budgets
      - Period
      - Domain
    * - ``clk``
-     - 7.407 ns (135 MHz)
+     - 6.667 ns (150 MHz) from release 4.0, 7.407 ns (135 MHz) in releases 1.0 to 3.0
      - everything except the host side of ``u_hif``
    * - ``hclk``
      - 20 ns (50 MHz), asynchronous
@@ -824,7 +824,7 @@ the Liberty fanout limit. Its targets at the slow corner are:
      - Target
      - Reason
    * - insertion delay at every register
-     - a quarter of the period at most (1.85 ns for ``clk``)
+     - a quarter of the period at most (1.667 ns for ``clk`` at 150 MHz, 1.85 ns at 135 MHz)
      - keeps the 5 % derate on the part of the tree that launch and capture do not share near 0.1 ns
    * - skew across the registers of one clock
      - 0.30 ns at most; 0.27 ns from release 3.0
@@ -834,6 +834,9 @@ the Liberty fanout limit. Its targets at the slow corner are:
    * - SRAM clock pins
      - 0 to 0.5 ns ahead of the mean register arrival
      - the SRAM read budget below
+   * - skew among the path metric file's metrics
+     - 0.10 ns at most, from release 4.0
+     - the ACS loop's budget at 150 MHz
    * - latest select register against the earliest metric it feeds
      - no later by more than the skew target
      - the worst setup paths run from the path metric file's select registers to the metrics
@@ -885,6 +888,120 @@ setup) = 6.85 ns, or about 6.5 ns of logic and wire once 5 % OCV is taken off.
 The Y data cross about 1.55 mm to DP0, which is 0.8 ns of wire, and they do so alone in T. The ACS
 loop is reported as its own path group, ``acs_loop``. Figures marked as estimates were made before
 synthesis, and the synthesis and layout reports replace them.
+
+150 MHz grade
+~~~~~~~~~~~~~
+
+Release 4.0 is the same block at 6.667 ns on ``clk``, with the same function, cycle counts, SRAMs,
+outline, pins, host clock, test modes and port budgets in nanoseconds. The chip runs the
+demodulator and the deframer on the same 150 MHz ``clk``, so the streams stay synchronous. Budgets
+below are arrivals as the sign-off's timing reports give them, with 5 % OCV on cells and wires; the
+same logic without the derate, as synthesis times it, is about 5 % shorter. The setup of a scan flop is taken as
+0.38 ns, its Liberty value at the slews of the layout (0.34 ns at the table's smallest slews).
+
+At the slow corner a ``clk`` path has 6.667 - 0.22 - 0.38 = 6.07 ns less the clock side. Release
+3.0's tree clocks the path metric file at about 1.50 ns nominal for the launching metric and 1.37 ns
+for the capturing one (1.58 and 1.30 ns with OCV), and returns 0.09 ns of common-path pessimism, so
+a metric-to-metric path meets zero slack with about 5.88 ns of data and the +0.1 ns goal with about
+5.78 ns. About half of the 0.28 ns between launch and capture is skew among the metrics (0.14 ns)
+and half is OCV. The metrics' skew is therefore bounded at 0.10 ns, and the ACS loop is budgeted at
+5.75 ns of data. A pair of registers in different units may differ by the 0.27 ns skew target and
+share only about 0.3 ns of the tree, which leaves about 5.6 ns of data for the goal.
+
+The port delays count from the mean arrival of the clock at the block's registers, as the sign-off
+command sets them, so a port path is timed from or to a register whose clock comes near that mean.
+
+.. list-table:: Budgets at the slow corner, 150 MHz
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Reason
+   * - ACS loop, metric to metric
+     - 5.75 ns of data
+     - 5.78 ns for the +0.1 ns goal at release 3.0's spread, which the 0.10 ns skew bound narrows
+   * - select register of the path metric file to a metric
+     - 5.75 ns of data, the select registers clocked no later than the metrics' mean
+     - the selects enter the loop's first AND-OR level beside the metrics
+   * - register to register in one unit
+     - 5.8 ns of data
+     - the +0.1 ns goal with launch and capture as in the metric file
+   * - register to register across units
+     - 5.6 ns of data
+     - 0.27 ns of skew and little common path
+   * - register to a clock gate's enable
+     - 5.5 ns of data
+     - the gate's clock pin comes about 0.3 ns before its registers, and its enable setup is 0.1 to
+       0.25 ns
+   * - input port to register
+     - 2.5 ns of logic, the input buffer included
+     - 6.07 - 3.0 (input delay) leaves 3.07 ns to a register clocked at the mean, less wire
+   * - register to output port
+     - 2.3 ns of logic, the output buffer included
+     - 6.667 - 0.22 - 3.3 (output delay) leaves 3.15 ns after the launching clock, less clock to
+       output (0.45 ns) and wire
+   * - SRAM read into the wrapper register
+     - the kit's 5.13 to 5.46 ns clock to A_DOUT and one level of wire
+     - the register stands beside the pins, and the SRAM clock pin leads by up to 0.5 ns
+   * - SRAM enable pins (A_MEN, A_WEN, A_REN) with a clock lead L
+     - 5.72 - 0.95 L ns of data
+     - their setup at the slow corner is 0.40 to 0.53 ns; the address and data pins have several
+       nanoseconds more
+   * - insertion delay
+     - 1.667 ns, a quarter of the period
+     - as at 135 MHz
+   * - skew among the metric registers
+     - 0.10 ns
+     - the loop budget above
+
+A timing cause table of release 3.0's sources placed at 6.667 ns (run 030) named the paths that
+fail there, and each change below answers one of its classes. No stage is added anywhere, and no
+register is added in the fetch.
+
+.. list-table:: Changes for 150 MHz
+   :header-rows: 1
+
+   * - Unit
+     - Cause at 6.667 ns
+     - Change
+   * - ``u_pmf``
+     - the 3-bit entry select of a bank drives its eight entries' read bits and write compares
+       through a rebuffer and an and4 decode, and the read and write crossbars decode 3-bit selects
+       inside the loop
+     - entry, read and write selects are registered one-hot, one bit an entry or a source, looked up
+       from the counters; the entry selects have a second copy for the upper eight read bits, so no
+       select bit drives more than nine pins. The write crossbar takes the VINIT value as one more
+       AND-OR term, while VINIT still opens every entry's write enable, and location 0 takes the
+       crossbar without that term, so it still gets 0. The crossbars are plain AND-OR logic
+   * - ``u_sout``
+     - ``m_axis_tready`` is the carry-in of the 16-bit ``words_sent`` increment, and the FIFO's read
+       mux feeds ``m_axis_tdata``
+     - the count advances behind a clock gate on the pop; the FIFO's push and pop select values
+       formed from registers; the output word comes from a head register
+   * - ``u_dp0``, ``u_dp1``
+     - the accumulator's zero flag follows the 40-bit add
+     - the zero test is formed from the operands bit by bit, without the carry chain
+   * - ``u_seq``
+     - the fetched word decides the next address, then the loop buffer lookup at that address, then
+       whether the fetch takes the SRAM, then the host grant and the SRAM enable
+     - every candidate address (the next, the loop start, the restart after a loop word, the target
+       and the target plus one) and its loop buffer lookup are formed from registers beside the
+       word, which only selects among them; no register is added, so no term can go stale against
+       the loop buffer or a host write, and ``u_pmem``'s clock pin keeps its lead
+   * - core reset
+     - the port qualifiers of ``m_axis_tvalid``, ``m_axis_tlast`` and ``s_axis_tready`` sat at the
+       leaves of the reset tree
+     - the tree takes only reset pins; the logic loads (port qualifiers and clock gate enables)
+       stay on its root, which repair buffers to the fanout limit
+   * - path metric file clocks
+     - 0.15 ns of skew among the metrics in release 3.0
+     - the metrics' 64 entry gates are balanced among themselves after the tree is built
+
+The multiply in E1 and the address units' ``field_d`` paths were +0.32 and +0.26 ns at that
+placement, with ideal clocks and 5.3 ns of data, inside the 5.8 ns budget; at global route, with the
+tree, neither was among the endpoints under +0.3 ns, so neither changes. Every register that is
+re-encoded or moved has an assertion that it equals the function of the registers that it replaces,
+and each changed unit whose registers are unchanged is proved equal to its release 3.0 version.
 
 Reference model and assembler
 -----------------------------
