@@ -370,7 +370,7 @@ CONFIG := signoff/meizhou_dsp_150.toml
 SIGNOFF_OUT := $(BUILD)/signoff/release
 SIGNOFF_PATHS := $(BUILD)/signoff/paths.txt
 signoff: views release-start
-	status=0; $(PIN) signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	status=0; $(PIN) signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins abstract-pins-fault \
 			liberty-delta buffer-causes buffer-causes-fault proof-overrun stage-gates stage-gates-fault \
 			register-faults timing-causes timing-causes-fault sram-paths \
