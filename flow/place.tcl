@@ -80,8 +80,11 @@ if {$step eq "global"} {
     keep_port_buffers
     buffer_ports -inputs -outputs
     # Each stands at its pin on the west edge, where the legaliser takes it, since the insertion
-    # otherwise puts it towards its loads, up to 126 um in (design review, R9-13).
+    # otherwise puts it towards its loads, up to 126 um in (design review, R9-13). It is kept from
+    # repair and, once legalised, fixed, since power recovery and the moves off sagging rails after
+    # global routing took it 260 um in (run 032).
     set core [$block getCoreArea]
+    set test_port_buffers {}
     foreach port {scan_en test_mode} {
         set bterm [$block findBTerm $port]
         set buffer [sta::sta_to_db_inst [insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_4 \
@@ -89,6 +92,8 @@ if {$step eq "global"} {
         set pin_box [[lindex [$bterm getBPins] 0] getBBox]
         $buffer setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
         $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        lappend test_port_buffers $buffer
     }
 
     # repair and legalise
@@ -97,6 +102,9 @@ if {$step eq "global"} {
     global_connect
     detailed_placement
     check_placement
+    foreach buffer $test_port_buffers {
+        $buffer setPlacementStatus FIRM
+    }
     estimate_parasitics -placement
     report_worst_slack -max
     report_tns
