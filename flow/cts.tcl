@@ -455,7 +455,6 @@ group_tree $metric_gates metric_group {u_pmf.g_bank*.g_entry*.stored*/CLK} $regi
 foreach object $kept_clock_objects {
     $object setDoNotTouch 1
 }
-
 detailed_placement
 estimate_parasitics -placement
 
@@ -557,7 +556,6 @@ proc within {gate low high} {
     set arrivals [gate_arrivals $gate]
     expr {[tcl::mathfunc::max {*}$arrivals] <= $high && [tcl::mathfunc::min {*}$arrivals] >= $low}
 }
-
 set register_pins {}
 foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
     if {![string match spare_* [get_full_name $pin]] && ![string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
