@@ -9,17 +9,17 @@ specification (Floorplan).
 Views
 -----
 
-The current release is 3.0, a new base layout of the release 2.1 function (the OVERRUN status bit
-now in the sources) with less area and power, at the same clock, outline and pins. It is built from
+The current release is 4.0, the 150 MHz grade of release 3.0's function at the same outline and
+pins; release 3.0 stays the 135 MHz grade. It is built from
 synthesis on with the kit's own standard-cell Liberty, revision 0.1.4
 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), at every stage, with spare cells for
 metal-only fixes. ``make views`` builds its views under ``build/views`` from a clean checkout. The
-abstract, the Liberty views and the constraints are also kept in ``views/`` (release 3.0, from the
-layout of run 028), and those of the earlier releases in ``views/release-2.1/``,
+abstract, the Liberty views and the constraints are also kept in ``views/`` (release 4.0, from the
+layout of run 032), and those of the earlier releases in ``views/release-3.0/``, ``views/release-2.1/``,
 ``views/release-2.0/``, ``views/release-1.2/``, ``views/release-1.1/`` and ``views/release-1.0/``.
 ``make release-views`` renews ``views/`` once the views' checks have passed, and the release's
-sign-off holds it to the rebuilt views. ``make signoff-releases`` rebuilds releases 1.0 to 2.1 and
-their views from their release commits, d6e0b41 and b5c0d82.
+sign-off holds it to the rebuilt views. ``make signoff-releases`` rebuilds releases 1.0 to 3.0 and
+their views from their release commits, d6e0b41, b5c0d82 and 8e6b349.
 Each file begins with a line that names the make target that wrote it. The layout, netlist and
 parasitics are built only. The SRAM views are the kit's in every release.
 
@@ -128,6 +128,31 @@ difference is the SPEF header, which names the writing session.
 
 The chip should time with the revision that the views were written with: 0.1.4 for releases 1.2
 and 2.0.
+
+Release 4.0
+-----------
+
+Release 4.0 runs ``clk`` at 6.667 ns (150 MHz) in place of 7.407 ns. The chip runs the demodulator
+and the deframer on the same clock, so the streams stay synchronous, and their budgets in
+nanoseconds are unchanged (3.0 ns in and 3.3 ns out); ``hclk`` stays at 50 MHz. Every cell is
+placed and routed anew, so the chip takes all masks of the block again. What the chip sees:
+
+- The abstract's pins, outline and blockages equal release 3.0's (``make abstract-pins``, pin by
+  pin, 172 pins). The supply pins and the grid are unchanged.
+- The Liberty views are written at 6.667 ns at both corners, one corner a session, and their timing
+  arcs are the block's own at that clock (``make check-views``: 669 figures within 2 % or 10 ps at
+  each corner). The block's setup slack at the slow corner is +0.380 ns and the hand-off views
+  read +0.380 ns; hold at the fast corner is +0.072 ns in the block and +0.075 ns with the views.
+- ``m_axis_tdata`` now comes from a head register, so its clock-to-output falls by about 1.3 to
+  1.8 ns at the slow corner; while ``m_axis_tvalid`` is low it holds no defined word (interface
+  specification).
+- Power on the workload is 16.47 mW at the slow corner against 14.49 mW at 135 MHz (sign-off
+  ``power``, run 032); release 3.0's figure scaled to 150 MHz is 16.10 mW.
+- ``scan_en`` and ``test_mode`` have their port buffers at their pins again (design review, R9-13).
+
+The largest change of each Liberty figure from release 3.0 is in the release's ``make
+liberty-delta`` output; every port still meets its budget in the block (sign-off ``slack``, port
+budgets).
 
 Release 3.0
 -----------

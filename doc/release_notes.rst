@@ -11,7 +11,47 @@ ECO scripts named in the sections of releases 1.0 to 1.2 are those of commit d6e
 Makefile, not those of the current tree. Releases 2.0 and 2.1 are rebuilt the same way from their
 release commit, b5c0d82, in ``build/releases/src-2``, with their hashes (b466db60 and 0008efe8)
 and the views in ``views/release-2.0/`` and ``views/release-2.1/`` held; the targets and files named
-in their sections (``make eco``, ``eco/``) are those of that commit.
+in their sections (``make eco``, ``eco/``) are those of that commit. Release 3.0 is rebuilt from its
+release commit, 8e6b349, in ``build/releases/src-3``, with its hash (ad22dc9d) and the views in
+``views/release-3.0/`` held; its sections name that commit's targets and configuration
+(``signoff/meizhou_dsp.toml``).
+
+Release 4.0
+-----------
+
+Release 4.0 is the 150 MHz grade of the same block: ``clk`` at 6.667 ns, with the function, cycle
+counts, SRAMs, outline, pins, host clock, test modes and port budgets in nanoseconds of release 3.0,
+so the decoder reaches 18.75 Mbit/s at 8 cycles a step. Release 3.0 stays the 135 MHz grade. The
+configuration is ``signoff/meizhou_dsp_150.toml`` with the specification's limits of the grade.
+
+A timing cause table of release 3.0's sources placed at 6.667 ns (``make timing-causes``, run 030)
+listed every endpoint under +0.74 ns by class and start register, and each change answers one of
+its classes (specification, 150 MHz grade):
+
+- The path-metric file's entry, read and write selects are registered one-hot, with a second copy
+  of the entry selects for the upper read bits, and VINIT enters the write crossbar as a term.
+- The fetch forms every next-address candidate and its loop buffer lookup from registers beside
+  the fetched word; no register is added.
+- ``words_sent`` advances behind a clock gate on the pop, the FIFO flags come from registers, and
+  ``m_axis_tdata`` from a head register.
+- The accumulators' zero flag is tested bit by bit, without the carry chain.
+- The core reset tree takes reset pins only, and the test-control port buffers stand at their pins.
+- The metric gates get a tree of their own and branches rebuilt alike, and clock gates move to the
+  centre of their registers before the tree is built.
+
+The units whose registers are unchanged are proved equal to release 3.0's (``make
+unit-equivalence``), and the re-encoded registers have assertions, each seen failing on a cut bit
+(``make register-faults``). The multiply and the address units stay as they were.
+
+Sign-off of the release layout (final.def 89503301, run 032): SIGNOFF PASS with every goal met;
+setup +0.380 ns (goal +0.100), hold +0.072 ns, power 16.465 mW (goal 16.90), cell area 660,570 um2
+(goal 665,000), ``acs_loop`` +0.415 ns, the metrics' skew 0.079 ns (bound 0.10). Three own checks
+fail and stand in ``signoff/pending``: ``clk`` skew 0.273 ns against 0.27, insertion delay 1.714 ns
+against a quarter period (1.667 ns), and the spare cells at 3.003 % of the placed cells against 3 %.
+The buffer count is pending as in release 3.0.
+
+The stage gates' enables got their test (design review, R9-8): ``make stage-gates`` holds each
+gate closed from nine cycles after the sequencer stops until it runs again.
 
 Release 3.0
 -----------

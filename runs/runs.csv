@@ -41,3 +41,5 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 029,sign-off,0.271,0,0.094,0,0,645505,clean clone of 8e6b349: make signoff SIGNOFF OPEN (area pending) with final.def ad22dc9d reproduced and own checks passing but check-clocks (pending) (34 min); releases 1.0 to 2.1 signed off again from d6e0b41 and b5c0d82 with hashes and views held; CI at 8580813 6m19s
 030,global route,0.240,0,0.05,0,,666032,release 3.0 sources at 6.667 ns: cause table at placement (805 failing of 2909 under +0.74 ns; WNS -0.562 TNS -111.8); area is movable instances at global route
 030b,global route,0.220,0,0.05,0,,674311,the same with the reset tree on reset pins only and the test-control port buffers at their pins (placement WNS -0.289 TNS -97.75)
+031,route,0.374,0,0.063,0,,643958,layouts 1 to 21 of release 4.0 at 6.667 ns (run 031 record); the release is layout 16; setup and hold from the layout's own extraction; area is movable instances at global route; metric skew 0.079 ns
+032,sign-off,0.380,0,0.072,0,0,660570,release 4.0 (layout 16 of run 031, final.def 89503301) with --record: SIGNOFF PASS, 31 passed; power 16.465 mW; own checks pass but clk skew 0.273 ns and insertion 1.714 ns, spares 3.003% and the buffer count (pending); layouts 15 and 17 signed off before it (17 missed the area goal)

@@ -15,6 +15,22 @@ meizhou_dsp,setup_slack_ns,0.271293
 meizhou_dsp,synth_cells,24907
 meizhou_dsp,timed_endpoints,28704
 meizhou_dsp,wire_length_um,2.26933e+06
+meizhou_dsp_150,bench_ring_peak,192
+meizhou_dsp_150,bench_step_cycles,8
+meizhou_dsp_150,cell_area_um2,660569
+meizhou_dsp_150,core_area_um2,1.90749e+06
+meizhou_dsp_150,die_area_um2,1.96786e+06
+meizhou_dsp_150,die_aspect,1.242
+meizhou_dsp_150,excepted_endpoints,5194
+meizhou_dsp_150,exceptions,10
+meizhou_dsp_150,hold_slack_ns,0.072333
+meizhou_dsp_150,max_delays_ns,66.667
+meizhou_dsp_150,period_ns,6.667
+meizhou_dsp_150,power_mw,16.465
+meizhou_dsp_150,setup_slack_ns,0.380183
+meizhou_dsp_150,synth_cells,25224
+meizhou_dsp_150,timed_endpoints,29944
+meizhou_dsp_150,wire_length_um,2.47699e+06
 meizhou_dsp_base,bench_ring_peak,192
 meizhou_dsp_base,bench_step_cycles,8
 meizhou_dsp_base,cell_area_um2,658856
