@@ -148,11 +148,51 @@ placed and routed anew, so the chip takes all masks of the block again. What the
   specification).
 - Power on the workload is 16.47 mW at the slow corner against 14.49 mW at 135 MHz (sign-off
   ``power``, run 032); release 3.0's figure scaled to 150 MHz is 16.10 mW.
-- ``scan_en`` and ``test_mode`` have their port buffers at their pins again (design review, R9-13).
+- ``scan_en`` and ``test_mode`` have their port buffers at their pins again, and present 15.9 and
+  14.7 fF less input capacitance at the slow corner (design review, R9-13).
 
-The largest change of each Liberty figure from release 3.0 is in the release's ``make
-liberty-delta`` output; every port still meets its budget in the block (sign-off ``slack``, port
-budgets).
+.. list-table:: Largest change of a Liberty figure from release 3.0 to 4.0 (``make liberty-delta``, run 032)
+   :header-rows: 1
+
+   * - Port
+     - Slow corner
+     - Fast corner
+   * - ``clk``, ``hclk`` (minimum period, pulse width)
+     - -842.4 ps, -475.9 ps
+     - -310.1 ps, -121.4 ps
+   * - ``host_req``, ``host_we`` (setup)
+     - +311.3 ps, -253.0 ps
+     - +93.6 ps, +101.1 ps
+   * - ``host_addr``, ``host_wdata`` (setup)
+     - -451.1 to +321.7 ps
+     - -169.5 to +131.0 ps
+   * - ``host_ack``, ``host_rdata`` (clock to output)
+     - +74.5 to +551.6 ps
+     - +50.1 to +194.2 ps
+   * - ``hrst_n``, ``rst_n`` (setup)
+     - +286.3 ps, -227.0 ps
+     - +95.9 ps, -66.6 ps
+   * - ``s_axis_tdata``, ``s_axis_tlast``, ``s_axis_tvalid`` (setup and hold)
+     - -87.6 to +334.2 ps
+     - -47.3 to +126.7 ps
+   * - ``s_axis_tready`` (clock to output)
+     - +441.8 ps
+     - +176.7 ps
+   * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` (clock to output)
+     - -1799.1 to -963.6 ps
+     - -724.2 to -320.0 ps
+   * - ``m_axis_tready`` (setup)
+     - -970.3 ps
+     - -484.0 ps
+   * - ``scan_in`` (setup), ``scan_out`` (clock to output)
+     - -142.1 to +511.2 ps
+     - -63.1 to +322.1 ps
+   * - ``scan_en``, ``test_mode`` (capacitance)
+     - -15.9 fF, -14.7 fF
+     - -12.1 fF, -11.5 fF
+
+Each row is the largest change of any point of any table of the port's pins. No pin or arc came or
+went, and every port still meets its budget in the block (sign-off ``slack``, port budgets).
 
 Release 3.0
 -----------

@@ -851,7 +851,18 @@ later than the metrics' mean. Gates whose registers come more than 0.08 ns after
 registers are then hung a level up, and gates whose registers come more than 0.1 ns before it get a
 buffer before their clock pin, each only where that leaves their registers within those bounds.
 These figures come from the placement's estimate, which reads the loop buffer's entry branches
-about 0.06 ns earlier than the routed tree does. The figures are reported from the routed layout at
+about 0.06 ns earlier than the routed tree does.
+
+From release 4.0 every clock gate is first moved to the centre of its registers, since placement
+leaves a gate by its enable logic, up to 500 um from them. Each of the path metric file's 64 entry
+gates then gets its branch rebuilt alike (a sg13g2_buf_4 beside the gate and one for each eight
+metrics), and the 64 gates get a tree of their own: a sg13g2_buf_8 root at their centre and a
+sg13g2_buf_4 for each eight gates, hung on the builder's net whose arrival brings the metrics to the
+mean register arrival. The select registers aim 0.04 ns ahead of the metrics' mean, the routed
+tree's difference from the estimate. Loop buffer gates whose registers come more than 0.02 ns after
+the mean are hung a level up where their latest register gains, and a leaf buffer whose registers
+come more than 0.06 ns after the mean is sized up a step where that brings them earlier. The
+buffers and nets of the rebuilt branches and the group tree are kept from repair. The figures are reported from the routed layout at
 both corners by ``make check-clocks``, with the hold of the select registers' paths.
 
 At the slow corner (1.08 V, 125 C) a ``clk`` path has 7.407 - 0.22 (uncertainty) - 0.34 (scan flop

@@ -50,7 +50,7 @@ the buffer count miss their targets and stand in `signoff/pending`.
 | Cell area | at most 665,000 um2 | 660,570 um2, met | 645,505 um2 | sign-off goals |
 | Metric registers | skew at most 0.10 ns (slow) | 0.079 ns | 0.152 ns | `make check-clocks` |
 | Clock tree | `clk` skew at most 0.27 ns, insertion at most a quarter period (slow) | 0.273 ns and 1.714 ns, **not met** | 0.316 ns, 1.687 ns | `make check-clocks`, `signoff/pending` |
-| Buffers and inverters | at most 6,697 outside the clock tree and spares | BUFFERS, **not met** | 7,237 | `make buffer-causes`, `signoff/pending` |
+| Buffers and inverters | at most 6,697 outside the clock tree and spares | 7,083, **not met** | 7,237 | `make buffer-causes`, `signoff/pending` |
 | Size | about 32,000 placed cells | 31,881 functional and 987 spare cells | 31,856 and 966 | `make check-utilisation` |
 | Spare cells | 1 to 3% of the placed cells, within 250 um of all logic | 3.003% in 47 groups, 241 um, **not met** | 2.9%, 241 um | `make check-spares`, `signoff/pending` |
 | Utilisation | reported | 49.9%, 49.1% without spares | 49.1%, 48.4% | `make check-utilisation` |
