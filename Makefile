@@ -288,9 +288,11 @@ check-clocks: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
 	for corner in slow fast; do \
 		CHECK_CORNER=$$corner $(CHECK_ENV) $(OPENROAD) checks/clock_tree.tcl 2>&1 | grep -v '^\[INFO ODB' || exit 1; \
 	done
-# The metric skew bound must fail on release 3.0's routed layout, whose metrics spread 0.152 ns.
+# The metric skew bound must fail on release 3.0's routed layout, whose metrics spread 0.152 ns. That
+# layout is built from its release commit first, as make signoff-releases does.
 RELEASE_3_PNR = $(RELEASES_DIR_3)/build/pnr
-check-clocks-fault:
+check-clocks-fault: release-tree
+	$(RELEASES_MAKE_3) build/pnr/final.def
 	if CHECK_CORNER=slow LAYOUT_DEF=$(RELEASE_3_PNR)/final.def RESULTS=$(RELEASE_3_PNR) SDC=$(SDC) \
 			$(OPENROAD) checks/clock_tree.tcl > $(BUILD)/clocks_fault.log 2>&1; then \
 		echo "clock check passed release 3.0's metric spread"; exit 1; \
