@@ -53,6 +53,11 @@ The buffer count is pending as in release 3.0.
 The stage gates' enables got their test (design review, R9-8): ``make stage-gates`` holds each
 gate closed from nine cycles after the sequencer stops until it runs again.
 
+Release 4.0 is commit c7b3e41. Run 033 signed it off again from a clean clone with ``make signoff``
+(SIGNOFF PASS, the same final.def and figures) and signed off releases 1.0 to 3.0 again from their
+release commits with their hashes and views held. Later commits change documents, the tool notes
+and the clock check's failing copy, not the layout.
+
 Release 3.0
 -----------
 

@@ -43,3 +43,4 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 030b,global route,0.220,0,0.05,0,,674311,the same with the reset tree on reset pins only and the test-control port buffers at their pins (placement WNS -0.289 TNS -97.75)
 031,route,0.374,0,0.063,0,,643958,layouts 1 to 21 of release 4.0 at 6.667 ns (run 031 record); the release is layout 16; setup and hold from the layout's own extraction; area is movable instances at global route; metric skew 0.079 ns
 032,sign-off,0.380,0,0.072,0,0,660570,release 4.0 (layout 16 of run 031, final.def 89503301) with --record: SIGNOFF PASS, 31 passed; power 16.465 mW; own checks pass but clk skew 0.273 ns and insertion 1.714 ns, spares 3.003% and the buffer count (pending); layouts 15 and 17 signed off before it (17 missed the area goal)
+033,sign-off,0.380,0,0.072,0,0,660570,clean clone of c7b3e41: make signoff SIGNOFF PASS with final.def 89503301 and the record held (42 min); own checks as run 032 but check-clocks-fault (missing release 3.0 layout; fixed in 9a0a333); releases 1.0 to 3.0 signed off again with hashes and views held; CI 5m42s

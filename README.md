@@ -20,7 +20,7 @@ north edge and the SRAM band lies along the south edge.
 
 | Release | Grade | Commit | Sign-off |
 |---|---|---|---|
-| 4.0 | 150 MHz | this tree (`signoff/meizhou_dsp_150.toml`) | SIGNOFF PASS (run 032); three own checks pending |
+| 4.0 | 150 MHz | c7b3e41 (`signoff/meizhou_dsp_150.toml`) | SIGNOFF PASS (runs 032, 033); four own targets pending |
 | 3.0 | 135 MHz | 8e6b349 | SIGNOFF OPEN, cell area pending (runs 028, 029) |
 | 2.0, 2.1 | 135 MHz | b5c0d82 | SIGNOFF PASS |
 | 1.0 to 1.2 | 135 MHz | d6e0b41 | SIGNOFF PASS |
