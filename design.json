@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.667,
-      "target_ns": 6.667
+      "period_ns": 7.407,
+      "target_ns": 7.407
     },
     {
       "port": "hclk",

@@ -9,7 +9,7 @@ if {$mode ni {func shift}} {
 }
 
 # core clock
-set clk_period [expr {$mode eq "shift" ? 40.0 : 6.667}]
+set clk_period [expr {$mode eq "shift" ? 40.0 : 7.407}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

@@ -16,6 +16,11 @@ table, and rows R10-1 to R10-20 in the review of the changed specification (sect
 grade), by reading it against the requirements and the Liberty data, with each change worked
 through cycle by cycle.
 
+Release 5.0 puts release 4.0's sources on a shorter outline at 135 MHz. Rows DR-17 to DR-20 were
+found in its plan, and rows R11-1 to R11-15 in the review of the changed specification (section
+Shorter outline at 135 MHz) before the first layout, by reading it against the requirements and the
+kit's cell and SRAM data.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -812,3 +817,98 @@ through cycle by cycle.
      - low
      - An assertion in both FIFOs holds ``full`` and ``empty`` to the level.
      - ``make register-faults`` (fifo_full, caught in metric_bound)
+   * - DR-17
+     - Release 4.0's tree method gave 0.273 to 0.765 ns of ``clk`` skew in twelve routed layouts, with the loop buffer's spread along the channel as the cause, and insertion of 1.868 to 1.931 ns in three of them against the 1.852 ns of a quarter period at 135 MHz.
+     - high
+     - Delay steps before every gate or free leaf buffer whose registers come more than 0.07 ns before the mean, the select registers aimed at the metrics' mean, hold into the delayed registers checked, insertion judged on the routed tree.
+     - ``make check-clocks`` on each routed layout (runs 035, 036)
+   * - DR-18
+     - Above the band there is 923,600 um2. With about 65,000 um2 of cells in the band as in release 4.0, 585,000 um2 sit above it, 63.3 %, and 31,000 um2 more in the band would take the channel's mouth from 226 to about 333 of its 380 tracks.
+     - medium
+     - The channel, the mouth, the hub foot and the Y channel are partial placement blockages at release 4.0's fill; placement above the band is routability-driven at a target density of 0.68.
+     - track budget (run 034); first global route (run 035)
+   * - DR-19
+     - At 49.56 um from y = 371.91 um the west pins ``scan_in[6]`` to ``test_mode`` lie at 966.63 to 1214.43 um, above the 948.78 um die.
+     - low
+     - The 18 west pins at a pitch of 33.18 um, the last at 935.97 um. ``[frozen]`` keeps ports and pin order, and the pin check holds every north pin's x to release 1.0's abstract.
+     - ``make check-pins``, ``make check-pins-fault``, CI floorplan check
+   * - DR-20
+     - The full outline's rule (45 %, 1.25:1) gives 1,904,891 um2 of core, so a floorplan check that holds it fails on the derivative.
+     - low
+     - The floorplan check holds the derivative's die and core to the database unit, its aspect between 1.60 and 1.70 and a placed utilisation between 58 and 68 %; the routed utilisation check 60 to 70 %.
+     - ``make check-floorplan`` (CI), ``make check-utilisation``
+   * - R11-1
+     - The derivative's outline, 1.648:1 at 60 %, departs from the requirements' 1.25:1 at 45 %.
+     - medium
+     - None in the design: the chip's floorplan sets the height, and the derivative has its own limits (die area, width, aspect), which its sign-off holds. Release 4.0 keeps the full outline.
+     - sign-off goals on the die figures
+   * - R11-2
+     - At a target density of 0.68 the placer has about 32,400 um2 to inflate, against some 35,100 um2 that the hub and the metric file need to bring their Metal5 to 85 %, and inflation adds no track across a vertical cut that is 0.659 times as tall.
+     - high
+     - The height is the chip's and cannot grow. The first global route decides: overflow or horizontal use over the budget there changes the placement before any detailed routing.
+     - first global route and ``make track-budget`` (run 035)
+   * - R11-3
+     - At their limits the band's regions hold about 56,000 um2 on their rows, so 64.5 % of the rows above the band are filled, not 63 to 64 %.
+     - medium
+     - Figures corrected in the specification.
+     - fill at global route (run 035)
+   * - R11-4
+     - A pin check that compares the pins' centres with release 1.0 fails on every north pin, since the top edge moves down by 309.96 um.
+     - medium
+     - The check compares the x of each north pin's centre, to 5 nm.
+     - ``make check-pins-fault`` (one pin moved by a track)
+   * - R11-5
+     - The band's limits leave no room for cells added after placement, such as delay cells and hold buffers at the wrapper registers.
+     - medium
+     - The limits bind the global placement only, and the fill is measured again at global route.
+     - fill at global route (run 035)
+   * - R11-6
+     - At 10 % the Y channel holds 35 of ``u_ymem0``'s 96 read registers, so the rest stand up to 416 um from their pins (0.21 ns of wire).
+     - low
+     - Kept at release 4.0's fill, where every SRAM read met with the same limit of cells.
+     - ``make sram-paths`` on the routed layout
+   * - R11-7
+     - The 0.38 mW between release 4.0's scaled power (14.82 mW) and the 15.20 mW goal is used up by about 64 to 68 delay gates before clock gates.
+     - medium
+     - The delay cells are counted after the tree and their power reported; the goal stays.
+     - sign-off power (run 036)
+   * - R11-8
+     - The height is sized from the netlist of the RTL freeze, not from release 4.0's, which gives 61.0 % on this core.
+     - low
+     - The chip sets the height; the floorplan stage reports the utilisation of the netlist at hand (60.9 % at 7.407 ns).
+     - floorplan stage log (run 035)
+   * - R11-9
+     - The west pins could lie half a Metal3 track off the kit's grid.
+     - low
+     - None needed: the flow's Metal3 tracks start 0.21 um above the core's lower edge, so every west pin lies on one; the specification says so.
+     - sign-off routing and DRC
+   * - R11-10
+     - The 0.74 ns that 135 MHz adds is counted twice: a sg13g2_dlygate4sd3_1 before a leaf launches 0.69 ns later and adds 0.07 ns of clock to output, so a path at +0.38 ns ends at +0.32 ns, not +1.1 ns.
+     - high
+     - A delay step is taken only where every path that its registers launch keeps +0.200 ns at the placement's estimate.
+     - sign-off setup; clock tree stage log (run 035)
+   * - R11-11
+     - Single delay cells step 0.29 ns from sg13g2_dlygate4sd2_1 to sd3_1, twice the window between the early and late bounds, which leaves 0.289 ns of skew on a branch at -0.60 ns.
+     - high
+     - Pairs of cells, so that no step is more than about 0.1 ns from the next.
+     - ``make check-clocks`` (runs 035, 036)
+   * - R11-12
+     - Delaying one of two metric entry gates just past the early bound puts the metrics 0.111 ns apart, over their 0.10 ns bound.
+     - medium
+     - The metric entry gates and the select registers' gate take no delay step; they keep their own aims.
+     - ``make check-clocks`` (metric skew)
+   * - R11-13
+     - The mean moves as registers are delayed, an SRAM clock pin on a delayed leaf loses its lead, and a rule against ``clk``'s mean would delay every ``hclk`` leaf.
+     - medium
+     - The mean is taken once before the steps; a leaf is delayed only where it drives register clock pins alone, so the SRAM taps keep their own buffers; ``hclk`` is left as it is; the SRAM lead is checked on the routed tree.
+     - ``make check-clocks``
+   * - R11-14
+     - A delay gate driving a leaf of eight flops gives 0.23 to 0.25 ns of clock slew against 0.08 ns, and 0.07 ns more clock to output.
+     - low
+     - Delay cells go before a gate's or a leaf buffer's input only.
+     - sign-off electrical and clocks
+   * - R11-15
+     - The clocks table named 7.407 ns for releases 1.0 to 3.0 only, and the 135 MHz budget took 0.34 ns of scan flop setup.
+     - low
+     - Table updated; the 150 MHz grade's 0.38 ns at the layout's slews applies.
+     - specification, Clocking and budgets

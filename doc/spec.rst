@@ -798,7 +798,7 @@ Clocking and budgets
      - Period
      - Domain
    * - ``clk``
-     - 6.667 ns (150 MHz) from release 4.0, 7.407 ns (135 MHz) in releases 1.0 to 3.0
+     - 7.407 ns (135 MHz) in releases 1.0 to 3.0 and 5.0, 6.667 ns (150 MHz) in release 4.0
      - everything except the host side of ``u_hif``
    * - ``hclk``
      - 20 ns (50 MHz), asynchronous
@@ -1013,6 +1013,188 @@ placement, with ideal clocks and 5.3 ns of data, inside the 5.8 ns budget; at gl
 tree, neither was among the endpoints under +0.3 ns, so neither changes. Every register that is
 re-encoded or moved has an assertion that it equals the function of the registers that it replaces,
 and each changed unit whose registers are unchanged is proved equal to its release 3.0 version.
+
+Shorter outline at 135 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 5.0 is the block on a die of the same width and about three quarters of the height, for a
+chip whose next floorplan takes area back from the south. It builds release 4.0's sources at
+7.407 ns on ``clk``, so function, cycle counts, ports, host clock and test modes stay as they are.
+The north edge stays as it is: every north pin keeps its x position and its order. The SRAM band,
+its channel, the X gap and the hub keep their places and widths in the core. Release 4.0 stays the
+150 MHz grade on the full outline.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0
+     - Release 5.0
+   * - die (um)
+     - 1563.36 x 1258.74
+     - 1563.36 x 948.78 (1,483,285 um2, aspect 1.648)
+   * - core (um)
+     - 1543.20 x 1236.06, 327 rows
+     - 1543.20 x 926.10, 245 rows
+   * - logic above the band and its 10 um keep-out
+     - 908.5 um high, 1,401,966 um2
+     - 598.5 um high, 923,637 um2
+   * - placeable area, SRAMs and keep-outs taken off
+     - about 1,571,000 um2
+     - about 1,093,000 um2
+
+The height follows from 60 % starting utilisation by the definition of the section Floorplan: the
+netlist of the RTL freeze (566,066 um2 with scan flops) and the SRAMs (291,135 um2) over 0.60 is
+1,428,668 um2 of core, which at 3,215 sites is 245 rows. The margins stay 10.08 um in x and 11.34 um
+in y. Release 4.0's netlist, synthesized at 6.667 ns (581,074 um2 with scan flops), gives 61.0 % on
+this core, and the floorplan stage reports the figure for the netlist at hand. The floorplan check
+holds the die, the core, the aspect between 1.60 and 1.70 and a placed utilisation between 58 and
+68 % in place of the full outline's.
+
+The 18 west pins keep their order and their start at y = 371.91 um, above the band, at a pitch of
+79 Metal3 tracks (33.18 um), so the last lies at 935.97 um, below the core's top edge at 937.44 um.
+At the full outline's pitch of 49.56 um the top six would lie above the die. The pins lie on the
+flow's Metal3 tracks, which start 0.21 um above the core's lower edge. The pin check compares the x
+of every north pin's centre with release 1.0's abstract, to 5 nm, since the top edge itself moves
+down by 309.96 um.
+
+Band fill
+^^^^^^^^^
+
+The band's passages carry the traffic between the SRAMs and the logic, which the outline does not
+change, so they keep the cell density that they had in release 4.0. Without a limit the placer would
+fill them to the density of the logic above. Each is a partial placement blockage at release 4.0's
+fill at global route, rounded up (run 034).
+
+.. list-table:: Band fill limits
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Release 4.0 fill
+     - Limit
+   * - channel
+     - above ``u_pmem``, below ``u_xmem0`` and ``u_xmem1``
+     - 34.7 %
+     - 35 %
+   * - mouth
+     - east of ``u_pmem`` to ``u_ymem0``, below the upper row
+     - 41.4 %
+     - 42 %
+   * - hub foot
+     - between ``u_xmem1`` and ``u_ymem1``, to 10 um above the upper row
+     - 43.0 %
+     - 43 %
+   * - Y channel
+     - between ``u_ymem0`` and ``u_ymem1``
+     - 8.0 %
+     - 10 %
+
+The X gap holds no rows. At their limits the four regions take about 56,000 um2 of cells on their
+rows, so of about 650,000 um2 some 594,000 um2 sits above the band, 64.5 % of the 921,700 um2 of
+rows there. The limits bind the global placement. The clock tree, its delay cells and the repairs
+that come after may add cells in the band, and its fill is measured again at global route.
+
+Track budget
+^^^^^^^^^^^^
+
+The same cells in two thirds of the height shorten the north-south wires but keep the east-west
+wires' length, so the horizontal layers above the band carry about 1.52 times as much wire per
+gcell. Release 4.0's global route was measured by region and layer with ``make track-budget``, its
+horizontal use above the band scaled by 908.5 / 598.5 = 1.518, and the band's left as it is
+(run 034). Use is against the router's capacity with the flow's layer adjustments.
+
+.. list-table:: Track budget, 95th percentile of gcell use (peak in brackets)
+   :header-rows: 1
+
+   * - Region
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - metric file and the logic around it
+     - 40 (80)
+     - 93 (152)
+     - 64 (100)
+     - 101 (152)
+   * - hub above the band
+     - 67 (90)
+     - 101 (128)
+     - 77 (100)
+     - 105 (139)
+   * - hub foot
+     - 91 (100)
+     - 50 (75)
+     - 93 (100)
+     - 46 (85)
+   * - mouth
+     - 44 (69)
+     - 83 (100)
+     - 29 (44)
+     - 92 (92)
+   * - X gap
+     - 100 (100)
+     - 26 (36)
+     - 91 (93)
+     - 35 (65)
+   * - channel
+     - 39 (100)
+     - 75 (100)
+     - 27 (91)
+     - 77 (92)
+   * - north pin field
+     - 23 (44)
+     - 58 (101)
+     - 21 (73)
+     - 38 (82)
+
+The band's vertical layers in the gap and the hub foot, and the mouth's Metal5, were above 85 % in
+release 4.0 already and routed there. They carry the same nets in the derivative, and the fill
+limits hold them. Above the band, the horizontal layers of the metric file and of the hub pass
+85 % as whole regions, not as single gcells, while the vertical layers keep room. Placement is
+therefore routability-driven: the placer estimates the global route with the route stage's layer
+adjustments and inflates the cells in gcells that overflow, so the metric file's relief is paid
+for by denser logic elsewhere above the band, at a target density of 0.68. The first global route
+is measured by the same script, unscaled.
+
+Timing and clock tree
+^^^^^^^^^^^^^^^^^^^^^
+
+Release 4.0's sources carried +0.38 ns at 6.667 ns, so about +1.1 ns at 7.407 ns before the
+denser layout and the delayed launches cost anything. The risk is detours round congestion, and timing is judged at
+global route. The insertion target is a quarter of the period, 1.852 ns, the skew target 0.27 ns,
+and the metric registers' bound 0.10 ns, all at the slow corner.
+
+Release 4.0's tree method gave 0.273 to 0.765 ns of skew over twelve routed layouts, with the loop
+buffer's entries along the channel the latest registers and those beside the SRAM clock taps the
+earliest. The outline does not change that spread, so part of the 0.74 ns that 135 MHz adds to
+every path is spent on the early side. After the tree is built, every clock gate and every free leaf
+buffer whose registers arrive more than 0.07 ns before the mean of the ``clk`` registers gets delay
+cells before its clock input, never on the leaf net itself, where a delay gate's slew (0.23 ns
+against 0.08 ns) would slow the registers' clock to output. The steps are a sg13g2_buf_2 (0.11 ns at
+the slow corner), the kit's three delay gates (0.22, 0.30 and 0.58 ns) and pairs of them, so that no
+step is more than about 0.1 ns from the next. The step taken brings the branch's earliest register
+nearest the mean, which is taken once before any step, without putting its latest past the late
+bound (0.08 ns after the mean), and only where every path that its registers launch keeps the
++0.200 ns setup goal, since a later launch costs those paths what the later capture gains others.
+The metric entry gates, the select registers' gate and the SRAM clock taps keep their own aims, and
+``hclk`` is left as it is. The select registers of the path metric file aim at the metrics' mean,
+since select to metric had +0.301 ns at 6.667 ns. Delayed registers capture later, so hold into them
+is repaired at the fast corner and reported by ``make check-clocks``, and the SRAM clock pins' lead
+is checked on the routed tree against the mean after the steps. Insertion is judged on the routed
+tree. The delay cells switch every cycle, and their number and power are reported with the
+sign-off's power.
+
+Goals
+^^^^^
+
+The goals are set in the sign-off configuration of the derivative before its first routed layout
+(run 034): setup slack at least +0.200 ns at sign-off and +0.100 ns with the hand-off views, hold
+slack at least 0, power at most 15.20 mW (release 4.0's 16.465 mW scaled to 135 MHz is 14.82 mW,
+and the denser wiring may add some), and cell area at most 665,000 um2, release 4.0's goal. The
+static IR drop was 0.062 % on the full outline with the same grid, so 60 % density leaves it far
+inside the 3 % limit. Spare groups keep their rule (1 to 3 % of the placed cells, every functional
+cell within 250 um of a group), and the scan chains keep their count and balance.
 
 Reference model and assembler
 -----------------------------

@@ -23,8 +23,8 @@ reason = "scan chains are stitched after global placement"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 1.333]
-output_ns = [0.0, 1.333]
+input_ns = [0.0, 1.481]
+output_ns = [0.0, 1.481]
 
 [[timing.port]]
 name = "scan_*"

@@ -1,0 +1,50 @@
+include = ["signoff/meizhou_dsp_compact.limits.toml", "signoff/meizhou_dsp.common.toml", "signoff/meizhou_dsp.kit_corners.toml"]
+design = "design.json"
+patience = 3
+
+# release 5.0: the block on the shorter outline at 135 MHz, a new layout from synthesis on
+[files]
+synth = "build/syn/meizhou_dsp.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# The start is the release 1.0 layout, rebuilt from its release commit by the same make signoff. The
+# ports and the pin order stay as the chip's top level has them. The pin shapes and the outline
+# change with the height, and the project's pin check holds every north pin's x position.
+[frozen]
+start = "build/releases/src/build/pnr/final.def"
+keep = ["ports", "pin_order"]
+reason = "the shorter outline moves the west pins and the die's top edge"
+
+[[rebuilt]]
+committed = "views/meizhou_dsp.lef"
+built = "build/views/meizhou_dsp.lef"
+
+[[rebuilt]]
+committed = "views/meizhou_dsp_*.lib"
+built = "build/views/meizhou_dsp_*.lib"
+
+[[rebuilt]]
+committed = "views/meizhou_dsp_*.sdc"
+built = "build/views/meizhou_dsp_*.sdc"
+
+# closure goals
+# Derived in the track budget record of the shorter outline (run 034) and written before its first
+# routed layout. Power is release 4.0's 16.465 mW scaled to 135 MHz (14.82 mW) with 0.38 mW for the
+# denser wiring, and cell area release 4.0's goal. Setup keeps +0.200 ns at sign-off and +0.100 ns
+# with the hand-off views, held by make check-views. Hold is met at every corner.
+[[goal]]
+figure = "power_mw"
+max = 15.20
+
+[[goal]]
+figure = "cell_area_um2"
+max = 665000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.200
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
