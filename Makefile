@@ -252,14 +252,15 @@ release-views: check-views
 	@mkdir -p $(RELEASE_DIR)
 	cp $(RELEASED_VIEWS) $(RELEASE_DIR)/
 
-# against the previous release: the abstract's pins, outline and blockages must equal the previous release's,
-# since the chip's top level stays as it is (the antenna figures follow the wiring inside), and the
-# Liberty views' change is listed port by port, failing where a pin or arc came or went
-PREVIOUS_VIEWS := views/release-3.0
+# against the previous release: the abstract's pins and blockages must equal release 4.0's at the
+# shorter outline's height, north pins to their x extent and west pins to their layer and width (the
+# antenna figures follow the wiring inside), and the Liberty views' change is listed port by port,
+# failing where a pin or arc came or went
+PREVIOUS_VIEWS := views/release-4.0
 
 .PHONY: abstract-pins liberty-delta
 abstract-pins: $(VIEWS_DIR)/$(TOP).lef checks/abstract_pins.py
-	$(PYTHON_EXE) checks/abstract_pins.py $(PREVIOUS_VIEWS)/$(TOP).lef $<
+	$(PYTHON_EXE) checks/abstract_pins.py --outline $(PREVIOUS_VIEWS)/$(TOP).lef $<
 
 # The abstract check must fail on a copy of the abstract with one pin shape moved.
 .PHONY: abstract-pins-fault
@@ -267,7 +268,7 @@ abstract-pins-fault: $(VIEWS_DIR)/$(TOP).lef checks/abstract_pins.py
 	$(PYTHON_EXE) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 		print(re.sub(r"(RECT +)([0-9.]+)", lambda m: "%s%.2f" % (m.group(1), float(m.group(2)) + 1), text, count=1), end="")' \
 		$< > $(VIEWS_DIR)/abstract_fault.lef
-	if $(PYTHON_EXE) checks/abstract_pins.py $< $(VIEWS_DIR)/abstract_fault.lef; then \
+	if $(PYTHON_EXE) checks/abstract_pins.py --outline $< $(VIEWS_DIR)/abstract_fault.lef; then \
 		echo "abstract check passed a moved pin shape"; exit 1; \
 	fi
 
@@ -301,7 +302,22 @@ check-clocks-fault: release-tree
 check-acs-loop: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef
 	CHECK_CORNER=slow $(CHECK_ENV) $(OPENROAD) checks/acs_loop.tcl 2>&1 | grep -v '^\[INFO ODB'
 check-pins-final: $(FINAL_DEF)
-	tclsh checks/pin_order.tcl $(FINAL_DEF)
+	tclsh checks/pin_order.tcl $(FINAL_DEF) $(PIN_REFERENCE)
+
+# The pin check must fail on a copy of the layout with host_req moved one track east.
+.PHONY: check-pins-fault
+check-pins-fault: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/pin_fault
+	awk '/^    - host_req \+ NET/ { moving = 1 } \
+		moving && match($$0, /(FIXED|PLACED) \( [0-9]+ /) { \
+			split(substr($$0, RSTART, RLENGTH), field, " "); \
+			$$0 = substr($$0, 1, RSTART - 1) field[1] " ( " field[3] + 480 " " substr($$0, RSTART + RLENGTH); moving = 0 } \
+		{ print }' $(FINAL_DEF) > $(BUILD)/pin_fault/moved.def
+	! cmp -s $(FINAL_DEF) $(BUILD)/pin_fault/moved.def
+	if tclsh checks/pin_order.tcl $(BUILD)/pin_fault/moved.def $(PIN_REFERENCE) > $(BUILD)/pin_fault/check.log; then \
+		echo "pin check passed a moved north pin"; exit 1; \
+	fi
+	grep '^FAIL host_req' $(BUILD)/pin_fault/check.log
 
 # worst setup and hold path of each path group, one session for each mode and corner
 .PHONY: report-paths
@@ -350,7 +366,7 @@ check-spares-faults: $(FINAL_DEF) checks/spares.tcl checks/spare_faults.py
 spare-table: $(SPARE_PLAN) flow/spare_table.py
 	python3 flow/spare_table.py $(SPARE_PLAN) $(SPARES_USED)
 
-checks: check-utilisation check-clocks check-clocks-fault check-acs-loop check-pins-final check-spares check-spares-faults scan-sim \
+checks: check-utilisation check-clocks check-clocks-fault check-acs-loop check-pins-final check-pins-fault check-spares check-spares-faults scan-sim \
 	reset-sim check-views report-paths
 
 # routing margin in the SRAM band and SRAM path slack at global route
@@ -360,15 +376,25 @@ route-margin: $(PNR_DIR)/8_cts.odb
 	@mkdir -p $(PNR_DIR)/report
 	$(PYTHON_EXE) checks/route_margin_map.py $(PNR_DIR)/route_margin.guide $(PNR_DIR)/8_cts.def \
 		$(PNR_DIR)/report/route_margin.png
+
+# global-route use per region and layer on a stage, with the horizontal layers above the band
+# scaled by TRACK_SCALE
+TRACK_STAGE := 9_groute
+TRACK_SCALE := 1.0
+.PHONY: track-budget
+track-budget: $(PNR_DIR)/$(TRACK_STAGE).odb
+	TRACK_STAGE=$(TRACK_STAGE) TRACK_SCALE=$(TRACK_SCALE) PYTHON_EXE=$(PYTHON_EXE) $(RUN_LAYOUT) checks/track_budget.tcl \
+		2>&1 | tee $(PNR_DIR)/track_budget_$(TRACK_STAGE).log
+
 # each SRAM's read and address slack at the slow corner, on the routed layout or a stage given
 SRAM_STAGE := final
 sram-paths: $(PNR_DIR)/$(SRAM_STAGE).odb
 	MARGIN_STAGE=$(SRAM_STAGE) $(RUN_LAYOUT) checks/sram_paths.tcl 2>&1 | tee $(PNR_DIR)/sram_paths_$(SRAM_STAGE).log
 
-# sign-off of release 3.0
+# sign-off of release 5.0
 # The layout is built from rtl/ and signed off with its own configuration, its frozen check against
 # the release 1.0 layout rebuilt from its release commit, and gets the project's own checks and proofs.
-CONFIG := signoff/meizhou_dsp_150.toml
+CONFIG := signoff/meizhou_dsp_compact.toml
 SIGNOFF_OUT := $(BUILD)/signoff/release
 SIGNOFF_PATHS := $(BUILD)/signoff/paths.txt
 signoff: views release-start
@@ -443,8 +469,10 @@ signoff-paths:
 ci-flow: $(PNR_DIR)/7_place.odb flow/checks.tcl check-pins check-floorplan equivalence
 	$(RUN_LAYOUT) flow/checks.tcl 2>&1 | tee $(PNR_DIR)/checks.log
 
+# every north pin stays where release 1.0's abstract has it
+PIN_REFERENCE := views/release-1.0/$(TOP).lef
 check-pins: $(PNR_DIR)/7_place.odb
-	tclsh checks/pin_order.tcl $(PNR_DIR)/7_place.def
+	tclsh checks/pin_order.tcl $(PNR_DIR)/7_place.def $(PIN_REFERENCE)
 
 check-floorplan: $(PNR_DIR)/7_place.odb
 	LAYOUT_DEF=$(PNR_DIR)/7_place.def openroad -exit checks/floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
@@ -506,12 +534,13 @@ reset-sim: $(RESET_NETLIST) $(RESET_BENCH)
 
 # reset order: the testbench's reset_core run with a check bound into the reset unit
 BENCH_FILES = $(RTL_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) tb/meizhou_dsp_tb.sv
+BENCH_PERIOD := 7.407
 
 .PHONY: reset-order
 reset-order: tb/reset_order_check.sv
 	@mkdir -p $(SIM_DIR)/order
 	timeout 120 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $(BENCH_FILES) tb/reset_order_check.sv \
-		+test=reset_core +period_ns=6.667 2>&1 | tee $(SIM_DIR)/order/run.log
+		+test=reset_core +period_ns=$(BENCH_PERIOD) 2>&1 | tee $(SIM_DIR)/order/run.log
 	grep -q '^BENCH PASS' $(SIM_DIR)/order/run.log
 	grep -Eq '^reset order: [1-9][0-9]* falls and [1-9][0-9]* rises' $(SIM_DIR)/order/run.log
 
@@ -527,7 +556,7 @@ stage-gates: tb/stage_gate_check.sv
 	for run in $(STAGE_GATE_RUNS); do \
 		name=$${run#+test=}; log=$(STAGE_GATE_DIR)/$${name//,+/_}.log; \
 		timeout 300 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $(BENCH_FILES) tb/stage_gate_check.sv \
-			$${run//,/ } +period_ns=6.667 > $$log 2>&1 || status=1; \
+			$${run//,/ } +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=1; \
 		grep -q '^BENCH PASS' $$log || status=1; \
 		for gate in $(STAGE_GATES); do \
 			grep -q "^stage gate pass: $$gate$$" $$log || status=1; \
@@ -556,7 +585,7 @@ stage-gates-fault: tb/stage_gate_check.sv
 		if cmp -s rtl/$$module.sv $$folder/$$module.sv; then echo "fault $$name: copy unchanged"; status=1; continue; fi; \
 		files="$(BENCH_FILES)"; \
 		timeout 300 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $${files/rtl\/$$module.sv/$$folder\/$$module.sv} \
-			tb/stage_gate_check.sv +test=workload +period_ns=6.667 > $$folder/run.log 2>&1 || true; \
+			tb/stage_gate_check.sv +test=workload +period_ns=$(BENCH_PERIOD) > $$folder/run.log 2>&1 || true; \
 		failed=$$(grep -o 'stage gate FAIL: .*' $$folder/run.log || true); \
 		if [ "$$failed" = "stage gate FAIL: $$gate" ] && grep -q '^BENCH PASS' $$folder/run.log; then \
 			echo "fault $$name: $$failed, testbench passed"; \
@@ -579,7 +608,7 @@ register-faults: tests/faults/registers.tsv
 		sed "$$edit" $$file > $$copy; \
 		if cmp -s $$file $$copy; then echo "register fault $$name: the edit changed nothing"; status=1; continue; fi; \
 		files="$(BENCH_FILES)"; files="$${files/$$file/$$copy}"; \
-		timeout 600 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $$files +test=$$test +period_ns=6.667 \
+		timeout 600 $(RUN_BENCH) --top meizhou_dsp_tb -DFUNCTIONAL $$files +test=$$test +period_ns=$(BENCH_PERIOD) \
 			> $(FAULT_DIR)/$$name/run.log 2>&1 || true; \
 		if grep -q "$$copy:[0-9]*: \[ProcAssertFail\]" $(FAULT_DIR)/$$name/run.log && \
 				! grep -q '^BENCH PASS' $(FAULT_DIR)/$$name/run.log; then \
@@ -600,7 +629,7 @@ bench-x:
 	status=0; index=0; \
 	while read -r run; do \
 		index=$$((index + 1)); log=$(X_DIR)/run_$$index.log; \
-		if timeout 300 $(RUN_BENCH_X) --top meizhou_dsp_tb -DFUNCTIONAL $(BENCH_FILES) $$run +period_ns=6.667 \
+		if timeout 300 $(RUN_BENCH_X) --top meizhou_dsp_tb -DFUNCTIONAL $(BENCH_FILES) $$run +period_ns=$(BENCH_PERIOD) \
 				> $$log 2>&1 && [ "$$(grep -v '^\S*: warning' $$log | tail -1)" = "BENCH PASS" ]; then \
 			echo "four-state pass: $$run"; \
 		else \
@@ -630,8 +659,9 @@ proof-overrun:
 	taskset -c $(SIM_CPUS) bash tests/formal/overrun.sh $(abspath $(BUILD))/formal/overrun
 
 # earlier releases
-# Releases 1.0, 1.1 and 1.2 are built from their release commit d6e0b41, and releases 2.0 and 2.1
-# from b5c0d82, each in a clone of this repository under build/. Each commit's own make signoff
+# Releases 1.0, 1.1 and 1.2 are built from their release commit d6e0b41, releases 2.0 and 2.1 from
+# b5c0d82, release 3.0 from 8e6b349 and release 4.0, the 150 MHz grade on the full outline, from
+# c7b3e41, each in a clone of this repository under build/. Each commit's own make signoff
 # rebuilds its layouts and signs each off with its own configuration, checks and proofs, and its
 # rebuilt check holds the views built there to the ones it committed. The cell Liberty folder of the
 # current release is kept from them, since their flow would take it in place of the revision that
@@ -643,11 +673,15 @@ RELEASE_COMMIT_2 := b5c0d82
 RELEASES_DIR_2 := $(BUILD)/releases/src-2
 RELEASE_COMMIT_3 := 8e6b349
 RELEASES_DIR_3 := $(BUILD)/releases/src-3
+RELEASE_COMMIT_4 := c7b3e41
+RELEASES_DIR_4 := $(BUILD)/releases/src-4
 RELEASES_MAKE = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 RELEASES_MAKE_2 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_2) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 RELEASES_MAKE_3 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_3) \
+	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
+RELEASES_MAKE_4 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_4) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 
 # clone, layout folder in its build, prefix of the final.def's hash, the views' folder in the clone
@@ -658,13 +692,14 @@ RELEASE_LAYOUTS := \
 	src:timing/pnr:6bad584d:views:release-1.2 \
 	src-2:pnr:b466db60:views/release-2.0:release-2.0 \
 	src-2:eco/pnr:0008efe8:views:release-2.1 \
-	src-3:pnr:ad22dc9d:views:release-3.0
+	src-3:pnr:ad22dc9d:views:release-3.0 \
+	src-4:pnr:89503301:views:release-4.0
 RELEASE_VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc
 
 .PHONY: release-tree release-start signoff-releases release-layouts
 release-tree:
 	for entry in $(RELEASES_DIR):$(RELEASE_COMMIT) $(RELEASES_DIR_2):$(RELEASE_COMMIT_2) \
-			$(RELEASES_DIR_3):$(RELEASE_COMMIT_3); do \
+			$(RELEASES_DIR_3):$(RELEASE_COMMIT_3) $(RELEASES_DIR_4):$(RELEASE_COMMIT_4); do \
 		IFS=: read -r folder commit <<< "$$entry"; \
 		if [ "$$(git -C $$folder rev-parse --short=7 HEAD 2>/dev/null)" != "$$commit" ]; then \
 			rm -rf $$folder; \
@@ -684,6 +719,7 @@ signoff-releases: release-tree
 		$(RELEASES_MAKE) signoff || status=1; \
 		$(RELEASES_MAKE_2) signoff || status=1; \
 		$(RELEASES_MAKE_3) signoff || status=1; \
+		$(RELEASES_MAKE_4) signoff || status=1; \
 		$(MAKE) --no-print-directory release-layouts || status=1; \
 		exit $$status
 

@@ -29,10 +29,52 @@ def blocks(path):
     return pins, rest
 
 
-previous, current = sys.argv[1:3]
+def size(rest):
+    for line in rest:
+        found = re.match(r"\s*SIZE (\S+) BY (\S+) ;", line)
+        if found:
+            return float(found.group(1)), float(found.group(2))
+    sys.exit("abstract pins: no SIZE line")
+
+
+def moved(lines, old_height, new_height):
+    """Lines with each rectangle over the whole height or at the old top edge taken to the new height,
+    and each rectangle on the west edge reduced to its x extent."""
+    result = []
+    for line in lines:
+        found = re.match(r"(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;.*)", line, re.S)
+        if found:
+            x0, y0, x1, y1 = (float(value) for value in found.group(2, 3, 4, 5))
+            if y0 == 0 and abs(y1 - old_height) < 0.001:
+                line = "%s%g 0 %g %g%s" % (found.group(1), x0, x1, new_height, found.group(6))
+            elif abs(y1 - old_height) < 0.001:
+                line = "%s%g %g %g %g%s" % (found.group(1), x0, round(y0 - old_height + new_height, 3), x1,
+                                            new_height, found.group(6))
+            elif x0 == 0:
+                line = "%s%g west %g west%s" % (found.group(1), x0, x1, found.group(6))
+        result.append(line)
+    return result
+
+
+arguments = [argument for argument in sys.argv[1:] if not argument.startswith("--")]
+# With --outline the die's height may change: north pins must keep their x extent and layer at the
+# new top edge, west pins their layer and width, and only the outline line may differ.
+outline = "--outline" in sys.argv
+previous, current = arguments[:2]
 old_pins, old_rest = blocks(previous)
 new_pins, new_rest = blocks(current)
 faults = 0
+if outline:
+    old_width, old_height = size(old_rest)
+    new_width, new_height = size(new_rest)
+    print("abstract pins: outline %g x %g um, previous %g x %g um" % (new_width, new_height, old_width, old_height))
+    if new_width != old_width:
+        print("abstract pins: the width changed")
+        faults += 1
+    old_pins = {name: moved(lines, old_height, new_height) for name, lines in old_pins.items()}
+    new_pins = {name: moved(lines, new_height, new_height) for name, lines in new_pins.items()}
+    old_rest = moved([line for line in old_rest if not re.match(r"\s*SIZE ", line)], old_height, new_height)
+    new_rest = [line for line in new_rest if not re.match(r"\s*SIZE ", line)]
 for name in sorted(set(old_pins) | set(new_pins)):
     if name not in new_pins or name not in old_pins:
         print("abstract pins: pin %s is only in %s" % (name, previous if name in old_pins else current))
@@ -50,4 +92,4 @@ if not old_pins:
     faults += 1
 if faults:
     sys.exit(1)
-print("abstract pins: %d pins, outline and blockages equal %s's" % (len(new_pins), previous))
+print("abstract pins: %d pins%s and blockages equal %s's" % (len(new_pins), "" if outline else ", outline", previous))

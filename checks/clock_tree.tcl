@@ -173,6 +173,40 @@ if {[llength $metric_lates]} {
     }
 }
 
+# registers behind the delay cells of early branches
+# Those registers capture later than the tree alone would clock them, so the hold of every path into
+# them is shown at each corner.
+set delayed_pins {}
+foreach cell [get_cells -quiet *clock_delay*] {
+    set stack [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]
+    while {[llength $stack]} {
+        set stack [lassign $stack net]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set load [get_cells -of_objects $pin]
+            set master [get_property $load ref_name]
+            if {[get_property $pin lib_pin_name] eq "CLK" && ![string match sg13g2_slgcp* $master]} {
+                lappend delayed_pins $pin
+            } elseif {[string match sg13g2_slgcp* $master]} {
+                lappend stack [get_nets -of_objects [get_pins [get_full_name $load]/GCLK]]
+            } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dly* $master]} {
+                lappend stack [get_nets -of_objects [get_pins -of_objects $load -filter "direction==output"]]
+            }
+        }
+    }
+}
+if {[llength $delayed_pins]} {
+    set delayed_cells [get_cells -of_objects $delayed_pins]
+    set hold_paths [find_timing_paths -to $delayed_cells -path_delay min]
+    set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : "none"}]
+    puts [format "clock clk %s: %d delay cells on early branches, %d registers behind them, worst hold into them %s ns" \
+        $corner [llength [get_cells -quiet *clock_delay*]] [llength $delayed_pins] $hold]
+    if {$hold eq "none" || $hold < 0.0} {
+        lappend failures "hold into the delayed registers: $hold"
+    }
+} else {
+    puts "clock clk $corner: no delay cell on an early branch"
+}
+
 foreach failure $failures {
     puts "FAIL $failure"
 }

@@ -18,14 +18,18 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-# The outline is the one of the RTL freeze, to the database unit: die 1563.36 x 1258.74 um with the
-# core inset by 10.08 um in x and 11.34 um in y.
-set expected {die {0 0 1563360 1258740} core {10080 11340 1553280 1247400}}
+# The shorter outline, to the database unit: die 1563.36 x 948.78 um with the core inset by 10.08 um
+# in x and 11.34 um in y, and an aspect between 1.60 and 1.70.
+set expected {die {0 0 1563360 948780} core {10080 11340 1553280 937440}}
 foreach {name box} [list die $die core $core] {
     set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     if {$found ne [dict get $expected $name]} {
         fail "$name area [join $found] dbu, not [dict get $expected $name]"
     }
+}
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {$aspect < 1.60 || $aspect > 1.70} {
+    fail [format "die aspect %.3f lies outside 1.60 to 1.70" $aspect]
 }
 
 # utilisation
@@ -42,8 +46,9 @@ foreach inst [$block getInsts] {
     }
 }
 set utilisation [expr {100.0 * $area / ($core_width * $core_height)}]
-if {$utilisation < 45.0 || $utilisation > 55.0} {
-    fail [format "utilisation %.1f%% lies outside 45%% to 55%%" $utilisation]
+# 60 % from synthesis, plus the placement's buffers, ties and spare cells
+if {$utilisation < 58.0 || $utilisation > 68.0} {
+    fail [format "utilisation %.1f%% lies outside 58%% to 68%%" $utilisation]
 }
 
 # macro places and orientations, from the core origin
@@ -280,5 +285,5 @@ foreach failure $failures {
 if {[llength $failures]} {
     exit 1
 }
-puts [format "floorplan: core %.2f x %.2f um, utilisation %.1f%%, %d macros, %d scan flops in 8 chains" \
-    $core_width $core_height $utilisation [llength $macros] $scan_flops]
+puts [format "floorplan: core %.2f x %.2f um, aspect %.3f, utilisation %.1f%%, %d macros, %d scan flops in 8 chains" \
+    $core_width $core_height $aspect $utilisation [llength $macros] $scan_flops]

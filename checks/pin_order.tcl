@@ -1,6 +1,6 @@
 #!/usr/bin/env tclsh
-if {[llength $argv] != 1} {
-    puts stderr "usage: pin_order.tcl LAYOUT.def"
+if {[llength $argv] < 1 || [llength $argv] > 2} {
+    puts stderr "usage: pin_order.tcl LAYOUT.def ?REFERENCE.lef?"
     exit 2
 }
 set channel [open [lindex $argv 0]]
@@ -51,7 +51,11 @@ foreach record [lrange [split [string map {"\n    - " "\x01"} $pins] \x01] 1 end
         west [expr {$x + min($x0, $x1) - $die_left}] \
         east [expr {$die_right - ($x + max($x0, $x1))}]]
     set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
-    dict set places $name [list $side $x $layer]
+    dict set places $name [list $side $x $layer [expr {$x + ($x0 + $x1) / 2.0}]]
+}
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units]} {
+    puts "FAIL no UNITS in the layout"
+    exit 1
 }
 
 # sides and order
@@ -93,7 +97,48 @@ dict for {name place} $places {
         incr failures
     }
 }
+
+# north pins where the reference abstract has them
+# The abstract's pin rectangles are in microns from the die's lower left corner. Each north pin's
+# centre must lie where the reference has it, to 5 nm.
+set held ""
+if {[llength $argv] == 2} {
+    set channel [open [lindex $argv 1]]
+    set reference [read $channel]
+    close $channel
+    set reference_x [dict create]
+    set name ""
+    foreach line [split $reference \n] {
+        if {[regexp {^  PIN (\S+)} $line -> name]} {
+            continue
+        }
+        if {$name ne "" && [regexp {^ +RECT +(-?[0-9.]+) +(-?[0-9.]+) +(-?[0-9.]+) +(-?[0-9.]+) ;} $line -> x0 y0 x1 y1]} {
+            dict set reference_x $name [expr {($x0 + $x1) / 2.0}]
+            set name ""
+        }
+    }
+    set compared 0
+    foreach name $north {
+        if {![dict exists $places $name]} {
+            continue
+        }
+        if {![dict exists $reference_x $name]} {
+            puts "FAIL $name has no pin shape in the reference abstract"
+            incr failures
+            continue
+        }
+        set x [expr {[lindex [dict get $places $name] 3] / double($units)}]
+        set was [dict get $reference_x $name]
+        if {abs($x - $was) > 0.005} {
+            puts [format "FAIL %s lies at x = %.3f um, the reference at %.3f um" $name $x $was]
+            incr failures
+        }
+        incr compared
+    }
+    set held ", $compared at the reference's x positions"
+}
+
 if {$failures} {
     exit 1
 }
-puts "pin order: [llength $north] north pins in order, [llength $west] west pins"
+puts "pin order: [llength $north] north pins in order$held, [llength $west] west pins"

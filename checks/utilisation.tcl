@@ -34,9 +34,9 @@ set functional [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilisation: %d functional cells (%.0f um2), %d spare cells (%.0f um2) and %.0f um2 of macros over %.0f um2 of core: %.1f%%, %.1f%% without the spares" \
     $cells $cell_area $spares $spare_area $macro_area $core_area $utilisation $functional]
 
-# The floorplan starts at 45%, and the tree and the repairs may add up to ten points.
-if {$cells == 0 || $utilisation < 45.0 || $utilisation > 55.0} {
-    puts "FAIL utilisation [format %.1f $utilisation]% lies outside 45% to 55%"
+# The shorter outline starts at 60%, and the tree and the repairs may add up to ten points.
+if {$cells == 0 || $utilisation < 60.0 || $utilisation > 70.0} {
+    puts "FAIL utilisation [format %.1f $utilisation]% lies outside 60% to 70%"
     exit 1
 }
 puts "utilisation passed"

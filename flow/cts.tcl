@@ -458,12 +458,12 @@ foreach object $kept_clock_objects {
 detailed_placement
 estimate_parasitics -placement
 
-# The routed tree brings the metrics 0.04 ns nearer the select registers than this estimate shows
-# (run 031), so the select registers aim 0.04 ns ahead of the metrics' mean.
+# The select registers aim at the metrics' mean: at 7.407 ns their paths into the metrics have room,
+# and the skew target does not.
 set select_gate [$block findInst u_pmf.u_count_gate.u_cell]
 set select_pins {u_pmf.entry_sel*/CLK}
 set metric_pins {u_pmf.g_bank*.g_entry*.stored*/CLK}
-set select_aim [expr {[mean_late_arrival $metric_pins] - 0.04}]
+set select_aim [mean_late_arrival $metric_pins]
 set before [mean_late_arrival $select_pins]
 set gate_clock [$select_gate findITerm CLK]
 set levels 0
@@ -509,12 +509,10 @@ puts [format "select gate: %s, select registers at %.3f ns, aim %.3f ns" \
 # shows (run 027). Gates whose registers come more than 0.08 ns after the mean of all registers, or
 # 0.02 ns for a loop buffer entry, are hung a level up the tree where that brings their latest
 # register earlier and none below the early bound; an entry's 64 registers spread along the
-# channel, so they rarely fit the bounds whole. Gates whose registers come more than 0.1 ns before
-# the mean get a buffer before their clock pin, one at a time, where that leaves their registers
-# within the bounds.
+# channel, so they rarely fit the bounds whole.
 set late_bound 0.08
 set word_late_bound 0.02
-set early_bound 0.10
+set early_bound 0.07
 proc gate_of {pin} {
     set net [[sta::sta_to_db_pin $pin] getNet]
     while {1} {
@@ -534,8 +532,15 @@ proc gate_of {pin} {
     }
 }
 proc gate_arrivals {gate} {
-    set arrivals {}
-    set stack [list [[$gate findITerm GCLK] getNet]]
+    lmap name [branch_registers $gate] {late_arrival [get_pins $name/CLK]}
+}
+proc branch_registers {gate} {
+    set registers {}
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL"} {
+        set output [$gate findITerm X]
+    }
+    set stack [list [$output getNet]]
     while {[llength $stack]} {
         set stack [lassign $stack net]
         foreach iterm [$net getITerms] {
@@ -544,17 +549,13 @@ proc gate_arrivals {gate} {
             }
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend arrivals [late_arrival [get_pins [$inst getName]/CLK]]
+                lappend registers [$inst getName]
             } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
                 lappend stack [[$inst findITerm X] getNet]
             }
         }
     }
-    return $arrivals
-}
-proc within {gate low high} {
-    set arrivals [gate_arrivals $gate]
-    expr {[tcl::mathfunc::max {*}$arrivals] <= $high && [tcl::mathfunc::min {*}$arrivals] >= $low}
+    return $registers
 }
 set register_pins {}
 foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
@@ -574,7 +575,19 @@ set early_gates [dict create]
 foreach pin $register_pins {
     set arrival [late_arrival $pin]
     set gate [gate_of $pin]
-    if {$gate eq "" || [$gate getName] in $metric_gates} {
+    if {$gate eq ""} {
+        # a free register: its leaf buffer stands for the branch, if it drives registers alone
+        if {$arrival < $low} {
+            set leaf [[lindex [lmap iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+            set loads [lmap iterm [[[$leaf findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[string match clkbuf_* [$leaf getName]]
+                    && [llength [lmap iterm $loads {expr {[[$iterm getMTerm] getName] eq "CLK" ? [continue] : $iterm}}]] == 0} {
+                dict set early_gates [$leaf getName] $leaf
+            }
+        }
+        continue
+    }
+    if {[$gate getName] in $metric_gates} {
         continue
     }
     if {$arrival > $high || ([string match u_seq.g_lb*.u_word_gate.u_cell [$gate getName]]
@@ -610,21 +623,81 @@ dict for {name gate} $late_gates {
         estimate_parasitics -placement
     }
 }
-set delayed 0
-dict for {name gate} $early_gates {
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $name/CLK] \
-        -buffer_name gate_clock_delay -net_name gate_clock_delay]
+
+# early branches
+# Every gate or free leaf buffer whose registers come more than 0.07 ns before the mean gets delay
+# cells before its clock input: of the steps below, from 0.11 to about 0.9 ns, the one that brings
+# its earliest register nearest the mean without its latest past the late bound. The metric gates and
+# the select registers' gate keep their own aims. A step is taken only where the paths that its
+# registers launch keep the setup goal of +0.2 ns, since the later launch costs them what the later
+# capture gains others.
+set delay_steps {
+    sg13g2_buf_2
+    sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd2_1
+    {sg13g2_dlygate4sd2_1 sg13g2_buf_2}
+    {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+    {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+    sg13g2_dlygate4sd3_1
+    {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1}
+    {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+}
+set launch_goal 0.2
+proc insert_delay {name input cells} {
+    set buffers {}
+    foreach cell $cells {
+        lappend buffers [insert_buffer -buffer_cell $cell -load_pins [list $name/$input] \
+            -buffer_name gate_clock_delay -net_name gate_clock_delay]
+    }
     estimate_parasitics -placement
-    if {[within $gate $low $high]} {
-        set_dont_touch $buffer
+    return $buffers
+}
+proc launch_slack {registers} {
+    set paths [find_timing_paths -from [get_cells $registers] -path_delay max -group_path_count 1]
+    expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "INF"}
+}
+set delayed 0
+set delay_count 0
+dict for {name branch} $early_gates {
+    set input [expr {[$branch findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set registers [branch_registers $branch]
+    set arrivals [gate_arrivals $branch]
+    set best_distance [expr {abs($register_mean - [tcl::mathfunc::min {*}$arrivals])}]
+    set best ""
+    foreach step $delay_steps {
+        set buffers [insert_delay $name $input $step]
+        set arrivals [gate_arrivals $branch]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set slack [launch_slack $registers]
+        foreach buffer [lreverse $buffers] {
+            take_out_buffer $buffer
+        }
+        if {$latest > $high} {
+            break
+        }
+        if {$slack ne "INF" && $slack < $launch_goal} {
+            continue
+        }
+        if {abs($register_mean - $earliest) < $best_distance} {
+            set best_distance [expr {abs($register_mean - $earliest)}]
+            set best $step
+        }
+    }
+    if {$best ne ""} {
+        foreach buffer [insert_delay $name $input $best] {
+            set_dont_touch $buffer
+            incr delay_count
+        }
         incr delayed
     } else {
-        take_out_buffer $buffer
         estimate_parasitics -placement
     }
 }
-puts [format "clock tree: %d of %d late gates hung a level up, %d of %d early gates delayed, register mean %.3f ns" \
-    $raised [dict size $late_gates] $delayed [dict size $early_gates] $register_mean]
+puts [format "clock tree: %d of %d late gates hung a level up, %d of %d early branches delayed by %d cells, register mean %.3f ns" \
+    $raised [dict size $late_gates] $delayed [dict size $early_gates] $delay_count $register_mean]
 
 # late leaves
 # The loop buffer's entries spread their 64 registers along the channel, and the slowest leaves

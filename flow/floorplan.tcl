@@ -19,14 +19,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# the outline of the RTL freeze
-# The core was sized at the freeze from 45% utilisation and an aspect of 1.25, and the outline is
-# now fixed: core 1543.20 x 1236.06 um (3,215 sites, 327 rows), die 1563.36 x 1258.74 um, whatever
-# the netlist's area. The utilisation that it gives is reported.
+# the shorter outline
+# The chip's floorplan sets the height: the die keeps the full outline's width of 1563.36 um, and the
+# core of 3,215 sites by 245 rows (1543.20 x 926.10 um) gives 60 % utilisation for the netlist of
+# the RTL freeze. The utilisation of the netlist at hand is reported.
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {3215 * $site_width}]
-set core_height [expr {327 * $row_height}]
+set core_height [expr {245 * $row_height}]
 puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, utilisation %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -88,6 +88,30 @@ foreach inst $macros {
     odb::dbBlockage_create $block \
         [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
         [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
+}
+
+# band fill
+# The channel, the passage east of u_pmem and the hub's foot keep the cell density that they had on
+# the full outline, since their tracks carry the band's traffic and do not grow with the logic. At
+# the shorter outline's placement density the placer would otherwise fill them. The limits are the
+# fill at global route on the full outline, rounded up (run 034).
+set pmem [[$block findInst u_pmem.u_sram] getBBox]
+set xmem0 [[$block findInst u_xmem0.u_sram] getBBox]
+set xmem1 [[$block findInst u_xmem1.u_sram] getBBox]
+set ymem0 [[$block findInst u_ymem0.u_sram] getBBox]
+set ymem1 [[$block findInst u_ymem1.u_sram] getBBox]
+set keep_out [ord::microns_to_dbu $halo]
+set band_fill [list \
+    channel 35 [list [$pmem xMin] [$pmem yMax] [$pmem xMax] [$xmem0 yMin]] \
+    mouth 42 [list [$pmem xMax] [$pmem yMin] [$ymem0 xMin] [$xmem1 yMin]] \
+    hub_foot 43 [list [$xmem1 xMax] [$xmem1 yMin] [$ymem1 xMin] [expr {[$xmem1 yMax] + $keep_out}]] \
+    y_channel 10 [list [$ymem0 xMin] [$ymem0 yMax] [$ymem0 xMax] [$ymem1 yMin]]]
+foreach {name density box} $band_fill {
+    lassign $box left bottom right top
+    set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+    $blockage setMaxDensity $density
+    puts [format "floorplan: %s held at %d %% from (%.2f, %.2f) to (%.2f, %.2f)" $name $density \
+        [ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $right] [ord::dbu_to_microns $top]]
 }
 
 save_stage 1_floorplan

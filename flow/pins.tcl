@@ -42,6 +42,9 @@ foreach group $north {
 }
 
 # west edge, south to north, above the SRAM band
+# The pitch is 79 tracks of Metal3 (33.18 um), which puts the 18 pins between 371.91 um and
+# 935.97 um, inside the shorter die. The pitch of the full outline (49.56 um) would put the top six
+# above it.
 set west {}
 for {set chain 0} {$chain < 8} {incr chain} {
     lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -49,8 +52,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
 lappend west scan_en test_mode
 set track 0.42
 set low [expr {$core_bottom + $track * ceil(360.0 / $track)}]
-set high [expr {$die_height - 40.0}]
-set pitch [expr {$track * floor(($high - $low) / ([llength $west] - 1) / $track)}]
+set pitch [expr {79 * $track}]
+set core_top [ord::dbu_to_microns [$core yMax]]
+if {$low + 0.21 + ([llength $west] - 1) * $pitch > $core_top} {
+    error "pins: the west pins reach above the core's top edge at $core_top um"
+}
 set slot 0
 foreach port $west {
     set y [expr {$low + 0.21 + $slot * $pitch}]

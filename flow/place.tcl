@@ -3,11 +3,11 @@ set start [dict get {global 4_pdn repair 6_spares} $step]
 source [file dirname [info script]]/setup.tcl
 
 # routing resources
-# Metal2 and Metal3 take most of the pin access, so global routing leaves room on them for the
-# detailed router.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# The placer's routability estimate routes with the route stage's adjustments, so that it inflates
+# cells where the global route will overflow and not wherever pin access is kept back.
+set_global_routing_layer_adjustment Metal2 0.1
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
 if {$step eq "global"} {
     # scan_en gets its own tree once the chains are stitched
@@ -60,7 +60,10 @@ if {$step eq "global"} {
         puts "placement: guide $name holds $members cells"
     }
 
-    global_placement -timing_driven -density 0.6
+    # The shorter outline puts 63 to 64 % of cells above the band, and the metric file's horizontal
+    # layers would pass 85 % at release 4.0's spread (run 034). The placer inflates the cells of
+    # overflowing gcells, and the rest of the logic packs denser to pay for it.
+    global_placement -timing_driven -routability_driven -density 0.68
     save_stage 5_global
 } else {
     # net names that an instance also has
