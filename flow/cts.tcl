@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 # roots at the centre
 # The builder drives each tree from a buffer beside its port and may leave the first branch well off
 # the centre. That buffer is moved to the middle of the buffers that it drives, which cut 0.04 ns of
-# insertion delay on clk at no cost in skew.
+# insertion delay on clk at no cost in skew. Where the port net itself branches there is none.
 foreach clock {clk hclk} {
     set net [[$block findBTerm $clock] getNet]
     set branch ""
@@ -70,7 +70,8 @@ foreach clock {clk hclk} {
         set net [[$branch findITerm X] getNet]
     }
     if {$branch eq ""} {
-        error "cts: $clock has no tree"
+        puts "clock tree: $clock branches at its port net, [llength $loads] loads, no first buffer to move"
+        continue
     }
     set xs {}
     set ys {}

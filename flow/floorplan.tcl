@@ -93,8 +93,9 @@ foreach inst $macros {
 # band fill
 # The channel, the passage east of u_pmem and the hub's foot keep the cell density that they had on
 # the full outline, since their tracks carry the band's traffic and do not grow with the logic. At
-# the shorter outline's placement density the placer would otherwise fill them. The limits are the
-# fill at global route on the full outline, rounded up (run 034).
+# the shorter outline's placement density the placer would otherwise fill them. The placer applies
+# its target density inside a limit as well, so each limit is the full outline's fill at global route
+# over the 0.68 target, rounded up (runs 034, 035).
 set pmem [[$block findInst u_pmem.u_sram] getBBox]
 set xmem0 [[$block findInst u_xmem0.u_sram] getBBox]
 set xmem1 [[$block findInst u_xmem1.u_sram] getBBox]
@@ -102,10 +103,10 @@ set ymem0 [[$block findInst u_ymem0.u_sram] getBBox]
 set ymem1 [[$block findInst u_ymem1.u_sram] getBBox]
 set keep_out [ord::microns_to_dbu $halo]
 set band_fill [list \
-    channel 35 [list [$pmem xMin] [$pmem yMax] [$pmem xMax] [$xmem0 yMin]] \
-    mouth 42 [list [$pmem xMax] [$pmem yMin] [$ymem0 xMin] [$xmem1 yMin]] \
-    hub_foot 43 [list [$xmem1 xMax] [$xmem1 yMin] [$ymem1 xMin] [expr {[$xmem1 yMax] + $keep_out}]] \
-    y_channel 10 [list [$ymem0 xMin] [$ymem0 yMax] [$ymem0 xMax] [$ymem1 yMin]]]
+    channel 52 [list [$pmem xMin] [$pmem yMax] [$pmem xMax] [$xmem0 yMin]] \
+    mouth 61 [list [$pmem xMax] [$pmem yMin] [$ymem0 xMin] [$xmem1 yMin]] \
+    hub_foot 64 [list [$xmem1 xMax] [$xmem1 yMin] [$ymem1 xMin] [expr {[$xmem1 yMax] + $keep_out}]] \
+    y_channel 15 [list [$ymem0 xMin] [$ymem0 yMax] [$ymem0 xMax] [$ymem1 yMin]]]
 foreach {name density box} $band_fill {
     lassign $box left bottom right top
     set blockage [odb::dbBlockage_create $block $left $bottom $right $top]

@@ -64,6 +64,17 @@ if {$step eq "global"} {
     # layers would pass 85 % at release 4.0's spread (run 034). The placer inflates the cells of
     # overflowing gcells, and the rest of the logic packs denser to pay for it.
     global_placement -timing_driven -routability_driven -density 0.68
+
+    # The band's fill limits bind the global placement alone. The legaliser takes a partial
+    # blockage as a full one, and it could then place no cell of the host write guide in the hub.
+    set limits 0
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] > 0} {
+            odb::dbBlockage_destroy $blockage
+            incr limits
+        }
+    }
+    puts "placement: $limits band fill limits taken out after global placement"
     save_stage 5_global
 } else {
     # net names that an instance also has
