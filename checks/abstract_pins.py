@@ -38,20 +38,22 @@ def size(rest):
 
 
 def moved(lines, old_height, new_height):
-    """Lines with each rectangle over the whole height or at the old top edge taken to the new height,
-    and each rectangle on the west edge reduced to its x extent."""
+    """Lines with each rectangle at the old top edge moved down to the new one, each that runs up to
+    within 20 um of it (supply straps, obstructions) ended as far below the new one, and each on the
+    west edge reduced to its x extent."""
     result = []
     for line in lines:
         found = re.match(r"(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;.*)", line, re.S)
         if found:
             x0, y0, x1, y1 = (float(value) for value in found.group(2, 3, 4, 5))
-            if y0 == 0 and abs(y1 - old_height) < 0.001:
-                line = "%s%g 0 %g %g%s" % (found.group(1), x0, x1, new_height, found.group(6))
-            elif abs(y1 - old_height) < 0.001:
+            if abs(y1 - old_height) < 0.001 and y0 > old_height - 5:
                 line = "%s%g %g %g %g%s" % (found.group(1), x0, round(y0 - old_height + new_height, 3), x1,
                                             new_height, found.group(6))
-            elif x0 == 0:
+            elif x0 == 0 and x1 < 5:
                 line = "%s%g west %g west%s" % (found.group(1), x0, x1, found.group(6))
+            elif y1 > old_height - 20:
+                line = "%s%g %g %g %g%s" % (found.group(1), x0, y0, x1, round(y1 - old_height + new_height, 3),
+                                            found.group(6))
         result.append(line)
     return result
 

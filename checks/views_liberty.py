@@ -158,8 +158,15 @@ def view_figures(path, loads, derates):
 # (B2 to Y) at the early corner 26 ps faster (slow corner) than the sign-off timer at the same slew
 # and load, so the view asks for up to 39 ps more hold than the block needs. The view is pessimistic
 # for the chip's hold check, and its figure equals the writer's own timing of the same path.
+# m_axis_tready, hold: its shortest path runs through the input buffer and an sg13g2_a22oi_1 (B1 to
+# Y) into the output FIFO's read pointer, the same kind of gate as at s_axis_tvalid. The sign-off
+# timer and the layout tool's own report both time that gate at 0.108 ns at the slow corner, yet the
+# view asks for 30 to 37 ps more hold than the block needs there and 13 to 17 ps more at the fast
+# corner; where the model writer takes the difference was not found (run 036). The view is
+# pessimistic for the chip's hold check.
 EXPLAINED = {
     ("hold", "s_axis_tvalid", "clk"): ("view above block", 0.040),
+    ("hold", "m_axis_tready", "clk"): ("view above block", 0.040),
 }
 
 

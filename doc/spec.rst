@@ -1062,38 +1062,44 @@ Band fill
 ^^^^^^^^^
 
 The band's passages carry the traffic between the SRAMs and the logic, which the outline does not
-change, so they keep the cell density that they had in release 4.0. Without a limit the placer would
-fill them to the density of the logic above. Each is a partial placement blockage at release 4.0's
-fill at global route, rounded up (run 034).
+change, so they keep no more cell density than they had in release 4.0. Without a limit the placer
+would fill them to the density of the logic above. Each is a partial placement blockage during
+global placement. The placer applies its target density inside a limit as well, so each limit is
+release 4.0's fill at global route over the 0.68 target, rounded up (runs 034, 035). The legaliser
+takes a partial blockage as a full one, so the limits are taken out once global placement is done.
 
-.. list-table:: Band fill limits
+.. list-table:: Band fill
    :header-rows: 1
 
    * - Region
      - Extent
-     - Release 4.0 fill
+     - Release 4.0 at global route
      - Limit
+     - Release 5.0 at global route (run 035)
    * - channel
      - above ``u_pmem``, below ``u_xmem0`` and ``u_xmem1``
      - 34.7 %
-     - 35 %
+     - 52 %
+     - 13.5 %
    * - mouth
      - east of ``u_pmem`` to ``u_ymem0``, below the upper row
      - 41.4 %
-     - 42 %
+     - 61 %
+     - 32.7 %
    * - hub foot
      - between ``u_xmem1`` and ``u_ymem1``, to 10 um above the upper row
      - 43.0 %
-     - 43 %
+     - 64 %
+     - 32.5 %
    * - Y channel
      - between ``u_ymem0`` and ``u_ymem1``
      - 8.0 %
-     - 10 %
+     - 15 %
+     - 10.5 %
 
-The X gap holds no rows. At their limits the four regions take about 56,000 um2 of cells on their
-rows, so of about 650,000 um2 some 594,000 um2 sits above the band, 64.5 % of the 921,700 um2 of
-rows there. The limits bind the global placement. The clock tree, its delay cells and the repairs
-that come after may add cells in the band, and its fill is measured again at global route.
+The X gap holds no rows. At release 4.0's fill the four regions would take about 56,000 um2 of
+cells, so of about 650,000 um2 some 594,000 um2 would sit above the band, 64.5 % of the 921,700 um2
+of rows there. The release 5.0 layout keeps less in the band and 65.9 % above it at global route.
 
 Track budget
 ^^^^^^^^^^^^
@@ -1155,7 +1161,52 @@ limits hold them. Above the band, the horizontal layers of the metric file and o
 therefore routability-driven: the placer estimates the global route with the route stage's layer
 adjustments and inflates the cells in gcells that overflow, so the metric file's relief is paid
 for by denser logic elsewhere above the band, at a target density of 0.68. The first global route
-is measured by the same script, unscaled.
+of the derivative, measured by the same script unscaled, routed with no overflow, and its metric
+file and hub came out well inside the budget (run 035):
+
+.. list-table:: Release 5.0's first global route, 95th percentile of gcell use (peak in brackets)
+   :header-rows: 1
+
+   * - Region
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - metric file and the logic around it
+     - 42 (78)
+     - 54 (85)
+     - 69 (100)
+     - 67 (92)
+   * - hub above the band
+     - 54 (77)
+     - 58 (92)
+     - 67 (89)
+     - 67 (83)
+   * - hub foot
+     - 89 (100)
+     - 50 (79)
+     - 93 (100)
+     - 42 (77)
+   * - mouth
+     - 40 (67)
+     - 92 (92)
+     - 27 (46)
+     - 92 (100)
+   * - X gap
+     - 40 (46)
+     - 12 (67)
+     - 57 (64)
+     - 19 (47)
+   * - channel
+     - 31 (78)
+     - 67 (92)
+     - 14 (57)
+     - 69 (92)
+   * - north pin field
+     - 31 (50)
+     - 46 (75)
+     - 29 (67)
+     - 50 (77)
 
 Timing and clock tree
 ^^^^^^^^^^^^^^^^^^^^^
