@@ -31,17 +31,18 @@ if {$step eq "global"} {
     # repair on global routes
     # Extraction reads the SRAM nets heavier than the global routes, so slew and load keep a fifth in hand.
     # Synthesized for 7.407 ns, the compare-select loop has 6.4 ns of small cells, and the routed
-    # layout read its setup 0.16 ns below this estimate (run 035), so setup is repaired to 0.45 ns here
-    # for the release's goal of 0.200 ns.
+    # layout read its setup 0.16 ns below this estimate (run 035), so setup is repaired to 0.35 ns here
+    # for the release's goal of 0.200 ns. A repair to 0.45 ns gave +0.374 ns at sign-off but 6,763
+    # buffers and inverters, over the bound of 6,697 (run 036).
     estimate_parasitics -global_routing
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.45
+    repair_timing -setup -setup_margin 0.35
     repair_timing -hold -hold_margin 0.05
 
     # power recovery
     # Cells on paths that keep slack beyond the setup margin after repair are sized down, and
     # buffers that no longer pay are taken out.
-    repair_timing -recover_power 100 -setup_margin 0.45 -hold_margin 0.05
+    repair_timing -recover_power 100 -setup_margin 0.35 -hold_margin 0.05
     detailed_placement
     check_placement
 
