@@ -35,23 +35,22 @@ def pin_figures(pin, templates):
             index = table["attrs"].get("index_1", template["attrs"].get("index_1"))
             second = table["attrs"].get("index_2", template["attrs"].get("index_2"))
             if index is not None:
-                indices[key] = (points_of(index), points_of(second) if second is not None else None)
+                indices[key] = (points_of(index), points_of(second) if second is not None else None,
+                                template["attrs"].get("variable_1"), template["attrs"].get("variable_2"))
     return figures, indices
+
+
+# each value of a table with its index point on every named axis
+def table_points(values, index):
+    rows, columns, first_axis, second_axis = index
+    if columns is None:
+        return [({first_axis: point}, value) for point, value in zip(rows, values)]
+    return [({first_axis: row, second_axis: column}, values[position * len(columns) + offset])
+            for position, row in enumerate(rows) for offset, column in enumerate(columns)]
 
 
 def points_of(index):
     return [value for row in (index if isinstance(index, list) else [index]) for value in numbers(row)]
-
-
-# positions in two lists of index points that agree to 1 %
-def shared(first_points, second_points):
-    found = []
-    for position, point in enumerate(first_points):
-        for other_position, other in enumerate(second_points):
-            if abs(other - point) <= 0.01 * max(abs(point), 1e-9):
-                found.append((position, other_position))
-                break
-    return found
 
 
 def pins(cell):
@@ -96,16 +95,20 @@ for name in sorted(set(before) & set(after)):
             if key not in old_index or key not in new_index:
                 faults.append(f"{name}: table {key} changed size")
                 continue
-            (first_rows, first_columns), (second_rows, second_columns) = old_index[key], new_index[key]
-            first_columns = first_columns or [0.0]
-            second_columns = second_columns or [0.0]
-            if len(first_rows) * len(first_columns) != len(old[key]) or \
-                    len(second_rows) * len(second_columns) != len(new[key]):
+            (first_rows, first_columns, _, _), (second_rows, second_columns, _, _) = old_index[key], new_index[key]
+            if len(first_rows) * len(first_columns or [0.0]) != len(old[key]) or \
+                    len(second_rows) * len(second_columns or [0.0]) != len(new[key]):
                 faults.append(f"{name}: table {key} changed size")
                 continue
-            pairs = [(old[key][row * len(first_columns) + column], new[key][other_row * len(second_columns) + other_column])
-                     for row, other_row in shared(first_rows, second_rows)
-                     for column, other_column in shared(first_columns, second_columns)]
+            # Points are paired where they agree to 1 % on every axis that both tables have. A table
+            # without an axis (a load table against a slew and load table) holds for every point of it.
+            pairs = []
+            for first_point, first_value in table_points(old[key], old_index[key]):
+                for second_point, second_value in table_points(new[key], new_index[key]):
+                    common = set(first_point) & set(second_point)
+                    if common and all(abs(second_point[axis] - first_point[axis]) <= 0.01 * max(abs(first_point[axis]), 1e-9)
+                                      for axis in common):
+                        pairs.append((first_value, second_value))
             if len(pairs) < 2:
                 faults.append(f"{name}: table {key} changed size and shares under two index points")
                 continue

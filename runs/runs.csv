@@ -44,3 +44,8 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 031,route,0.374,0,0.063,0,,643958,layouts 1 to 21 of release 4.0 at 6.667 ns (run 031 record); the release is layout 16; setup and hold from the layout's own extraction; area is movable instances at global route; metric skew 0.079 ns
 032,sign-off,0.380,0,0.072,0,0,660570,release 4.0 (layout 16 of run 031, final.def 89503301) with --record: SIGNOFF PASS, 31 passed; power 16.465 mW; own checks pass but clk skew 0.273 ns and insertion 1.714 ns, spares 3.003% and the buffer count (pending); layouts 15 and 17 signed off before it (17 missed the area goal)
 033,sign-off,0.380,0,0.072,0,0,660570,clean clone of c7b3e41: make signoff SIGNOFF PASS with final.def 89503301 and the record held (42 min); own checks as run 032 but check-clocks-fault (missing release 3.0 layout; fixed in 9a0a333); releases 1.0 to 3.0 signed off again with hashes and views held; CI 5m42s
+034,global route,0.30,0,0.07,0,,,track budget of release 4.0's global route (final.def 89503301) by region and layer and scaled to the shorter logic region; no new layout; figures are release 4.0's at 6.667 ns
+035a,placement,,,,,,,release 5.0 layout 1 on the shorter outline: the legaliser stopped (DPL-0036) on the host write guide inside partial blockages
+035b,route,0.209,0,0.059,0,0,647212,release 5.0 layout 2: band limits over the 0.68 target and taken out after global placement; setup repair 0.25 ns at global route; sign-off slack +0.210/+0.061; area is the flow's design area less macros
+035c,sign-off,0.374,0,0.058,0,0,648399,release 5.0 layout 3: setup repair 0.45 ns at global route; SIGNOFF PASS (power 14.812 mW) but 6,763 buffers and inverters against 6,697 (make buffer-causes)
+036,sign-off,0.263,0,0.058,0,0,647070,release 5.0 (layout 4, setup repair 0.35 ns, final.def 7900bbb5) with --record: SIGNOFF PASS, 31 passed; power 14.796 mW; clk skew 0.176 ns, insertion 1.521 ns, metrics 0.050 ns

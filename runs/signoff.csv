@@ -47,6 +47,22 @@ meizhou_dsp_base,setup_slack_ns,0.360695
 meizhou_dsp_base,synth_cells,25345
 meizhou_dsp_base,timed_endpoints,28698
 meizhou_dsp_base,wire_length_um,2.29672e+06
+meizhou_dsp_compact,bench_ring_peak,192
+meizhou_dsp_compact,bench_step_cycles,8
+meizhou_dsp_compact,cell_area_um2,647075
+meizhou_dsp_compact,core_area_um2,1.42916e+06
+meizhou_dsp_compact,die_area_um2,1.48328e+06
+meizhou_dsp_compact,die_aspect,1.64776
+meizhou_dsp_compact,excepted_endpoints,5194
+meizhou_dsp_compact,exceptions,10
+meizhou_dsp_compact,hold_slack_ns,0.057658
+meizhou_dsp_compact,max_delays_ns,67.407
+meizhou_dsp_compact,period_ns,7.407
+meizhou_dsp_compact,power_mw,14.796
+meizhou_dsp_compact,setup_slack_ns,0.262927
+meizhou_dsp_compact,synth_cells,25175
+meizhou_dsp_compact,timed_endpoints,29944
+meizhou_dsp_compact,wire_length_um,2.23495e+06
 meizhou_dsp_overrun,bench_ring_peak,192
 meizhou_dsp_overrun,bench_step_cycles,8
 meizhou_dsp_overrun,cell_area_um2,658856
