@@ -9,17 +9,19 @@ specification (Floorplan).
 Views
 -----
 
-The current release is 4.0, the 150 MHz grade of release 3.0's function at the same outline and
-pins; release 3.0 stays the 135 MHz grade. It is built from
-synthesis on with the kit's own standard-cell Liberty, revision 0.1.4
-(``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), at every stage, with spare cells for
-metal-only fixes. ``make views`` builds its views under ``build/views`` from a clean checkout. The
-abstract, the Liberty views and the constraints are also kept in ``views/`` (release 4.0, from the
-layout of run 032), and those of the earlier releases in ``views/release-3.0/``, ``views/release-2.1/``,
-``views/release-2.0/``, ``views/release-1.2/``, ``views/release-1.1/`` and ``views/release-1.0/``.
-``make release-views`` renews ``views/`` once the views' checks have passed, and the release's
-sign-off holds it to the rebuilt views. ``make signoff-releases`` rebuilds releases 1.0 to 3.0 and
-their views from their release commits, d6e0b41, b5c0d82 and 8e6b349.
+The block comes as two products. Release 5.0 is the block at 135 MHz on the shorter outline
+(1563.36 x 948.78 um) for the chip's next floorplan, and release 4.0 is the 150 MHz grade on the
+full outline (1563.36 x 1258.74 um). Both have the same function, ports and north pins. The
+current tree builds release 5.0 from synthesis on with the kit's own standard-cell Liberty,
+revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), at every stage, with spare
+cells for metal-only fixes. ``make views`` builds its views under ``build/views`` from a clean
+checkout. The abstract, the Liberty views and the constraints are also kept in ``views/`` (release
+5.0, from the layout of run 036), and those of the earlier releases in ``views/release-4.0/``,
+``views/release-3.0/``, ``views/release-2.1/``, ``views/release-2.0/``, ``views/release-1.2/``,
+``views/release-1.1/`` and ``views/release-1.0/``. ``make release-views`` renews ``views/`` once the
+views' checks have passed, and the release's sign-off holds it to the rebuilt views. ``make
+signoff-releases`` rebuilds releases 1.0 to 4.0 and their views from their release commits,
+d6e0b41, b5c0d82, 8e6b349 and c7b3e41.
 Each file begins with a line that names the make target that wrote it. The layout, netlist and
 parasitics are built only. The SRAM views are the kit's in every release.
 
@@ -128,6 +130,77 @@ difference is the SPEF header, which names the writing session.
 
 The chip should time with the revision that the views were written with: 0.1.4 for releases 1.2
 and 2.0.
+
+Release 5.0
+-----------
+
+Release 5.0 is the block for the chip's next floorplan: release 4.0's function at 135 MHz
+(``clk`` at 7.407 ns, ``hclk`` at 50 MHz) on a die of the same width and 309.96 um less height.
+Every cell is placed and routed anew, so the chip takes all masks of the block again. What changes
+for the chip:
+
+- The outline is 1563.36 x 948.78 um (1,483,285 um2, aspect 1.648), the core 1543.20 x 926.10 um
+  inset by 10.08 um in x and 11.34 um in y. With the north edge where the chip had it, the area
+  freed lies along the south edge.
+- The north pins keep their x positions, layer, shape and order; they stand 309.96 um lower in the
+  block's own coordinates, on its new top edge (``make abstract-pins`` against release 4.0's
+  abstract, 172 pins, and ``make check-pins-final`` against release 1.0's x positions).
+- The 18 west pins keep their order, layer and shape at a pitch of 33.18 um in place of 49.56 um,
+  from y = 371.91 um (``scan_in[0]``) to 935.97 um (``test_mode``); see Pins below.
+- The supply pins are the same 30 ``VDD`` and 31 ``VSS`` TopMetal1 straps at the same x positions,
+  from y = 11.12 um to 938.07 um. The abstract's obstructions cover the new die on Metal1 to
+  TopMetal1 as before.
+- The Liberty views are written at 7.407 ns at both corners, one corner a session, and hold the
+  block's own port timing (``make check-views``: 667 figures within 2 % or 10 ps at each corner, two
+  explained on the pessimistic side, the hold of ``s_axis_tvalid`` and ``m_axis_tready``). Setup
+  at the slow corner is +0.263 ns in the block and +0.263 ns with the views; hold at the fast
+  corner is +0.058 ns in the block and +0.058 ns with the views.
+- Power on the workload is 14.796 mW at the slow corner (sign-off ``power``, run 036), against
+  release 4.0's 16.465 mW at 150 MHz (14.82 mW scaled to 135 MHz).
+- The block's static IR drop is 0.05 % on VDD and 0.04 % on VSS (0.62 mV and 0.51 mV) (sign-off ``ir``, run 036).
+
+.. list-table:: Largest change of a Liberty figure from release 4.0 to 5.0 (``make liberty-delta``, run 036)
+   :header-rows: 1
+
+   * - Port
+     - Slow corner
+     - Fast corner
+   * - ``clk``, ``hclk`` (minimum period, pulse width, clock tree path)
+     - +981.5 ps, +1778.4 ps
+     - +388.9 ps, +4021.2 ps
+   * - ``host_req``, ``host_we`` (setup and hold)
+     - -409.9 ps, -601.9 ps
+     - +374.8 ps, -282.1 ps
+   * - ``host_addr``, ``host_wdata`` (setup and hold)
+     - -579.9 to -103.7 ps
+     - -277.0 to -137.6 ps
+   * - ``host_ack``, ``host_rdata`` (clock to output)
+     - -1176.1 to -813.9 ps
+     - -480.3 to -310.3 ps
+   * - ``hrst_n``, ``rst_n`` (setup)
+     - -471.6 ps, -317.3 ps
+     - -173.5 ps, -151.9 ps
+   * - ``s_axis_tdata``, ``s_axis_tlast``, ``s_axis_tvalid`` (setup and hold)
+     - -821.8 to +1114.8 ps
+     - -348.5 to +412.7 ps
+   * - ``s_axis_tready`` (clock to output)
+     - -504.4 ps
+     - -202.8 ps
+   * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` (clock to output)
+     - -584.1 to -292.4 ps
+     - -221.1 to -111.3 ps
+   * - ``m_axis_tready`` (setup)
+     - +830.8 ps
+     - +282.5 ps
+   * - ``scan_in`` (setup), ``scan_out`` (clock to output)
+     - -535.0 to +748.5 ps
+     - -284.7 to +440.1 ps
+   * - ``scan_en`` (capacitance, transition)
+     - +0.1 fF
+     - -0.01 ps
+
+Each row is the largest change of any point of any table of the port's pins. No pin or arc came or
+went, and every port still meets its budget in the block (sign-off ``slack``, port budgets).
 
 Release 4.0
 -----------
@@ -764,11 +837,14 @@ Outline and layers
 ------------------
 
 Figures in this section and below come from the release 2.0 layout of run 023, unless a line names
-another run. Release 3.0 keeps the outline, pins, layers and grid; its own figures are in Release
-3.0 above and in the run 028 record.
+another run. Releases 3.0 and 4.0 keep the outline, pins, layers and grid; their own figures are in
+their sections above. Release 5.0 keeps the layers, the grid's pitch and the north pins, and
+changes the outline and the west pins' pitch, as its section above and the tables below give.
 
-The die is 1563.36 x 1258.74 um (1,967,864 um2, aspect 1.242), with the core inset by 10.08 um in
-x and 11.34 um in y, 1543.20 x 1236.06 um. The outline is fixed; it does not follow the netlist.
+The die is 1563.36 x 1258.74 um (1,967,864 um2, aspect 1.242) up to release 4.0 and 1563.36 x
+948.78 um (1,483,285 um2, aspect 1.648) in release 5.0, with the core inset by 10.08 um in x and
+11.34 um in y, 1543.20 x 1236.06 um or 1543.20 x 926.10 um. The outline is fixed; it does not
+follow the netlist.
 Signals use Metal1 to Metal5 only. The supply grid ends on TopMetal1, and TopMetal2 is left entirely
 to the chip. The five SRAMs lie in a band along the south edge, so Metal1 to Metal4 are blocked
 there and only Metal5 (east-west) and TopMetal1 cross them inside the block.
@@ -804,18 +880,20 @@ The scan pins (``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``) 
      - 152 signal pins
      - Metal2
      - 0.20 wide, 0.72 deep from the die edge
-     - centres from x = 30.48 (``hclk``) to 1473.36 um (``m_axis_tdata[31]``) at 8.64 um, with a
+     - centres from x = 30.48 (``hclk``) to 1473.36 um (``m_axis_tdata[31]``) at 8.64 um in every release, with a
        43.2 um space before ``host_req``, ``clk``, ``s_axis_tvalid`` and ``m_axis_tvalid``
    * - west
      - 18 scan and test pins
      - Metal3
      - 0.20 high, 0.72 deep from the die edge
-     - centres from y = 371.91 (``scan_in[0]``) to 1214.43 um (``test_mode``) at 49.56 um, above the
-       SRAM band, ``scan_in[n]`` and ``scan_out[n]`` alternating, then ``scan_en`` and ``test_mode``
+     - centres from y = 371.91 (``scan_in[0]``) at 33.18 um to 935.97 um (``test_mode``) in release
+       5.0, at 49.56 um to 1214.43 um up to release 4.0, above the SRAM band, ``scan_in[n]`` and
+       ``scan_out[n]`` alternating, then ``scan_en`` and ``test_mode``
    * - over the core
      - ``VDD`` (30 straps), ``VSS`` (31 straps)
      - TopMetal1
-     - 4.0 wide, running north-south over the core (y = 11.12 to 1248.03 um)
+     - 4.0 wide, running north-south over the core (y = 11.12 to 938.07 um in release 5.0, to
+       1248.03 um up to release 4.0)
      - VSS from x = 20.08 um and VDD from 45.28 um, each at 50.4 um, alternating every 25.2 um
 
 Every signal pin has a buffer of its own inside the block (sg13g2_buf_* at the pin), so each input

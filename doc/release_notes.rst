@@ -14,7 +14,38 @@ and the views in ``views/release-2.0/`` and ``views/release-2.1/`` held; the tar
 in their sections (``make eco``, ``eco/``) are those of that commit. Release 3.0 is rebuilt from its
 release commit, 8e6b349, in ``build/releases/src-3``, with its hash (ad22dc9d) and the views in
 ``views/release-3.0/`` held; its sections name that commit's targets and configuration
-(``signoff/meizhou_dsp.toml``).
+(``signoff/meizhou_dsp.toml``). Release 4.0 is rebuilt from c7b3e41 in ``build/releases/src-4``,
+with its hash (89503301) and the views in ``views/release-4.0/`` held; its section names that
+commit's configuration (``signoff/meizhou_dsp_150.toml``).
+
+Release 5.0
+-----------
+
+Release 5.0 is a derivative for the chip's next floorplan, which takes about a quarter of the
+block's area back from the south: release 4.0's sources, unchanged (``rtl/``, ``model/``, ``tb/``
+and ``tests/`` equal those of c7b3e41), at the specification's 135 MHz (7.407 ns) on a die of
+1563.36 x 948.78 um in place of 1563.36 x 1258.74 um. Release 4.0 stays the 150 MHz grade on the
+full outline. The configuration is ``signoff/meizhou_dsp_compact.toml`` with the specification's
+limits of the derivative, whose goals were written before the first routed layout (run 034).
+
+- The core is 245 rows (926.10 um) high at the same width, 60.9 % starting utilisation for the
+  netlist synthesized at 7.407 ns. Every north pin keeps its x position and order; the 18 west
+  pins keep their order at a pitch of 33.18 um from y = 371.91 um.
+- The SRAM band, its channel, the gap and the hub keep their places. Partial blockages hold the
+  band's fill during global placement, and placement is routability-driven at a target density of
+  0.68, after a track budget of release 4.0's global route scaled to the shorter logic region
+  (run 034) showed the metric file's and the hub's horizontal layers over 85 %. The first global
+  route stayed inside the budget (run 035).
+- Early clock branches get delay cells in steps of about 0.1 ns where the paths that they launch
+  keep the setup goal, and the path metric file's select registers aim at the metrics' mean.
+- Setup is repaired to 0.35 ns at global route, since synthesis at 7.407 ns maps the compare-select
+  loop with small cells (6.37 ns of data against release 4.0's 5.52 ns).
+
+Sign-off of the release layout (layout 4, final.def 7900bbb5, run 036): SIGNOFF PASS
+with every goal met and every own check passing; setup +0.263 ns (goal +0.200), hold +0.058 ns,
+power 14.796 mW (goal 15.20), cell area 647,070 um2 (goal 665,000), ``acs_loop`` +0.414 ns,
+``clk`` skew 0.176 ns and insertion 1.521 ns, the metrics' skew 0.050 ns, 6,587 buffers and
+inverters against the bound of 6,697, spare cells 2.57 % of the placed cells in 39 groups.
 
 Release 4.0
 -----------
