@@ -90,5 +90,7 @@ Both trees met the skew target (0.27 ns) and the insertion target (1.852 ns) at 
 their earliest registers are the X address unit's pointer registers and their latest the program
 memory's read registers, 0.18 ns apart. The band's fill at layout 3's global route was 13.5 % in
 the channel, 32.7 % in the mouth, 32.5 % at the hub foot and 10.5 % in the Y channel, with 65.9 %
-above the band. Layout 3 (final.def 1c37ec05) is the release candidate; rebuilt in the release's
-own folder it gave the same final.def.
+above the band. Layout 3 (final.def 1c37ec05), rebuilt in the release's own folder with the same
+final.def, was signed off first; its buffer count was over the bound, and layout 4, with setup
+repaired to 0.35 ns, became the release (run 036): setup +0.263 ns, hold +0.036 ns at the flow's
+extraction, ``clk`` skew 0.176 ns, insertion 1.521 ns, final.def 7900bbb5.
