@@ -77,7 +77,7 @@ unit-equivalence``), and the re-encoded registers have assertions, each seen fai
 Sign-off of the release layout (final.def 89503301, run 032): SIGNOFF PASS with every goal met;
 setup +0.380 ns (goal +0.100), hold +0.072 ns, power 16.465 mW (goal 16.90), cell area 660,570 um2
 (goal 665,000), ``acs_loop`` +0.415 ns, the metrics' skew 0.079 ns (bound 0.10). Three own checks
-fail and stand in ``signoff/pending``: ``clk`` skew 0.273 ns against 0.27, insertion delay 1.714 ns
+fail and stand in ``signoff/pending`` of its commit: ``clk`` skew 0.273 ns against 0.27, insertion delay 1.714 ns
 against a quarter period (1.667 ns), and the spare cells at 3.003 % of the placed cells against 3 %.
 The buffer count is pending as in release 3.0.
 
@@ -113,7 +113,7 @@ and its power by group; the fixes follow from it (run 028):
 Against release 2.1: power 14.489 mW against 16.555 (goal 15.70, met), cell area 645,505 um2
 against 658,856 (goal 632,500, not met), setup +0.271 ns (goal +0.200, met), hold +0.094 ns, buffers
 and inverters 7,237 against 8,929 (goal 6,697, not met), ``clk`` skew 0.316 ns against 0.300 (goal
-0.27, not met). The three misses stand in ``signoff/pending``, each after three different attempts
+0.27, not met). The three misses stand in ``signoff/pending`` of its commit, each after three different attempts
 (run 028 record). The abstract's pins equal release 2.1's, and every Liberty figure moved, as in
 any new layout (integration notes, Release 3.0).
 
