@@ -47,6 +47,11 @@ power 14.796 mW (goal 15.20), cell area 647,070 um2 (goal 665,000), ``acs_loop``
 ``clk`` skew 0.176 ns and insertion 1.521 ns, the metrics' skew 0.050 ns, 6,587 buffers and
 inverters against the bound of 6,697, spare cells 2.57 % of the placed cells in 39 groups.
 
+Run 037 signed release 5.0 off again from a clean clone with ``make signoff`` (SIGNOFF PASS, the
+same final.def 7900bbb5, the record held, every own check passing), rebuilt release 4.0 from
+c7b3e41 with its final.def 89503301 and SIGNOFF PASS, and held the hashes and views of all seven
+released layouts. Releases 1.0 to 3.0 were not signed off again in this session.
+
 Release 4.0
 -----------
 

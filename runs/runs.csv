@@ -49,3 +49,4 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 035b,route,0.209,0,0.059,0,0,647212,release 5.0 layout 2: band limits over the 0.68 target and taken out after global placement; setup repair 0.25 ns at global route; sign-off slack +0.210/+0.061; area is the flow's design area less macros
 035c,sign-off,0.374,0,0.058,0,0,648399,release 5.0 layout 3: setup repair 0.45 ns at global route; SIGNOFF PASS (power 14.812 mW) but 6,763 buffers and inverters against 6,697 (make buffer-causes)
 036,sign-off,0.263,0,0.058,0,0,647070,release 5.0 (layout 4, setup repair 0.35 ns, final.def 7900bbb5) with --record: SIGNOFF PASS, 31 passed; power 14.796 mW; clk skew 0.176 ns, insertion 1.521 ns, metrics 0.050 ns
+037,sign-off,0.263,0,0.058,0,0,647070,clean clone of 556a7c0: make signoff SIGNOFF PASS with final.def 7900bbb5 and the record held (34 min) and every own check passing; release 4.0 rebuilt from c7b3e41 with final.def 89503301 and SIGNOFF PASS; all seven released hashes and views held; CI 3m42s

@@ -21,7 +21,7 @@ edge and the SRAM band lies along the south edge.
 
 | Release | Product | Commit | Sign-off |
 |---|---|---|---|
-| 5.0 | 135 MHz, 1563.36 x 948.78 um | this tree (`signoff/meizhou_dsp_compact.toml`) | SIGNOFF PASS (run 036); every own check passes |
+| 5.0 | 135 MHz, 1563.36 x 948.78 um | this tree (`signoff/meizhou_dsp_compact.toml`) | SIGNOFF PASS (runs 036, 037); every own check passes |
 | 4.0 | 150 MHz, 1563.36 x 1258.74 um | c7b3e41 (`signoff/meizhou_dsp_150.toml`) | SIGNOFF PASS (runs 032, 033); four own targets pending |
 | 3.0 | 135 MHz, full outline | 8e6b349 | SIGNOFF OPEN, cell area pending (runs 028, 029) |
 | 2.0, 2.1 | 135 MHz, full outline | b5c0d82 | SIGNOFF PASS |
@@ -77,9 +77,11 @@ the pending list of its commit. Its README, records and configuration are those 
 
 ## Open
 
+- Releases 1.0 to 3.0 were not signed off again with release 5.0; their layouts' hashes and views
+  were compared (run 037), and their last sign-offs are those of run 033.
 - The hand-off views ask for 30 to 37 ps more hold at `m_axis_tready` and up to 39 ps more at
-  `s_axis_tvalid` than the block needs; the difference is on the pessimistic side, and its source
-  in the model writer was not found (R4-13, run 036).
+  `s_axis_tvalid` than the block needs, on the pessimistic side. The model writer's timing of one
+  gate explains the second (R4-13); the source of the first was not found (run 036).
 - One mutant survives the bench; a proof shows it changes no port under the specified use (R4-4).
 - The ring holds at most 192 steps only for a program that waits INRDY at least once in every
   8 words (R5-2, R5-4); a store beyond that sets OVERRUN, but the store is still made (R8-4).
