@@ -1,5 +1,5 @@
 Run 037: release 5.0 from a clean clone, and the earlier releases
-================================================================
+=================================================================
 
 A clean clone of commit 556a7c0 ran ``make signoff`` with the simulations on four processors
 (34 minutes). It built the release 1.0 layout as the ``frozen`` start, synthesized and laid out
