@@ -121,7 +121,9 @@ gcells' cells are inflated and the rest of the logic above the band packs denser
 and vertical right, red above 85 %.
 
 The script was seen failing on a stage without a global route (8_cts), on a stage name that does not
-exist and on a gcell table with a damaged line.
+exist and on a gcell table with a damaged line. The measurement, the review of the changed plan and the floorplan change came
+before the first layout of the derivative, but this record and the review rows were committed
+22 seconds after that layout (run 035, layout 1) had started.
 
 Goals
 -----
