@@ -1,4 +1,4 @@
-lassign $argv file_list sdc_file out_dir threads
+lassign $argv file_list sdc_file out_dir threads defines
 if {$threads eq ""} {
     set threads 8
 }
@@ -41,7 +41,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$sources
+# build options of the top level, such as the memory depth
+set define_flags {}
+foreach define $defines {
+    lappend define_flags -define $define
+}
+read_rtl -top $top {*}$define_flags {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 

@@ -23,6 +23,7 @@ KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 view = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)) $(KIT_DIR)/$(2)/lib/$(1))
 KIT_LIBS := $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(call view,RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib,sg13g2_sram) \
+	$(call view,RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib,sg13g2_sram) \
 	$(call view,RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib,sg13g2_sram)
 EQUIV_DIR = $(BUILD)/equivalence
 EQUIV_WALL_S := 1800
@@ -38,7 +39,7 @@ space := $(subst x, ,x)
 
 $(EQUIV_DIR)/reference/$(TOP).v: $(EQUIV_REFERENCE_AFTER)
 	@mkdir -p $(dir $@)
-	$(RUN_REFERENCE) --top $(TOP) $(addprefix --lib ,$(KIT_LIBS)) --remove-port scan_out \
+	$(RUN_REFERENCE) --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(KIT_LIBS)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/reference/findings.txt -o $@ $(EQUIV_RTL)
 
 # the scan outputs leave the netlist's ports, as they left the reference's

@@ -40,7 +40,7 @@ pin="taskset -c $cpus"
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 cell_dir=${STDCELL_LIB_DIR:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib}
 libs=("$cell_dir/sg13g2_stdcell_slow_1p08V_125C.lib")
-for sram in RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist; do
+for sram in RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist; do
   view=$FLOW_HOME/platforms/ihp-sg13g2/lib/${sram}_slow_1p08V_125C.lib
   [ -f "$view" ] || view=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
   libs+=("$view")
