@@ -6,12 +6,6 @@ sdc = ["constraints/meizhou_dsp.sdc"]
 name = "shift"
 sdc = ["constraints/meizhou_dsp.sdc"]
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2,11 +2,13 @@ include = ["signoff/meizhou_dsp_compact.limits.toml", "signoff/meizhou_dsp.commo
 design = "design.json"
 patience = 3
 
-# release 5.0: the block on the shorter outline at 135 MHz, a new layout from synthesis on
+# release 5.0: the block on the shorter outline at 135 MHz, built from its release commit 556a7c0
+# in build/releases/src-5 by make signoff-releases; here the default build of rtl/ stands for its
+# sources, which the unit equivalence proves equal
 [files]
-synth = "build/syn/meizhou_dsp.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "build/releases/src-5/build/syn/meizhou_dsp.v"
+def = "build/releases/src-5/build/pnr/final.def"
+gds = "build/releases/src-5/build/pnr/final.gds"
 
 # The start is the release 1.0 layout, rebuilt from its release commit by the same make signoff. The
 # ports and the pin order stay as the chip's top level has them. The pin shapes and the outline
@@ -16,17 +18,23 @@ start = "build/releases/src/build/pnr/final.def"
 keep = ["ports", "pin_order"]
 reason = "the shorter outline moves the west pins and the die's top edge"
 
-[[rebuilt]]
-committed = "views/meizhou_dsp.lef"
-built = "build/views/meizhou_dsp.lef"
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[rebuilt]]
-committed = "views/meizhou_dsp_*.lib"
-built = "build/views/meizhou_dsp_*.lib"
+committed = "views/release-5.0/meizhou_dsp.lef"
+built = "build/releases/src-5/build/views/meizhou_dsp.lef"
 
 [[rebuilt]]
-committed = "views/meizhou_dsp_*.sdc"
-built = "build/views/meizhou_dsp_*.sdc"
+committed = "views/release-5.0/meizhou_dsp_*.lib"
+built = "build/releases/src-5/build/views/meizhou_dsp_*.lib"
+
+[[rebuilt]]
+committed = "views/release-5.0/meizhou_dsp_*.sdc"
+built = "build/releases/src-5/build/views/meizhou_dsp_*.sdc"
 
 # closure goals
 # Derived in the track budget record of the shorter outline (run 034) and written before its first
