@@ -7,6 +7,10 @@ NETLIST := $(SYN_DIR)/$(TOP).v
 THREADS := 8
 PYTHON_EXE ?= python3
 
+# memory depth of the X and Y banks: 512 builds release 6.0, 256 release 5.0's function
+XY_WORDS := 512
+RTL_DEFINES := MZD_XY_WORDS=$(XY_WORDS)
+
 # processor sets
 # The layout's eight threads and the simulations get sets of their own where the machine has room
 # for both. A smaller machine runs everything on all of its processors, at the same thread counts,
@@ -65,10 +69,10 @@ $(SYN_DIR)/files.f: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(SYN_DIR)/synth.stamp: $(SYN_DIR)/files.f $(RTL_FILES) tools/synth.tcl flow/views.tcl $(SDC) FORCE
-	$(call stamp,$(THREADS))
+	$(call stamp,$(THREADS) $(RTL_DEFINES))
 
 $(NETLIST): $(SYN_DIR)/synth.stamp
-	$(RUN_SYNTH) $(SYN_DIR)/files.f $(SDC) $(SYN_DIR) $(THREADS) 2>&1 | tee $(SYN_DIR)/synth.log
+	$(RUN_SYNTH) $(SYN_DIR)/files.f $(SDC) $(SYN_DIR) $(THREADS) "$(RTL_DEFINES)" 2>&1 | tee $(SYN_DIR)/synth.log
 
 # layout stages
 FLOW_COMMON := flow/setup.tcl flow/views.tcl $(SDC)
@@ -110,7 +114,7 @@ $(PNR_DIR)/7_place.odb: $(PNR_DIR)/7_place.stamp
 # clock tree, routing, ECO and finish
 LATE_COMMON := flow/views_corners.tcl flow/views.tcl $(SDC)
 
-$(PNR_DIR)/8_cts.stamp: $(PNR_DIR)/7_place.odb flow/cts.tcl $(LATE_COMMON) FORCE
+$(PNR_DIR)/8_cts.stamp: $(PNR_DIR)/7_place.odb flow/cts.tcl flow/sram_clock_plan.tsv $(LATE_COMMON) FORCE
 	$(call stamp)
 $(PNR_DIR)/9_groute.stamp: $(PNR_DIR)/8_cts.odb flow/route.tcl $(LATE_COMMON) FORCE
 	$(call stamp)
@@ -299,6 +303,16 @@ check-clocks-fault: release-tree
 		echo "clock check passed release 3.0's metric spread"; exit 1; \
 	fi
 	grep 'FAIL metric registers: skew' $(BUILD)/clocks_fault.log
+# The planned leads must fail on a copy of the layout whose u_ymem0 clock pin hangs on its holding
+# registers' clock net.
+CLOCK_FAULT_MACRO := u_ymem0
+.PHONY: check-clocks-plan-fault
+check-clocks-plan-fault: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef
+	if CHECK_CORNER=slow CLOCK_FAULT=$(CLOCK_FAULT_MACRO) $(CHECK_ENV) $(OPENROAD) checks/clock_tree.tcl \
+			> $(BUILD)/clocks_plan_fault.log 2>&1; then \
+		echo "clock check passed a layout without the lead of $(CLOCK_FAULT_MACRO)"; exit 1; \
+	fi
+	grep 'FAIL clk: $(CLOCK_FAULT_MACRO).u_sram/A_CLK leads' $(BUILD)/clocks_plan_fault.log
 check-acs-loop: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef
 	CHECK_CORNER=slow $(CHECK_ENV) $(OPENROAD) checks/acs_loop.tcl 2>&1 | grep -v '^\[INFO ODB'
 check-pins-final: $(FINAL_DEF)
@@ -318,6 +332,16 @@ check-pins-fault: $(FINAL_DEF)
 		echo "pin check passed a moved north pin"; exit 1; \
 	fi
 	grep '^FAIL host_req' $(BUILD)/pin_fault/check.log
+	awk '/^    - scan_en \+ NET/ { moving = 1 } \
+		moving && match($$0, /(FIXED|PLACED) \( [0-9]+ [0-9]+ /) { \
+			split(substr($$0, RSTART, RLENGTH), field, " "); \
+			$$0 = substr($$0, 1, RSTART - 1) field[1] " ( " field[3] " " field[4] + 420 " " substr($$0, RSTART + RLENGTH); moving = 0 } \
+		{ print }' $(FINAL_DEF) > $(BUILD)/pin_fault/moved_west.def
+	! cmp -s $(FINAL_DEF) $(BUILD)/pin_fault/moved_west.def
+	if tclsh checks/pin_order.tcl $(BUILD)/pin_fault/moved_west.def $(PIN_REFERENCE) > $(BUILD)/pin_fault/check_west.log; then \
+		echo "pin check passed a moved west pin"; exit 1; \
+	fi
+	grep '^FAIL scan_en' $(BUILD)/pin_fault/check_west.log
 
 # worst setup and hold path of each path group, one session for each mode and corner
 .PHONY: report-paths
@@ -366,7 +390,7 @@ check-spares-faults: $(FINAL_DEF) checks/spares.tcl checks/spare_faults.py
 spare-table: $(SPARE_PLAN) flow/spare_table.py
 	python3 flow/spare_table.py $(SPARE_PLAN) $(SPARES_USED)
 
-checks: check-utilisation check-clocks check-clocks-fault check-acs-loop check-pins-final check-pins-fault check-spares check-spares-faults scan-sim \
+checks: check-utilisation check-clocks check-clocks-fault check-clocks-plan-fault check-acs-loop check-pins-final check-pins-fault check-floorplan-fault check-spares check-spares-faults scan-sim \
 	reset-sim check-views report-paths
 
 # routing margin in the SRAM band and SRAM path slack at global route
@@ -387,14 +411,31 @@ track-budget: $(PNR_DIR)/$(TRACK_STAGE).odb
 		2>&1 | tee $(PNR_DIR)/track_budget_$(TRACK_STAGE).log
 
 # each SRAM's read and address slack at the slow corner, on the routed layout or a stage given
+# path budget of the X and Y SRAMs and their holding registers, on a routed layout with a chosen
+# Liberty for the data banks (release 4.0's layout with the 512 x 32 Liberty in run 038)
+SRAM_BUDGET_LAYOUT := $(PNR_DIR)
+SRAM_BUDGET_MEMORY :=
+SRAM_BUDGET_DIR = $(BUILD)/sram_budget
+
+.PHONY: sram-budget
+sram-budget: checks/sram_budget.tcl checks/sram_budget.py
+	@mkdir -p $(SRAM_BUDGET_DIR)
+	for corner in slow fast; do \
+		RESULTS=$(SRAM_BUDGET_DIR) BUDGET_LAYOUT=$(SRAM_BUDGET_LAYOUT) BUDGET_MEMORY=$(SRAM_BUDGET_MEMORY) \
+			BUDGET_CORNER=$$corner BUDGET_TABLE=$(SRAM_BUDGET_DIR)/paths_$$corner.tsv \
+			$(RUN_LAYOUT) checks/sram_budget.tcl 2>&1 | tee $(SRAM_BUDGET_DIR)/$$corner.log || exit 1; \
+	done
+	$(PYTHON_EXE) checks/sram_budget.py $(SRAM_BUDGET_DIR)/paths_slow.tsv $(SRAM_BUDGET_DIR)/paths_fast.tsv \
+		| tee $(SRAM_BUDGET_DIR)/budget.txt
+
 SRAM_STAGE := final
 sram-paths: $(PNR_DIR)/$(SRAM_STAGE).odb
 	MARGIN_STAGE=$(SRAM_STAGE) $(RUN_LAYOUT) checks/sram_paths.tcl 2>&1 | tee $(PNR_DIR)/sram_paths_$(SRAM_STAGE).log
 
-# sign-off of release 5.0
-# The layout is built from rtl/ and signed off with its own configuration, its frozen check against
-# the release 1.0 layout rebuilt from its release commit, and gets the project's own checks and proofs.
-CONFIG := signoff/meizhou_dsp_compact.toml
+# sign-off of release 6.0
+# The layout is built from the deep build of rtl/ and signed off with its own configuration, its frozen
+# check against the release 1.0 layout rebuilt from its release commit, and gets the own checks and proofs.
+CONFIG := signoff/meizhou_dsp_deep.toml
 SIGNOFF_OUT := $(BUILD)/signoff/release
 SIGNOFF_PATHS := $(BUILD)/signoff/paths.txt
 signoff: views release-start
@@ -477,6 +518,21 @@ check-pins: $(PNR_DIR)/7_place.odb
 check-floorplan: $(PNR_DIR)/7_place.odb
 	LAYOUT_DEF=$(PNR_DIR)/7_place.def openroad -exit checks/floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
 
+# The floorplan check must fail on a copy of the placed layout with u_xmem1 moved 1 um east.
+.PHONY: check-floorplan-fault
+check-floorplan-fault: $(PNR_DIR)/7_place.odb
+	@mkdir -p $(BUILD)/floorplan_fault
+	awk '/^    - u_xmem1\.u_sram / { moving = 1 } \
+		moving && match($$0, /(FIXED|PLACED|FIRM) \( [0-9]+ /) { \
+			split(substr($$0, RSTART, RLENGTH), field, " "); \
+			$$0 = substr($$0, 1, RSTART - 1) field[1] " ( " field[3] + 1000 " " substr($$0, RSTART + RLENGTH); moving = 0 } \
+		{ print }' $(PNR_DIR)/7_place.def > $(BUILD)/floorplan_fault/moved.def
+	! cmp -s $(PNR_DIR)/7_place.def $(BUILD)/floorplan_fault/moved.def
+	if LAYOUT_DEF=$(BUILD)/floorplan_fault/moved.def openroad -exit checks/floorplan.tcl > $(BUILD)/floorplan_fault/check.log 2>&1; then \
+		echo "floorplan check passed a moved macro"; exit 1; \
+	fi
+	grep '^FAIL u_xmem1' $(BUILD)/floorplan_fault/check.log
+
 # report
 $(PNR_DIR)/report/summary.txt: $(PNR_DIR)/7_place.odb flow/report.tcl $(FLOW_COMMON)
 	$(RUN_LAYOUT) flow/report.tcl 2>&1 | tee $(PNR_DIR)/report.log
@@ -493,7 +549,7 @@ SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_LIBERTY := $(SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_CELL_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODELS := $(addprefix $(SIM_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
+	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
 SCAN_NETLIST := $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/7_place.v)
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 RESET_NETLIST := $(NETLIST)
@@ -660,8 +716,9 @@ proof-overrun:
 
 # earlier releases
 # Releases 1.0, 1.1 and 1.2 are built from their release commit d6e0b41, releases 2.0 and 2.1 from
-# b5c0d82, release 3.0 from 8e6b349 and release 4.0, the 150 MHz grade on the full outline, from
-# c7b3e41, each in a clone of this repository under build/. Each commit's own make signoff
+# b5c0d82, release 3.0 from 8e6b349, release 4.0, the 150 MHz grade on the full outline, from
+# c7b3e41 and release 5.0, the shorter outline, from 556a7c0, each in a clone of this repository
+# under build/. Each commit's own make signoff
 # rebuilds its layouts and signs each off with its own configuration, checks and proofs, and its
 # rebuilt check holds the views built there to the ones it committed. The cell Liberty folder of the
 # current release is kept from them, since their flow would take it in place of the revision that
@@ -675,6 +732,8 @@ RELEASE_COMMIT_3 := 8e6b349
 RELEASES_DIR_3 := $(BUILD)/releases/src-3
 RELEASE_COMMIT_4 := c7b3e41
 RELEASES_DIR_4 := $(BUILD)/releases/src-4
+RELEASE_COMMIT_5 := 556a7c0
+RELEASES_DIR_5 := $(BUILD)/releases/src-5
 RELEASES_MAKE = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 RELEASES_MAKE_2 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_2) \
@@ -682,6 +741,8 @@ RELEASES_MAKE_2 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEA
 RELEASES_MAKE_3 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_3) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 RELEASES_MAKE_4 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_4) \
+	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
+RELEASES_MAKE_5 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_5) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 
 # clone, layout folder in its build, prefix of the final.def's hash, the views' folder in the clone
@@ -693,13 +754,15 @@ RELEASE_LAYOUTS := \
 	src-2:pnr:b466db60:views/release-2.0:release-2.0 \
 	src-2:eco/pnr:0008efe8:views:release-2.1 \
 	src-3:pnr:ad22dc9d:views:release-3.0 \
-	src-4:pnr:89503301:views:release-4.0
+	src-4:pnr:89503301:views:release-4.0 \
+	src-5:pnr:7900bbb5:views:release-5.0
 RELEASE_VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc
 
 .PHONY: release-tree release-start signoff-releases release-layouts
 release-tree:
 	for entry in $(RELEASES_DIR):$(RELEASE_COMMIT) $(RELEASES_DIR_2):$(RELEASE_COMMIT_2) \
-			$(RELEASES_DIR_3):$(RELEASE_COMMIT_3) $(RELEASES_DIR_4):$(RELEASE_COMMIT_4); do \
+			$(RELEASES_DIR_3):$(RELEASE_COMMIT_3) $(RELEASES_DIR_4):$(RELEASE_COMMIT_4) \
+			$(RELEASES_DIR_5):$(RELEASE_COMMIT_5); do \
 		IFS=: read -r folder commit <<< "$$entry"; \
 		if [ "$$(git -C $$folder rev-parse --short=7 HEAD 2>/dev/null)" != "$$commit" ]; then \
 			rm -rf $$folder; \
@@ -720,6 +783,7 @@ signoff-releases: release-tree
 		$(RELEASES_MAKE_2) signoff || status=1; \
 		$(RELEASES_MAKE_3) signoff || status=1; \
 		$(RELEASES_MAKE_4) signoff || status=1; \
+		$(RELEASES_MAKE_5) signoff || status=1; \
 		$(MAKE) --no-print-directory release-layouts || status=1; \
 		exit $$status
 

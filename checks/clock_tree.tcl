@@ -10,6 +10,64 @@ proc arrival {pin} {
     return $late
 }
 
+# planned offsets of the SRAM path budget
+# The X and Y macros' clock leads (and any holding register gate's delay) are checked against the
+# plan at the slow corner, apart from the skew. A lead may come 0.05 ns short, which the read's
+# +0.30 ns aim allows, or 0.25 ns long, which only the macro's input paths pay. CLOCK_FAULT names a
+# macro whose clock pin is first hung on its own holding registers' clock net, a copy of the layout
+# with that lead missing, which must fail.
+set lead_short 0.05
+set lead_long 0.25
+set delay_tolerance 0.05
+set clock_plan [dict create]
+set plan_channel [open [file join [file dirname [info script]] .. flow sram_clock_plan.tsv]]
+foreach line [lrange [split [string trim [read $plan_channel]] \n] 1 end] {
+    if {[llength $line] != 3 || [lindex $line 1] ni {lead delay} || ![string is double -strict [lindex $line 2]]} {
+        puts "FAIL unreadable clock plan line: $line"
+        exit 1
+    }
+    dict set clock_plan [lindex $line 0] [lindex $line 1] [lindex $line 2]
+}
+close $plan_channel
+proc gate_registers {gate} {
+    set found {}
+    set stack [list [get_nets -of_objects [get_pins $gate/GCLK]]]
+    while {[llength $stack]} {
+        set stack [lassign $stack net]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                lappend found $pin
+            } elseif {[string match sg13g2_buf* $master]} {
+                lappend stack [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]]
+            }
+        }
+    }
+    return $found
+}
+if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) ne ""} {
+    set fault_block [[[ord::get_db] getChip] getBlock]
+    set macro [$fault_block findInst $::env(CLOCK_FAULT).u_sram]
+    set gate [$fault_block findInst $::env(CLOCK_FAULT).u_hold0_gate.u_cell]
+    if {$macro eq "NULL" || $gate eq "NULL"} {
+        puts "FAIL clock plan fault: no macro or holding gate in $::env(CLOCK_FAULT)"
+        exit 1
+    }
+    set clock_iterm [$macro findITerm A_CLK]
+    set net [[$gate findITerm CLK] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    puts "clock plan fault: $::env(CLOCK_FAULT) clocked from [$net getName], its lead taken away"
+}
+set planned_pins {}
+dict for {name offsets} $clock_plan {
+    if {[dict exists $offsets delay]} {
+        foreach pin [gate_registers $name.u_cell] {
+            lappend planned_pins [get_full_name $pin]
+        }
+    }
+}
+
 set skew_target 0.27
 foreach clock {clk hclk} {
     set period [get_property [get_clocks $clock] period]
@@ -30,6 +88,8 @@ foreach clock {clk hclk} {
         }
         if {[string match RM_IHPSG13* $master]} {
             lappend macros [get_full_name $pin] $late
+        } elseif {[get_full_name $pin] in $planned_pins} {
+            continue
         } else {
             lappend registers $late
             lappend names [get_full_name $pin]
@@ -123,13 +183,37 @@ foreach clock {clk hclk} {
         lappend failures "$clock: no port register found"
     }
 
-    # SRAM clocks lead the registers by up to 0.5 ns
+    # SRAM clocks lead the registers by their planned offsets
     foreach {pin late} $macros {
         set lead [expr {$mean - $late}]
-        puts [format "clock %s %s: %s at %.3f ns leads the mean by %.3f ns" $clock $corner $pin $late $lead]
-        if {$lead < 0.0 || $lead > 0.5} {
-            lappend failures [format "%s: %s leads the mean by %.3f ns, outside 0 to 0.5 ns" $clock $pin $lead]
+        set planned [dict get $clock_plan [lindex [split $pin .] 0] lead]
+        puts [format "clock %s %s: %s at %.3f ns leads the mean by %.3f ns, planned %.3f ns" $clock $corner $pin $late $lead $planned]
+        if {$corner eq "slow" && ($lead < $planned - $lead_short || $lead > $planned + $lead_long)} {
+            lappend failures [format "%s: %s leads the mean by %.3f ns, planned %.3f ns (-%.2f/+%.2f)" \
+                $clock $pin $lead $planned $lead_short $lead_long]
         }
+    }
+    if {$clock eq "clk"} {
+        set clk_mean $mean
+    }
+}
+
+# holding register groups clocked later by their planned delays
+dict for {name offsets} $clock_plan {
+    if {![dict exists $offsets delay]} {
+        continue
+    }
+    set lates [lmap pin [gate_registers $name.u_cell] {arrival $pin}]
+    if {![llength $lates]} {
+        lappend failures "$name: no register behind the gate"
+        continue
+    }
+    set delay [expr {[tcl::mathop::+ {*}$lates] / [llength $lates] - $clk_mean}]
+    set planned [dict get $offsets delay]
+    puts [format "clock clk %s: %s, %d registers at %.3f to %.3f ns, %.3f ns after the mean, planned %.3f ns" $corner $name \
+        [llength $lates] [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] $delay $planned]
+    if {$corner eq "slow" && abs($delay - $planned) > $delay_tolerance} {
+        lappend failures [format "%s: delay %.3f ns, planned %.3f +- %.2f ns" $name $delay $planned $delay_tolerance]
     }
 }
 
