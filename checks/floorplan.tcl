@@ -18,9 +18,9 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-# The shorter outline, to the database unit: die 1563.36 x 948.78 um with the core inset by 10.08 um
-# in x and 11.34 um in y, and an aspect between 1.60 and 1.70.
-set expected {die {0 0 1563360 948780} core {10080 11340 1553280 937440}}
+# Release 1.0's outline, to the database unit: die 1563.36 x 1258.74 um with the core inset by
+# 10.08 um in x and 11.34 um in y, and an aspect between 1.20 and 1.30.
+set expected {die {0 0 1563360 1258740} core {10080 11340 1553280 1247400}}
 foreach {name box} [list die $die core $core] {
     set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     if {$found ne [dict get $expected $name]} {
@@ -28,8 +28,8 @@ foreach {name box} [list die $die core $core] {
     }
 }
 set aspect [expr {double([$die dx]) / [$die dy]}]
-if {$aspect < 1.60 || $aspect > 1.70} {
-    fail [format "die aspect %.3f lies outside 1.60 to 1.70" $aspect]
+if {$aspect < 1.20 || $aspect > 1.30} {
+    fail [format "die aspect %.3f lies outside 1.20 to 1.30" $aspect]
 }
 
 # utilisation
@@ -46,27 +46,33 @@ foreach inst [$block getInsts] {
     }
 }
 set utilisation [expr {100.0 * $area / ($core_width * $core_height)}]
-# 60 % from synthesis, plus the placement's buffers, ties and spare cells
-if {$utilisation < 58.0 || $utilisation > 68.0} {
-    fail [format "utilisation %.1f%% lies outside 58%% to 68%%" $utilisation]
+# 52 % from synthesis, plus the placement's buffers, ties and spare cells
+if {$utilisation < 50.0 || $utilisation > 60.0} {
+    fail [format "utilisation %.1f%% lies outside 50%% to 60%%" $utilisation]
 }
 
-# macro places and orientations, from the core origin
-# The Y banks stand flush with the east edge of the core, whatever its width.
+# macros, places and orientations, from the core origin
+# The Y banks stand flush with the east edge of the core, whatever its width, and the upper row
+# 80 um above u_ymem0, the taller of the lower row.
 set east [expr {$core_width - 416.64}]
+set program RM_IHPSG13_1P_256x64_c2_bm_bist
+set data RM_IHPSG13_1P_512x32_c2_bm_bist
 set plan [dict create \
-    u_pmem  [list 0.0   0.0   MX] \
-    u_xmem0 [list 0.0   198.8 MX] \
-    u_xmem1 [list 456.6 198.8 MX] \
-    u_ymem0 [list $east 0.0   MX] \
-    u_ymem1 [list $east 198.8 MX]]
+    u_pmem  [list 0.0   0.0    MX $program] \
+    u_xmem0 [list 0.0   271.34 MX $data] \
+    u_xmem1 [list 456.6 271.34 MX $data] \
+    u_ymem0 [list $east 0.0    MX $data] \
+    u_ymem1 [list $east 271.34 MX $data]]
 foreach inst $macros {
     set wrapper [lindex [split [$inst getName] ./] 0]
     if {![dict exists $plan $wrapper]} {
         fail "macro [$inst getName] is not in the plan"
         continue
     }
-    lassign [dict get $plan $wrapper] x y orientation
+    lassign [dict get $plan $wrapper] x y orientation master
+    if {[[$inst getMaster] getName] ne $master} {
+        fail "$wrapper is [[$inst getMaster] getName], not $master"
+    }
     set box [$inst getBBox]
     set at_x [um [expr {[$box xMin] - [$core xMin]}]]
     set at_y [um [expr {[$box yMin] - [$core yMin]}]]
@@ -103,6 +109,11 @@ foreach macro $macros {
 }
 
 # pin sides and layers
+# The west pins stand clear of the macros' keep-out, whose top is that of the band.
+set keep_out_top 0
+foreach macro $macros {
+    set keep_out_top [expr {max($keep_out_top, [[$macro getBBox] yMax] + $halo)}]
+}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -114,6 +125,10 @@ foreach bterm [$block getBTerms] {
     set touches [expr {$side eq "west" ? [$box xMin] == [$die xMin] : [$box yMax] == [$die yMax]}]
     if {!$touches} {
         fail "$name is not on the $side edge"
+    }
+    if {$side eq "west" && [$box yMin] < $keep_out_top} {
+        fail [format "%s at y = %.3f um lies beside the band's keep-out, which reaches %.3f um" $name \
+            [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um $keep_out_top]]
     }
     if {[$layer getName] ni {Metal2 Metal3}} {
         fail "$name is on [$layer getName]"

@@ -51,7 +51,7 @@ foreach record [lrange [split [string map {"\n    - " "\x01"} $pins] \x01] 1 end
         west [expr {$x + min($x0, $x1) - $die_left}] \
         east [expr {$die_right - ($x + max($x0, $x1))}]]
     set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
-    dict set places $name [list $side $x $layer [expr {$x + ($x0 + $x1) / 2.0}]]
+    dict set places $name [list $side $x $layer [expr {$x + ($x0 + $x1) / 2.0}] [expr {$y + ($y0 + $y1) / 2.0}]]
 }
 if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units]} {
     puts "FAIL no UNITS in the layout"
@@ -98,15 +98,48 @@ dict for {name place} $places {
     }
 }
 
-# north pins where the reference abstract has them
+# west pins beside the deeper band
+# The band's top and its 10 um keep-out reach 484.02 um. The three pins that stood there lie above
+# it, in their order and below scan_out[1], with their centres on the Metal3 tracks, which start
+# 11.55 um above the die's lower edge at a pitch of 0.42 um.
+set moved [list "scan_in\[0\]" "scan_out\[0\]" "scan_in\[1\]"]
+set previous ""
+set floor_um 484.02
+foreach name [concat $moved [list "scan_out\[1\]"]] {
+    if {![dict exists $places $name] || [lindex [dict get $places $name] 0] ne "west"} {
+        continue
+    }
+    set y [expr {[lindex [dict get $places $name] 4] / double($units)}]
+    if {$name in $moved} {
+        if {$y <= $floor_um} {
+            puts [format "FAIL %s lies at y = %.3f um, beside the band's keep-out up to %.2f um" $name $y $floor_um]
+            incr failures
+        }
+        set tracks [expr {($y - 11.55) / 0.42}]
+        if {abs($tracks - round($tracks)) > 0.005} {
+            puts [format "FAIL %s lies at y = %.3f um, off the Metal3 tracks" $name $y]
+            incr failures
+        }
+    }
+    if {$previous ne "" && $y <= $previous_y} {
+        puts "FAIL $name lies below $previous"
+        incr failures
+    }
+    set previous $name
+    set previous_y $y
+}
+
+# north and west pins where the reference abstract has them
 # The abstract's pin rectangles are in microns from the die's lower left corner. Each north pin's
-# centre must lie where the reference has it, to 5 nm.
+# centre must lie at the x and each west pin's but the three above at the y where the reference has
+# it, to 5 nm.
 set held ""
 if {[llength $argv] == 2} {
     set channel [open [lindex $argv 1]]
     set reference [read $channel]
     close $channel
     set reference_x [dict create]
+    set reference_y [dict create]
     set name ""
     foreach line [split $reference \n] {
         if {[regexp {^  PIN (\S+)} $line -> name]} {
@@ -114,6 +147,7 @@ if {[llength $argv] == 2} {
         }
         if {$name ne "" && [regexp {^ +RECT +(-?[0-9.]+) +(-?[0-9.]+) +(-?[0-9.]+) +(-?[0-9.]+) ;} $line -> x0 y0 x1 y1]} {
             dict set reference_x $name [expr {($x0 + $x1) / 2.0}]
+            dict set reference_y $name [expr {($y0 + $y1) / 2.0}]
             set name ""
         }
     }
@@ -135,10 +169,28 @@ if {[llength $argv] == 2} {
         }
         incr compared
     }
-    set held ", $compared at the reference's x positions"
+    set held_west 0
+    foreach name $west {
+        if {$name in $moved || ![dict exists $places $name]} {
+            continue
+        }
+        if {![dict exists $reference_y $name]} {
+            puts "FAIL $name has no pin shape in the reference abstract"
+            incr failures
+            continue
+        }
+        set y [expr {[lindex [dict get $places $name] 4] / double($units)}]
+        set was [dict get $reference_y $name]
+        if {abs($y - $was) > 0.005} {
+            puts [format "FAIL %s lies at y = %.3f um, the reference at %.3f um" $name $y $was]
+            incr failures
+        }
+        incr held_west
+    }
+    set held ", $compared at the reference's x positions, $held_west west pins at its y positions"
 }
 
 if {$failures} {
     exit 1
 }
-puts "pin order: [llength $north] north pins in order$held, [llength $west] west pins"
+puts "pin order: [llength $north] north pins in order$held, [llength $west] west pins, [join $moved {, }] above the band in order"

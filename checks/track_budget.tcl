@@ -34,7 +34,6 @@ set xmem0 [dict get $band u_xmem0]
 set xmem1 [dict get $band u_xmem1]
 set ymem0 [dict get $band u_ymem0]
 set ymem1 [dict get $band u_ymem1]
-set lower_top [expr {max([$pmem yMax], [$ymem0 yMax])}]
 set upper_bottom [expr {min([$xmem0 yMin], [$xmem1 yMin], [$ymem1 yMin])}]
 set band_top [expr {max([$xmem0 yMax], [$xmem1 yMax], [$ymem1 yMax])}]
 set die [$::block getDieArea]
@@ -68,8 +67,10 @@ puts "track budget: $count cells of u_pmf.*, 90 % of them within\
     [lmap value $metric_file {format %.1f [ord::dbu_to_microns $value]}] um"
 
 # regions, each a box in database units with its kind
-# The mouth is taken as a square of the channel's height, centred on the east end of u_pmem. Above
-# the band the hub is followed up for half its width, where its wires fan out east and west.
+# The channel is the space above u_pmem, which is lower than u_ymem0 where the X and Y banks are
+# deeper. The mouth is taken as a square of the channel's height, centred on the east end of u_pmem.
+# Above the band the hub is followed up for half its width, where its wires fan out east and west.
+set lower_top [$pmem yMax]
 set channel_height [expr {$upper_bottom - $lower_top}]
 set hub_width [expr {[$ymem1 xMin] - [$xmem1 xMax]}]
 set pin_depth [ord::microns_to_dbu 60]
@@ -81,6 +82,7 @@ set regions [list \
         [expr {[$pmem xMax] + $channel_height / 2}] $upper_bottom] \
     gap band [list [$xmem0 xMax] [$xmem0 yMin] [$xmem1 xMin] [$xmem0 yMax]] \
     channel band [list [$pmem xMin] $lower_top [$pmem xMax] $upper_bottom] \
+    y_channel band [list [$ymem0 xMin] [$ymem0 yMax] [$ymem0 xMax] [$ymem1 yMin]] \
     pin_field logic [list [$core xMin] [expr {[$die yMax] - $pin_depth}] [$core xMax] [$die yMax]]]
 set channel [open $output/regions.tsv w]
 foreach {name kind box} $regions {

@@ -19,14 +19,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# the shorter outline
-# The chip's floorplan sets the height: the die keeps the full outline's width of 1563.36 um, and the
-# core of 3,215 sites by 245 rows (1543.20 x 926.10 um) gives 60 % utilisation for the netlist of
-# the RTL freeze. The utilisation of the netlist at hand is reported.
+# the full outline
+# The deeper banks drop into the chip floorplan of releases 1.0 to 4.0, so the core is release 1.0's
+# 3,215 sites by 327 rows (1543.20 x 1236.06 um) inside a die of 1563.36 x 1258.74 um, whatever the
+# netlist's area. The utilisation of the netlist at hand is reported.
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {3215 * $site_width}]
-set core_height [expr {245 * $row_height}]
+set core_height [expr {327 * $row_height}]
 puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, utilisation %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -52,17 +52,25 @@ set band_width [expr {456.6 + 2 * 416.64 + 2 * $halo}]
 if {$core_width < $band_width} {
     error "floorplan: core width $core_width is below the SRAM band's $band_width"
 }
-# The band keeps its height, and a change of core width is taken up by the hub between u_xmem1 and
-# the Y banks, which stay flush with the east edge. Every macro is mirrored so that its pins face
-# north: the lower row's into the channel, the upper row's toward the logic, which keeps their
-# traffic out of the channel and the X gap.
+# The upper row stands 80 um above the taller of the lower row, u_ymem0, so the Y channel keeps its
+# height and the channel above u_pmem widens to 152.56 um. A change of core width is taken up by
+# the hub between u_xmem1 and the Y banks, which stay flush with the east edge. Every macro is
+# mirrored so that its pins face north: the lower row's into the channels, the upper row's toward
+# the logic, which keeps their traffic out of the channel and the X gap.
+set lower_height 0.0
+foreach inst $macros {
+    if {[lindex [split [$inst getName] .] 0] in {u_pmem u_ymem0}} {
+        set lower_height [expr {max($lower_height, [ord::dbu_to_microns [[$inst getMaster] getHeight]])}]
+    }
+}
+set upper [expr {$lower_height + 80.0}]
 set east [expr {$core_width - 416.64}]
 set places [dict create \
-    u_pmem  [list 0.0    0.0   MX] \
-    u_xmem0 [list 0.0    198.8 MX] \
-    u_xmem1 [list 456.6  198.8 MX] \
-    u_ymem0 [list $east  0.0   MX] \
-    u_ymem1 [list $east  198.8 MX]]
+    u_pmem  [list 0.0    0.0    MX] \
+    u_xmem0 [list 0.0    $upper MX] \
+    u_xmem1 [list 456.6  $upper MX] \
+    u_ymem0 [list $east  0.0    MX] \
+    u_ymem1 [list $east  $upper MX]]
 foreach inst $macros {
     set name [$inst getName]
     set wrapper [lindex [split $name ./] 0]
@@ -91,11 +99,11 @@ foreach inst $macros {
 }
 
 # band fill
-# The channel, the passage east of u_pmem and the hub's foot keep the cell density that they had on
-# the full outline, since their tracks carry the band's traffic and do not grow with the logic. At
-# the shorter outline's placement density the placer would otherwise fill them. The placer applies
-# its target density inside a limit as well, so each limit is the full outline's fill at global route
-# over the 0.68 target, rounded up (runs 034, 035).
+# The channel, the passage east of u_pmem, the hub's foot and the Y channel keep the cell area that
+# they held in release 4.0, since the nets that cross the band's passages per track then stay as
+# they were, while the passages grow in height by as much as those nets grow in length. The
+# placer applies its target density inside a limit as well, so each limit is release 4.0's cell area
+# at global route over the region's rows and the 0.68 target, rounded up (run 039).
 set pmem [[$block findInst u_pmem.u_sram] getBBox]
 set xmem0 [[$block findInst u_xmem0.u_sram] getBBox]
 set xmem1 [[$block findInst u_xmem1.u_sram] getBBox]
@@ -103,10 +111,10 @@ set ymem0 [[$block findInst u_ymem0.u_sram] getBBox]
 set ymem1 [[$block findInst u_ymem1.u_sram] getBBox]
 set keep_out [ord::microns_to_dbu $halo]
 set band_fill [list \
-    channel 52 [list [$pmem xMin] [$pmem yMax] [$pmem xMax] [$xmem0 yMin]] \
-    mouth 61 [list [$pmem xMax] [$pmem yMin] [$ymem0 xMin] [$xmem1 yMin]] \
-    hub_foot 64 [list [$xmem1 xMax] [$xmem1 yMin] [$ymem1 xMin] [expr {[$xmem1 yMax] + $keep_out}]] \
-    y_channel 15 [list [$ymem0 xMin] [$ymem0 yMax] [$ymem0 xMax] [$ymem1 yMin]]]
+    channel 24 [list [$pmem xMin] [$pmem yMax] [$pmem xMax] [$xmem0 yMin]] \
+    mouth 44 [list [$pmem xMax] [$pmem yMin] [$ymem0 xMin] [$xmem1 yMin]] \
+    hub_foot 43 [list [$xmem1 xMax] [$xmem1 yMin] [$ymem1 xMin] [expr {[$xmem1 yMax] + $keep_out}]] \
+    y_channel 13 [list [$ymem0 xMin] [$ymem0 yMax] [$ymem0 xMax] [$ymem1 yMin]]]
 foreach {name density box} $band_fill {
     lassign $box left bottom right top
     set blockage [odb::dbBlockage_create $block $left $bottom $right $top]

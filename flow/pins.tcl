@@ -42,9 +42,8 @@ foreach group $north {
 }
 
 # west edge, south to north, above the SRAM band
-# The pitch is 79 tracks of Metal3 (33.18 um), which puts the 18 pins between 371.91 um and
-# 935.97 um, inside the shorter die. The pitch of the full outline (49.56 um) would put the top six
-# above it.
+# Release 1.0's places: from 371.91 um at a pitch that fills the edge to 40 um below its top, which
+# is 49.56 um on the full outline.
 set west {}
 for {set chain 0} {$chain < 8} {incr chain} {
     lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -52,16 +51,37 @@ for {set chain 0} {$chain < 8} {incr chain} {
 lappend west scan_en test_mode
 set track 0.42
 set low [expr {$core_bottom + $track * ceil(360.0 / $track)}]
-set pitch [expr {79 * $track}]
-set core_top [ord::dbu_to_microns [$core yMax]]
-if {$low + 0.21 + ([llength $west] - 1) * $pitch > $core_top} {
-    error "pins: the west pins reach above the core's top edge at $core_top um"
-}
+set high [expr {$die_height - 40.0}]
+set pitch [expr {$track * floor(($high - $low) / ([llength $west] - 1) / $track)}]
+set west_y [dict create]
 set slot 0
 foreach port $west {
-    set y [expr {$low + 0.21 + $slot * $pitch}]
-    place_pin -pin_name $port -layer Metal3 -location [list 0 $y] -force_to_die_boundary
+    dict set west_y $port [expr {$low + 0.21 + $slot * $pitch}]
     incr slot
+}
+
+# The deeper banks raise the band's top to 474.02 um, beside the first three places. Those pins move
+# up in their order between the macros' keep-out and scan_out[1], at equal steps on the Metal3 grid,
+# and the other 15 keep release 1.0's places for the chip's floorplan.
+set keep_out_top 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set keep_out_top [expr {max($keep_out_top, [ord::dbu_to_microns [[$inst getBBox] yMax]] + 10.0)}]
+    }
+}
+set moved [list "scan_in\[0\]" "scan_out\[0\]" "scan_in\[1\]"]
+set ceiling [dict get $west_y "scan_out\[1\]"]
+set step [expr {$track * floor(($ceiling - $keep_out_top) / ([llength $moved] + 1) / $track)}]
+if {$step < 2 * $track} {
+    error "pins: no room for [join $moved {, }] between the band's keep-out at $keep_out_top um and $ceiling um"
+}
+set slot [llength $moved]
+foreach port $moved {
+    dict set west_y $port [expr {$ceiling - $slot * $step}]
+    incr slot -1
+}
+dict for {port y} $west_y {
+    place_pin -pin_name $port -layer Metal3 -location [list 0 $y] -force_to_die_boundary
 }
 
 save_stage 3_pins

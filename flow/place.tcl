@@ -60,9 +60,9 @@ if {$step eq "global"} {
         puts "placement: guide $name holds $members cells"
     }
 
-    # The shorter outline puts 63 to 64 % of cells above the band, and the metric file's horizontal
-    # layers would pass 85 % at release 4.0's spread (run 034). The placer inflates the cells of
-    # overflowing gcells, and the rest of the logic packs denser to pay for it.
+    # The taller band leaves the logic 763.38 um of height, so its horizontal layers carry 1.19 times
+    # release 4.0's use, and the metric file's peaks pass 85 % (run 039). The placer inflates the cells
+    # of overflowing gcells, and the rest of the logic packs denser to pay for it.
     global_placement -timing_driven -routability_driven -density 0.68
 
     # The band's fill limits bind the global placement alone. The legaliser takes a partial

@@ -3,8 +3,8 @@ source [file dirname [info script]]/setup.tcl
 
 # spare cell groups
 # Groups stand where the logic is, one at the centre of the cells of each grid square that holds
-# enough of them, and more at the registers of the units where a late change is likeliest. None
-# stands in the SRAM band. The mix of a group is flow/spare_mix.tsv.
+# enough of them, and more at the registers of the units where a late change is likeliest. The mix
+# of a group is flow/spare_mix.tsv.
 set pitch [ord::microns_to_dbu 230.0]
 set least_cells 20
 set focus {u_seq 3 u_hif 2 u_sin 1 u_sout 1 u_tbu 2}
@@ -33,16 +33,17 @@ proc mean_point {points} {
 }
 
 # keep-out
-# A site may not lie within 30 um of a macro, nor above or below one inside the SRAM band, which leaves the hub between the memories to the logic and keeps the
-# channel and the gap free. The 30 um hold a group's half width and the macros' 10 um halo.
+# A site may not lie within 30 um of a macro or of the core's edge. The 30 um hold a group's half
+# width and the macros' 10 um halo. Inside the band that leaves the hub and the mouth, the channel
+# above u_pmem, which the fetch unit and the program memory's wrapper share, and a strip along the
+# middle of the Y channel, since the deeper banks put those cells out of reach of the logic above the
+# band. The X gap is too narrow for a group.
 set keep_out [ord::microns_to_dbu 30.0]
 set macro_boxes {}
-set band_top 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        set band_top [expr {max($band_top, [$box yMax])}]
     }
 }
 set core [$block getCoreArea]
@@ -53,7 +54,7 @@ proc allowed {x y} {
     }
     foreach box $::macro_boxes {
         lassign $box x0 y0 x1 y1
-        if {$x > $x0 - $::keep_out && $x < $x1 + $::keep_out && $y < $::band_top + $::keep_out} {
+        if {$x > $x0 - $::keep_out && $x < $x1 + $::keep_out && $y > $y0 - $::keep_out && $y < $y1 + $::keep_out} {
             return 0
         }
     }
@@ -69,7 +70,7 @@ proc nudged {x y} {
     foreach box $::macro_boxes {
         lassign $box x0 y0 x1 y1
         foreach point [list [list [expr {$x0 - $::keep_out - 1}] $y] [list [expr {$x1 + $::keep_out + 1}] $y] \
-                [list $x [expr {$::band_top + $::keep_out + 1}]]] {
+                [list $x [expr {$y0 - $::keep_out - 1}]] [list $x [expr {$y1 + $::keep_out + 1}]]] {
             set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
             if {[allowed {*}$point] && $distance < $best_distance} {
                 set best $point
