@@ -21,6 +21,12 @@ found in its plan, and rows R11-1 to R11-15 in the review of the changed specifi
 Shorter outline at 135 MHz) before the first layout, by reading it against the requirements and the
 kit's cell and SRAM data.
 
+Release 6.0 has 512-word X and Y banks on release 1.0's die at 135 MHz. Rows DR-21 to DR-27 were
+found in its plan, and rows R12-1 to R12-27 in the review of the changed specification (section
+Deeper data memories at 135 MHz) before the RTL changes, by reading it against the requirements and
+the plan. The deep build's bench is written after this review, so the rows name its cases as
+planned.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -912,3 +918,265 @@ kit's cell and SRAM data.
      - low
      - Table updated; the 150 MHz grade's 0.38 ns at the layout's slews applies.
      - specification, Clocking and budgets
+   * - DR-21
+     - With L 9 bits wide in release 5.0's layout, the canonical FIR's XL write of 0x140 (MODE 1, L
+       = 64) reads as L = 320 and its delay line wraps at B + 320. TB_CFG with RB = 0x100 reads
+       END_STATE = 1, and SIN_STAT would need 33 bits.
+     - high
+     - The deep build has its own register layout (MODE above L, END_STATE above RB, FEND_ADDR and
+       its flag in SIN_FEND) in the interface specification, and the assembler and the case
+       generator take the depth.
+     - deep bench, fir (64-word delay line at 0x100); deep bench, decode (RB = 0x100, VFLUSH with
+       END_STATE 0); deep bench, stream input (a region over 256 words)
+   * - DR-22
+     - The 512 x 32 macro's clock to A_DOUT is 1.256 ns over the 256 x 32's. A lead raised to about
+       0.8 ns leaves the worst read at -0.28 to -0.06 ns on release 5.0's figures, and more lead is
+       out of reach at ``u_ymem0``.
+     - high
+     - Every path into and out of the X and Y macros was budgeted on release 4.0's routed layout at
+       7.407 ns with the 512 x 32 Liberty. Leads of 0.50 to 0.63 ns aim the reads at +0.30 ns, and
+       no holding register delay and no change of a logic cone are needed.
+     - ``make sram-budget`` (run 038); ``make check-clocks`` and ``make check-clocks-plan-fault`` on
+       each routed layout
+   * - DR-23
+     - With INRDY at 447, a 193rd step is stored legally, and an unchanged OVERRUN rule (above 192,
+       8-bit count) sets the sticky bit on a correct frame. The windows stay due at S >= 64k + 128,
+       so a 400-step frame is not decoded in one pass.
+     - high
+     - A 9-bit occupancy, INRDY below 447, OVERRUN above 448, the windows kept, and the deeper ring
+       stated as reserve against back-pressure.
+     - deep bench, long_burst (``FIGURE ring_peak`` exactly 448); deep bench, ring_overrun (OVERRUN
+       at 449); ``make proof-overrun`` at the deep bound
+   * - DR-24
+     - With the page bit in a core register, a host reset alone leaves page 1 set under a restarted
+       release 5.0 driver, a core reset alone between a page write and a data write sends word 256 +
+       n to word n, and a move to the page register in the cycle of a host write wins.
+     - medium
+     - HPAGE is on the host side of ``u_hif``, reset by ``hrst_n`` only, carried with every request
+       as a twelfth address bit and out of reach of moves (interface specification, Host page).
+     - deep bench, reset_host and reset_core (each reset alone between a page write and a data
+       access, an access in the first cycle after each reset)
+   * - DR-25
+     - No spare group may stand inside the band, so the fetch unit and ``u_pmem``'s wrapper
+       registers lie 364 um from the nearest site above the taller band, against the 250 um reach.
+     - medium
+     - A group may stand anywhere at least 30 um from every macro and the core edge, the band
+       included.
+     - ``make check-spares`` on the deep layout
+   * - DR-26
+     - The plan moved all 18 west pins by 31 to 145 um where only ``scan_in[0]``, ``scan_out[0]``
+       and ``scan_in[1]`` lie beside the taller band.
+     - low
+     - Only those three move, in order, to y = 494.13, 502.95 and 511.77 um. The other 15 and every
+       north pin keep release 1.0's positions.
+     - ``make check-pins``, ``make check-pins-fault``, ``make check-floorplan``
+   * - DR-27
+     - The locked bench carries release 5.0's bank bit, ring values and ring peak of 192, so on the
+       deep netlist it fails, or the deep build goes unsimulated.
+     - low
+     - The deep build has its own bench in new files (``tb/meizhou_dsp_deep_tb.sv``), written from
+       the specification. The locked bench keeps running on the default build, which is proved equal
+       to release 5.0.
+     - sign-off on ``signoff/meizhou_dsp_deep.toml`` (bench, coverage, mutants); ``make
+       unit-equivalence``
+   * - R12-1
+     - ``long_burst`` gave its cycle figures (first peak at cycle 6,711, CYCLES 25,124, DST_LAST
+       11,455) as exact, but with the ring full INRDY waits on the cycle in which a window counts as
+       done, which the specification leaves internal.
+     - high
+     - The specification names the exact figures of ``long_burst`` (ring peak, region peak, output
+       words, OVERRUN) and gives the cycle figures as the model's, not compared. A model run with
+       the window's completion moved by two cycles was not made.
+     - deep bench, long_burst
+   * - R12-2
+     - How a bench measures the ring occupancy behind ``bench_ring_peak`` was not stated.
+     - medium
+     - The interface specification (Ring overrun) gives the occupancy at the registers, STEPS less
+       64 for every two words that the output FIFO took in, read while no window is between its
+       words, and the ring peak as the largest reading.
+     - deep bench, long_burst (``FIGURE ring_peak``). Its failure on a program without INRDY waits
+       is still to be shown
+   * - R12-3
+     - A release 5.0 driver is silently wrong on the deep build: XL MODE 2 reads as MODE 1, MODE 1
+       as linear with L + 256, XM 0x1FF as +511, a bank 1 pointer 0x100 as word 256 of bank 0,
+       END_STATE bit 0 as RB bit 8, and SIN_STAT 24:16 as WP.
+     - medium
+     - The interface specification tabulates what release 5.0 values become in the deep build, and a
+       driver tells the builds apart by writing 1 to 0x7FF and reading it back.
+     - deep bench, host_page (0x7FF probe); the same probe on the default build
+   * - R12-4
+     - The host reset rules spoke of a granted access without saying whether that is the core side's
+       copy or the bank's grant up to 19 cycles later.
+     - medium
+     - An access is granted in the cycle in which the core makes it. A host reset seen before that
+       cycle cancels it, and an access already made completes with the page that it carries.
+     - deep bench, reset_host (``hrst_n`` between the take and the acknowledge of a page 1 write to
+       a busy bank)
+   * - R12-5
+     - A core reset that drops a write to 0x7FF after its take leaves the page changed with no
+       acknowledge, and a page write raised during a core reset had no stated outcome.
+     - medium
+     - Both outcomes are stated in the interface specification, Host page: the page keeps the new
+       value, and a write raised during the reset sets it at its take after the reset.
+     - deep bench, reset_core (``rst_n`` between the take and the acknowledge of a 0x7FF write, then
+       reads)
+   * - R12-6
+     - An access to 0x7FF was acknowledged at once, with no bound.
+     - medium
+     - 0x7FF is done in the cycle after the take, as every reserved address, and ``host_ack`` rises
+       at the latest at the third ``hclk`` edge after the fourth ``clk`` edge. The default build
+       keeps that timing.
+     - deep bench, host_page (acknowledge time of 0x7FF)
+   * - R12-7
+     - With a 10-bit base and L up to 512, a region can cross the bank boundary (modulo B = 0x080
+       with a length field of 0, bit-reversed k = 9 with B[8:0] not 0, an input region leaving bank
+       XP3[9]) with no stated result.
+     - medium
+     - The arithmetic holds modulo 1024 for any B and L, a region lies in one bank only when B[8:0]
+       plus L is at most 512, and the input region must lie in one bank.
+     - deep bench, addressing (modulo L = 512 at B = 0x200, bit-reversed k = 9 at B = 0)
+   * - R12-8
+     - The interface still gave the input region in bank XP3[8], the specification gave END_STATE as
+       TB_CFG[13:8] without a deep note, and the deep host windows gave no Y pointers.
+     - low
+     - Deep notes at the input region and the flush, and Y pointers in the host window table.
+     - deep bench, decode (VFLUSH with END_STATE at TB_CFG[14:9])
+   * - R12-9
+     - Neither document said that ``XY_WORDS`` takes only 256 or 512, that the default build has no
+       HPAGE register and an 11-bit request copy, or that it stays equal to release 5.0 with every
+       timing change made only at 512.
+     - high
+     - Stated: ``MZD_XY_WORDS`` sets ``XY_WORDS`` (256 when absent), any other value stops
+       elaboration, and at 256 the RTL elaborates to release 5.0's units exactly, with every name
+       unchanged. An elaboration at 384, seen to fail, has not been run yet.
+     - ``make unit-equivalence`` (default build against release 5.0); the locked bench on the
+       default build
+   * - R12-10
+     - The value of FEND_ADDR after its record is consumed, dropped or overwritten was not given.
+     - low
+     - FEND_ADDR keeps the latest tlast address until the next one or the core reset. Consuming or
+       dropping the record clears only its flag.
+     - deep bench, stream input (SIN_FEND reads)
+   * - R12-11
+     - Deep figures stood in both documents (447, 449 to 511, the 9-bit count, the reset and domain
+       of HPAGE).
+     - low
+     - Rules seen at the ports and registers stand in the interface specification only, which the
+       specification and the reset sections refer to.
+     - none needed
+   * - R12-12
+     - The deep bench was not described, and no case exercised bit-reversed k = 9, a length field of
+       0, modifiers of -512 and +511, the linear wrap at 1024, OVERRUN at 449 and its wrap at 512,
+       SIN_FEND, HPAGE against each reset or the 704-step stall.
+     - medium
+     - A verification paragraph in the specification lists the deep bench's cases and its FIGURE
+       lines.
+     - deep bench, addressing, stream input, ring_overrun, host_page, reset_core, reset_host and
+       ring_stall
+   * - R12-13
+     - The specification said that programs need no change, the plan that they are rebuilt.
+     - low
+     - An assembled program is the same for both builds, and the setup lists and the data that moves
+       load into registers are generated again.
+     - ``python3 tests/cases/gen.py --depth 512``
+   * - R12-14
+     - STEPS is 16 bits and 65,536 mod 448 = 128, so the ring address and the window rule after
+       65,535 steps are undecided.
+     - low
+     - None yet, open: the frame length bound or the counter widths are decided with the deep RTL.
+       Release 5.0 has the same limit (65,536 mod 192 = 64).
+     - none yet
+   * - R12-15
+     - The 704 steps that the decoder stores with the output held were covered by no case.
+     - low
+     - The derivation stands in the specification: windows 0 to 3 fill the output FIFO, and 4 x 64 +
+       448 = 704.
+     - deep bench, ring_stall (STEPS 704 when INRDY stops, ``m_axis_tready`` held low)
+   * - R12-16
+     - The deep section gave no read delay, goal, lead or budget, and section Clock tree still held
+       the SRAM clock pins to 0 to 0.5 ns ahead, so leads above 0.5 ns failed the specification's
+       own check.
+     - high
+     - A timing subsection with the budget, each macro's lead (0.50 to 0.63 ns, ``u_pmem`` 0.25 ns)
+       and the +0.30 ns aim. The leads are held within -0.05 to +0.25 ns of the plan, apart from the
+       skew and insertion targets.
+     - ``make sram-budget`` (run 038); ``make check-clocks`` and ``make check-clocks-plan-fault`` on
+       the deep layout
+   * - R12-17
+     - The plan's read estimate of -0.12 to +0.07 ns left out the 5 % derate and the layout's slews,
+       and the macro's minimum period and pulse width were not mentioned.
+     - medium
+     - The budget now rests on timing with OCV and the layout's slews (-0.124 to -0.036 ns before
+       the leads). The kit's Liberty gives no minimum period and a pulse width of 0.4 ns, which the
+       specification states. Open: no period or pulse width report of a routed deep layout yet.
+     - ``make sram-budget`` (run 038); the sign-off's timing on the deep layout
+   * - R12-18
+     - Every path into a holding register clocked later loses hold by the delay, scan hops in shift
+       mode included.
+     - medium
+     - No holding register is delayed, so no hold is lost to a delay. Hold is repaired at the fast
+       corner in both modes and reported as in release 5.0.
+     - ``make check-clocks``; ``make scan-sim``; sign-off hold on ``signoff/meizhou_dsp_deep.toml``
+   * - R12-19
+     - The deep layout lacked a macro table, the macro's size, the 152.56 um channel, the logic's
+       height and area, the placed utilisation range, the band fill limits and the track budget, and
+       gave the SRAM area as 412,058 um2 for 412,060 um2.
+     - medium
+     - All given in the specification's Layout subsection, with the area corrected.
+     - ``make check-floorplan`` (run 039, failing with ``u_xmem1`` 1 um east); ``make track-budget``
+       (run 039)
+   * - R12-20
+     - The positions of the three moved west pins were not given.
+     - medium
+     - y = 494.13, 502.95 and 511.77 um on Metal3 tracks, between the band's keep-out at 484.02 um
+       and ``scan_out[1]`` at 520.59 um, the other 15 at release 1.0's positions.
+     - ``make check-pins``, ``make check-pins-fault`` (run 039, failing with ``scan_in[1]`` below
+       ``scan_out[0]``)
+   * - R12-21
+     - The spare rule kept groups out of the band, where the plan put them.
+     - medium
+     - A group may stand anywhere at least 30 um from every macro and the core edge, the band
+       included, with the mix, share and reach kept.
+     - ``make check-spares`` on the deep layout
+   * - R12-22
+     - The specification gave no power figure or goal, and the plan's +0.67 mW could not be
+       reproduced.
+     - medium
+     - The 15.40 mW goal with a derivation from the slow corner's access energies and the decoder's
+       five reads and three writes a step: 0.97 mW while decoding, against 0.60 mW that the goal
+       leaves. Open: the goal holds only if the workload decodes for well under two thirds of its
+       time.
+     - sign-off power on ``signoff/meizhou_dsp_deep.toml``
+   * - R12-23
+     - It was not stated which sections, checks and goals apply at 512, the sign-off configuration
+       and ``bench_ring_peak`` were not named, and the departures from the requirements' 256 x 32
+       banks and 45 % utilisation were not recorded.
+     - high
+     - A table of the sections in release 6.0, a Sign-off subsection with the configuration, limits
+       and goals, and both departures recorded as the derivative's own.
+     - sign-off on ``signoff/meizhou_dsp_deep.toml``
+   * - R12-24
+     - The deep tree's method and targets were not stated. Release 4.0's method gave 0.273 to 0.765
+       ns of skew on this die, and release 5.0's has been shown only on the shorter outline.
+     - medium
+     - Release 5.0's method and targets (skew 0.27 ns, insertion 1.852 ns, metric registers 0.10
+       ns), judged on the routed tree.
+     - ``make check-clocks`` at both corners on the deep layout
+   * - R12-25
+     - ``u_pmem`` was left out of the budget, though its nets grow by about 145 um.
+     - low
+     - None yet, open: ``u_pmem`` keeps its 0.25 ns lead, and its paths are first timed on the deep
+       layout.
+     - sign-off setup on ``signoff/meizhou_dsp_deep.toml``; ``make sram-paths``
+   * - R12-26
+     - The aligned upper row opens a 152.56 um channel, and a stepped band with the X macros at
+       198.8 um would avoid most of its cost.
+     - low
+     - None: the rows follow the plan's band.
+     - ``make track-budget`` (run 039)
+   * - R12-27
+     - With the ring in use each Y bank keeps 64 free words, as before, so twice the coefficients
+       are there only while no ring is in use.
+     - low
+     - Stated in the specification.
+     - deep bench, fir (coefficients at Y 0x0C0 beside the ring)

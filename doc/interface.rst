@@ -170,6 +170,74 @@ A program memory word is written as two accesses. A write to the even address ke
 low-half register, and a write to the odd address writes {data, low half} into the SRAM as one
 64-bit word and clears the valid bits of the loop buffer. Reads return the addressed half.
 
+Host page
+~~~~~~~~~
+
+The deep build (``XY_WORDS`` = 512, release 6.0) has 512 words in every X and Y bank, which the
+11-bit host address cannot reach. Its host page bit HPAGE is bit 0 of host address 0x7FF, read and
+write, and reaches the upper half of every bank:
+
+.. list-table:: X and Y host windows of the deep build
+   :header-rows: 1
+
+   * - Host address
+     - Target
+   * - 0x000 to 0x0FF
+     - ``u_xmem0`` word {HPAGE, addr[7:0]} (X pointer {0, HPAGE, addr[7:0]})
+   * - 0x100 to 0x1FF
+     - ``u_xmem1`` word {HPAGE, addr[7:0]} (X pointer {1, HPAGE, addr[7:0]})
+   * - 0x200 to 0x2FF
+     - ``u_ymem0`` word {HPAGE, addr[7:0]} (Y pointer {0, HPAGE, addr[7:0]})
+   * - 0x300 to 0x3FF
+     - ``u_ymem1`` word {HPAGE, addr[7:0]} (Y pointer {1, HPAGE, addr[7:0]})
+
+The program memory and the registers ignore the page, and so does every other address.
+
+HPAGE is a register of the host side of ``u_hif`` on ``hclk``. It is reset by ``hrst_n`` only,
+never by ``rst_n``, and it is not a core register, so moves cannot reach it. When the host side
+takes a request, it copies {HPAGE, ``host_addr``} into its request fields, and the core side copies
+that 12-bit address with the other fields and makes the access with it. A write to 0x7FF updates
+HPAGE at the ``hclk`` edge at which the host side takes it, so that write itself carries the old
+page and every request taken after it the new one. The core side treats 0x7FF as a reserved
+address: it makes no access and ignores the write, and a read returns the page carried with the
+read in bit 0, with bits 31:1 zero. Like every reserved address, it is done in the cycle after the
+core side takes it, without waiting for the register bus. That is one cycle sooner than a register
+access without moves, so ``host_ack`` rises at the latest at the third ``hclk`` edge after the
+fourth ``clk`` edge that follows the request, counted as in Host port.
+
+A core reset that drops a write to 0x7FF leaves the new page set, because the host side set it at
+the take, though ``host_ack`` never rises for that write. A host learns the page after such a reset
+by reading 0x7FF. A write to 0x7FF raised while the core is in reset is taken, and sets the page,
+only when the host side takes it after the reset (see Core reset).
+
+HPAGE resets to 0, so a host that never writes it sees release 5.0's map. The host side takes one
+request at a time, and the page changes only at the take of a write to 0x7FF or at a host reset,
+so these cases cover every meeting of the page with a request:
+
+.. list-table:: Host page against resets and requests
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``hrst_n`` alone
+     - HPAGE returns to 0, so the host is back on release 5.0's map. A request that the core had
+       granted completes with the page it was taken with, and its acknowledge is discarded
+   * - ``rst_n`` alone
+     - HPAGE keeps the value that the host set, also when the reset drops a write to 0x7FF. A
+       request that waits for the core's reset to end is made with the page current when the host
+       side took it
+   * - a write to 0x7FF
+     - carries the old page and sets the new one at its own take
+   * - a request in flight when the page changes
+     - keeps the page it was taken with; only ``hrst_n`` can change the page while a request is in
+       flight
+   * - a read of 0x7FF
+     - returns the page carried with the read, the page current at its take
+
+In the default build 0x7FF is reserved, reads 0 and ignores writes, with the same timing, as in
+release 5.0. A host tells the builds apart by writing 1 to 0x7FF and reading it back: the deep
+build returns 1 and the default build 0. It then writes 0 to return to page 0.
+
 Registers
 ---------
 
@@ -295,14 +363,98 @@ reset.
 A host or move write of XP3, XB3 or XL3 empties the input region (WP = P3) and drops a recorded
 frame end. Beats already in the FIFO stay there and are written from the new WP.
 
+Deep build registers
+~~~~~~~~~~~~~~~~~~~~
+
+The deep build widens the address, ring and region fields, and release 5.0's layout has no room for
+them. Its layout differs only in these registers. Every field resets to 0, unused bits read 0, and
+a move writes the same fields as a host write.
+
+.. list-table:: Registers that differ in the deep build
+   :header-rows: 1
+
+   * - n
+     - Name
+     - Release 5.0 (``XY_WORDS`` = 256)
+     - Deep build (``XY_WORDS`` = 512)
+   * - 0x0B
+     - TB_CFG
+     - 7:0 ring base RB, 13:8 END_STATE
+     - 8:0 ring base RB, 14:9 END_STATE
+   * - 0x10 to 0x13
+     - XP0 to XP3
+     - 8:0 pointer, bit 8 the bank
+     - 9:0 pointer, bit 9 the bank
+   * - 0x14 to 0x17
+     - XM0 to XM3
+     - 8:0 signed modifier
+     - 9:0 signed modifier
+   * - 0x18 to 0x1B
+     - XB0 to XB3
+     - 8:0 base
+     - 9:0 base
+   * - 0x1C to 0x1F
+     - XL0 to XL3
+     - 7:0 length (0 is 256), 9:8 MODE
+     - 8:0 length (0 is 512), 10:9 MODE
+   * - 0x20 to 0x2F
+     - YP0 to YL3
+     - as 0x10 to 0x1F, for AGU Y
+     - as 0x10 to 0x1F, for AGU Y
+   * - 0x30
+     - SIN_STAT
+     - 7:0 region count, 15:8 WP[7:0], 24:16 FEND_ADDR, 25 frame end recorded, 31:28 input FIFO
+       level
+     - 8:0 region count, 24:16 WP[8:0], 31:28 input FIFO level
+   * - 0x32
+     - SIN_FEND
+     - reserved, reads 0
+     - 9:0 FEND_ADDR, 16 frame end recorded (R)
+
+FEND_ADDR keeps the X address of the latest beat with tlast until the next such beat or the core
+reset. Consuming the record (a read through X pointer 3 at FEND_ADDR) and dropping it (a write of
+XP3, XB3 or XL3) clear bit 16 only, and a newer tlast overwrites both fields.
+
+HPAGE at host address 0x7FF is not a core register (see Host page). A value written for release
+5.0's layout sets other fields in the deep build, and nothing reports it. Setups are therefore
+written for the layout of their build, and a driver finds its build as given in Host page.
+
+.. list-table:: Release 5.0 values in the deep build
+   :header-rows: 1
+
+   * - Register
+     - Release 5.0 value
+     - Read by the deep build as
+   * - XL, YL
+     - 0x140, MODE 1 with L = 64
+     - MODE 0 with L = 320 (MODE 1 with L = 64 is 0x240)
+   * - XL, YL
+     - MODE 2 with L = 2^k, k up to 7
+     - MODE 1 with L = 2^k
+   * - XL, YL
+     - a length field of 0 (256)
+     - a length of 512
+   * - XM, YM
+     - 0x1FF (-1)
+     - +511
+   * - XP, XB, YP, YB
+     - 0x100 + w, word w of bank 1
+     - word 256 + w of bank 0
+   * - TB_CFG
+     - END_STATE e
+     - RB bit 8 = e[0], END_STATE = e >> 1
+   * - SIN_STAT (read)
+     - 24:16 FEND_ADDR, 25 frame end recorded
+     - 24:16 WP[8:0], 25 reads 0
+
 Streams
 -------
 
 A beat is taken on a ``clk`` edge with ``s_axis_tvalid`` and ``s_axis_tready`` high. Beats enter an
 8-entry FIFO and are written in order into the input region (words B3 to B3 + L3 - 1 of bank
-XP3[8]) at the writer's pointer WP. The region holds at most L3 - 1 unread words. When it is full
-the FIFO fills, and ``s_axis_tready`` falls when the FIFO is full. No beat is lost or repeated.
-``s_axis_tlast`` marks the beat whose X address becomes FEND_ADDR.
+XP3[8], XP3[9] in the deep build) at the writer's pointer WP. The region holds at most L3 - 1
+unread words. When it is full the FIFO fills, and ``s_axis_tready`` falls when the FIFO is full. No
+beat is lost or repeated. ``s_axis_tlast`` marks the beat whose X address becomes FEND_ADDR.
 
 Output words leave from an 8-entry FIFO. ``m_axis_tvalid`` is high while the FIFO holds a word and
 stays high until the word is taken, with ``m_axis_tdata`` and ``m_axis_tlast`` stable. Each traceback
@@ -362,9 +514,12 @@ bank forces a slip, in which it goes first on its bank.
    * - decision store into a full ring
      - never, for a program that waits INRDY at least once in every 8 words: INRDY falls at 191
        stored steps that no finished window has released, and at most two steps are stored after
-       the count that let the last WAIT pass, so the ring holds 192 at most. A program that breaks
-       the rule can store over a step that the traceback has not released: the store is done as
-       any other, and from release 2.1 on it sets STATUS bit 4 (see Ring overrun)
+       the count that let the last WAIT pass, so the ring holds 192 at most (the deep build's
+       figures are in the specification, section Deeper data memories at 135 MHz). A program that
+       breaks the rule can store over a step that the traceback has not released: the store is
+       done as any other, and from release 2.1 on it sets STATUS bit 4 (see Ring overrun)
+   * - host request and a change of HPAGE (deep build)
+     - see Host page
 
 Ring overrun
 ------------
@@ -387,6 +542,16 @@ is sticky:
   the cycle of VINIT sets nothing, since VINIT empties the ring.
 
 Release 2.0 and earlier read 0 at bit 4 in every case.
+
+The deep build keeps these rules with its ring of 448 steps. The occupancy is counted in 9 bits,
+every DST whose store leaves more than 448 steps sets the bit, and only stores that leave a count of
+449 to 511 set it.
+
+The occupancy can be read at the registers as STEPS less 64 for every two words that the output
+FIFO has taken in since VINIT (the SOUT_STAT words sent plus the FIFO level, less that sum at
+VINIT), since every window pushes two words. A reading counts only when that word count is even and the same in SOUT_STAT reads made
+just before and just after the STEPS read, so that no window is between its words. It is exact once
+the decoder waits on INRDY with the output held. The ring peak of a run is the largest such reading.
 
 Resets
 ------
@@ -413,7 +578,8 @@ buffer's valid bits are clear. Beats in the input FIFO and words in the output F
 
 A host access in progress is dropped: ``host_ack`` never rises for it, and the host side waits for
 ``host_req`` to fall before it takes another. A request raised while the core is in reset waits and
-completes after the reset. A write that the core had already made stays done.
+completes after the reset. A write that the core had already made stays done. For HPAGE in the
+deep build, see Host page.
 
 The minimum length of ``rst_n`` comes from the last of these events:
 
@@ -447,10 +613,14 @@ Host reset
 ~~~~~~~~~~
 
 ``hrst_n`` clears the host side at once and is released through two ``hclk`` flops. A copy passes two
-``clk`` flops into the core side. A host reset alone cancels a request that the core has not yet
-granted. An access that the core has granted completes in the core, a write taking effect, and its
+``clk`` flops into the core side. The core grants an access in the ``clk`` cycle in which it makes
+it: the cycle in which its bank serves it (see Arbitration) or the register bus takes it (see Host
+port), or, for a reserved address or an even program memory address, the cycle after the core side
+takes the request. A host reset that the core side sees before that cycle cancels the access. Seen
+in that cycle or later, it lets the access complete in the core, a write taking effect, and the
 acknowledge is discarded. The host side then takes no request until the synchronized acknowledge
-is low. The core, the streams and every register keep running.
+is low. The core, the streams and every register keep running. For HPAGE in the deep build, see
+Host page.
 
 .. list-table:: Host reset length
    :header-rows: 1

@@ -14,8 +14,10 @@ buffer. Soft symbols arrive on a 32-bit AXI4-Stream slave, decoded bits leave on
 master, and a host loads memories and registers through a four-phase register port on its own
 clock. The core clock is 135 MHz and the host clock 50 MHz, asynchronous to it.
 
-The top-level module is ``meizhou_dsp`` with one parameter, ``NUM_BFLY`` (B). Ports, registers and
-the behaviour at the ports are given in the interface specification.
+The top-level module is ``meizhou_dsp`` with two parameters, ``NUM_BFLY`` (B) and ``XY_WORDS``, the
+depth of the X and Y banks, which is 256 by default and 512 in release 6.0
+(section Deeper data memories at 135 MHz). Ports, registers and the behaviour at the ports are
+given in the interface specification.
 
 .. list-table:: Units
    :header-rows: 1
@@ -43,7 +45,7 @@ the behaviour at the ports are given in the interface specification.
      - windowed traceback over the decision ring in Y, output words
    * - ``u_xmem0``, ``u_xmem1``, ``u_ymem0``, ``u_ymem1``
      - ``mem_bank32``
-     - 256 x 32 SRAM wrappers with holding registers and arbitration
+     - 256 x 32 SRAM wrappers (512 x 32 in release 6.0) with holding registers and arbitration
    * - ``u_pmem``
      - ``mem_bank64``
      - 256 x 64 program SRAM wrapper
@@ -380,6 +382,10 @@ X pointer 3 also defines the stream input region: words B3 to B3 + L3 - 1 of ban
 words run from P3 up to the writer's pointer WP. A host or move write of XP3, XB3 or XL3 empties
 the region (WP = P3) and drops a recorded frame end.
 
+These widths are those of the default depth. Release 6.0 has 10-bit pointers and bases with the
+bank in bit 9, a 10-bit modifier and a 9-bit length, and its region lies in bank P3[9] (section
+Deeper data memories at 135 MHz).
+
 Datapaths
 ---------
 
@@ -448,6 +454,9 @@ A_MEN = access and ``core_mem_en``, A_BM all ones, A_DLY = 1 and every A_BIST pi
      - core registers 0x00 to 0x3F
    * - 0x640 to 0x7FF
      - reserved, writes ignored, reads 0
+
+In release 6.0 the X and Y words above 255 are reached with the host page bit HPAGE at 0x7FF, and
+0x640 to 0x7FE stay reserved (section Deeper data memories at 135 MHz).
 
 Decoder
 -------
@@ -563,6 +572,10 @@ VFLUSH asks for the last traceback. Once no window is due, it starts from END_ST
 bits (0 to 127) as ceil(n/32) words, at least one, zero-filled above the last bit, with
 ``m_axis_tlast`` on the last word only.
 
+The ring's size, the fields of TB_CFG, the occupancy count and the INRDY and OVERRUN bounds above
+are those of the default depth. Release 6.0 has a ring of 448 steps, moves RB and END_STATE within
+TB_CFG, and keeps the windows and the flush (section Deeper data memories at 135 MHz).
+
 The reference model reads a decision three cycles after the traceback unit's read was granted,
 pushes the output words one a cycle, and counts the window done with its last word. These internal
 latencies are not part of the programming model. Only TBIDLE shows them, so a program's CYCLES
@@ -638,7 +651,8 @@ east edge of the core, so the hub takes up the extra width.
      - MX
      - north
 
-The band is 198.8 + 118.78 = 317.58 um high. Every macro faces its pins north. The lower row's pins
+The band is 198.8 + 118.78 = 317.58 um high, and release 6.0's taller band is given in
+section Deeper data memories at 135 MHz. Every macro faces its pins north. The lower row's pins
 face the 80 um channel, which holds the program memory's and ``u_ymem0``'s wrapper registers, and
 the upper row's face the logic, with their wrapper registers just above the band. The core's copies
 of the host address and write data are guided to the foot of the hub, from the channel's east end to
@@ -751,7 +765,8 @@ root before the tree is built, so it is a leaf of the tree like any gate: a fix 
 wire. A fix in the ``hclk`` domain moves the clock pin to a leaf net of ``hclk``. The spare flops are
 kept out of the scan chains, so their outputs stay open and the chains keep their lengths; a fix
 that uses one adds it to a chain with two net changes. Their resets are tied high. The groups take
-1 to 3 % of the placed cells, tie cells included, which ``make check-spares`` holds.
+1 to 3 % of the placed cells, tie cells included, which ``make check-spares`` holds. Release 6.0
+lets groups stand inside the band (section Deeper data memories at 135 MHz).
 
 Reset, scan enable and tie distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -798,7 +813,7 @@ Clocking and budgets
      - Period
      - Domain
    * - ``clk``
-     - 7.407 ns (135 MHz) in releases 1.0 to 3.0 and 5.0, 6.667 ns (150 MHz) in release 4.0
+     - 7.407 ns (135 MHz) in releases 1.0 to 3.0, 5.0 and 6.0, 6.667 ns (150 MHz) in release 4.0
      - everything except the host side of ``u_hif``
    * - ``hclk``
      - 20 ns (50 MHz), asynchronous
@@ -851,7 +866,8 @@ later than the metrics' mean. Gates whose registers come more than 0.08 ns after
 registers are then hung a level up, and gates whose registers come more than 0.1 ns before it get a
 buffer before their clock pin, each only where that leaves their registers within those bounds.
 These figures come from the placement's estimate, which reads the loop buffer's entry branches
-about 0.06 ns earlier than the routed tree does.
+about 0.06 ns earlier than the routed tree does. Release 6.0 replaces the SRAM clock pins' target
+with a planned lead for each macro (section Deeper data memories at 135 MHz).
 
 From release 4.0 every clock gate is first moved to the centre of its registers, since placement
 leaves a gate by its enable logic, up to 500 um from them. Each of the path metric file's 64 entry
@@ -1247,6 +1263,313 @@ static IR drop was 0.062 % on the full outline with the same grid, so 60 % densi
 inside the 3 % limit. Spare groups keep their rule (1 to 3 % of the placed cells, every functional
 cell within 250 um of a group), and the scan chains keep their count and balance.
 
+Deeper data memories at 135 MHz
+-------------------------------
+
+Release 6.0 is a derivative for the terminal's long-burst variant, whose demodulator delivers bursts
+of up to 512 steps at the full rate and whose deframer can hold the decoded output for longer. Each
+of the four X and Y banks is a RM_IHPSG13_1P_512x32_c2_bm_bist behind the same ``mem_bank32``
+wrapper, and the program memory stays RM_IHPSG13_1P_256x64_c2_bm_bist, because jump targets are 8
+bits and the programs fit. The clocks, ports, modes, pipeline, control word and instruction set are
+release 5.0's. No stage is added, a step takes 8 cycles at B = 4, and every cycle count of the
+reference model holds for both depths.
+
+The depth is the top-level parameter ``XY_WORDS``, set by the build define ``MZD_XY_WORDS`` (256
+when the define is absent). It takes only 256 and 512, and any other value stops elaboration. At 256
+the RTL elaborates to release 5.0's units exactly: there is no HPAGE register, the host request copy
+is 11 bits wide, and every instance and register keeps its name. The default build is proved equal
+to release 5.0's sources unit by unit with the equivalence checker. Everything new, the timing
+changes below included, is generated only at 512.
+
+The derivative departs from the requirements in two figures, which are its own: its X and Y banks
+are 512 x 32 instead of 256 x 32, and its starting utilisation is 52.0 % instead of 45 %, because
+the die is the chip's.
+
+.. list-table:: Figures that depend on XY_WORDS
+   :header-rows: 1
+
+   * - Item
+     - 256 (release 5.0)
+     - 512 (release 6.0)
+   * - X and Y bank
+     - 256 x 32
+     - 512 x 32
+   * - pointer P and base B
+     - 9 bits, bank = bit 8
+     - 10 bits, bank = bit 9
+   * - modifier M
+     - 9-bit signed
+     - 10-bit signed
+   * - length L
+     - 8 bits, 0 means 256
+     - 9 bits, 0 means 512
+   * - linear and modulo arithmetic on P
+     - mod 512
+     - mod 1024
+   * - bit-reversed length 2^k
+     - k = 1 to 8
+     - k = 1 to 9
+   * - stream input region
+     - up to 256 words of bank P3[8]
+     - up to 512 words of bank P3[9]
+   * - decision ring
+     - 192 steps from RB (8 bits), addresses wrap at 256
+     - 448 steps from RB (9 bits), addresses wrap at 512
+   * - words of each Y bank left beside the ring
+     - 64
+     - 64
+   * - INRDY needs an occupancy below
+     - 191
+     - 447
+   * - ring occupancy and OVERRUN
+     - interface specification, Ring overrun
+     - the same
+   * - host word in an X or Y bank
+     - host address bits 7:0
+     - {HPAGE, host address bits 7:0}
+   * - register layout
+     - interface specification, Registers
+     - interface specification, Deep build registers
+
+The other sections hold for the derivative as follows:
+
+.. list-table:: Sections in release 6.0
+   :header-rows: 1
+
+   * - Section
+     - In release 6.0
+   * - Design, Pipeline, Sequencer, Datapaths, Decoder, Sizing parameter, Canonical programs
+     - as written
+   * - Address units, Memories, Decision ring and traceback, Stream input region
+     - as written, with the figures of the table above and the subsections below
+   * - Floorplan, Band fill, Track budget
+     - replaced by Layout below, on release 1.0's die
+   * - Spare cells
+     - the mix, the share and the reach as written, the placement rule of Layout below
+   * - Clocking and budgets, Clock tree, Timing and clock tree
+     - release 5.0's method and targets, with the SRAM clock leads of Timing below
+   * - Goals
+     - replaced by Sign-off below
+
+Release 5.0's register layout has no room for the wider fields: L would meet MODE in XL and YL, RB
+would meet END_STATE in TB_CFG, and SIN_STAT would need 33 bits. The deep build therefore moves MODE
+above L and END_STATE above RB, and gives FEND_ADDR and its flag a register of their own
+(SIN_FEND). No field of the control word depends on the depth, so an assembled program is the same
+for both builds. Every register value is written for the layout of its build, so the host setup
+lists and the data that moves load into registers are generated again for the derivative
+(``tests/cases/deep``).
+
+Address units and stream input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pointer update of section Address units holds with the widths of the table, for any B and L.
+With the bank in bit 9, a region of up to 512 words in one bank is contiguous, and a linear pointer
+runs through bank 0 into bank 1 as before. A length field of 0 means 512 in every mode. A modulo or
+bit-reversed region lies in one bank only when B[8:0] + L <= 512, so a region of 512 words (k = 9
+for bit-reversed) starts at word 0 of its bank. Otherwise it runs on into the other bank, as the
+arithmetic gives. The input region must lie in one bank (B3[9] = XP3[9] and B3[8:0] + L3 <= 512),
+and it holds at most L3 - 1 unread words, 511 with a length field of 0. FEND_ADDR and its flag are
+read in SIN_FEND.
+
+Decision ring
+~~~~~~~~~~~~~
+
+DST stores ``dec_buf[31:0]`` in ``u_ymem0`` and ``dec_buf[63:32]`` in ``u_ymem1`` at
+RB + (n mod 448), with addresses wrapping at 512. The ring takes 448 words of each Y bank, and the
+64 words RB + 448 to RB + 511 (mod 512) are left for coefficients, as many as in release 5.0. The
+filters can use the whole bank only while no ring is in use. INRDY is true only while the occupancy
+is below 447. The margin rests on the same three facts as in section Decision ring and traceback,
+none of which depends on the ring's size: a WAIT INRDY sees a DST only when the storing word is at
+least 10 words earlier, a WAIT that waits freezes every younger store, and any 9 consecutive words
+hold at most two DSTs at B = 4. A program that waits INRDY at least once in every 8 words therefore
+lets a WAIT pass at an occupancy of 446 at most and stores at most two steps after it, so the ring
+holds 448 steps at most and no step is stored over a word that the traceback has not released.
+OVERRUN keeps its rules at the new bound (interface specification, Ring overrun).
+
+The traceback keeps its windows. Window k is due when S >= 64k + 128, the traceback depth is 64,
+each window decodes 64 bits, and VFLUSH emits up to 127 bits from END_STATE, whose field moves
+(interface specification, Deep build registers). The deeper ring does not make the traceback
+single-pass: a frame of 400 steps is still decoded in windows and a flush. It is reserve against
+output back-pressure. With ``m_axis_tready`` held low from VINIT on, windows 0 to 3 fill the
+8-word output FIFO and window 4 cannot start, so the decoder stores 4 x 64 + 448 = 704 steps before
+INRDY stops it, against 4 x 64 + 192 = 448 in release 5.0. A burst of 512 steps at the full rate is
+therefore stored whole while the deframer holds the output.
+
+Host page
+~~~~~~~~~
+
+The host address stays 11 bits and the memory map is full, so the upper half of every X and Y bank
+is reached through the host page bit HPAGE at host address 0x7FF (interface specification, Host
+page). HPAGE is kept on the host side of ``u_hif`` and travels with every request, so that neither a
+core reset nor a move can change the page under a host driver, and a host reset alone returns the
+driver to release 5.0's map.
+
+Layout
+~~~~~~
+
+The 512 x 32 macro is 416.64 x 191.34 um in the kit's LEF, against 416.64 x 118.78 um. The die and
+core are release 1.0's (1563.36 x 1258.74 um, core 3,215 sites by 327 rows). Every macro is turned
+MX with its pins north. The lower row holds ``u_pmem`` and ``u_ymem0`` and the upper row the other
+three, aligned at one height.
+
+.. list-table:: Macros of release 6.0 (lower-left corner in the core)
+   :header-rows: 1
+
+   * - Instance
+     - Macro (size, um)
+     - Location (um)
+   * - ``u_pmem``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78)
+     - (0, 0)
+   * - ``u_ymem0``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist (416.64 x 191.34)
+     - (1126.56, 0), on the east edge
+   * - ``u_xmem0``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - (0, 271.34)
+   * - ``u_xmem1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - (456.6, 271.34)
+   * - ``u_ymem1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - (1126.56, 271.34)
+
+The band is 271.34 + 191.34 = 462.68 um high. The channel above ``u_pmem`` widens to 152.56 um, the
+Y channel keeps 80 um, and the X gap and the hub keep their x positions. The logic above the band
+and its 10 um keep-out is 763.38 um high, 1,178,048 um2. The SRAMs take
+4 x 416.64 x 191.34 + 784.48 x 118.78 = 412,060 um2, so the starting utilisation by the definition
+of section Floorplan is (579,614 + 412,060) / 1,907,488 = 52.0 %. The floorplan check holds the die
+and core to release 1.0's, the macros to this table, the aspect between 1.20 and 1.30 and the
+placed utilisation between 50 and 60 %.
+
+The band's top edge lies at y = 474.02 um on the die, 484.02 um with its keep-out, beside release
+1.0's ``scan_in[0]``, ``scan_out[0]`` and ``scan_in[1]``. These three move up, in order, to
+y = 494.13, 502.95 and 511.77 um on Metal3 tracks, below ``scan_out[1]`` at 520.59 um. The other 15
+west pins and every north pin keep release 1.0's positions, which the pin check holds.
+
+The band's passages keep release 4.0's cells. Each is a partial placement blockage during global
+placement, at release 4.0's cell area over the derivative's rows and the 0.68 target, rounded up
+(run 039): the channel above ``u_pmem`` 24 %, the mouth 44 %, the hub foot 43 % and the Y channel
+13 %. Placement stays routability-driven at a target density of 0.68. Release 4.0's global route,
+scaled to this band, stays below 85 % at the 95th percentile above the band (run 039).
+
+A spare group may stand anywhere at least 30 um from every macro and from the core edge, the band
+included (the channel above ``u_pmem``, the Y channel, the hub and the mouth), because the fetch
+unit and ``u_pmem``'s wrapper registers lie up to 364 um from the nearest site above the taller
+band. The groups keep the mix, the share of 1 to 3 % of the placed cells and the reach of 250 um of
+section Spare cells.
+
+Timing
+~~~~~~
+
+The 512 x 32 macro's clock to A_DOUT at the slow corner is 6.382 to 6.519 ns at the smallest clock
+slew, 1.256 ns more than the 256 x 32 macro's, and its setup and hold tables are the 256 x 32's.
+The kit's Liberty gives it no minimum period and a minimum clock pulse width of 0.4 ns, as for the
+256 x 32, against 3.70 ns for each phase of ``clk``. The read data stay registered beside the macro
+with nothing in between, so the read keeps its one stage (M2).
+
+Every path into and out of the X and Y macros and their holding registers was timed on release
+4.0's routed layout at 7.407 ns with the 512 x 32 Liberty, with 5 % OCV and the layout's slews
+(run 038). With release 5.0's leads the reads have -0.124 to -0.036 ns. The paths into the macro
+pins have 1.84 ns or more (enable 1.95 to 2.21 ns, data 1.84 to 2.03 ns, address 2.62 to 3.04 ns),
+and the paths that leave the holding registers 2.17 ns or more. The whole gain is therefore taken
+from the macros' clock leads, each counted from the mean arrival of the ``clk`` registers to the
+late arrival at A_CLK at the slow corner:
+
+.. list-table:: SRAM clock plan
+   :header-rows: 1
+
+   * - Instance
+     - Lead (ns)
+   * - ``u_xmem0``
+     - 0.63
+   * - ``u_xmem1``
+     - 0.62
+   * - ``u_ymem0``
+     - 0.56
+   * - ``u_ymem1``
+     - 0.50
+   * - ``u_pmem``
+     - 0.25, release 5.0's
+
+The leads aim every read at +0.30 ns, so that it keeps +0.20 ns with a lead 0.05 ns short. No
+holding register needs a delay, and no path falls below +0.2 ns, so no logic cone of the RTL
+changes. The flow's SRAM clock plan table holds these leads for the tree builder. ``u_pmem`` was not
+budgeted on the taller band.
+
+The tree keeps release 5.0's method and targets at the slow corner (section Timing and clock
+tree): ``clk`` skew 0.27 ns, insertion 1.852 ns and 0.10 ns among the metric registers, judged on
+the routed tree. The SRAM clock pins are planned offsets in place of the 0 to 0.5 ns of section
+Clock tree. Apart from the skew and insertion targets, ``make check-clocks`` holds each lead at the
+slow corner within -0.05 to +0.25 ns of its plan, since more lead costs only the paths into the
+macro pins, which keep over 1.4 ns at the planned leads.
+
+No register is clocked later than the tree's aim, so no hold path loses margin to a planned delay.
+The leads give the paths into the macro pins more hold and take it from the read, which keeps about
+1.7 ns at the fast corner. Hold is repaired at the fast corner in the functional and the shift mode
+as in release 5.0 and reported by ``make check-clocks``.
+
+Sign-off
+~~~~~~~~
+
+Release 6.0 is signed off with ``signoff/meizhou_dsp_deep.toml`` and the specification's limits of
+the derivative: the full outline's clocks, port budgets, IR drop and routing layers, the die's
+width and height held, ``bench_step_cycles`` at most 8 and ``bench_ring_peak`` exactly 448. Its
+goals are setup slack at least +0.200 ns (+0.100 ns with the hand-off views), hold slack at least
+0, power at most 15.40 mW and cell area at most 665,000 um2.
+
+Power is release 5.0's 14.80 mW on the workload plus the added access energy of the X and Y macros
+and the longer band wires. At the slow corner the 512 x 32 macro takes 7.22 pJ more a read and
+7.04 pJ more a write than the 256 x 32. The decoder makes five bank reads and three bank writes a
+step (in X the symbol read and the stream write, in Y a decision store and two traceback reads in
+each bank), so it adds 57.2 pJ a step, or 0.97 mW while it decodes at one step in 8 cycles. The
+goal leaves 0.60 mW, so it holds only if the workload decodes for well under two thirds of its
+time. This estimate rests on the Liberty's access energies, and the sign-off's power on the
+workload decides.
+
+Verification
+~~~~~~~~~~~~
+
+The default build keeps the locked bench. The deep build has its own bench, written from this
+specification, which runs every locked case that carries over with its setup rebuilt for the deep
+layout, ``long_burst``, and directed cases for the deep figures: bit-reversed k = 9, a modulo
+length field of 0, modifiers of -512 and +511, the linear wrap from 0x3FF to 0, an input region
+with L3 = 0 holding 511 words, a frame end in the upper half with SIN_FEND reads, XL writes of
+0x140 and 0x240, INRDY at 447, OVERRUN at 449 and the count's wrap at 512, the 704-step stall with
+``m_axis_tready`` held low, the probe of 0x7FF, and every row of the host page table, with each
+reset alone between a page write and a data access and an access in the first cycle after each
+reset. It prints ``FIGURE step_cycles`` for the workload and ``FIGURE ring_peak`` for its ring-full
+case, the largest occupancy seen at the registers (interface specification, Ring overrun).
+
+Model figures
+~~~~~~~~~~~~~
+
+``python3 tests/cases/gen.py --depth 512`` writes the derivative's cases into ``tests/cases/deep``
+and checks them. The decoder cases place the ring at RB = 0x100, so that it wraps at 512 and RB
+does not fit release 5.0's 8-bit field, and the fir case keeps its 64-word delay line (MODE 1,
+L = 64) at X address 0x100, the upper half of ``u_xmem0``, with the coefficients at Y address
+0x0C0 beside the ring. Every figure of section Canonical programs holds unchanged for them.
+``long_burst`` is the derivative's own case: 1,000 noiseless steps offered as fast as they are
+taken into a 320-word input region, with ``m_axis_tready`` high one cycle in 1,000.
+
+From step 832 of ``long_burst`` the ring is full, and INRDY, with every later DST, waits on the
+cycle in which a window counts as done, which is internal (section Decision ring and traceback).
+Its ring peak, region peak, output words and OVERRUN are exact for the RTL. Its cycle figures are
+the model's and are not compared.
+
+.. list-table:: Model figures of the derivative
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - decode, decode_noisy, metric_bound, fir
+     - the figures of release 5.0 (decode CYCLES 8,143, DST_LAST 8,018, fir CYCLES 828)
+   * - long_burst, exact
+     - ring peak 448 steps, input region peak 319 words, 32 words, no bit error against the
+       encoder's source bits, equal to the independent decoder in ``gen.py``, OVERRUN clear
+   * - long_burst, the model's timing
+     - ring peak first reached at step 832 (cycle 6,711), CYCLES 25,124, DST_LAST 11,455
+
 Reference model and assembler
 -----------------------------
 
@@ -1262,7 +1585,8 @@ Python 3 standard library::
 
 ``--image xmem0=FILE`` preloads a bank (8 hex digits a line), ``--reg NAME=VALUE`` writes a register,
 ``--rate N`` offers one beat every N cycles (0, the default, offers them as fast as they are taken)
-and ``--ready-period N`` raises ``m_axis_tready`` one cycle in N. The output directory receives
+and ``--ready-period N`` raises ``m_axis_tready`` one cycle in N. ``--depth 512`` models release
+6.0 with its register layout and host page, and an image for it has 512 lines. The output directory receives
 ``xmem0.hex`` to ``ymem1.hex``, ``pmem.hex``, ``output.hex`` (9 hex digits a word, bit 32 the last flag),
 ``registers.txt`` and ``summary.json``.
 
@@ -1296,10 +1620,12 @@ label (alone or in front of a word), and ``.org N`` sets the address::
 ``python3 model/asm.py PROG.asm -o PROG.hex -w PROG.hw`` writes the program for ``$readmemh``
 (16 hex digits a line) and a host write list (11 hex digits a line, the 3-digit address followed
 by the 8-digit data). The module also writes register and memory write lists and memory images.
+Its helpers take the depth (``length_value``, ``tb_cfg_value``, and ``memory_writes``, which writes
+the upper half of a deep bank on page 1 and leaves the host on page 0).
 ``python3 model/bankmap.py`` checks the bank maps of B = 2, 4 and 8 over every t mod 6 and cycle, and
 exits nonzero on a conflict. ``python3 model/encoder.py`` makes beat files from random bits through the K = 7 encoder, with
 ``--sigma`` adding Gaussian noise to the soft symbols. ``python3 tests/cases/gen.py`` regenerates the
-canonical cases and checks them.
+canonical cases and checks them, and with ``--depth 512`` those of release 6.0.
 
 Canonical programs
 ------------------

@@ -29,17 +29,43 @@ FIELD_WIDTH = {"seq": 16, "agux": 8, "aguy": 8, "dp1": 10, "dp0": 10, "dec": 4, 
 
 PMEM_BASE = 0x400
 REG_BASE = 0x600
+HOST_PAGE = 0x7FF
+DEPTHS = (256, 512)
+DEEP_REGISTERS = dict(REGISTERS, SIN_FEND=0x32)
 
 
 class AsmError(Exception):
     pass
 
 
-def register_number(text):
+def register_table(depth=256):
+    return REGISTERS if depth == 256 else DEEP_REGISTERS
+
+
+def register_number(text, depth=256):
     name = text.upper()
-    if name in REGISTERS:
-        return REGISTERS[name]
+    table = register_table(depth)
+    if name in table:
+        return table[name]
     return parse_number(text, 0, 63)
+
+
+def depth_shift(depth):
+    if depth not in DEPTHS:
+        raise AsmError("depth %d is not one of %s" % (depth, DEPTHS))
+    return depth.bit_length() - 1
+
+
+def length_value(length, mode, depth=256):
+    if not 1 <= length <= depth or not 0 <= mode <= 3:
+        raise AsmError("length %d or mode %d out of range" % (length, mode))
+    return length % depth | mode << depth_shift(depth)
+
+
+def tb_cfg_value(ring_base, end_state, depth=256):
+    if not 0 <= ring_base < depth or not 0 <= end_state < 64:
+        raise AsmError("ring base %d or end state %d out of range" % (ring_base, end_state))
+    return ring_base | end_state << depth_shift(depth)
 
 
 def parse_number(text, low, high):
@@ -225,31 +251,46 @@ def program_writes(program):
     return writes
 
 
-def register_writes(pairs):
-    return [(REG_BASE + register_number(name), value & 0xFFFFFFFF) for name, value in pairs]
+def register_writes(pairs, depth=256):
+    return [(REG_BASE + register_number(name, depth), value & 0xFFFFFFFF) for name, value in pairs]
 
 
-def memory_writes(bank, words):
+# words above 255 are reached on host page 1, and the list leaves the host on page 0
+def memory_writes(bank, words, depth=256):
+    if len(words) > depth:
+        raise AsmError("image of %d words exceeds %d" % (len(words), depth))
     base = {"xmem0": 0x000, "xmem1": 0x100, "ymem0": 0x200, "ymem1": 0x300}[bank]
-    return [(base + index, value & 0xFFFFFFFF) for index, value in enumerate(words)]
+    writes = [(base + index, value & 0xFFFFFFFF) for index, value in enumerate(words[:256])]
+    if len(words) > 256:
+        writes.append((HOST_PAGE, 1))
+        writes.extend((base + index, value & 0xFFFFFFFF) for index, value in enumerate(words[256:]))
+        writes.append((HOST_PAGE, 0))
+    return writes
 
 
-def write_program_hex(path, program):
-    with open(path, "w") as handle:
+def open_generated(path, note=None):
+    handle = open(path, "w")
+    if note:
+        handle.write("// %s\n" % note)
+    return handle
+
+
+def write_program_hex(path, program, note=None):
+    with open_generated(path, note) as handle:
         for word in program_words(program):
             handle.write("%016x\n" % word)
 
 
-def write_writes(path, writes):
-    with open(path, "w") as handle:
+def write_writes(path, writes, note=None):
+    with open_generated(path, note) as handle:
         for address, data in writes:
             handle.write("%03x%08x\n" % (address, data))
 
 
-def write_memory_image(path, words, depth=256):
+def write_memory_image(path, words, depth=256, note=None):
     if len(words) > depth:
         raise AsmError("image of %d words exceeds %d" % (len(words), depth))
-    with open(path, "w") as handle:
+    with open_generated(path, note) as handle:
         for index in range(depth):
             handle.write("%08x\n" % ((words[index] if index < len(words) else 0) & 0xFFFFFFFF))
 

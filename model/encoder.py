@@ -3,6 +3,8 @@ import argparse
 import random
 import sys
 
+from asm import open_generated
+
 
 def parity(value):
     return bin(value).count("1") & 1
@@ -35,14 +37,14 @@ def random_bits(count, seed=1, tail=6):
     return [source.getrandbits(1) for _ in range(count - tail)] + [0] * tail
 
 
-def write_beats(path, beats):
-    with open(path, "w") as handle:
+def write_beats(path, beats, note=None):
+    with open_generated(path, note) as handle:
         for index, beat in enumerate(beats):
             handle.write("%09x\n" % (beat | int(index == len(beats) - 1) << 32))
 
 
-def write_bits(path, bits):
-    with open(path, "w") as handle:
+def write_bits(path, bits, note=None):
+    with open_generated(path, note) as handle:
         for start in range(0, len(bits), 32):
             word = 0
             for index, bit in enumerate(bits[start:start + 32]):

@@ -16,6 +16,7 @@ RING = 192
 # a WAIT INRDY sees a decision store ten words late, so the ring stops taking steps one short of full
 RING_STOP = 191
 TB_LATENCY = 3
+RING_OF_DEPTH = {256: RING, 512: 448}
 
 
 def signed(value, bits):
@@ -92,7 +93,10 @@ class Word:
 
 
 class AddressUnit:
-    def __init__(self):
+    def __init__(self, depth=256):
+        self.depth = depth
+        self.width = depth.bit_length()
+        self.span = 2 * depth
         self.reset()
 
     def reset(self):
@@ -110,69 +114,79 @@ class AddressUnit:
             return self.modifier[p]
         if kind == 2:
             return self.base[p]
-        return self.length[p] | (self.mode[p] << 8)
+        return self.length[p] | (self.mode[p] << (self.width - 1))
 
     def write_register(self, index, value):
         kind, p = divmod(index, 4)
         if kind == 0:
-            self.pointer[p] = value & 0x1FF
+            self.pointer[p] = value % self.span
         elif kind == 1:
-            self.modifier[p] = value & 0x1FF
+            self.modifier[p] = value % self.span
         elif kind == 2:
-            self.base[p] = value & 0x1FF
+            self.base[p] = value % self.span
         else:
-            self.length[p] = value & 0xFF
-            self.mode[p] = (value >> 8) & 3
+            self.length[p] = value % self.depth
+            self.mode[p] = (value >> (self.width - 1)) & 3
 
     def region_length(self, p):
-        return self.length[p] or 256
+        return self.length[p] or self.depth
 
     def update(self, p, step_code, errors):
-        step = (0, 1, -1, signed(self.modifier[p], 9))[step_code]
+        step = (0, 1, -1, signed(self.modifier[p], self.width))[step_code]
         pointer = self.pointer[p]
         mode = self.mode[p]
         length = self.region_length(p)
         base = self.base[p]
         if mode == 1:
-            offset = (pointer - base) % 512 + step
+            offset = (pointer - base) % self.span + step
             if offset >= length:
                 offset -= length
             elif offset < 0:
                 offset += length
-            return (base + offset) % 512
+            return (base + offset) % self.span
         if mode == 2:
             bits = length.bit_length() - 1
             if length != 1 << bits or bits == 0:
                 errors("bit-reversed pointer %d with length %d" % (p, length))
-                return (pointer + step) % 512
+                return (pointer + step) % self.span
             mask = (1 << bits) - 1
             offset = (pointer - base) & mask
             reverse = lambda value: int(format(value & mask, "0%db" % bits)[::-1], 2)
             offset = reverse(reverse(offset) + reverse(step & mask)) & mask
-            return (base + offset) % 512
-        return (pointer + step) % 512
+            return (base + offset) % self.span
+        return (pointer + step) % self.span
 
 
 class Machine:
     # A case that overruns the ring on purpose builds the machine with overrun_expected=True, as its
     # bench run passes +ring_overrun to the traceback unit's assertion. A store that overruns the
     # ring then only sets the OVERRUN bit and records no error.
-    def __init__(self, bfly=4, out_ready=None, overrun_expected=False):
+    def __init__(self, bfly=4, out_ready=None, overrun_expected=False, depth=256):
         if bfly not in (2, 4, 8):
             raise ValueError("NUM_BFLY must be 2, 4 or 8")
+        if depth not in asm.DEPTHS:
+            raise ValueError("XY_WORDS must be 256 or 512")
         self.bfly = bfly
-        self.xmem = [[0] * 256, [0] * 256]
-        self.ymem = [[0] * 256, [0] * 256]
+        self.depth = depth
+        self.bank_shift = depth.bit_length() - 1
+        self.word_mask = depth - 1
+        self.span = 2 * depth
+        self.ring = RING_OF_DEPTH[depth]
+        self.xmem = [[0] * depth, [0] * depth]
+        self.ymem = [[0] * depth, [0] * depth]
         self.pmem = [0] * 256
         self.out_ready = out_ready
         self.overrun_expected = overrun_expected
         self.errors = []
+
+        # the page bit is host state and survives a core reset
+        self.host_page = 0
         self.reset()
 
     # reset state
 
     def reset(self):
-        self.agu = [AddressUnit(), AddressUnit()]
+        self.agu = [AddressUnit(self.depth), AddressUnit(self.depth)]
         self.start_pc = 0
         self.hflag = 0
         self.cycles = 0
@@ -261,9 +275,14 @@ class Machine:
             return self.counts[number - 0x0C]
         if 0x10 <= number <= 0x2F:
             return self.agu[(number - 0x10) // 16].read_register((number - 0x10) % 16)
-        if number == 0x30:
+        if number == 0x30 and self.depth == 256:
             return (self.region_count() | (self.write_pointer & 0xFF) << 8 | self.fend_addr << 16
                     | int(self.fend_recorded) << 25 | len(self.in_fifo) << 28)
+        if number == 0x30:
+            return (self.region_count() | (self.write_pointer & self.word_mask) << 16
+                    | len(self.in_fifo) << 28)
+        if number == 0x32 and self.depth > 256:
+            return self.fend_addr | int(self.fend_recorded) << 16
         if number == 0x31:
             return len(self.out_fifo) | (self.words_sent & 0xFFFF) << 16
         return 0
@@ -286,7 +305,7 @@ class Machine:
         elif number == 0x0A:
             self.vinit_value = value & 0xFFFF
         elif number == 0x0B:
-            self.tb_cfg = value & 0x3FFF
+            self.tb_cfg = value & ((64 << self.bank_shift) - 1)
         elif 0x0C <= number <= 0x0F:
             self.counts[number - 0x0C] = value & 0xFFFF
         elif 0x10 <= number <= 0x2F:
@@ -298,12 +317,35 @@ class Machine:
 
     # host port, core side
 
-    def host_write(self, address, data):
+    def host_take(self, write, address, data=0):
         address &= 0x7FF
+        carried = address | self.host_page << 11
+        if write and address == asm.HOST_PAGE and self.depth > 256:
+            self.host_page = data & 1
+        return carried
+
+    def host_reset(self):
+        self.host_page = 0
+
+    def host_write(self, address, data):
+        self.core_write(self.host_take(True, address, data), data)
+
+    def host_read(self, address):
+        return self.core_read(self.host_take(False, address))
+
+    # host port, core side, with the page bit as address bit 11
+
+    def host_location(self, carried):
+        memory = self.xmem if carried & 0x3FF < 0x200 else self.ymem
+        word = (carried >> 11 << 8 | carried & 0xFF) & self.word_mask
+        return memory[(carried >> 8) & 1], word
+
+    def core_write(self, carried, data):
+        address = carried & 0x7FF
         data &= 0xFFFFFFFF
         if address < 0x400:
-            memory = self.xmem if address < 0x200 else self.ymem
-            memory[(address >> 8) & 1][address & 0xFF] = data
+            bank, word = self.host_location(carried)
+            bank[word] = data
         elif address < 0x600:
             if address & 1:
                 self.pmem[(address >> 1) & 0xFF] = (data << 32) | self.pmem_low
@@ -313,16 +355,18 @@ class Machine:
         elif address < 0x640:
             self.write_register(address & 0x3F, data)
 
-    def host_read(self, address):
-        address &= 0x7FF
+    def core_read(self, carried):
+        address = carried & 0x7FF
         if address < 0x400:
-            memory = self.xmem if address < 0x200 else self.ymem
-            return memory[(address >> 8) & 1][address & 0xFF]
+            bank, word = self.host_location(carried)
+            return bank[word]
         if address < 0x600:
             word = self.pmem[(address >> 1) & 0xFF]
             return (word >> 32) if address & 1 else word & 0xFFFFFFFF
         if address < 0x640:
             return self.read_register(address & 0x3F)
+        if address == asm.HOST_PAGE and self.depth > 256:
+            return carried >> 11
         return 0
 
     def load_program(self, words, base=0):
@@ -359,8 +403,8 @@ class Machine:
         unit = self.agu[0]
         length = unit.region_length(3)
         base = unit.base[3]
-        write_offset = (self.write_pointer - base) % 512
-        read_offset = (unit.pointer[3] - base) % 512
+        write_offset = (self.write_pointer - base) % self.span
+        read_offset = (unit.pointer[3] - base) % self.span
         return (write_offset - read_offset) % length
 
     # decoder
@@ -447,7 +491,7 @@ class Machine:
             self.cycle_in_step = c + 1
 
     def ring_address(self, step):
-        return ((self.tb_cfg & 0xFF) + step % RING) & 0xFF
+        return ((self.tb_cfg & self.word_mask) + step % self.ring) & self.word_mask
 
     # one clock cycle
 
@@ -467,7 +511,7 @@ class Machine:
                 continue
             for unit, banks in ((0, x_banks), (1, y_banks)):
                 if (stage == M1 and word.read[unit]) or (stage == S and word.write[unit]):
-                    banks.add(word.addr[unit] >> 8)
+                    banks.add(word.addr[unit] >> self.bank_shift)
             if stage == S and word.is_dst():
                 y_banks.update((0, 1))
         return x_banks, y_banks
@@ -508,7 +552,7 @@ class Machine:
         self.slip_host = self.slip_host_request
 
         self.in_avail = snapshot["count"] >= 1
-        self.ring_room = snapshot["stored"] - WINDOW * snapshot["done"] < RING_STOP
+        self.ring_room = snapshot["stored"] - WINDOW * snapshot["done"] < self.ring - 1
         self.tb_idle = snapshot["tb_state"] == "idle" and not snapshot["flush"] \
             and not self.window_due(snapshot["stored"], snapshot["done"])
 
@@ -533,7 +577,7 @@ class Machine:
                 if word.read[unit]:
                     memory = self.xmem if unit == 0 else self.ymem
                     address = word.addr[unit]
-                    word.data[unit] = memory[address >> 8][address & 0xFF]
+                    word.data[unit] = memory[address >> self.bank_shift][address & self.word_mask]
 
         # stores and decoder actions at S
         word = pipe[S]
@@ -542,10 +586,11 @@ class Machine:
             for unit in (0, 1):
                 if word.write[unit]:
                     address = word.addr[unit]
-                    if reader is not None and reader.read[unit] and reader.addr[unit] >> 8 == address >> 8:
-                        self.error("store and read of %s bank %d in one cycle" % ("XY"[unit], address >> 8))
+                    bank = address >> self.bank_shift
+                    if reader is not None and reader.read[unit] and reader.addr[unit] >> self.bank_shift == bank:
+                        self.error("store and read of %s bank %d in one cycle" % ("XY"[unit], bank))
                     memory = self.xmem if unit == 0 else self.ymem
-                    memory[address >> 8][address & 0xFF] = (self.store[1] << 16) | self.store[0]
+                    memory[bank][address & self.word_mask] = (self.store[1] << 16) | self.store[0]
             if word.is_dst():
                 if reader is not None and reader.read[1]:
                     self.error("decision store and Y read in one cycle")
@@ -556,18 +601,19 @@ class Machine:
                 job = self.tb_job
                 finishing = self.tb_state == "push" and job["kind"] == "window" and len(job["words"]) == 1
                 left = occupancy + 1 - WINDOW * int(finishing)
-                if left > RING and not self.overrun_expected:
+                if left > self.ring and not self.overrun_expected:
                     self.error("decision store into a full ring at step %d" % self.stored)
 
-                # the traceback counts the occupancy in eight bits, and VINIT empties the ring
+                # the traceback counts the occupancy in eight bits (nine when deep), and VINIT empties
+                # the ring
                 vinit_now = pipe[E1] is not None and pipe[E1].dec == 0x8
-                if RING < left & 0xFF and not vinit_now:
+                if self.ring < left & self.word_mask and not vinit_now:
                     self.overrun_set = True
                 self.ring_peak = max(self.ring_peak, occupancy + 1)
                 ring = self.ring_address(self.ring_index)
                 self.ymem[0][ring] = self.dec_buf & 0xFFFFFFFF
                 self.ymem[1][ring] = self.dec_buf >> 32
-                self.ring_index = (self.ring_index + 1) % RING
+                self.ring_index = (self.ring_index + 1) % self.ring
                 self.stored = (self.stored + 1) & 0xFFFF
                 if not self.dst_seen:
                     self.dst_first = self.cycles
@@ -766,18 +812,18 @@ class Machine:
             address &= 0x7FF
             if address >= 0x600:
                 self.host_queue.pop(0)
+                carried = self.host_take(op == "w", address, data)
                 if op == "w" and address < 0x640:
                     register_writes.insert(0, (address & 0x3F, data))
                 elif op != "w":
-                    self.host_reads.append((self.now, address, self.read_register(address & 0x3F)
-                                            if address < 0x640 else 0))
+                    self.host_reads.append((self.now, address, self.core_read(carried)))
                 self.host_wait = 0
                 continue
             if address < 0x400:
                 unit = 0 if address < 0x200 else 1
                 bank = (address >> 8) & 1
                 busy = bank in (x_banks if unit == 0 else y_banks)
-                if unit == 0 and bank == self.agu[0].pointer[3] >> 8 and self.sw_req:
+                if unit == 0 and bank == self.agu[0].pointer[3] >> self.bank_shift and self.sw_req:
                     busy = True
                 if unit == 1 and self.tb_state == "read":
                     busy = True
@@ -810,18 +856,19 @@ class Machine:
         self.slip_sin_request = False
         unit = self.agu[0]
         length = unit.region_length(3)
-        bank = unit.pointer[3] >> 8
+        bank = unit.pointer[3] >> self.bank_shift
         count = snapshot["count"]
         written = False
         if self.sw_req:
             if bank not in x_banks or self.freeze:
                 data, last = self.in_fifo.pop(0)
-                self.xmem[bank][self.write_pointer & 0xFF] = data
+                word = self.write_pointer & self.word_mask
+                self.xmem[bank][word] = data
                 if last:
-                    self.fend_addr = (bank << 8) | (self.write_pointer & 0xFF)
+                    self.fend_addr = (bank << self.bank_shift) | word
                     self.fend_recorded = True
-                offset = ((self.write_pointer - unit.base[3]) % 512 + 1) % length
-                self.write_pointer = (unit.base[3] + offset) % 512
+                offset = ((self.write_pointer - unit.base[3]) % self.span + 1) % length
+                self.write_pointer = (unit.base[3] + offset) % self.span
                 written = True
             elif snapshot["level_in"] > 6 and count < length - 1 and not self.slip_sin:
                 self.slip_sin_request = True
@@ -859,7 +906,7 @@ class Machine:
                 if room >= nwords:
                     self.flush_pending = False
                     self.tb_job = {"kind": "flush", "next": stored - 1, "low": WINDOW * done,
-                                   "keep": stored, "state": (self.tb_cfg >> 8) & 63, "bits": 0,
+                                   "keep": stored, "state": (self.tb_cfg >> self.bank_shift) & 63, "bits": 0,
                                    "inflight": [], "nbits": count, "words": []}
                     self.tb_state = "read" if count else "push"
                     if not count:
@@ -940,7 +987,7 @@ class Machine:
 
     def result(self):
         registers = {}
-        for name, number in sorted(asm.REGISTERS.items(), key=lambda item: item[1]):
+        for name, number in sorted(asm.register_table(self.depth).items(), key=lambda item: item[1]):
             registers[name] = self.read_register(number)
         steps = self.stored
         step_cycles = None
@@ -966,7 +1013,7 @@ def write_results(directory, machine, result):
     os.makedirs(directory, exist_ok=True)
     for name, memory in (("xmem0", machine.xmem[0]), ("xmem1", machine.xmem[1]),
                          ("ymem0", machine.ymem[0]), ("ymem1", machine.ymem[1])):
-        asm.write_memory_image(os.path.join(directory, name + ".hex"), memory)
+        asm.write_memory_image(os.path.join(directory, name + ".hex"), memory, machine.depth)
     with open(os.path.join(directory, "pmem.hex"), "w") as handle:
         for word in machine.pmem:
             handle.write("%016x\n" % word)
@@ -988,6 +1035,7 @@ def write_results(directory, machine, result):
 def main():
     parser = argparse.ArgumentParser(description="run a program on the reference model")
     parser.add_argument("--bfly", type=int, default=4)
+    parser.add_argument("--depth", type=int, choices=asm.DEPTHS, default=256, help="words in each X and Y bank")
     parser.add_argument("--program", required=True, help=".asm source or .hex words")
     parser.add_argument("--image", action="append", default=[], help="BANK=FILE, 8 hex digits a line")
     parser.add_argument("--writes", action="append", default=[], help="host write list, AAADDDDDDDD a line")
@@ -1002,10 +1050,10 @@ def main():
     out_ready = None
     if args.ready_period > 1:
         out_ready = lambda cycle: cycle % args.ready_period == 0
-    machine = Machine(args.bfly, out_ready)
+    machine = Machine(args.bfly, out_ready, depth=args.depth)
     for item in args.image:
         bank, path = item.split("=", 1)
-        for address, data in asm.memory_writes(bank, asm.read_hex_file(path)):
+        for address, data in asm.memory_writes(bank, asm.read_hex_file(path), args.depth):
             machine.host_write(address, data)
     if args.program.endswith(".asm"):
         with open(args.program) as handle:
@@ -1018,7 +1066,7 @@ def main():
             machine.host_write(value >> 32, value & 0xFFFFFFFF)
     for item in args.reg:
         name, value = item.split("=", 1)
-        machine.write_register(asm.register_number(name), int(value, 0))
+        machine.write_register(asm.register_number(name, args.depth), int(value, 0))
     beats = read_beats(args.beats) if args.beats else []
 
     result = machine.run(beats, beat_rate=args.rate, max_cycles=args.max_cycles)
