@@ -14,8 +14,8 @@ proc arrival {pin} {
 # The X and Y macros' clock leads (and any holding register gate's delay) are checked against the
 # plan at the slow corner, apart from the skew. A lead may come 0.05 ns short, which the read's
 # +0.30 ns aim allows, or 0.25 ns long, which only the macro's input paths pay. CLOCK_FAULT names a
-# macro whose clock pin is first hung on its own holding registers' clock net, a copy of the layout
-# with that lead missing, which must fail.
+# macro whose clock pin is first hung on the clock net of one of its holding registers, a copy of
+# the layout with that lead missing, which must fail.
 set lead_short 0.05
 set lead_long 0.25
 set delay_tolerance 0.05
@@ -48,13 +48,13 @@ proc gate_registers {gate} {
 if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) ne ""} {
     set fault_block [[[ord::get_db] getChip] getBlock]
     set macro [$fault_block findInst $::env(CLOCK_FAULT).u_sram]
-    set gate [$fault_block findInst $::env(CLOCK_FAULT).u_hold0_gate.u_cell]
-    if {$macro eq "NULL" || $gate eq "NULL"} {
-        puts "FAIL clock plan fault: no macro or holding gate in $::env(CLOCK_FAULT)"
+    set holding [lindex [gate_registers $::env(CLOCK_FAULT).u_hold0_gate.u_cell] 0]
+    if {$macro eq "NULL" || $holding eq ""} {
+        puts "FAIL clock plan fault: no macro or holding register in $::env(CLOCK_FAULT)"
         exit 1
     }
     set clock_iterm [$macro findITerm A_CLK]
-    set net [[$gate findITerm CLK] getNet]
+    set net [[sta::sta_to_db_pin $holding] getNet]
     $clock_iterm disconnect
     $clock_iterm connect $net
     puts "clock plan fault: $::env(CLOCK_FAULT) clocked from [$net getName], its lead taken away"

@@ -192,6 +192,19 @@ proc rebuild_branch {gate prefix trunk_master} {
     set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
     set groups [cluster $points]
     lassign [$gate getLocation] x y
+
+    # A gate whose registers lie in two clusters far apart drives long wires to both leaves. On the
+    # full outline one metric entry's halves lay 450 um apart, and its registers came 0.12 ns after
+    # the other metrics (run 041), so a trunk with a leaf over 100 um away is a size larger.
+    set reach 0
+    foreach group $groups {
+        lassign [centre_of $group] leaf_x leaf_y
+        set reach [expr {max($reach, abs($leaf_x - $x) + abs($leaf_y - $y))}]
+    }
+    if {[ord::dbu_to_microns $reach] > 100.0 && [$trunk_master getName] eq "sg13g2_buf_4"} {
+        set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
+        set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
     lassign [add_buffer $trunk_master ${prefix}_trunk $gate_net [expr {$x + [$trunk_master getWidth] / 2}] $y] trunk trunk_net
     set leaves 0
     foreach group $groups {
@@ -221,12 +234,6 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# early SRAM clocks
-# Each SRAM clock pin is moved up the tree to the first net of its polarity that reaches it at least
-# 0.25 ns before the mean register arrival at the slow corner, and buffers before the pin then bring
-# it back to that point. The read paths gain the time, and the address and write paths, which have
-# nanoseconds to spare, lose it. Routing adds up to 0.15 ns to the lead, which must stay within
-# 0.5 ns.
 proc late_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
     if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -235,65 +242,25 @@ proc late_arrival {pin} {
     return $late
 }
 
-set sram_lead 0.25
-set mean [mean_clock_arrival clk slow]
-foreach inst [macros] {
-    set clock_pin [$inst findITerm A_CLK]
-    set pin [get_pins [$inst getName]/A_CLK]
-    set target [expr {$mean - $sram_lead}]
-    set before [late_arrival $pin]
-
-    # tap buffer
-    # Hung straight on a tree net, the pin and its long wire slowed that net and every register under
-    # it by up to 0.12 ns. The pin gets a buffer of its own instead, whose input climbs the tree and
-    # which stands at the buffer that it climbs past, a load of the new net already, so that the net
-    # gains no wire. The registers then lose 0.05 ns at most.
-    set tap [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [$inst getName]/A_CLK] \
-        -buffer_name [$inst getName]_clock_tap -net_name [$inst getName]_clock_tap]]
-    set tap_input [$tap findITerm A]
-    set net [$tap_input getNet]
-    set inverted 0
-    while {[late_arrival $pin] > $target} {
-        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        if {$driver eq ""} {
-            break
-        }
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getBTerms] ne ""} {
-            break
-        }
-        # inverters of the tree: only a net of the pin's own polarity takes it
-        if {[string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} {
-            set inverted [expr {!$inverted}]
-        }
-        set net [$input getNet]
-        # a net that already drives eight pins is passed, as the fanout limit binds the tree
-        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-        if {!$inverted && $loads < 8} {
-            $tap_input disconnect
-            $tap_input connect $net
-            $tap setLocation {*}[[$input getInst] getLocation]
-            estimate_parasitics -placement
-        }
+# SRAM clock plan
+# Each X and Y macro's clock lead and each of its wrappers' holding register gates' delay come from
+# the SRAM path budget, and u_pmem keeps 0.25 ns. Both count from the mean register arrival at the
+# slow corner.
+set clock_plan [dict create]
+set plan_channel [open [file join [file dirname [info script]] sram_clock_plan.tsv]]
+foreach line [lrange [split [string trim [read $plan_channel]] \n] 1 end] {
+    if {[llength $line] != 3 || [lindex $line 1] ni {lead delay} || ![string is double -strict [lindex $line 2]]} {
+        error "cts: unreadable clock plan line: $line"
     }
-    set_dont_touch [get_cells [$tap getName]]
-    set box [$inst getBBox]
-    set pin_box [$clock_pin getBBox]
-    set above [expr {[$pin_box yMin] > ([$box yMin] + [$box yMax]) / 2}]
-    set edge [expr {$above ? [$box yMax] + 12000 : [$box yMin] - 12000}]
-    set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns $edge]]
-    set added 0
-    while {[late_arrival $pin] < $target - 0.03 && $added < 6} {
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [$inst getName]/A_CLK] -location $location \
-            -buffer_name [$inst getName]_clock_lead -net_name [$inst getName]_clock_lead]
-        set_dont_touch $buffer
-        estimate_parasitics -placement
-        incr added
-    }
-    puts [format "sram clock: %s from %.3f to %.3f ns, mean %.3f ns, %d buffers" \
-        [$inst getName] $before [late_arrival $pin] $mean $added]
+    dict set clock_plan [lindex $line 0] [lindex $line 1] [lindex $line 2]
 }
-detailed_placement
+close $plan_channel
+proc planned {name kind} {
+    if {![dict exists $::clock_plan $name $kind]} {
+        error "cts: the clock plan has no $kind for $name"
+    }
+    dict get $::clock_plan $name $kind
+}
 
 # a buffer that a trial put in, taken out again by hand: remove_buffers with a name that matched
 # nothing would take out every buffer
@@ -333,10 +300,12 @@ proc mean_late_arrival {pattern} {
 # group trees of the metric and loop buffer gates
 # The tree builder hangs the 64 metric gates on a dozen leaf nets whose arrivals differ by up to
 # 0.08 ns once routed, which alone breaks the metrics' 0.10 ns bound. The metric gates are taken
-# off them and given a tree of their own: a sg13g2_buf_8 root at their centre, and a sg13g2_buf_4
+# off them and given a tree of their own: a sg13g2_buf_8 root at their centre, and a sg13g2_buf_8
 # for each eight gates. The root hangs on the builder's net whose arrival brings the metrics to the
 # mean register arrival, with a delay buffer before it where no net does; the wire to the root is
 # counted at 0.5 ns/mm in the choice. The 16 loop buffer gates get the same, with two branches.
+# On the full outline the metric file spreads over nearly 600 um, and sg13g2_buf_4 branches brought
+# the metrics 0.05 ns later than sg13g2_buf_8 (run 041).
 proc feed_candidates {} {
     set found {}
     foreach inst [$::block getInsts] {
@@ -396,7 +365,7 @@ proc group_tree {names prefix sink_pattern aim} {
     estimate_parasitics -placement
     lassign [centre_of $points] x y
     set root_master [[ord::get_db] findMaster sg13g2_buf_8]
-    set branch_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
     lassign [add_buffer $root_master ${prefix}_root [lindex [ranked_feeds [expr {$aim - 0.35}] $x $y] 0] $x $y] root root_net
     set branches 0
     foreach group [cluster $points] {
@@ -588,7 +557,7 @@ foreach pin $register_pins {
         }
         continue
     }
-    if {[$gate getName] in $metric_gates} {
+    if {[$gate getName] in $metric_gates || [dict exists $clock_plan [$gate getName]]} {
         continue
     }
     if {$arrival > $high || ([string match u_seq.g_lb*.u_word_gate.u_cell [$gate getName]]
@@ -699,6 +668,117 @@ dict for {name branch} $early_gates {
 }
 puts [format "clock tree: %d of %d late gates hung a level up, %d of %d early branches delayed by %d cells, register mean %.3f ns" \
     $raised [dict size $late_gates] $delayed [dict size $early_gates] $delay_count $register_mean]
+
+# late holding registers
+# The X and Y wrappers' holding and host read registers take the 512-word macro's longer read by a
+# later clock, which the paths that leave them pay for. Each of their gates gets the delay step that
+# brings its registers' mean nearest the planned delay after the mean of all registers.
+dict for {name offsets} $clock_plan {
+    if {![dict exists $offsets delay]} {
+        continue
+    }
+    set gate [$block findInst $name.u_cell]
+    if {$gate eq "NULL"} {
+        error "cts: no clock gate $name"
+    }
+    set aim [expr {$register_mean + [dict get $offsets delay]}]
+    set arrivals [gate_arrivals $gate]
+    set before [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set best_miss [expr {abs($before - $aim)}]
+    set best ""
+    foreach step $delay_steps {
+        set buffers [insert_delay [$gate getName] CLK $step]
+        set arrivals [gate_arrivals $gate]
+        set miss [expr {abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $aim)}]
+        foreach buffer [lreverse $buffers] {
+            take_out_buffer $buffer
+        }
+        if {$miss < $best_miss} {
+            set best_miss $miss
+            set best $step
+        }
+    }
+    if {$best ne ""} {
+        foreach buffer [insert_delay [$gate getName] CLK $best] {
+            set_dont_touch $buffer
+        }
+    } else {
+        estimate_parasitics -placement
+    }
+    set arrivals [gate_arrivals $gate]
+    puts [format "holding registers: %s from %.3f to %.3f ns, aim %.3f ns (%s)" $name $before \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $aim [expr {$best eq "" ? "no delay" : $best}]]
+}
+
+# early SRAM clocks
+# Each SRAM clock pin is moved up the tree to the first net of its polarity that reaches it at least
+# its planned lead before the mean register arrival at the slow corner, and buffers before the pin
+# then bring it back to that point. The read paths gain the time, and the address and write paths,
+# which have nanoseconds to spare, lose it. Routing adds up to 0.15 ns to the lead.
+
+# the mean of the registers that make check-clocks counts, spares and clock gates aside
+set total 0.0
+foreach pin $register_pins {
+    set total [expr {$total + [late_arrival $pin]}]
+}
+set mean [expr {$total / [llength $register_pins]}]
+foreach inst [macros] {
+    set clock_pin [$inst findITerm A_CLK]
+    set pin [get_pins [$inst getName]/A_CLK]
+    set target [expr {$mean - [planned [lindex [split [$inst getName] .] 0] lead]}]
+    set before [late_arrival $pin]
+
+    # tap buffer
+    # Hung straight on a tree net, the pin and its long wire slowed that net and every register under
+    # it by up to 0.12 ns. The pin gets a buffer of its own instead, whose input climbs the tree and
+    # which stands at the buffer that it climbs past, a load of the new net already, so that the net
+    # gains no wire. The registers then lose 0.05 ns at most.
+    set tap [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [$inst getName]/A_CLK] \
+        -buffer_name [$inst getName]_clock_tap -net_name [$inst getName]_clock_tap]]
+    set tap_input [$tap findITerm A]
+    set net [$tap_input getNet]
+    set inverted 0
+    while {[late_arrival $pin] > $target} {
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq ""} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getBTerms] ne ""} {
+            break
+        }
+        # inverters of the tree: only a net of the pin's own polarity takes it
+        if {[string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [$input getNet]
+        # a net that already drives eight pins is passed, as the fanout limit binds the tree
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        if {!$inverted && $loads < 8} {
+            $tap_input disconnect
+            $tap_input connect $net
+            $tap setLocation {*}[[$input getInst] getLocation]
+            estimate_parasitics -placement
+        }
+    }
+    set_dont_touch [get_cells [$tap getName]]
+    set box [$inst getBBox]
+    set pin_box [$clock_pin getBBox]
+    set above [expr {[$pin_box yMin] > ([$box yMin] + [$box yMax]) / 2}]
+    set edge [expr {$above ? [$box yMax] + 12000 : [$box yMin] - 12000}]
+    set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns $edge]]
+    set added 0
+    while {[late_arrival $pin] < $target - 0.03 && $added < 6} {
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [$inst getName]/A_CLK] -location $location \
+            -buffer_name [$inst getName]_clock_lead -net_name [$inst getName]_clock_lead]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "sram clock: %s from %.3f to %.3f ns, mean %.3f ns, %d buffers" \
+        [$inst getName] $before [late_arrival $pin] $mean $added]
+}
+detailed_placement
 
 # late leaves
 # The loop buffer's entries spread their 64 registers along the channel, and the slowest leaves
