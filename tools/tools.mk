@@ -113,3 +113,31 @@ unit-equivalence-fault:
 		echo "unit equivalence passed an inverted zero flag"; exit 1; \
 	fi
 	grep 'FAIL' $(UNIT_FAULT_DIR)/run.log
+
+# units changed for the deep build, each proved equal at the default depth to its release 5.0
+# version, the top level included
+UNIT_EQUIV_DEPTH = $(UNIT_EQUIV) -c 556a7c0
+
+.PHONY: unit-equivalence-depth unit-equivalence-depth-fault
+unit-equivalence-depth:
+	$(UNIT_EQUIV_DEPTH) agu_unit
+	$(UNIT_EQUIV_DEPTH) agu_unit IS_X=0
+	$(UNIT_EQUIV_DEPTH) mem_bank32
+	$(UNIT_EQUIV_DEPTH) -k hclk hif_host
+	$(UNIT_EQUIV_DEPTH) hif_core
+	$(UNIT_EQUIV_DEPTH) -k clk -k hclk hif_port
+	$(UNIT_EQUIV_DEPTH) sin_stream
+	$(UNIT_EQUIV_DEPTH) vit_tbu
+	$(UNIT_EQUIV_DEPTH) -k clk -k hclk meizhou_dsp
+
+# The proof must fail on a copy whose ring stops taking steps one step late.
+UNIT_DEPTH_FAULT_DIR = $(UNIT_FAULT_DIR)/depth
+unit-equivalence-depth-fault:
+	rm -rf $(UNIT_DEPTH_FAULT_DIR) && mkdir -p $(UNIT_DEPTH_FAULT_DIR) && cp -r rtl $(UNIT_DEPTH_FAULT_DIR)/rtl
+	sed -i "s/RING_STOP = WORD_BITS'(RING_STEPS - 1);/RING_STOP = WORD_BITS'(RING_STEPS);/" $(UNIT_DEPTH_FAULT_DIR)/rtl/vit_tbu.sv
+	! cmp -s rtl/vit_tbu.sv $(UNIT_DEPTH_FAULT_DIR)/rtl/vit_tbu.sv
+	if $(UNIT_EQUIV_DEPTH) -r $(UNIT_DEPTH_FAULT_DIR)/rtl -o $(UNIT_DEPTH_FAULT_DIR)/run vit_tbu \
+			> $(UNIT_DEPTH_FAULT_DIR)/run.log 2>&1; then \
+		echo "unit equivalence passed a ring that stops late"; exit 1; \
+	fi
+	grep 'FAIL' $(UNIT_DEPTH_FAULT_DIR)/run.log

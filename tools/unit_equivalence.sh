@@ -8,8 +8,10 @@ release=8e6b349
 boxes=()
 box_names=()
 reset_lines=
-while getopts r:o:c:b:R: option; do
+clocks=()
+while getopts r:o:c:b:R:k: option; do
   case $option in
+    k) clocks+=("$OPTARG") ;;
     R) reset_lines="reset: {${OPTARG%%=*}: ${OPTARG#*=}}"$'\n'"reset_cycles: 1" ;;
     b) boxes+=(--blackbox "$OPTARG"); box_names+=("$OPTARG") ;;
     r) rtl_dir=$(cd "$OPTARG" && pwd) ;;
@@ -19,8 +21,9 @@ while getopts r:o:c:b:R: option; do
   esac
 done
 shift $((OPTIND - 1))
+[ ${#clocks[@]} -gt 0 ] || clocks=(clk)
 if [ $# -lt 1 ]; then
-  echo "usage: $0 [-r RTL_DIR] [-o OUT_DIR] [-c COMMIT] [-b BOX_MODULE].. [-R RESET=LEVEL] MODULE [PARAMETER=VALUE..]"
+  echo "usage: $0 [-r RTL_DIR] [-o OUT_DIR] [-c COMMIT] [-b BOX_MODULE].. [-R RESET=LEVEL] [-k CLOCK].. MODULE [PARAMETER=VALUE..]"
   exit 4
 fi
 module=$1
@@ -91,8 +94,14 @@ $pin gatesyn ref --top "$module" "${parameters[@]}" "${boxes[@]}" "${lib_flags[@
   { tail -20 "$out/reference/ref.log"; echo "unit equivalence: reference failed"; exit 4; }
 
 # job
-# eqcheck refuses inputs in its working folder, so they lie one folder below it.
+# eqcheck refuses inputs in its working folder, so they lie one folder below it. A unit on a second
+# clock has its crossings unchecked, as in the check of the whole netlist.
 lib_list=$(printf "'%s', " "${libs[@]}")
+clock_list=$(printf "'%s', " "${clocks[@]}")
+clock_lines="clock: [${clock_list%, }]"
+if [ ${#clocks[@]} -gt 1 ]; then
+  clock_lines+=$'\n'"control_rule: off"
+fi
 cat > "$out/job.yaml" <<EOF
 input_paths:
   - ['reference/$module.v', 'reference/$module.v.boxes']
@@ -104,7 +113,7 @@ mode: replace
 ${reset_lines}
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+${clock_lines}
 constants: {scan_en: 0}
 hints: ['stages']
 budget_wall_s: ${UNIT_EQUIV_WALL_S:-900}
