@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 
 # memory depth of the X and Y banks: 512 builds release 6.0, 256 release 5.0's function
 XY_WORDS := 512
-RTL_DEFINES := MZD_XY_WORDS=$(XY_WORDS)
+RTL_DEFINES := $(if $(filter 512,$(XY_WORDS)),MZD_XY_512=1)
 
 # processor sets
 # The layout's eight threads and the simulations get sets of their own where the machine has room
@@ -410,7 +410,6 @@ track-budget: $(PNR_DIR)/$(TRACK_STAGE).odb
 	TRACK_STAGE=$(TRACK_STAGE) TRACK_SCALE=$(TRACK_SCALE) PYTHON_EXE=$(PYTHON_EXE) $(RUN_LAYOUT) checks/track_budget.tcl \
 		2>&1 | tee $(PNR_DIR)/track_budget_$(TRACK_STAGE).log
 
-# each SRAM's read and address slack at the slow corner, on the routed layout or a stage given
 # path budget of the X and Y SRAMs and their holding registers, on a routed layout with a chosen
 # Liberty for the data banks (release 4.0's layout with the 512 x 32 Liberty in run 038)
 SRAM_BUDGET_LAYOUT := $(PNR_DIR)
@@ -428,6 +427,7 @@ sram-budget: checks/sram_budget.tcl checks/sram_budget.py
 	$(PYTHON_EXE) checks/sram_budget.py $(SRAM_BUDGET_DIR)/paths_slow.tsv $(SRAM_BUDGET_DIR)/paths_fast.tsv \
 		| tee $(SRAM_BUDGET_DIR)/budget.txt
 
+# each SRAM's read and address slack at the slow corner, on the routed layout or a stage given
 SRAM_STAGE := final
 sram-paths: $(PNR_DIR)/$(SRAM_STAGE).odb
 	MARGIN_STAGE=$(SRAM_STAGE) $(RUN_LAYOUT) checks/sram_paths.tcl 2>&1 | tee $(PNR_DIR)/sram_paths_$(SRAM_STAGE).log
@@ -442,8 +442,8 @@ signoff: views release-start
 	status=0; $(PIN) signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins abstract-pins-fault \
 			liberty-delta buffer-causes buffer-causes-fault proof-overrun stage-gates stage-gates-fault \
-			register-faults timing-causes timing-causes-fault sram-paths \
-			unit-equivalence unit-equivalence-fault || status=1; \
+			register-faults timing-causes timing-causes-fault sram-paths sram-budget \
+			unit-equivalence unit-equivalence-fault unit-equivalence-depth unit-equivalence-depth-fault || status=1; \
 		exit $$status
 
 # buffers and inverters of the routed layout by cause, and power by group, from the sign-off's

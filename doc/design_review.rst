@@ -1046,8 +1046,8 @@ planned.
        HPAGE register and an 11-bit request copy, or that it stays equal to release 5.0 with every
        timing change made only at 512.
      - high
-     - Stated: ``MZD_XY_WORDS`` sets ``XY_WORDS`` (256 when absent), any other value stops
-       elaboration, and at 256 the RTL elaborates to release 5.0's units exactly, with every name
+     - Stated: the build define ``MZD_XY_512`` sets ``XY_WORDS`` to 512 (256 without it), a value
+       that differs from the define stops elaboration, and at 256 the RTL elaborates to release 5.0's units exactly, with every name
        unchanged. An elaboration at 384, seen to fail, has not been run yet.
      - ``make unit-equivalence`` (default build against release 5.0); the locked bench on the
        default build

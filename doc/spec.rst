@@ -1274,8 +1274,9 @@ bits and the programs fit. The clocks, ports, modes, pipeline, control word and 
 release 5.0's. No stage is added, a step takes 8 cycles at B = 4, and every cycle count of the
 reference model holds for both depths.
 
-The depth is the top-level parameter ``XY_WORDS``, set by the build define ``MZD_XY_WORDS`` (256
-when the define is absent). It takes only 256 and 512, and any other value stops elaboration. At 256
+The depth is the top-level parameter ``XY_WORDS``, 512 with the build define ``MZD_XY_512`` and 256
+without it. It takes only 256 and 512, and a value that differs from the define stops elaboration,
+since the wrappers name their macro by the define. At 256
 the RTL elaborates to release 5.0's units exactly: there is no HPAGE register, the host request copy
 is 11 bits wide, and every instance and register keeps its name. The default build is proved equal
 to release 5.0's sources unit by unit with the equivalence checker. Everything new, the timing

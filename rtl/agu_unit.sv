@@ -1,31 +1,34 @@
 module agu_unit #(
-  parameter bit IS_X = 1'b1
+  parameter bit IS_X = 1'b1,
+  parameter int XY_WORDS = 256,
+  localparam int WORD_BITS = $clog2(XY_WORDS),
+  localparam int ADDR_BITS = WORD_BITS + 1
 ) (
-  input  logic        clk,
-  input  logic        core_rst_n,
-  input  logic        freeze,
-  input  logic        scan_en,
+  input  logic                 clk,
+  input  logic                 core_rst_n,
+  input  logic                 freeze,
+  input  logic                 scan_en,
 
-  input  logic [63:0] cw_f3,
-  input  logic        cw_f3_valid,
+  input  logic [63:0]          cw_f3,
+  input  logic                 cw_f3_valid,
 
-  input  logic        cr_wr,
-  input  logic [5:0]  cr_addr,
-  input  logic [31:0] cr_wdata,
-  output logic [31:0] cr_rdata_agu,
+  input  logic                 cr_wr,
+  input  logic [5:0]           cr_addr,
+  input  logic [31:0]          cr_wdata,
+  output logic [31:0]          cr_rdata_agu,
 
-  output logic        rd_m1,
-  output logic [8:0]  addr_m1,
-  output logic        rd_m2,
-  output logic        bank_m2,
-  output logic        wr_s,
-  output logic [8:0]  addr_s,
+  output logic                 rd_m1,
+  output logic [ADDR_BITS-1:0] addr_m1,
+  output logic                 rd_m2,
+  output logic                 bank_m2,
+  output logic                 wr_s,
+  output logic [ADDR_BITS-1:0] addr_s,
 
-  output logic [8:0]  p3,
-  output logic [8:0]  b3,
-  output logic [7:0]  l3,
-  output logic        p3_rd_d,
-  output logic [8:0]  p3_rd_addr
+  output logic [ADDR_BITS-1:0] p3,
+  output logic [ADDR_BITS-1:0] b3,
+  output logic [WORD_BITS-1:0] l3,
+  output logic                 p3_rd_d,
+  output logic [ADDR_BITS-1:0] p3_rd_addr
 );
 
   import mzd_pkg::*;
@@ -33,9 +36,9 @@ module agu_unit #(
   localparam int FIELD_LSB = IS_X ? CW_AGUX_LSB : CW_AGUY_LSB;
   localparam logic [1:0] REGISTER_PAGE = IS_X ? 2'b01 : 2'b10;
 
-  function automatic logic [7:0] reverse8(input logic [7:0] value);
-    for (int i = 0; i < 8; i++)
-      reverse8[i] = value[7 - i];
+  function automatic logic [WORD_BITS-1:0] reverse(input logic [WORD_BITS-1:0] value);
+    for (int i = 0; i < WORD_BITS; i++)
+      reverse[i] = value[WORD_BITS - 1 - i];
   endfunction
 
   logic advance;
@@ -72,11 +75,11 @@ module agu_unit #(
   assign step = field_d[1:0];
 
   // register file
-  logic [8:0] pointer [4];
-  logic [8:0] modifier [4];
-  logic [8:0] base [4];
-  logic [7:0] length [4];
-  logic [1:0] mode [4];
+  logic [ADDR_BITS-1:0] pointer [4];
+  logic [ADDR_BITS-1:0] modifier [4];
+  logic [ADDR_BITS-1:0] base [4];
+  logic [WORD_BITS-1:0] length [4];
+  logic [1:0]           mode [4];
 
   logic       cr_page;
   logic [1:0] cr_group;
@@ -87,12 +90,12 @@ module agu_unit #(
   assign cr_index = cr_addr[1:0];
 
   // selected pointer
-  logic [8:0] pointer_now;
-  logic [8:0] modifier_now;
-  logic [8:0] base_now;
-  logic [7:0] length_now;
-  logic [1:0] mode_now;
-  logic [8:0] increment;
+  logic [ADDR_BITS-1:0] pointer_now;
+  logic [ADDR_BITS-1:0] modifier_now;
+  logic [ADDR_BITS-1:0] base_now;
+  logic [WORD_BITS-1:0] length_now;
+  logic [1:0]           mode_now;
+  logic [ADDR_BITS-1:0] increment;
 
   assign pointer_now = pointer[index];
   assign modifier_now = modifier[index];
@@ -102,57 +105,57 @@ module agu_unit #(
 
   always_comb begin
     case (step)
-      STEP_INC: increment = 9'd1;
-      STEP_DEC: increment = 9'h1FF;
+      STEP_INC: increment = ADDR_BITS'(1);
+      STEP_DEC: increment = '1;
       STEP_MOD: increment = modifier_now;
-      default: increment = 9'd0;
+      default: increment = '0;
     endcase
   end
 
   // linear update
-  logic [8:0] pointer_linear;
+  logic [ADDR_BITS-1:0] pointer_linear;
 
   assign pointer_linear = pointer_now + increment;
 
   // modulo update
-  logic [8:0]  offset;
-  logic [8:0]  span;
-  logic [10:0] offset_sum;
-  logic [8:0]  offset_down;
-  logic [8:0]  offset_up;
-  logic [8:0]  offset_wrapped;
-  logic [8:0]  pointer_modulo;
+  logic [ADDR_BITS-1:0] offset;
+  logic [ADDR_BITS-1:0] span;
+  logic [ADDR_BITS+1:0] offset_sum;
+  logic [ADDR_BITS-1:0] offset_down;
+  logic [ADDR_BITS-1:0] offset_up;
+  logic [ADDR_BITS-1:0] offset_wrapped;
+  logic [ADDR_BITS-1:0] pointer_modulo;
 
   assign offset = pointer_now - base_now;
-  assign span = {length_now == 8'd0, length_now};
-  assign offset_sum = {2'b00, offset} + {{2{increment[8]}}, increment};
-  assign offset_down = offset_sum[8:0] - span;
-  assign offset_up = offset_sum[8:0] + span;
+  assign span = {length_now == '0, length_now};
+  assign offset_sum = {2'b00, offset} + {{2{increment[ADDR_BITS-1]}}, increment};
+  assign offset_down = offset_sum[ADDR_BITS-1:0] - span;
+  assign offset_up = offset_sum[ADDR_BITS-1:0] + span;
 
   always_comb begin
-    if (offset_sum[10])
+    if (offset_sum[ADDR_BITS+1])
       offset_wrapped = offset_up;
-    else if (offset_sum[9:0] >= {1'b0, span})
+    else if (offset_sum[ADDR_BITS:0] >= {1'b0, span})
       offset_wrapped = offset_down;
     else
-      offset_wrapped = offset_sum[8:0];
+      offset_wrapped = offset_sum[ADDR_BITS-1:0];
   end
 
   assign pointer_modulo = base_now + offset_wrapped;
 
   // bit-reversed update
-  // reversing both operands over eight bits puts the k-bit reverse-carry
+  // reversing both operands over the word bits puts the k-bit reverse-carry
   // add in the top k bits of an ordinary adder, so no shift by k is needed
-  logic [7:0] reverse_mask;
-  logic [7:0] reverse_sum;
-  logic [8:0] pointer_reversed;
+  logic [WORD_BITS-1:0] reverse_mask;
+  logic [WORD_BITS-1:0] reverse_sum;
+  logic [ADDR_BITS-1:0] pointer_reversed;
 
-  assign reverse_mask = length_now - 8'd1;
-  assign reverse_sum = reverse8(offset[7:0] & reverse_mask)
-                     + reverse8(increment[7:0] & reverse_mask);
-  assign pointer_reversed = base_now + {1'b0, reverse8(reverse_sum)};
+  assign reverse_mask = length_now - WORD_BITS'(1);
+  assign reverse_sum = reverse(offset[WORD_BITS-1:0] & reverse_mask)
+                     + reverse(increment[WORD_BITS-1:0] & reverse_mask);
+  assign pointer_reversed = base_now + {1'b0, reverse(reverse_sum)};
 
-  logic [8:0] pointer_next;
+  logic [ADDR_BITS-1:0] pointer_next;
   logic       update;
 
   always_comb begin
@@ -205,18 +208,18 @@ module agu_unit #(
       .gclk        (length_clk)
     );
 
-    logic [8:0] pointer_q;
-    logic [8:0] modifier_q;
-    logic [8:0] base_q;
-    logic [7:0] length_q;
-    logic [1:0] mode_q;
+    logic [ADDR_BITS-1:0] pointer_q;
+    logic [ADDR_BITS-1:0] modifier_q;
+    logic [ADDR_BITS-1:0] base_q;
+    logic [WORD_BITS-1:0] length_q;
+    logic [1:0]           mode_q;
 
     // a register write wins over the post-modify
     always_ff @(posedge pointer_clk or negedge core_rst_n) begin
       if (!core_rst_n)
         pointer_q <= '0;
       else if (pointer_cr_write)
-        pointer_q <= cr_wdata[8:0];
+        pointer_q <= cr_wdata[ADDR_BITS-1:0];
       else
         pointer_q <= pointer_next;
     end
@@ -225,14 +228,14 @@ module agu_unit #(
       if (!core_rst_n)
         modifier_q <= '0;
       else
-        modifier_q <= cr_wdata[8:0];
+        modifier_q <= cr_wdata[ADDR_BITS-1:0];
     end
 
     always_ff @(posedge base_clk or negedge core_rst_n) begin
       if (!core_rst_n)
         base_q <= '0;
       else
-        base_q <= cr_wdata[8:0];
+        base_q <= cr_wdata[ADDR_BITS-1:0];
     end
 
     always_ff @(posedge length_clk or negedge core_rst_n) begin
@@ -240,8 +243,8 @@ module agu_unit #(
         length_q <= '0;
         mode_q <= MODE_LINEAR;
       end else begin
-        length_q <= cr_wdata[7:0];
-        mode_q <= cr_wdata[9:8];
+        length_q <= cr_wdata[WORD_BITS-1:0];
+        mode_q <= cr_wdata[WORD_BITS+1:WORD_BITS];
       end
     end
 
@@ -257,10 +260,10 @@ module agu_unit #(
     cr_rdata_agu = '0;
     if (cr_page) begin
       case (cr_group)
-        2'd0: cr_rdata_agu[8:0] = pointer[cr_index];
-        2'd1: cr_rdata_agu[8:0] = modifier[cr_index];
-        2'd2: cr_rdata_agu[8:0] = base[cr_index];
-        default: cr_rdata_agu[9:0] = {mode[cr_index], length[cr_index]};
+        2'd0: cr_rdata_agu[ADDR_BITS-1:0] = pointer[cr_index];
+        2'd1: cr_rdata_agu[ADDR_BITS-1:0] = modifier[cr_index];
+        2'd2: cr_rdata_agu[ADDR_BITS-1:0] = base[cr_index];
+        default: cr_rdata_agu[WORD_BITS+1:0] = {mode[cr_index], length[cr_index]};
       endcase
     end
   end
@@ -268,11 +271,11 @@ module agu_unit #(
   // address pipeline, D to S
   localparam int LATER_STAGES = 6;
 
-  logic       read_m2;
-  logic       read_t;
+  logic                  read_m2;
+  logic                  read_t;
   logic [LATER_STAGES:0] write_valid;
-  logic [8:0] address_later [LATER_STAGES];
-  logic       address_clk;
+  logic [ADDR_BITS-1:0]  address_later [LATER_STAGES];
+  logic                  address_clk;
 
   crg_clock_gate u_cg_address (
     .clk         (clk),
@@ -313,7 +316,7 @@ module agu_unit #(
 
   // rd_m2 and bank_m2 belong to the word whose data sit in the holding register
   assign rd_m2 = read_t;
-  assign bank_m2 = address_later[1][8];
+  assign bank_m2 = address_later[1][ADDR_BITS-1];
   assign wr_s = write_valid[LATER_STAGES];
   assign addr_s = address_later[LATER_STAGES - 1];
 

@@ -1,44 +1,48 @@
-module hif_core (
-  input  logic        clk,
-  input  logic        core_rst_n,
-  input  logic        host_rst_c,
-  input  logic        scan_en,
+module hif_core #(
+  parameter int XY_WORDS = 256,
+  localparam int WORD_BITS = $clog2(XY_WORDS),
+  localparam int REQUEST_ADDR_BITS = WORD_BITS + 3
+) (
+  input  logic                         clk,
+  input  logic                         core_rst_n,
+  input  logic                         host_rst_c,
+  input  logic                         scan_en,
 
-  input  logic        req_c,
-  input  logic        we_h,
-  input  logic [10:0] addr_h,
-  input  logic [31:0] wdata_h,
-  output logic        ack_c,
-  output logic [31:0] rdata_c,
+  input  logic                         req_c,
+  input  logic                         we_h,
+  input  logic [REQUEST_ADDR_BITS-1:0] addr_h,
+  input  logic [31:0]                  wdata_h,
+  output logic                         ack_c,
+  output logic [31:0]                  rdata_c,
 
-  output logic        h_req_xmem0,
-  output logic        h_req_xmem1,
-  output logic        h_req_ymem0,
-  output logic        h_req_ymem1,
-  output logic        h_req_pmem,
-  output logic        h_we,
-  output logic [7:0]  h_addr,
-  output logic [31:0] h_wdata,
-  output logic [63:0] h_wdata_pmem,
-  input  logic        h_done_xmem0,
-  input  logic        h_done_xmem1,
-  input  logic        h_done_ymem0,
-  input  logic        h_done_ymem1,
-  input  logic        h_done_pmem,
-  input  logic [31:0] h_rdata_xmem0,
-  input  logic [31:0] h_rdata_xmem1,
-  input  logic [31:0] h_rdata_ymem0,
-  input  logic [31:0] h_rdata_ymem1,
-  input  logic [63:0] h_rdata_pmem,
+  output logic                         h_req_xmem0,
+  output logic                         h_req_xmem1,
+  output logic                         h_req_ymem0,
+  output logic                         h_req_ymem1,
+  output logic                         h_req_pmem,
+  output logic                         h_we,
+  output logic [WORD_BITS-1:0]         h_addr,
+  output logic [31:0]                  h_wdata,
+  output logic [63:0]                  h_wdata_pmem,
+  input  logic                         h_done_xmem0,
+  input  logic                         h_done_xmem1,
+  input  logic                         h_done_ymem0,
+  input  logic                         h_done_ymem1,
+  input  logic                         h_done_pmem,
+  input  logic [31:0]                  h_rdata_xmem0,
+  input  logic [31:0]                  h_rdata_xmem1,
+  input  logic [31:0]                  h_rdata_ymem0,
+  input  logic [31:0]                  h_rdata_ymem1,
+  input  logic [63:0]                  h_rdata_pmem,
 
-  input  logic        mv_wr,
-  input  logic [5:0]  mv_addr,
-  input  logic [15:0] mv_data,
-  output logic        cr_wr,
-  output logic [5:0]  cr_addr,
-  output logic [31:0] cr_wdata,
-  input  logic [31:0] cr_rdata,
-  output logic        slip_req
+  input  logic                         mv_wr,
+  input  logic [5:0]                   mv_addr,
+  input  logic [15:0]                  mv_data,
+  output logic                         cr_wr,
+  output logic [5:0]                   cr_addr,
+  output logic [31:0]                  cr_wdata,
+  input  logic [31:0]                  cr_rdata,
+  output logic                         slip_req
 );
 
   typedef enum logic [2:0] {
@@ -50,15 +54,15 @@ module hif_core (
     ABORT
   } state_t;
 
-  state_t      state;
-  logic        we_c;
-  logic [10:0] addr_c;
-  logic [31:0] wdata_c;
-  logic [31:0] low_half;
-  logic        capture;
-  logic        field_clk;
-  logic        low_clk;
-  logic        rdata_clk;
+  state_t                       state;
+  logic                         we_c;
+  logic [REQUEST_ADDR_BITS-1:0] addr_c;
+  logic [31:0]                  wdata_c;
+  logic [31:0]                  low_half;
+  logic                         capture;
+  logic                         field_clk;
+  logic                         low_clk;
+  logic                         rdata_clk;
 
   logic        is_pmem;
   logic        is_register;
@@ -130,7 +134,7 @@ module hif_core (
   assign h_req_ymem1 = bank_req[3];
   assign h_req_pmem = bank_req[4];
   assign h_we = we_c;
-  assign h_addr = is_pmem ? addr_c[8:1] : addr_c[7:0];
+  assign h_addr[7:0] = is_pmem ? addr_c[8:1] : addr_c[7:0];
   assign h_wdata = wdata_c;
   assign h_wdata_pmem = {wdata_c, low_half};
 
@@ -146,6 +150,16 @@ module hif_core (
       bank_req[4]: bank_rdata = addr_c[0] ? h_rdata_pmem[63:32] : h_rdata_pmem[31:0];
       default:     bank_rdata = '0;
     endcase
+  end
+
+  // host page, word bit 8 of the X and Y banks and read back at its own address
+  logic [31:0] reserved_rdata;
+
+  if (XY_WORDS > 256) begin : g_page
+    assign h_addr[WORD_BITS-1:8] = addr_c[REQUEST_ADDR_BITS-1:11];
+    assign reserved_rdata = {31'd0, addr_c[11] && (addr_c[10:0] == mzd_pkg::HOST_PAGE_ADDR)};
+  end else begin : g_no_page
+    assign reserved_rdata = '0;
   end
 
   // register bus, a move wins over the host
@@ -170,7 +184,7 @@ module hif_core (
     end
     if ((state == DECODE) && is_reserved && !we_c) begin
       rdata_load = 1'b1;
-      rdata_next = '0;
+      rdata_next = reserved_rdata;
     end
   end
 

@@ -1,22 +1,25 @@
-module hif_host (
-  input  logic        hclk,
-  input  logic        host_rst_n,
-  input  logic        core_rst_h,
-  input  logic        scan_en,
+module hif_host #(
+  parameter int XY_WORDS = 256,
+  localparam int REQUEST_ADDR_BITS = $clog2(XY_WORDS) + 3
+) (
+  input  logic                         hclk,
+  input  logic                         host_rst_n,
+  input  logic                         core_rst_h,
+  input  logic                         scan_en,
 
-  input  logic        host_req,
-  input  logic        host_we,
-  input  logic [10:0] host_addr,
-  input  logic [31:0] host_wdata,
-  output logic        host_ack,
-  output logic [31:0] host_rdata,
+  input  logic                         host_req,
+  input  logic                         host_we,
+  input  logic [10:0]                  host_addr,
+  input  logic [31:0]                  host_wdata,
+  output logic                         host_ack,
+  output logic [31:0]                  host_rdata,
 
-  output logic        req_h,
-  output logic        we_h,
-  output logic [10:0] addr_h,
-  output logic [31:0] wdata_h,
-  input  logic        ack_s,
-  input  logic [31:0] rdata_c
+  output logic                         req_h,
+  output logic                         we_h,
+  output logic [REQUEST_ADDR_BITS-1:0] addr_h,
+  output logic [31:0]                  wdata_h,
+  input  logic                         ack_s,
+  input  logic [31:0]                  rdata_c
 );
 
   typedef enum logic [2:0] {
@@ -93,6 +96,25 @@ module hif_host (
 
   assign host_ack = ack_q && core_rst_h;
 
+  // host page, carried with every request as address bit 11
+  // a write of the page takes effect at its own take, so that write still carries the old page
+  logic [REQUEST_ADDR_BITS-1:0] addr_take;
+
+  if (XY_WORDS > 256) begin : g_page
+    logic host_page;
+
+    always_ff @(posedge hclk or negedge host_rst_n) begin
+      if (!host_rst_n)
+        host_page <= 1'b0;
+      else if (accept && host_we && (host_addr == mzd_pkg::HOST_PAGE_ADDR))
+        host_page <= host_wdata[0];
+    end
+
+    assign addr_take = {host_page, host_addr};
+  end else begin : g_no_page
+    assign addr_take = host_addr;
+  end
+
   // request fields, held for the core without reset
   crg_clock_gate u_field_gate (
     .clk        (hclk),
@@ -103,7 +125,7 @@ module hif_host (
 
   always_ff @(posedge field_clk) begin
     we_h <= host_we;
-    addr_h <= host_addr;
+    addr_h <= addr_take;
     wdata_h <= host_wdata;
   end
 

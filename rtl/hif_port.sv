@@ -1,59 +1,65 @@
-module hif_port (
-  input  logic        hclk,
-  input  logic        host_rst_n,
-  input  logic        core_rst_h,
-  input  logic        host_req,
-  input  logic        host_we,
-  input  logic [10:0] host_addr,
-  input  logic [31:0] host_wdata,
-  output logic        host_ack,
-  output logic [31:0] host_rdata,
+module hif_port #(
+  parameter int XY_WORDS = 256,
+  localparam int WORD_BITS = $clog2(XY_WORDS),
+  localparam int REQUEST_ADDR_BITS = WORD_BITS + 3
+) (
+  input  logic                 hclk,
+  input  logic                 host_rst_n,
+  input  logic                 core_rst_h,
+  input  logic                 host_req,
+  input  logic                 host_we,
+  input  logic [10:0]          host_addr,
+  input  logic [31:0]          host_wdata,
+  output logic                 host_ack,
+  output logic [31:0]          host_rdata,
 
-  input  logic        clk,
-  input  logic        core_rst_n,
-  input  logic        host_rst_c,
-  input  logic        scan_en,
+  input  logic                 clk,
+  input  logic                 core_rst_n,
+  input  logic                 host_rst_c,
+  input  logic                 scan_en,
 
-  output logic        h_req_xmem0,
-  output logic        h_req_xmem1,
-  output logic        h_req_ymem0,
-  output logic        h_req_ymem1,
-  output logic        h_req_pmem,
-  output logic        h_we,
-  output logic [7:0]  h_addr,
-  output logic [31:0] h_wdata,
-  output logic [63:0] h_wdata_pmem,
-  input  logic        h_done_xmem0,
-  input  logic        h_done_xmem1,
-  input  logic        h_done_ymem0,
-  input  logic        h_done_ymem1,
-  input  logic        h_done_pmem,
-  input  logic [31:0] h_rdata_xmem0,
-  input  logic [31:0] h_rdata_xmem1,
-  input  logic [31:0] h_rdata_ymem0,
-  input  logic [31:0] h_rdata_ymem1,
-  input  logic [63:0] h_rdata_pmem,
+  output logic                 h_req_xmem0,
+  output logic                 h_req_xmem1,
+  output logic                 h_req_ymem0,
+  output logic                 h_req_ymem1,
+  output logic                 h_req_pmem,
+  output logic                 h_we,
+  output logic [WORD_BITS-1:0] h_addr,
+  output logic [31:0]          h_wdata,
+  output logic [63:0]          h_wdata_pmem,
+  input  logic                 h_done_xmem0,
+  input  logic                 h_done_xmem1,
+  input  logic                 h_done_ymem0,
+  input  logic                 h_done_ymem1,
+  input  logic                 h_done_pmem,
+  input  logic [31:0]          h_rdata_xmem0,
+  input  logic [31:0]          h_rdata_xmem1,
+  input  logic [31:0]          h_rdata_ymem0,
+  input  logic [31:0]          h_rdata_ymem1,
+  input  logic [63:0]          h_rdata_pmem,
 
-  input  logic        mv_wr,
-  input  logic [5:0]  mv_addr,
-  input  logic [15:0] mv_data,
-  output logic        cr_wr,
-  output logic [5:0]  cr_addr,
-  output logic [31:0] cr_wdata,
-  input  logic [31:0] cr_rdata,
-  output logic        slip_req
+  input  logic                 mv_wr,
+  input  logic [5:0]           mv_addr,
+  input  logic [15:0]          mv_data,
+  output logic                 cr_wr,
+  output logic [5:0]           cr_addr,
+  output logic [31:0]          cr_wdata,
+  input  logic [31:0]          cr_rdata,
+  output logic                 slip_req
 );
 
-  logic        req_h;
-  logic        req_c;
-  logic        ack_c;
-  logic        ack_s;
-  logic        we_h;
-  logic [10:0] addr_h;
-  logic [31:0] wdata_h;
-  logic [31:0] rdata_c;
+  logic                         req_h;
+  logic                         req_c;
+  logic                         ack_c;
+  logic                         ack_s;
+  logic                         we_h;
+  logic [REQUEST_ADDR_BITS-1:0] addr_h;
+  logic [31:0]                  wdata_h;
+  logic [31:0]                  rdata_c;
 
-  hif_host u_host (
+  hif_host #(
+    .XY_WORDS(XY_WORDS)
+  ) u_host (
     .hclk      (hclk),
     .host_rst_n(host_rst_n),
     .core_rst_h(core_rst_h),
@@ -87,7 +93,9 @@ module hif_port (
     .q    (ack_s)
   );
 
-  hif_core u_core (
+  hif_core #(
+    .XY_WORDS(XY_WORDS)
+  ) u_core (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
     .host_rst_c   (host_rst_c),

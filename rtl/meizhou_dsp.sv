@@ -1,5 +1,6 @@
 module meizhou_dsp #(
-  parameter int NUM_BFLY = 4
+  parameter int NUM_BFLY = 4,
+  parameter int XY_WORDS = `MZD_XY_WORDS
 ) (
   input  logic        hclk,
   input  logic        hrst_n,
@@ -26,6 +27,15 @@ module meizhou_dsp #(
 );
 
   localparam int NB = NUM_BFLY / 2;
+
+  // X and Y word and pointer widths, the bank in the pointer's top bit
+  localparam int WORD_BITS = $clog2(XY_WORDS);
+  localparam int ADDR_BITS = WORD_BITS + 1;
+  localparam int BANK_BIT = ADDR_BITS - 1;
+
+  if (XY_WORDS != 256 && XY_WORDS != 512) begin : g_depth_not_supported
+    meizhou_dsp_xy_words_must_be_256_or_512 u_stop ();
+  end
 
   // resets
   logic core_rst_n;
@@ -64,23 +74,23 @@ module meizhou_dsp #(
   logic [31:0] cr_rdata_sout;
 
   // address units
-  logic        xrd_m1;
-  logic [8:0]  xaddr_m1;
-  logic        xrd_m2;
-  logic        xbank_m2;
-  logic        xwr_s;
-  logic [8:0]  xaddr_s;
-  logic        yrd_m1;
-  logic [8:0]  yaddr_m1;
-  logic        yrd_m2;
-  logic        ybank_m2;
-  logic        ywr_s;
-  logic [8:0]  yaddr_s;
-  logic [8:0]  p3;
-  logic [8:0]  b3;
-  logic [7:0]  l3;
-  logic        p3_rd_d;
-  logic [8:0]  p3_rd_addr;
+  logic                 xrd_m1;
+  logic [ADDR_BITS-1:0] xaddr_m1;
+  logic                 xrd_m2;
+  logic                 xbank_m2;
+  logic                 xwr_s;
+  logic [ADDR_BITS-1:0] xaddr_s;
+  logic                 yrd_m1;
+  logic [ADDR_BITS-1:0] yaddr_m1;
+  logic                 yrd_m2;
+  logic                 ybank_m2;
+  logic                 ywr_s;
+  logic [ADDR_BITS-1:0] yaddr_s;
+  logic [ADDR_BITS-1:0] p3;
+  logic [ADDR_BITS-1:0] b3;
+  logic [WORD_BITS-1:0] l3;
+  logic                 p3_rd_d;
+  logic [ADDR_BITS-1:0] p3_rd_addr;
 
   // read and store data
   logic [31:0] xd_m2;
@@ -107,60 +117,60 @@ module meizhou_dsp #(
   logic [NUM_BFLY-1:0]    bf_d_odd;
 
   // decoder
-  logic [47:0] next_bm;
-  logic [12:0] next_d0;
-  logic [12:0] next_d1;
-  logic        bml_e1;
-  logic [63:0] dec_buf;
-  logic        dst_s;
-  logic        vflush_s;
-  logic        vinit_e1;
-  logic [7:0]  dst_addr;
-  logic        tb_req;
-  logic [7:0]  tb_addr;
-  logic        tb_gnt;
-  logic [31:0] tb_q0;
-  logic [31:0] tb_q1;
-  logic        ring_room;
-  logic        ring_over;
-  logic        run_start;
-  logic        tb_idle;
+  logic [47:0]          next_bm;
+  logic [12:0]          next_d0;
+  logic [12:0]          next_d1;
+  logic                 bml_e1;
+  logic [63:0]          dec_buf;
+  logic                 dst_s;
+  logic                 vflush_s;
+  logic                 vinit_e1;
+  logic [WORD_BITS-1:0] dst_addr;
+  logic                 tb_req;
+  logic [WORD_BITS-1:0] tb_addr;
+  logic                 tb_gnt;
+  logic [31:0]          tb_q0;
+  logic [31:0]          tb_q1;
+  logic                 ring_room;
+  logic                 ring_over;
+  logic                 run_start;
+  logic                 tb_idle;
 
   // streams
-  logic        sw_req;
-  logic [8:0]  sw_addr;
-  logic [31:0] sw_data;
-  logic        sw_gnt;
-  logic        in_avail;
-  logic        fend;
-  logic        sin_slip_req;
-  logic        host_slip_req;
-  logic        ow_valid;
-  logic [31:0] ow_data;
-  logic        ow_last;
-  logic [3:0]  ow_room;
-  logic        out_empty;
+  logic                 sw_req;
+  logic [ADDR_BITS-1:0] sw_addr;
+  logic [31:0]          sw_data;
+  logic                 sw_gnt;
+  logic                 in_avail;
+  logic                 fend;
+  logic                 sin_slip_req;
+  logic                 host_slip_req;
+  logic                 ow_valid;
+  logic [31:0]          ow_data;
+  logic                 ow_last;
+  logic [3:0]           ow_room;
+  logic                 out_empty;
 
   // host accesses
-  logic        h_req_xmem0;
-  logic        h_req_xmem1;
-  logic        h_req_ymem0;
-  logic        h_req_ymem1;
-  logic        h_req_pmem;
-  logic        h_we;
-  logic [7:0]  h_addr;
-  logic [31:0] h_wdata;
-  logic [63:0] h_wdata_pmem;
-  logic        h_done_xmem0;
-  logic        h_done_xmem1;
-  logic        h_done_ymem0;
-  logic        h_done_ymem1;
-  logic        h_done_pmem;
-  logic [31:0] h_rdata_xmem0;
-  logic [31:0] h_rdata_xmem1;
-  logic [31:0] h_rdata_ymem0;
-  logic [31:0] h_rdata_ymem1;
-  logic [63:0] h_rdata_pmem;
+  logic                 h_req_xmem0;
+  logic                 h_req_xmem1;
+  logic                 h_req_ymem0;
+  logic                 h_req_ymem1;
+  logic                 h_req_pmem;
+  logic                 h_we;
+  logic [WORD_BITS-1:0] h_addr;
+  logic [31:0]          h_wdata;
+  logic [63:0]          h_wdata_pmem;
+  logic                 h_done_xmem0;
+  logic                 h_done_xmem1;
+  logic                 h_done_ymem0;
+  logic                 h_done_ymem1;
+  logic                 h_done_pmem;
+  logic [31:0]          h_rdata_xmem0;
+  logic [31:0]          h_rdata_xmem1;
+  logic [31:0]          h_rdata_ymem0;
+  logic [31:0]          h_rdata_ymem1;
+  logic [63:0]          h_rdata_pmem;
 
   // bank ports
   logic        slip_req_xmem0;
@@ -245,7 +255,8 @@ module meizhou_dsp #(
 
   // address units
   agu_unit #(
-    .IS_X(1'b1)
+    .IS_X    (1'b1),
+    .XY_WORDS(XY_WORDS)
   ) u_agux (
     .clk         (clk),
     .core_rst_n  (core_rst_n),
@@ -271,7 +282,8 @@ module meizhou_dsp #(
   );
 
   agu_unit #(
-    .IS_X(1'b0)
+    .IS_X    (1'b0),
+    .XY_WORDS(XY_WORDS)
   ) u_aguy (
     .clk         (clk),
     .core_rst_n  (core_rst_n),
@@ -414,7 +426,9 @@ module meizhou_dsp #(
     .next_d1     (next_d1)
   );
 
-  vit_tbu u_tbu (
+  vit_tbu #(
+    .XY_WORDS(XY_WORDS)
+  ) u_tbu (
     .clk         (clk),
     .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
@@ -449,24 +463,26 @@ module meizhou_dsp #(
   logic xwr0;
   logic xwr1;
 
-  assign xwr0 = xwr_s && !xaddr_s[8];
-  assign xwr1 = xwr_s && xaddr_s[8];
-  assign sw_gnt = sw_addr[8] ? aux_gnt_xmem1 : aux_gnt_xmem0;
+  assign xwr0 = xwr_s && !xaddr_s[BANK_BIT];
+  assign xwr1 = xwr_s && xaddr_s[BANK_BIT];
+  assign sw_gnt = sw_addr[BANK_BIT] ? aux_gnt_xmem1 : aux_gnt_xmem0;
 
-  mem_bank32 u_xmem0 (
+  mem_bank32 #(
+    .WORDS(XY_WORDS)
+  ) u_xmem0 (
     .clk        (clk),
     .core_rst_n (core_rst_n),
     .core_mem_en(core_mem_en),
     .freeze     (freeze),
     .scan_en    (scan_en),
-    .core_rd    (xrd_m1 && !xaddr_m1[8]),
+    .core_rd    (xrd_m1 && !xaddr_m1[BANK_BIT]),
     .core_wr    (xwr0),
-    .core_addr  (xwr0 ? xaddr_s[7:0] : xaddr_m1[7:0]),
+    .core_addr  (xwr0 ? xaddr_s[WORD_BITS-1:0] : xaddr_m1[WORD_BITS-1:0]),
     .core_wdata (store_data),
     .core_q     (core_q_xmem0),
-    .aux_req    (sw_req && !sw_addr[8]),
+    .aux_req    (sw_req && !sw_addr[BANK_BIT]),
     .aux_we     (1'b1),
-    .aux_addr   (sw_addr[7:0]),
+    .aux_addr   (sw_addr[WORD_BITS-1:0]),
     .aux_wdata  (sw_data),
     .aux_free   (),
     .aux_gnt    (aux_gnt_xmem0),
@@ -481,20 +497,22 @@ module meizhou_dsp #(
     .slip_host  (slip_host_xmem0)
   );
 
-  mem_bank32 u_xmem1 (
+  mem_bank32 #(
+    .WORDS(XY_WORDS)
+  ) u_xmem1 (
     .clk        (clk),
     .core_rst_n (core_rst_n),
     .core_mem_en(core_mem_en),
     .freeze     (freeze),
     .scan_en    (scan_en),
-    .core_rd    (xrd_m1 && xaddr_m1[8]),
+    .core_rd    (xrd_m1 && xaddr_m1[BANK_BIT]),
     .core_wr    (xwr1),
-    .core_addr  (xwr1 ? xaddr_s[7:0] : xaddr_m1[7:0]),
+    .core_addr  (xwr1 ? xaddr_s[WORD_BITS-1:0] : xaddr_m1[WORD_BITS-1:0]),
     .core_wdata (store_data),
     .core_q     (core_q_xmem1),
-    .aux_req    (sw_req && sw_addr[8]),
+    .aux_req    (sw_req && sw_addr[BANK_BIT]),
     .aux_we     (1'b1),
-    .aux_addr   (sw_addr[7:0]),
+    .aux_addr   (sw_addr[WORD_BITS-1:0]),
     .aux_wdata  (sw_data),
     .aux_free   (),
     .aux_gnt    (aux_gnt_xmem1),
@@ -513,18 +531,20 @@ module meizhou_dsp #(
   logic ywr0;
   logic ywr1;
 
-  assign ywr0 = ywr_s && !yaddr_s[8];
-  assign ywr1 = ywr_s && yaddr_s[8];
+  assign ywr0 = ywr_s && !yaddr_s[BANK_BIT];
+  assign ywr1 = ywr_s && yaddr_s[BANK_BIT];
 
-  mem_bank32 u_ymem0 (
+  mem_bank32 #(
+    .WORDS(XY_WORDS)
+  ) u_ymem0 (
     .clk        (clk),
     .core_rst_n (core_rst_n),
     .core_mem_en(core_mem_en),
     .freeze     (freeze),
     .scan_en    (scan_en),
-    .core_rd    (yrd_m1 && !yaddr_m1[8]),
+    .core_rd    (yrd_m1 && !yaddr_m1[BANK_BIT]),
     .core_wr    (ywr0 || dst_s),
-    .core_addr  (dst_s ? dst_addr : (ywr0 ? yaddr_s[7:0] : yaddr_m1[7:0])),
+    .core_addr  (dst_s ? dst_addr : (ywr0 ? yaddr_s[WORD_BITS-1:0] : yaddr_m1[WORD_BITS-1:0])),
     .core_wdata (dst_s ? dec_buf[31:0] : store_data),
     .core_q     (core_q_ymem0),
     .aux_req    (tb_gnt),
@@ -544,15 +564,17 @@ module meizhou_dsp #(
     .slip_host  (slip_host_ymem0)
   );
 
-  mem_bank32 u_ymem1 (
+  mem_bank32 #(
+    .WORDS(XY_WORDS)
+  ) u_ymem1 (
     .clk        (clk),
     .core_rst_n (core_rst_n),
     .core_mem_en(core_mem_en),
     .freeze     (freeze),
     .scan_en    (scan_en),
-    .core_rd    (yrd_m1 && yaddr_m1[8]),
+    .core_rd    (yrd_m1 && yaddr_m1[BANK_BIT]),
     .core_wr    (ywr1 || dst_s),
-    .core_addr  (dst_s ? dst_addr : (ywr1 ? yaddr_s[7:0] : yaddr_m1[7:0])),
+    .core_addr  (dst_s ? dst_addr : (ywr1 ? yaddr_s[WORD_BITS-1:0] : yaddr_m1[WORD_BITS-1:0])),
     .core_wdata (dst_s ? dec_buf[63:32] : store_data),
     .core_q     (core_q_ymem1),
     .aux_req    (tb_gnt),
@@ -585,7 +607,7 @@ module meizhou_dsp #(
     .fill_q     (pm_fill_q),
     .h_req      (h_req_pmem),
     .h_we       (h_we),
-    .h_addr     (h_addr),
+    .h_addr     (h_addr[7:0]),
     .h_wdata    (h_wdata_pmem),
     .h_done     (h_done_pmem),
     .h_rdata    (h_rdata_pmem),
@@ -594,7 +616,9 @@ module meizhou_dsp #(
   );
 
   // host port
-  hif_port u_hif (
+  hif_port #(
+    .XY_WORDS(XY_WORDS)
+  ) u_hif (
     .hclk         (hclk),
     .host_rst_n   (host_rst_n),
     .core_rst_h   (core_rst_h),
@@ -641,7 +665,9 @@ module meizhou_dsp #(
                     cr_rdata_tbu | cr_rdata_sin | cr_rdata_sout;
 
   // streams
-  sin_stream u_sin (
+  sin_stream #(
+    .XY_WORDS(XY_WORDS)
+  ) u_sin (
     .clk          (clk),
     .rst_n        (rst_n),
     .core_rst_n   (core_rst_n),
@@ -651,14 +677,14 @@ module meizhou_dsp #(
     .s_axis_tlast (s_axis_tlast),
     .s_axis_tdata (s_axis_tdata),
     .p3           (p3),
-    .b3           (b3[7:0]),
+    .b3           (b3[WORD_BITS-1:0]),
     .l3           (l3),
     .p3_rd_d      (p3_rd_d),
     .p3_rd_addr   (p3_rd_addr),
     .vinit_e1     (vinit_e1),
     .cr_wr        (cr_wr),
     .cr_addr      (cr_addr),
-    .cr_wdata     (cr_wdata[8:0]),
+    .cr_wdata     (cr_wdata[ADDR_BITS-1:0]),
     .cr_rdata_sin (cr_rdata_sin),
     .sw_req       (sw_req),
     .sw_addr      (sw_addr),

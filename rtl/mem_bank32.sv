@@ -1,33 +1,36 @@
-module mem_bank32 (
-  input  logic        clk,
-  input  logic        core_rst_n,
-  input  logic        core_mem_en,
-  input  logic        freeze,
-  input  logic        scan_en,
+module mem_bank32 #(
+  parameter int WORDS = `MZD_XY_WORDS,
+  localparam int ADDR_BITS = $clog2(WORDS)
+) (
+  input  logic                 clk,
+  input  logic                 core_rst_n,
+  input  logic                 core_mem_en,
+  input  logic                 freeze,
+  input  logic                 scan_en,
 
-  input  logic        core_rd,
-  input  logic        core_wr,
-  input  logic [7:0]  core_addr,
-  input  logic [31:0] core_wdata,
-  output logic [31:0] core_q,
+  input  logic                 core_rd,
+  input  logic                 core_wr,
+  input  logic [ADDR_BITS-1:0] core_addr,
+  input  logic [31:0]          core_wdata,
+  output logic [31:0]          core_q,
 
-  input  logic        aux_req,
-  input  logic        aux_we,
-  input  logic [7:0]  aux_addr,
-  input  logic [31:0] aux_wdata,
-  output logic        aux_free,
-  output logic        aux_gnt,
-  output logic [31:0] aux_q,
+  input  logic                 aux_req,
+  input  logic                 aux_we,
+  input  logic [ADDR_BITS-1:0] aux_addr,
+  input  logic [31:0]          aux_wdata,
+  output logic                 aux_free,
+  output logic                 aux_gnt,
+  output logic [31:0]          aux_q,
 
-  input  logic        h_req,
-  input  logic        h_we,
-  input  logic [7:0]  h_addr,
-  input  logic [31:0] h_wdata,
-  output logic        h_done,
-  output logic [31:0] h_rdata,
+  input  logic                 h_req,
+  input  logic                 h_we,
+  input  logic [ADDR_BITS-1:0] h_addr,
+  input  logic [31:0]          h_wdata,
+  output logic                 h_done,
+  output logic [31:0]          h_rdata,
 
-  output logic        slip_req,
-  input  logic        slip_host
+  output logic                 slip_req,
+  input  logic                 slip_host
 );
 
   logic        core_access;
@@ -37,12 +40,12 @@ module mem_bank32 (
   logic        host_gnt_q;
   logic [3:0]  wait_count;
 
-  logic        mem_en;
-  logic        mem_we;
-  logic        mem_re;
-  logic [7:0]  mem_addr;
-  logic [31:0] mem_din;
-  logic [31:0] mem_dout;
+  logic                 mem_en;
+  logic                 mem_we;
+  logic                 mem_re;
+  logic [ADDR_BITS-1:0] mem_addr;
+  logic [31:0]          mem_din;
+  logic [31:0]          mem_dout;
 
   logic        read_sampled;
   logic        read_m2;
@@ -88,7 +91,23 @@ module mem_bank32 (
     end
   end
 
+  // The macro is chosen by the build define MZD_XY_512 and each name is written out, because the
+  // simulators take a macro's model by its name in the sources. A depth set apart from the define
+  // stops here.
+`ifdef MZD_XY_512
+  localparam int MACRO_WORDS = 512;
+`else
+  localparam int MACRO_WORDS = 256;
+`endif
+  if (WORDS != MACRO_WORDS) begin : g_words_apart_from_define
+    mem_bank32_words_need_define_mzd_xy_512 u_stop ();
+  end
+
+`ifdef MZD_XY_512
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_sram (
+`else
   RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
+`endif
     .A_CLK      (clk),
     .A_MEN      (mem_en),
     .A_WEN      (mem_we),
@@ -103,7 +122,7 @@ module mem_bank32 (
     .A_BIST_MEN (1'b0),
     .A_BIST_WEN (1'b0),
     .A_BIST_REN (1'b0),
-    .A_BIST_ADDR(8'd0),
+    .A_BIST_ADDR('0),
     .A_BIST_DIN (32'd0),
     .A_BIST_BM  (32'd0)
   );

@@ -1,3 +1,11 @@
+// depth of the X and Y banks: 512 with the build define MZD_XY_512, else 256
+`ifdef MZD_XY_512
+`define MZD_XY_WORDS 512
+`endif
+`ifndef MZD_XY_WORDS
+`define MZD_XY_WORDS 256
+`endif
+
 package mzd_pkg;
 
   // control word fields
@@ -92,5 +100,9 @@ package mzd_pkg;
   localparam logic [5:0] CR_YL0 = 6'h2C;
   localparam logic [5:0] CR_SIN_STAT = 6'h30;
   localparam logic [5:0] CR_SOUT_STAT = 6'h31;
+  localparam logic [5:0] CR_SIN_FEND = 6'h32;
+
+  // host page of the deep build, outside the core registers
+  localparam logic [10:0] HOST_PAGE_ADDR = 11'h7FF;
 
 endpackage

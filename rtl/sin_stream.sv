@@ -1,34 +1,38 @@
-module sin_stream (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        core_rst_n,
-  input  logic        scan_en,
+module sin_stream #(
+  parameter int XY_WORDS = 256,
+  localparam int WORD_BITS = $clog2(XY_WORDS),
+  localparam int ADDR_BITS = WORD_BITS + 1
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 core_rst_n,
+  input  logic                 scan_en,
 
-  input  logic        s_axis_tvalid,
-  output logic        s_axis_tready,
-  input  logic        s_axis_tlast,
-  input  logic [31:0] s_axis_tdata,
+  input  logic                 s_axis_tvalid,
+  output logic                 s_axis_tready,
+  input  logic                 s_axis_tlast,
+  input  logic [31:0]          s_axis_tdata,
 
-  input  logic [8:0]  p3,
-  input  logic [7:0]  b3,
-  input  logic [7:0]  l3,
-  input  logic        p3_rd_d,
-  input  logic [8:0]  p3_rd_addr,
-  input  logic        vinit_e1,
+  input  logic [ADDR_BITS-1:0] p3,
+  input  logic [WORD_BITS-1:0] b3,
+  input  logic [WORD_BITS-1:0] l3,
+  input  logic                 p3_rd_d,
+  input  logic [ADDR_BITS-1:0] p3_rd_addr,
+  input  logic                 vinit_e1,
 
-  input  logic        cr_wr,
-  input  logic [5:0]  cr_addr,
-  input  logic [8:0]  cr_wdata,
-  output logic [31:0] cr_rdata_sin,
+  input  logic                 cr_wr,
+  input  logic [5:0]           cr_addr,
+  input  logic [ADDR_BITS-1:0] cr_wdata,
+  output logic [31:0]          cr_rdata_sin,
 
-  output logic        sw_req,
-  output logic [8:0]  sw_addr,
-  output logic [31:0] sw_data,
-  input  logic        sw_gnt,
+  output logic                 sw_req,
+  output logic [ADDR_BITS-1:0] sw_addr,
+  output logic [31:0]          sw_data,
+  input  logic                 sw_gnt,
 
-  output logic        in_avail,
-  output logic        fend,
-  output logic        sin_slip_req
+  output logic                 in_avail,
+  output logic                 fend,
+  output logic                 sin_slip_req
 );
 
   import mzd_pkg::*;
@@ -37,34 +41,34 @@ module sin_stream (
   localparam logic [5:0] CR_XB3 = CR_XB0 + 6'd3;
   localparam logic [5:0] CR_XL3 = CR_XL0 + 6'd3;
 
-  logic        fifo_push;
-  logic        fifo_pop;
-  logic        fifo_full;
-  logic        fifo_empty;
-  logic [3:0]  fifo_level;
-  logic [32:0] fifo_head;
-  logic        head_last;
+  logic                 fifo_push;
+  logic                 fifo_pop;
+  logic                 fifo_full;
+  logic                 fifo_empty;
+  logic [3:0]           fifo_level;
+  logic [32:0]          fifo_head;
+  logic                 head_last;
 
-  logic [7:0]  write_ptr;
-  logic [7:0]  write_ptr_next;
-  logic [7:0]  write_offset;
-  logic [7:0]  read_offset;
-  logic [7:0]  length_minus_one;
-  logic [7:0]  difference;
-  logic [7:0]  region_count;
-  logic        region_room;
-  logic        room_after_write;
-  logic        region_reset;
-  logic [8:0]  reset_ptr;
-  logic        write_bank;
-  logic        settle;
-  logic        written;
-  logic        nonempty_next;
-  logic        request_next;
+  logic [WORD_BITS-1:0] write_ptr;
+  logic [WORD_BITS-1:0] write_ptr_next;
+  logic [WORD_BITS-1:0] write_offset;
+  logic [WORD_BITS-1:0] read_offset;
+  logic [WORD_BITS-1:0] length_minus_one;
+  logic [WORD_BITS-1:0] difference;
+  logic [WORD_BITS-1:0] region_count;
+  logic                 region_room;
+  logic                 room_after_write;
+  logic                 region_reset;
+  logic [ADDR_BITS-1:0] reset_ptr;
+  logic                 write_bank;
+  logic                 settle;
+  logic                 written;
+  logic                 nonempty_next;
+  logic                 request_next;
 
-  logic [8:0]  fend_addr;
-  logic        fend_recorded;
-  logic        fend_hit;
+  logic [ADDR_BITS-1:0] fend_addr;
+  logic                 fend_recorded;
+  logic                 fend_hit;
 
   // input fifo
   assign fifo_push = s_axis_tvalid && !fifo_full;
@@ -88,15 +92,15 @@ module sin_stream (
 
   assign head_last = fifo_head[32];
 
-  // region count, length 0 stands for 256
+  // region count, length 0 stands for the whole bank
   assign write_offset = write_ptr - b3;
-  assign read_offset = p3[7:0] - b3;
-  assign difference = write_ptr - p3[7:0];
+  assign read_offset = p3[WORD_BITS-1:0] - b3;
+  assign difference = write_ptr - p3[WORD_BITS-1:0];
   assign region_count = (write_offset < read_offset) ? difference + l3 : difference;
-  assign length_minus_one = l3 - 8'd1;
+  assign length_minus_one = l3 - WORD_BITS'(1);
   assign region_room = region_count < length_minus_one;
-  assign room_after_write = ({1'b0, region_count} + 9'd1) < {1'b0, length_minus_one};
-  assign write_ptr_next = (write_offset == length_minus_one) ? b3 : write_ptr + 8'd1;
+  assign room_after_write = ({1'b0, region_count} + (WORD_BITS + 1)'(1)) < {1'b0, length_minus_one};
+  assign write_ptr_next = (write_offset == length_minus_one) ? b3 : write_ptr + WORD_BITS'(1);
 
   // region reset on a write of pointer 3, base 3 or length 3
   assign region_reset = cr_wr && ((cr_addr == CR_XP3) || (cr_addr == CR_XB3) || (cr_addr == CR_XL3));
@@ -122,14 +126,14 @@ module sin_stream (
       sin_slip_req <= 1'b0;
     end else begin
       if (region_reset) begin
-        write_bank <= reset_ptr[8];
-        write_ptr <= reset_ptr[7:0];
+        write_bank <= reset_ptr[ADDR_BITS-1];
+        write_ptr <= reset_ptr[WORD_BITS-1:0];
       end else if (written) begin
         write_ptr <= write_ptr_next;
       end
       settle <= region_reset;
       sw_req <= request_next;
-      in_avail <= !region_reset && !settle && (region_count != 8'd0);
+      in_avail <= !region_reset && !settle && (region_count != '0);
       sin_slip_req <= !sin_slip_req && !region_reset && !settle && (fifo_level > 4'd6) && region_room && sw_req && !sw_gnt;
     end
   end
@@ -157,7 +161,17 @@ module sin_stream (
     end
   end
 
-  // status register
-  assign cr_rdata_sin = (cr_addr == CR_SIN_STAT) ? {fifo_level, 2'b00, fend_recorded, fend_addr, write_ptr, region_count} : 32'h0;
+  // status registers, the deep build's frame end in a register of its own
+  if (XY_WORDS > 256) begin : g_deep_status
+    always_comb begin
+      case (cr_addr)
+        CR_SIN_STAT: cr_rdata_sin = {fifo_level, 3'b000, write_ptr, 7'd0, region_count};
+        CR_SIN_FEND: cr_rdata_sin = {15'd0, fend_recorded, 6'd0, fend_addr};
+        default: cr_rdata_sin = 32'h0;
+      endcase
+    end
+  end else begin : g_status
+    assign cr_rdata_sin = (cr_addr == CR_SIN_STAT) ? {fifo_level, 2'b00, fend_recorded, fend_addr, write_ptr, region_count} : 32'h0;
+  end
 
 endmodule

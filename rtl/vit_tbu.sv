@@ -1,39 +1,46 @@
-module vit_tbu (
-  input  logic        clk,
-  input  logic        core_rst_n,
-  input  logic        scan_en,
-  input  logic        dst_s,
-  input  logic        vflush_s,
-  input  logic        vinit_e1,
-  input  logic [31:0] cycles,
-  input  logic        cr_wr,
-  input  logic [5:0]  cr_addr,
-  input  logic [31:0] cr_wdata,
-  output logic [31:0] cr_rdata_tbu,
-  output logic [7:0]  dst_addr,
-  output logic        tb_req,
-  output logic [7:0]  tb_addr,
-  input  logic        tb_gnt,
-  input  logic [31:0] tb_q0,
-  input  logic [31:0] tb_q1,
-  output logic        ow_valid,
-  output logic [31:0] ow_data,
-  output logic        ow_last,
-  input  logic [3:0]  ow_room,
-  output logic        ring_room,
-  input  logic        run_start,
-  output logic        ring_over,
-  output logic        tb_idle
+module vit_tbu #(
+  parameter int XY_WORDS = 256,
+  localparam int WORD_BITS = $clog2(XY_WORDS)
+) (
+  input  logic                 clk,
+  input  logic                 core_rst_n,
+  input  logic                 scan_en,
+  input  logic                 dst_s,
+  input  logic                 vflush_s,
+  input  logic                 vinit_e1,
+  input  logic [31:0]          cycles,
+  input  logic                 cr_wr,
+  input  logic [5:0]           cr_addr,
+  input  logic [31:0]          cr_wdata,
+  output logic [31:0]          cr_rdata_tbu,
+  output logic [WORD_BITS-1:0] dst_addr,
+  output logic                 tb_req,
+  output logic [WORD_BITS-1:0] tb_addr,
+  input  logic                 tb_gnt,
+  input  logic [31:0]          tb_q0,
+  input  logic [31:0]          tb_q1,
+  output logic                 ow_valid,
+  output logic [31:0]          ow_data,
+  output logic                 ow_last,
+  input  logic [3:0]           ow_room,
+  output logic                 ring_room,
+  input  logic                 run_start,
+  output logic                 ring_over,
+  output logic                 tb_idle
 );
 
   import mzd_pkg::*;
 
-  localparam logic [7:0] RING_LAST = 8'd191;
+  // the ring leaves 64 words of each Y bank to coefficients
+  localparam int RING_STEPS = XY_WORDS - 64;
+  localparam logic [WORD_BITS-1:0] RING_LAST = WORD_BITS'(RING_STEPS - 1);
+  localparam int PHASE_BITS = WORD_BITS - 6;
+  localparam logic [PHASE_BITS-1:0] PHASE_LAST = PHASE_BITS'(RING_STEPS / 64 - 1);
 
   // A WAIT INRDY sees a decision store ten words late, and at one step in eight words two stores
   // can follow the last count that a passing WAIT saw, so the ring stops taking steps one short of
   // full.
-  localparam logic [7:0] RING_STOP = 8'd191;
+  localparam logic [WORD_BITS-1:0] RING_STOP = WORD_BITS'(RING_STEPS - 1);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -43,10 +50,10 @@ module vit_tbu (
   } tb_state_t;
 
   // configuration
-  logic       cfg_write;
-  logic       cfg_clk;
-  logic [7:0] ring_base;
-  logic [5:0] end_state;
+  logic                 cfg_write;
+  logic                 cfg_clk;
+  logic [WORD_BITS-1:0] ring_base;
+  logic [5:0]           end_state;
 
   assign cfg_write = cr_wr & (cr_addr == CR_TB_CFG);
 
@@ -62,24 +69,24 @@ module vit_tbu (
       ring_base <= '0;
       end_state <= '0;
     end else begin
-      ring_base <= cr_wdata[7:0];
-      end_state <= cr_wdata[13:8];
+      ring_base <= cr_wdata[WORD_BITS-1:0];
+      end_state <= cr_wdata[WORD_BITS+5:WORD_BITS];
     end
   end
 
   // stored steps and ring index
-  logic        count_clk;
-  logic [15:0] steps;
-  logic [7:0]  ring_index;
-  logic [7:0]  ring_index_d;
-  logic        first_pending;
+  logic                 count_clk;
+  logic [15:0]          steps;
+  logic [WORD_BITS-1:0] ring_index;
+  logic [WORD_BITS-1:0] ring_index_d;
+  logic                 first_pending;
 
   always_comb begin
     ring_index_d = ring_index;
     if (vinit_e1) begin
       ring_index_d = '0;
     end else if (dst_s) begin
-      ring_index_d = (ring_index == RING_LAST) ? 8'd0 : ring_index + 8'd1;
+      ring_index_d = (ring_index == RING_LAST) ? '0 : ring_index + WORD_BITS'(1);
     end
   end
 
@@ -156,7 +163,7 @@ module vit_tbu (
       CR_STEPS: cr_rdata_tbu = {16'd0, steps};
       CR_DST_FIRST: cr_rdata_tbu = dst_first;
       CR_DST_LAST: cr_rdata_tbu = dst_last;
-      CR_TB_CFG: cr_rdata_tbu = {18'd0, end_state, ring_base};
+      CR_TB_CFG: cr_rdata_tbu = {(26 - WORD_BITS)'(0), end_state, ring_base};
       default: cr_rdata_tbu = '0;
     endcase
   end
@@ -195,34 +202,34 @@ module vit_tbu (
   end
 
   // job selection
-  tb_state_t  state;
-  tb_state_t  state_d;
-  logic [7:0] pending;
-  logic [7:0] pending_d;
-  logic [1:0] phase;
-  logic [1:0] phase_d;
-  logic       flush_pending;
-  logic       flush_pending_d;
-  logic       flush_upper;
-  logic       flush_upper_d;
-  logic       window_ready;
-  logic       room_ok;
-  logic       start_window;
-  logic       start_flush;
-  logic       start;
-  logic       flush_split;
-  logic [7:0] flush_length;
-  logic [7:0] job_length;
-  logic [7:0] window_index;
-  logic [7:0] flush_index;
-  logic [7:0] start_index;
-  logic       job_window;
-  logic       job_last;
-  logic       job_two;
-  logic       finish_window;
-  logic       finish_last;
+  tb_state_t             state;
+  tb_state_t             state_d;
+  logic [WORD_BITS-1:0]  pending;
+  logic [WORD_BITS-1:0]  pending_d;
+  logic [PHASE_BITS-1:0] phase;
+  logic [PHASE_BITS-1:0] phase_d;
+  logic                  flush_pending;
+  logic                  flush_pending_d;
+  logic                  flush_upper;
+  logic                  flush_upper_d;
+  logic                  window_ready;
+  logic                  room_ok;
+  logic                  start_window;
+  logic                  start_flush;
+  logic                  start;
+  logic                  flush_split;
+  logic [7:0]            flush_length;
+  logic [7:0]            job_length;
+  logic [WORD_BITS-1:0]  window_index;
+  logic [WORD_BITS-1:0]  flush_index;
+  logic [WORD_BITS-1:0]  start_index;
+  logic                  job_window;
+  logic                  job_last;
+  logic                  job_two;
+  logic                  finish_window;
+  logic                  finish_last;
 
-  assign window_ready = (pending >= 8'd128);
+  assign window_ready = (pending >= WORD_BITS'(128));
   assign room_ok = (ow_room >= 4'd2);
   assign start_window = (state == IDLE) & window_ready & room_ok;
   assign start_flush = (state == IDLE) & ~window_ready & flush_pending & room_ok;
@@ -230,19 +237,21 @@ module vit_tbu (
 
   // A flush of more than 64 steps runs twice from the same end: the first pass keeps the
   // lowest 64 bits, the second traces only the rest, so 64 collector bits are enough.
-  assign flush_split = ~flush_upper & (pending > 8'd64);
-  assign flush_length = flush_upper ? pending - 8'd64 : pending;
+  assign flush_split = ~flush_upper & (pending > WORD_BITS'(64));
+  // a flush starts below 128 pending steps, so its length fits eight bits at either depth
+  assign flush_length = flush_upper ? pending[7:0] - 8'd64 : pending[7:0];
   assign job_length = start_window ? 8'd128 : flush_length;
 
+  // window k starts at ring index 64k + 127, wrapped at the ring's end
   always_comb begin
-    case (phase)
-      2'd0: window_index = 8'd127;
-      2'd1: window_index = 8'd191;
-      default: window_index = 8'd63;
-    endcase
+    window_index = WORD_BITS'(63);
+    for (int k = 0; k < RING_STEPS / 64 - 1; k++) begin
+      if (phase == PHASE_BITS'(k))
+        window_index = WORD_BITS'(127 + 64 * k);
+    end
   end
 
-  assign flush_index = (ring_index == 8'd0) ? RING_LAST : ring_index - 8'd1;
+  assign flush_index = (ring_index == '0) ? RING_LAST : ring_index - WORD_BITS'(1);
   assign start_index = start_window ? window_index : flush_index;
 
   assign finish_window = (state == FINISH) & job_window;
@@ -253,7 +262,7 @@ module vit_tbu (
     if (vinit_e1) begin
       pending_d = '0;
     end else begin
-      pending_d = pending + {7'd0, dst_s} - (finish_window ? 8'd64 : 8'd0);
+      pending_d = pending + WORD_BITS'(dst_s) - (finish_window ? WORD_BITS'(64) : '0);
     end
   end
 
@@ -262,7 +271,7 @@ module vit_tbu (
     flush_pending_d = flush_pending;
     flush_upper_d = flush_upper;
     if (finish_window) begin
-      phase_d = (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+      phase_d = (phase == PHASE_LAST) ? '0 : phase + PHASE_BITS'(1);
     end
     if (start_flush & flush_split) begin
       flush_upper_d = 1'b1;
@@ -282,15 +291,15 @@ module vit_tbu (
   end
 
   // traceback sequencing
-  logic [7:0] issue_left;
-  logic [7:0] process_left;
-  logic [7:0] read_index;
-  logic [7:0] read_index_next;
-  logic       word_select;
-  logic [5:0] trace_state;
-  logic       trace_done;
+  logic [7:0]           issue_left;
+  logic [7:0]           process_left;
+  logic [WORD_BITS-1:0] read_index;
+  logic [WORD_BITS-1:0] read_index_next;
+  logic                 word_select;
+  logic [5:0]           trace_state;
+  logic                 trace_done;
 
-  assign read_index_next = (read_index == 8'd0) ? RING_LAST : read_index - 8'd1;
+  assign read_index_next = (read_index == '0) ? RING_LAST : read_index - WORD_BITS'(1);
   assign trace_done = (state == TRACE) & data_valid & (process_left == 8'd1);
 
   always_comb begin
@@ -408,7 +417,7 @@ module vit_tbu (
     end else begin
       ow_valid <= (state == EMIT);
       ow_last <= (state == EMIT) & job_last & (word_select == job_two);
-      tb_idle <= (state_d == IDLE) & ~flush_pending_d & (pending_d < 8'd128);
+      tb_idle <= (state_d == IDLE) & ~flush_pending_d & (pending_d < WORD_BITS'(128));
       ring_room <= (pending < RING_STOP);
     end
   end
@@ -418,7 +427,7 @@ module vit_tbu (
   // cycle leave it set. The store itself is done as before.
   logic ring_over_set;
 
-  assign ring_over_set = dst_s & ~vinit_e1 & (pending_d > 8'd192);
+  assign ring_over_set = dst_s & ~vinit_e1 & (pending_d > WORD_BITS'(RING_STEPS));
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -434,7 +443,7 @@ module vit_tbu (
   // overruns the ring on purpose runs with +ring_overrun, which tells the first assertion to expect
   // the overrun; the second, which always holds, checks that the overrun is reported.
   assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || $test$plusargs("ring_overrun"))
-    (dst_s & ~vinit_e1) |-> (pending_d <= 8'd192));
+    (dst_s & ~vinit_e1) |-> (pending_d <= WORD_BITS'(RING_STEPS)));
   assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) ring_over_set |=> ring_over);
 
 endmodule

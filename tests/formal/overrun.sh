@@ -21,20 +21,22 @@ if [ "$changed" != 4 ]; then
   exit 1
 fi
 
-# rtl and reach must pass, and reversed must fail at set_wins
+# at both depths rtl and reach must pass, and reversed must fail at set_wins
 status=0
 cd "$work"
-for task in rtl reach reversed; do
+for task in rtl reach reversed rtl_deep reach_deep reversed_deep; do
   timeout 120 sby -f overrun.sby "$task" > "$task.log" 2>&1 || true
   result=$(cat "overrun_$task/status" 2>/dev/null | cut -d' ' -f1 || true)
   expected=PASS
-  [ "$task" = reversed ] && expected=FAIL
+  [ "${task%_deep}" = reversed ] && expected=FAIL
   echo "overrun: $task ${result:-NONE} (expected $expected)"
   [ "$result" = "$expected" ] || status=1
 done
-grep -h 'failed assertion\|counterexample trace' reversed.log | sed 's/^SBY *[0-9:]* //' || true
-if ! grep -q 'failed assertion.*set_wins' reversed.log; then
-  echo "overrun: reversed does not fail at set_wins"
-  status=1
-fi
+for task in reversed reversed_deep; do
+  grep -h 'failed assertion\|counterexample trace' "$task.log" | sed 's/^SBY *[0-9:]* //' || true
+  if ! grep -q 'failed assertion.*set_wins' "$task.log"; then
+    echo "overrun: $task does not fail at set_wins"
+    status=1
+  fi
+done
 exit $status

@@ -1,4 +1,6 @@
-module overrun_check (
+module overrun_check #(
+  parameter int XY_WORDS = 256
+) (
   input        clk,
   input        core_rst_n,
   input        scan_en,
@@ -16,10 +18,13 @@ module overrun_check (
   input        run_start
 );
 
+  localparam int WORD_BITS = $clog2(XY_WORDS);
+  localparam int RING_STEPS = XY_WORDS - 64;
+
   // pending and finish_window are internal nets of vit_tbu, made ports by expose in the script
-  wire       ring_over;
-  wire [7:0] pending;
-  wire       finish_window;
+  wire                 ring_over;
+  wire [WORD_BITS-1:0] pending;
+  wire                 finish_window;
 
   vit_tbu u_tbu (
     .clk(clk), .core_rst_n(core_rst_n), .scan_en(scan_en),
@@ -31,11 +36,11 @@ module overrun_check (
     .pending(pending), .finish_window(finish_window)
   );
 
-  // occupancy after a store, counted in 8 bits, with a window that finishes in the same cycle
-  // already released
-  wire [7:0] occupancy = pending + 8'd1 - (finish_window ? 8'd64 : 8'd0);
-  wire       store_over = dst_s && occupancy > 8'd192;
-  wire       overrun_store = store_over && !vinit_e1;
+  // occupancy after a store, counted in 8 bits (9 in the deep build), with a window that finishes
+  // in the same cycle already released
+  wire [WORD_BITS-1:0] occupancy = pending + WORD_BITS'(1) - (finish_window ? WORD_BITS'(64) : WORD_BITS'(0));
+  wire                 store_over = dst_s && occupancy > WORD_BITS'(RING_STEPS);
+  wire                 overrun_store = store_over && !vinit_e1;
 
   // values of the step before, which a rising edge of clk samples
   reg started = 1'b0;
@@ -83,7 +88,7 @@ module overrun_check (
     // the count of pending steps reads 0 after the edge.
     if (clk_edge && dst_q && vinit_q) begin
       vinit_store: assert (ring_over == (over_q && !run_start_q));
-      vinit_empties: assert (pending == 8'd0);
+      vinit_empties: assert (pending == '0);
     end
 
     // no other change
