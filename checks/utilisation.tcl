@@ -34,9 +34,10 @@ set functional [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilisation: %d functional cells (%.0f um2), %d spare cells (%.0f um2) and %.0f um2 of macros over %.0f um2 of core: %.1f%%, %.1f%% without the spares" \
     $cells $cell_area $spares $spare_area $macro_area $core_area $utilisation $functional]
 
-# The shorter outline starts at 60%, and the tree and the repairs may add up to ten points.
-if {$cells == 0 || $utilisation < 60.0 || $utilisation > 70.0} {
-    puts "FAIL utilisation [format %.1f $utilisation]% lies outside 60% to 70%"
+# The deeper memories start at 52% on release 1.0's die, and the tree and the repairs may add up to
+# ten points.
+if {$cells == 0 || $utilisation < 52.0 || $utilisation > 62.0} {
+    puts "FAIL utilisation [format %.1f $utilisation]% lies outside 52% to 62%"
     exit 1
 }
 puts "utilisation passed"

@@ -428,12 +428,13 @@ foreach object $kept_clock_objects {
 detailed_placement
 estimate_parasitics -placement
 
-# The select registers aim at the metrics' mean: at 7.407 ns their paths into the metrics have room,
-# and the skew target does not.
+# The select registers aim 0.05 ns before the metrics' mean. At the mean, the deeper memories'
+# first layouts left their paths into the metrics the worst of clk at +0.22 ns (run 041, layout 2),
+# and the skew target has room for the 0.05 ns.
 set select_gate [$block findInst u_pmf.u_count_gate.u_cell]
 set select_pins {u_pmf.entry_sel*/CLK}
 set metric_pins {u_pmf.g_bank*.g_entry*.stored*/CLK}
-set select_aim [mean_late_arrival $metric_pins]
+set select_aim [expr {[mean_late_arrival $metric_pins] - 0.05}]
 set before [mean_late_arrival $select_pins]
 set gate_clock [$select_gate findITerm CLK]
 set levels 0
@@ -455,24 +456,71 @@ while {[mean_late_arrival $select_pins] > $select_aim} {
 puts [format "select gate: %d levels up, select registers from %.3f to %.3f ns, aim %.3f ns" \
     $levels $before [mean_late_arrival $select_pins] $select_aim]
 
+# A level can be a large step: on the full outline it took the registers from 0.11 ns late to
+# 0.07 ns early, and no cell before the gate brought them back within 0.03 ns (run 041, layout 3).
+# The tree nets that the delay through the gate predicts nearest are tried as well, and the one
+# measured nearest the aim is kept.
+set through [expr {[mean_late_arrival $select_pins] - [late_arrival [get_pins [$select_gate getName]/CLK]]}]
+set best_net [$gate_clock getNet]
+set best_miss [expr {[mean_late_arrival $select_pins] - $select_aim}]
+lassign [$select_gate getLocation] gate_x gate_y
+set own_nets {}
+set stack [list [[$select_gate findITerm GCLK] getNet]]
+while {[llength $stack]} {
+    set stack [lassign $stack net]
+    lappend own_nets $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+            lappend stack [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+}
+set feeds [lmap net [ranked_feeds [expr {$select_aim - $through}] $gate_x $gate_y] {expr {$net in $own_nets ? [continue] : $net}}]
+foreach feed [lrange $feeds 0 7] {
+    $gate_clock disconnect
+    $gate_clock connect $feed
+    estimate_parasitics -placement
+    set miss [expr {[mean_late_arrival $select_pins] - $select_aim}]
+    if {abs($miss) < abs($best_miss)} {
+        set best_net $feed
+        set best_miss $miss
+    }
+}
+$gate_clock disconnect
+$gate_clock connect $best_net
+estimate_parasitics -placement
+puts [format "select gate: on %s, select registers at %.3f ns, aim %.3f ns" [$best_net getName] \
+    [mean_late_arrival $select_pins] $select_aim]
+
 # Hung a level up, the select registers come about 0.15 ns before the metrics, which alone takes
-# half the skew target. A buffer before the gate's clock pin brings them back towards the metrics'
-# mean, but never later than it.
+# half the skew target. Of the cells below, the one before the gate's clock pin that brings them
+# nearest their aim is taken, but none that puts them after the metrics' mean. On the full outline
+# a sg13g2_buf_2 overshot the old bound of 0.03 ns and the registers stayed 0.12 ns early, the
+# earliest of the tree, for 0.33 ns of skew (run 041, layout 1).
 set select_buffer ""
 if {[mean_late_arrival $select_pins] < $select_aim - 0.06} {
-    set select_buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [$select_gate getName]/CLK] \
-        -buffer_name u_pmf_select_clock_delay -net_name u_pmf_select_clock_delay]
-    estimate_parasitics -placement
-    if {[mean_late_arrival $select_pins] > $select_aim} {
-        take_out_buffer $select_buffer
+    set best_miss [expr {abs([mean_late_arrival $select_pins] - $select_aim)}]
+    foreach cell {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1} {
+        set trial [insert_buffer -buffer_cell $cell -load_pins [list [$select_gate getName]/CLK] \
+            -buffer_name u_pmf_select_clock_delay -net_name u_pmf_select_clock_delay]
         estimate_parasitics -placement
-        set select_buffer ""
-    } else {
-        set_dont_touch $select_buffer
+        set miss [expr {[mean_late_arrival $select_pins] - $select_aim}]
+        puts [format "select gate: %s before the gate misses the aim by %+.3f ns" $cell $miss]
+        take_out_buffer $trial
+        estimate_parasitics -placement
+        if {$miss <= 0.05 && abs($miss) < $best_miss} {
+            set best_miss [expr {abs($miss)}]
+            set select_buffer $cell
+        }
+    }
+    if {$select_buffer ne ""} {
+        set_dont_touch [insert_buffer -buffer_cell $select_buffer -load_pins [list [$select_gate getName]/CLK] \
+            -buffer_name u_pmf_select_clock_delay -net_name u_pmf_select_clock_delay]
+        estimate_parasitics -placement
     }
 }
 puts [format "select gate: %s, select registers at %.3f ns, aim %.3f ns" \
-    [expr {$select_buffer eq "" ? "no delay buffer" : "delay buffer"}] [mean_late_arrival $select_pins] $select_aim]
+    [expr {$select_buffer eq "" ? "no delay cell" : $select_buffer}] [mean_late_arrival $select_pins] $select_aim]
 
 # gated branches off the mean
 # Routing makes the loop buffer's entry branches the latest, about 0.06 ns more than the placement
