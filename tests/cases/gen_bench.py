@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
+import argparse
 import copy
+import json
 import os
 import random
 import sys
@@ -11,6 +13,8 @@ import encoder
 import mzdsp
 
 OUTPUT = os.path.join(HERE, "bench")
+DEEP_OUTPUT = os.path.join(HERE, "deep", "bench")
+DEEP_CASES = os.path.join(HERE, "deep")
 MAGIC = 0x4D5A4442
 
 OP_END = 0x00
@@ -39,11 +43,17 @@ KEY_MOVES = 8
 KEY_STORES = 9
 KEY_RING = 10
 KEY_OVERRUN = 11
+KEY_PAGE = 12
 
 REG = 0x600
 FULL_RATE = 8
 POINTER_REGISTERS = range(0x10, 0x30)
 STATUS_MASK = 0x0000001F
+
+# words in each X and Y bank, set by --depth
+depth = 256
+output = OUTPUT
+note = None
 
 
 class GenerationError(Exception):
@@ -64,7 +74,8 @@ class Case:
     def __init__(self, name):
         self.name = name
         self.words = []
-        self.model = mzdsp.Machine(4)
+        self.model = mzdsp.Machine(4, depth=depth)
+        self.host_page = 0
 
     def emit(self, code, count, payload=()):
         require(count < 1 << 24, "%s: operation too long" % self.name)
@@ -89,7 +100,25 @@ class Case:
         self.emit(OP_BLOCK, len(data), [address] + list(data))
 
     def registers(self, pairs):
-        self.write(asm.register_writes(pairs))
+        self.write(asm.register_writes(pairs, depth))
+
+    def page(self, page):
+        if page != self.host_page:
+            self.write([(asm.HOST_PAGE, page)])
+            self.host_page = page
+
+    # X (unit 0) or Y (unit 1) words from an address as the address units give it
+    def memory(self, unit, address, data):
+        for page, host, start, count in host_spans(unit, address, len(data)):
+            self.page(page)
+            self.block(host, data[start:start + count])
+        self.page(0)
+
+    def check_memory(self, unit, address, count):
+        for page, host, _, length in host_spans(unit, address, count):
+            self.page(page)
+            self.check_words(host, length)
+        self.page(0)
 
     def program(self, program):
         self.write(asm.program_writes(program))
@@ -131,10 +160,50 @@ class Case:
     def save(self):
         self.emit(OP_END, 0)
         words = [MAGIC, len(self.words) + 2] + self.words
-        with open(os.path.join(OUTPUT, self.name + ".hex"), "w") as handle:
+        with asm.open_generated(os.path.join(output, self.name + ".hex"), note) as handle:
             for word in words:
                 handle.write("%08x\n" % word)
         return len(words)
+
+
+# address layout: a bank is bit 8 of an address in release 5.0 and bit 9 in the deep build, whose
+# upper half of a bank is reached on host page 1
+
+def bank_shift():
+    return depth.bit_length() - 1
+
+
+def pointer(bank, word):
+    return bank << bank_shift() | word
+
+
+def length_field(count, mode=0):
+    return asm.length_value(count, mode, depth)
+
+
+def ring_field(ring_base, end_state=0):
+    return asm.tb_cfg_value(ring_base, end_state, depth)
+
+
+def host_word(unit, address):
+    word = address & (depth - 1)
+    bank = address >> bank_shift() & 1
+    return word >> 8, unit << 9 | bank << 8 | word & 0xFF
+
+
+def host_spans(unit, address, count):
+    spans = []
+    for index in range(count):
+        page, host = host_word(unit, (address + index) % (2 * depth))
+        if spans and spans[-1][0] == page and spans[-1][1] + spans[-1][3] == host:
+            spans[-1][3] += 1
+        else:
+            spans.append([page, host, index, 1])
+    return spans
+
+
+def deep():
+    return depth > 256
 
 
 def pack_bits(bits):
@@ -148,28 +217,30 @@ def pack_bits(bits):
 
 
 class LoggedBank(list):
-    def __init__(self, data, log, base):
+    def __init__(self, data, log, unit, bank):
         super().__init__(data)
         self.log = log
-        self.base = base
+        self.unit = unit
+        self.bank = bank
 
     def __getitem__(self, index):
-        self.log.add(self.base + index)
+        self.log.add((self.unit, pointer(self.bank, index)))
         return list.__getitem__(self, index)
 
 
-def words_read(program, setup, memories):
-    machine = mzdsp.Machine(4)
+# contents and the result are keyed by unit (0 X, 1 Y) and address
+def words_read(program, setup, contents):
+    machine = mzdsp.Machine(4, depth=depth)
     log = set()
-    for unit, base in (("xmem", 0x000), ("ymem", 0x200)):
-        banks = getattr(machine, unit)
+    for unit, name in ((0, "xmem"), (1, "ymem")):
+        banks = getattr(machine, name)
         for bank in (0, 1):
-            banks[bank] = LoggedBank(banks[bank], log, base + 0x100 * bank)
-    for address, data in memories:
-        machine.host_write(address, data)
+            banks[bank] = LoggedBank(banks[bank], log, unit, bank)
+    for (unit, address), data in contents.items():
+        getattr(machine, ("xmem", "ymem")[unit])[address >> bank_shift()][address & (depth - 1)] = data
     machine.load_program(asm.program_words(program))
     for name, value in setup:
-        machine.write_register(asm.register_number(name), value)
+        machine.write_register(asm.register_number(name, depth), value)
     log.clear()
     machine.run()
     return log
@@ -189,16 +260,18 @@ def decode_stream(steps, segments, seed, gen=(0x79, 0x5B)):
     return bits, beats
 
 
-def decode_setup(case, steps, region_base, region_length, ring_base, bmu_cfg, vinit, gen=0x5B79):
+def decode_setup(case, steps, region_base, region_length, ring_base, bmu_cfg, vinit, gen=0x5B79, region_start=None,
+                 end_state=0):
     decode, _ = load_program("decode.asm")
     case.program(decode)
-    case.registers([("XB3", region_base), ("XL3", region_length | 1 << 8), ("XP3", region_base),
-                    ("CNT0", steps - 1), ("TB_CFG", ring_base), ("BMU_CFG", bmu_cfg), ("VINIT", vinit),
-                    ("GEN", gen)])
+    case.registers([("XB3", region_base), ("XL3", length_field(region_length, 1)),
+                    ("XP3", region_base if region_start is None else region_start),
+                    ("CNT0", steps - 1), ("TB_CFG", ring_field(ring_base, end_state)), ("BMU_CFG", bmu_cfg),
+                    ("VINIT", vinit), ("GEN", gen)])
 
 
 def table_beats(beats, bmu_cfg):
-    machine = mzdsp.Machine(4)
+    machine = mzdsp.Machine(4, depth=depth)
     machine.bmu_cfg = bmu_cfg
     tables = []
     for beat in beats:
@@ -207,24 +280,26 @@ def table_beats(beats, bmu_cfg):
 
 
 def check_ring(case, ring_base):
-    for bank in (0x200, 0x300):
-        first = ring_base
-        count = min(192, 256 - ring_base)
-        case.check_words(bank + first, count)
-        if count < 192:
-            case.check_words(bank, 192 - count)
+    ring = case.model.ring
+    for bank in (0, 1):
+        count = min(ring, depth - ring_base)
+        case.check_memory(1, pointer(bank, ring_base), count)
+        if count < ring:
+            case.check_memory(1, pointer(bank, 0), ring - count)
 
 
-def decode_run(case, bits, beats, steady_from, reference_from, ring_base, hold=0):
+# words at the end of the frame can be left out of the comparison with the source bits, where the
+# flush starts from an end state that the frame does not reach
+def decode_run(case, bits, beats, steady_from, reference_from, ring_base, hold=0, tail=0):
     steps = len(beats)
     stream = [(beat, index == steps - 1) for index, beat in enumerate(beats)]
     result = case.model.run(beats=stream, beat_rate=FULL_RATE)
     require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
     output = result["output"]
     require(len(output) == (steps + 31) // 32, "%s: %d output words" % (case.name, len(output)))
-    reference = pack_bits(bits)
+    reference = pack_bits(bits)[:len(output) - tail]
     first = reference_from
-    require(output[first:] and [data for data, _ in output[first:]] == reference[first:],
+    require(output[first:] and [data for data, _ in output[first:len(reference)]] == reference[first:],
             "%s: model output differs from the source bits from word %d" % (case.name, first))
     case.beats(stream)
     case.expect_words(output)
@@ -240,16 +315,22 @@ def decode_checks(case, ring_base):
     case.check_registers([0x05], 0xFFFF)
     case.check_registers([0x02], STATUS_MASK)
     case.check_registers([0x30, 0x31])
+    if deep():
+        case.check_registers([0x32])
     case.check_registers(POINTER_REGISTERS)
     case.label("decision ring")
     check_ring(case, ring_base)
     case.label("word at the writer's pointer")
-    address = case.model.write_pointer
+    page, address = host_word(0, case.model.write_pointer)
+    case.page(page)
     case.write([(address, 0xA5C30000 | address)])
     case.check_words(address, 1)
+    case.page(0)
 
 
 def fir_phase(case):
+    if deep():
+        return canonical_fir_phase(case)
     fir, _ = load_program("fir.asm")
     source = random.Random(11)
     taps, outputs, history = 16, 48, 64
@@ -269,60 +350,156 @@ def fir_phase(case):
     return result
 
 
+def read_writes(name):
+    return [(value >> 32, value & 0xFFFFFFFF) for value in asm.read_hex_file(os.path.join(DEEP_CASES, name))]
+
+
+def read_image(name):
+    return asm.read_hex_file(os.path.join(DEEP_CASES, name))
+
+
+# the derivative's canonical fir case: delay line in the upper half of u_xmem0, coefficients beside
+# the ring in u_ymem0 and the outputs at the start of u_xmem1
+FIR_HISTORY = 0x100
+FIR_COEFFICIENTS = 0x0C0
+FIR_OUTPUT = 0x200
+
+
+def canonical_fir_phase(case):
+    fir, _ = load_program("fir.asm")
+    require(asm.program_words(fir) == read_image("fir.hex"), "fir: program differs from the canonical case")
+    taps, outputs, history = 16, 48, 64
+    xmem0 = read_image("fir_xmem0.hex")
+    ymem0 = read_image("fir_ymem0.hex")
+    expected = read_image("fir_expect_xmem1.hex")
+    samples = xmem0[FIR_HISTORY:FIR_HISTORY + history]
+    coefficients = ymem0[FIR_COEFFICIENTS:FIR_COEFFICIENTS + taps]
+    require(sum(1 for word in xmem0 if word) == sum(1 for word in samples if word)
+            and sum(1 for word in ymem0 if word) == sum(1 for word in coefficients if word),
+            "fir: canonical images hold words outside the delay line and the coefficients")
+    case.label("filter")
+    case.memory(0, FIR_HISTORY, samples)
+    case.memory(1, FIR_COEFFICIENTS, coefficients)
+    case.program(fir)
+    case.write(read_writes("fir_setup.hw"))
+    result = case.run(20000)
+    require(case.model.xmem[1][:outputs] == expected[:outputs] and not any(expected[outputs:]),
+            "fir: outputs differ from the canonical case")
+    summary = read_summary("fir")
+    require(result["cycles"] == summary["cycles"], "fir: %d cycles, canonical %d" % (result["cycles"], summary["cycles"]))
+    case.check_memory(0, FIR_OUTPUT, outputs)
+    case.check_registers([0x04])
+    case.check_registers([0x02], STATUS_MASK)
+    return result
+
+
+def read_summary(name):
+    with open(os.path.join(DEEP_CASES, name + "_summary.json")) as handle:
+        return json.load(handle)
+
+
 def workload():
     case = Case("workload")
     steps, noisy = 1200, 600
     bits, beats = decode_stream(steps, [(noisy, 1024, 330.0), (steps - noisy, 1024, 0.0)], 5)
     case.label("decode setup")
-    decode_setup(case, steps, 0x100, 64, 0x50, 1 << 16, 0x1000)
-    result = decode_run(case, bits, beats, 64, (noisy + 64 + 31) // 32, 0x50)
+    # the deep build's region lies in the upper half of u_xmem1 and its ring wraps at the bank's end
+    region, ring_base = (0x100, 0x50) if not deep() else (pointer(1, 0x100), 0x100)
+    decode_setup(case, steps, region, 64, ring_base, 1 << 16, 0x1000)
+    result = decode_run(case, bits, beats, 64, (noisy + 64 + 31) // 32, ring_base)
     require(result["step_cycles"] <= 8, "workload: model step_cycles %s" % result["step_cycles"])
     case.pause()
     fir_phase(case)
     return case
 
 
+# The deep build's frames are longer, because the held output stops the decoder only at
+# 4 x 64 + 448 = 704 steps. Its long burst fills the ring under back-pressure, so the frame of the
+# decode program is left out there.
 def metric_bound():
     case = Case("metric_bound")
-    steps = 640
+    steps = 640 if not deep() else 800
     bits, beats = decode_stream(steps, [(steps, 2000, 0.0)], 41)
     case.label("decode setup")
-    decode_setup(case, steps, 0x180, 32, 0xC0, 0, 8197)
+    region, ring_base = (0x180, 0xC0) if not deep() else (pointer(1, 0x180), 0x1C0)
+    decode_setup(case, steps, region, 32, ring_base, 0, 8197)
     case.check_registers([0x0A], 0xFFFF)
-    decode_run(case, bits, beats, steps, 0, 0xC0, hold=6000)
+    decode_run(case, bits, beats, steps, 0, ring_base, hold=6000)
+    if deep():
+        long_burst_phase(case)
 
     # the decode program leaves one store ahead of a WAIT INRDY, the paired program two ahead of
     # every other one, and HFLAG moves the pairs by one step
     decode, _ = load_program("decode.asm")
     paired, _ = load_program("bench_ring.asm")
-    ring_fill_phase(case, "ring filled by the decode program", decode, 512, 0x20, 53, [("CNT0", 511)])
+    pairs = 255 if not deep() else 383
+    if not deep():
+        ring_fill_phase(case, "ring filled by the decode program", decode, 512, 0x20, 53, [("CNT0", 511)])
     for flag in (0, 1):
+        ring_base = 0x60 + 0x40 * flag if not deep() else 0x0E0 + 0x100 * flag
         ring_fill_phase(case, "ring filled by the paired program with HFLAG %d" % flag, paired,
-                        2 * RING_PAIRS + 1 + flag, 0x60 + 0x40 * flag, 59 + flag,
-                        [("CNT0", RING_PAIRS), ("HFLAG", flag)])
+                        2 * pairs + 1 + flag, ring_base, 59 + flag, [("CNT0", pairs), ("HFLAG", flag)])
     return case
 
 
-# The bench holds m_axis_tready low until the decoder has stopped on INRDY, so the model holds it
-# for twice the time the ring takes to fill, which gives the same occupancy at the stop.
-RING_HOLD = 2 * 8 * (mzdsp.RING + 4 * mzdsp.WINDOW)
-RING_PAIRS = 255
+# 1,000 noiseless steps of the canonical long_burst case, offered as fast as they are taken, with
+# m_axis_tready high one cycle in 1,000
+def long_burst_phase(case):
+    summary = read_summary("long_burst")
+    beats = mzdsp.read_beats(os.path.join(DEEP_CASES, "long_burst_beats.hex"))
+    expected = mzdsp.read_beats(os.path.join(DEEP_CASES, "long_burst_expect.hex"))
+    reference = read_image("long_burst_bits.hex")
+    period = summary["ready_period"]
+    case.pause()
+    case.label("long burst under back-pressure")
+    decode, _ = load_program("decode.asm")
+    case.program(decode)
+    case.write(read_writes("long_burst_setup.hw"))
+    case.model.ring_peak = 0
+    case.model.out_ready = lambda cycle: cycle % period == 0
+    result = case.model.run(beats=beats, beat_rate=summary["rate"], drain=40 * period)
+    case.model.out_ready = None
+    require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
+    require(result["output"] == expected, "%s: long burst output differs from the canonical case" % case.name)
+    require([data for data, _ in expected] == reference, "%s: long burst output differs from the source bits"
+            % case.name)
+    for key in ("cycles", "dst_first", "dst_last", "ring_peak"):
+        require(result[key] == summary[key], "%s: long burst %s %d, canonical %d" % (case.name, key, result[key],
+                                                                                      summary[key]))
+    require(result["ring_peak"] == case.model.ring, "%s: long burst ring peak %d" % (case.name, result["ring_peak"]))
+    require(not result["registers"]["STATUS"] & 0x10, "%s: long burst sets OVERRUN" % case.name)
+    case.beats(beats)
+    case.expect_words(expected)
+    case.values(KEY_STREAM, [1, len(beats), 0, period])
+    case.values(KEY_RING, [case.model.ring, len(beats), result["ring_peak"]])
+    case.values(KEY_REGION, [summary["region"] - 1])
+    case.values(KEY_REFERENCE, [0, len(reference)] + reference)
+    case.pause()
+    setup = dict(read_writes("long_burst_setup.hw"))
+    decode_checks(case, setup[REG + 0x0B] & (depth - 1))
+
+
 RING_NOISY = 192
 
 
 def ring_fill_phase(case, title, program, steps, ring_base, seed, registers):
     bits, beats = decode_stream(steps, [(RING_NOISY, 1024, 300.0), (steps - RING_NOISY, 1024, 0.0)], seed)
     stream = [(beat, index == steps - 1) for index, beat in enumerate(beats)]
+    ring = case.model.ring
+    # The bench holds m_axis_tready low until the decoder has stopped on INRDY, so the model holds
+    # it for twice the time the ring takes to fill, which gives the same occupancy at the stop.
+    hold = 2 * 8 * (ring + 4 * mzdsp.WINDOW)
+    region = 0x180 if not deep() else pointer(1, 0x180)
     case.pause()
     case.label(title)
     case.program(program)
-    case.registers([("XB3", 0x180), ("XL3", 32 | 1 << 8), ("XP3", 0x180), ("TB_CFG", ring_base),
+    case.registers([("XB3", region), ("XL3", length_field(32, 1)), ("XP3", region), ("TB_CFG", ring_field(ring_base)),
                     ("BMU_CFG", 1 << 16), ("VINIT", 0x1000)] + registers)
     ready = copy.deepcopy(case.model)
     free = ready.run(beats=stream, beat_rate=0)
     # the model keeps its ring peak from one run to the next
     case.model.ring_peak = 0
-    case.model.out_ready = lambda cycle: cycle >= RING_HOLD
+    case.model.out_ready = lambda cycle: cycle >= hold
     result = case.model.run(beats=stream, beat_rate=0)
     case.model.out_ready = None
     require(not free["errors"] and not result["errors"],
@@ -335,11 +512,11 @@ def ring_fill_phase(case, title, program, steps, ring_base, seed, registers):
     reference = pack_bits(bits)
     require([data for data, _ in output[first:]] == reference[first:],
             "%s: model output differs from the source bits from word %d" % (case.name, first))
-    require(result["ring_peak"] >= mzdsp.RING_STOP, "%s: the held output leaves the ring at %d steps"
+    require(result["ring_peak"] >= ring - 1, "%s: the held output leaves the ring at %d steps"
             % (case.name, result["ring_peak"]))
     case.beats(stream)
     case.expect_words(output)
-    case.values(KEY_RING, [mzdsp.RING, steps, result["ring_peak"]])
+    case.values(KEY_RING, [ring, steps, result["ring_peak"]])
     case.values(KEY_REFERENCE, [first, len(reference) - first] + reference[first:])
     case.pause()
     decode_checks(case, ring_base)
@@ -348,26 +525,39 @@ def ring_fill_phase(case, title, program, steps, ring_base, seed, registers):
 # The overrun program waits for HFLAG at four points, so the model's host accesses are placed at
 # fixed cycles well after it arrives at each, and the bench makes the same accesses once STEPS shows
 # that the program has arrived. Each phase is (cycle, STEPS there, accesses).
-OVERRUN_BASE = 0x30
-OVERRUN_FILL = mzdsp.RING
+# The deep build fills its ring of 448 steps 2,048 cycles later, and its six released windows take
+# longer to leave.
+OVERRUN_BASE = {256: 0x30, 512: 0x1C0}
 OVERRUN_PAST = 3
 OVERRUN_AGAIN = 8
-OVERRUN_RELEASE = 2600
+OVERRUN_CYCLES = {256: (2000, 2600, 3200), 512: (4048, 4648, 6400)}
 
 
 def overrun_phases(parked):
-    steps = OVERRUN_FILL + 1 + OVERRUN_PAST
-    ring = [("r", bank + OVERRUN_BASE + index) for bank in (0x200, 0x300) for index in range(OVERRUN_PAST + 2)]
+    fill = mzdsp.RING_OF_DEPTH[depth]
+    steps = fill + 1 + OVERRUN_PAST
+    full, _, released = OVERRUN_CYCLES[depth]
+    ring = []
+    page = 0
+    for bank in (0, 1):
+        for index in range(OVERRUN_PAST + 2):
+            word_page, address = host_word(1, pointer(bank, (OVERRUN_BASE[depth] + index) % depth))
+            if word_page != page:
+                ring.append(("w", asm.HOST_PAGE, word_page))
+                page = word_page
+            ring.append(("r", address))
+    if page:
+        ring.append(("w", asm.HOST_PAGE, 0))
     return [
-        ("ring full", 2000, OVERRUN_FILL,
+        ("ring full", full, fill,
          [("r", REG + 0x02), ("w", REG + 0x03, 1)]),
-        ("first overrun", 2200, OVERRUN_FILL + 1,
+        ("first overrun", full + 200, fill + 1,
          [("r", REG + 0x02), ("r", REG + 0x00), ("w", REG + 0x00, 1), ("r", REG + 0x02), ("w", REG + 0x03, 0)]),
-        ("overrun by %d steps" % (OVERRUN_PAST + 1), 2400, steps,
+        ("overrun by %d steps" % (OVERRUN_PAST + 1), full + 400, steps,
          [("r", REG + 0x02)] + ring),
-        ("output released", 3200, steps,
+        ("output released", released, steps,
          [("r", REG + 0x02), ("r", REG + 0x31), ("w", REG + 0x03, 1)]),
-        ("steps after VINIT", 3400, OVERRUN_AGAIN,
+        ("steps after VINIT", released + 200, OVERRUN_AGAIN,
          [("r", REG + 0x02), ("w", REG + 0x00, 2), ("wait",), ("r", REG + 0x02),
           ("w", REG + 0x01, parked), ("w", REG + 0x00, 1), ("r", REG + 0x02), ("w", REG + 0x03, 0), ("wait",),
           ("r", REG + 0x02)]),
@@ -376,15 +566,16 @@ def overrun_phases(parked):
 
 def ring_overrun():
     case = Case("ring_overrun")
-    case.model = mzdsp.Machine(4, overrun_expected=True)
+    case.model = mzdsp.Machine(4, overrun_expected=True, depth=depth)
     program, labels = load_program("bench_overrun.asm")
     source = random.Random(43)
+    fill = case.model.ring
     case.label("overrun setup")
     case.block(0x000, [source.getrandbits(32) for _ in range(32)])
     case.program(program)
-    case.registers([("XB0", 0), ("XL0", 32 | 1 << 8), ("XP0", 0), ("TB_CFG", OVERRUN_BASE), ("BMU_CFG", 1 << 16),
-                    ("CNT0", OVERRUN_FILL), ("CNT1", OVERRUN_PAST), ("CNT2", OVERRUN_AGAIN), ("HFLAG", 0),
-                    ("START_PC", 0)])
+    case.registers([("XB0", 0), ("XL0", length_field(32, 1)), ("XP0", 0), ("TB_CFG", ring_field(OVERRUN_BASE[depth])),
+                    ("BMU_CFG", 1 << 16), ("CNT0", fill), ("CNT1", OVERRUN_PAST), ("CNT2", OVERRUN_AGAIN),
+                    ("HFLAG", 0), ("START_PC", 0)])
     case.check_registers([0x02], STATUS_MASK)
 
     # accesses of a phase are 20 cycles apart, a wait for the halt 60
@@ -398,7 +589,8 @@ def ring_overrun():
                 host_ops.append((cycle, "r", access[1], 0))
             elif access[0] == "w":
                 host_ops.append((cycle, "w", access[1], access[2]))
-    case.model.out_ready = lambda cycle: cycle >= OVERRUN_RELEASE
+    release = OVERRUN_CYCLES[depth][1]
+    case.model.out_ready = lambda cycle: cycle >= release
     result = case.model.run(host_ops=host_ops)
     require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
     reads = [value for _, _, value in result["host_reads"]]
@@ -407,7 +599,8 @@ def ring_overrun():
     require([value >> 4 & 1 for value in status] == [0, 1, 1, 1, 1, 1, 1, 0, 0],
             "%s: model OVERRUN bits %s" % (case.name, [value >> 4 & 1 for value in status]))
     output = result["output"]
-    require(len(output) == 7 + 2 * 2 and all(last for _, last in output[:7]),
+    windows = (fill + 1 + OVERRUN_PAST - 2 * mzdsp.WINDOW) // mzdsp.WINDOW + 1
+    require(len(output) == 7 + 2 * windows and all(last for _, last in output[:7]),
             "%s: model output %s" % (case.name, output))
 
     case.values(KEY_OVERRUN, [steps for _, _, steps, _ in phases])
@@ -433,11 +626,24 @@ def stream_host():
     bits, beats = decode_stream(steps, [(320, 1024, 280.0), (320, 1024, 0.0)], 17, gen=(0x5B, 0x79))
     beats = table_beats(beats, 1 << 16 | 0xFFF8)
     case.label("decode setup")
-    decode_setup(case, steps, 0x100, 64, 0x00, 1 << 20, 0x1000, gen=0x795B)
-    free = list(range(0x1C0, 0x1D0))
+    if not deep():
+        decode_setup(case, steps, 0x100, 64, 0x00, 1 << 20, 0x1000, gen=0x795B)
+        free = list(range(0x1C0, 0x1D0))
+        tail = 0
+    else:
+        # The deep build's region of 320 words starts in the upper half of u_xmem1 and wraps, so the
+        # frame ends in the upper half. The host works in the free upper words of the writer's bank on
+        # page 1 (bit 16 of a free word) and in u_xmem0 on page 0. END_STATE is not the frame's end
+        # state, so the flush words are left out of the comparison with the source bits.
+        decode_setup(case, steps, pointer(1, 0), 320, 0x000, 1 << 20, 0x1000, gen=0x795B,
+                     region_start=pointer(1, 0x110), end_state=0x2D)
+        free = [word for index in range(8) for word in (1 << 16 | 0x1C0 + index, 0x0C0 + index)]
+        tail = 2
     case.values(KEY_FREE, free)
-    decode_run(case, bits, beats, 48, (320 + 64 + 31) // 32, 0x00)
+    decode_run(case, bits, beats, 48, (320 + 64 + 31) // 32, 0x00, tail=tail)
     region_full_phase(case)
+    if deep():
+        region_wide_phase(case)
     return case
 
 
@@ -445,13 +651,16 @@ def region_full_phase(case):
     program, _ = load_program("bench_region_full.asm")
     length, count = 8, 48
     beats = [((0x1000 + 37 * index) | (0x6000 - 23 * index) << 16, index == count - 1) for index in range(count)]
+    # the deep build reads and fills the upper half of u_xmem1 and drains into the upper half of u_ymem1
+    reader, region, drain = (0x180, 0x1C0, 0x140) if not deep() else (pointer(1, 0x180), pointer(1, 0x1C0),
+                                                                      pointer(1, 0x140))
     case.pause()
     case.label("region full with a nearly full input FIFO")
-    case.block(0x180, [0x00030003])
-    case.block(0x2F0, [length | 1 << 8])
+    case.memory(0, reader, [0x00030003])
+    case.memory(1, 0x0F0, [length_field(length, 1)])
     case.program(program)
-    case.registers([("XP0", 0x180), ("XL0", 0), ("YP0", 0x140), ("YL0", 0), ("YP1", 0x0F0), ("YL1", 0),
-                    ("XB3", 0x1C0), ("XP3", 0x1C0), ("XL3", 1 | 1 << 8), ("CNT0", 6), ("CNT1", 40),
+    case.registers([("XP0", reader), ("XL0", 0), ("YP0", drain), ("YL0", 0), ("YP1", 0x0F0), ("YL1", 0),
+                    ("XB3", region), ("XP3", region), ("XL3", length_field(1, 1)), ("CNT0", 6), ("CNT1", 40),
                     ("CNT2", count), ("START_PC", 0)])
     # the bench fills the input FIFO before the start and the model in the first eight cycles, which
     # gives the same state because the region stays closed for the first 48 cycles
@@ -459,16 +668,67 @@ def region_full_phase(case):
     require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
     require(not result["output"], "%s: unexpected output words" % case.name)
     require(result["beats_accepted"] == count, "%s: model took %d beats" % (case.name, result["beats_accepted"]))
-    stored = case.model.agu[1].pointer[0] - 0x140
-    drained = case.model.ymem[1][0x40:0x40 + stored]
+    stored = case.model.agu[1].pointer[0] - drain
+    word = drain & (depth - 1)
+    drained = case.model.ymem[1][word:word + stored]
     require(drained == [data for data, _ in beats], "%s: drained words differ from the beats" % case.name)
     case.beats(beats)
     case.values(KEY_REGION, [length - 1, 8, 4 * count + 2000])
     case.pause()
     case.label("after the region drain")
-    case.check_words(0x340, count)
+    case.check_memory(1, drain, count)
     case.check_registers([0x04])
-    case.check_registers([0x30], 0xF00000FF)
+    case.check_registers([0x30], 0xF00000FF if not deep() else 0xFFFFFFFF)
+    case.check_registers([0x02], STATUS_MASK)
+    case.check_registers(POINTER_REGISTERS)
+
+
+# Deep build: 300 beats fill a region of 512 words in u_xmem0 while the program waits for HFLAG, so the
+# region count passes 256 and the frame ends in the upper half. The bench reads SIN_STAT and SIN_FEND
+# once the beats are in, then sets HFLAG, and the program drains the region into u_ymem1.
+WIDE_BEATS = 300
+WIDE_START = 0x0D0
+WIDE_DRAIN = 0x0A0
+WIDE_MARKER = 0x1F0
+
+
+def region_wide_phase(case):
+    program, _ = load_program("bench_region_wide.asm")
+    beats = [((0x3000 + 41 * index) & 0xFFFF | (0x9000 - 19 * index) << 16, index == WIDE_BEATS - 1)
+             for index in range(WIDE_BEATS)]
+    drain = pointer(1, WIDE_DRAIN)
+    marker = pointer(1, WIDE_MARKER)
+    case.pause()
+    case.label("region of 512 words filled past 256")
+    case.memory(0, marker, [0x0FE0D000 | WIDE_BEATS])
+    case.memory(1, drain + WIDE_BEATS + 1, [0x5A5A0F0F])
+    case.program(program)
+    case.registers([("XB3", pointer(0, 0)), ("XL3", length_field(depth, 1)), ("XP3", pointer(0, WIDE_START)),
+                    ("XP1", marker), ("XL1", 0), ("YP0", drain), ("YL0", 0), ("CNT2", WIDE_BEATS), ("HFLAG", 0),
+                    ("START_PC", 0)])
+    reads = [REG + 0x30, REG + 0x32, REG + 0x02]
+    host_ops = [(700 + 20 * index, "r", address, 0) for index, address in enumerate(reads)]
+    host_ops.append((800, "w", REG + 0x03, 1))
+    result = case.model.run(beats=beats, beat_rate=0, host_ops=host_ops)
+    require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
+    require(result["beats_accepted"] == WIDE_BEATS, "%s: model took %d beats" % (case.name, result["beats_accepted"]))
+    seen = [value for _, _, value in result["host_reads"]]
+    require(seen[0] & 0x1FF == WIDE_BEATS and seen[1] == 1 << 16 | (WIDE_START + WIDE_BEATS - 1),
+            "%s: model reads SIN_STAT %08x and SIN_FEND %08x" % (case.name, seen[0], seen[1]))
+    word = WIDE_DRAIN
+    drained = case.model.ymem[1][word:word + WIDE_BEATS + 1]
+    require(drained == [data for data, _ in beats] + [0x0FE0D000 | WIDE_BEATS],
+            "%s: drained words differ from the beats" % case.name)
+    case.beats(beats)
+    case.pause()
+    case.label("region of 512 words once the beats are in")
+    case.check([(address, value, STATUS_MASK if address == REG + 0x02 else 0xFFFFFFFF)
+                for address, value in zip(reads, seen)])
+    case.write([(REG + 0x03, 1)])
+    case.emit(OP_WAIT, 4 * WIDE_BEATS + 2000)
+    case.label("after the drain of the region of 512 words")
+    case.check_memory(1, drain, WIDE_BEATS + 2)
+    case.check_registers([0x30, 0x32])
     case.check_registers([0x02], STATUS_MASK)
     case.check_registers(POINTER_REGISTERS)
 
@@ -483,9 +743,17 @@ def pattern_y(address):
     return ((0x2000 + 29 * address) & 0xFFFF) | ((0x6000 - 13 * address) & 0xFFFF) << 16
 
 
+# words keyed by unit and address, loaded page by page
 def load_words(case, words):
-    for start, data in runs_of(words):
-        case.block(start, data)
+    pages = {}
+    for (unit, address), data in words.items():
+        page, host = host_word(unit, address)
+        pages.setdefault(page, {})[host] = data
+    for page in sorted(pages):
+        case.page(page)
+        for start, data in runs_of(pages[page]):
+            case.block(start, data)
+    case.page(0)
 
 
 def runs_of(words):
@@ -514,6 +782,14 @@ def edge_records():
     return x_words, y_words, expected
 
 
+# The deep build places the samples and the operation records in upper halves, the coefficients at the
+# end of u_ymem0 and the results in the upper half of u_ymem1.
+FILTER_LAYOUTS = {
+    256: {"samples": 0x000, "edge_x": 0x040, "alu": 0x080, "coefficients": 0x000, "edge_y": 0x040, "results": 0x100},
+    512: {"samples": 0x1C0, "edge_x": 0x240, "alu": 0x380, "coefficients": 0x1F8, "edge_y": 0x040, "results": 0x300},
+}
+
+
 def filters():
     case = Case("filters")
     program, labels = load_program("bench_filters.asm")
@@ -532,28 +808,32 @@ def filters():
         other = alu[-1 - index]
         alu_words += [record[k] | other[k] << 16 for k in range(3)]
 
+    layout = FILTER_LAYOUTS[depth]
+    results = layout["results"]
     case.label("filters setup")
-    case.block(0x000, samples)
-    case.block(0x040, edge_x)
-    case.block(0x080, alu_words)
-    case.block(0x200, coefficients)
-    case.block(0x240, edge_y)
+    case.memory(0, layout["samples"], samples)
+    case.memory(0, layout["edge_x"], edge_x)
+    case.memory(0, layout["alu"], alu_words)
+    case.memory(1, layout["coefficients"], coefficients)
+    case.memory(1, layout["edge_y"], edge_y)
     case.program(program)
-    case.registers([("XP0", 0x000), ("XM0", -7 & 0x1FF), ("XL0", 0), ("XP1", 0x040), ("XL1", 0),
-                    ("XP2", 0x080), ("XL2", 0), ("YB0", 0), ("YL0", 8 | 1 << 8), ("YP0", 0),
-                    ("YP1", 0x100), ("YL1", 0), ("YP2", 0x040), ("YL2", 0)])
+    case.registers([("XP0", layout["samples"]), ("XM0", -7 & 2 * depth - 1), ("XL0", 0), ("XP1", layout["edge_x"]),
+                    ("XL1", 0), ("XP2", layout["alu"]), ("XL2", 0), ("YB0", layout["coefficients"]),
+                    ("YL0", length_field(8, 1)), ("YP0", layout["coefficients"]), ("YP1", results), ("YL1", 0),
+                    ("YP2", layout["edge_y"]), ("YL2", 0)])
     case.label("filters")
     case.run(20000)
     outputs = 12 + 9 + 14 + 6 * 19
-    require(case.model.agu[1].pointer[1] == 0x100 + outputs, "filters: %d outputs" % outputs)
-    edges = [case.model.ymem[1][12 + 9 + index] & 0xFFFF for index in range(14)]
+    require(case.model.agu[1].pointer[1] == results + outputs, "filters: %d outputs" % outputs)
+    first = results & (depth - 1)
+    edges = [case.model.ymem[1][first + 12 + 9 + index] & 0xFFFF for index in range(14)]
     for index, (seen, expected) in enumerate(zip(edges, edge_expected)):
         if expected is not None:
             require(seen == expected, "filters: edge %d gives %04x, not %04x" % (index, seen, expected))
-    saturated = sum(1 for word in case.model.ymem[1][:outputs] for half in (word & 0xFFFF, word >> 16)
+    saturated = sum(1 for word in case.model.ymem[1][first:first + outputs] for half in (word & 0xFFFF, word >> 16)
                     if half in (0x7FFF, 0x8000))
     require(saturated >= 20, "filters: only %d saturated results" % saturated)
-    case.check_words(0x300, outputs)
+    case.check_memory(1, results, outputs)
     case.check_registers([0x04])
     case.check_registers([0x02], STATUS_MASK)
     case.check_registers(POINTER_REGISTERS)
@@ -579,33 +859,69 @@ ADDRESSING_PHASES = [
 ]
 
 
+# The deep build's phases wrap a linear pointer at 1024 both ways, also by a negative modifier, run
+# modulo regions across word 256 and over whole banks of 512 words, and bit-reversed regions of 512
+# and 256 words.
+def deep_addressing_phases():
+    def length(count, mode):
+        return asm.length_value(count, mode, 512)
+    return [
+        [("XP0", 0x3FD), ("XL0", 0), ("XB1", 0x010), ("XL1", length(5, 1)), ("XP1", 0x013), ("XM1", 3),
+         ("XB2", 0x0F0), ("XL2", length(32, 1)), ("XP2", 0x0F2), ("XM2", -5 & 0x3FF),
+         ("YP0", 0x300), ("YL0", 0), ("YB1", 0x000), ("YL1", length(512, 1)), ("YP1", 0x1FE),
+         ("YB2", 0x000), ("YL2", length(512, 2)), ("YP2", 0x000), ("YM2", 0x100),
+         ("YB3", 0x031), ("YL3", length(2, 2)), ("YP3", 0x031), ("YM3", 1)],
+        [("XB0", 0x200), ("XL0", length(512, 1)), ("XP0", 0x3FD), ("XB1", 0x010), ("XL1", length(6, 1)),
+         ("XP1", 0x012), ("XM1", 6), ("XB2", 0x200), ("XL2", length(512, 2)), ("XP2", 0x200), ("XM2", 0x100),
+         ("YP0", 0x200), ("YB1", 0x150), ("YL1", length(1, 1)), ("YP1", 0x150),
+         ("YB2", 0x160), ("YL2", length(2, 2)), ("YP2", 0x160), ("YM2", 1),
+         ("YB3", 0x0F0), ("YL3", length(32, 1)), ("YP3", 0x0FF), ("YM3", -16 & 0x3FF)],
+        [("XB0", 0), ("XL0", 0), ("XP0", 0x3FD), ("XB1", 0x010), ("XL1", length(8, 2)), ("XP1", 0x012),
+         ("XM1", 4), ("XB2", 0x120), ("XL2", length(16, 2)), ("XP2", 0x120), ("XM2", -8 & 0x3FF),
+         ("YP0", 0x300), ("YB1", 0x144), ("YL1", length(4, 2)), ("YP1", 0x144), ("YM1", 2),
+         ("YB2", 0x070), ("YL2", length(3, 1)), ("YP2", 0x072), ("YM2", -3 & 0x3FF),
+         ("YB3", 0x0E0), ("YL3", 0), ("YP3", 0x110), ("YM3", -16 & 0x3FF)],
+        [("XB0", 0), ("XL0", 0), ("XP0", 0x3FD), ("XB1", 0x000), ("XL1", length(512, 1)), ("XP1", 0x1F8),
+         ("XM1", 0x1FF), ("XB2", 0), ("XL2", 0), ("XP2", 0x010), ("XM2", -0x110 & 0x3FF),
+         ("YP0", 0x200), ("YB1", 0x100), ("YL1", length(256, 2)), ("YP1", 0x100), ("YM1", 0),
+         ("YB2", 0x000), ("YL2", length(512, 1)), ("YP2", 0x005), ("YM2", -0x10 & 0x3FF),
+         ("YB3", 0x000), ("YL3", length(512, 2)), ("YP3", 0x155), ("YM3", 0x100)],
+    ]
+
+
 def addressing():
     case = Case("addressing")
     program, _ = load_program("bench_addressing.asm")
+    phases = ADDRESSING_PHASES if not deep() else deep_addressing_phases()
+
+    # every X word and u_ymem0, read through the multiplier at X p0's first word; the word below it
+    # moves a pointer
     contents = {}
-    for address in range(0x200):
-        contents[address] = pattern_x(address)
-    for address in range(0x100):
-        contents[0x200 + address] = pattern_y(address)
-    contents[0x1FD] = 0x40004000
-    contents[0x1FC] = (contents[0x1FC] & 0xFFFF0000) | 0x0012
+    for address in range(2 * depth):
+        contents[0, address] = pattern_x(address)
+    for address in range(depth):
+        contents[1, address] = pattern_y(address)
+    top = 2 * depth - 3
+    contents[0, top] = 0x40004000
+    contents[0, top - 1] = (contents[0, top - 1] & 0xFFFF0000) | 0x0012
     needed = set()
-    memories = sorted(contents.items())
-    for phase in ADDRESSING_PHASES:
-        needed |= words_read(program, phase, memories)
-    needed |= set(range(0x010, 0x020))
+    for phase in phases:
+        needed |= words_read(program, phase, contents)
+    needed |= set((0, address) for address in range(0x010, 0x020))
     case.label("addressing setup")
-    load_words(case, {address: contents[address] for address in needed})
+    load_words(case, {key: contents[key] for key in needed})
     case.program(program)
-    for number, phase in enumerate(ADDRESSING_PHASES):
+    for number, phase in enumerate(phases):
         case.label("addressing phase %d" % (number + 1))
         case.registers(phase)
         case.run(20000)
-        count = case.model.agu[1].pointer[0] - 0x100
+        results = dict(phase).get("YP0", 0x100)
+        count = case.model.agu[1].pointer[0] - results
+        first = results & (depth - 1)
         require(count == 101, "addressing: phase %d stored %d words" % (number, count))
-        require(all(case.model.ymem[1][:count]), "addressing: phase %d copied an unloaded word" % number)
-        case.check_words(0x300, count)
-        case.check_words(0x010, 0x10)
+        require(all(case.model.ymem[1][first:first + count]), "addressing: phase %d copied an unloaded word" % number)
+        case.check_memory(1, results, count)
+        case.check_memory(0, 0x010, 0x10)
         case.check_registers([0x04])
         case.check_registers(POINTER_REGISTERS)
     return case
@@ -614,16 +930,17 @@ def addressing():
 def loops():
     case = Case("loops")
     program, _ = load_program("bench_loops.asm")
+    trace = 0x100 if not deep() else pointer(1, 0x1A0)
     case.label("loops setup")
     case.block(0x020, [0x00010001])
     case.program(program)
-    case.registers([("XP0", 0x020), ("XL0", 0), ("YP0", 0x100), ("YL0", 0), ("CNT0", 3), ("CNT1", 300),
+    case.registers([("XP0", 0x020), ("XL0", 0), ("YP0", trace), ("YL0", 0), ("CNT0", 3), ("CNT1", 300),
                     ("HFLAG", 1)])
     case.label("loops")
     case.run(20000)
-    stored = case.model.agu[1].pointer[0] - 0x100
+    stored = case.model.agu[1].pointer[0] - trace
     require(stored == 3 * 2 * 3 + 3 * 2 + 3 + 1 + 2, "loops: %d trace words" % stored)
-    case.check_words(0x300, stored)
+    case.check_memory(1, trace, stored)
     case.check_registers([0x04, 0x0C, 0x0D, 0x03])
     case.check_registers([0x02], STATUS_MASK)
     case.check_registers(POINTER_REGISTERS)
@@ -640,7 +957,7 @@ def loops():
     case.label("loops again after the abort")
     case.registers([("START_PC", 0)])
     case.run(20000)
-    case.check_words(0x300 + stored, stored)
+    case.check_memory(1, trace + stored, stored)
     case.check_registers([0x04])
     case.check_registers([0x02], STATUS_MASK)
     freeze_phase(case)
@@ -648,27 +965,37 @@ def loops():
     return case
 
 
+# The program needs only its banks, so the deep build moves some words into upper halves.
+FREEZE_LAYOUTS = {
+    256: {"x0": 0x0A0, "x1": 0x1A0, "y0": 0x0A0, "y1": 0x1A0, "one": 0x0BF, "zero": 0x0BF, "results": 0x1C0,
+          "region": 0x050, "xm3": 0x123},
+    512: {"x0": 0x1A0, "x1": 0x2A0, "y0": 0x0A0, "y1": 0x3A0, "one": 0x1BF, "zero": 0x0BF, "results": 0x2C0,
+          "region": 0x150, "xm3": 0x323},
+}
+
+
 def freeze_phase(case):
     program, _ = load_program("bench_freeze.asm")
     source = random.Random(29)
+    layout = FREEZE_LAYOUTS[depth]
     case.label("freeze setup")
-    for address in (0x0A0, 0x1A0, 0x2A0, 0x3A0):
-        case.block(address, [source.randrange(0x1000, 0x7000) | source.randrange(0x1000, 0x7000) << 16
-                             for _ in range(3)])
-    case.block(0x0BF, [0x00000001])
-    case.block(0x2BF, [0x00000000])
+    for unit, address in ((0, layout["x0"]), (0, layout["x1"]), (1, layout["y0"]), (1, layout["y1"])):
+        case.memory(unit, address, [source.randrange(0x1000, 0x7000) | source.randrange(0x1000, 0x7000) << 16
+                                    for _ in range(3)])
+    case.memory(0, layout["one"], [0x00000001])
+    case.memory(1, layout["zero"], [0x00000000])
     case.program(program)
-    case.registers([("XP0", 0x0A0), ("XL0", 0), ("XP1", 0x1A0), ("XL1", 0), ("XP2", 0x0BF), ("XL2", 0),
-                    ("YP0", 0x0A0), ("YL0", 0), ("YP1", 0x1A0), ("YL1", 0), ("YP2", 0x1C0), ("YL2", 0),
-                    ("YP3", 0x0BF), ("YL3", 0), ("XM3", 0x123), ("CNT2", 0), ("CNT3", 0), ("YM3", 0),
-                    ("HFLAG", 0)])
+    case.registers([("XP0", layout["x0"]), ("XL0", 0), ("XP1", layout["x1"]), ("XL1", 0), ("XP2", layout["one"]),
+                    ("XL2", 0), ("YP0", layout["y0"]), ("YL0", 0), ("YP1", layout["y1"]), ("YL1", 0),
+                    ("YP2", layout["results"]), ("YL2", 0), ("YP3", layout["zero"]), ("YL3", 0),
+                    ("XM3", layout["xm3"]), ("CNT2", 0), ("CNT3", 0), ("YM3", 0), ("HFLAG", 0)])
     case.label("region emptied by writes of XB3 and XL3")
-    case.registers([("XP3", 0x05A), ("XB3", 0x050), ("XL3", 16 | 1 << 8)])
+    case.registers([("XP3", layout["region"] + 0x0A), ("XB3", layout["region"]), ("XL3", length_field(16, 1))])
     case.check_registers([0x30])
     case.check_registers([0x13, 0x17, 0x1B, 0x1F])
     case.label("frozen cycles and annulled moves")
     case.run(20000)
-    case.check_words(0x3C0, 4)
+    case.check_memory(1, layout["results"], 4)
     case.check_registers([0x03, 0x04, 0x0E, 0x0F, 0x27])
     case.check_registers([0x02], STATUS_MASK)
     case.check_registers(POINTER_REGISTERS)
@@ -693,18 +1020,27 @@ def loop_branch_phase(case):
     case.check_registers(POINTER_REGISTERS)
 
 
+# The deep build runs the filter in the upper halves, where the bench reads on page 1.
+BUSY_LAYOUTS = {
+    256: {"samples": 0x000, "dummy": 0x0F0, "coefficients": 0x000, "results": 0x100},
+    512: {"samples": 0x100, "dummy": 0x1F0, "coefficients": 0x100, "results": 0x300},
+}
+
+
 def busy_fir_setup(case, outputs):
     program, _ = load_program("bench_busy_fir.asm")
     source = random.Random(9)
+    layout = BUSY_LAYOUTS[depth]
     samples = [source.getrandbits(32) for _ in range(outputs + 8)]
     coefficients = [source.randrange(-12000, 12000) & 0xFFFF | (source.randrange(-12000, 12000) & 0xFFFF) << 16
                     for _ in range(8)]
-    case.block(0x000, samples)
-    case.block(0x0F0, [0x0BAD0F0F])
-    case.block(0x200, coefficients)
+    case.memory(0, layout["samples"], samples)
+    case.memory(0, layout["dummy"], [0x0BAD0F0F])
+    case.memory(1, layout["coefficients"], coefficients)
     case.program(program)
-    case.registers([("XP0", 0x000), ("XM0", -7 & 0x1FF), ("XL0", 0), ("XP2", 0x0F0), ("XL2", 0),
-                    ("YB0", 0), ("YL0", 8 | 1 << 8), ("YP0", 0), ("YP1", 0x100), ("YL1", 0), ("CNT0", outputs)])
+    case.registers([("XP0", layout["samples"]), ("XM0", -7 & 2 * depth - 1), ("XL0", 0), ("XP2", layout["dummy"]),
+                    ("XL2", 0), ("YB0", layout["coefficients"]), ("YL0", length_field(8, 1)),
+                    ("YP0", layout["coefficients"]), ("YP1", layout["results"]), ("YL1", 0), ("CNT0", outputs)])
     return samples, coefficients
 
 
@@ -713,6 +1049,7 @@ def host_busy():
     outputs = 120
     case.label("filter setup")
     samples, coefficients = busy_fir_setup(case, outputs)
+    case.page(1 if deep() else 0)
     busy = []
     for address in (0x003, 0x050, 0x0F0, 0x07F, 0x011, 0x06A):
         busy += [address, case.model.host_read(address)]
@@ -724,7 +1061,7 @@ def host_busy():
     case.values(KEY_CYCLES, [result["cycles"]])
     case.pause()
     case.label("filter results")
-    case.check_words(0x300, outputs)
+    case.check_memory(1, BUSY_LAYOUTS[depth]["results"], outputs)
     case.check_registers([0x02], STATUS_MASK)
     case.check_registers(POINTER_REGISTERS)
     case.pause()
@@ -732,11 +1069,14 @@ def host_busy():
     # a replayed loop leaves the program memory free, so host reads force no slip
     program, labels = load_program("bench_replay.asm")
     start = labels["start"]
+    total = pointer(1, 0x0E0)
     case.label("replay setup")
     case.block(0x0C0, [0x00010001])
     case.program(program)
-    case.registers([("XP0", 0x0C0), ("XL0", 0), ("YP0", 0x1E0), ("YL0", 0), ("CNT0", 700),
+    case.registers([("XP0", 0x0C0), ("XL0", 0), ("YP0", total), ("YL0", 0), ("CNT0", 700),
                     ("START_PC", start)])
+    # the program memory ignores the page
+    case.page(1 if deep() else 0)
     reads = []
     for address in (0x400 + 2 * start, 0x403 + 2 * start, 0x405 + 2 * start, 0x404 + 2 * start, 0x401):
         reads += [address, case.model.host_read(address)]
@@ -746,7 +1086,7 @@ def host_busy():
     case.values(KEY_CYCLES, [result["cycles"]])
     case.pause()
     case.label("replay results")
-    case.check_words(0x3E0, 1)
+    case.check_memory(1, total, 1)
     case.check_registers([0x04])
     case.check_registers([0x02], STATUS_MASK)
     case.pause()
@@ -760,14 +1100,15 @@ def moves_phase(case):
     source = random.Random(37)
     passes = 2000
     table = [source.randrange(0x10000) for _ in range(16)]
+    sums = pointer(1, 0x040)
     case.label("moves setup")
     case.block(0x0D0, [0x00030001])
     case.block(0x0E0, table)
     case.program(program)
-    case.registers([("XP0", 0x0D0), ("XL0", 0), ("XB1", 0x0E0), ("XL1", 16 | 1 << 8), ("XP1", 0x0E0),
-                    ("YB0", 0x140), ("YL0", 64 | 1 << 8), ("YP0", 0x140), ("CNT0", passes),
+    case.registers([("XP0", 0x0D0), ("XL0", 0), ("XB1", 0x0E0), ("XL1", length_field(16, 1)), ("XP1", 0x0E0),
+                    ("YB0", sums), ("YL0", length_field(64, 1)), ("YP0", sums), ("CNT0", passes),
                     ("START_PC", labels["start"])])
-    moved = set(value & 0x1FF for value in table)
+    moved = set(value & 2 * depth - 1 for value in table)
     result = case.model.run()
     require(not result["errors"], "host_busy: model reports %s" % result["errors"][:3])
     require(result["cycles"] > 4 * passes, "host_busy: moves program took %d cycles" % result["cycles"])
@@ -777,9 +1118,9 @@ def moves_phase(case):
     case.label("register accesses while every word moves")
     case.pause()
     case.label("after the moves")
-    case.check_words(0x340, 64)
+    case.check_memory(1, sums, 64)
     case.check_registers([0x0C, 0x10, 0x11, 0x20])
-    case.check_registers([0x16, 0x1A, 0x26, 0x2A], 0x1FF)
+    case.check_registers([0x16, 0x1A, 0x26, 0x2A], 2 * depth - 1)
     case.check_registers([0x02], STATUS_MASK)
     case.pause()
     result = case.model.run()
@@ -788,7 +1129,7 @@ def moves_phase(case):
     case.label("hrst_n in register writes while every word moves")
     case.pause()
     case.label("after the second run")
-    case.check_words(0x340, 64)
+    case.check_memory(1, sums, 64)
     case.check_registers([0x0C, 0x10, 0x11, 0x20])
     case.check_registers([0x02], STATUS_MASK)
 
@@ -802,7 +1143,7 @@ def loop_rewrite():
     case.label("rewrite setup")
     case.block(0x010, [0x00000001, 0x00000100])
     case.program(program)
-    case.registers([("XP0", 0x010), ("XL0", 0), ("XP1", 0x011), ("XL1", 0), ("YP0", 0x100), ("YL0", 0),
+    case.registers([("XP0", 0x010), ("XL0", 0), ("XP1", 0x011), ("XL1", 0), ("YP0", pointer(1, 0)), ("YL0", 0),
                     ("CNT1", iterations)])
     case.values(KEY_REWRITE, [iterations, 1, -256 & 0xFFFFFFFF, 0x300, 0x400 + 2 * target,
                               replacement & 0xFFFFFFFF, replacement >> 32, 1, 4])
@@ -814,15 +1155,26 @@ def loop_rewrite():
     return case
 
 
+# one host address with different words on the two pages, for the page against the resets
+def page_words(case, address, lower, upper):
+    case.write([(address, lower)])
+    case.page(1)
+    case.write([(address, upper)])
+    case.page(0)
+    case.values(KEY_PAGE, [address, lower, upper])
+
+
 def reset_busy_setup(case, spin):
     program, _ = load_program("bench_reset_busy.asm")
     case.block(0x080, [0xB0B00080])
     case.block(0x3C0, [0x5EED03C0])
     case.program(program)
-    case.registers([("XB0", 0), ("XL0", 0 | 1 << 8), ("XP0", 0), ("XB3", 0x100), ("XL3", 0 | 1 << 8),
-                    ("XP3", 0x100), ("CNT0", spin)])
+    case.registers([("XB0", 0), ("XL0", length_field(depth, 1)), ("XP0", 0), ("XB3", pointer(1, 0)),
+                    ("XL3", length_field(depth, 1)), ("XP3", pointer(1, 0)), ("CNT0", spin)])
     case.values(KEY_BUSY, [0x080, 0xB0B00080])
     case.values(KEY_FREE, [0x3C0, 0x5EED03C0])
+    if deep():
+        page_words(case, 0x3C5, 0x5EED03C5, 0xA6E103C5)
 
 
 def reset_core():
@@ -830,13 +1182,13 @@ def reset_core():
     case.label("busy program setup")
     reset_busy_setup(case, 0xFFFF)
     case.pause()
-    case.model = mzdsp.Machine(4)
+    case.model = mzdsp.Machine(4, depth=depth)
     for address, data in ((0x080, 0xB0B00080), (0x3C0, 0xC0FFEE11)):
         case.model.host_write(address, data)
     program, _ = load_program("bench_reset_busy.asm")
     case.model.load_program(asm.program_words(program))
     case.label("program kept through rst_n")
-    case.registers([("XB0", 0), ("XL0", 0 | 1 << 8), ("XP0", 0), ("CNT0", 40)])
+    case.registers([("XB0", 0), ("XL0", length_field(depth, 1)), ("XP0", 0), ("CNT0", 40)])
     case.run(5000, output=True)
     case.check_registers([0x04])
     case.check_registers([0x02], STATUS_MASK)
@@ -863,8 +1215,9 @@ def store_cut_phase(case):
     for address, words in sorted(kept.items()):
         case.block(address, words)
     case.program(program)
-    setup = [("XP0", 0x0D8), ("XL0", 0), ("XB3", 0x1E0), ("XL3", 8 | 1 << 8), ("XP3", 0x1E0),
-             ("YP1", STORE_REGION - 0x200), ("YL1", 0), ("CNT0", count), ("START_PC", labels["start"])]
+    setup = [("XP0", 0x0D8), ("XL0", 0), ("XB3", pointer(1, 0x0E0)), ("XL3", length_field(8, 1)),
+             ("XP3", pointer(1, 0x0E0)), ("YP1", pointer(1, STORE_REGION & 0xFF)), ("YL1", 0), ("CNT0", count),
+             ("START_PC", labels["start"])]
     for segment in range(3):
         case.pause()
         case.label("stores cut by rst_n, run %d" % (segment + 1))
@@ -903,8 +1256,8 @@ def short_program(case):
     case.block(0x000, samples)
     case.block(0x200, coefficients)
     case.program(program)
-    case.registers([("XP0", 0), ("XM0", -3 & 0x1FF), ("XL0", 0), ("YB0", 0), ("YL0", 4 | 1 << 8), ("YP0", 0),
-                    ("YP1", 0x100), ("YL1", 0)])
+    case.registers([("XP0", 0), ("XM0", -3 & 2 * depth - 1), ("XL0", 0), ("YB0", 0), ("YL0", length_field(4, 1)),
+                    ("YP0", 0), ("YP1", pointer(1, 0)), ("YL1", 0)])
     case.run(5000)
     case.check_words(0x300, 4)
     case.check_registers([0x04])
@@ -916,8 +1269,10 @@ def reset_min():
     case.label("sweep setup")
     case.block(0x1F0, [0x13579BDF])
     case.values(KEY_FREE, [0x1F0, 0x13579BDF])
+    if deep():
+        page_words(case, 0x1F0, 0x13579BDF, 0x2468ACE1)
     case.pause()
-    case.model = mzdsp.Machine(4)
+    case.model = mzdsp.Machine(4, depth=depth)
     case.label("program in test_mode")
     short_program(case)
     return case
@@ -930,8 +1285,26 @@ def reset_random():
     case.check_words(0x2A5, 1)
     case.check_registers([0x01, 0x0A, 0x09], 0xFFFF)
     case.label("reserved addresses")
-    case.write([(0x640, 0x12345678), (0x7FF, 0x9ABCDEF0), (0x63F, 0x55AA55AA)])
-    case.check((address, 0, 0xFFFFFFFF) for address in (0x640, 0x6A5, 0x7FF, 0x632, 0x63F))
+    if not deep():
+        case.write([(0x640, 0x12345678), (0x7FF, 0x9ABCDEF0), (0x63F, 0x55AA55AA)])
+        case.check((address, 0, 0xFFFFFFFF) for address in (0x640, 0x6A5, 0x7FF, 0x632, 0x63F))
+    else:
+        # SIN_FEND is read-only and 0x7FF is the host page, which a write with bit 0 clear leaves at 0
+        case.write([(0x640, 0x12345678), (0x7FF, 0x9ABCDEF0), (0x632, 0x55AA55AA), (0x63F, 0x55AA55AA)])
+        case.check((address, 0, 0xFFFFFFFF) for address in (0x640, 0x6A5, 0x7FF, 0x632, 0x633, 0x63F, 0x7FE))
+        case.label("host page")
+        case.write([(0x7FF, 0x13572461), (0x2A5, 0x1357ACE1), (0x0FF, 0x0FF0A5A5), (0x4FE, 0x4FE0C3C3),
+                    (0x4FF, 0x4FF05A5A), (REG + 0x0A, 0x1FFF), (0x640, 0x12345678), (0x7FE, 0x12345678)])
+        case.check((address, case.model.host_read(address), 0xFFFFFFFF)
+                   for address in (0x7FF, 0x640, 0x7FE, 0x632, 0x633, REG + 0x0A))
+        case.check_words(0x2A5, 1)
+        case.check_words(0x0FF, 1)
+        case.write([(0x7FF, 0x2)])
+        case.check([(0x7FF, 0, 0xFFFFFFFF)])
+        case.check_words(0x2A5, 1)
+        case.check_words(0x4FE, 2)
+        require(case.model.ymem[0][0x1A5] == 0x1357ACE1 and case.model.xmem[0][0x1FF] == 0x0FF0A5A5,
+                "%s: page 1 writes missed the upper half" % case.name)
     case.label("host_req held after host_ack")
     case.emit(OP_HOLD, 3)
     case.write([(REG + 0x03, 1)])
@@ -944,7 +1317,16 @@ def reset_random():
 
 
 def main():
-    os.makedirs(OUTPUT, exist_ok=True)
+    global depth, output, note
+    parser = argparse.ArgumentParser(description="build the testbench's case files from the reference model")
+    parser.add_argument("--depth", type=int, choices=asm.DEPTHS, default=256, help="words in each X and Y bank")
+    parser.add_argument("--out", help="output directory (tests/cases/bench, or tests/cases/deep/bench at 512)")
+    args = parser.parse_args()
+    depth = args.depth
+    output = args.out or (OUTPUT if depth == 256 else DEEP_OUTPUT)
+    if depth != 256:
+        note = "generated by tests/cases/gen_bench.py --depth %d, do not edit" % depth
+    os.makedirs(output, exist_ok=True)
     builders = [workload, filters, addressing, loops, host_busy, stream_host, loop_rewrite, metric_bound,
                 reset_core, reset_host, reset_min, reset_random, ring_overrun]
     for builder in builders:
