@@ -256,15 +256,17 @@ release-views: check-views
 	@mkdir -p $(RELEASE_DIR)
 	cp $(RELEASED_VIEWS) $(RELEASE_DIR)/
 
-# against the previous release: the abstract's pins and blockages must equal release 4.0's at the
-# shorter outline's height, north pins to their x extent and west pins to their layer and width (the
+# against the previous release on the full outline: the abstract's pins and blockages must equal
+# release 4.0's, but for the three west pins that move along the edge with layer and width kept (the
 # antenna figures follow the wiring inside), and the Liberty views' change is listed port by port,
 # failing where a pin or arc came or went
 PREVIOUS_VIEWS := views/release-4.0
 
 .PHONY: abstract-pins liberty-delta
+# Release 6.0 keeps release 4.0's outline, and only these west pins move.
+MOVED_PINS := scan_in[0],scan_out[0],scan_in[1]
 abstract-pins: $(VIEWS_DIR)/$(TOP).lef checks/abstract_pins.py
-	$(PYTHON_EXE) checks/abstract_pins.py --outline $(PREVIOUS_VIEWS)/$(TOP).lef $<
+	$(PYTHON_EXE) checks/abstract_pins.py --moved=$(MOVED_PINS) $(PREVIOUS_VIEWS)/$(TOP).lef $<
 
 # The abstract check must fail on a copy of the abstract with one pin shape moved.
 .PHONY: abstract-pins-fault
@@ -272,7 +274,7 @@ abstract-pins-fault: $(VIEWS_DIR)/$(TOP).lef checks/abstract_pins.py
 	$(PYTHON_EXE) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 		print(re.sub(r"(RECT +)([0-9.]+)", lambda m: "%s%.2f" % (m.group(1), float(m.group(2)) + 1), text, count=1), end="")' \
 		$< > $(VIEWS_DIR)/abstract_fault.lef
-	if $(PYTHON_EXE) checks/abstract_pins.py --outline $< $(VIEWS_DIR)/abstract_fault.lef; then \
+	if $(PYTHON_EXE) checks/abstract_pins.py $< $(VIEWS_DIR)/abstract_fault.lef; then \
 		echo "abstract check passed a moved pin shape"; exit 1; \
 	fi
 
@@ -678,25 +680,38 @@ register-faults: tests/faults/registers.tsv
 # every testbench run from a four-state start (design review, R4-5)
 X_DIR := $(BUILD)/sim/four_state
 
+# Both benches run: the locked one on the default build and the deep build's own with its define.
+X_BENCHES := design.json:meizhou_dsp_tb:tb/meizhou_dsp_tb.sv: \
+	design_deep.json:meizhou_dsp_deep_tb:tb/meizhou_dsp_deep_tb.sv:-DMZD_XY_512
+BENCH_MODELS = $(RTL_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+
 .PHONY: bench-x
 bench-x:
 	@mkdir -p $(X_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(X_DIR)/runs.txt
-	status=0; index=0; \
-	while read -r run; do \
-		index=$$((index + 1)); log=$(X_DIR)/run_$$index.log; \
-		if timeout 300 $(RUN_BENCH_X) --top meizhou_dsp_tb -DFUNCTIONAL $(BENCH_FILES) $$run +period_ns=$(BENCH_PERIOD) \
-				> $$log 2>&1 && [ "$$(grep -v '^\S*: warning' $$log | tail -1)" = "BENCH PASS" ]; then \
-			echo "four-state pass: $$run"; \
-		else \
-			echo "four-state FAIL: $$run ($$log)"; grep -m3 -E 'FAIL|rror|ssert' $$log || tail -3 $$log; status=1; \
-		fi; \
-	done < $(X_DIR)/runs.txt; \
+	status=0; \
+	for bench in $(X_BENCHES); do \
+		IFS=: read -r design top file define <<< "$$bench"; \
+		python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $$design \
+			> $(X_DIR)/runs_$$top.txt; \
+		index=0; \
+		while read -r run; do \
+			index=$$((index + 1)); log=$(X_DIR)/$${top}_$$index.log; \
+			if timeout 300 $(RUN_BENCH_X) --top $$top -DFUNCTIONAL $$define $(BENCH_MODELS) $$file $$run +period_ns=$(BENCH_PERIOD) \
+					> $$log 2>&1 && [ "$$(grep -v '^\S*: warning' $$log | tail -1)" = "BENCH PASS" ]; then \
+				echo "four-state pass: $$top $$run"; \
+			else \
+				echo "four-state FAIL: $$top $$run ($$log)"; grep -m3 -E 'FAIL|rror|ssert' $$log || tail -3 $$log; status=1; \
+			fi; \
+		done < $(X_DIR)/runs_$$top.txt; \
+	done; \
 	exit $$status
 
 # continuous integration
 .PHONY: ci
+# The locked bench runs on the default build through release 5.0's configuration, and the deep
+# build's own bench, coverage and mutants through release 6.0's.
 ci:
+	$(PIN) signoff run signoff/meizhou_dsp_compact.toml --only lock,design,bench --out $(BUILD)/signoff/ci-default
 	$(PIN) signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) reset-order
 	$(MAKE) ci-flow

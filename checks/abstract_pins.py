@@ -58,7 +58,21 @@ def moved(lines, old_height, new_height):
     return result
 
 
+def west_only(lines):
+    """Lines with each rectangle reduced to its x extent and layer, for a pin that may move along
+    the west edge."""
+    result = []
+    for line in lines:
+        found = re.match(r"(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;.*)", line, re.S)
+        if found:
+            line = "%s%s moved %s moved%s" % (found.group(1), found.group(2), found.group(4), found.group(6))
+        result.append(line)
+    return result
+
+
 arguments = [argument for argument in sys.argv[1:] if not argument.startswith("--")]
+# With --moved=A,B,.. those pins may take other places along the west edge, with layer and width kept.
+moved_pins = [name for option in sys.argv[1:] if option.startswith("--moved=") for name in option[8:].split(",")]
 # With --outline the die's height may change: north pins must keep their x extent and layer at the
 # new top edge, west pins their layer and width, and only the outline line may differ.
 outline = "--outline" in sys.argv
@@ -77,6 +91,17 @@ if outline:
     new_pins = {name: moved(lines, new_height, new_height) for name, lines in new_pins.items()}
     old_rest = moved([line for line in old_rest if not re.match(r"\s*SIZE ", line)], old_height, new_height)
     new_rest = [line for line in new_rest if not re.match(r"\s*SIZE ", line)]
+for name in moved_pins:
+    if name not in old_pins or name not in new_pins:
+        print("abstract pins: moved pin %s is missing" % name)
+        faults += 1
+        continue
+    if old_pins[name] == new_pins[name]:
+        print("abstract pins: pin %s was to move and did not" % name)
+        faults += 1
+    old_pins[name] = west_only(old_pins[name])
+    new_pins[name] = west_only(new_pins[name])
+    print("abstract pins: %s moved along the west edge" % name)
 for name in sorted(set(old_pins) | set(new_pins)):
     if name not in new_pins or name not in old_pins:
         print("abstract pins: pin %s is only in %s" % (name, previous if name in old_pins else current))

@@ -162,11 +162,12 @@ def view_figures(path, loads, derates):
 # Y) into the output FIFO's read pointer, the same kind of gate as at s_axis_tvalid. The sign-off
 # timer and the layout tool's own report both time that gate at 0.108 ns at the slow corner, yet the
 # view asks for 30 to 37 ps more hold than the block needs there and 13 to 17 ps more at the fast
-# corner; where the model writer takes the difference was not found (run 036). The view is
-# pessimistic for the chip's hold check.
+# corner; where the model writer takes the difference was not found (run 036). Release 6.0's
+# layout asks 44 ps more at the fast corner (run 041). The view is pessimistic for the chip's hold
+# check.
 EXPLAINED = {
     ("hold", "s_axis_tvalid", "clk"): ("view above block", 0.040),
-    ("hold", "m_axis_tready", "clk"): ("view above block", 0.040),
+    ("hold", "m_axis_tready", "clk"): ("view above block", 0.050),
 }
 
 
