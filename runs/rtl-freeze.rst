@@ -46,3 +46,21 @@ Changes after the freeze, each with its reason:
      - the ring occupancy reached 193 of 192 under held output in the ``metric_bound`` bench run;
        released as the release 1.1 ECO on the routed release 1.0 database (runs 016 and 017), and
        in ``rtl/`` itself from release 2.0 on, which is synthesized and laid out afresh
+
+Release 6.0
+-----------
+
+The deep build's RTL is frozen at commit 77e790f ("RTL of release 6.0"). At that commit, with the
+define ``MZD_XY_512``, the deep build's own bench passes its 12 runs (``FIGURE step_cycles 8``,
+``FIGURE ring_peak 448``), coverage stands at 100 % of 1,112 lines and 100 % of 494 branches, and the
+mutant check catches 29 of 30 mutants and 20 of 20 in control logic (``signoff run
+signoff/meizhou_dsp_deep.toml --only coverage,mutants``). The one survivor is the ``take_ack``
+compare in ``hif_host`` that the proof of design review row R4-4 shows changes no port under the
+specified use (``make proof-take-ack``); it survives on the default build as well. The OVERRUN proof
+passes at both ring bounds and fails on its reversed copy at both (``make proof-overrun``). The
+default build is proved equal to release 5.0's sources unit by unit and at the top level
+(``make unit-equivalence-depth``, which fails on a copy whose ring stops one step late), and the
+locked bench passes its 12 runs on it.
+
+No RTL file has changed since that commit. From here an RTL change of the derivative needs a reason
+from a report, a review or a failing test, recorded as above.
