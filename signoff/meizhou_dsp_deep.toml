@@ -14,6 +14,11 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the default build's X and Y banks, which the RTL names beside the deep ones and the frozen check
+# reads in its start layout, release 1.0's
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # The start is the release 1.0 layout, rebuilt from its release commit by the same make signoff. The
 # ports and the pin order stay as the chip's top level has them. Three west pins move up beside the
 # taller band, and the project's pin check holds every other pin at release 1.0's position.

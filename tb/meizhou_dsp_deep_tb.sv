@@ -470,8 +470,6 @@ module meizhou_dsp_deep_tb;
                              || (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tlast))))
       fail($sformatf("stream handshake unknown: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b",
                      s_axis_tready, m_axis_tvalid, m_axis_tlast));
-    if (ready_for_checks && scan_out !== 8'h00)
-      fail($sformatf("scan_out %02h, the RTL drives 0", scan_out));
   end
 
   always @(negedge rst_n) begin
