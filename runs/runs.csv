@@ -50,3 +50,10 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 035c,sign-off,0.374,0,0.058,0,0,648399,release 5.0 layout 3: setup repair 0.45 ns at global route; SIGNOFF PASS (power 14.812 mW) but 6,763 buffers and inverters against 6,697 (make buffer-causes)
 036,sign-off,0.263,0,0.058,0,0,647070,release 5.0 (layout 4, setup repair 0.35 ns, final.def 7900bbb5) with --record: SIGNOFF PASS, 31 passed; power 14.796 mW; clk skew 0.176 ns, insertion 1.521 ns, metrics 0.050 ns
 037,sign-off,0.263,0,0.058,0,0,647070,clean clone of 556a7c0: make signoff SIGNOFF PASS with final.def 7900bbb5 and the record held (34 min) and every own check passing; release 4.0 rebuilt from c7b3e41 with final.def 89503301 and SIGNOFF PASS; all seven released hashes and views held; CI 3m42s
+038,budget,,,,,,,SRAM path budget of release 6.0 on release 4.0's routed layout at 7.407 ns with the 512 x 32 Liberty: reads -0.124 to -0.036 ns before the planned leads; no RTL change
+039,placement,,,,0,,,track budget of release 6.0's band from release 4.0's global route; trial of release 5.0's netlist on the derivative's floorplan through placement and global route
+041a,route,0.26,0,0.02,0,0,,release 6.0 layout 0: release 5.0's netlist with 512 x 32 macros on the derivative's floorplan; clk skew 0.150 ns and metrics 0.060 ns after the metric branch change; flow's own estimate
+041b,route,0.34,0,0.03,0,0,,release 6.0 layout 1 of the deep RTL: clk skew 0.326 ns (select registers 0.12 ns early); flow's own estimate
+041c,route,0.22,0,0.04,0,0,,release 6.0 layout 2: select registers at the metrics' mean; skew 0.204 ns; flow's own estimate
+041d,route,0.27,0,0.01,0,0,,release 6.0 layout 7: select registers landed by sg13g2_buf_8; skew 0.224 ns; sign-off slack +0.269/+0.052 ns
+042,sign-off,0.269,0,0.052,0,0,660251,release 6.0 (layout 7, final.def ffe095a9) with --record and from a clean clone: SIGNOFF PASS; power 13.143 mW; buffers and inverters 6,800 against 6,697 (own check fails); release 5.0 rebuilt from 556a7c0 with SIGNOFF PASS and 7900bbb5
