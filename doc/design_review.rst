@@ -24,8 +24,7 @@ kit's cell and SRAM data.
 Release 6.0 has 512-word X and Y banks on release 1.0's die at 135 MHz. Rows DR-21 to DR-27 were
 found in its plan, and rows R12-1 to R12-27 in the review of the changed specification (section
 Deeper data memories at 135 MHz) before the RTL changes, by reading it against the requirements and
-the plan. The deep build's bench is written after this review, so the rows name its cases as
-planned.
+the plan. The deep build's bench was written after this review, and the rows name its runs.
 
 .. list-table::
    :header-rows: 1
@@ -926,8 +925,8 @@ planned.
      - The deep build has its own register layout (MODE above L, END_STATE above RB, FEND_ADDR and
        its flag in SIN_FEND) in the interface specification, and the assembler and the case
        generator take the depth.
-     - deep bench, fir (64-word delay line at 0x100); deep bench, decode (RB = 0x100, VFLUSH with
-       END_STATE 0); deep bench, stream input (a region over 256 words)
+     - deep bench run workload (fir) (64-word delay line at 0x100); deep bench run workload (RB = 0x100, VFLUSH with
+       END_STATE 0); deep bench run stream_host (a region over 256 words)
    * - DR-22
      - The 512 x 32 macro's clock to A_DOUT is 1.256 ns over the 256 x 32's. A lead raised to about
        0.8 ns leaves the worst read at -0.28 to -0.06 ns on release 5.0's figures, and more lead is
@@ -945,7 +944,7 @@ planned.
      - high
      - A 9-bit occupancy, INRDY below 447, OVERRUN above 448, the windows kept, and the deeper ring
        stated as reserve against back-pressure.
-     - deep bench, long_burst (``FIGURE ring_peak`` exactly 448); deep bench, ring_overrun (OVERRUN
+     - deep bench run metric_bound (long burst) (``FIGURE ring_peak`` exactly 448); deep bench run metric_bound (overrun) (OVERRUN
        at 449); ``make proof-overrun`` at the deep bound
    * - DR-24
      - With the page bit in a core register, a host reset alone leaves page 1 set under a restarted
@@ -954,7 +953,7 @@ planned.
      - medium
      - HPAGE is on the host side of ``u_hif``, reset by ``hrst_n`` only, carried with every request
        as a twelfth address bit and out of reach of moves (interface specification, Host page).
-     - deep bench, reset_host and reset_core (each reset alone between a page write and a data
+     - deep bench runs reset_host and reset_core (each reset alone between a page write and a data
        access, an access in the first cycle after each reset)
    * - DR-25
      - No spare group may stand inside the band, so the fetch unit and ``u_pmem``'s wrapper
@@ -987,14 +986,14 @@ planned.
      - The specification names the exact figures of ``long_burst`` (ring peak, region peak, output
        words, OVERRUN) and gives the cycle figures as the model's, not compared. A model run with
        the window's completion moved by two cycles was not made.
-     - deep bench, long_burst
+     - deep bench run metric_bound (long burst)
    * - R12-2
      - How a bench measures the ring occupancy behind ``bench_ring_peak`` was not stated.
      - medium
      - The interface specification (Ring overrun) gives the occupancy at the registers, STEPS less
        64 for every two words that the output FIFO took in, read while no window is between its
        words, and the ring peak as the largest reading.
-     - deep bench, long_burst (``FIGURE ring_peak``). Its failure on a program without INRDY waits
+     - deep bench run metric_bound (long burst) (``FIGURE ring_peak``). Its failure on a program without INRDY waits
        is still to be shown
    * - R12-3
      - A release 5.0 driver is silently wrong on the deep build: XL MODE 2 reads as MODE 1, MODE 1
@@ -1003,14 +1002,14 @@ planned.
      - medium
      - The interface specification tabulates what release 5.0 values become in the deep build, and a
        driver tells the builds apart by writing 1 to 0x7FF and reading it back.
-     - deep bench, host_page (0x7FF probe); the same probe on the default build
+     - deep bench runs host_busy, stream_host and reset_min (0x7FF probe); the same probe on the default build
    * - R12-4
      - The host reset rules spoke of a granted access without saying whether that is the core side's
        copy or the bank's grant up to 19 cycles later.
      - medium
      - An access is granted in the cycle in which the core makes it. A host reset seen before that
        cycle cancels it, and an access already made completes with the page that it carries.
-     - deep bench, reset_host (``hrst_n`` between the take and the acknowledge of a page 1 write to
+     - deep bench run reset_host (``hrst_n`` between the take and the acknowledge of a page 1 write to
        a busy bank)
    * - R12-5
      - A core reset that drops a write to 0x7FF after its take leaves the page changed with no
@@ -1018,7 +1017,7 @@ planned.
      - medium
      - Both outcomes are stated in the interface specification, Host page: the page keeps the new
        value, and a write raised during the reset sets it at its take after the reset.
-     - deep bench, reset_core (``rst_n`` between the take and the acknowledge of a 0x7FF write, then
+     - deep bench run reset_core (``rst_n`` between the take and the acknowledge of a 0x7FF write, then
        reads)
    * - R12-6
      - An access to 0x7FF was acknowledged at once, with no bound.
@@ -1026,7 +1025,7 @@ planned.
      - 0x7FF is done in the cycle after the take, as every reserved address, and ``host_ack`` rises
        at the latest at the third ``hclk`` edge after the fourth ``clk`` edge. The default build
        keeps that timing.
-     - deep bench, host_page (acknowledge time of 0x7FF)
+     - deep bench runs host_busy, stream_host and reset_min (acknowledge time of 0x7FF)
    * - R12-7
      - With a 10-bit base and L up to 512, a region can cross the bank boundary (modulo B = 0x080
        with a length field of 0, bit-reversed k = 9 with B[8:0] not 0, an input region leaving bank
@@ -1034,13 +1033,13 @@ planned.
      - medium
      - The arithmetic holds modulo 1024 for any B and L, a region lies in one bank only when B[8:0]
        plus L is at most 512, and the input region must lie in one bank.
-     - deep bench, addressing (modulo L = 512 at B = 0x200, bit-reversed k = 9 at B = 0)
+     - deep bench run addressing (modulo L = 512 at B = 0x200, bit-reversed k = 9 at B = 0)
    * - R12-8
      - The interface still gave the input region in bank XP3[8], the specification gave END_STATE as
        TB_CFG[13:8] without a deep note, and the deep host windows gave no Y pointers.
      - low
      - Deep notes at the input region and the flush, and Y pointers in the host window table.
-     - deep bench, decode (VFLUSH with END_STATE at TB_CFG[14:9])
+     - deep bench run workload (VFLUSH with END_STATE at TB_CFG[14:9])
    * - R12-9
      - Neither document said that ``XY_WORDS`` takes only 256 or 512, that the default build has no
        HPAGE register and an 11-bit request copy, or that it stays equal to release 5.0 with every
@@ -1056,7 +1055,7 @@ planned.
      - low
      - FEND_ADDR keeps the latest tlast address until the next one or the core reset. Consuming or
        dropping the record clears only its flag.
-     - deep bench, stream input (SIN_FEND reads)
+     - deep bench run stream_host (SIN_FEND reads)
    * - R12-11
      - Deep figures stood in both documents (447, 449 to 511, the 9-bit count, the reset and domain
        of HPAGE).
@@ -1071,8 +1070,8 @@ planned.
      - medium
      - A verification paragraph in the specification lists the deep bench's cases and its FIGURE
        lines.
-     - deep bench, addressing, stream input, ring_overrun, host_page, reset_core, reset_host and
-       ring_stall
+     - deep bench runs addressing, stream_host, metric_bound, host_busy, reset_min, reset_core and
+       reset_host
    * - R12-13
      - The specification said that programs need no change, the plan that they are rebuilt.
      - low
@@ -1091,7 +1090,8 @@ planned.
      - low
      - The derivation stands in the specification: windows 0 to 3 fill the output FIFO, and 4 x 64 +
        448 = 704.
-     - deep bench, ring_stall (STEPS 704 when INRDY stops, ``m_axis_tready`` held low)
+     - not covered by a bench run: the reference model's long burst with ``m_axis_tready`` held low
+       stores 704 steps (``tests/cases/gen.py``), and the deep bench has no such run
    * - R12-16
      - The deep section gave no read delay, goal, lead or budget, and section Clock tree still held
        the SRAM clock pins to 0 to 0.5 ns ahead, so leads above 0.5 ns failed the specification's
@@ -1179,4 +1179,4 @@ planned.
        are there only while no ring is in use.
      - low
      - Stated in the specification.
-     - deep bench, fir (coefficients at Y 0x0C0 beside the ring)
+     - deep bench run workload (fir) (coefficients at Y 0x0C0 beside the ring)
