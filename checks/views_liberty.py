@@ -163,7 +163,7 @@ def view_figures(path, loads, derates):
 # timer and the layout tool's own report both time that gate at 0.108 ns at the slow corner, yet the
 # view asks for 30 to 37 ps more hold than the block needs there and 13 to 17 ps more at the fast
 # corner; where the model writer takes the difference was not found (run 036). Release 6.0's
-# layout asks 44 ps more at the fast corner (run 041). The view is pessimistic for the chip's hold
+# layout asks 44 ps more at the slow corner (run 041). The view is pessimistic for the chip's hold
 # check.
 EXPLAINED = {
     ("hold", "s_axis_tvalid", "clk"): ("view above block", 0.040),

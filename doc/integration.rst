@@ -9,19 +9,21 @@ specification (Floorplan).
 Views
 -----
 
-The block comes as two products. Release 5.0 is the block at 135 MHz on the shorter outline
-(1563.36 x 948.78 um) for the chip's next floorplan, and release 4.0 is the 150 MHz grade on the
-full outline (1563.36 x 1258.74 um). Both have the same function, ports and north pins. The
-current tree builds release 5.0 from synthesis on with the kit's own standard-cell Liberty,
-revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), at every stage, with spare
-cells for metal-only fixes. ``make views`` builds its views under ``build/views`` from a clean
-checkout. The abstract, the Liberty views and the constraints are also kept in ``views/`` (release
-5.0, from the layout of run 036), and those of the earlier releases in ``views/release-4.0/``,
-``views/release-3.0/``, ``views/release-2.1/``, ``views/release-2.0/``, ``views/release-1.2/``,
-``views/release-1.1/`` and ``views/release-1.0/``. ``make release-views`` renews ``views/`` once the
-views' checks have passed, and the release's sign-off holds it to the rebuilt views. ``make
-signoff-releases`` rebuilds releases 1.0 to 4.0 and their views from their release commits,
-d6e0b41, b5c0d82, 8e6b349 and c7b3e41.
+The block comes as three products with the same ports and north pins. Release 6.0 has X
+and Y memories of 512 words and runs at 135 MHz on the full outline (1563.36 x 1258.74 um).
+Release 5.0 has the memories of 256 words and runs at 135 MHz on the shorter outline (1563.36 x
+948.78 um) for the chip's next floorplan, and release 4.0 is the 150 MHz grade on the full outline.
+The current tree builds release 6.0, the deep build of ``rtl/``, from synthesis on with the kit's
+own standard-cell Liberty, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``),
+at every stage, with spare cells for metal-only fixes. ``make views`` builds its views under
+``build/views`` from a clean checkout. The abstract, the Liberty views and the constraints are also
+kept in ``views/`` (release 6.0, from the layout of runs 041 and 042), and those of the earlier
+releases in ``views/release-5.0/``, ``views/release-4.0/``, ``views/release-3.0/``,
+``views/release-2.1/``, ``views/release-2.0/``, ``views/release-1.2/``, ``views/release-1.1/`` and
+``views/release-1.0/``. ``make release-views`` renews ``views/`` once the views' checks have
+passed, and the release's sign-off holds it to the rebuilt views. ``make signoff-releases``
+rebuilds releases 1.0 to 5.0 and their views from their release commits, d6e0b41, b5c0d82,
+8e6b349, c7b3e41 and 556a7c0.
 Each file begins with a line that names the make target that wrote it. The layout, netlist and
 parasitics are built only. The SRAM views are the kit's in every release.
 
@@ -131,6 +133,252 @@ difference is the SPEF header, which names the writing session.
 The chip should time with the revision that the views were written with: 0.1.4 for releases 1.2
 and 2.0.
 
+Release 6.0
+-----------
+
+Release 6.0 is the block for the terminal's long-burst variant: release 5.0's clocks, ports and
+instruction set (``clk`` at 7.407 ns, ``hclk`` at 50 MHz) with X and Y memories of 512 words in
+place of 256, on release 1.0's die. It is the deep build of ``rtl/`` (``XY_WORDS`` = 512, set by the
+synthesis define ``MZD_XY_512``), and every cell is placed and routed anew, so the chip takes all
+masks of the block again. Figures are from the sign-off of run 042 and the own checks that ran with
+it, unless a line names another run. What changes for the chip:
+
+- The four X and Y banks are RM_IHPSG13_1P_512x32_c2_bm_bist macros, and the program memory stays
+  RM_IHPSG13_1P_256x64_c2_bm_bist (Memories below).
+- The register layout of the deep build and the host page bit HPAGE at host address 0x7FF, which a
+  host driver must know (Host driver below).
+- The host setups and the data that moves load into registers are rebuilt for the depth, while
+  assembled programs are unchanged (Programs below).
+- The outline, the north pins, the supply pins and the obstructions are those of releases 1.0 to
+  4.0, and three west pins move up beside the taller SRAM band (Outline and pins below).
+- The scan chains are longer (Test below), and power, IR drop and every Liberty figure change
+  (Power and Liberty views below).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 1563.36 x 1258.74 um (1,967,864 um2, aspect 1.242), with the core inset by 10.08 um in x
+and 11.34 um in y, as up to release 4.0. The abstract's 172 pins, outline and obstructions equal
+release 4.0's but for ``scan_in[0]``, ``scan_out[0]`` and ``scan_in[1]`` (``make abstract-pins``
+against release 4.0's abstract). The obstructions cover the whole die on Metal1 to TopMetal1 as
+before, so the SRAM band does not show in the abstract. The supply pins are the same 30 ``VDD`` and
+31 ``VSS`` TopMetal1 straps, from y = 11.12 um to 1248.03 um.
+
+The band's top edge lies at y = 474.02 um on the die (484.02 um with its keep-out), above release
+1.0's positions of the three lowest west pins. They keep their order, layer (Metal3) and shape and
+move up on Metal3 tracks below ``scan_out[1]``, which stays at 520.59 um. The other 15 west pins and
+all 152 north pins keep release 1.0's positions (``make check-pins-final``).
+
+.. list-table:: West pins that move in release 6.0 (pin centres)
+   :header-rows: 1
+
+   * - Pin
+     - Releases 1.0 to 4.0, y (um)
+     - Release 6.0, y (um)
+   * - ``scan_in[0]``
+     - 371.91
+     - 494.13
+   * - ``scan_out[0]``
+     - 421.47
+     - 502.95
+   * - ``scan_in[1]``
+     - 471.03
+     - 511.77
+
+Memories
+~~~~~~~~
+
+Each X and Y bank is a RM_IHPSG13_1P_512x32_c2_bm_bist of 416.64 x 191.34 um in place of the 256 x
+32 macro's 416.64 x 118.78 um. The macros stand in two rows along the south edge, ``u_pmem`` and
+``u_ymem0`` below and the other three above, so the band is 462.68 um high in place of 317.58 um
+(specification, Deeper data memories at 135 MHz, Layout). Metal1 to Metal4 are blocked over the
+macros, and only Metal5 and TopMetal1 cross them inside the block. The macros' self-test pins are
+tied off inside the block as before, and DRC and LVS take the macros as black boxes.
+
+.. list-table:: SRAM power on the workload, typical corner (``make buffer-causes``, run 042)
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Power (mW)
+   * - ``u_ymem0``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 0.554
+   * - ``u_ymem1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 0.474
+   * - ``u_xmem1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 0.323
+   * - ``u_xmem0``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 0.149
+   * - ``u_pmem``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 0.095
+
+The five macros take 1.594 mW of the block's 13.143 mW, against 1.741 mW of 14.796 mW in release
+5.0 (run 036) on that release's workload.
+
+Host driver
+~~~~~~~~~~~
+
+The host address stays 11 bits wide. The upper half of every X and Y bank is reached through the
+page bit HPAGE, bit 0 of host address 0x7FF: with HPAGE set, the host windows 0x000 to 0x3FF reach
+words 256 to 511 of their banks. The program memory and the registers ignore the page. HPAGE is
+kept on the host side and reset by ``hrst_n`` only, so a core reset never changes the page under a
+driver, and a host that never writes 0x7FF sees release 5.0's memory map (interface
+specification, Host page).
+
+The deep build moves and widens fields of TB_CFG, XP0 to YL3 and SIN_STAT, and adds SIN_FEND at
+register 0x32 (interface specification, Deep build registers). A value written for release 5.0's
+layout sets other fields in release 6.0, and nothing reports it: an XL value of 0x140 (MODE 1, L =
+64 in release 5.0) reads as MODE 0 with L = 320. A driver that serves both releases finds its build
+by writing 1 to 0x7FF and reading it back (1 in release 6.0, 0 in release 5.0), then writes 0.
+
+Programs
+~~~~~~~~
+
+No field of the control word depends on the depth, so an assembled program runs unchanged. The
+host setup lists and the data that moves load into registers are generated again for the deep
+build's register layout with ``python3 tests/cases/gen.py --depth 512``, which writes them to ``tests/cases/deep``.
+The decision ring holds 448 steps from a 9-bit ring base, and INRDY is true while fewer than 447
+steps are stored, so a program that waits INRDY at least once in every 8 words never overwrites a
+step that the traceback has not released. 64 words of each Y bank are left beside the ring, as in
+release 5.0. The deep bench passes its 12 runs on the RTL and on the synthesized and routed
+netlists, with 8 cycles a step and a ring peak of exactly 448 steps (sign-off ``bench``,
+``gatesim`` and ``goals``).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power on the workload is 13.143 mW at the typical corner (sign-off ``power``), below the goal of
+15.40 mW, with 4.717 mW in the clock network. Release 5.0 gave 14.796 mW (run 036). The two
+releases run their own benches' workloads, which differ in length (310.1 us against 205.9 us)
+and energy (4,075 nJ against 3,047 nJ), so the power figures do not compare directly. Release
+5.0's workload figures are from its sign-off rebuilt from 556a7c0 beside run 042, on the layout of
+run 036.
+
+The block's own static IR drop, fed at its TopMetal1 pins, is 0.056 % on VSS and 0.039 % on VDD
+(0.675 mV and 0.464 mV, sign-off ``ir``), so 2.944 % of the specification's 3 % is left for the
+chip's grid and bumps.
+
+Liberty views
+~~~~~~~~~~~~~
+
+The Liberty views are written at 7.407 ns at both corners, one corner a session, and hold the
+block's own port timing (``make check-views``: 667 figures within 2 % or 10 ps at each corner). Two
+figures are explained on the pessimistic side: the hold arcs of ``m_axis_tready`` ask for up to
+43.9 ps more than the block needs at the slow corner and 19.4 ps more at the fast one, within the
+check's allowance of 50 ps. Setup at the slow corner is +0.269 ns in the block and with the views,
+and hold at the fast corner is +0.052 ns in both.
+
+Against release 4.0's views, the last on this outline (at 6.667 ns), 169 of the 170 pins have a
+changed figure (``make liberty-delta``):
+
+.. list-table:: Largest change of a Liberty figure from release 4.0 to 6.0 (``make liberty-delta``, run 042)
+   :header-rows: 1
+
+   * - Port
+     - Slow corner
+     - Fast corner
+   * - ``clk``, ``hclk`` (minimum period)
+     - +846.5 ps, +356.7 ps
+     - +299.0 ps, +120.0 ps
+   * - ``host_req``, ``host_we`` (setup)
+     - +570.6 ps, +1093.9 ps
+     - +216.7 ps, +429.8 ps
+   * - ``host_addr``, ``host_wdata`` (setup)
+     - -395.9 to +1343.1 ps
+     - -127.4 to +501.3 ps
+   * - ``host_ack``, ``host_rdata`` (clock to output)
+     - -584.8 to -199.3 ps
+     - -195.1 to +111.1 ps
+   * - ``hrst_n``, ``rst_n`` (setup)
+     - -114.2 ps, +110.9 ps
+     - -57.8 ps, -62.7 ps
+   * - ``s_axis_tdata``, ``s_axis_tlast`` (setup)
+     - -707.3 to +878.5 ps
+     - -287.9 to +322.1 ps
+   * - ``s_axis_tvalid`` (hold)
+     - -465.7 ps
+     - -181.3 ps
+   * - ``s_axis_tready`` (clock to output)
+     - -217.6 ps
+     - -101.8 ps
+   * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` (clock to output)
+     - -525.3 to +466.2 ps
+     - -182.0 to +126.4 ps
+   * - ``m_axis_tready`` (setup)
+     - +553.6 ps
+     - +174.2 ps
+   * - ``scan_in`` (setup), ``scan_out`` (clock to output)
+     - -552.7 to +169.5 ps
+     - -328.6 to +134.8 ps
+
+Each row is the largest change of any point of any table of the port's pins. ``scan_en`` changes
+by 0.1 fF at most, and ``test_mode`` not at all. No pin or arc came or went, and every port still
+meets its budget in the block (sign-off ``slack``, port budgets).
+
+Clocks
+~~~~~~
+
+The trees keep release 5.0's targets at the slow corner (``make check-clocks``): ``clk`` reaches
+its 6,144 registers in 1.338 to 1.562 ns, a skew of 0.224 ns, and the 1,024 metric registers within
+0.084 ns. At the fast corner ``clk`` reaches them in 0.557 to 0.683 ns. ``hclk`` reaches its 89
+registers in 0.998 to 1.016 ns at the slow corner and 0.428 to 0.452 ns at the fast one. The
+sign-off gives the port registers' mean arrival as 1.348, 0.860 and 0.579 ns for ``clk`` and 0.945,
+0.606 and 0.414 ns for ``hclk`` at the slow, typical and fast corners, with every port register
+within 0.080 ns of that mean at the slow corner. A chip that balances its own tree against the
+block should aim at these means.
+
+The SRAM clock pins lead the registers on purpose, so that the slower read of the 512 x 32 macro
+keeps its margin. Each lead is counted from the mean arrival of the ``clk`` registers to the late
+arrival at A_CLK, and at the slow corner it must lie within -0.05 to +0.25 ns of its plan
+(specification, Deeper data memories at 135 MHz, Timing). ``make check-clocks-plan-fault`` fails, as
+it must, on a copy of the layout with ``u_ymem0``'s clock pin on a holding register's net (lead
+0.014 ns).
+
+.. list-table:: SRAM clock leads on the registers' mean (ns, ``make check-clocks``, run 042)
+   :header-rows: 1
+
+   * - Instance
+     - Plan, slow
+     - Slow
+     - Fast
+   * - ``u_pmem``
+     - 0.25
+     - 0.292
+     - 0.115
+   * - ``u_xmem0``
+     - 0.63
+     - 0.694
+     - 0.297
+   * - ``u_xmem1``
+     - 0.62
+     - 0.654
+     - 0.270
+   * - ``u_ymem0``
+     - 0.56
+     - 0.587
+     - 0.229
+   * - ``u_ymem1``
+     - 0.50
+     - 0.480
+     - 0.184
+
+With these leads the reads into the holding registers keep +0.36 to +0.68 ns of setup at the slow
+corner (``make sram-paths``), and the read hold at the fast corner is 1.909 ns at the least (``make
+sram-budget``).
+
+Test
+~~~~
+
+Scan is full: 6,233 flops in eight chains on the same west pins, chains 0 to 5 with 878 flops each,
+chain 6 with 876 and chain 7 (``hclk``) with 89 (``make scan-sim``). In shift mode the setup margin
+is +26.897 ns at the slow corner and hold +0.052 ns at the fast one. The SRAMs are not in the
+chains, and the test modes and resets are those of the sections below.
+
 Release 5.0
 -----------
 
@@ -155,7 +403,7 @@ for the chip:
   explained on the pessimistic side, the hold of ``s_axis_tvalid`` and ``m_axis_tready``). Setup
   at the slow corner is +0.263 ns in the block and +0.263 ns with the views; hold at the fast
   corner is +0.058 ns in the block and +0.058 ns with the views.
-- Power on the workload is 14.796 mW at the slow corner (sign-off ``power``, run 036), against
+- Power on the workload is 14.796 mW at the typical corner (sign-off ``power``, run 036), against
   release 4.0's 16.465 mW at 150 MHz (14.82 mW scaled to 135 MHz).
 - The block's static IR drop is 0.05 % on VDD and 0.04 % on VSS (0.62 mV and 0.51 mV) (sign-off ``ir``, run 036).
 
@@ -219,7 +467,7 @@ placed and routed anew, so the chip takes all masks of the block again. What the
 - ``m_axis_tdata`` now comes from a head register, so its clock-to-output falls by about 1.3 to
   1.8 ns at the slow corner; while ``m_axis_tvalid`` is low it holds no defined word (interface
   specification).
-- Power on the workload is 16.47 mW at the slow corner against 14.49 mW at 135 MHz (sign-off
+- Power on the workload is 16.47 mW at the typical corner against 14.49 mW at 135 MHz (sign-off
   ``power``, run 032); release 3.0's figure scaled to 150 MHz is 16.10 mW.
 - ``scan_en`` and ``test_mode`` have their port buffers at their pins again, and present 15.9 and
   14.7 fF less input capacitance at the slow corner (design review, R9-13).
@@ -278,7 +526,7 @@ masks of the block again. What the chip sees:
 - Every Liberty figure moved, as in any new layout; the largest change of each port over all its
   tables is below. The block's setup slack at the slow corner is +0.271 ns against +0.361 ns, and
   the hand-off views read the same (``make check-views``).
-- Power on the workload is 14.49 mW at the slow corner against 16.56 mW (sign-off ``power``,
+- Power on the workload is 14.49 mW at the typical corner against 16.56 mW (sign-off ``power``,
   run 028). The stage registers of the datapaths and the path-metric file are no longer clocked
   once the sequencer has stopped, and the spare flops never are.
 - ``scan_en`` and ``test_mode`` present 17.7 and 14.7 fF more input capacitance at the slow corner.
@@ -840,9 +1088,11 @@ Figures in this section and below come from the release 2.0 layout of run 023, u
 another run. Releases 3.0 and 4.0 keep the outline, pins, layers and grid; their own figures are in
 their sections above. Release 5.0 keeps the layers, the grid's pitch and the north pins, and
 changes the outline and the west pins' pitch, as its section above and the tables below give.
+Release 6.0 keeps release 1.0's outline, layers and grid and moves three west pins, as its section
+above gives.
 
-The die is 1563.36 x 1258.74 um (1,967,864 um2, aspect 1.242) up to release 4.0 and 1563.36 x
-948.78 um (1,483,285 um2, aspect 1.648) in release 5.0, with the core inset by 10.08 um in x and
+The die is 1563.36 x 1258.74 um (1,967,864 um2, aspect 1.242) up to release 4.0 and in release
+6.0, and 1563.36 x 948.78 um (1,483,285 um2, aspect 1.648) in release 5.0, with the core inset by 10.08 um in x and
 11.34 um in y, 1543.20 x 1236.06 um or 1543.20 x 926.10 um. The outline is fixed; it does not
 follow the netlist.
 Signals use Metal1 to Metal5 only. The supply grid ends on TopMetal1, and TopMetal2 is left entirely
@@ -888,12 +1138,13 @@ The scan pins (``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``) 
      - 0.20 high, 0.72 deep from the die edge
      - centres from y = 371.91 (``scan_in[0]``) at 33.18 um to 935.97 um (``test_mode``) in release
        5.0, at 49.56 um to 1214.43 um up to release 4.0, above the SRAM band, ``scan_in[n]`` and
-       ``scan_out[n]`` alternating, then ``scan_en`` and ``test_mode``
+       ``scan_out[n]`` alternating, then ``scan_en`` and ``test_mode``; release 6.0 as release 4.0
+       but for ``scan_in[0]``, ``scan_out[0]`` and ``scan_in[1]`` at 494.13, 502.95 and 511.77 um
    * - over the core
      - ``VDD`` (30 straps), ``VSS`` (31 straps)
      - TopMetal1
      - 4.0 wide, running north-south over the core (y = 11.12 to 938.07 um in release 5.0, to
-       1248.03 um up to release 4.0)
+       1248.03 um in the other releases)
      - VSS from x = 20.08 um and VDD from 45.28 um, each at 50.4 um, alternating every 25.2 um
 
 Every signal pin has a buffer of its own inside the block (sg13g2_buf_* at the pin), so each input

@@ -16,7 +16,126 @@ release commit, 8e6b349, in ``build/releases/src-3``, with its hash (ad22dc9d) a
 ``views/release-3.0/`` held; its sections name that commit's targets and configuration
 (``signoff/meizhou_dsp.toml``). Release 4.0 is rebuilt from c7b3e41 in ``build/releases/src-4``,
 with its hash (89503301) and the views in ``views/release-4.0/`` held; its section names that
-commit's configuration (``signoff/meizhou_dsp_150.toml``).
+commit's configuration (``signoff/meizhou_dsp_150.toml``). Release 5.0 is rebuilt from its release
+commit, 556a7c0, in ``build/releases/src-5``, with its hash (7900bbb5) and the views in
+``views/release-5.0/`` held; the ``make signoff`` named in its section is that commit's, which
+built release 5.0 with ``signoff/meizhou_dsp_compact.toml``.
+
+Release 6.0
+-----------
+
+Release 6.0 is a derivative for the terminal's long-burst variant: X and Y banks of 512 words
+(RM_IHPSG13_1P_512x32_c2_bm_bist, 416.64 x 191.34 um) in place of 256, on release 1.0's die of
+1563.36 x 1258.74 um at the specification's 135 MHz (7.407 ns). ``u_pmem`` stays
+RM_IHPSG13_1P_256x64_c2_bm_bist. Release 5.0 stays the product with 256-word memories on the
+shorter outline. Release 6.0 is the deep build of ``rtl/``: the top level's parameter ``XY_WORDS``
+is 512 with the synthesis define ``MZD_XY_512`` (``design_deep.json``), and without it ``rtl/``
+elaborates to release 5.0's units. The configuration is ``signoff/meizhou_dsp_deep.toml`` with the
+specification's limits of the derivative (specification, Deeper data memories at 135 MHz) and goals
+written before the first routed layout (run 040).
+
+- The RTL widens pointers, bases and modifiers to 10 bits and lengths to 9 bits, holds a decision
+  ring of 448 steps and a stream region of 512 words, and moves fields of the registers, with the
+  frame end in a register of its own, SIN_FEND. The host reaches the upper half of every X and Y
+  bank through the page bit HPAGE at host address 0x7FF (interface specification, Host page and
+  Deep build registers). The RTL was frozen at commit 77e790f (RTL freeze record).
+- The default build is proved equal to release 5.0's sources (556a7c0) unit by unit and at the top
+  level (``make unit-equivalence-depth``, which fails on a copy whose ring stops one step late), and
+  the locked bench passes its 12 runs on it. The deep build has its own bench of 12 runs.
+- The macros stand in two rows, so the SRAM band is 462.68 um high, and ``scan_in[0]``,
+  ``scan_out[0]`` and ``scan_in[1]`` move up the west edge beside it. The band's passages hold
+  release 4.0's cells by fill limits during global placement, after a track budget of release 4.0's
+  global route scaled to the taller band (run 039).
+- A path budget on release 4.0's layout with the 512 x 32 Liberty found the reads 0.04 to 0.12 ns
+  short at 7.407 ns and every other path into and out of the banks with room (run 038). The X and Y
+  macros' clocks therefore lead the registers by 0.50 to 0.63 ns, planned in the flow and held by
+  ``make check-clocks``, with no RTL change for timing.
+- The tree places the SRAM taps after the gate branches, gives the metric group larger branch
+  cells, and clocks the path metric file's select registers through the cell that lands them
+  nearest 0.05 ns before the metrics' mean, but not after it (run 041).
+
+Runs 038 to 042 made the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it did
+   * - 038
+     - SRAM path budget of the deeper memories on release 4.0's routed layout (``make sram-budget``)
+   * - 039
+     - track budget of the taller band, its fill limits and a trial placement of release 5.0's
+       netlist on the derivative's floorplan
+   * - 040
+     - the goals of ``signoff/meizhou_dsp_deep.toml``
+   * - 041
+     - a trial layout and layouts 1 to 7 of the deep build; layout 7 is the release layout
+   * - 042
+     - sign-off of layout 7 with ``make signoff SIGNOFF_FLAGS=--record`` (26 min)
+
+Sign-off of the release layout (layout 7, run 042): SIGNOFF PASS, 31 checks passed and levels,
+faults and record not applicable, with every goal and locked limit met:
+
+.. list-table:: Release 6.0 against its goals (sign-off, run 042)
+   :header-rows: 1
+
+   * - Figure
+     - Goal or limit
+     - Release 6.0
+   * - setup slack, slow
+     - at least +0.200 ns
+     - +0.269 ns
+   * - setup with the hand-off views
+     - at least +0.100 ns
+     - +0.269 ns (``make check-views``)
+   * - hold slack, fast
+     - at least 0
+     - +0.052 ns
+   * - power on the workload, typical
+     - at most 15.40 mW
+     - 13.143 mW
+   * - cell area
+     - at most 665,000 um2
+     - 660,251 um2
+   * - ``bench_step_cycles``
+     - at most 8
+     - 8
+   * - ``bench_ring_peak``
+     - exactly 448
+     - 448
+   * - die
+     - release 1.0's, 1563.36 x 1258.74 um
+     - 1563.36 x 1258.74 um
+
+Of the own checks that ``make signoff`` runs after the sign-off, every one passes but the buffer
+count: ``make buffer-causes`` counts 6,800 buffers and inverters outside the clock tree and spares
+against the bound of 6,697 and release 5.0's 6,587 (run 036), so ``make signoff`` ends with an
+error. Against release 5.0, setup repair put in 846 in place of 612 and synthesis 1,705 in place of
+1,568, while fanout repair (1,755 against 1,804), slew and capacitance repair (854 against 950) and
+hold repair (174 against 203) put in fewer. The same table counts 7 cells of the clock tree that
+reach no clock pin (0.036 mW, ``clkbuf_5_1_0_clk`` among them). The other figures of the own
+checks:
+
+- ``clk`` skew 0.224 ns and insertion 1.338 to 1.562 ns at the slow corner, the metric registers
+  within 0.084 ns; the SRAM clock leads 0.292 ns (``u_pmem``), 0.694, 0.654, 0.587 and 0.480 ns
+  (``u_xmem0``, ``u_xmem1``, ``u_ymem0``, ``u_ymem1``) against plans of 0.25, 0.63, 0.62, 0.56 and
+  0.50 ns (``make check-clocks``); ``make check-clocks-plan-fault`` fails on its copy as it must.
+- ``acs_loop`` +0.356 ns; SRAM reads +0.36 to +0.68 ns on the layout's own timer (``make
+  sram-paths``); the routed SRAM budget finds no path below +0.2 ns of setup or below 0 of hold
+  (``make sram-budget``).
+- Spare cells 945 of 32,582 placed cells, 2.90 % in 45 groups, every functional cell within 195 um
+  of a group; utilisation after routing 56.2 %, 55.5 % without the spares, in the window of 52 to
+  62 %.
+- Eight scan chains shift; the four-state reset passes, and both benches pass every run from a
+  four-state start (``make bench-x``); the routed netlist is proved equal to the deep build of
+  ``rtl/``; the abstract equals release 4.0's but for the three moved west pins.
+- 169 of the 170 pins of the Liberty views changed a figure against release 4.0's (integration
+  notes, Release 6.0).
+
+Run 042 also rebuilt release 5.0 from 556a7c0 with its own ``make signoff``: SIGNOFF PASS with the
+same final.def 7900bbb5, its views equal to ``views/release-5.0/`` and every own check passing.
+Releases 1.0 to 4.0 were not signed off again; their layouts' hashes and views were compared.
+Open items are listed in the README.
 
 Release 5.0
 -----------

@@ -93,7 +93,7 @@ setup and +0.052 ns of hold. Its own checks:
      - +0.356 ns
      - met
    * - SRAM reads (layout's timer)
-     - +0.41 to +0.67 ns
+     - +0.36 to +0.68 ns
      - +0.2 ns
    * - scan shift, four-state reset
      - eight chains pass, reset passes
