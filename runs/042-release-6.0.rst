@@ -3,8 +3,9 @@ Run 042: sign-off of release 6.0
 
 ``make signoff SIGNOFF_FLAGS=--record`` signed release 6.0 off on ``signoff/meizhou_dsp_deep.toml``
 with layout 7 of run 041 (final.def ffe095a9). A clean clone of commit f1e2cdb then rebuilt the
-layout from the sources with ``make signoff`` and reached the same final.def and the same verdict
-with the record held.
+layout from the sources with ``make signoff`` in 32 minutes (seven processors) and reached the same
+final.def and the same verdict with the record held, and the same own checks with the same single
+failure. CI (``.ci/run`` from a fresh clone with an empty HOME) passed in 5 minutes 41 seconds.
 
 ::
 
