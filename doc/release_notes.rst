@@ -19,12 +19,15 @@ with its hash (89503301) and the views in ``views/release-4.0/`` held; its secti
 commit's configuration (``signoff/meizhou_dsp_150.toml``). Release 5.0 is rebuilt from its release
 commit, 556a7c0, in ``build/releases/src-5``, with its hash (7900bbb5) and the views in
 ``views/release-5.0/`` held; the ``make signoff`` named in its section is that commit's, which
-built release 5.0 with ``signoff/meizhou_dsp_compact.toml``.
+built release 5.0 with ``signoff/meizhou_dsp_compact.toml``. Release 6.0 is rebuilt from its
+release commit, f1e2cdb, in ``build/releases/src-6``, with its hash (ffe095a9) and the views in
+``views/release-6.0/`` held; its section names that commit's targets and configuration
+(``signoff/meizhou_dsp_deep.toml``).
 
 Release 6.0
 -----------
 
-Release 6.0 is a derivative for the terminal's long-burst variant: X and Y banks of 512 words
+Release 6.0 is commit f1e2cdb. It is a derivative for the terminal's long-burst variant: X and Y banks of 512 words
 (RM_IHPSG13_1P_512x32_c2_bm_bist, 416.64 x 191.34 um) in place of 256, on release 1.0's die of
 1563.36 x 1258.74 um at the specification's 135 MHz (7.407 ns). ``u_pmem`` stays
 RM_IHPSG13_1P_256x64_c2_bm_bist. Release 5.0 stays the product with 256-word memories on the
