@@ -475,6 +475,43 @@ buffer-causes-fault: checks/buffer_causes.py
 	fi
 	grep FAIL $(CAUSES_DIR)/fault.log
 
+# buffers and inverters of two routed layouts by what each serves: its worst setup path at the slow
+# corner and the stage that put it in, from each layout's sign-off copy and layout folder
+# (name:sign-off folder:layout folder, newer first)
+BUFFER_TABLE_DIR = $(BUILD)/buffer_table
+BUFFER_LAYOUTS = current:$(SIGNOFF_OUT):$(PNR_DIR) \
+	release-6.0:$(RELEASES_DIR_6)/build/signoff/release:$(RELEASES_DIR_6)/build/pnr
+
+.PHONY: buffer-table buffer-table-fault
+buffer-table: checks/buffer_causes.py checks/buffer_paths.tcl checks/buffer_compare.py
+	@mkdir -p $(BUFFER_TABLE_DIR)
+	set -e; compare=""; \
+	for entry in $(BUFFER_LAYOUTS); do \
+		IFS=: read -r name signoff layout <<< "$$entry"; \
+		out=$(abspath $(BUFFER_TABLE_DIR))/$$name; mkdir -p $$out; \
+		$(PIN) $(PYTHON_EXE) checks/buffer_causes.py --netlist $$signoff/layout/final.v \
+			--def $$signoff/layout/final.def --placed $$layout/7_place.def --spares $$layout/spare_plan.tsv \
+			--power $$signoff/power/instances.tsv --report $$signoff/report.json --cells $$out/cells.tsv \
+			> $$out/causes.txt; \
+		awk -F'\t' '!/^#/ && NR > 1 && $$1 != "buffer" {print $$1}' $$out/cells.tsv > $$out/buffers.txt; \
+		RESULTS=$$layout BUFFER_LIST=$$out/buffers.txt BUFFER_PATHS=$$out/paths.tsv \
+			$(RUN_LAYOUT) checks/buffer_paths.tcl > $$out/paths.log 2>&1 || { tail -5 $$out/paths.log; exit 1; }; \
+		compare="$$compare --layout $$name,$$out/cells.tsv,$$out/paths.tsv,$$layout/8_cts.def,$$layout/9_groute.def"; \
+	done; \
+	$(PYTHON_EXE) checks/buffer_compare.py $$compare | tee $(BUFFER_TABLE_DIR)/compare.txt
+
+# The comparison must fail where a buffer has no traced path.
+buffer-table-fault: checks/buffer_compare.py
+	set -e; first=$$(echo $(firstword $(BUFFER_LAYOUTS)) | cut -d: -f1,3); name=$${first%%:*}; layout=$${first#*:}; \
+		out=$(BUFFER_TABLE_DIR)/$$name; sed '$$d' $$out/paths.tsv > $(BUFFER_TABLE_DIR)/fault_paths.tsv; \
+		if $(PYTHON_EXE) checks/buffer_compare.py \
+				--layout $$name,$$out/cells.tsv,$(BUFFER_TABLE_DIR)/fault_paths.tsv,$$layout/8_cts.def,$$layout/9_groute.def \
+				--layout $$name,$$out/cells.tsv,$$out/paths.tsv,$$layout/8_cts.def,$$layout/9_groute.def \
+				> $(BUFFER_TABLE_DIR)/fault.log 2>&1; then \
+			echo "buffer comparison passed a path table with a buffer left out"; exit 1; \
+		fi; \
+		grep FAIL $(BUFFER_TABLE_DIR)/fault.log
+
 # setup endpoints by class and start register, at the slow corner of one layout stage
 CAUSE_STAGE := 7_place
 CAUSE_SLACK := 0.74

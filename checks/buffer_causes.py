@@ -49,6 +49,7 @@ def read_lef(path, masters):
             macro["class"] = " ".join(words[1:]).rstrip(" ;")
         elif words[0] == "SIZE" and pin is None:
             macro["area"] = float(words[1]) * float(words[3])
+            macro["size"] = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
             pin = words[1]
         elif words[0] == "DIRECTION" and pin:
@@ -123,19 +124,23 @@ def read_netlist(path):
     return ports, cells, connections
 
 
-def read_def(path):
+def read_def(path, where=None):
     placed = {}
     section = False
     for number, line in enumerate(read(path).splitlines(), 1):
-        if line.startswith("COMPONENTS "):
+        if line.startswith("UNITS DISTANCE MICRONS") and where is not None:
+            where["<units>"] = int(line.split()[3])
+        elif line.startswith("COMPONENTS "):
             section = True
         elif line.startswith("END COMPONENTS"):
             return placed
         elif section and line.strip():
-            match = re.match(r"\s*- (\S+) (\S+) .*\+ (PLACED|FIXED) \(", line)
+            match = re.match(r"\s*- (\S+) (\S+) .*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
             if not match:
                 fail(f"{path}:{number}: unparsed or unplaced component '{line.strip()[:100]}'")
             placed[match.group(1).replace("\\", "")] = match.group(2)
+            if where is not None:
+                where[match.group(1).replace("\\", "")] = (int(match.group(4)), int(match.group(5)))
     fail(f"{path}: no COMPONENTS section")
 
 
@@ -161,6 +166,7 @@ parser.add_argument("--power", required=True, help="power of each instance")
 parser.add_argument("--report", required=True, help="sign-off report.json")
 parser.add_argument("--placed", help="DEF of the same layout before clock tree and timing repair")
 parser.add_argument("--tsv", help="summary table to write")
+parser.add_argument("--cells", help="table of every counted buffer and what it serves, to write")
 parser.add_argument("--max-total", type=int, help="most buffers and inverters that may be counted")
 parser.add_argument("--clocks", default="clk,hclk")
 parser.add_argument("--resets", default="rst_n,hrst_n")
@@ -173,7 +179,8 @@ scan_ports = set(args.scan.split(","))
 
 # inputs
 ports, cells, connections = read_netlist(args.netlist)
-placed = read_def(args.layout)
+where = {}
+placed = read_def(args.layout, where)
 early = set(read_def(args.placed)) if args.placed else set()
 spare_units = {row[4]: row[1] for row in read_table(args.spares, 6)}
 power = read_table(args.power, 6)
@@ -505,6 +512,49 @@ for group in ("clock", "registers", "logic", "sram"):
         print(f"  {group:10} {key:10} {len(names):6} cells {watts(names) * 1e3:8.3f} mW  "
               f"largest {example} ({cells[example]}, {powered[example][4] * 1e3:.4f} mW)")
         summary.append((f"power_{group}", key, len(names), area(names), watts(names) * 1e3, "", example))
+
+# every counted buffer, its root and what it serves, with the macro rows of the layout
+if args.cells:
+    scale = where.get("<units>")
+    if not scale:
+        fail(f"{args.layout}: no UNITS DISTANCE MICRONS line")
+    srams = sorted(name for name in cells if cells[name].startswith("RM_IHPSG13_"))
+    if not srams:
+        fail("no SRAM macro in the layout")
+
+    def kind(load, pin):
+        if load is None:
+            return "port " + base(pin)
+        master = masters[cells[load]]
+        owner = unit[load] or "top"
+        if cells[load].startswith("RM_IHPSG13_"):
+            return f"{owner} macro {base(pin)}"
+        if master.get("register"):
+            return f"{owner} register {base(pin)}"
+        return f"{owner} logic"
+
+    with open(args.cells, "w") as handle:
+        for name in srams:
+            width, height = masters[cells[name]]["size"]
+            handle.write(f"# macro\t{name}\t{where[name][0] / scale:.2f}\t{where[name][1] / scale:.2f}\t{width}\t{height}\n")
+        handle.write("buffer\tmaster\tclass\troot\tdriver\tdriver_unit\tx_um\ty_um\tleaves\tserves\tserves_count\n")
+        for name in sorted(counted):
+            leaves, stack, seen = [], [target.get(name)], set()
+            while stack:
+                net = stack.pop()
+                for load, pin in loads.get(net, []):
+                    if load in counted and load not in seen:
+                        seen.add(load)
+                        stack.append(target.get(load))
+                    elif load not in counted:
+                        leaves.append(kind(load, pin))
+            served = Counter(leaves).most_common(1)
+            start, pin = driver[rooted[name]]
+            handle.write(f"{name}\t{cells[name]}\t{cause[name]}\t{rooted[name]}\t"
+                         f"{start + '/' + pin if start else 'port ' + pin}\t{(unit.get(start) if start else None) or 'top'}\t"
+                         f"{where[name][0] / scale:.2f}\t{where[name][1] / scale:.2f}\t{len(leaves)}\t"
+                         f"{served[0][0] if served else 'none'}\t{served[0][1] if served else 0}\n")
+    print(f"buffers and what they serve: {args.cells}")
 
 if args.tsv:
     with open(args.tsv, "w") as handle:
