@@ -26,6 +26,11 @@ found in its plan, and rows R12-1 to R12-27 in the review of the changed specifi
 Deeper data memories at 135 MHz) before the RTL changes, by reading it against the requirements and
 the plan. The deep build's bench was written after this review, and the rows name its runs.
 
+Release 6.1 is release 6.0 with its open items closed. Rows R13-1 to R13-10 were found in a review
+of release 6.0's floorplan before the first layout of release 6.1, by working the data flow through
+the layout picture, the worst paths and the routed DEF against the requirements and the
+specification's floorplan sections.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -1180,3 +1185,77 @@ the plan. The deep build's bench was written after this review, and the rows nam
      - low
      - Stated in the specification.
      - deep bench run workload (fir) (coefficients at Y 0x0C0 beside the ring)
+   * - R13-1
+     - Nine of the 45 spare groups stand closer to a macro or the core edge than the 30 um that
+       section Layout gives (outline to ``u_xmem1`` 14.76 um, to ``u_pmem`` 21.08 um, to
+       ``u_xmem0`` 25.64 um, to ``u_ymem0`` 24.12 um, to the top core edge 26.46 um), and no check
+       holds the rule.
+     - medium
+     - The rule is applied to each group's site, whose 30 um hold half a group and the macros' 10 um
+       halo, and the laid cells then shift by a few um. The specification states the rule as
+       applied, and ``make check-spares`` holds every group's cells clear of the macros' halo and the
+       core edge.
+     - ``make check-spares``, ``make check-spares-faults``
+   * - R13-2
+     - Every functional cell lies within 193.3 um of a group's centre in a straight line, but
+       265.4 um along x and y, and the share of 2.90 % is 32 cells under the 3 % ceiling.
+     - low
+     - The reach of 250 um is a straight-line distance, as the check measures it; the check
+       reports its margin to the share's ceiling.
+     - ``make check-spares``
+   * - R13-3
+     - ``u_ymem0``'s read registers spread up to 326 um from the pins; ``A_DOUT[29]`` climbs through
+       the 10.08 um strip east of the Y banks, where 33 nets fill about 21 tracks on Metal2 and on
+       Metal4, and its read closes at +0.355 ns against the plan's +0.30 ns.
+     - medium
+     - Its two read ends set off the global route's buffering pass (run 043). The layouts of
+       release 6.1 take ``u_ymem0``'s lead up within its 0.80 ns limit; the east strip is not
+       budgeted as a region of its own.
+     - ``make sram-budget``, ``make sram-paths``, ``make buffer-table``
+   * - R13-4
+     - ``u_pmem``'s read registers stand 1.0 to 1.4 mm along the net from the macro above the hub,
+       and ``u_pmem`` had no budget on the taller band.
+     - medium
+     - ``make sram-budget`` times ``u_pmem`` beside the X and Y banks: read +0.510 ns, address
+       +0.952 ns on release 6.0's layout, lead 0.205 ns against the plan's 0.25 ns.
+     - ``make sram-budget``
+   * - R13-5
+     - ``u_ymem0``'s address, enable and write data run about 1 mm from the west end of the Y
+       channel, against 545 to 609 um for ``u_ymem1``.
+     - low
+     - Timed on the routed layout: address +0.760 ns at the slow corner on release 6.0.
+     - ``make sram-budget``
+   * - R13-6
+     - The compare drives ``u_pmf.dec_step`` about 590 um away in the hub foot through four buffers,
+       up to 1,450 um along the net from the metrics, in the ``clk`` group.
+     - low
+     - Not changed: the path lies under the 600 um of the rule for registered ends and closes within
+       the ``clk`` group's worst slack. Its slack is reported with the worst paths of release 6.1.
+     - worst paths of release 6.1
+   * - R13-7
+     - Metric banks 4 to 7 sit 260 to 390 um east of the butterflies, and the worst compare-select
+       path runs about 1.2 mm (+0.356 ns, 0.156 ns above the goal).
+     - low
+     - Not changed in release 6.1: the metric file's setup buffers come from the global route's
+       repair (run 043), not its spread, which matches release 5.0's.
+     - ``make check-acs-loop``; ``make buffer-table``
+   * - R13-8
+     - The stream data pins reach their first registers after 816 to 1,027 um, and
+       ``m_axis_tready`` reaches the ``words_sent`` clock gate after 1,000 um.
+     - low
+     - Not changed: the pins keep release 1.0's places, and the port paths close with the ``clk``
+       group.
+     - sign-off setup and hold; worst paths of release 6.1
+   * - R13-9
+     - The three moved west pins stand in order at an 8.82 um pitch, and ``scan_in[0]``'s hold into
+       ``u_xmem0.hold1[0]`` rests on one delay gate.
+     - low
+     - The abstract names the three pins for the chip; the pin check holds all 18 west pins.
+     - ``make check-pins``, ``make abstract-pins``
+   * - R13-10
+     - The band's routability rests on release 4.0's global route scaled to the taller band, and the
+       hub foot carries almost all of the band's north-south wires.
+     - low
+     - The layouts of release 6.1 are judged at their own global route by overflow and by the
+       track budget's regions; the east strip of R13-3 is not one of them.
+     - ``make track-budget``

@@ -749,7 +749,7 @@ The groups are placed by rule after global placement. A grid of 230 um squares c
 every square that holds at least 20 cells or ports gets a group at their centre. The sequencer gets
 three more, the host port two, each stream port one, and the decision ring and traceback control
 two, each at the centre of one part of the unit's registers, cut along their longer spread. No
-group stands within 30 um of a macro, nor above or below one inside the SRAM band, so the channel
+group's site stands within 30 um of a macro, nor above or below one inside the SRAM band, so the channel
 and the gap stay free and the hub counts as logic; a site there moves to the nearest point outside.
 A site within 60 um of one kept before is dropped, the units' own first. Groups are then added
 until every cell and port lies within 250 um of one, each at the centre of the cells within 125 um
@@ -1454,11 +1454,14 @@ placement, at release 4.0's cell area over the derivative's rows and the 0.68 ta
 13 %. Placement stays routability-driven at a target density of 0.68. Release 4.0's global route,
 scaled to this band, stays below 85 % at the 95th percentile above the band (run 039).
 
-A spare group may stand anywhere at least 30 um from every macro and from the core edge, the band
-included (the channel above ``u_pmem``, the Y channel, the hub and the mouth), because the fetch
+A spare group's site may stand anywhere at least 30 um from every macro and from the core edge, the
+band included (the channel above ``u_pmem``, the Y channel, the hub and the mouth), because the fetch
 unit and ``u_pmem``'s wrapper registers lie up to 364 um from the nearest site above the taller
-band. The groups keep the mix, the share of 1 to 3 % of the placed cells and the reach of 250 um of
-section Spare cells.
+band. The 30 um hold half a group and the macros' 10 um halo. The group's cells are laid on the
+rows around the site and shift from it by a few um, so the rule for the laid cells is that they
+keep clear of every macro's 10 um halo and of the core edge (release 6.0's closest, 14.76 um from
+``u_xmem1``). The groups keep the mix, the share of 1 to 3 % of the placed cells and the straight-line
+reach of 250 um of section Spare cells.
 
 Timing
 ~~~~~~
