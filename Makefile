@@ -412,22 +412,61 @@ track-budget: $(PNR_DIR)/$(TRACK_STAGE).odb
 	TRACK_STAGE=$(TRACK_STAGE) TRACK_SCALE=$(TRACK_SCALE) PYTHON_EXE=$(PYTHON_EXE) $(RUN_LAYOUT) checks/track_budget.tcl \
 		2>&1 | tee $(PNR_DIR)/track_budget_$(TRACK_STAGE).log
 
-# path budget of the X and Y SRAMs and their holding registers, on a routed layout with a chosen
-# Liberty for the data banks (release 4.0's layout with the 512 x 32 Liberty in run 038)
+# path budget of the X and Y SRAMs, the program SRAM and their holding registers, on a routed layout
+# with a chosen Liberty for the data banks (release 4.0's layout with the 512 x 32 Liberty in run 038),
+# with the macros' geometry beside that of the band's layout and their minimum cycle
 SRAM_BUDGET_LAYOUT := $(PNR_DIR)
 SRAM_BUDGET_MEMORY :=
+SRAM_BUDGET_BAND = $(SRAM_BUDGET_LAYOUT)/final.def
+SRAM_BUDGET_PLAN := flow/sram_clock_plan.tsv
 SRAM_BUDGET_DIR = $(BUILD)/sram_budget
 
-.PHONY: sram-budget
+.PHONY: sram-budget sram-budget-fault
 sram-budget: checks/sram_budget.tcl checks/sram_budget.py
 	@mkdir -p $(SRAM_BUDGET_DIR)
 	for corner in slow fast; do \
 		RESULTS=$(SRAM_BUDGET_DIR) BUDGET_LAYOUT=$(SRAM_BUDGET_LAYOUT) BUDGET_MEMORY=$(SRAM_BUDGET_MEMORY) \
-			BUDGET_CORNER=$$corner BUDGET_TABLE=$(SRAM_BUDGET_DIR)/paths_$$corner.tsv \
+			BUDGET_BAND=$(SRAM_BUDGET_BAND) BUDGET_CORNER=$$corner BUDGET_TABLE=$(SRAM_BUDGET_DIR)/paths_$$corner.tsv \
 			$(RUN_LAYOUT) checks/sram_budget.tcl 2>&1 | tee $(SRAM_BUDGET_DIR)/$$corner.log || exit 1; \
 	done
-	$(PYTHON_EXE) checks/sram_budget.py $(SRAM_BUDGET_DIR)/paths_slow.tsv $(SRAM_BUDGET_DIR)/paths_fast.tsv \
-		| tee $(SRAM_BUDGET_DIR)/budget.txt
+	$(PYTHON_EXE) checks/sram_budget.py --plan $(SRAM_BUDGET_PLAN) $(SRAM_BUDGET_DIR)/paths_slow.tsv \
+		$(SRAM_BUDGET_DIR)/paths_fast.tsv | tee $(SRAM_BUDGET_DIR)/budget.txt
+
+# The budget must fail on the tables of its last run with the program SRAM's pulse width taken out
+# of a Liberty copy, with that pulse width raised above the clock's high phase, and with the
+# program SRAM left out of the clock plan, and in the layout session on a bank that is not there.
+SRAM_BUDGET_FAULT = $(SRAM_BUDGET_DIR)/fault
+sram-budget-fault: checks/sram_budget.tcl checks/sram_budget.py
+	rm -rf $(SRAM_BUDGET_FAULT) && mkdir -p $(SRAM_BUDGET_FAULT)
+	liberty=$$(awk -F'\t' '$$1 == "liberty" && $$3 == "u_pmem" { print $$5 }' $(SRAM_BUDGET_DIR)/paths_slow.tsv); \
+	test -f "$$liberty"; \
+	sed '/timing_type : "min_pulse_width"/,/values/d' $$liberty > $(SRAM_BUDGET_FAULT)/removed.lib; \
+	sed '/timing_type : "min_pulse_width"/,/values/s/values("0.4,0.4")/values("3.8,3.8")/' $$liberty \
+		> $(SRAM_BUDGET_FAULT)/raised.lib; \
+	for fault in removed raised; do \
+		! cmp -s $$liberty $(SRAM_BUDGET_FAULT)/$$fault.lib; \
+		awk -F'\t' -v OFS='\t' -v lib=$(SRAM_BUDGET_FAULT)/$$fault.lib \
+			'$$1 == "liberty" && $$3 == "u_pmem" { $$5 = lib } { print }' $(SRAM_BUDGET_DIR)/paths_slow.tsv \
+			> $(SRAM_BUDGET_FAULT)/paths_slow_$$fault.tsv; \
+		if $(PYTHON_EXE) checks/sram_budget.py --plan $(SRAM_BUDGET_PLAN) $(SRAM_BUDGET_FAULT)/paths_slow_$$fault.tsv \
+				$(SRAM_BUDGET_DIR)/paths_fast.tsv > $(SRAM_BUDGET_FAULT)/$$fault.log; then \
+			echo "sram budget passed a Liberty with the A_CLK pulse width $$fault"; exit 1; \
+		fi; \
+		grep '^FAIL' $(SRAM_BUDGET_FAULT)/$$fault.log; \
+	done
+	grep -v '^u_pmem' $(SRAM_BUDGET_PLAN) > $(SRAM_BUDGET_FAULT)/plan.tsv
+	if $(PYTHON_EXE) checks/sram_budget.py --plan $(SRAM_BUDGET_FAULT)/plan.tsv $(SRAM_BUDGET_DIR)/paths_slow.tsv \
+			$(SRAM_BUDGET_DIR)/paths_fast.tsv > $(SRAM_BUDGET_FAULT)/plan.log; then \
+		echo "sram budget passed a clock plan without u_pmem"; exit 1; \
+	fi
+	grep '^FAIL' $(SRAM_BUDGET_FAULT)/plan.log
+	if RESULTS=$(SRAM_BUDGET_FAULT) BUDGET_LAYOUT=$(SRAM_BUDGET_LAYOUT) BUDGET_MEMORY=$(SRAM_BUDGET_MEMORY) \
+			BUDGET_BAND=$(SRAM_BUDGET_BAND) BUDGET_CORNER=slow BUDGET_TABLE=$(SRAM_BUDGET_FAULT)/paths_missing.tsv \
+			BUDGET_BANKS="u_xmem0 u_pmem1" $(RUN_LAYOUT) checks/sram_budget.tcl > $(SRAM_BUDGET_FAULT)/missing.log 2>&1; then \
+		echo "sram budget passed a bank that is not in the layout"; exit 1; \
+	fi
+	grep 'no macro u_pmem1.u_sram' $(SRAM_BUDGET_FAULT)/missing.log
+	test ! -e $(SRAM_BUDGET_FAULT)/paths_missing.tsv
 
 # each SRAM's read and address slack at the slow corner, on the routed layout or a stage given
 SRAM_STAGE := final
@@ -444,7 +483,7 @@ signoff: views release-start
 	status=0; $(PIN) signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins abstract-pins-fault \
 			liberty-delta buffer-causes buffer-causes-fault proof-overrun stage-gates stage-gates-fault \
-			register-faults timing-causes timing-causes-fault sram-paths sram-budget \
+			register-faults timing-causes timing-causes-fault sram-paths sram-budget sram-budget-fault \
 			unit-equivalence unit-equivalence-fault unit-equivalence-depth unit-equivalence-depth-fault || status=1; \
 		exit $$status
 

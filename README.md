@@ -137,7 +137,7 @@ the pending list of its commit. Its README, records and configuration are those 
 | `make timing-causes` | setup endpoints of a layout stage by class and start register (`CAUSE_STAGE`, `CAUSE_SLACK`) |
 | `make unit-equivalence`, `make register-faults`, `make stage-gates` | the changed units proved equal to release 3.0's, the re-encoded registers' assertions seen failing on cut bits, and the stage gates held closed while the sequencer is stopped, each with its failing copy |
 | `make unit-equivalence-depth` | the default build of every unit changed for the deep build, and the top level, proved equal to release 5.0's (556a7c0), and the proof failing on a copy whose ring stops one step late |
-| `make sram-budget` | read, address, data and enable paths of the X and Y SRAMs and their holding registers at both corners, the clock leads and the plan that takes the reads to +0.30 ns (`SRAM_BUDGET_LAYOUT`, `SRAM_BUDGET_MEMORY`), written to `build/sram_budget/budget.txt` |
+| `make sram-budget` | read, address, data and enable paths of the X and Y SRAMs, `u_pmem` and their holding registers at both corners, the clock leads and the plan that takes the reads to +0.30 ns, each macro's geometry against the band's layout and its clock pin's minimum cycle against 7.407 ns (`SRAM_BUDGET_LAYOUT`, `SRAM_BUDGET_MEMORY`, `SRAM_BUDGET_BAND`), written to `build/sram_budget/budget.txt`; `make sram-budget-fault` fails on a Liberty without the pulse width or with it over the high phase, on a plan without `u_pmem` and on a bank not in the layout |
 | `make check-clocks-plan-fault` | the clock check failing on a copy of the layout whose `u_ymem0` clock pin hangs on a holding register's net |
 | `make check-floorplan-fault` | the floorplan check failing on a copy of the placed layout with `u_xmem1` moved 1 um east |
 | `make place report`, `make finish gds views` | the flow through placement with its report, then tree, routing, fill, GDS and views |
