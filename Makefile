@@ -364,9 +364,9 @@ SPARE_ENV = SPARE_PLAN=$(SPARE_PLAN) SPARES_USED=$(SPARES_USED)
 check-spares: $(FINAL_DEF) checks/spares.tcl flow/spare_mix.tsv
 	LAYOUT_DEF=$(FINAL_DEF) $(SPARE_ENV) $(OPENROAD) checks/spares.tcl 2>&1 | grep -v '^\[INFO ODB'
 
-# The spare check must fail on a copy of the layout with one spare removed, and on one with a
-# spare's output joined to a net. On an ECO layout it must also fail when the list of used spares
-# leaves one out.
+# The spare check must fail on a copy of the layout with one spare removed, on one with a
+# spare's output joined to a net, and on one with the group nearest a macro moved into its halo. On
+# an ECO layout it must also fail when the list of used spares leaves one out.
 SPARE_FAULTS = $(BUILD)/spare_faults
 check-spares-faults: $(FINAL_DEF) checks/spares.tcl checks/spare_faults.py
 	@mkdir -p $(SPARE_FAULTS)
@@ -378,6 +378,12 @@ check-spares-faults: $(FINAL_DEF) checks/spares.tcl checks/spare_faults.py
 		fi; \
 		grep '^FAIL' $(SPARE_FAULTS)/$$fault.log; \
 	done
+	$(PYTHON_EXE) checks/spare_faults.py halo $(FINAL_DEF) $(SPARE_PLAN) $(SPARE_FAULTS)/halo.def $(SPARES_USED) \
+		$(addprefix --lef=,$(LAYOUT_LEFS))
+	if LAYOUT_DEF=$(SPARE_FAULTS)/halo.def $(SPARE_ENV) $(OPENROAD) checks/spares.tcl > $(SPARE_FAULTS)/halo.log 2>&1; then \
+		echo "spare check passed a layout with a group in a macro's halo"; exit 1; \
+	fi
+	grep '^FAIL spare_[0-9]* stands .* inside its 10 um halo' $(SPARE_FAULTS)/halo.log
 	if [ -n "$(SPARES_USED)" ]; then \
 		tail -n +2 $(SPARES_USED) > $(SPARE_FAULTS)/unlisted.txt; \
 		if LAYOUT_DEF=$(FINAL_DEF) SPARE_PLAN=$(SPARE_PLAN) SPARES_USED=$(SPARE_FAULTS)/unlisted.txt \

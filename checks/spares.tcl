@@ -157,6 +157,76 @@ dict for {name entry} $plan {
     incr checked
 }
 
+# clearance of the laid groups
+# A site keeps 30 um from the macros and the core edge, but the laid cells shift from it, so the
+# outline of each group's cells is held to the macros' 10 um halo and to the core edge.
+set halo [ord::microns_to_dbu 10.0]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+if {![llength $macros]} {
+    fail "the layout holds no macro"
+}
+
+set outlines {}
+dict for {name entry} $plan {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set group [lindex $entry 0]
+    if {[dict exists $outlines $group]} {
+        lassign [dict get $outlines $group] left bottom right top
+        dict set outlines $group [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+            [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    } else {
+        dict set outlines $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# The gap is the larger of the x and y gaps, since the halo is a rectangle around the macro.
+set closest_macro [list Inf "" ""]
+set closest_edge [list Inf ""]
+dict for {group outline} $outlines {
+    lassign $outline left bottom right top
+    set clearance Inf
+    set nearest ""
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set gap [expr {max([$box xMin] - $right, $left - [$box xMax], [$box yMin] - $top, $bottom - [$box yMax])}]
+        if {$gap < $clearance} {
+            set clearance $gap
+            set nearest [$macro getName]
+        }
+    }
+    set edge [expr {min($left - [$core xMin], [$core xMax] - $right, $bottom - [$core yMin], [$core yMax] - $top)}]
+    puts [format "spares: %s clears %s by %.2f um and the core edge by %.2f um" \
+        $group $nearest [expr {$clearance / double($dbu)}] [expr {$edge / double($dbu)}]]
+    if {$clearance < $halo} {
+        fail [format "%s stands %.2f um from %s, inside its %.0f um halo" \
+            $group [expr {$clearance / double($dbu)}] $nearest [expr {$halo / double($dbu)}]]
+    }
+    if {$edge <= 0} {
+        fail [format "%s reaches the core edge, clearance %.2f um" $group [expr {$edge / double($dbu)}]]
+    }
+    if {$clearance < [lindex $closest_macro 0]} {
+        set closest_macro [list $clearance $group $nearest]
+    }
+    if {$edge < [lindex $closest_edge 0]} {
+        set closest_edge [list $edge $group]
+    }
+}
+if {[dict size $outlines] && [llength $macros]} {
+    puts [format "spares: closest to a macro %s, %.2f um from %s (halo %.0f um); closest to the core edge %s, %.2f um" \
+        [lindex $closest_macro 1] [expr {[lindex $closest_macro 0] / double($dbu)}] [lindex $closest_macro 2] \
+        [expr {$halo / double($dbu)}] [lindex $closest_edge 1] [expr {[lindex $closest_edge 0] / double($dbu)}]]
+}
+
 # reach of the groups
 # Every functional cell has a group within the stated distance of it.
 set worst 0.0
@@ -184,15 +254,20 @@ foreach inst [$block getInsts] {
     }
 }
 set worst_um [expr {$worst / $dbu}]
-puts [format "spares: %d planned cells in %d groups checked, %d of them used; farthest functional cell %s, %.0f um from a group" \
-    $checked [dict size $sites] [dict size $used] $worst_cell $worst_um]
+puts [format "spares: %d planned cells in %d groups checked, %d of them used; farthest functional cell %s,\
+ %.0f um in a straight line from a group's site (reach %.0f um)" \
+    $checked [dict size $sites] [dict size $used] $worst_cell $worst_um $bound_um]
 if {$worst_um > $bound_um} {
-    fail [format "%s lies %.0f um from the nearest group, over %.0f um" $worst_cell $worst_um $bound_um]
+    fail [format "%s lies %.0f um in a straight line from the nearest group's site, over %.0f um" $worst_cell $worst_um $bound_um]
 }
 
 # share of the placed cells, ties included
 set share [expr {100.0 * [dict size $plan] / ($functional + [dict size $plan])}]
-puts [format "spares: %d of %d placed cells, %.2f%%" [dict size $plan] [expr {$functional + [dict size $plan]}] $share]
+# Added spares also add to the placed cells, so the ceiling is 3/97 of the functional cells.
+set ceiling [expr {3 * $functional / 97}]
+set margin [expr {$ceiling - [dict size $plan]}]
+puts [format "spares: %d of %d placed cells, %.2f%%, %d cells %s the 3 %% ceiling" [dict size $plan] \
+    [expr {$functional + [dict size $plan]}] $share [expr {abs($margin)}] [expr {$margin < 0 ? "over" : "under"}]]
 if {$share < 1.0 || $share > 3.0} {
     fail [format "spares take %.2f%% of the placed cells, outside 1%% to 3%%" $share]
 }

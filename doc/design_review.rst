@@ -1198,7 +1198,7 @@ specification's floorplan sections.
      - ``make check-spares``, ``make check-spares-faults``
    * - R13-2
      - Every functional cell lies within 193.3 um of a group's centre in a straight line, but
-       265.4 um along x and y, and the share of 2.90 % is 32 cells under the 3 % ceiling.
+       265.4 um along x and y, and the share of 2.90 % leaves 33 cells under the 3 % ceiling.
      - low
      - The reach of 250 um is a straight-line distance, as the check measures it; the check
        reports its margin to the share's ceiling.
