@@ -305,6 +305,23 @@ check-clocks-fault: release-tree
 		echo "clock check passed release 3.0's metric spread"; exit 1; \
 	fi
 	grep 'FAIL metric registers: skew' $(BUILD)/clocks_fault.log
+# Tree cells that reach no clock pin must fail on release 6.0's routed layout, whose SRAM taps left
+# seven of the builder's buffers with no load. That layout is built from its release commit first.
+RELEASE_6_PNR = $(RELEASES_DIR_6)/build/pnr
+RELEASE_6_UNLOADED := clkbuf_5_1_0_clk clkbuf_6_0__f_clk clkbuf_leaf_78_clk clkbuf_leaf_79_clk \
+	clkbuf_leaf_99_clk clkbuf_leaf_125_clk clkbuf_leaf_130_clk
+.PHONY: check-clocks-dead-fault
+check-clocks-dead-fault: release-tree
+	$(RELEASES_MAKE_6) build/pnr/final.def
+	test -s $(RELEASE_6_PNR)/final.def && test -s $(RELEASE_6_PNR)/final_slow.spef
+	if CHECK_CORNER=slow LAYOUT_DEF=$(RELEASE_6_PNR)/final.def RESULTS=$(RELEASE_6_PNR) SDC=$(SDC) \
+			$(OPENROAD) checks/clock_tree.tcl > $(BUILD)/clocks_dead_fault.log 2>&1; then \
+		echo "clock check passed release 6.0's unloaded tree cells"; exit 1; \
+	fi
+	for cell in $(RELEASE_6_UNLOADED); do \
+		grep "^FAIL clock tree cell $$cell " $(BUILD)/clocks_dead_fault.log || exit 1; \
+	done
+	test $$(grep -c '^FAIL clock tree cell ' $(BUILD)/clocks_dead_fault.log) -eq $(words $(RELEASE_6_UNLOADED))
 # The planned leads must fail on a copy of the layout whose u_ymem0 clock pin hangs on its holding
 # registers' clock net.
 CLOCK_FAULT_MACRO := u_ymem0
@@ -398,7 +415,7 @@ check-spares-faults: $(FINAL_DEF) checks/spares.tcl checks/spare_faults.py
 spare-table: $(SPARE_PLAN) flow/spare_table.py
 	python3 flow/spare_table.py $(SPARE_PLAN) $(SPARES_USED)
 
-checks: check-utilisation check-clocks check-clocks-fault check-clocks-plan-fault check-acs-loop check-pins-final check-pins-fault check-floorplan-fault check-spares check-spares-faults scan-sim \
+checks: check-utilisation check-clocks check-clocks-fault check-clocks-dead-fault check-clocks-plan-fault check-acs-loop check-pins-final check-pins-fault check-floorplan-fault check-spares check-spares-faults scan-sim \
 	reset-sim check-views report-paths
 
 # routing margin in the SRAM band and SRAM path slack at global route

@@ -291,6 +291,78 @@ if {[llength $delayed_pins]} {
     puts "clock clk $corner: no delay cell on an early branch"
 }
 
+# tree cells that reach no clock pin
+# Every buffer, inverter and delay cell of the clk and hclk trees, behind the clock gates too, must
+# drive the clock pin of a register, clock gate or SRAM (a LEF pin of use CLOCK), directly or
+# through other tree cells.
+set tree_block [[[ord::get_db] getChip] getBlock]
+set tree_cells {}
+set stack {}
+foreach clock {clk hclk} {
+    set port [$tree_block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend failures "$clock: no clock net at the port"
+        continue
+    }
+    lappend stack [$port getNet]
+    set clock_of([[$port getNet] getName]) $clock
+}
+while {[llength $stack]} {
+    set stack [lassign $stack net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv|dly)} $master]} {
+            lappend tree_cells $inst
+            set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            set output [$inst findITerm GCLK]
+        } else {
+            continue
+        }
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend stack [$output getNet]
+            set clock_of([[$output getNet] getName]) $clock_of([$net getName])
+        }
+    }
+}
+if {![llength $tree_cells]} {
+    lappend failures "no buffer found on the clock trees"
+}
+
+# the leaves first, since a cell reaches a clock pin only through its loads
+set reaching [dict create]
+foreach inst [lreverse $tree_cells] {
+    set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+    set reaches 0
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[dict exists $reaching [$load getName]] ? [dict get $reaching [$load getName]] : [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                set reaches 1
+                break
+            }
+        }
+    }
+    dict set reaching [$inst getName] $reaches
+}
+set unloaded 0
+foreach inst $tree_cells {
+    if {![dict get $reaching [$inst getName]]} {
+        set input [[$inst findITerm A] getNet]
+        lappend failures [format "clock tree cell %s (%s on %s) reaches no clock pin" \
+            [$inst getName] [[$inst getMaster] getName] $clock_of([$input getName])]
+        incr unloaded
+    }
+}
+puts [format "clock trees: %d buffers, inverters and delay cells, %d reach no clock pin" [llength $tree_cells] $unloaded]
+
 foreach failure $failures {
     puts "FAIL $failure"
 }

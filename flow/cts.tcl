@@ -336,22 +336,61 @@ proc ranked_feeds {target x y} {
     }
     lmap item [lsort -real -index 1 $ranked] {lindex $item 0}
 }
+
+# buffers, inverters and delay cells of the clk and hclk trees, behind the clock gates too
+proc tree_cells {} {
+    set cells [dict create]
+    set stack [lmap clock {clk hclk} {[$::block findBTerm $clock] getNet}]
+    while {[llength $stack]} {
+        set stack [lassign $stack net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_*lgcp* $master]} {
+                set output [$inst findITerm GCLK]
+            } elseif {[regexp {^sg13g2_(buf|inv|dly)} $master]} {
+                dict set cells [$inst getName] 1
+                set output [tree_output $inst]
+            } else {
+                continue
+            }
+            if {[$output getNet] ne "NULL"} {
+                lappend stack [$output getNet]
+            }
+        }
+    }
+    return $cells
+}
+proc tree_output {inst} {
+    expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}
+}
+
+# Tree cells left with no load are removed, and then those that drove only them, up to the root.
+# Cells are visited in the block's order, which keeps the layout repeatable.
 proc remove_dangling {} {
+    set total 0
     set removed 1
     while {$removed} {
         set removed 0
+        set cells [tree_cells]
         foreach inst [$::block getInsts] {
-            if {![string match clkbuf_* [$inst getName]]} {
+            if {![dict exists $cells [$inst getName]]} {
                 continue
             }
-            set net [[$inst findITerm X] getNet]
-            if {$net ne "NULL" && ![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+            set net [[tree_output $inst] getNet]
+            if {$net eq "NULL" || (![llength [$net getBTerms]]
+                    && ![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]])} {
                 disconnect_all $inst ""
                 odb::dbInst_destroy $inst
                 incr removed
             }
         }
+        incr total $removed
     }
+    return $total
 }
 proc group_tree {names prefix sink_pattern aim} {
     set points {}
@@ -809,6 +848,12 @@ foreach inst [macros] {
             estimate_parasitics -placement
         }
     }
+    # The climb leaves the buffer that drove the pin with no load, and above it any buffer that drove
+    # that one alone. On release 6.0 they were seven sg13g2_buf_4 on clk, three in a chain to u_xmem0.
+    set unloaded [remove_dangling]
+    if {$unloaded} {
+        estimate_parasitics -placement
+    }
     set_dont_touch [get_cells [$tap getName]]
     set box [$inst getBBox]
     set pin_box [$clock_pin getBBox]
@@ -823,8 +868,8 @@ foreach inst [macros] {
         estimate_parasitics -placement
         incr added
     }
-    puts [format "sram clock: %s from %.3f to %.3f ns, mean %.3f ns, %d buffers" \
-        [$inst getName] $before [late_arrival $pin] $mean $added]
+    puts [format "sram clock: %s from %.3f to %.3f ns, mean %.3f ns, %d buffers, %d unloaded tree cells removed" \
+        [$inst getName] $before [late_arrival $pin] $mean $added $unloaded]
 }
 detailed_placement
 
