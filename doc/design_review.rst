@@ -1208,9 +1208,9 @@ specification's floorplan sections.
        the 10.08 um strip east of the Y banks, where 33 nets fill about 21 tracks on Metal2 and on
        Metal4, and its read closes at +0.355 ns against the plan's +0.30 ns.
      - medium
-     - Its two read ends set off the global route's buffering pass (run 043). The layouts of
-       release 6.1 take ``u_ymem0``'s lead up within its 0.80 ns limit; the east strip is not
-       budgeted as a region of its own.
+     - Not changed: the read keeps its planned lead and closes with the ``clk`` group (run 045
+       found that these ends do not set off the global route's buffering pass). The east strip is
+       not budgeted as a region of its own.
      - ``make sram-budget``, ``make sram-paths``, ``make buffer-table``
    * - R13-4
      - ``u_pmem``'s read registers stand 1.0 to 1.4 mm along the net from the macro above the hub,

@@ -80,12 +80,12 @@ entry selects (+21). Other endings lost buffers (host read data -30, the program
      - 53
      - 6
 
-The global route's log of release 6.0 shows why. Its repair aims at 0.35 ns and found 55 ends
+The global route's log of release 6.0 shows where. Its repair aims at 0.35 ns and found 55 ends
 under it, all but two in the metric file. Sizing alone brought every end but two over the margin;
 the two left were read ends of ``u_ymem0`` (``u_ymem0.hold0[29]``, ``u_ymem0.aux_q[0]``). The
-buffering pass that these two set off then put 525 buffers in and took 362 out, most on metric
-paths that already met. Release 5.0's global route found 6 ends under the margin and closed them by
-sizing alone, with no buffering pass::
+buffering pass that followed put 525 buffers in and took 362 out, most on metric paths that already
+met. Release 5.0's global route found 6 ends under the margin and closed them by sizing alone; its
+buffering pass was tried and taken back::
 
    release 6.0  0   | 0   | 0    | 0   | ... | 0.169 | -3.4 | 55 | u_pmf...stored[14]/D
                 1s  | 0   | 949  | 0   | ... | 0.321 | -0.2 | 2  | u_ymem0.hold0[29]/D
@@ -97,9 +97,11 @@ sizing alone, with no buffering pass::
 On the routed layout 390 of release 6.0's setup buffers lie on paths with 1.2 ns or more of slack
 (287 in release 5.0), and ``acs_loop`` closes at +0.356 ns. The metric file stands at the top right
 in release 6.0 (stored metrics over 442 x 374 um, 10th to 90th percentile) and at the left in
-release 5.0 (389 x 499 um), so its spread is not what changed. The cause is the two ``u_ymem0``
-read ends under the global route's margin, whose repair runs a buffering pass over every path near
-that margin. Release 6.0's attempt of a lower margin (0.30 ns) left the count within four cells (run 041).
+release 5.0 (389 x 499 um), so its spread is not what changed. The cause is the global route's
+buffering pass on paths near its margin. This record first named the two ``u_ymem0`` read ends as
+what set the pass off; run 045 showed the pass running with no end under the margin at all, so that
+reading was wrong. Release 6.0's attempt of a lower margin (0.30 ns) left the count within four
+cells (run 041).
 
 Synthesized logic
 -----------------
@@ -121,7 +123,8 @@ the timing before detailed routing:
 1. Setup repair at global route changes a few cells at a time for the ends under the margin,
    in place of the pass that buffers every near path (global route's setup buffers, 387).
 2. ``u_ymem0``'s clock lead taken up within its 0.80 ns limit (run 038), so that its read ends are
-   not under the global route's margin and set off no repair.
+   not under the global route's margin (not made: run 045 found that these ends do not set off
+   the pass).
 3. The synthesized inverters of the address units and the stream input (63), if the first two do
    not bring the count under its bound.
 

@@ -57,3 +57,6 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 041c,route,0.22,0,0.04,0,0,,release 6.0 layout 2: select registers at the metrics' mean; skew 0.204 ns; flow's own estimate
 041d,route,0.27,0,0.01,0,0,,release 6.0 layout 7: select registers landed by sg13g2_buf_8; skew 0.224 ns; sign-off slack +0.269/+0.052 ns
 042,sign-off,0.269,0,0.052,0,0,660251,release 6.0 (layout 7, final.def ffe095a9) with --record and from a clean clone: SIGNOFF PASS; power 13.143 mW; buffers and inverters 6,800 against 6,697 (own check fails); release 5.0 rebuilt from 556a7c0 with SIGNOFF PASS and 7900bbb5
+045a,route,0.290,0,0.052,0,,,release 6.1 layout 1: global route setup repair a few cells at a time; 6684 buffers and inverters; sign-off slack and electrical groups only
+045b,route,0.295,0,0.059,0,,,release 6.1 layout 2: layout 1 and the clock tree cells without load removed; 6676 buffers and inverters; final.def e07a70dd; sign-off slack and electrical groups only
+045c,route,0.270,0,0.032,0,,,release 6.1 layout 3 (control): clock tree cells without load removed alone; 6818 buffers and inverters; flow's own estimate after the ECO stage
