@@ -158,16 +158,17 @@ def view_figures(path, loads, derates):
 # (B2 to Y) at the early corner 26 ps faster (slow corner) than the sign-off timer at the same slew
 # and load, so the view asks for up to 39 ps more hold than the block needs. The view is pessimistic
 # for the chip's hold check, and its figure equals the writer's own timing of the same path.
-# m_axis_tready, hold: its shortest path runs through the input buffer and an sg13g2_a22oi_1 (B1 to
-# Y) into the output FIFO's read pointer, the same kind of gate as at s_axis_tvalid. The sign-off
-# timer and the layout tool's own report both time that gate at 0.108 ns at the slow corner, yet the
-# view asks for 30 to 37 ps more hold than the block needs there and 13 to 17 ps more at the fast
-# corner; where the model writer takes the difference was not found (run 036). Release 6.0's
-# layout asks 44 ps more at the slow corner (run 041). The view is pessimistic for the chip's hold
-# check.
+# m_axis_tready, hold: its shortest paths run through the input buffer and an sg13g2_a22oi_1 into
+# the output FIFO's read pointer. The model writer times that gate faster than its own timer does.
+# In release 6.0 it takes 42.3 ps off a rising Y through the (!A1*A2) arc and 27.5 ps off a falling
+# Y through the unconditional arc (slow corner, before derating), at any input slew and load, and
+# passes a faster slew to the next stage. Register, edge, clock latency, hold time and table index
+# are the block's own. With the gate's delay and slew set to the timer's, the view equals the block
+# at both corners of releases 5.0 and 6.0. The most this leaves is 43.9 ps, release 6.0 at the slow
+# corner for a falling input. The view is pessimistic for the chip's hold check.
 EXPLAINED = {
     ("hold", "s_axis_tvalid", "clk"): ("view above block", 0.040),
-    ("hold", "m_axis_tready", "clk"): ("view above block", 0.050),
+    ("hold", "m_axis_tready", "clk"): ("view above block", 0.044),
 }
 
 
