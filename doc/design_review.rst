@@ -1113,8 +1113,10 @@ specification's floorplan sections.
      - medium
      - The budget now rests on timing with OCV and the layout's slews (-0.124 to -0.036 ns before
        the leads). The kit's Liberty gives no minimum period and a pulse width of 0.4 ns, which the
-       specification states. Open: no period or pulse width report of a routed deep layout yet.
-     - ``make sram-budget`` (run 038); the sign-off's timing on the deep layout
+       specification states. ``make sram-budget`` reports each macro's minimum cycle against
+       7.407 ns and the routed pins' high pulse: 3.659 to 3.670 ns at the slow corner on release
+       6.0, +3.259 ns over the pulse width (run 044).
+     - ``make sram-budget`` (runs 038, 044); the sign-off's timing on the deep layout
    * - R12-18
      - Every path into a holding register clocked later loses hold by the delay, scan hops in shift
        mode included.
@@ -1170,9 +1172,10 @@ specification's floorplan sections.
    * - R12-25
      - ``u_pmem`` was left out of the budget, though its nets grow by about 145 um.
      - low
-     - None yet, open: ``u_pmem`` keeps its 0.25 ns lead, and its paths are first timed on the deep
-       layout.
-     - sign-off setup on ``signoff/meizhou_dsp_deep.toml``; ``make sram-paths``
+     - ``u_pmem`` keeps its 0.25 ns lead. ``make sram-budget`` times it beside the X and Y banks:
+       read +0.510 ns and address +0.952 ns on release 6.0, its registers 146 um further from the
+       pins than in release 4.0 (run 044).
+     - ``make sram-budget``; ``make sram-paths``
    * - R12-26
      - The aligned upper row opens a 152.56 um channel, and a stepped band with the X macros at
        198.8 um would avoid most of its cost.
