@@ -73,16 +73,29 @@ equivalence: $(EQUIV_DIR)/job.yaml
 
 # simulator runs of the netlists
 SIM_TOOL := poppy
+SIM_THREADS := 4
 RUN_SIM = taskset -c $(SIM_CPUS) $(SIM_TOOL) sim -nospecify --threads 4 --seed 1
 
 # simulator run of the RTL testbench
 # The design starts from zeros: from unknown values the output FIFO's assertion fails at the first
 # clk edges, before the reset has reached it.
-RUN_BENCH = taskset -c $(SIM_CPUS) $(SIM_TOOL) sim --threads 4 --seed 1 --timescale 1ns/1ps \
+RUN_BENCH = taskset -c $(SIM_CPUS) $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed 1 --timescale 1ns/1ps \
 	--two-state=0 --two-state-module $(TOP)
 
 # the same from a four-state start
-RUN_BENCH_X = taskset -c $(SIM_CPUS) $(SIM_TOOL) sim --threads 4 --seed 1 --timescale 1ns/1ps
+RUN_BENCH_X = taskset -c $(SIM_CPUS) $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed 1 --timescale 1ns/1ps
+
+# elaboration alone, which stops with an error on a module that no source defines
+RUN_ELAB = taskset -c $(SIM_CPUS) $(SIM_TOOL) elab
+
+# random starts of the testbench, as the sign-off runs it: one build, then a run for each seed
+# The seed leads the run's plusargs. Lines of the run's report start with '- ', and a failed
+# assertion prints %Error.
+BUILD_BENCH_SEEDS = taskset -c $(SIM_CPUS) $(SIM_TOOL) verilate --binary --timing -j 2 --timescale 1ns/1ps \
+	-Wno-fatal -Wno-lint -Wno-style
+run_bench_seed = taskset -c $(SIM_CPUS) $(1) +verilator+seed+$(2)
+SIM_REPORT_LINES := ^(- |\S*: warning)
+SIM_ERROR_LINES := %Error|Assertion failed
 
 .PHONY: tool-check
 tool-check:
