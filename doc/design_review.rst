@@ -1052,9 +1052,10 @@ specification's floorplan sections.
      - high
      - Stated: the build define ``MZD_XY_512`` sets ``XY_WORDS`` to 512 (256 without it), a value
        that differs from the define stops elaboration, and at 256 the RTL elaborates to release 5.0's units exactly, with every name
-       unchanged. An elaboration at 384, seen to fail, has not been run yet.
+       unchanged. An elaboration with ``XY_WORDS`` = 512 without the define and with 256 with it
+       stops at the wrappers (run 047). An elaboration at 384 was not run.
      - ``make unit-equivalence`` (default build against release 5.0); the locked bench on the
-       default build
+       default build; ``make depth-define``, ``make depth-define-fault``
    * - R12-10
      - The value of FEND_ADDR after its record is consumed, dropped or overwritten was not given.
      - low
@@ -1087,16 +1088,18 @@ specification's floorplan sections.
      - STEPS is 16 bits and 65,536 mod 448 = 128, so the ring address and the window rule after
        65,535 steps are undecided.
      - low
-     - None yet, open: the frame length bound or the counter widths are decided with the deep RTL.
-       Release 5.0 has the same limit (65,536 mod 192 = 64).
-     - none yet
+     - The specification states it: STEPS shows the count modulo 65,536, and the ring, windows and
+       flush take their counts of their own. The block decodes a frame of 66,560 steps with every
+       word right. The reference model counts its windows from a 16-bit count and loses 35 words
+       after the wrap, so the run fails against it, a listed miss of the model (run 047).
+     - ``make bench-steps-wrap`` (fails on the model's words)
    * - R12-15
      - The 704 steps that the decoder stores with the output held were covered by no case.
      - low
      - The derivation stands in the specification: windows 0 to 3 fill the output FIFO, and 4 x 64 +
        448 = 704.
-     - not covered by a bench run: the reference model's long burst with ``m_axis_tready`` held low
-       stores 704 steps (``tests/cases/gen.py``), and the deep bench has no such run
+     - deep bench run output_held (``make bench-output-held``): STEPS stands at 704 with the output
+       held, then every word once and in order (run 047)
    * - R12-16
      - The deep section gave no read delay, goal, lead or budget, and section Clock tree still held
        the SRAM clock pins to 0 to 0.5 ns ahead, so leads above 0.5 ns failed the specification's

@@ -1396,6 +1396,18 @@ output back-pressure. With ``m_axis_tready`` held low from VINIT on, windows 0 t
 INRDY stops it, against 4 x 64 + 192 = 448 in release 5.0. A burst of 512 steps at the full rate is
 therefore stored whole while the deframer holds the output.
 
+STEPS counts the decision stores since VINIT in 16 bits, so in a frame of more than 65,535 steps it
+passes from 65,535 to 0 and shows the count modulo 65,536. No other part of the decoder takes its
+count from STEPS. The traceback unit keeps the ring index modulo 448, the occupancy in 9 bits and
+the place of the next window in the ring, and these give the ring address RB + (n mod 448), INRDY,
+OVERRUN, the windows and the flush for a frame of any length. Such a frame is therefore decoded as
+a shorter one, with a window every 64 steps and a flush of at most 127 bits, and S in section
+Decision ring and traceback is the full count, of which STEPS shows the low 16 bits. The occupancy
+read at the registers (interface specification, Ring overrun) holds modulo 65,536. The canonical
+decode program runs at most 65,536 steps in a frame, because CNT0 is 16 bits, so a longer frame
+needs two steps in a loop pass (as in ``tests/cases/bench_ring.asm``) or a second loop. The default
+build behaves in the same way with its ring of 192 steps.
+
 Host page
 ~~~~~~~~~
 

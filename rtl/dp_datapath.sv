@@ -65,9 +65,19 @@ module dp_datapath #(
     .gclk        (stage_clk)
   );
 
+`ifndef SYNTHESIS
+  // A random start can hold core_rst_n high, or low with no falling edge, while the registers keep
+  // their start values, so the checks wait until core_rst_n has fallen once.
+  logic reset_seen = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // what the closed gate holds: zeros in, zeros held
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     !running |-> (field_f3 == '0) && ({field_d, field_m1, field_m2, field_t, control_e1, store_e2, store_w} == '0));
+`endif
 
   always_ff @(posedge stage_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

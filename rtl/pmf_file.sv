@@ -286,9 +286,19 @@ module pmf_file #(
   assign flags_d[3] = (dec_d == DEC_VINIT);
   assign flags_d[4] = (dec_d == DEC_VFLUSH);
 
+`ifndef SYNTHESIS
+  // A random start can hold core_rst_n high, or low with no falling edge, while the registers keep
+  // their start values, so the checks wait until core_rst_n has fallen once.
+  logic reset_seen = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // what the closed gate holds: zeros in, zeros held
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     !running |-> !cw_f3_valid && ({dec_d, flags_m1, flags_m2, flags_t, flags_e1, late_e2, late_w, late_s} == '0));
+`endif
 
   always_ff @(posedge stage_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -392,14 +402,16 @@ module pmf_file #(
   // selects against the counters
   // Each check waits for core_rst_n to have been high a clock, because a two-state simulation
   // starts with it high for one clock and every register at 0.
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     $past(core_rst_n) |-> entry_sel == entry_one_hot(rotation_q, cycle_q));
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     $past(core_rst_n) |-> entry_sel_high == entry_one_hot(rotation_q, cycle_q));
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     $past(core_rst_n) |-> read_sel == read_one_hot(rotation_q, cycle_q));
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     $past(core_rst_n) |-> write_sel == write_one_hot(rotation_q, cycle_q));
+`endif
 
   // branch metrics of the step
   logic        load_bm;

@@ -55,10 +55,20 @@ module sout_stream (
   assign m_axis_tdata = fifo_head[31:0];
   assign fifo_pop = !fifo_empty && m_axis_tready;
 
+`ifndef SYNTHESIS
+  // A random start can hold core_rst_n high, or low with no falling edge, while the registers keep
+  // their start values, so the checks wait until core_rst_n has fallen once.
+  logic reset_seen = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // the traceback unit checks ow_room before it sends
   // Off while core_rst_n is unknown too, so that a four-state start does not fire it before the
   // reset chain has filled.
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(ow_valid && fifo_full));
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) !(ow_valid && fifo_full));
+`endif
 
   // words sent
   // The pop only opens the gate, so m_axis_tready stays out of the increment.

@@ -442,8 +442,18 @@ module vit_tbu #(
   // No store leaves more steps in the ring than it has words. The testbench's one case that
   // overruns the ring on purpose runs with +ring_overrun, which tells the first assertion to expect
   // the overrun; the second, which always holds, checks that the overrun is reported.
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || $test$plusargs("ring_overrun"))
+`ifndef SYNTHESIS
+  // A random start can hold core_rst_n high, or low with no falling edge, while the registers keep
+  // their start values, so the checks wait until core_rst_n has fallen once.
+  logic reset_seen = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen || $test$plusargs("ring_overrun"))
     (dst_s & ~vinit_e1) |-> (pending_d <= WORD_BITS'(RING_STEPS)));
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) ring_over_set |=> ring_over);
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) ring_over_set |=> ring_over);
+`endif
 
 endmodule

@@ -4,7 +4,7 @@ module meizhou_dsp_deep_tb;
 
   localparam int SCRIPT_DEPTH = 32768;
   localparam int STREAM_DEPTH = 4096;
-  localparam int VALUE_DEPTH = 2048;
+  localparam int VALUE_DEPTH = 4096;
   localparam int VALUE_KEYS = 16;
   localparam int HOST_LIMIT = 300;
   localparam real HCLK_PERIOD_NS = 20.0;
@@ -45,6 +45,7 @@ module meizhou_dsp_deep_tb;
   localparam int KEY_RING = 10;
   localparam int KEY_OVERRUN = 11;
   localparam int KEY_PAGE = 12;
+  localparam int KEY_HELD = 13;
 
   // registers
   localparam logic [10:0] REG_CTRL = 11'h600;
@@ -321,6 +322,10 @@ module meizhou_dsp_deep_tb;
   int steady_cycles = 0;
   logic [31:0] source_rng = 32'h1f123bb5;
 
+  // A case may give one period of beats for a longer stream. The period then repeats, with tlast on
+  // the stream's last beat alone.
+  int source_cycle = 0;
+
   always @(posedge clk) begin
     bit accepted;
     accepted = s_axis_tvalid && s_axis_tready === 1'b1;
@@ -350,8 +355,8 @@ module meizhou_dsp_deep_tb;
     if (!s_axis_tvalid || accepted) begin
       if (source_on && source_credits > 0 && source_next < source_count) begin
         s_axis_tvalid = 1'b1;
-        s_axis_tdata = source_data[source_next];
-        s_axis_tlast = source_last[source_next];
+        s_axis_tdata = source_cycle > 0 ? source_data[source_next % source_cycle] : source_data[source_next];
+        s_axis_tlast = source_cycle > 0 ? source_next == source_count - 1 : source_last[source_next];
         source_next++;
         source_credits--;
       end else begin
@@ -2167,6 +2172,137 @@ module meizhou_dsp_deep_tb;
     host_check(word_address, word_value, 32'hffffffff, "word after test_mode");
   endtask
 
+  // output held from the start of a long decode
+  // Windows 0 to 3 fill the held output FIFO and window 4 cannot start, so INRDY stops the decoder
+  // once the ring is full. STEPS must then stay at the model's count with input still waiting.
+  localparam int HELD_LIMIT = 40000;
+  localparam int HELD_QUIET_CYCLES = 400;
+
+  task automatic run_output_held();
+    logic [31:0] steps;
+    logic [31:0] last_steps;
+    logic [31:0] stat;
+    logic [31:0] region;
+    logic [31:0] status_word;
+    longint started;
+    longint changed_at;
+    int held_steps;
+    bit stopped;
+    load_case("output_held");
+    play();
+    held_steps = value(KEY_HELD, 0);
+
+    step_label = "output held";
+    sink_pattern = SINK_HOLD;
+    sink_received = 0;
+    source_next = 0;
+    source_sent = 0;
+    source_credits = 0;
+    source_timer = 0;
+    source_period = value(KEY_STREAM, 0);
+    source_jitter = 1'b0;
+    start_program();
+    source_on = 1'b1;
+    started = clk_count;
+    last_steps = '0;
+    changed_at = clk_count;
+    stopped = 1'b0;
+    while (!stopped && clk_count - started < HELD_LIMIT) begin
+      host_read(REG_STEPS, steps);
+      host_read(REG_SOUT_STAT, stat);
+      if (steps != last_steps) begin
+        last_steps = steps;
+        changed_at = clk_count;
+      end
+      stopped = steps != 0 && stat[3:0] == OUTPUT_FIFO_DEPTH && clk_count - changed_at >= HELD_QUIET_CYCLES;
+    end
+    expect_true("decoder stopped while the output was held", stopped);
+    host_read(REG_SIN_STAT, region);
+    host_read(REG_STATUS, status_word);
+    host_read(REG_STEPS, steps);
+    host_read(REG_SOUT_STAT, stat);
+    $display("INFO decoder stopped by cycle %0d at STEPS %0d (model %0d), ring occupancy %0d, SOUT_STAT %08h, SIN_STAT %08h",
+             changed_at - started, steps[15:0], held_steps, int'(steps[15:0]) - RING_WINDOW_STEPS * OUTPUT_FIFO_DEPTH /
+             RING_WINDOW_WORDS, stat, region);
+    expect_equal("STEPS with the output held", steps, held_steps, 32'hffff);
+    expect_equal("SOUT_STAT with the output held", stat, OUTPUT_FIFO_DEPTH, 32'hffff000f);
+    expect_true("m_axis_tvalid high with the output held", m_axis_tvalid === 1'b1);
+    expect_equal("words taken with the output held", sink_received, 0, 32'hffffffff);
+    expect_true($sformatf("unread input while the decoder is stopped (SIN_STAT %08h)", region), region[8:0] != 0);
+    expect_true("program running while the decoder is stopped", status_word[0] === 1'b1);
+
+    step_label = "output released";
+    sink_pattern = SINK_READY;
+    wait_sink(sink_count, HELD_LIMIT);
+    wait_halted(HELD_LIMIT, status_word);
+    wait_cycles(40);
+    source_on = 1'b0;
+    expect_true($sformatf("OVERRUN clear after the held output (STATUS %08h)", status_word), status_word[4] === 1'b0);
+    expect_equal("beats accepted", source_sent, source_count, 32'hffffffff);
+    expect_equal("output words", sink_received, sink_count, 32'hffffffff);
+    check_reference_words();
+    play();
+  endtask
+
+  // frame past 65,535 steps
+  // One period of beats repeats for the whole frame. STEPS is read every few thousand cycles, so
+  // that the wrap of its count shows in the log.
+  localparam int WRAP_LIMIT = 800000;
+  localparam int WRAP_POLL_CYCLES = 4096;
+
+  task automatic run_steps_wrap();
+    logic [31:0] steps;
+    logic [31:0] last_steps;
+    logic [31:0] status_word;
+    longint started;
+    int wraps;
+    load_case("steps_wrap");
+    play();
+
+    step_label = "frame past 65,535 steps";
+    source_cycle = source_count;
+    source_count = value(KEY_STREAM, 1);
+    sink_pattern = SINK_READY;
+    sink_received = 0;
+    source_next = 0;
+    source_sent = 0;
+    source_credits = 0;
+    source_timer = 0;
+    source_period = value(KEY_STREAM, 0);
+    source_jitter = 1'b0;
+    start_program();
+    source_on = 1'b1;
+    started = clk_count;
+    wraps = 0;
+    last_steps = '0;
+    status_word = 32'h1;
+    while (status_word[0] === 1'b1 && clk_count - started < WRAP_LIMIT) begin
+      wait_cycles(WRAP_POLL_CYCLES);
+      host_read(REG_STEPS, steps);
+      if (steps[15:0] < last_steps[15:0]) begin
+        wraps++;
+        $display("INFO STEPS went from %0d to %0d by cycle %0d, %0d output words", last_steps[15:0], steps[15:0],
+                 clk_count - started, sink_received);
+      end
+      last_steps = steps;
+      host_read(REG_STATUS, status_word);
+    end
+    expect_true("program halted after the frame", status_word[0] === 1'b0);
+    wait_cycles(100);
+    source_on = 1'b0;
+    host_read(REG_STEPS, steps);
+    $display("INFO %0d steps in %0d cycles, STEPS %0d, %0d output words taken (model %0d)", source_count,
+             clk_count - started, steps[15:0], sink_received, sink_count);
+    expect_equal("wraps of STEPS", wraps, 1, 32'hffffffff);
+    expect_equal("STEPS after the frame", steps, source_count, 32'hffff);
+    expect_true($sformatf("OVERRUN clear after a frame whose ring never filled (STATUS %08h)", status_word),
+                status_word[4] === 1'b0);
+    expect_equal("beats accepted", source_sent, source_count, 32'hffffffff);
+    expect_equal("output words", sink_received, sink_count, 32'hffffffff);
+    check_reference_words();
+    play();
+  endtask
+
   task automatic run_reset_random();
     load_case("reset_random");
     step_label = "first access";
@@ -2184,6 +2320,7 @@ module meizhou_dsp_deep_tb;
     case (test_name)
       "workload", "stream_host", "host_busy": watchdog_ns = 2.0e6;
       "metric_bound", "reset_min": watchdog_ns = 4.0e6;
+      "steps_wrap": watchdog_ns = 8.0e6;
       default: watchdog_ns = 1.0e6;
     endcase
     if (test_name == "reset_random")
@@ -2201,6 +2338,8 @@ module meizhou_dsp_deep_tb;
       "reset_host": run_reset_host();
       "reset_min": run_reset_min();
       "reset_random": run_reset_random();
+      "output_held": run_output_held();
+      "steps_wrap": run_steps_wrap();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (!script_ended)

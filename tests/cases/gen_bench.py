@@ -44,6 +44,7 @@ KEY_STORES = 9
 KEY_RING = 10
 KEY_OVERRUN = 11
 KEY_PAGE = 12
+KEY_HELD = 13
 
 REG = 0x600
 FULL_RATE = 8
@@ -1316,6 +1317,92 @@ def reset_random():
     return case
 
 
+# The deep build's output held from the start: windows 0 to 3 fill the output FIFO, window 4 cannot
+# start, and INRDY stops the decoder with the ring full. The model's count is taken where it has
+# stood still for half the hold.
+HELD_STEPS = 800
+
+
+def output_held():
+    case = Case("output_held")
+    bits, beats = decode_stream(HELD_STEPS, [(HELD_STEPS, 1024, 0.0)], 67)
+    stream = [(beat, index == HELD_STEPS - 1) for index, beat in enumerate(beats)]
+    ring_base = 0x100
+    case.label("decode setup")
+    decode_setup(case, HELD_STEPS, pointer(0, 0x040), 64, ring_base, 1 << 16, 0x1000)
+    ring = case.model.ring
+    hold = 4 * 8 * (ring + 4 * mzdsp.WINDOW)
+    stored = {}
+
+    def ready(cycle):
+        if cycle in (hold // 2, hold - 1):
+            stored[cycle] = case.model.stored
+        return cycle >= hold
+
+    case.model.out_ready = ready
+    result = case.model.run(beats=stream, beat_rate=0)
+    case.model.out_ready = None
+    require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
+    held = stored[hold - 1]
+    require(stored[hold // 2] == held, "%s: %d steps at half the hold, %d at its end" % (case.name, stored[hold // 2],
+                                                                                          held))
+    require(held == 4 * mzdsp.WINDOW + ring, "%s: the held output stops the decoder at %d steps" % (case.name, held))
+    require(not result["registers"]["STATUS"] & 0x10, "%s: the held output sets OVERRUN" % case.name)
+    output = result["output"]
+    reference = pack_bits(bits)
+    require([data for data, _ in output] == reference, "%s: model output differs from the source bits" % case.name)
+    case.beats(stream)
+    case.expect_words(output)
+    case.values(KEY_STREAM, [1])
+    case.values(KEY_HELD, [held])
+    case.values(KEY_REFERENCE, [0, len(reference)] + reference)
+    case.pause()
+    decode_checks(case, ring_base)
+    print("output_held: the held output stops the decoder at %d steps" % held)
+    return case
+
+
+# A frame past 65,535 steps, beyond the 16 bits of STEPS. One period of source bits ends in the
+# encoder's six zero bits, so its beats repeat unchanged, and the paired program with HFLAG set runs
+# the whole frame in one loop. The case takes the model's words as they are: where they differ from
+# the source bits, the script says so and the bench run shows which side loses them.
+WRAP_PERIOD = 1024
+WRAP_REPEATS = 65
+
+
+def steps_wrap():
+    case = Case("steps_wrap")
+    bits = encoder.random_bits(WRAP_PERIOD, 71)
+    pairs, state = encoder.encode(bits)
+    require(state == 0, "%s: the period ends in state %d" % (case.name, state))
+    period = encoder.soft_symbols(pairs, 1024, 0.0, 72)
+    steps = WRAP_PERIOD * WRAP_REPEATS
+    stream = [(beat, index == steps - 1) for index, beat in enumerate(period * WRAP_REPEATS)]
+    paired, _ = load_program("bench_ring.asm")
+    region, ring_base = pointer(1, 0x180), 0x100
+    case.label("decode setup")
+    case.program(paired)
+    case.registers([("XB3", region), ("XL3", length_field(32, 1)), ("XP3", region), ("TB_CFG", ring_field(ring_base)),
+                    ("BMU_CFG", 1 << 16), ("VINIT", 0x1000), ("CNT0", (steps - 2) // 2), ("HFLAG", 1)])
+    result = case.model.run(beats=stream, beat_rate=0)
+    require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
+    require(result["steps"] == steps % (1 << 16), "%s: STEPS %d after %d steps" % (case.name, result["steps"], steps))
+    output = result["output"]
+    reference = pack_bits(bits * WRAP_REPEATS)
+    words = [data for data, _ in output]
+    differ = [index for index in range(len(reference)) if index >= len(words) or words[index] != reference[index]]
+    if differ or len(words) != len(reference):
+        print("steps_wrap: model output differs from the source bits from word %d (%d model words, %d source words)"
+              % (differ[0] if differ else len(reference), len(words), len(reference)))
+    case.beats(stream[:WRAP_PERIOD])
+    case.expect_words(output)
+    case.values(KEY_STREAM, [1, steps])
+    case.values(KEY_REFERENCE, [0, len(reference)] + reference)
+    case.pause()
+    decode_checks(case, ring_base)
+    return case
+
+
 def main():
     global depth, output, note
     parser = argparse.ArgumentParser(description="build the testbench's case files from the reference model")
@@ -1329,6 +1416,8 @@ def main():
     os.makedirs(output, exist_ok=True)
     builders = [workload, filters, addressing, loops, host_busy, stream_host, loop_rewrite, metric_bound,
                 reset_core, reset_host, reset_min, reset_random, ring_overrun]
+    if deep():
+        builders += [output_held, steps_wrap]
     for builder in builders:
         case = builder()
         size = case.save()
