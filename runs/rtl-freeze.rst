@@ -64,3 +64,13 @@ locked bench passes its 12 runs on it.
 
 No RTL file has changed since that commit. From here an RTL change of the derivative needs a reason
 from a report, a review or a failing test, recorded as above.
+
+Release 6.1
+-----------
+
+Release 6.1 changes only assertions, at commit 139439d. The assertions of ``pmf_file``,
+``dp_datapath``, ``sout_stream`` and ``vit_tbu`` wait for a first falling edge of ``core_rst_n``, as
+the FIFO's do, because ``reset_random`` failed on seeds other than the sign-off's with each of them
+firing before any core reset (run 047). The flags and the assertions stand under ```ifndef
+SYNTHESIS``, so the synthesized netlist is the same. The coverage and mutant figures of release 6.1
+are those of its sign-off (run 048).
