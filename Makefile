@@ -256,17 +256,17 @@ release-views: check-views
 	@mkdir -p $(RELEASE_DIR)
 	cp $(RELEASED_VIEWS) $(RELEASE_DIR)/
 
-# against the previous release on the full outline: the abstract's pins and blockages must equal
-# release 4.0's, but for the three west pins that move along the edge with layer and width kept (the
+# against the previous release: the abstract's pins and blockages must equal release 6.0's (the
 # antenna figures follow the wiring inside), and the Liberty views' change is listed port by port,
 # failing where a pin or arc came or went
-PREVIOUS_VIEWS := views/release-4.0
+PREVIOUS_VIEWS := views/release-6.0
 
 .PHONY: abstract-pins liberty-delta
-# Release 6.0 keeps release 4.0's outline, and only these west pins move.
-MOVED_PINS := scan_in[0],scan_out[0],scan_in[1]
+# Pins that may move along the west edge with layer and width kept: none against release 6.0. Release
+# 6.0 moved scan_in[0], scan_out[0] and scan_in[1] against release 4.0 (views/release-4.0).
+MOVED_PINS :=
 abstract-pins: $(VIEWS_DIR)/$(TOP).lef checks/abstract_pins.py
-	$(PYTHON_EXE) checks/abstract_pins.py --moved=$(MOVED_PINS) $(PREVIOUS_VIEWS)/$(TOP).lef $<
+	$(PYTHON_EXE) checks/abstract_pins.py $(if $(MOVED_PINS),--moved=$(MOVED_PINS)) $(PREVIOUS_VIEWS)/$(TOP).lef $<
 
 # The abstract check must fail on a copy of the abstract with one pin shape moved.
 .PHONY: abstract-pins-fault

@@ -154,10 +154,8 @@ def view_figures(path, loads, derates):
 # Differences that are explained, each by port, check and clock, with the side on which the view
 # may stand and the most it may differ by. A listed figure that differs by more, or on the other
 # side, fails like any other. The reasons are in the hand-off views record (run 013).
-# s_axis_tvalid, hold: the model writer's timer takes the sg13g2_a22oi_1 ahead of the write pointer
-# (B2 to Y) at the early corner 26 ps faster (slow corner) than the sign-off timer at the same slew
-# and load, so the view asks for up to 39 ps more hold than the block needs. The view is pessimistic
-# for the chip's hold check, and its figure equals the writer's own timing of the same path.
+# s_axis_tvalid's hold, once explained by the same kind of gate ahead of the write pointer (run 013),
+# now runs through other gates and stands within the common bound (run 046).
 # m_axis_tready, hold: its shortest paths run through the input buffer and an sg13g2_a22oi_1 into
 # the output FIFO's read pointer. The model writer times that gate faster than its own timer does.
 # In release 6.0 it takes 42.3 ps off a rising Y through the (!A1*A2) arc and 27.5 ps off a falling
@@ -167,7 +165,6 @@ def view_figures(path, loads, derates):
 # at both corners of releases 5.0 and 6.0. The most this leaves is 43.9 ps, release 6.0 at the slow
 # corner for a falling input. The view is pessimistic for the chip's hold check.
 EXPLAINED = {
-    ("hold", "s_axis_tvalid", "clk"): ("view above block", 0.040),
     ("hold", "m_axis_tready", "clk"): ("view above block", 0.044),
 }
 

@@ -146,5 +146,6 @@ Not checked
 The writer's arcs of the ``sg13g2_a22oi_1`` were measured in release 6.0's instance alone, at the
 slow corner. Other cells with conditional arcs were not searched. The ``s_axis_tvalid`` entry of
 the check still describes an a22oi on that pin's path, but its shortest paths now run through an
-``and2``, ``nor2`` and ``o21ai``, and the view stands within 0.7 ps of the block there. That entry
-was left as it is.
+``and2``, ``nor2`` and ``o21ai``, and the view stands within 0.7 ps of the block there. With release
+6.1's views (run 048) it stays within the common bound too, so that entry was taken out, and the
+m_axis_tready figure of release 6.1 is 43.6 ps at the slow corner for a falling input.
