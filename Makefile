@@ -496,7 +496,13 @@ SRAM_STAGE := final
 sram-paths: $(PNR_DIR)/$(SRAM_STAGE).odb
 	MARGIN_STAGE=$(SRAM_STAGE) $(RUN_LAYOUT) checks/sram_paths.tcl 2>&1 | tee $(PNR_DIR)/sram_paths_$(SRAM_STAGE).log
 
-# sign-off of release 6.0
+# worst setup and hold of the paths that the floorplan review of release 6.0 named (design review,
+# R13-6 and R13-8), on the routed layout's own timer
+.PHONY: review-paths
+review-paths: $(PNR_DIR)/final.odb checks/review_paths.tcl
+	$(RUN_LAYOUT) checks/review_paths.tcl 2>&1 | tee $(PNR_DIR)/review_paths.log | grep '^review paths'
+
+# sign-off of release 6.1
 # The layout is built from the deep build of rtl/ and signed off with its own configuration, its frozen
 # check against the release 1.0 layout rebuilt from its release commit, and gets the own checks and proofs.
 CONFIG := signoff/meizhou_dsp_deep.toml
@@ -507,7 +513,7 @@ signoff: views release-start
 		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins abstract-pins-fault \
 			liberty-delta buffer-causes buffer-causes-fault proof-overrun stage-gates stage-gates-fault \
 			register-faults timing-causes timing-causes-fault sram-paths sram-budget sram-budget-fault \
-			reset-seeds bench-output-held depth-define depth-define-fault \
+			reset-seeds bench-output-held depth-define depth-define-fault review-paths \
 			unit-equivalence unit-equivalence-fault unit-equivalence-depth unit-equivalence-depth-fault || status=1; \
 		exit $$status
 
