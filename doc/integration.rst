@@ -9,21 +9,22 @@ specification (Floorplan).
 Views
 -----
 
-The block comes as three products with the same ports and north pins. Release 6.0 has X
-and Y memories of 512 words and runs at 135 MHz on the full outline (1563.36 x 1258.74 um).
+The block comes as three products with the same ports and north pins. Release 6.1, which replaces
+release 6.0, has X and Y memories of 512 words and runs at 135 MHz on the full outline (1563.36 x
+1258.74 um).
 Release 5.0 has the memories of 256 words and runs at 135 MHz on the shorter outline (1563.36 x
 948.78 um) for the chip's next floorplan, and release 4.0 is the 150 MHz grade on the full outline.
-The current tree builds release 6.0, the deep build of ``rtl/``, from synthesis on with the kit's
+The current tree builds release 6.1, the deep build of ``rtl/``, from synthesis on with the kit's
 own standard-cell Liberty, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``),
 at every stage, with spare cells for metal-only fixes. ``make views`` builds its views under
 ``build/views`` from a clean checkout. The abstract, the Liberty views and the constraints are also
-kept in ``views/`` (release 6.0, from the layout of runs 041 and 042), and those of the earlier
-releases in ``views/release-5.0/``, ``views/release-4.0/``, ``views/release-3.0/``,
+kept in ``views/`` (release 6.1, from the layout of runs 045 and 048), and those of the earlier
+releases in ``views/release-6.0/``, ``views/release-5.0/``, ``views/release-4.0/``, ``views/release-3.0/``,
 ``views/release-2.1/``, ``views/release-2.0/``, ``views/release-1.2/``, ``views/release-1.1/`` and
 ``views/release-1.0/``. ``make release-views`` renews ``views/`` once the views' checks have
 passed, and the release's sign-off holds it to the rebuilt views. ``make signoff-releases``
-rebuilds releases 1.0 to 5.0 and their views from their release commits, d6e0b41, b5c0d82,
-8e6b349, c7b3e41 and 556a7c0.
+rebuilds releases 1.0 to 6.0 and their views from their release commits, d6e0b41, b5c0d82,
+8e6b349, c7b3e41, 556a7c0 and f1e2cdb.
 Each file begins with a line that names the make target that wrote it. The layout, netlist and
 parasitics are built only. The SRAM views are the kit's in every release.
 
@@ -132,6 +133,34 @@ difference is the SPEF header, which names the writing session.
 
 The chip should time with the revision that the views were written with: 0.1.4 for releases 1.2
 and 2.0.
+
+Release 6.1
+-----------
+
+Release 6.1 is release 6.0 with the same RTL function, floorplan, pins and clock plan, closed with
+every own check passing. The placement up to the clock tree is release 6.0's; the clock tree,
+repairs and routing are new, so the chip takes all masks of the block again. Figures are from the
+sign-off of run 048 and its own checks. What changes for the chip against release 6.0:
+
+- The abstract keeps every pin, the outline, the obstructions and the supply pins of release 6.0
+  (``make abstract-pins`` against ``views/release-6.0``). Only the antenna figures of its pins,
+  which follow the wiring inside, change.
+- The Liberty views change a figure at 168 of the 170 pins at each corner (``make liberty-delta``
+  against release 6.0). At the slow corner the largest moves are in the setup constraints of
+  ``s_axis_tdata`` (-496 to +225 ps), ``host_addr`` (-309 to +156 ps), ``host_req`` (-206 ps) and
+  ``m_axis_tready`` (+184 ps), and in the clock-to-output of ``host_rdata`` (-116 to +88 ps) and
+  ``m_axis_tdata`` (-29 to +92 ps). At the fast corner they stay within -152 to +178 ps. The chip's
+  timing must be run again with the new views.
+- The views ask 43.6 ps more hold at ``m_axis_tready`` than the block needs at the slow corner, on
+  the pessimistic side, because the model writer times one ``sg13g2_a22oi_1`` faster than its own
+  timer does (run 046).
+- The SRAM clocks lead the ``clk`` registers by 0.286 ns (``u_pmem``), 0.684, 0.664, 0.610 and
+  0.484 ns (``u_xmem0``, ``u_xmem1``, ``u_ymem0``, ``u_ymem1``) at the slow corner, within the plan of
+  release 6.0. ``clk`` reaches the registers 1.343 to 1.555 ns after its pin (skew 0.212 ns).
+- Power on the workload is 13.092 mW at the typical corner (13.143 mW in release 6.0), of which the
+  clock takes 4.663 mW and the five SRAMs 1.594 mW. The block's own static IR drop is 0.045 % on VSS
+  and 0.039 % on VDD (0.541 mV and 0.464 mV, sign-off ``ir``).
+- Registers, programs, scan chains, cycle counts and the host page are those of release 6.0.
 
 Release 6.0
 -----------

@@ -22,7 +22,64 @@ commit, 556a7c0, in ``build/releases/src-5``, with its hash (7900bbb5) and the v
 built release 5.0 with ``signoff/meizhou_dsp_compact.toml``. Release 6.0 is rebuilt from its
 release commit, f1e2cdb, in ``build/releases/src-6``, with its hash (ffe095a9) and the views in
 ``views/release-6.0/`` held; its section names that commit's targets and configuration
-(``signoff/meizhou_dsp_deep.toml``).
+(``signoff/meizhou_dsp_deep.toml``). Release 6.1 is built by this tree's ``make signoff``.
+
+Release 6.1
+-----------
+
+Release 6.1 is release 6.0 closed with every own check passing: the same product (512-word X and Y
+banks, release 1.0's die and pins, 135 MHz, the same ports, registers, cycle counts and function)
+and the same configuration, ``signoff/meizhou_dsp_deep.toml``, with its goals unchanged. ``make
+signoff`` gives SIGNOFF PASS with ``--record`` and exits without error (run 048). What changed:
+
+- The clock-tree stage removes the tree cells that the SRAM taps left with no load (seven
+  ``sg13g2_buf_4`` in release 6.0, 0.036 mW), and ``make check-clocks`` fails on such a cell (run
+  045).
+- The global route's setup repair changes a few cells at a time. Its buffering pass, which runs
+  whether or not an end misses, had put 525 buffers on metric paths that met in release 6.0 (runs
+  043 and 045). Buffers and inverters fall from 6,800 to 6,676, under the bound of 6,697.
+- The assertions of four units wait for a first core reset, as the FIFO's do, so that
+  ``reset_random`` passes on a stated list of 78 seeds (run 047). The synthesized netlist is the
+  same.
+- The deep bench has two more runs outside the sign-off's list: ``output_held`` and ``steps_wrap``
+  (run 047). The SRAM budget covers ``u_pmem`` and the macros' minimum cycle (run 044). The views
+  check's bound at ``m_axis_tready`` comes from its found cause, 44 ps (run 046). A floorplan review
+  of release 6.0 gave rows R13-1 to R13-10 of the design review.
+
+.. list-table:: Release 6.1 against release 6.0 (sign-off, runs 048 and 042)
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 6.1
+     - Release 6.0
+   * - setup slack
+     - at least +0.200 ns
+     - +0.295 ns
+     - +0.269 ns
+   * - hold slack
+     - at least 0
+     - +0.059 ns
+     - +0.052 ns
+   * - power
+     - at most 15.40 mW
+     - 13.092 mW
+     - 13.143 mW
+   * - cell area
+     - at most 665,000 um2
+     - 660,084 um2
+     - 660,251 um2
+   * - buffers and inverters
+     - at most 6,697
+     - 6,676
+     - 6,800
+   * - ``clk`` skew
+     - at most 0.27 ns
+     - 0.212 ns
+     - 0.224 ns
+
+Every other own check passes with the figures of run 048. Release 6.1's layout is final.def
+e07a70dd, and its views are in ``views/``. Open items are listed in the README.
 
 Release 6.0
 -----------
