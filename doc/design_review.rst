@@ -1235,9 +1235,9 @@ specification's floorplan sections.
      - The compare drives ``u_pmf.dec_step`` about 590 um away in the hub foot through four buffers,
        up to 1,450 um along the net from the metrics, in the ``clk`` group.
      - low
-     - Not changed: the path lies under the 600 um of the rule for registered ends and closes within
-       the ``clk`` group's worst slack. Its slack is reported with the worst paths of release 6.1.
-     - worst paths of release 6.1
+     - Not changed: the path lies under the 600 um of the rule for registered ends. In release 6.1
+       the paths into the register close with +1.191 ns of setup and +0.170 ns of hold (run 048).
+     - ``make review-paths``
    * - R13-7
      - Metric banks 4 to 7 sit 260 to 390 um east of the butterflies, and the worst compare-select
        path runs about 1.2 mm (+0.356 ns, 0.156 ns above the goal).
@@ -1249,9 +1249,9 @@ specification's floorplan sections.
      - The stream data pins reach their first registers after 816 to 1,027 um, and
        ``m_axis_tready`` reaches the ``words_sent`` clock gate after 1,000 um.
      - low
-     - Not changed: the pins keep release 1.0's places, and the port paths close with the ``clk``
-       group.
-     - sign-off setup and hold; worst paths of release 6.1
+     - Not changed: the pins keep release 1.0's places. In release 6.1 the stream port paths close
+       with +0.919 to +2.154 ns of setup and at least +0.061 ns of hold (run 048).
+     - sign-off setup and hold; ``make review-paths``
    * - R13-9
      - The three moved west pins stand in order at an 8.82 um pitch, and ``scan_in[0]``'s hold into
        ``u_xmem0.hold1[0]`` rests on one delay gate.
