@@ -9,8 +9,8 @@ words with nested zero-overhead loops. Soft symbols come in and decoded words go
 AXI4-Stream ports, and a host loads memories and programs through a register port on its own
 50 MHz clock. The block comes as three products with the same ports and north pins, each with five
 SRAMs and about 32,000 placed cells: release 6.1 (in place of release 6.0) has X and Y memories of
-512 words and runs the core at 135 MHz on the full outline, release 5.0 has memories of 256 words and runs at 135 MHz on a
-shorter outline, and release 4.0 is the 150 MHz grade on the full outline.
+512 words and runs the core at 135 MHz on the full outline, release 5.0 has memories of 256 words
+and runs at 135 MHz on a shorter outline, and release 4.0 is the 150 MHz grade on the full outline.
 
 ![layout](runs/layout.png)
 
