@@ -94,6 +94,13 @@ replaced by release 6.1's (``make release-views``) and the run was started again
      - 43.6 ps
      - 43.9 ps
 
+``make buffer-table`` on release 6.1 against release 6.0 (rebuilt from f1e2cdb) gives the change
+by class: setup repair -282, slew and capacitance +85, fanout +53, synthesized logic +25, hold
+repair -5, the rest unchanged. Every setup buffer of release 6.1 stands in the tree stage's layout
+(276 on metric paths, 288 on others), since the global route's repair put none in. It took none out
+either, where release 6.0's had taken out 362 of the placement's and the tree stage's buffers, which
+is why the slew, fanout and synthesized classes rise.
+
 The routed netlist is proved equal to the deep build of ``rtl/``; the abstract equals release
 6.0's in every pin, the outline and the blockages (``make abstract-pins``); the Liberty views change
 a figure at 168 of 170 pins at each corner (``make liberty-delta``, integration notes). ``make
