@@ -99,7 +99,8 @@ by class: setup repair -282, slew and capacitance +85, fanout +53, synthesized l
 repair -5, the rest unchanged. Every setup buffer of release 6.1 stands in the tree stage's layout
 (276 on metric paths, 288 on others), since the global route's repair put none in. It took none out
 either, where release 6.0's had taken out 362 of the placement's and the tree stage's buffers, which
-is why the slew, fanout and synthesized classes rise.
+is the likely reason why the slew, fanout and synthesized classes rise (not traced buffer by
+buffer).
 
 The routed netlist is proved equal to the deep build of ``rtl/``; the abstract equals release
 6.0's in every pin, the outline and the blockages (``make abstract-pins``); the Liberty views change
