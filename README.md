@@ -24,8 +24,8 @@ edge, and the SRAMs stand in two rows along the south edge.
 |---|---|---|---|
 | 6.1 | 135 MHz, 512-word X and Y memories, 1563.36 x 1258.74 um | this tree (`signoff/meizhou_dsp_deep.toml`) | SIGNOFF PASS (run 048); every own check passes |
 | 6.0 | the same product | f1e2cdb (`signoff/meizhou_dsp_deep.toml`) | SIGNOFF PASS (runs 042, 049); the buffer count fails its own check |
-| 5.0 | 135 MHz, 1563.36 x 948.78 um | 556a7c0 (`signoff/meizhou_dsp_compact.toml`) | SIGNOFF PASS (runs 036, 037, 042); every own check passes |
-| 4.0 | 150 MHz, 1563.36 x 1258.74 um | c7b3e41 (`signoff/meizhou_dsp_150.toml`) | SIGNOFF PASS (runs 032, 033); four own targets pending |
+| 5.0 | 135 MHz, 1563.36 x 948.78 um | 556a7c0 (`signoff/meizhou_dsp_compact.toml`) | SIGNOFF PASS (runs 036, 037, 042, 049); every own check passes |
+| 4.0 | 150 MHz, 1563.36 x 1258.74 um | c7b3e41 (`signoff/meizhou_dsp_150.toml`) | SIGNOFF PASS (runs 032, 033, 049); four own targets pending |
 | 3.0 | 135 MHz, full outline | 8e6b349 | SIGNOFF OPEN, cell area pending (runs 028, 029) |
 | 2.0, 2.1 | 135 MHz, full outline | b5c0d82 | SIGNOFF PASS |
 | 1.0 to 1.2 | 135 MHz, full outline | d6e0b41 | SIGNOFF PASS |
@@ -123,8 +123,10 @@ the pending list of its commit. Its README, records and configuration are those 
   registers climb through the 10 um strip east of the Y banks, which no budget covers; the
   decisions, the metric banks 4 to 7 and the stream ports keep their long wires, and close with
   +0.92 to +2.15 ns (`make review-paths`).
-- Release 6.0's own buffer count stays failing in its commit, and releases 1.0 to 5.0 were signed
-  off again only where run 049 says so.
+- Every earlier release was built and signed off again from its commit in run 049, with its hashes
+  and views held, but `make signoff-releases` did not run in one piece: releases 4.0 and 5.0 ran by
+  hand beside it, and release 6.0 before it. Releases 3.0, 4.0 and 6.0 keep the own-check misses of
+  their commits.
 - One mutant survives the bench; a proof shows it changes no port under the specified use (R4-4).
 - The ring holds at most 192 steps (448 in the deep build) only for a program that waits INRDY at
   least once in every 8 words (R5-2, R5-4); a store beyond that sets OVERRUN, but the store is still
