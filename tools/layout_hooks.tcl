@@ -26,3 +26,8 @@ proc clock_tree_skew_options {bound} {
 proc keep_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
+
+# setup repair cut to steps that change a few cells at a time, each timed
+proc stepwise_setup_repair_options {} {
+    list -few_cells
+}

@@ -4,7 +4,8 @@ EQUIV_TOOL := eqcheck
 PIN := taskset -c $(CPUS)
 
 RUN_SYNTH = $(PIN) $(SYNTH_TOOL) tools/synth.tcl
-RUN_LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl $(PIN) $(LAYOUT_TOOL) -exit
+LAYOUT_HOOKS_FILE := tools/layout_hooks.tcl
+RUN_LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOKS_FILE) $(PIN) $(LAYOUT_TOOL) -exit
 RUN_REFERENCE = $(PIN) $(SYNTH_TOOL) ref
 RUN_EQUIV = $(PIN) $(EQUIV_TOOL)
 
