@@ -75,7 +75,7 @@ $(NETLIST): $(SYN_DIR)/synth.stamp
 	$(RUN_SYNTH) $(SYN_DIR)/files.f $(SDC) $(SYN_DIR) $(THREADS) "$(RTL_DEFINES)" 2>&1 | tee $(SYN_DIR)/synth.log
 
 # layout stages
-FLOW_COMMON := flow/setup.tcl flow/views.tcl $(SDC)
+FLOW_COMMON := flow/setup.tcl flow/views.tcl $(SDC) $(LAYOUT_HOOKS_FILE)
 
 $(PNR_DIR)/1_floorplan.stamp: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
@@ -112,7 +112,7 @@ $(PNR_DIR)/7_place.odb: $(PNR_DIR)/7_place.stamp
 	PLACE_STEP=repair $(RUN_LAYOUT) flow/place.tcl 2>&1 | tee $(PNR_DIR)/7_place.log
 
 # clock tree, routing, ECO and finish
-LATE_COMMON := flow/views_corners.tcl flow/views.tcl $(SDC)
+LATE_COMMON := flow/views_corners.tcl flow/views.tcl $(SDC) $(LAYOUT_HOOKS_FILE)
 
 $(PNR_DIR)/8_cts.stamp: $(PNR_DIR)/7_place.odb flow/cts.tcl flow/sram_clock_plan.tsv $(LATE_COMMON) FORCE
 	$(call stamp)

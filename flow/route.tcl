@@ -33,12 +33,14 @@ if {$step eq "global"} {
     # Synthesized for 7.407 ns, the compare-select loop has 6.4 ns of small cells, and the routed
     # layout read its setup 0.16 ns below this estimate (run 035), so setup is repaired to 0.35 ns here
     # for the release's goal of 0.200 ns. A repair to 0.45 ns gave +0.374 ns at sign-off but 6,763
-    # buffers and inverters, over the bound of 6,697 (run 036). The repair changes a few cells at a
-    # time for the ends under the margin. Its buffering pass runs whether or not an end misses, and
-    # in release 6.0 it put 525 buffers on metric paths that already met (runs 043 and 045).
+    # buffers and inverters, over the bound of 6,697 (run 036). Setup repair is therefore cut to
+    # steps that change a few cells at a time, each one timed, for the ends under the margin. Its
+    # buffering pass runs whether or not an end misses, and in release 6.0 it put 525 buffers on
+    # metric paths that already met (runs 043 and 045). OpenROAD's repair_timing has no option for
+    # such steps, so the hook file supplies it.
     estimate_parasitics -global_routing
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.35 -few_cells
+    repair_timing -setup -setup_margin 0.35 {*}[stepwise_setup_repair_options]
     repair_timing -hold -hold_margin 0.05
 
     # power recovery
