@@ -502,7 +502,7 @@ sram-paths: $(PNR_DIR)/$(SRAM_STAGE).odb
 review-paths: $(PNR_DIR)/final.odb checks/review_paths.tcl
 	$(RUN_LAYOUT) checks/review_paths.tcl 2>&1 | tee $(PNR_DIR)/review_paths.log | grep '^review paths'
 
-# sign-off of release 6.1
+# sign-off of release 6.1.1
 # The layout is built from the deep build of rtl/ and signed off with its own configuration, its frozen
 # check against the release 1.0 layout rebuilt from its release commit, and gets the own checks and proofs.
 CONFIG := signoff/meizhou_dsp_deep.toml
@@ -513,7 +513,7 @@ signoff: views release-start
 		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins abstract-pins-fault \
 			liberty-delta buffer-causes buffer-causes-fault proof-overrun stage-gates stage-gates-fault \
 			register-faults timing-causes timing-causes-fault sram-paths sram-budget sram-budget-fault \
-			reset-seeds bench-output-held depth-define depth-define-fault review-paths \
+			reset-seeds bench-output-held bench-steps-wrap depth-define depth-define-fault review-paths \
 			unit-equivalence unit-equivalence-fault unit-equivalence-depth unit-equivalence-depth-fault || status=1; \
 		exit $$status
 

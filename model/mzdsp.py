@@ -266,7 +266,7 @@ class Machine:
             pc = self.f3.address if self.f3 is not None else self.f3_address
             return (int(self.running) | int(self.fend) << 1 | int(self.tb_idle) << 2
                     | int(not self.out_fifo) << 3 | int(self.overrun) << 4 | pc << 8)
-        simple = {0x01: self.start_pc, 0x03: self.hflag, 0x04: self.cycles, 0x05: self.stored,
+        simple = {0x01: self.start_pc, 0x03: self.hflag, 0x04: self.cycles, 0x05: self.stored & 0xFFFF,
                   0x06: self.dst_first, 0x07: self.dst_last, 0x08: self.bmu_cfg, 0x09: self.gen,
                   0x0A: self.vinit_value, 0x0B: self.tb_cfg}
         if number in simple:
@@ -614,7 +614,8 @@ class Machine:
                 self.ymem[0][ring] = self.dec_buf & 0xFFFFFFFF
                 self.ymem[1][ring] = self.dec_buf >> 32
                 self.ring_index = (self.ring_index + 1) % self.ring
-                self.stored = (self.stored + 1) & 0xFFFF
+                # the full count S, of which STEPS shows the low 16 bits
+                self.stored += 1
                 if not self.dst_seen:
                     self.dst_first = self.cycles
                     self.dst_seen = True

@@ -1364,8 +1364,7 @@ def output_held():
 
 # A frame past 65,535 steps, beyond the 16 bits of STEPS. One period of source bits ends in the
 # encoder's six zero bits, so its beats repeat unchanged, and the paired program with HFLAG set runs
-# the whole frame in one loop. The case takes the model's words as they are: where they differ from
-# the source bits, the script says so and the bench run shows which side loses them.
+# the whole frame in one loop. The model's words must equal the source bits.
 WRAP_PERIOD = 1024
 WRAP_REPEATS = 65
 
@@ -1386,14 +1385,16 @@ def steps_wrap():
                     ("BMU_CFG", 1 << 16), ("VINIT", 0x1000), ("CNT0", (steps - 2) // 2), ("HFLAG", 1)])
     result = case.model.run(beats=stream, beat_rate=0)
     require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
-    require(result["steps"] == steps % (1 << 16), "%s: STEPS %d after %d steps" % (case.name, result["steps"], steps))
+    require(result["steps"] == steps, "%s: %d steps stored" % (case.name, result["steps"]))
+    require(result["registers"]["STEPS"] == steps % (1 << 16),
+            "%s: STEPS %d after %d steps" % (case.name, result["registers"]["STEPS"], steps))
     output = result["output"]
     reference = pack_bits(bits * WRAP_REPEATS)
     words = [data for data, _ in output]
     differ = [index for index in range(len(reference)) if index >= len(words) or words[index] != reference[index]]
-    if differ or len(words) != len(reference):
-        print("steps_wrap: model output differs from the source bits from word %d (%d model words, %d source words)"
-              % (differ[0] if differ else len(reference), len(words), len(reference)))
+    require(not differ and len(words) == len(reference),
+            "%s: model output differs from the source bits from word %d (%d model words, %d source words)"
+            % (case.name, differ[0] if differ else len(reference), len(words), len(reference)))
     case.beats(stream[:WRAP_PERIOD])
     case.expect_words(output)
     case.values(KEY_STREAM, [1, steps])
