@@ -432,8 +432,31 @@ TRACK_STAGE := 9_groute
 TRACK_SCALE := 1.0
 .PHONY: track-budget
 track-budget: $(PNR_DIR)/$(TRACK_STAGE).odb
-	TRACK_STAGE=$(TRACK_STAGE) TRACK_SCALE=$(TRACK_SCALE) PYTHON_EXE=$(PYTHON_EXE) $(RUN_LAYOUT) checks/track_budget.tcl \
-		2>&1 | tee $(PNR_DIR)/track_budget_$(TRACK_STAGE).log
+	set -o pipefail; TRACK_STAGE=$(TRACK_STAGE) TRACK_SCALE=$(TRACK_SCALE) PYTHON_EXE=$(PYTHON_EXE) $(RUN_LAYOUT) \
+		checks/track_budget.tcl 2>&1 | tee $(PNR_DIR)/track_budget_$(TRACK_STAGE).log
+	grep -q '^y_east_strip Metal5 ' $(PNR_DIR)/track_budget/track_budget_$(TRACK_STAGE).txt
+
+# The table must fail on a guide file with a cut line and on an east strip moved off the die.
+TRACK_FAULT_DIR = $(PNR_DIR)/track_budget_fault
+.PHONY: track-budget-fault
+track-budget-fault: checks/track_budget.py
+	@mkdir -p $(TRACK_FAULT_DIR)
+	test -s $(PNR_DIR)/track_budget/guides.tsv
+	sed '2s/\t[^\t]*$$//' $(PNR_DIR)/track_budget/guides.tsv > $(TRACK_FAULT_DIR)/guides.tsv
+	if $(PYTHON_EXE) checks/track_budget.py $(PNR_DIR)/track_budget/gcells.tsv $(PNR_DIR)/track_budget/regions.tsv \
+			1.0 $(TRACK_FAULT_DIR)/cut.txt $(TRACK_FAULT_DIR)/cut.png $(TRACK_FAULT_DIR)/guides.tsv \
+			> $(TRACK_FAULT_DIR)/cut.log 2>&1; then \
+		echo "track budget passed a guide file with a cut line"; exit 1; \
+	fi
+	grep 'line 2 of .*guides.tsv cannot be read' $(TRACK_FAULT_DIR)/cut.log
+	awk -F'\t' -v OFS='\t' '$$1 == "y_east_strip" { $$3 += 20; $$5 += 20 } 1' $(PNR_DIR)/track_budget/regions.tsv \
+		> $(TRACK_FAULT_DIR)/regions.tsv
+	if $(PYTHON_EXE) checks/track_budget.py $(PNR_DIR)/track_budget/gcells.tsv $(TRACK_FAULT_DIR)/regions.tsv \
+			1.0 $(TRACK_FAULT_DIR)/moved.txt $(TRACK_FAULT_DIR)/moved.png $(PNR_DIR)/track_budget/guides.tsv \
+			> $(TRACK_FAULT_DIR)/moved.log 2>&1; then \
+		echo "track budget passed an east strip off the die"; exit 1; \
+	fi
+	grep 'region y_east_strip holds no gcell' $(TRACK_FAULT_DIR)/moved.log
 
 # path budget of the X and Y SRAMs, the program SRAM and their holding registers, on a routed layout
 # with a chosen Liberty for the data banks (release 4.0's layout with the 512 x 32 Liberty in run 038),
@@ -514,6 +537,7 @@ signoff: views release-start
 			liberty-delta buffer-causes buffer-causes-fault proof-overrun stage-gates stage-gates-fault \
 			register-faults timing-causes timing-causes-fault sram-paths sram-budget sram-budget-fault \
 			reset-seeds bench-output-held bench-steps-wrap depth-define depth-define-fault review-paths \
+			track-budget track-budget-fault \
 			unit-equivalence unit-equivalence-fault unit-equivalence-depth unit-equivalence-depth-fault || status=1; \
 		exit $$status
 

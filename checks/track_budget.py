@@ -5,7 +5,7 @@ import sys
 import numpy
 from klayout import lay
 
-gcell_file, region_file, scale_text, table_file, picture_file = sys.argv[1:6]
+gcell_file, region_file, scale_text, table_file, picture_file, guide_file = sys.argv[1:7]
 scale = float(scale_text)
 limit = 0.85
 horizontal = {"Metal3", "Metal5"}
@@ -61,6 +61,25 @@ with open(region_file) as lines:
 if die is None or not regions:
     fail(f"no die or no regions in {region_file}")
 
+# the stage's guides, for the nets through each region
+guides = {layer: [] for layer in layers}
+guide_columns = ["net", "layer", "x0", "y0", "x1", "y1"]
+with open(guide_file) as lines:
+    if lines.readline().split() != guide_columns:
+        fail(f"unexpected header in {guide_file}")
+    for number, line in enumerate(lines, 2):
+        fields = line.split("\t")
+        if len(fields) != len(guide_columns):
+            fail(f"line {number} of {guide_file} cannot be read: {line.strip()}")
+        if fields[1] not in guides:
+            continue
+        try:
+            guides[fields[1]].append((fields[0], *[float(value) for value in fields[2:]]))
+        except ValueError:
+            fail(f"line {number} of {guide_file} cannot be read: {line.strip()}")
+if not any(guides.values()):
+    fail(f"no guides on {layers} in {guide_file}")
+
 # use against the router's capacity and against the tracks left without adjustments
 # A gcell without capacity on a layer is left out of that layer's figures; a wire through one counts
 # as infinite use.
@@ -78,15 +97,21 @@ for layer, data in cells.items():
 # table
 centre_x = (cells["Metal2"][:, 0] + cells["Metal2"][:, 2]) / 2
 centre_y = (cells["Metal2"][:, 1] + cells["Metal2"][:, 3]) / 2
-header = (f"{'region':<12} {'layer':<7} {'gcells':>6} {'peak':>6} {'p95':>6} {'>85%':>5} {'scale':>6} "
-          f"{'s.peak':>6} {'s.p95':>6} {'s>85%':>5} {'bare':>6} {'moved':>5} {'peak at (um)':<16} flag")
-report = [f"gcell use in % of the router's adjusted capacity, scale {scale:g} on horizontal layers above the band", header]
+header = (f"{'region':<12} {'layer':<7} {'gcells':>6} {'nets':>5} {'peak':>6} {'p95':>6} {'>85%':>5} {'scale':>6} "
+          f"{'s.peak':>6} {'s.p95':>6} {'s>85%':>5} {'bare':>6} {'moved':>5} {'used':>4} {'free':>4} "
+          f"{'peak at (um)':<16} flag")
+report = [f"gcell use in % of the router's adjusted capacity, scale {scale:g} on horizontal layers above the band; "
+          f"nets whose guides cover a gcell of the region; tracks used and free in the peak gcell", header]
 flags = 0
 for name, kind, (x0, y0, x1, y1) in regions:
     inside = (centre_x >= x0) & (centre_x < x1) & (centre_y >= y0) & (centre_y < y1)
     if not inside.any():
         fail(f"region {name} holds no gcell")
+    low_x, high_x = centre_x[inside].min(), centre_x[inside].max()
+    low_y, high_y = centre_y[inside].min(), centre_y[inside].max()
     for layer in layers:
+        nets = {net for net, gx0, gy0, gx1, gy1 in guides[layer]
+                if gx0 < high_x and gx1 > low_x and gy0 < high_y and gy1 > low_y}
         factor = scale if kind == "logic" and layer in horizontal else 1.0
         values = ratio[layer][inside]
         known = ~numpy.isnan(values)
@@ -98,13 +123,16 @@ for name, kind, (x0, y0, x1, y1) in regions:
         bare = numpy.nanmax(bare_ratio[layer][inside])
         moved = int((cells[layer][inside, 4] != cells[layer][inside, 6]).sum())
         over = int((scaled > limit).sum())
+        used = max(cells[layer][where, 5] - cells[layer][where, 7], 0)
+        free = cells[layer][where, 4] - cells[layer][where, 7] - used
         flag = "OVER" if scaled.max() > limit else ""
         flags += bool(flag)
         report.append(
-            f"{name:<12} {layer:<7} {len(values):>6} {100 * values.max():>6.1f} "
+            f"{name:<12} {layer:<7} {len(values):>6} {len(nets):>5} {100 * values.max():>6.1f} "
             f"{100 * numpy.percentile(values, 95):>6.1f} {int((values > limit).sum()):>5} {factor:>6.3f} "
             f"{100 * scaled.max():>6.1f} {100 * numpy.percentile(scaled, 95):>6.1f} {over:>5} "
-            f"{100 * bare:>6.1f} {moved:>5} ({centre_x[where]:.0f}, {centre_y[where]:.0f}){'':<4} {flag}")
+            f"{100 * bare:>6.1f} {moved:>5} {used:>4.0f} {free:>4.0f} "
+            f"({centre_x[where]:.0f}, {centre_y[where]:.0f}){'':<4} {flag}")
 report.append(f"{flags} region layers above {100 * limit:.0f} % after scaling")
 with open(table_file, "w") as table:
     table.write("\n".join(report) + "\n")

@@ -10,12 +10,24 @@ open_stage $stage
 file mkdir $output
 
 # the stage must hold a global route
+# Its own guides are kept for the count of nets through each region, before the routes below
+# replace them.
 set routed 0
+set channel [open $output/guides.tsv w]
+puts $channel [join {net layer x0 y0 x1 y1} \t]
 foreach net [$::block getNets] {
-    if {[llength [$net getGuides]]} {
-        incr routed
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+        continue
+    }
+    incr routed
+    foreach guide $guides {
+        set box [$guide getBox]
+        puts $channel [join [list [$net getName] [[$guide getLayer] getName] \
+            {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]] \t]
     }
 }
+close $channel
 if {$routed == 0} {
     error "track budget: stage $stage holds no global route"
 }
@@ -70,6 +82,7 @@ puts "track budget: $count cells of u_pmf.*, 90 % of them within\
 # The channel is the space above u_pmem, which is lower than u_ymem0 where the X and Y banks are
 # deeper. The mouth is taken as a square of the channel's height, centred on the east end of u_pmem.
 # Above the band the hub is followed up for half its width, where its wires fan out east and west.
+# The east strip is the die's margin beside both Y banks, where reads of u_ymem0 climb north.
 set lower_top [$pmem yMax]
 set channel_height [expr {$upper_bottom - $lower_top}]
 set hub_width [expr {[$ymem1 xMin] - [$xmem1 xMax]}]
@@ -83,6 +96,8 @@ set regions [list \
     gap band [list [$xmem0 xMax] [$xmem0 yMin] [$xmem1 xMin] [$xmem0 yMax]] \
     channel band [list [$pmem xMin] $lower_top [$pmem xMax] $upper_bottom] \
     y_channel band [list [$ymem0 xMin] [$ymem0 yMax] [$ymem0 xMax] [$ymem1 yMin]] \
+    y_east_strip band [list [expr {max([$ymem0 xMax], [$ymem1 xMax])}] [expr {min([$ymem0 yMin], [$ymem1 yMin])}] \
+        [$die xMax] [expr {max([$ymem0 yMax], [$ymem1 yMax])}]] \
     pin_field logic [list [$core xMin] [expr {[$die yMax] - $pin_depth}] [$core xMax] [$die yMax]]]
 set channel [open $output/regions.tsv w]
 foreach {name kind box} $regions {
@@ -185,6 +200,6 @@ close $channel
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 if {[catch {exec $python [file join [file dirname [info script]] track_budget.py] \
         $output/gcells.tsv $output/regions.tsv $scale $output/track_budget_$stage.txt \
-        $output/track_budget_$stage.png >@ stdout 2>@ stderr}]} {
+        $output/track_budget_$stage.png $output/guides.tsv >@ stdout 2>@ stderr}]} {
     error "track budget: the table could not be made"
 }
