@@ -952,8 +952,8 @@ proof-overrun:
 # earlier releases
 # Releases 1.0, 1.1 and 1.2 are built from their release commit d6e0b41, releases 2.0 and 2.1 from
 # b5c0d82, release 3.0 from 8e6b349, release 4.0, the 150 MHz grade on the full outline, from
-# c7b3e41, release 5.0, the shorter outline, from 556a7c0 and release 6.0, the deeper data memories,
-# from f1e2cdb, each in a clone of this repository
+# c7b3e41, release 5.0, the shorter outline, from 556a7c0, release 6.0, the deeper data memories,
+# from f1e2cdb and release 6.1, its closure, from 05df1af, each in a clone of this repository
 # under build/. Each commit's own make signoff
 # rebuilds its layouts and signs each off with its own configuration, checks and proofs, and its
 # rebuilt check holds the views built there to the ones it committed. The cell Liberty folder of the
@@ -972,6 +972,8 @@ RELEASE_COMMIT_5 := 556a7c0
 RELEASES_DIR_5 := $(BUILD)/releases/src-5
 RELEASE_COMMIT_6 := f1e2cdb
 RELEASES_DIR_6 := $(BUILD)/releases/src-6
+RELEASE_COMMIT_7 := 05df1af
+RELEASES_DIR_7 := $(BUILD)/releases/src-7
 RELEASES_MAKE = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 RELEASES_MAKE_2 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_2) \
@@ -983,6 +985,8 @@ RELEASES_MAKE_4 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEA
 RELEASES_MAKE_5 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_5) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 RELEASES_MAKE_6 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_6) \
+	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
+RELEASES_MAKE_7 = env -u STDCELL_LIB_DIR $(MAKE) --no-print-directory -C $(RELEASES_DIR_7) \
 	$(if $(RELEASE_CPUS),CPUS=$(RELEASE_CPUS) SIM_CPUS=$(RELEASE_CPUS))
 
 # clone, layout folder in its build, prefix of the final.def's hash, the views' folder in the clone
@@ -996,14 +1000,16 @@ RELEASE_LAYOUTS := \
 	src-3:pnr:ad22dc9d:views:release-3.0 \
 	src-4:pnr:89503301:views:release-4.0 \
 	src-5:pnr:7900bbb5:views:release-5.0 \
-	src-6:pnr:ffe095a9:views:release-6.0
+	src-6:pnr:ffe095a9:views:release-6.0 \
+	src-7:pnr:e07a70dd:views:release-6.1
 RELEASE_VIEW_FILES := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc
 
 .PHONY: release-tree release-start signoff-releases release-layouts
 release-tree:
 	for entry in $(RELEASES_DIR):$(RELEASE_COMMIT) $(RELEASES_DIR_2):$(RELEASE_COMMIT_2) \
 			$(RELEASES_DIR_3):$(RELEASE_COMMIT_3) $(RELEASES_DIR_4):$(RELEASE_COMMIT_4) \
-			$(RELEASES_DIR_5):$(RELEASE_COMMIT_5) $(RELEASES_DIR_6):$(RELEASE_COMMIT_6); do \
+			$(RELEASES_DIR_5):$(RELEASE_COMMIT_5) $(RELEASES_DIR_6):$(RELEASE_COMMIT_6) \
+			$(RELEASES_DIR_7):$(RELEASE_COMMIT_7); do \
 		IFS=: read -r folder commit <<< "$$entry"; \
 		if [ "$$(git -C $$folder rev-parse --short=7 HEAD 2>/dev/null)" != "$$commit" ]; then \
 			rm -rf $$folder; \
@@ -1026,6 +1032,7 @@ signoff-releases: release-tree
 		$(RELEASES_MAKE_4) signoff || status=1; \
 		$(RELEASES_MAKE_5) signoff || status=1; \
 		$(RELEASES_MAKE_6) signoff || status=1; \
+		$(RELEASES_MAKE_7) signoff || status=1; \
 		$(MAKE) --no-print-directory release-layouts || status=1; \
 		exit $$status
 
