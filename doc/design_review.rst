@@ -31,6 +31,9 @@ of release 6.0's floorplan before the first layout of release 6.1, by working th
 the layout picture, the worst paths and the routed DEF against the requirements and the
 specification's floorplan sections.
 
+Release 6.1.1 has release 6.1's layout and adds no rows. Rows R12-14, R13-3 and R13-10 name what now
+covers them (run 050).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -1090,9 +1093,10 @@ specification's floorplan sections.
      - low
      - The specification states it: STEPS shows the count modulo 65,536, and the ring, windows and
        flush take their counts of their own. The block decodes a frame of 66,560 steps with every
-       word right. The reference model counts its windows from a 16-bit count and loses 35 words
-       after the wrap, so the run fails against it, a listed miss of the model (run 047).
-     - ``make bench-steps-wrap`` (fails on the model's words)
+       word right (run 047). The reference model counted its windows from a 16-bit count and lost 35
+       words after the wrap; from release 6.1.1 it keeps the full count and shows its low 16 bits
+       at STEPS, and the run passes with every one of the 2,080 words compared (run 050).
+     - ``make bench-steps-wrap`` in ``make signoff`` (run 050; failing on release 6.1's model)
    * - R12-15
      - The 704 steps that the decoder stores with the output held were covered by no case.
      - low
@@ -1216,8 +1220,12 @@ specification's floorplan sections.
      - medium
      - Not changed: the read keeps its planned lead and closes with the ``clk`` group (run 045
        found that these ends do not set off the global route's buffering pass). The east strip is
-       not budgeted as a region of its own.
-     - ``make sram-budget``, ``make sram-paths``, ``make buffer-table``
+       a region of the track budget from release 6.1.1: on release 6.1's global route it holds 32
+       nets, 23 of them outputs of ``u_ymem0``'s holding registers, and is full on both vertical
+       layers beside ``u_ymem1``, Metal2 15 of 15 tracks (95th percentile 100 %) and Metal4 94 %,
+       with Metal5 at 35 %. The router completes it, but an ECO has no north-south track there
+       (run 050).
+     - ``make sram-budget``, ``make sram-paths``, ``make buffer-table``, ``make track-budget``
    * - R13-4
      - ``u_pmem``'s read registers stand 1.0 to 1.4 mm along the net from the macro above the hub,
        and ``u_pmem`` had no budget on the taller band.
@@ -1263,5 +1271,8 @@ specification's floorplan sections.
        hub foot carries almost all of the band's north-south wires.
      - low
      - The layouts of release 6.1 are judged at their own global route by overflow and by the
-       track budget's regions; the east strip of R13-3 is not one of them.
-     - ``make track-budget``
+       track budget's regions, which from release 6.1.1 include the east strip of R13-3 and give
+       each region's nets and the tracks used and free in its peak gcell. The strip and the hub
+       foot are the fullest band regions on the vertical layers (95th percentile 100 % and 80 % on
+       Metal2), and the global route has no overflow (run 050).
+     - ``make track-budget`` in ``make signoff``, ``make track-budget-fault``

@@ -9,22 +9,22 @@ specification (Floorplan).
 Views
 -----
 
-The block comes as three products with the same ports and north pins. Release 6.1, which replaces
-release 6.0, has X and Y memories of 512 words and runs at 135 MHz on the full outline (1563.36 x
-1258.74 um).
+The block comes as three products with the same ports and north pins. Release 6.1.1, which has
+release 6.1's layout and views and replaces release 6.0, has X and Y memories of 512 words and runs
+at 135 MHz on the full outline (1563.36 x 1258.74 um).
 Release 5.0 has the memories of 256 words and runs at 135 MHz on the shorter outline (1563.36 x
 948.78 um) for the chip's next floorplan, and release 4.0 is the 150 MHz grade on the full outline.
-The current tree builds release 6.1, the deep build of ``rtl/``, from synthesis on with the kit's
+The current tree builds release 6.1.1, the deep build of ``rtl/``, from synthesis on with the kit's
 own standard-cell Liberty, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``),
 at every stage, with spare cells for metal-only fixes. ``make views`` builds its views under
 ``build/views`` from a clean checkout. The abstract, the Liberty views and the constraints are also
-kept in ``views/`` (release 6.1, from the layout of runs 045 and 048), and those of the earlier
-releases in ``views/release-6.0/``, ``views/release-5.0/``, ``views/release-4.0/``, ``views/release-3.0/``,
+kept in ``views/`` (releases 6.1 and 6.1.1, from the layout of runs 045 and 048), and those of the
+earlier releases in ``views/release-6.1/``, ``views/release-6.0/``, ``views/release-5.0/``, ``views/release-4.0/``, ``views/release-3.0/``,
 ``views/release-2.1/``, ``views/release-2.0/``, ``views/release-1.2/``, ``views/release-1.1/`` and
 ``views/release-1.0/``. ``make release-views`` renews ``views/`` once the views' checks have
 passed, and the release's sign-off holds it to the rebuilt views. ``make signoff-releases``
-rebuilds releases 1.0 to 6.0 and their views from their release commits, d6e0b41, b5c0d82,
-8e6b349, c7b3e41, 556a7c0 and f1e2cdb.
+rebuilds releases 1.0 to 6.1 and their views from their release commits, d6e0b41, b5c0d82,
+8e6b349, c7b3e41, 556a7c0, f1e2cdb and 05df1af.
 Each file begins with a line that names the make target that wrote it. The layout, netlist and
 parasitics are built only. The SRAM views are the kit's in every release.
 
@@ -133,6 +133,16 @@ difference is the SPEF header, which names the writing session.
 
 The chip should time with the revision that the views were written with: 0.1.4 for releases 1.2
 and 2.0.
+
+Release 6.1.1
+-------------
+
+Release 6.1.1 changes nothing for the chip: its layout (final.def e07a70dd), abstract, Liberty views
+and constraints are release 6.1's, byte for byte. Its changes are in the layout scripts, the
+reference model and the track budget (release notes, Release 6.1.1). The track budget shows the
+strip between the Y banks and the east edge full on Metal2 and Metal4 beside ``u_ymem1``. The
+abstract obstructs the whole outline on Metal1 to TopMetal1, so the chip's wires keep their spacing
+from the block's edge there as everywhere (run 050).
 
 Release 6.1
 -----------

@@ -22,15 +22,41 @@ commit, 556a7c0, in ``build/releases/src-5``, with its hash (7900bbb5) and the v
 built release 5.0 with ``signoff/meizhou_dsp_compact.toml``. Release 6.0 is rebuilt from its
 release commit, f1e2cdb, in ``build/releases/src-6``, with its hash (ffe095a9) and the views in
 ``views/release-6.0/`` held; its section names that commit's targets and configuration
-(``signoff/meizhou_dsp_deep.toml``). Release 6.1 is built by this tree's ``make signoff``.
+(``signoff/meizhou_dsp_deep.toml``). Release 6.1 is rebuilt from its release commit, 05df1af, in
+``build/releases/src-7``, with its hash (e07a70dd) and the views in ``views/release-6.1/`` held.
+Release 6.1.1 is built by this tree's ``make signoff``.
+
+Release 6.1.1
+-------------
+
+Release 6.1.1 is release 6.1 with its scripts and reference model corrected: the same product, RTL,
+netlist, layout (final.def e07a70dd) and views, signed off with the same configuration,
+``signoff/meizhou_dsp_deep.toml``, and the same goals and own bounds (run 050). The views in
+``views/`` equal those of ``views/release-6.1/`` byte for byte. What changed:
+
+- The route stage's setup repair, cut to steps that change a few cells at a time, takes its option
+  from a hook of the tool notes, as the other stages' tool options do. ``flow/route.tcl`` calls
+  OpenROAD's ``repair_timing`` with the hook's options. Every layout stage now reruns when the hook
+  file changes; rebuilt from the floorplan on, the layout is the same.
+- The reference model keeps the full count of stored steps and shows its low 16 bits at STEPS, so
+  that its windows, ring occupancy and INRDY follow a frame past 65,535 steps as the block does.
+  The deep bench's ``steps_wrap`` case was generated again (every other case file is unchanged),
+  and ``make bench-steps-wrap`` passes and runs in ``make signoff``.
+- ``make track-budget`` reports the strip east of the Y banks as a region of its own and gives every
+  region its nets and the tracks used and free in its peak gcell. On release 6.1's global route the
+  strip holds 32 nets and is full on Metal2 and Metal4 beside ``u_ymem1``. ``make
+  track-budget-fault`` shows the table failing on bad inputs, and both run in ``make signoff``.
+
+Nothing changes for the chip against release 6.1.
 
 Release 6.1
 -----------
 
-Release 6.1 is release 6.0 closed with every own check passing: the same product (512-word X and Y
-banks, release 1.0's die and pins, 135 MHz, the same ports, registers, cycle counts and function)
-and the same configuration, ``signoff/meizhou_dsp_deep.toml``, with its goals unchanged. ``make
-signoff`` gives SIGNOFF PASS with ``--record`` and exits without error (run 048). What changed:
+Release 6.1 is commit 05df1af. It is release 6.0 closed with every own check passing: the same
+product (512-word X and Y banks, release 1.0's die and pins, 135 MHz, the same ports, registers,
+cycle counts and function) and the same configuration, ``signoff/meizhou_dsp_deep.toml``, with its
+goals unchanged. ``make signoff`` gives SIGNOFF PASS with ``--record`` and exits without error (run
+048). What changed:
 
 - The clock-tree stage removes the tree cells that the SRAM taps left with no load (seven
   ``sg13g2_buf_4`` in release 6.0, 0.036 mW), and ``make check-clocks`` fails on such a cell (run
@@ -79,7 +105,7 @@ signoff`` gives SIGNOFF PASS with ``--record`` and exits without error (run 048)
      - 0.224 ns
 
 Every other own check passes with the figures of run 048. Release 6.1's layout is final.def
-e07a70dd, and its views are in ``views/``. Open items are listed in the README.
+e07a70dd, and its views are in ``views/release-6.1/``. Open items are listed in the README.
 
 Release 6.0
 -----------

@@ -8,21 +8,23 @@ flops. Two address units feed the X and Y memories, and a sequencer runs 64-bit 
 words with nested zero-overhead loops. Soft symbols come in and decoded words go out on 32-bit
 AXI4-Stream ports, and a host loads memories and programs through a register port on its own
 50 MHz clock. The block comes as three products with the same ports and north pins, each with five
-SRAMs and about 32,000 placed cells: release 6.1 (in place of release 6.0) has X and Y memories of
-512 words and runs the core at 135 MHz on the full outline, release 5.0 has memories of 256 words
+SRAMs and about 32,000 placed cells: release 6.1.1 (release 6.1's layout, in place of release 6.0)
+has X and Y memories of 512 words and runs the core at 135 MHz on the full outline, release 5.0 has memories of 256 words
 and runs at 135 MHz on a shorter outline, and release 4.0 is the 150 MHz grade on the full outline.
 
 ![layout](runs/layout.png)
 
-The picture shows the placed cells of release 6.1 coloured by unit, the spare cell groups in black
-and the five SRAMs labelled (`make picture-units`, run 048). Every functional pin is on the north
-edge, and the SRAMs stand in two rows along the south edge.
+The picture shows the placed cells of release 6.1 (and 6.1.1) coloured by unit, the spare cell
+groups in black and the five SRAMs labelled (`make picture-units`, run 048). Every functional pin is
+on the north edge, and the SRAMs stand in two rows along the south edge.
+
 
 ## Releases
 
 | Release | Product | Commit | Sign-off |
 |---|---|---|---|
-| 6.1 | 135 MHz, 512-word X and Y memories, 1563.36 x 1258.74 um | this tree (`signoff/meizhou_dsp_deep.toml`) | SIGNOFF PASS (run 048); every own check passes |
+| 6.1.1 | 135 MHz, 512-word X and Y memories, 1563.36 x 1258.74 um | this tree (`signoff/meizhou_dsp_deep.toml`) | SIGNOFF PASS (run 050); every own check passes |
+| 6.1 | the same product and layout | 05df1af (`signoff/meizhou_dsp_deep.toml`) | SIGNOFF PASS (runs 048, 049); every own check of its `make signoff` passes; its `make bench-steps-wrap` fails on the model (run 047) |
 | 6.0 | the same product | f1e2cdb (`signoff/meizhou_dsp_deep.toml`) | SIGNOFF PASS (runs 042, 049); the buffer count fails its own check |
 | 5.0 | 135 MHz, 1563.36 x 948.78 um | 556a7c0 (`signoff/meizhou_dsp_compact.toml`) | SIGNOFF PASS (runs 036, 037, 042, 049); every own check passes |
 | 4.0 | 150 MHz, 1563.36 x 1258.74 um | c7b3e41 (`signoff/meizhou_dsp_150.toml`) | SIGNOFF PASS (runs 032, 033, 049); four own targets pending |
@@ -30,12 +32,19 @@ edge, and the SRAMs stand in two rows along the south edge.
 | 2.0, 2.1 | 135 MHz, full outline | b5c0d82 | SIGNOFF PASS |
 | 1.0 to 1.2 | 135 MHz, full outline | d6e0b41 | SIGNOFF PASS |
 
-`make signoff` builds release 6.1 from a clean checkout and signs it off. `make signoff-releases`
-rebuilds releases 1.0 to 6.0 from their commits and signs each off again with its hashes and views
-held; release 6.0 keeps its final.def ffe095a9 and `views/release-6.0/`, release 5.0 its 7900bbb5
-and `views/release-5.0/`.
+`make signoff` builds release 6.1.1 from a clean checkout and signs it off. `make signoff-releases`
+rebuilds releases 1.0 to 6.1 from their commits and signs each off again with its hashes and views
+held; release 6.1 keeps its final.def e07a70dd and `views/release-6.1/`, release 6.0 its ffe095a9
+and `views/release-6.0/`.
 
-## Release 6.1
+## Release 6.1.1
+
+Release 6.1.1 is release 6.1's layout (final.def e07a70dd) and views, with three changes that leave
+both as they are. The route stage's stepwise setup repair stands behind a hook of the tool notes
+(`tools/README.rst`), so that the layout scripts keep to OpenROAD's commands. The reference model
+keeps the full count of stored steps, so the deep bench's frame past 65,535 steps passes and runs
+in `make signoff`. The track budget reports the strip east of the Y banks as a region of its own
+(run 050).
 
 Release 6.1 is release 6.0 closed with every own check passing: the same block with X and Y
 memories of 512 words (four RM_IHPSG13_1P_512x32_c2_bm_bist, 416.64 x 191.34 um) for the
@@ -46,11 +55,11 @@ page bit HPAGE at 0x7FF (interface specification, Host page and Deep build regis
 build of the same `rtl/` is proved equal to release 5.0's sources (`make unit-equivalence-depth`).
 Against release 6.0, the clock-tree stage removes the tree cells that the SRAM taps leave without
 load, the global route's setup repair changes a few cells at a time (runs 043 and 045), and four
-units' assertions wait for a first core reset (run 047). Figures are from the sign-off of run 048
-and its own checks, at the slow (1.08 V, 125 C, maximum RC), typical and fast (1.32 V, -40 C,
+units' assertions wait for a first core reset (run 047). Figures are from the sign-off of release
+6.1.1 in run 050 and its own checks, which equal run 048's for release 6.1, at the slow (1.08 V, 125 C, maximum RC), typical and fast (1.32 V, -40 C,
 minimum RC) corners with 5% OCV, unless a row names another source.
 
-| Target | Specification or goal | Release 6.1 (run 048) | Release 6.0 (run 042) | Source |
+| Target | Specification or goal | Release 6.1.1 (run 050) | Release 6.0 (run 042) | Source |
 |---|---|---|---|---|
 | Core clock | 135 MHz (7.407 ns), setup uncertainty 0.22 ns | +0.295 ns (func, slow) | +0.269 ns | sign-off |
 | Release setup goal | at least +0.200 ns at sign-off, +0.100 ns with the hand-off views | +0.295 ns; views +0.295 ns | +0.269 ns; views +0.269 ns | sign-off goals, `make check-views` |
@@ -71,11 +80,13 @@ minimum RC) corners with 5% OCV, unless a row names another source.
 | Utilisation | 52 to 62% after routing | 56.2%, 55.5% without spares | 56.2% | `make check-utilisation` |
 | Routing, DRC, LVS | signals Metal1 to Metal5 | 0 router and 0 DRC markers, LVS clean | the same | sign-off |
 | Scan and reset | full scan; no control output unknown after reset | eight chains pass; known after reset | the same | `make scan-sim`, `make reset-sim` |
-| Function | bench, coverage, mutants, equivalence | deep bench 12 of 12 runs, also from a four-state start, and `output_held`; `reset_random` on 78 seeds; routed netlist proved equal to the deep build of `rtl/`; default build proved equal to 556a7c0 and the locked bench 12 of 12 | deep bench 12 of 12 | sign-off, `make bench-x`, `make reset-seeds`, `make bench-output-held`, `make routed-equivalence`, `make unit-equivalence-depth` |
+| Track budget | above the band under 85 % at the 95th percentile of gcell use; the band's passages route | above the band at most 75 %; the east strip of the Y banks 100 % on Metal2 and 94 % on Metal4, routed | the strip not a region | `make track-budget` |
+| Function | bench, coverage, mutants, equivalence | deep bench 12 of 12 runs, also from a four-state start, `output_held` and `steps_wrap`; `reset_random` on 78 seeds; routed netlist proved equal to the deep build of `rtl/`; default build proved equal to 556a7c0 and the locked bench 12 of 12 | deep bench 12 of 12 | sign-off, `make bench-x`, `make reset-seeds`, `make bench-output-held`, `make bench-steps-wrap`, `make routed-equivalence`, `make unit-equivalence-depth` |
 
 The sign-off's worst path of every group, both modes and all corners, is in
-`runs/048-worst-paths.txt`, beside release 6.0's in `runs/042-worst-paths.txt` and release 5.0's in
-`runs/036-worst-paths.txt`.
+`runs/048-worst-paths.txt` (release 6.1, the same layout), beside release 6.0's in
+`runs/042-worst-paths.txt` and release 5.0's in `runs/036-worst-paths.txt`.
+
 
 ## Release 6.0
 
@@ -105,13 +116,12 @@ the pending list of its commit. Its README, records and configuration are those 
 
 ## Open
 
-- Release 6.1's buffer count, 6,676, lies 21 under its bound of 6,697. Of the three attempts that
-  run 043 planned, one was made and met the bound (run 045); the second rested on a reading of run
-  043 that layout 3 of run 045 showed wrong, and the third was not needed.
-- `make bench-steps-wrap` fails: past 65,535 steps of one frame the block decodes every word, but
-  the reference model counts its windows from a 16-bit count and loses 35 of 2,080 words, so the
-  case's expected words are wrong from word 2,044 on (R12-14, run 047). The model was not changed
-  in this release, and the run is outside `make signoff`.
+- The buffer count of releases 6.1 and 6.1.1, 6,676, lies 21 under its bound of 6,697. Of the three
+  attempts that run 043 planned, one was made and met the bound (run 045); the second rested on a
+  reading of run 043 that layout 3 of run 045 showed wrong, and the third was not needed.
+
+- The frame past 65,535 steps runs on the deep build only (`make bench-steps-wrap`, run 050); the
+  default build's ring of 192 steps was not run past the wrap.
 - `reset_random` passes both benches on 78 of seeds 1 to 100 (`make reset-seeds`). The other 22 stop
   where an asynchronous reset starts low with no falling edge, which the simulation never applies,
   so registers keep their random start values; no fault of the design was seen there (run 047).
@@ -119,14 +129,16 @@ the pending list of its commit. Its README, records and configuration are those 
 - The hand-off views ask 43.6 ps more hold at `m_axis_tready` than the block needs, on the
   pessimistic side: the model writer times one `sg13g2_a22oi_1` faster than its own timer (run 046).
   Other cells with conditional arcs were not searched for the same error.
-- The floorplan review's risks R13-3 to R13-8 were not acted on in the layout: `u_ymem0`'s read
-  registers climb through the 10 um strip east of the Y banks, which no budget covers; the
-  decisions, the metric banks 4 to 7 and the stream ports keep their long wires, and close with
-  +0.92 to +2.15 ns (`make review-paths`).
+- The floorplan review's risks R13-3 to R13-8 were not acted on in the layout. Outputs of
+  `u_ymem0`'s holding registers climb through the 10 um strip east of the Y banks, which the track
+  budget shows full on Metal2 and Metal4 beside `u_ymem1` (32 nets, 95th percentile 100 % and 94 %),
+  so an ECO on those nets has no north-south track there (run 050). The decisions, the metric banks
+  4 to 7 and the stream ports keep their long wires, and close with +0.92 to +2.15 ns (`make
+  review-paths`).
 - Every earlier release was built and signed off again from its commit in run 049, with its hashes
-  and views held, but `make signoff-releases` did not run in one piece: releases 4.0 and 5.0 ran by
-  hand beside it, and release 6.0 before it. Releases 3.0, 4.0 and 6.0 keep the own-check misses of
-  their commits.
+  and views held, and release 6.1 from 05df1af in run 050, but `make signoff-releases` has not run
+  in one piece: releases 4.0 and 5.0 ran by hand beside it, and release 6.0 before it. Releases 3.0,
+  4.0 and 6.0 keep the own-check misses of their commits.
 - One mutant survives the bench; a proof shows it changes no port under the specified use (R4-4).
 - The ring holds at most 192 steps (448 in the deep build) only for a program that waits INRDY at
   least once in every 8 words (R5-2, R5-4); a store beyond that sets OVERRUN, but the store is still
@@ -143,16 +155,16 @@ the pending list of its commit. Its README, records and configuration are those 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design and the locked bench on the default build, and of lock, design, bench, coverage and mutants on the deep build; the reset order; the flow through placement with its checks and the equivalence proof; the early sign-off on the placed layout |
-| `make signoff` | release 6.1 (the deep build, `signoff/meizhou_dsp_deep.toml`) from a clean checkout to GDS and views, the release 1.0 layout as its `frozen` start, its sign-off and its own checks (spare cells, scan shift, four-state reset, clocks and the SRAM clock leads, `acs_loop`, pin order and the pins' positions with their failing copies, the floorplan's failing copy, views, abstract and Liberty against release 6.0's, the routed netlist's equivalence, both benches from a four-state start, the stage gates, the register faults, the unit proofs against releases 3.0 and 5.0, the SRAM paths and budget, the cause tables, the seed runs, the added deep bench run, the depth check and the review's paths) |
-| `make signoff-releases` | releases 1.0 to 1.2 rebuilt and signed off from their release commit d6e0b41, releases 2.0 and 2.1 from b5c0d82, release 3.0 from 8e6b349, release 4.0 from c7b3e41, release 5.0 from 556a7c0 and release 6.0 from f1e2cdb, each with that commit's own `make signoff`, their final.def hashes (19a7aee3, f3af3200, 6bad584d, b466db60, 0008efe8, ad22dc9d, 89503301, 7900bbb5, ffe095a9) and views held |
-| `make track-budget` | global-route use by region and layer of a layout stage (`TRACK_STAGE`, `TRACK_SCALE`), with its picture |
+| `make signoff` | release 6.1.1 (the deep build, `signoff/meizhou_dsp_deep.toml`) from a clean checkout to GDS and views, the release 1.0 layout as its `frozen` start, its sign-off and its own checks (spare cells, scan shift, four-state reset, clocks and the SRAM clock leads, `acs_loop`, pin order and the pins' positions with their failing copies, the floorplan's failing copy, views, abstract and Liberty against release 6.0's, the routed netlist's equivalence, both benches from a four-state start, the stage gates, the register faults, the unit proofs against releases 3.0 and 5.0, the SRAM paths and budget, the cause tables, the seed runs, the added deep bench runs, the depth check, the review's paths and the track budget with its failing copy) |
+| `make signoff-releases` | releases 1.0 to 1.2 rebuilt and signed off from their release commit d6e0b41, releases 2.0 and 2.1 from b5c0d82, release 3.0 from 8e6b349, release 4.0 from c7b3e41, release 5.0 from 556a7c0, release 6.0 from f1e2cdb and release 6.1 from 05df1af, each with that commit's own `make signoff`, their final.def hashes (19a7aee3, f3af3200, 6bad584d, b466db60, 0008efe8, ad22dc9d, 89503301, 7900bbb5, ffe095a9, e07a70dd) and views held |
+| `make track-budget`, `make track-budget-fault` | global-route use by region and layer of a layout stage (`TRACK_STAGE`, `TRACK_SCALE`), with each region's nets, the tracks used and free in its peak gcell and a picture, and the table failing on a cut guide line and on a region off the die |
 | `make timing-causes` | setup endpoints of a layout stage by class and start register (`CAUSE_STAGE`, `CAUSE_SLACK`) |
 | `make unit-equivalence`, `make register-faults`, `make stage-gates` | the changed units proved equal to release 3.0's, the re-encoded registers' assertions seen failing on cut bits, and the stage gates held closed while the sequencer is stopped, each with its failing copy |
 | `make unit-equivalence-depth` | the default build of every unit changed for the deep build, and the top level, proved equal to release 5.0's (556a7c0), and the proof failing on a copy whose ring stops one step late |
 | `make sram-budget` | read, address, data and enable paths of the X and Y SRAMs, `u_pmem` and their holding registers at both corners, the clock leads and the plan that takes the reads to +0.30 ns, each macro's geometry against the band's layout and its clock pin's minimum cycle against 7.407 ns (`SRAM_BUDGET_LAYOUT`, `SRAM_BUDGET_MEMORY`, `SRAM_BUDGET_BAND`), written to `build/sram_budget/budget.txt`; `make sram-budget-fault` fails on a Liberty without the pulse width or with it over the high phase, on a plan without `u_pmem` and on a bank not in the layout |
 | `make buffer-table`, `make buffer-table-fault` | buffers and inverters of two routed layouts (`BUFFER_LAYOUTS`, the current one and release 6.0's by default) by class, what each serves, its worst path and the stage that put it in, and the comparison failing where a buffer has no traced path |
 | `make reset-seeds` | `reset_random` of both benches for each seed of `SEEDS` (78 by default) |
-| `make bench-output-held`, `make bench-steps-wrap` | the deep bench's runs with the output held from the start, and past 65,535 steps of one frame (fails on the model's words, see Open) |
+| `make bench-output-held`, `make bench-steps-wrap` | the deep bench's runs with the output held from the start, and past 65,535 steps of one frame |
 | `make depth-define`, `make depth-define-fault` | elaborations with `XY_WORDS` apart from the define, which must stop, and the check failing on wrappers that do not stop |
 | `make check-clocks-dead-fault` | the clock check failing on release 6.0's layout, rebuilt from f1e2cdb, naming its seven tree cells without a clock pin |
 | `make review-paths` | setup and hold of the paths that the floorplan review named (decision step register, stream ports) |
