@@ -17,7 +17,7 @@ stands in the hook ``stepwise_setup_repair_options`` of ``tools/layout_hooks.tcl
 stage calls ``repair_timing -setup -setup_margin 0.35 {*}[stepwise_setup_repair_options]``. Every
 command that the stages, checks and constraints call was then looked up again: the commands that
 the place-and-route tool has and ``openroad -no_init`` lacks (123) appear in no project script, the
-22 namespaced commands that the scripts call (``odb::``, ``ord::``, ``sta::``) exist in both, and
+21 namespaced commands that the scripts call (``odb::``, ``ord::``, ``sta::``) exist in both, and
 every option given to an OpenROAD command, those passed through a Tcl list included, is in that
 command's ``help`` in ``openroad -no_init``. The six hooks are the only exceptions.
 
@@ -36,7 +36,7 @@ Run 047 found that the model counted its stored steps in 16 bits (``stored = (st
 occupancy went negative, no window was due, OVERRUN was set and 35 of 2,080 words were lost. The
 model now keeps the full count S of the specification (section Decision ring and traceback) and
 shows its low 16 bits at STEPS, which the specification already states (section Deeper data
-memories at 135 MHz, STEPS wrap). The generator stops unless the model's words equal the source
+memories at 135 MHz, Decision ring). The generator stops unless the model's words equal the source
 bits and STEPS reads 66,560 mod 65,536 = 1,024.
 
 Both generators were run at both depths into a scratch folder. Of ``gen_bench.py``'s 13 default
@@ -146,5 +146,24 @@ The sign-off's figures equal run 048's, since the layout is the same.
    acs_loop at slow: worst setup slack 0.378 ns over its 5 worst paths
    clock trees: 1346 buffers, inverters and delay cells, 0 reach no clock pin
 
+Clean clone and release 6.1
+---------------------------
+
+A clean clone of ce6b733 ran ``make signoff`` on eight processors in 39 min 34 s and exited 0: the
+same final.def (e07a70dd), SIGNOFF PASS with the record held (``record`` 18 of 18), and every own
+check passing, ``steps_wrap`` with 0 errors and the strip's figures as above among them. The lock
+group reads not applicable in a clone outside the project's checkout, as before. CI (``.ci/run`` in
+a fresh clone of 275dc07, with an empty ``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and
+``PYTHON_EXE`` set) passed in 6 min 11 s.
+
+Release 6.1 joins the rebuilt releases. Beside the clean clone, on the other seven processors, its
+release commit 05df1af ran its own ``make signoff`` in ``build/releases/src-7`` in 38 min 52 s and
+exited 0: final.def e07a70dd and SIGNOFF PASS with its record held. ``make release-layouts`` then
+held all ten released hashes and views (exit 0)::
+
+   release-6.0 layout: final.def ffe095a9
+   release-6.1 layout: final.def e07a70dd
+
 Not run in this record: the default build's frame past 65,535 steps, and ``make
-signoff-releases`` as one target.
+signoff-releases`` as one target (releases 1.0 to 6.0 were not signed off again, their layouts and
+views were held from run 049's builds).

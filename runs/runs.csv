@@ -62,4 +62,4 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 045c,route,0.270,0,0.032,0,,,release 6.1 layout 3 (control): clock tree cells without load removed alone; 6818 buffers and inverters; flow's own estimate after the ECO stage
 048,sign-off,0.295,0,0.059,0,0,660084,release 6.1 (layout 2 of run 045, final.def e07a70dd) with --record: SIGNOFF PASS; power 13.092 mW; buffers and inverters 6,676 against 6,697; every own check passes
 049,sign-off,0.295,0,0.059,0,0,660084,clean clone of 38acc19: make signoff exit 0 with the same final.def e07a70dd; CI passed; releases 1.0 to 6.0 rebuilt and signed off again with all nine hashes and views held
-050,sign-off,0.295,0,0.059,0,0,660084,release 6.1.1 (release 6.1's layout, final.def e07a70dd) with --record: SIGNOFF PASS; every own check passes with bench-steps-wrap and track-budget added; east strip of the Y banks full on Metal2 and Metal4 at global route
+050,sign-off,0.295,0,0.059,0,0,660084,release 6.1.1 (release 6.1's layout, final.def e07a70dd) with --record: SIGNOFF PASS; every own check passes with bench-steps-wrap and track-budget added; east strip of the Y banks full on Metal2 and Metal4 at global route; clean clone of ce6b733 exit 0 with the same final.def; release 6.1 rebuilt from 05df1af with SIGNOFF PASS; all ten released hashes and views held
