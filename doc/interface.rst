@@ -267,7 +267,8 @@ reset.
      - STATUS
      - R
      - 0 running, 1 FEND, 2 TBIDLE, 3 output FIFO empty, 4 OVERRUN (release 2.1 on; see Ring
-       overrun), 15:8 address of the latest word decoded in F3
+       overrun), 15:8 address of the latest word decoded in F3 (a word annulled, or held in F3 by
+       the freeze, is not decoded)
      - 0x0000000C
    * - 0x03
      - HFLAG

@@ -37,8 +37,10 @@ module hif_host #(
   logic   field_clk;
   logic   rdata_clk;
 
-  // a request is taken only while the core is out of reset and the last handshake has closed
-  assign accept = (state == IDLE) && host_req && core_rst_h && !ack_s;
+  // a request is taken only while both sides are out of reset and the last handshake has closed
+  // The fields must hold from the take to the acknowledge, so a request held high through a host
+  // reset must not reload them.
+  assign accept = host_rst_n && (state == IDLE) && host_req && core_rst_h && !ack_s;
   assign take_ack = (state == REQUEST) && ack_s && core_rst_h;
 
   // handshake
@@ -64,13 +66,14 @@ module hif_host #(
             ack_q <= 1'b1;
           end
         end
+        // once host_req has been sampled low, only the acknowledge is waited for
         ACKNOWLEDGE: begin
-          if (!core_rst_h) begin
-            state <= DROP;
+          if (!host_req) begin
+            state <= RELEASE;
             req_h <= 1'b0;
             ack_q <= 1'b0;
-          end else if (!host_req) begin
-            state <= RELEASE;
+          end else if (!core_rst_h) begin
+            state <= DROP;
             req_h <= 1'b0;
             ack_q <= 1'b0;
           end
@@ -83,6 +86,8 @@ module hif_host #(
         DROP: begin
           if (!host_req && !ack_s) begin
             state <= IDLE;
+          end else if (!host_req) begin
+            state <= RELEASE;
           end
         end
         default: begin

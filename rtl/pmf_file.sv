@@ -203,7 +203,6 @@ module pmf_file #(
   logic [6:0]  gen0;
   logic [6:0]  gen1;
   logic [15:0] vinit_value;
-  logic        gen_fresh;
 
   assign gen_write = cr_wr & (cr_addr == CR_GEN);
   assign vinit_write = cr_wr & (cr_addr == CR_VINIT);
@@ -237,15 +236,6 @@ module pmf_file #(
       vinit_value <= 16'h1000;
     end else begin
       vinit_value <= cr_wdata[15:0];
-    end
-  end
-
-  // a new generator pair reloads the branch metric selection
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      gen_fresh <= 1'b0;
-    end else begin
-      gen_fresh <= gen_write;
     end
   end
 
@@ -442,11 +432,18 @@ module pmf_file #(
   end
 
   // butterfly branch metrics, one cycle ahead
-  logic pick_clk;
+  // A move to GEN writes at the edge that picks for its own E1, so the picks take the new pair
+  // from the write data and load at that edge.
+  logic       pick_clk;
+  logic [4:0] pick_gen0;
+  logic [4:0] pick_gen1;
+
+  assign pick_gen0 = gen_write ? cr_wdata[5:1] : gen0[5:1];
+  assign pick_gen1 = gen_write ? cr_wdata[13:9] : gen1[5:1];
 
   crg_clock_gate u_pick_gate (
     .clk        (clk),
-    .enable     (count_go | gen_fresh),
+    .enable     (count_go | gen_write),
     .test_enable(scan_en),
     .gclk       (pick_clk)
   );
@@ -458,7 +455,7 @@ module pmf_file #(
     logic [12:0] delta_d;
 
     assign pair = {cycle_d, BFLY_BITS'(i)};
-    assign label = {^(gen0[5:1] & pair), ^(gen1[5:1] & pair)};
+    assign label = {^(pick_gen0 & pair), ^(pick_gen1 & pair)};
     assign label_other = ~label;
 
     always_comb begin

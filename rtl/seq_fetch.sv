@@ -310,9 +310,10 @@ module seq_fetch (
   // F2 and F3 stage registers
   logic fetch_clk;
 
+  // an abort in a frozen cycle still annuls the words in F2 and F3
   crg_clock_gate u_fetch_gate (
     .clk        (clk),
-    .enable     (in_reset || start || (!freeze && (fetching || f2_valid || f3_valid))),
+    .enable     (in_reset || start || abort || (!freeze && (fetching || f2_valid || f3_valid))),
     .test_enable(scan_en),
     .gclk       (fetch_clk)
   );
@@ -633,10 +634,12 @@ module seq_fetch (
       slip_host_xmem1 <= slip_req_xmem1;
       slip_host_ymem0 <= slip_req_ymem0;
       slip_host_ymem1 <= slip_req_ymem1;
-      zero0 <= a0_zero_dp0;
-      neg0 <= a0_neg_dp0;
-      zero1 <= a0_zero_dp1;
-      neg1 <= a0_neg_dp1;
+      if (!freeze) begin
+        zero0 <= a0_zero_dp0;
+        neg0 <= a0_neg_dp0;
+        zero1 <= a0_zero_dp1;
+        neg1 <= a0_neg_dp1;
+      end
     end
   end
 
@@ -708,10 +711,21 @@ module seq_fetch (
     assign count_reg[n] = count_q;
   end
 
+  // address of the latest word decoded in F3
+  logic [7:0] decoded_pc;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      decoded_pc <= '0;
+    end else if (f3_active) begin
+      decoded_pc <= f3_pc;
+    end
+  end
+
   // register reads
   logic [31:0] status;
 
-  assign status = {16'd0, f3_pc, 3'd0, ring_over, out_empty, tb_idle, fend, running};
+  assign status = {16'd0, decoded_pc, 3'd0, ring_over, out_empty, tb_idle, fend, running};
   assign run_start = start;
 
   always_comb begin

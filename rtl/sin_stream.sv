@@ -59,7 +59,8 @@ module sin_stream #(
   logic                 region_room;
   logic                 room_after_write;
   logic                 region_reset;
-  logic [ADDR_BITS-1:0] reset_ptr;
+  logic [WORD_BITS-1:0] shown_ptr;
+  logic [WORD_BITS-1:0] shown_count;
   logic                 write_bank;
   logic                 settle;
   logic                 written;
@@ -103,8 +104,11 @@ module sin_stream #(
   assign write_ptr_next = (write_offset == length_minus_one) ? b3 : write_ptr + WORD_BITS'(1);
 
   // region reset on a write of pointer 3, base 3 or length 3
+  // A post-modify of P3 can land at the edge of the write, so the writer takes P3 in the cycle
+  // after it, the settle cycle, and status reads show the empty region until then.
   assign region_reset = cr_wr && ((cr_addr == CR_XP3) || (cr_addr == CR_XB3) || (cr_addr == CR_XL3));
-  assign reset_ptr = (cr_addr == CR_XP3) ? cr_wdata : p3;
+  assign shown_ptr = settle ? p3[WORD_BITS-1:0] : write_ptr;
+  assign shown_count = settle ? '0 : region_count;
 
   // writer
   assign written = sw_req && sw_gnt && !region_reset;
@@ -125,9 +129,9 @@ module sin_stream #(
       in_avail <= 1'b0;
       sin_slip_req <= 1'b0;
     end else begin
-      if (region_reset) begin
-        write_bank <= reset_ptr[ADDR_BITS-1];
-        write_ptr <= reset_ptr[WORD_BITS-1:0];
+      if (settle) begin
+        write_bank <= p3[ADDR_BITS-1];
+        write_ptr <= p3[WORD_BITS-1:0];
       end else if (written) begin
         write_ptr <= write_ptr_next;
       end
@@ -165,13 +169,13 @@ module sin_stream #(
   if (XY_WORDS > 256) begin : g_deep_status
     always_comb begin
       case (cr_addr)
-        CR_SIN_STAT: cr_rdata_sin = {fifo_level, 3'b000, write_ptr, 7'd0, region_count};
+        CR_SIN_STAT: cr_rdata_sin = {fifo_level, 3'b000, shown_ptr, 7'd0, shown_count};
         CR_SIN_FEND: cr_rdata_sin = {15'd0, fend_recorded, 6'd0, fend_addr};
         default: cr_rdata_sin = 32'h0;
       endcase
     end
   end else begin : g_status
-    assign cr_rdata_sin = (cr_addr == CR_SIN_STAT) ? {fifo_level, 2'b00, fend_recorded, fend_addr, write_ptr, region_count} : 32'h0;
+    assign cr_rdata_sin = (cr_addr == CR_SIN_STAT) ? {fifo_level, 2'b00, fend_recorded, fend_addr, shown_ptr, shown_count} : 32'h0;
   end
 
 endmodule
