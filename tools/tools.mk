@@ -106,12 +106,13 @@ tool-check:
 
 # units changed for 150 MHz whose registers are unchanged, each proved equal to its release 3.0
 # version; the path metric file's selects are re-encoded and stand on their assertions instead
+# The sequencer is compared with release 3.0's carrying release 6.2's mends.
 UNIT_EQUIV = CPUS=$(SIM_CPUS) tools/unit_equivalence.sh
 UNIT_FAULT_DIR = $(BUILD)/equivalence_unit/fault
 
 .PHONY: unit-equivalence unit-equivalence-fault
 unit-equivalence:
-	$(UNIT_EQUIV) seq_fetch
+	$(UNIT_EQUIV) -p tests/equivalence/release-3.0-mends.patch seq_fetch
 	$(UNIT_EQUIV) dp_datapath SIDE=0 NUM_BFLY=4
 	$(UNIT_EQUIV) dp_datapath SIDE=1 NUM_BFLY=4
 	$(UNIT_EQUIV) -b mzd_fifo sout_stream
@@ -129,8 +130,8 @@ unit-equivalence-fault:
 	grep 'FAIL' $(UNIT_FAULT_DIR)/run.log
 
 # units changed for the deep build, each proved equal at the default depth to its release 5.0
-# version, the top level included
-UNIT_EQUIV_DEPTH = $(UNIT_EQUIV) -c 556a7c0
+# version carrying release 6.2's mends, the top level included
+UNIT_EQUIV_DEPTH = $(UNIT_EQUIV) -c 556a7c0 -p tests/equivalence/release-5.0-mends.patch
 
 .PHONY: unit-equivalence-depth unit-equivalence-depth-fault
 unit-equivalence-depth:

@@ -5,12 +5,14 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=$root/rtl
 out=
 release=8e6b349
+patch_file=
 boxes=()
 box_names=()
 reset_lines=
 clocks=()
-while getopts r:o:c:b:R:k: option; do
+while getopts r:o:c:p:b:R:k: option; do
   case $option in
+    p) patch_file=$(cd "$(dirname "$OPTARG")" && pwd)/$(basename "$OPTARG") ;;
     k) clocks+=("$OPTARG") ;;
     R) reset_lines="reset: {${OPTARG%%=*}: ${OPTARG#*=}}"$'\n'"reset_cycles: 1" ;;
     b) boxes+=(--blackbox "$OPTARG"); box_names+=("$OPTARG") ;;
@@ -23,7 +25,7 @@ done
 shift $((OPTIND - 1))
 [ ${#clocks[@]} -gt 0 ] || clocks=(clk)
 if [ $# -lt 1 ]; then
-  echo "usage: $0 [-r RTL_DIR] [-o OUT_DIR] [-c COMMIT] [-b BOX_MODULE].. [-R RESET=LEVEL] [-k CLOCK].. MODULE [PARAMETER=VALUE..]"
+  echo "usage: $0 [-r RTL_DIR] [-o OUT_DIR] [-c COMMIT] [-p PATCH] [-b BOX_MODULE].. [-R RESET=LEVEL] [-k CLOCK].. MODULE [PARAMETER=VALUE..]"
   exit 4
 fi
 module=$1
@@ -64,6 +66,12 @@ for file in $(git -C "$root" show "$release:design.json" | python3 -c 'import js
   git -C "$root" show "$release:$file" > "$out/release/$file"
   release_files+=("$out/release/$file")
 done
+
+# later changes to the release's sources, every hunk applied exactly
+if [ -n "$patch_file" ]; then
+  patch --fuzz=0 -s -p1 -d "$out/release" < "$patch_file" ||
+    { echo "unit equivalence: $patch_file does not apply to release $release"; exit 4; }
+fi
 
 # the current sources, from RTL_DIR where one is given
 current_files=()
@@ -129,4 +137,4 @@ if [ "$status" -ne 0 ]; then
   echo "unit equivalence: $label FAIL (eqcheck exit $status, $out)"
   exit 1
 fi
-echo "unit equivalence: $label pass against release $release"
+echo "unit equivalence: $label pass against release $release${patch_file:+ with $(basename "$patch_file")}"
