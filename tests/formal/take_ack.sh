@@ -11,10 +11,10 @@ for name in crg_clock_gate crg_sync2 crg_reset hif_host hif_core hif_port; do
   cp "$root/rtl/$name.sv" "$work/"
 done
 cp "$root/tb/models/sg13g2_slgcp_1.v" "$root/tests/formal/take_ack_miter.sv" "$root/tests/formal/take_ack.sby" "$work/"
-sed -e 's/^module hif_host (/module hif_host_mutant (/' \
+sed -e 's/^module hif_host #(/module hif_host_mutant #(/' \
     -e "s/assign take_ack = (state == REQUEST) \&\& /assign take_ack = ({state[2], 1'b0, state[0]} == REQUEST) \&\& /" \
     "$root/rtl/hif_host.sv" > "$work/hif_host_mutant.sv"
-sed -e 's/^module hif_port (/module hif_port_mutant (/' -e 's/^  hif_host u_host (/  hif_host_mutant u_host (/' \
+sed -e 's/^module hif_port #(/module hif_port_mutant #(/' -e 's/^  hif_host #(/  hif_host_mutant #(/' \
     "$root/rtl/hif_port.sv" > "$work/hif_port_mutant.sv"
 for name in hif_host hif_port; do
   changed=$(diff "$root/rtl/$name.sv" "$work/${name}_mutant.sv" | grep -c '^>' || true)
