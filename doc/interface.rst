@@ -513,10 +513,10 @@ bank forces a slip, in which it goes first on its bank.
    * - output FIFO empty
      - ``m_axis_tvalid`` is low
    * - decision store into a full ring
-     - never, for a program that waits INRDY at least once in every 8 words: INRDY falls at 191
-       stored steps that no finished window has released, and at most two steps are stored after
-       the count that let the last WAIT pass, so the ring holds 192 at most (the deep build's
-       figures are in the specification, section Deeper data memories at 135 MHz). A program that
+     - never, for a program that waits INRDY (or TBIDLE) at least once in every 8 words: INRDY
+       falls at 191 stored steps that no finished window has released, and at most two steps are
+       stored after the count that let the last WAIT pass, so the ring holds 192 at most (the deep
+       build's figures are in the specification, section Deeper data memories at 135 MHz). A program that
        breaks the rule can store over a step that the traceback has not released: the store is
        done as any other, and from release 2.1 on it sets STATUS bit 4 (see Ring overrun)
    * - host request and a change of HPAGE (deep build)

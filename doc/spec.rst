@@ -540,7 +540,8 @@ the occupancy is below 191, one step short of full, and the margin follows from 
   (9 at B = 4), so any 9 consecutive words hold at most two DSTs.
 
 At B = 4, a program that waits INRDY at least once in every 8 words therefore stores at most two
-steps after the last occupancy that let a WAIT pass, which was at most 190. The ring never holds
+steps after the last occupancy that let a WAIT pass, which was at most 190. A WAIT TBIDLE serves in
+place of a WAIT INRDY, because it passes only with no window due, when the occupancy is below 128. The ring never holds
 more than 192 steps, and no step is stored over a word that the traceback has not released. A
 program with fewer INRDY waits has no such bound. Only output back-pressure brings the occupancy
 near the limit. In the reference model's ``decode`` case it peaks at 147 steps with the output
@@ -578,9 +579,10 @@ TB_CFG, and keeps the windows and the flush (section Deeper data memories at 135
 
 The reference model reads a decision three cycles after the traceback unit's read was granted,
 pushes the output words one a cycle, and counts the window done with its last word. These internal
-latencies are not part of the programming model. Only TBIDLE shows them, so a program's CYCLES
-after its final WAIT TBIDLE can differ from the model by a few cycles, while DST times, output
-words and their order cannot.
+latencies are not part of the programming model. Only TBIDLE shows them, so a program's cycle
+figures after a WAIT TBIDLE that waits (CYCLES after the final one, and the DST times that follow
+one that waits in mid-frame) can differ from the model by a few cycles, while output words and their
+order cannot.
 
 Stream input region
 ~~~~~~~~~~~~~~~~~~~
@@ -1382,9 +1384,10 @@ filters can use the whole bank only while no ring is in use. INRDY is true only 
 is below 447. The margin rests on the same three facts as in section Decision ring and traceback,
 none of which depends on the ring's size: a WAIT INRDY sees a DST only when the storing word is at
 least 10 words earlier, a WAIT that waits freezes every younger store, and any 9 consecutive words
-hold at most two DSTs at B = 4. A program that waits INRDY at least once in every 8 words therefore
-lets a WAIT pass at an occupancy of 446 at most and stores at most two steps after it, so the ring
-holds 448 steps at most and no step is stored over a word that the traceback has not released.
+hold at most two DSTs at B = 4. A program that waits INRDY (or TBIDLE) at least once in every 8
+words therefore lets a WAIT pass at an occupancy of 446 at most and stores at most two steps after
+it, so the ring holds 448 steps at most and no step is stored over a word that the traceback has not
+released.
 OVERRUN keeps its rules at the new bound (interface specification, Ring overrun).
 
 The traceback keeps its windows. Window k is due when S >= 64k + 128, the traceback depth is 64,
@@ -1584,7 +1587,7 @@ the model's and are not compared.
      - ring peak 448 steps, input region peak 319 words, 32 words, no bit error against the
        encoder's source bits, equal to the independent decoder in ``gen.py``, OVERRUN clear
    * - long_burst, the model's timing
-     - ring peak first reached at step 832 (cycle 6,711), CYCLES 25,124, DST_LAST 11,455
+     - ring peak first reached at step 832 (cycle 6,711), CYCLES 25,124, DST_LAST 21,151
 
 Reference model and assembler
 -----------------------------
@@ -1649,8 +1652,11 @@ Canonical programs
 ``tests/cases/decode.asm`` decodes a frame at B = 4 with one step in eight words. The prologue reads
 step 0's symbols, waits TBIDLE and runs VINIT on the LOOPR word. Each of the CNT0 = steps - 1 loop
 passes waits INRDY and reads the next step's symbols in its first ACS word and stores the decisions
-in its last. A last step without BML, VFLUSH, WAIT TBIDLE and HALT close the frame. The last step has
-no WAIT because INRDY would wait for an input word that the frame does not have.
+in its last. A last step without BML, VFLUSH, WAIT TBIDLE and HALT close the frame. The frame has no
+input word left for INRDY, so the last step's first word waits TBIDLE instead. That wait holds the
+last loop pass's decision store and the last step's own until no window is due, which keeps the ring
+within its bound to the end of the frame under output back-pressure. In the cases below, with the
+output always ready, it does not wait.
 ``tests/cases/fir.asm`` filters two channels (I in DP0, Q in DP1) with 16 real coefficients, over a
 64-word circular delay line in ``u_xmem0``, in 17 cycles an output pair.
 

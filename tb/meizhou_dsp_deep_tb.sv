@@ -2303,6 +2303,74 @@ module meizhou_dsp_deep_tb;
     play();
   endtask
 
+  // canonical decode frames under back-pressure
+  // Each frame ends with the ring full and the output held between the ready cycles, so the
+  // program's last stores meet a full ring. The occupancy is sampled as in the long burst and is
+  // exact while the decoder waits for the output.
+  localparam int FRAME_LIMIT = 80000;
+
+  task automatic frame_decode();
+    logic [31:0] stat;
+    logic [31:0] steps;
+    logic [31:0] old_steps;
+    logic [31:0] status_word;
+    longint started;
+    int occupancy;
+    int windows;
+    bit valid;
+    bit armed;
+    ring_limit = value(KEY_RING, 0);
+    fill_peak = 0;
+    ring_samples = 0;
+    host_read(REG_STEPS, old_steps);
+    host_read(REG_SOUT_STAT, stat);
+    expect_equal("output FIFO level before the frame", stat, 32'h0, 32'hf);
+    ring_sent_base = stat[31:16];
+    sink_pattern = SINK_PERIODIC;
+    sink_period = value(KEY_STREAM, 1);
+    sink_phase = 0;
+    sink_received = 0;
+    source_next = 0;
+    source_sent = 0;
+    source_credits = 0;
+    source_timer = 0;
+    source_period = value(KEY_STREAM, 0);
+    source_jitter = 1'b0;
+    start_program();
+    source_on = 1'b1;
+    started = clk_count;
+
+    // STEPS keeps the previous frame's count until the program's VINIT
+    armed = 1'b0;
+    while (sink_received < sink_count && clk_count - started < FRAME_LIMIT) begin
+      ring_sample(stat, steps, valid, occupancy, windows);
+      armed = armed || steps != old_steps;
+      if (armed && valid)
+        ring_record(occupancy, steps, windows);
+    end
+    wait_sink(sink_count, FRAME_LIMIT);
+    wait_halted(FRAME_LIMIT, status_word);
+    source_on = 1'b0;
+    sink_pattern = SINK_READY;
+    $display("INFO frame of %0d steps in %0d cycles, %0d ring occupancy samples, highest %0d (model %0d)",
+             value(KEY_RING, 1), clk_count - started, ring_samples, fill_peak, value(KEY_RING, 2));
+    expect_true($sformatf("OVERRUN clear after the frame (STATUS %08h)", status_word), status_word[4] === 1'b0);
+    expect_equal("beats accepted", source_sent, source_count, 32'hffffffff);
+    expect_equal("output words", sink_received, sink_count, 32'hffffffff);
+    check_reference_words();
+  endtask
+
+  task automatic run_frame_end();
+    load_case("frame_end");
+    while (!script_ended) begin
+      source_count = 0;
+      sink_count = 0;
+      play();
+      frame_decode();
+      play();
+    end
+  endtask
+
   task automatic run_reset_random();
     load_case("reset_random");
     step_label = "first access";
@@ -2321,6 +2389,7 @@ module meizhou_dsp_deep_tb;
       "workload", "stream_host", "host_busy": watchdog_ns = 2.0e6;
       "metric_bound", "reset_min": watchdog_ns = 4.0e6;
       "steps_wrap": watchdog_ns = 8.0e6;
+      "frame_end": watchdog_ns = 2.0e6;
       default: watchdog_ns = 1.0e6;
     endcase
     if (test_name == "reset_random")
@@ -2340,6 +2409,7 @@ module meizhou_dsp_deep_tb;
       "reset_random": run_reset_random();
       "output_held": run_output_held();
       "steps_wrap": run_steps_wrap();
+      "frame_end": run_frame_end();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (!script_ended)

@@ -19,8 +19,9 @@ step:
 step_end:
     dec=acs,dst
 
+# no input is left for INRDY, so TBIDLE holds the last two stores until no window is due
 last_step:
-    dec=acs
+    seq=wait cond=tbidle ; dec=acs
     dec=acs
     dec=acs
     dec=acs

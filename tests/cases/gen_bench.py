@@ -1404,6 +1404,49 @@ def steps_wrap():
     return case
 
 
+# Canonical decode frames under back-pressure: steps, beat rate (0 as fast as taken), ready period and
+# seed. Once the ring is full the decoder stores 64 steps after each window, so a frame of one or two
+# steps past a multiple of 64 ends just as the ring fills. The bench checks OVERRUN after each frame,
+# so the model records an overrun in the bit and not as an error.
+FRAME_END_FRAMES = [(961, 0, 700, 81), (897, 8, 1000, 82), (1026, 6, 1500, 83), (770, 3, 2000, 84)]
+
+
+def frame_end():
+    case = Case("frame_end")
+    region, ring_base = pointer(0, 0), 0x100
+    case.model.overrun_expected = True
+    for index, (steps, rate, period, seed) in enumerate(FRAME_END_FRAMES):
+        bits, beats = decode_stream(steps, [(steps, 1024, 0.0)], seed)
+        stream = [(beat, number == steps - 1) for number, beat in enumerate(beats)]
+        if index:
+            case.pause()
+        case.label("frame of %d steps, ready one cycle in %d" % (steps, period))
+        decode_setup(case, steps, region, 320, ring_base, 1 << 16, 0x1000)
+        case.model.ring_peak = 0
+        case.model.out_ready = lambda cycle: cycle % period == 0
+        result = case.model.run(beats=stream, beat_rate=rate, drain=40 * period)
+        case.model.out_ready = None
+        require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
+        require(result["steps"] == steps, "%s: %d steps stored" % (case.name, result["steps"]))
+        output = result["output"]
+        reference = pack_bits(bits)
+        require([data for data, _ in output] == reference,
+                "%s: model output differs from the source bits in the frame of %d steps" % (case.name, steps))
+        case.beats(stream)
+        case.expect_words(output)
+        case.values(KEY_STREAM, [max(rate, 1), period])
+        case.values(KEY_RING, [case.model.ring, steps, result["ring_peak"]])
+        case.values(KEY_REFERENCE, [0, len(reference)] + reference)
+        case.pause()
+        case.label("after the frame of %d steps" % steps)
+        case.check_registers([0x05], 0xFFFF)
+        case.check_registers([0x02], 0x0F)
+        case.check_registers([0x31])
+        print("frame_end: %d steps, rate %d, ready one cycle in %d, model ring peak %d, OVERRUN %d"
+              % (steps, rate, period, result["ring_peak"], result["registers"]["STATUS"] >> 4 & 1))
+    return case
+
+
 def main():
     global depth, output, note
     parser = argparse.ArgumentParser(description="build the testbench's case files from the reference model")
@@ -1418,7 +1461,7 @@ def main():
     builders = [workload, filters, addressing, loops, host_busy, stream_host, loop_rewrite, metric_bound,
                 reset_core, reset_host, reset_min, reset_random, ring_overrun]
     if deep():
-        builders += [output_held, steps_wrap]
+        builders += [output_held, steps_wrap, frame_end]
     for builder in builders:
         case = builder()
         size = case.save()
