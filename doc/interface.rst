@@ -147,7 +147,9 @@ after an access that a reset dropped.
 The host side copies the fields into registers without reset when it takes the request, and passes
 the request into ``clk`` through a two-flop synchronizer. The core side copies the fields on the first
 synchronized request and makes the access. A memory access waits for a cycle in which its bank is
-free (see Arbitration), so it is done within 19 ``clk`` cycles of the core side taking it. The
+free (see Arbitration), so its bank serves it within 19 ``clk`` cycles of the core side taking it,
+and it is done two cycles later, within 21; ``host_ack`` rises at the latest at the third ``hclk``
+edge after the 24th ``clk`` edge that follows the request, counted as for a register access. The
 acknowledge returns through a two-flop synchronizer into ``hclk``, and ``host_rdata`` is loaded only on
 the synchronized acknowledge. An access therefore takes about three ``hclk`` cycles plus three ``clk``
 cycles plus the wait for its bank or the register bus before ``host_ack`` rises.
@@ -278,7 +280,8 @@ reset.
    * - 0x04
      - CYCLES
      - R
-     - 31:0 cycles of the current or latest run, cleared at start
+     - 31:0 cycles of the current or latest run: 0 in the first F1 cycle, one more at the end of
+       every cycle
      - 0
    * - 0x05
      - STEPS
@@ -575,7 +578,8 @@ reset ``core_rst_n`` falls at the third, so no SRAM access is cut by the reset. 
 halts the sequencer, empties the pipeline, both FIFOs and the input region, stops the traceback and
 sets every register to its reset value. The SRAM contents are kept. Data registers without reset
 (accumulators, metric file, FIFO and loop buffer storage) hold no defined value, and the loop
-buffer's valid bits are clear. Beats in the input FIFO and words in the output FIFO are lost.
+buffer's valid bits are clear. The low-half register of the program memory has no reset and keeps
+its value through either reset. Beats in the input FIFO and words in the output FIFO are lost.
 
 A host access in progress is dropped: ``host_ack`` never rises for it, and the host side waits for
 ``host_req`` to fall before it takes another. A request raised while the core is in reset waits and

@@ -335,11 +335,13 @@ Sequencer
 
 The sequencer leaves reset halted. A host write of CTRL bit 0 while halted clears CYCLES, the loop
 stack and the loop buffer's valid bits, empties the pipeline, sets STATUS bit 0 and fetches
-START_PC in the next cycle. CYCLES counts every cycle from that first F1 until the HALT word leaves
-S, frozen cycles included. HALT in F3 stops fetching and annuls the word in F2; older words
-complete. CTRL bit 1 aborts a run: fetching stops at once, the words in F2 and F3 are annulled, a
-WAIT in progress ends, and the words from D on complete. STATUS bit 0 clears when the pipeline is
-empty.
+START_PC in the next cycle. A start keeps the accumulators, their flags and each unit's latest read
+data. The fetch address counts modulo 256. CYCLES counts every cycle from that first F1 until the
+HALT word leaves S, frozen cycles included. HALT in F3 stops fetching and annuls the word in F2;
+older words complete. CTRL bit 1 aborts a run: fetching stops at once, the words in F2 and F3 are
+annulled, a WAIT in progress ends, and the words from D on complete. An ABORT during a WAIT lets the
+WAIT, held in D, complete and annuls the two words behind it. STATUS bit 0 clears when the pipeline
+is empty.
 
 A taken jump in F3 redirects F1 in the same cycle and annuls the word in F2. It also suppresses
 the loop-end check of that cycle. A loop word in F3 pushes start (its own address + 1), end and
@@ -380,7 +382,8 @@ with step s.
 
 X pointer 3 also defines the stream input region: words B3 to B3 + L3 - 1 of bank P3[8]. The unread
 words run from P3 up to the writer's pointer WP. A host or move write of XP3, XB3 or XL3 empties
-the region (WP = P3) and drops a recorded frame end.
+the region (WP = P3) and drops a recorded frame end. The input region lies in one bank, and the
+program keeps P3 inside it; otherwise the region count and INRDY are undefined.
 
 These widths are those of the default depth. Release 6.0 has 10-bit pointers and bases with the
 bank in bit 9, a 10-bit modifier and a 9-bit length, and its region lies in bank P3[9] (section
@@ -421,8 +424,8 @@ modulo 2^40.
      - ADDO, MOVO
      - A + other accumulator, other accumulator
 
-The store rs(A) rounds half up and saturates: r = A + 0x8000, then 0x7FFF if r > 0x7FFFFFFF,
-0x8000 if r < -0x80000000, else r[31:16]. An X write stores {SR of DP1, SR of DP0}, and a Y write
+The store rs(A) rounds half up and saturates: r = A + 0x8000, taken exactly, then 0x7FFF if
+r > 0x7FFFFFFF, 0x8000 if r < -0x80000000, else r[31:16]. An X write stores {SR of DP1, SR of DP0}, and a Y write
 the same.
 
 Memories
