@@ -46,6 +46,8 @@ module meizhou_dsp_deep_tb;
   localparam int KEY_OVERRUN = 11;
   localparam int KEY_PAGE = 12;
   localparam int KEY_HELD = 13;
+  localparam int KEY_ABORT = 14;
+  localparam int KEY_REGION_RESET = 15;
 
   // registers
   localparam logic [10:0] REG_CTRL = 11'h600;
@@ -2371,6 +2373,207 @@ module meizhou_dsp_deep_tb;
     end
   endtask
 
+  // ABORT in frozen cycles
+  // Every word of a loop pass but the last moves, so a CTRL write is made with the last word in T
+  // or in a slip after four cycles held off. X p0 counts the words that ran. The case file gives the
+  // word of a pass that is the last to run after a write without a slip, then every word that can be.
+  localparam int ABORT_WAIT_CYCLES = 30;
+  localparam int ABORT_TRIALS = 48;
+  localparam logic [10:0] REG_XP0 = 11'h610;
+
+  task automatic aborts_in_slips();
+    logic [31:0] seen;
+    logic [31:0] status_word;
+    logic [31:0] rng;
+    logic [31:0] start;
+    int period;
+    int words;
+    int last;
+    int slipped;
+    bit allowed;
+    start = value(KEY_ABORT, 0);
+    period = value(KEY_ABORT, 1);
+    rng = 32'h3c6ef372 ^ seed;
+    slipped = 0;
+    for (int trial = 0; trial < ABORT_TRIALS; trial++) begin
+      host_write(REG_XP0, start);
+      start_program();
+      rng = xorshift(rng);
+      wait_cycles(100 + rng % 500);
+      host_write(REG_CTRL, 32'h2);
+      wait_halted(2000, status_word);
+      host_read(REG_XP0, seen);
+      words = int'((seen - start) & 32'h3ff);
+      last = (words + period - 1) % period;
+      allowed = 1'b0;
+      for (int index = 3; index < value_count[KEY_ABORT]; index++)
+        if (last == int'(value(KEY_ABORT, index)))
+          allowed = 1'b1;
+      checks++;
+      if (words < period || !allowed)
+        fail($sformatf("ABORT %0d: %0d words ran, the last word %0d of its pass", trial, words, last));
+      if (last != int'(value(KEY_ABORT, 2)))
+        slipped++;
+    end
+    $display("INFO %0d ABORTs while every word but one moved, %0d of them in a slip", ABORT_TRIALS, slipped);
+    expect_true("an ABORT made in the slip of a register access", slipped > 0);
+  endtask
+
+  task automatic run_abort_frozen();
+    logic [31:0] status_word;
+    load_case("abort_frozen");
+    play();
+    step_label = "ABORT while a WAIT holds the core";
+    start_program();
+    wait_cycles(ABORT_WAIT_CYCLES);
+    host_write(REG_CTRL, 32'h2);
+    wait_halted(2000, status_word);
+    play();
+    play();
+    aborts_in_slips();
+    play();
+  endtask
+
+  // accumulator flags under slips
+  // The host pauses for up to seven hclk cycles before each read of the program's bank. Reads at the
+  // steady pace of the port force their slips at only some cycles of a loop pass, and a pause shorter
+  // than the five quiet edges that the port needs between two requests changes nothing.
+  localparam int FLAG_LIMIT = 20000;
+
+  task automatic reads_with_pauses(output int reads);
+    logic [31:0] seen;
+    logic [31:0] status_word;
+    logic [31:0] rng;
+    int pairs;
+    pairs = value_count[KEY_BUSY] / 2;
+    rng = 32'h5851f42d ^ seed;
+    start_program();
+    reads = 0;
+    status_word = 32'h1;
+    while (status_word[0] === 1'b1) begin
+      for (int index = 0; index < pairs; index++) begin
+        rng = xorshift(rng);
+        host_idle(rng % 8);
+        host_read(value(KEY_BUSY, 2 * index), seen);
+        expect_equal($sformatf("busy bank word %03h", value(KEY_BUSY, 2 * index)), seen,
+                     value(KEY_BUSY, 2 * index + 1), 32'hffffffff);
+        reads++;
+      end
+      host_read(REG_STATUS, status_word);
+    end
+  endtask
+
+  task automatic run_flag_slips();
+    logic [31:0] status_word;
+    longint started;
+    int reads;
+    int during;
+    load_case("flag_slips");
+    play();
+    step_label = "jumps under host slips";
+    reads_with_pauses(reads);
+    $display("INFO %0d reads of the program's bank while the jumps ran", reads);
+    expect_true("reads of the program's bank while the jumps ran", reads > 20);
+    play();
+    play();
+
+    step_label = "jumps under stream writer slips";
+    source_next = 0;
+    source_sent = 0;
+    source_credits = 0;
+    source_timer = 0;
+    source_period = 1;
+    source_jitter = 1'b0;
+    start_program();
+    source_on = 1'b1;
+    started = clk_count;
+    wait_halted(FLAG_LIMIT, status_word);
+    during = source_sent;
+    while (source_sent < source_count && clk_count - started < FLAG_LIMIT)
+      @(posedge clk);
+    wait_cycles(20);
+    source_on = 1'b0;
+    $display("INFO %0d of %0d beats taken while the jumps ran", during, source_count);
+    expect_equal("beats taken", source_sent, source_count, 32'hffffffff);
+    expect_true("beats taken while the jumps ran", during > source_count / 2);
+    play();
+  endtask
+
+  // input region emptied while X p3 steps
+  // The program's moves hold every register access off to the fourth word of a pass, so a host write
+  // of XB3 or XL3 meets the post-modify of the third word of the next pass, after which the offset of
+  // X p3 in the region is a multiple of the modulus that the case file gives.
+  localparam int REGION_MOVES = 4;
+  localparam int REGION_WRITES = 8;
+  localparam logic [10:0] REG_XB3 = 11'h61b;
+  localparam logic [10:0] REG_XL3 = 11'h61f;
+
+  task automatic region_fill();
+    longint started;
+    source_next = 0;
+    source_sent = 0;
+    source_credits = 0;
+    source_timer = 0;
+    source_period = 1;
+    source_jitter = 1'b0;
+    source_on = 1'b1;
+    started = clk_count;
+    while (source_sent < source_count && clk_count - started < 400)
+      @(posedge clk);
+    wait_cycles(20);
+    source_on = 1'b0;
+    expect_equal("beats taken into the region", source_sent, source_count, 32'hffffffff);
+  endtask
+
+  task automatic region_writes_while_stepping();
+    logic [31:0] stat;
+    logic [31:0] status_word;
+    logic [31:0] rng;
+    logic [31:0] base;
+    int length;
+    int modulus;
+    int offset;
+    string name;
+    base = value(KEY_REGION_RESET, 0);
+    length = value(KEY_REGION_RESET, 2);
+    modulus = value(KEY_REGION_RESET, 3);
+    rng = 32'h9b05688c ^ seed;
+    start_program();
+    for (int trial = 0; trial < REGION_WRITES; trial++) begin
+      rng = xorshift(rng);
+      wait_cycles(20 + rng % 200);
+      name = trial % 2 ? "XB3" : "XL3";
+      if (trial % 2)
+        host_write(REG_XB3, base);
+      else
+        host_write(REG_XL3, value(KEY_REGION_RESET, 1));
+      host_read(REG_SIN_STAT, stat);
+      offset = (int'(stat[24:16]) - int'(base[8:0]) + 512) % 512;
+      checks++;
+      if (offset >= length || offset % modulus != int'(value(KEY_REGION_RESET, 4)))
+        fail($sformatf("%s written while X p3 steps: WP at offset %0d of the region, expected %0d mod %0d (SIN_STAT %08h)",
+                       name, offset, value(KEY_REGION_RESET, 4), modulus, stat));
+    end
+    host_read(REG_STATUS, status_word);
+    expect_true("program still running after the writes", status_word[0] === 1'b1);
+    host_write(REG_CTRL, 32'h2);
+    wait_halted(2000, status_word);
+  endtask
+
+  task automatic run_region_reset();
+    load_case("region_reset");
+    play();
+    for (int index = 0; index < REGION_MOVES; index++) begin
+      source_count = 0;
+      play();
+      region_fill();
+      play();
+    end
+    play();
+    region_writes_while_stepping();
+    play();
+  endtask
+
   task automatic run_reset_random();
     load_case("reset_random");
     step_label = "first access";
@@ -2398,7 +2601,7 @@ module meizhou_dsp_deep_tb;
       power_on_reset(163.1, 167.4);
     case (test_name)
       "workload": run_workload();
-      "filters", "addressing", "loops": run_directed();
+      "filters", "addressing", "loops", "gen_move": run_directed();
       "host_busy": run_host_busy();
       "stream_host": run_stream_host();
       "loop_rewrite": run_loop_rewrite();
@@ -2410,6 +2613,9 @@ module meizhou_dsp_deep_tb;
       "output_held": run_output_held();
       "steps_wrap": run_steps_wrap();
       "frame_end": run_frame_end();
+      "abort_frozen": run_abort_frozen();
+      "flag_slips": run_flag_slips();
+      "region_reset": run_region_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (!script_ended)

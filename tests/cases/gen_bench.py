@@ -45,6 +45,8 @@ KEY_RING = 10
 KEY_OVERRUN = 11
 KEY_PAGE = 12
 KEY_HELD = 13
+KEY_ABORT = 14
+KEY_REGION_RESET = 15
 
 REG = 0x600
 FULL_RATE = 8
@@ -1447,6 +1449,223 @@ def frame_end():
     return case
 
 
+# ABORT in frozen cycles: first while a WAIT on a condition that is never true holds the core, then
+# in the slips that the moves of a loop force on the bench's CTRL writes. A register access is made
+# with the sixth word of a pass in T, after which the word four words later is the last in D, or in
+# a slip after four cycles held off, with the fifth or sixth word in T and frozen, when the last word
+# in D is three words later. X p0 counts the words that ran.
+ABORT_PASSES = 3000
+ABORT_MOVERS = 5
+ABORT_HELD = 4
+
+
+def abort_frozen():
+    case = Case("abort_frozen")
+    program, labels = load_program("bench_abort_frozen.asm")
+    case.label("ABORT setup")
+    case.program(program)
+    case.registers([("XB3", 0), ("XL3", 0), ("XP0", 0x010), ("XL0", 0), ("XP1", 0x020), ("XL1", 0),
+                    ("XP2", 0x030), ("XL2", 0), ("XP3", 0x040), ("START_PC", labels["waiting"])])
+    result = case.model.run(host_ops=[(40, "w", REG + 0x00, 2)])
+    require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
+    pointers = [case.model.read_register(number) for number in (0x10, 0x11, 0x12, 0x13)]
+    require(pointers == [0x015, 0x020, 0x030, 0x041], "%s: model pointers %s after the ABORT" % (case.name, pointers))
+    case.pause()
+    case.label("after the ABORT during the WAIT")
+    case.check_registers([0x10, 0x11, 0x12, 0x13])
+    case.check_registers([0x02], 0x1)
+
+    period = ABORT_MOVERS + 1
+    start = 0x100
+    case.pause()
+    case.label("ABORT in the slip of a register access")
+    case.memory(0, 0x0E0, [0x00001234])
+    case.registers([("XP0", start), ("XP1", 0x0E0), ("CNT0", ABORT_PASSES), ("START_PC", labels["moving"])])
+    require(labels["moving_end"] - labels["moving"] == period + 1, "%s: pass of %d words" % (case.name, period))
+    plain = (ABORT_MOVERS + 4) % period
+    allowed = sorted(set((word + 3) % period for word in range(ABORT_HELD, ABORT_MOVERS + 1)) | {plain})
+    case.values(KEY_ABORT, [start, period, plain] + allowed)
+    case.pause()
+    case.label("after the ABORTs in slips")
+    case.check_registers([0x02], 0x1)
+    return case
+
+
+# Host reads of bank 1 and stream writer slips freeze the core at varying cycles around the jumps,
+# whose flags must hold under the freeze. The lead-in loop runs 1 to 24 passes.
+FLAG_HOST_PASSES = 480
+FLAG_WRITER_PASSES = 24
+FLAG_BEATS = 440
+FLAG_REGION = 0x240
+
+
+def flag_slips():
+    case = Case("flag_slips")
+    program, _ = load_program("bench_flag_slips.asm")
+    lead = list(range(1, 25))
+    busy = [0x104, 0x105, 0x106, 0x107]
+    case.label("flag setup")
+    case.memory(0, pointer(1, 0x000), [0x00050005, 0x00000000])
+    case.memory(0, pointer(1, 0x004), [0x0F1A0000 | address for address in busy])
+    case.memory(0, pointer(1, 0x010), lead)
+    case.program(program)
+    setup = [("XP0", pointer(1, 0x000)), ("XL0", 0), ("XB1", pointer(1, 0x010)), ("XL1", length_field(len(lead), 1)),
+             ("XP1", pointer(1, 0x011)), ("XP2", pointer(1, 0x001)), ("XL2", 0), ("YP1", 0x000), ("YL1", 0),
+             ("YP2", 0x000), ("YL2", 0), ("CNT1", lead[0]), ("START_PC", 0)]
+    case.registers(setup + [("CNT0", FLAG_HOST_PASSES)])
+    result = case.model.run()
+    require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
+    require(case.model.agu[1].pointer[1:3] == [FLAG_HOST_PASSES] * 2,
+            "%s: model took jumps, Y p1 and p2 at %s" % (case.name, case.model.agu[1].pointer[1:3]))
+    case.values(KEY_BUSY, [item for address in busy for item in (address, case.model.host_read(address))])
+    case.pause()
+    case.label("after the jumps under host slips")
+    case.check_registers([0x21, 0x22, 0x10, 0x11, 0x12])
+    case.check_registers([0x02], STATUS_MASK)
+
+    beats = [((0x2000 + 3 * index) | (0x5000 + 7 * index) << 16, index == FLAG_BEATS - 1)
+             for index in range(FLAG_BEATS)]
+    case.pause()
+    case.label("jumps under stream writer slips")
+    case.registers(setup + [("CNT0", FLAG_WRITER_PASSES), ("XB3", FLAG_REGION),
+                            ("XL3", length_field(depth - (FLAG_REGION & (depth - 1)), 1)), ("XP3", FLAG_REGION)])
+    result = case.model.run(beats=beats, beat_rate=0)
+    require(not result["errors"], "%s: model reports %s" % (case.name, result["errors"][:3]))
+    require(result["beats_accepted"] == FLAG_BEATS, "%s: model took %d beats" % (case.name, result["beats_accepted"]))
+    require(case.model.agu[1].pointer[1:3] == [FLAG_WRITER_PASSES] * 2,
+            "%s: model took jumps, Y p1 and p2 at %s" % (case.name, case.model.agu[1].pointer[1:3]))
+    case.beats(beats)
+    case.pause()
+    case.label("after the jumps under stream writer slips")
+    case.check_registers([0x21, 0x22, 0x10, 0x11, 0x12, 0x13, 0x30, 0x32])
+    case.check_registers([0x02], STATUS_MASK)
+    case.check_memory(0, FLAG_REGION, 8)
+    case.check_memory(0, FLAG_REGION + FLAG_BEATS - 8, 8)
+    return case
+
+
+# Input region emptied by a move of XL3 or XB3 in the cycle in which a word steps X p3, and by host
+# writes of them while a loop steps X p3 (see bench_region_reset.asm). Each region starts with four
+# unread words across its end.
+REGION_RESET_CASES = [("XL3", "length_step", 0x210, 36), ("XL3", "length_modifier", 0x208, 246),
+                      ("XB3", "base_step", 0x208, 246), ("XB3", "base_modifier", 0x210, 36)]
+REGION_RESET_BEATS = 4
+REGION_STEPPING_PASSES = 5000
+REGION_STEPPING_MODIFIER = 3
+
+
+def region_reset():
+    case = Case("region_reset")
+    program, labels = load_program("bench_region_reset.asm")
+    case.label("region setup")
+    case.program(program)
+    for number, (register, start, base, length) in enumerate(REGION_RESET_CASES):
+        xl3 = length_field(length, 1)
+        case.pause()
+        step = "+1" if start.endswith("step") else "+M"
+        case.label("%s moved while X p3 steps by %s in a region of %d words" % (register, step, length))
+        case.memory(0, 0x0E0, [xl3, base])
+        case.registers([("XB3", base), ("XL3", xl3), ("XP3", base + length - 2), ("XM3", 1), ("XP0", 0x0E0),
+                        ("XL0", 0), ("XP1", 0x0E1), ("XL1", 0)])
+
+        # the bench lets the beats in with the core halted, and the model runs the block's HALT meanwhile
+        beats = [(0x7E000000 | number << 8 | index, False) for index in range(REGION_RESET_BEATS)]
+        halt = labels[start] + 6
+        require(program[halt] >> 60 == 7, "%s: no HALT at the end of %s" % (case.name, start))
+        case.model.start_pc = halt
+        case.model.run(beats=beats, beat_rate=0)
+        require(case.model.region_count() == REGION_RESET_BEATS and not case.model.in_fifo,
+                "%s: %d unread words before the move" % (case.name, case.model.region_count()))
+        case.beats(beats)
+        case.pause()
+        case.check_registers([0x30])
+        case.registers([("START_PC", labels[start])])
+        case.run(2000)
+        require(case.model.region_count() == 0 and case.model.write_pointer == case.model.agu[0].pointer[3],
+                "%s: model leaves %d unread words" % (case.name, case.model.region_count()))
+        case.check_registers([0x30, 0x32, 0x13, 0x17, 0x1B, 0x1F])
+        case.check_registers([0x02], STATUS_MASK)
+
+    base, length = 0x210, 36
+    modulus = 1 + REGION_STEPPING_MODIFIER
+    require(length % modulus == 0, "%s: region of %d words" % (case.name, length))
+    case.pause()
+    case.label("host writes of XL3 and XB3 while X p3 steps")
+    case.registers([("XB3", base), ("XL3", length_field(length, 1)), ("XP3", base), ("XM3", REGION_STEPPING_MODIFIER),
+                    ("XP1", 0x0E1), ("CNT0", REGION_STEPPING_PASSES), ("START_PC", labels["stepping"])])
+    case.values(KEY_REGION_RESET, [base, length_field(length, 1), length, modulus, 0])
+    case.pause()
+    case.label("after the host writes")
+    case.check_registers([0x02], 0x1)
+    return case
+
+
+# A move to GEN in ACS word k of the first step applies from that word's own E1. The generator adds
+# the move to word k of a copy of the program and picks symbols for which the decisions of ACS
+# cycle k differ when the new pair applies one ACS word later.
+GEN_PAIR = 0x454B
+GEN_RING = 0x1C0
+GEN_MOVE = 2 << 6 | asm.REGISTERS["GEN"]
+
+
+def gen_program(program, word):
+    moved = dict(program)
+    require(not moved[word] & 0xFF, "gen_move: word %d already moves" % word)
+    moved[word] |= GEN_MOVE
+    return moved
+
+
+def gen_decisions(program, setup, symbols):
+    machine = mzdsp.Machine(4, depth=depth)
+    machine.load_program(asm.program_words(program))
+    for address, data in zip(range(0x0C0, 0x0C0 + len(symbols)), symbols):
+        machine.xmem[0][address] = data
+    machine.ymem[0][0x0F0] = GEN_PAIR
+    for name, value in setup:
+        machine.write_register(asm.register_number(name, depth), value)
+    result = machine.run()
+    require(not result["errors"], "gen_move: model reports %s" % result["errors"][:3])
+    return [machine.ymem[0][GEN_RING + step] | machine.ymem[1][GEN_RING + step] << 32 for step in range(2)]
+
+
+def gen_move():
+    case = Case("gen_move")
+    program, labels = load_program("bench_gen_move.asm")
+    first = labels["first_step"]
+    setup = [("XP0", 0x0C0), ("XL0", 0), ("YP0", 0x0F0), ("YL0", 0), ("TB_CFG", ring_field(GEN_RING)),
+             ("BMU_CFG", 1 << 16), ("VINIT", 0x1000), ("GEN", 0x5B79), ("START_PC", 0)]
+    source = random.Random(47)
+    symbols = None
+    for _ in range(200):
+        trial = [source.randrange(-1500, 1500) & 0xFFFF | (source.randrange(-1500, 1500) & 0xFFFF) << 16
+                 for _ in range(2)]
+        seen = [gen_decisions(gen_program(program, first + k), setup, trial)[0] for k in range(9)]
+        if all((seen[k] ^ seen[k + 1]) >> 8 * k & 0xFF for k in range(8)):
+            symbols = trial
+            break
+    require(symbols is not None, "gen_move: no symbols show every ACS cycle")
+    case.label("GEN move setup")
+    case.memory(0, 0x0C0, symbols)
+    case.memory(1, 0x0F0, [GEN_PAIR])
+    for k in range(8):
+        moved = gen_program(program, first + k)
+        case.label("GEN moved in ACS word %d of the step" % k)
+        if k == 0:
+            case.program(moved)
+        else:
+            case.write(asm.program_writes({first + k - 1: program[first + k - 1], first + k: moved[first + k]}))
+        case.registers(setup)
+        case.run(5000, output=True)
+        require([case.model.ymem[0][GEN_RING + step] | case.model.ymem[1][GEN_RING + step] << 32 for step in range(2)]
+                == gen_decisions(moved, setup, symbols), "gen_move: model decisions differ for word %d" % k)
+        case.check_memory(1, pointer(0, GEN_RING), 2)
+        case.check_memory(1, pointer(1, GEN_RING), 2)
+        case.check_registers([0x05], 0xFFFF)
+        case.check_registers([0x09])
+        case.check_registers([0x02], STATUS_MASK)
+    return case
+
+
 def main():
     global depth, output, note
     parser = argparse.ArgumentParser(description="build the testbench's case files from the reference model")
@@ -1461,7 +1680,7 @@ def main():
     builders = [workload, filters, addressing, loops, host_busy, stream_host, loop_rewrite, metric_bound,
                 reset_core, reset_host, reset_min, reset_random, ring_overrun]
     if deep():
-        builders += [output_held, steps_wrap, frame_end]
+        builders += [output_held, steps_wrap, frame_end, abort_frozen, flag_slips, region_reset, gen_move]
     for builder in builders:
         case = builder()
         size = case.save()
