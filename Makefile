@@ -256,10 +256,16 @@ release-views: check-views
 	@mkdir -p $(RELEASE_DIR)
 	cp $(RELEASED_VIEWS) $(RELEASE_DIR)/
 
-# against the previous release: the abstract's pins and blockages must equal release 6.0's (the
+# against the previous release: the abstract's pins and blockages must equal release 6.1's (the
 # antenna figures follow the wiring inside), and the Liberty views' change is listed port by port,
 # failing where a pin or arc came or went
-PREVIOUS_VIEWS := views/release-6.0
+PREVIOUS_VIEWS := views/release-6.1
+
+# Arcs that the current views add, each with its reason. Release 6.2's synthesis builds host_ack's
+# gate from the core reset's hclk copy and rst_n through a gate whose other input is a register,
+# not the test_mode constant, so the timer finds an arc from rst_n in the functional mode. With
+# test_mode low host_ack does not depend on rst_n, and the routed netlist is proved equal to the RTL.
+NEW_ARCS := host_ack:rst_n
 
 .PHONY: abstract-pins liberty-delta
 # Pins that may move along the west edge with layer and width kept: none against release 6.0. Release
@@ -280,7 +286,8 @@ abstract-pins-fault: $(VIEWS_DIR)/$(TOP).lef checks/abstract_pins.py
 
 liberty-delta: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib checks/liberty_delta.py
 	for corner in $(VIEW_CORNERS); do \
-		$(PYTHON_EXE) checks/liberty_delta.py $(PREVIOUS_VIEWS)/$(TOP)_$$corner.lib $(VIEWS_DIR)/$(TOP)_$$corner.lib || exit 1; \
+		$(PYTHON_EXE) checks/liberty_delta.py $(addprefix --new-arc ,$(NEW_ARCS)) $(PREVIOUS_VIEWS)/$(TOP)_$$corner.lib \
+			$(VIEWS_DIR)/$(TOP)_$$corner.lib || exit 1; \
 	done
 
 # checks of the routed layout
