@@ -262,10 +262,10 @@ class Machine:
     # register file
 
     def read_register(self, number):
+        # a word held in F3 by the freeze, or annulled there, has not been decoded
         if number in (0x00, 0x02):
-            pc = self.f3.address if self.f3 is not None else self.f3_address
             return (int(self.running) | int(self.fend) << 1 | int(self.tb_idle) << 2
-                    | int(not self.out_fifo) << 3 | int(self.overrun) << 4 | pc << 8)
+                    | int(not self.out_fifo) << 3 | int(self.overrun) << 4 | self.f3_address << 8)
         simple = {0x01: self.start_pc, 0x03: self.hflag, 0x04: self.cycles, 0x05: self.stored & 0xFFFF,
                   0x06: self.dst_first, 0x07: self.dst_last, 0x08: self.bmu_cfg, 0x09: self.gen,
                   0x0A: self.vinit_value, 0x0B: self.tb_cfg}

@@ -939,9 +939,25 @@ module meizhou_dsp_deep_tb;
   endtask
 
   task automatic run_directed();
-    load_case(test_name);
+    run_case(test_name);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
     while (!script_ended)
       play();
+  endtask
+
+  // further cases of a run
+  // The sign-off takes twelve runs, so the cases of release 6.2's mends ride in the runs that test
+  // the same unit. Each starts once the case before has been played to its end, from both resets
+  // at the length of the power-on reset, since the output word count and the traceback keep their
+  // state through a start.
+  task automatic next_case();
+    if (!script_ended)
+      fail("case file not played to its end");
+    reset_both(163.1, 167.4);
+    repeat (8) @(posedge hclk);
   endtask
 
   task automatic reads_while_running(output int reads);
@@ -2574,6 +2590,300 @@ module meizhou_dsp_deep_tb;
     play();
   endtask
 
+  // core reset at the acknowledge of a register read
+  // The read's latency is measured first, and the read is repeated a multiple of ten hclk cycles
+  // later, where the clk phase is the same to 11 ps. rst_n then falls 3 or 12 ns ahead of the edge
+  // that takes the acknowledge, or 4 ns after it. The host keeps host_req high for one more edge,
+  // drops it for one edge and raises the next read.
+  localparam int ACK_PHASES = 5;
+  localparam int ACK_PHASE_EDGES = 10;
+  localparam int ACK_HANG_EDGES = 400;
+  real ack_lead [3] = '{-4.0, 3.0, 12.0};
+
+  // The count of the read raised during the reset starts at the latest of the edge that samples it,
+  // the fifth edge after host_req was sampled low and the third edge after rst_n rose.
+  task automatic read_after_reset(input realtime request_ns, input realtime low_ns, input realtime rise_ns,
+                                  input string what);
+    realtime start_ns;
+    int edges;
+    start_ns = request_ns;
+    if (low_ns + BOUND_QUIET_EDGES * HCLK_PERIOD_NS > start_ns)
+      start_ns = low_ns + BOUND_QUIET_EDGES * HCLK_PERIOD_NS;
+    if (rise_ns + BOUND_HCLK_EDGES * HCLK_PERIOD_NS > start_ns)
+      start_ns = rise_ns + BOUND_HCLK_EDGES * HCLK_PERIOD_NS;
+    while (hclk_rise_ns < start_ns - 1.0)
+      @(posedge hclk);
+    repeat (BOUND_CLK_HALTED)
+      @(posedge clk);
+    repeat (BOUND_HCLK_EDGES)
+      @(posedge hclk);
+    #0.5;
+    checks++;
+    if (host_ack !== 1'b1)
+      fail($sformatf("%s: host_ack low at hclk edge %0d after clk edge %0d, counted from %0.1f ns", what,
+                     BOUND_HCLK_EDGES, BOUND_CLK_HALTED, start_ns));
+    #(DRIVE_DELAY_NS - 0.5);
+    edges = 0;
+    while (host_ack !== 1'b1 && edges < ACK_HANG_EDGES) begin
+      host_next_edge();
+      edges++;
+    end
+    if (host_ack !== 1'b1) begin
+      fail($sformatf("%s: no host_ack after %0d hclk cycles, port recovered with hrst_n", what, ACK_HANG_EDGES));
+      reset_host_side(HOST_RESET_MIN_NS);
+      host_align();
+      return;
+    end
+    expect_equal($sformatf("%s, START_PC after rst_n", what), host_rdata, 32'h0, 32'hffffffff);
+    host_req = 1'b0;
+    host_next_edge();
+    edges = 0;
+    while (host_ack !== 1'b0 && edges < HOST_LIMIT) begin
+      host_next_edge();
+      edges++;
+    end
+    expect_true($sformatf("%s: host_ack low after host_req fell", what), host_ack === 1'b0);
+  endtask
+
+  task automatic reset_at_acknowledge(input real lead, input int point, output bit hit);
+    logic [31:0] seen;
+    logic [31:0] marker;
+    realtime origin_ns;
+    realtime due_ns;
+    realtime fall_ns;
+    realtime rise_ns;
+    realtime ack_ns;
+    realtime low_ns;
+    realtime request_ns;
+    int latency;
+    int edges;
+    bit acked;
+    bit fell;
+    marker = 32'h80 + point;
+    host_write(REG_START_PC, marker);
+    host_idle(BOUND_QUIET_EDGES + point % ACK_PHASE_EDGES);
+    origin_ns = hclk_rise_ns;
+    host_read(REG_START_PC, seen);
+    expect_equal("START_PC before the reset", seen, marker, 32'hff);
+    latency = int'(host_latency_ns / HCLK_PERIOD_NS);
+    edges = ACK_PHASE_EDGES - int'((hclk_rise_ns - origin_ns) / HCLK_PERIOD_NS) % ACK_PHASE_EDGES;
+    if (edges < BOUND_QUIET_EDGES)
+      edges += ACK_PHASE_EDGES;
+    host_idle(edges);
+
+    host_we = 1'b0;
+    host_addr = REG_START_PC;
+    host_req = 1'b1;
+    due_ns = hclk_rise_ns + latency * HCLK_PERIOD_NS;
+    fork
+      begin
+        #(due_ns - lead - $realtime);
+        fall_ns = $realtime;
+        rst_n = 1'b0;
+        #(CORE_RESET_MIN_NS);
+        rst_n = 1'b1;
+        rise_ns = hclk_rise_ns;
+      end
+      begin
+        edges = 0;
+        while (host_ack !== 1'b1 && edges < latency + 2) begin
+          host_next_edge();
+          edges++;
+        end
+        acked = host_ack === 1'b1;
+        ack_ns = hclk_rise_ns;
+        if (acked)
+          expect_equal("START_PC read as rst_n falls", host_rdata, marker, 32'hff);
+
+        // host_req held for one more edge, then low at one edge
+        host_next_edge();
+        fell = host_ack === 1'b0;
+        host_req = 1'b0;
+        host_next_edge();
+        low_ns = hclk_rise_ns;
+        while (host_ack !== 1'b0 && $realtime - low_ns < HOST_LIMIT * HCLK_PERIOD_NS)
+          host_next_edge();
+        host_req = 1'b1;
+        request_ns = hclk_rise_ns + HCLK_PERIOD_NS;
+      end
+    join
+    hit = acked && fell && fall_ns < ack_ns;
+    read_after_reset(request_ns, low_ns, rise_ns, $sformatf("read raised %0.1f ns after rst_n fell",
+                                                            request_ns - fall_ns));
+  endtask
+
+  // In test_mode host_ack falls with rst_n and the acknowledge stays in the synchronizer for two
+  // more edges, so the one edge with host_req low comes while it is still there.
+  task automatic reset_at_acknowledge_test_mode(input real delay, input int point);
+    logic [31:0] marker;
+    realtime rise_ns;
+    realtime low_ns;
+    realtime request_ns;
+    int edges;
+    marker = 32'hc0 + point;
+    host_write(REG_START_PC, marker);
+    host_idle(BOUND_QUIET_EDGES);
+    host_we = 1'b0;
+    host_addr = REG_START_PC;
+    host_req = 1'b1;
+    edges = 0;
+    while (host_ack !== 1'b1 && edges < HOST_LIMIT) begin
+      host_next_edge();
+      edges++;
+    end
+    expect_true("read acknowledged in test_mode", host_ack === 1'b1);
+    expect_equal("START_PC read in test_mode", host_rdata, marker, 32'hff);
+    host_next_edge();
+    #(delay);
+    fork
+      begin
+        rst_n = 1'b0;
+        #(CORE_RESET_MIN_NS);
+        rst_n = 1'b1;
+        rise_ns = hclk_rise_ns;
+      end
+      begin
+        host_next_edge();
+        expect_true("host_ack low once rst_n fell in test_mode", host_ack === 1'b0);
+        host_req = 1'b0;
+        host_next_edge();
+        low_ns = hclk_rise_ns;
+        host_req = 1'b1;
+        request_ns = hclk_rise_ns + HCLK_PERIOD_NS;
+      end
+    join
+    read_after_reset(request_ns, low_ns, rise_ns, $sformatf("read raised after rst_n fell %0.1f ns into the hclk cycle",
+                                                            DRIVE_DELAY_NS + delay));
+  endtask
+
+  task automatic run_reset_acknowledge();
+    int hits;
+    int points;
+    bit hit;
+    load_case("reset_acknowledge");
+    play();
+    hits = 0;
+    points = 0;
+    for (int phase = 0; phase < ACK_PHASES; phase++)
+      for (int index = 0; index < 3; index++) begin
+        step_label = $sformatf("rst_n %0.1f ns ahead of the acknowledge edge", ack_lead[index]);
+        reset_at_acknowledge(ack_lead[index], points, hit);
+        if (hit)
+          hits++;
+        points++;
+      end
+    $display("INFO %0d of %0d core resets fell just ahead of the hclk edge that took the acknowledge", hits, points);
+    expect_true("core resets just ahead of the acknowledge edge", hits > 0);
+
+    // test_mode changes only while both resets are low
+    step_label = "host_req low while the acknowledge is in the synchronizer, test_mode";
+    rst_n = 1'b0;
+    hrst_n = 1'b0;
+    #(CORE_RESET_MIN_NS / 2.0);
+    test_mode = 1'b1;
+    #(CORE_RESET_MIN_NS / 2.0);
+    rst_n = 1'b1;
+    hrst_n = 1'b1;
+    for (int point = 0; point < 3; point++)
+      reset_at_acknowledge_test_mode(3.0 + 6.0 * point, point);
+    rst_n = 1'b0;
+    hrst_n = 1'b0;
+    #(CORE_RESET_MIN_NS / 2.0);
+    test_mode = 1'b0;
+    #(CORE_RESET_MIN_NS / 2.0);
+    rst_n = 1'b1;
+    hrst_n = 1'b1;
+    play();
+  endtask
+
+  // hrst_n just after the take of a page 1 write to an idle bank
+  // host_req stays high until just after the first hclk edge in reset, as a bridge whose own reset
+  // is synchronous to hclk drops it.
+  localparam int PAGE_CUT_WRITES = 240;
+  localparam real PAGE_CUT_RESET_NS = 60.0;
+
+  task automatic page_write_cut(input logic [10:0] address, input logic [31:0] data, input real offset);
+    realtime fall_ns;
+    host_align();
+    host_idle(BOUND_QUIET_EDGES);
+    host_we = 1'b1;
+    host_addr = address;
+    host_wdata = data;
+    host_req = 1'b1;
+    @(posedge hclk);
+    #(offset);
+    fall_ns = $realtime;
+    hrst_n = 1'b0;
+    @(posedge hclk);
+    #(DRIVE_DELAY_NS);
+    host_req = 1'b0;
+    #(fall_ns + PAGE_CUT_RESET_NS - $realtime);
+    hrst_n = 1'b1;
+  endtask
+
+  task automatic run_host_reset_page();
+    logic [31:0] seen;
+    logic [31:0] data;
+    logic [31:0] lower;
+    logic [31:0] upper;
+    logic [10:0] address;
+    real offset;
+    int taken;
+    load_case("host_reset_page");
+    play();
+    for (int bank = 0; bank < 2; bank++) begin
+      address = value(KEY_PAGE, 3 * bank);
+      lower = value(KEY_PAGE, 3 * bank + 1);
+      upper = value(KEY_PAGE, 3 * bank + 2);
+      step_label = $sformatf("page 1 writes of %03h cut by hrst_n", address);
+      taken = 0;
+      host_write(HOST_PAGE, 32'h1);
+      for (int index = 0; index < PAGE_CUT_WRITES; index++) begin
+        // hrst_n falls 0.5 to 39.9 ns after the take, in an order that mixes the offsets with the clk phase
+        offset = 0.5 + 0.165 * ((index * 97) % PAGE_CUT_WRITES);
+        data = {address, 5'h0, index[15:0]};
+        page_write_cut(address, data, offset);
+        host_read(address, seen);
+        checks++;
+        if (seen !== lower) begin
+          fail($sformatf("page 0 word %03h reads %08h, kept %08h, after the page 1 write of %08h cut by hrst_n %0.3f ns after its take",
+                         address, seen, lower, data, offset));
+          host_write(address, lower);
+        end
+        host_write(HOST_PAGE, 32'h1);
+        host_read(address, seen);
+        checks++;
+        if (seen === data)
+          taken++;
+        else if (seen !== upper)
+          fail($sformatf("page 1 word %03h reads %08h after a write of %08h cut by hrst_n %0.3f ns after its take, neither it nor the old %08h",
+                         address, seen, data, offset, upper));
+        upper = seen;
+      end
+      $display("INFO %0d of %0d page 1 writes of %03h cut by hrst_n took effect", taken, PAGE_CUT_WRITES, address);
+      expect_true("page 1 writes both cancelled and completed by hrst_n", taken > 0 && taken < PAGE_CUT_WRITES);
+    end
+    host_write(HOST_PAGE, 32'h0);
+    play();
+  endtask
+
+  // STATUS[15:8] while a WAIT that is never true holds the core, which rst_n then ends
+  localparam int STATUS_HOLD_CYCLES = 60;
+
+  task automatic run_status_address();
+    load_case("status_address");
+    play();
+    repeat (2) begin
+      play();
+      start_program();
+      wait_cycles(STATUS_HOLD_CYCLES);
+      play();
+      reset_core_side(CORE_RESET_MIN_NS);
+      host_next_edge();
+    end
+    play();
+  endtask
+
   task automatic run_reset_random();
     load_case("reset_random");
     step_label = "first access";
@@ -2589,10 +2899,10 @@ module meizhou_dsp_deep_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("report=%d", report_limit));
     case (test_name)
-      "workload", "stream_host", "host_busy": watchdog_ns = 2.0e6;
-      "metric_bound", "reset_min": watchdog_ns = 4.0e6;
+      "workload", "host_busy": watchdog_ns = 2.0e6;
+      "metric_bound", "reset_min", "stream_host": watchdog_ns = 4.0e6;
       "steps_wrap": watchdog_ns = 8.0e6;
-      "frame_end": watchdog_ns = 2.0e6;
+      "frame_end", "host_reset_page": watchdog_ns = 2.0e6;
       default: watchdog_ns = 1.0e6;
     endcase
     if (test_name == "reset_random")
@@ -2601,13 +2911,46 @@ module meizhou_dsp_deep_tb;
       power_on_reset(163.1, 167.4);
     case (test_name)
       "workload": run_workload();
-      "filters", "addressing", "loops", "gen_move": run_directed();
-      "host_busy": run_host_busy();
-      "stream_host": run_stream_host();
+      "filters": begin
+        run_directed();
+        next_case();
+        run_case("gen_move");
+      end
+      "addressing": begin
+        run_directed();
+        next_case();
+        run_region_reset();
+      end
+      "loops": begin
+        run_directed();
+        next_case();
+        run_status_address();
+        next_case();
+        run_abort_frozen();
+      end
+      "gen_move": run_directed();
+      "host_busy": begin
+        run_host_busy();
+        next_case();
+        run_flag_slips();
+      end
+      "stream_host": begin
+        run_stream_host();
+        next_case();
+        run_frame_end();
+      end
       "loop_rewrite": run_loop_rewrite();
       "metric_bound": run_metric_bound();
-      "reset_core": run_reset_core();
-      "reset_host": run_reset_host();
+      "reset_core": begin
+        run_reset_core();
+        next_case();
+        run_reset_acknowledge();
+      end
+      "reset_host": begin
+        run_reset_host();
+        next_case();
+        run_host_reset_page();
+      end
       "reset_min": run_reset_min();
       "reset_random": run_reset_random();
       "output_held": run_output_held();
@@ -2616,6 +2959,9 @@ module meizhou_dsp_deep_tb;
       "abort_frozen": run_abort_frozen();
       "flag_slips": run_flag_slips();
       "region_reset": run_region_reset();
+      "reset_acknowledge": run_reset_acknowledge();
+      "host_reset_page": run_host_reset_page();
+      "status_address": run_status_address();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (!script_ended)

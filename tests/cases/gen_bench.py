@@ -1666,6 +1666,79 @@ def gen_move():
     return case
 
 
+# The bench drops rst_n around the acknowledge of register reads, in and out of test mode, and
+# then runs the short program.
+def reset_acknowledge():
+    case = Case("reset_acknowledge")
+    case.label("core resets around an acknowledge")
+    case.pause()
+    case.model = mzdsp.Machine(4, depth=depth)
+    case.label("program after the resets")
+    case.registers([("START_PC", 0)])
+    short_program(case)
+    return case
+
+
+# one word of an X bank and one of a Y bank, with other words on page 1, for page 1 writes cut by
+# hrst_n
+def host_reset_page():
+    case = Case("host_reset_page")
+    case.label("page words")
+    words = []
+    for address, lower, upper in ((0x1B3, 0x01B3A5C3, 0x11B35A3C), (0x2A0, 0x02A0C3A5, 0x12A03C5A)):
+        case.write([(address, lower)])
+        case.page(1)
+        case.write([(address, upper)])
+        case.check_words(address, 1)
+        case.page(0)
+        case.check_words(address, 1)
+        words += [address, lower, upper]
+    case.values(KEY_PAGE, words)
+    case.pause()
+    return case
+
+
+# STATUS[15:8] while a WAIT that is never true holds the core, once alone and once at the end of a
+# loop body with passes left, and after a run that ends with HALT. The bench ends each WAIT with
+# rst_n, which keeps the program memory.
+STATUS_HOLD_CYCLES = 60
+STATUS_ADDRESS_MASK = 0x0000FF01
+
+
+def status_address():
+    case = Case("status_address")
+    program, labels = load_program("bench_status.asm")
+    case.label("status program")
+    case.program(program)
+    case.pause()
+    for start, waiting in (("alone", "alone_wait"), ("looped", "looped_wait")):
+        case.label("WAIT at %d holding the core" % labels[waiting])
+        case.registers([("START_PC", labels[start])])
+
+        # the run stops at the cycle limit, whose error is the only one expected
+        result = case.model.run(max_cycles=STATUS_HOLD_CYCLES)
+        require([message for _, message in result["errors"]] == ["no HALT within %d cycles" % STATUS_HOLD_CYCLES],
+                "%s: model reports %s" % (case.name, result["errors"][:3]))
+        status = case.model.read_register(0x02)
+        require(status & 1 and status >> 8 == labels[waiting],
+                "%s: STATUS %08x while the WAIT at %d holds the core" % (case.name, status, labels[waiting]))
+        case.pause()
+        case.check_registers([0x02, 0x02], STATUS_ADDRESS_MASK)
+        case.pause()
+        case.model = mzdsp.Machine(4, depth=depth)
+        case.model.load_program(asm.program_words(program))
+        case.label("after rst_n")
+        case.check_registers([0x02], STATUS_MASK | 0xFF00)
+    case.label("HALT at %d" % labels["ending_halt"])
+    case.registers([("START_PC", labels["ending"])])
+    case.run(1000)
+    status = case.model.read_register(0x02)
+    require(status >> 8 == labels["ending_halt"], "%s: STATUS %08x after the HALT at %d" % (case.name, status,
+                                                                                          labels["ending_halt"]))
+    case.check_registers([0x02], STATUS_MASK | 0xFF00)
+    case.check_registers([0x04])
+    return case
+
 def main():
     global depth, output, note
     parser = argparse.ArgumentParser(description="build the testbench's case files from the reference model")
@@ -1680,7 +1753,8 @@ def main():
     builders = [workload, filters, addressing, loops, host_busy, stream_host, loop_rewrite, metric_bound,
                 reset_core, reset_host, reset_min, reset_random, ring_overrun]
     if deep():
-        builders += [output_held, steps_wrap, frame_end, abort_frozen, flag_slips, region_reset, gen_move]
+        builders += [output_held, steps_wrap, frame_end, abort_frozen, flag_slips, region_reset, gen_move,
+                     reset_acknowledge, host_reset_page, status_address]
     for builder in builders:
         case = builder()
         size = case.save()
