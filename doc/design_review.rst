@@ -34,6 +34,10 @@ specification's floorplan sections.
 Release 6.1.1 has release 6.1's layout and adds no rows. Rows R12-14, R13-3 and R13-10 name what now
 covers them (run 050).
 
+Release 6.2 mends faults of release 6.1.1 at its ports, rows R14-1 to R14-8: seven in the RTL of
+both builds and one in the canonical decode program. Each row's case fails on release 6.1.1 and
+passes on release 6.2 (run 051). No row changes the architecture.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -125,7 +129,8 @@ covers them (run 050).
        behind it, so a store met a read that the program had put in another cycle.
      - high
      - A slip freezes every stage, and each SRAM wrapper holds the read data in flight.
-     - bench runs host_busy and stream_host against the model
+     - bench runs host_busy and stream_host against the model; for the sequencer's flag copies,
+       R14-4
    * - R2-2
      - Nothing stopped the decoder when the output stream blocked or the input region was empty, so
        it read stale symbols and overwrote decisions not yet traced.
@@ -1276,3 +1281,49 @@ covers them (run 050).
        foot are the fullest band regions on the vertical layers (95th percentile 100 % and 80 % on
        Metal2), and the global route has no overflow (run 050).
      - ``make track-budget`` in ``make signoff``, ``make track-budget-fault``
+   * - R14-1
+     - rst_n falls just before the ``hclk`` edge that takes a read's acknowledge; the host drops
+       ``host_req`` for one edge while the host side is in ACKNOWLEDGE and raises the next request,
+       which is never acknowledged.
+     - high
+     - Once ``host_req`` has been sampled low, ACKNOWLEDGE and DROP only wait for the acknowledge
+       to fall.
+     - deep bench run ``reset_core`` (case ``reset_acknowledge``)
+   * - R14-2
+     - ``hrst_n`` cuts a granted page-1 write while ``host_req`` stays high into the reset; the
+       request fields reload with page 0 and the write lands on page 0.
+     - high
+     - The request fields load only while the host side is out of reset.
+     - deep bench run ``reset_host`` (case ``host_reset_page``)
+   * - R14-3
+     - CTRL = 2 while a WAIT holds the core, or in a register access's slip, lets the two words
+       behind the frozen ones run.
+     - medium
+     - The abort opens the fetch stage's gate, so F2 and F3 are annulled in a frozen cycle too.
+     - deep bench run ``loops`` (case ``abort_frozen``)
+   * - R14-4
+     - A slip in the cycle after an LDX's E2 lets a JCC Z0 seven words later see the new A0.
+     - high
+     - The sequencer's flag copies hold under the freeze, as the datapaths' flags do.
+     - deep bench run ``host_busy`` (case ``flag_slips``)
+   * - R14-5
+     - A move of XL3 or XB3 in the cycle of a post-modify of P3 leaves the region count at L3 - 1.
+     - medium
+     - The writer takes P3 in the settle cycle after the write.
+     - deep bench run ``addressing`` (case ``region_reset``)
+   * - R14-6
+     - A move to GEN in ACS word k leaves cycle k with the old generator pair.
+     - medium
+     - The picks take the new pair from the write data at the write's edge.
+     - deep bench run ``filters`` (case ``gen_move``)
+   * - R14-7
+     - STATUS[15:8] shows the word after a WAIT that waits, and after HALT the annulled word.
+     - low
+     - A register of the address of the latest word decoded in F3.
+     - deep bench run ``loops`` (case ``status_address``)
+   * - R14-8
+     - The canonical decode program on frames one or two steps past a multiple of 64 under output
+       back-pressure stores a 449th or 450th step and sets OVERRUN.
+     - medium
+     - The last step's first word waits TBIDLE.
+     - deep bench run ``stream_host`` (case ``frame_end``)
