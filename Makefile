@@ -532,7 +532,7 @@ sram-paths: $(PNR_DIR)/$(SRAM_STAGE).odb
 review-paths: $(PNR_DIR)/final.odb checks/review_paths.tcl
 	$(RUN_LAYOUT) checks/review_paths.tcl 2>&1 | tee $(PNR_DIR)/review_paths.log | grep '^review paths'
 
-# sign-off of release 6.1.1
+# sign-off of release 6.2
 # The layout is built from the deep build of rtl/ and signed off with its own configuration, its frozen
 # check against the release 1.0 layout rebuilt from its release commit, and gets the own checks and proofs.
 CONFIG := signoff/meizhou_dsp_deep.toml
@@ -687,6 +687,8 @@ SIM_DIR := $(BUILD)/sim
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_LIBERTY := $(SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_CELL_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# own models of the kit cells that the RTL instantiates, for simulations of the RTL
+CELL_MODELS := tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_1.v
 SRAM_MODELS := $(addprefix $(SIM_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
 SCAN_NETLIST := $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/7_place.v)
@@ -728,7 +730,7 @@ reset-sim: $(RESET_NETLIST) $(RESET_BENCH)
 	grep -q '^reset: pass' $(SIM_DIR)/reset/run.log
 
 # reset order: the testbench's reset_core run with a check bound into the reset unit
-BENCH_FILES = $(RTL_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) tb/meizhou_dsp_tb.sv
+BENCH_FILES = $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) tb/meizhou_dsp_tb.sv
 BENCH_PERIOD := 7.407
 
 .PHONY: reset-order
@@ -820,7 +822,7 @@ X_DIR := $(BUILD)/sim/four_state
 # Both benches run: the locked one on the default build and the deep build's own with its define.
 X_BENCHES := design.json:meizhou_dsp_tb:tb/meizhou_dsp_tb.sv: \
 	design_deep.json:meizhou_dsp_deep_tb:tb/meizhou_dsp_deep_tb.sv:-DMZD_XY_512
-BENCH_MODELS = $(RTL_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+BENCH_MODELS = $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS)
 
 .PHONY: bench-x
 bench-x:
@@ -908,7 +910,7 @@ depth-define:
 	for run in $(DEPTH_DEFINE_RUNS); do \
 		IFS=: read -r parameter define <<< "$$run"; \
 		log=$(DEEP_RUN_DIR)/depth_define/$${parameter/=/_}$${define:+_define}.log; \
-		if $(RUN_ELAB) --top $(TOP) -G$$parameter $$define $(DEPTH_RTL) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+		if $(RUN_ELAB) --top $(TOP) -G$$parameter $$define $(DEPTH_RTL) $(CELL_MODELS) $(SRAM_MODELS) \
 				> $$log 2>&1; then \
 			echo "depth-define FAIL: $$parameter$${define:+ $$define} elaborated ($$log)"; status=1; \
 		elif grep -q '$(DEPTH_DEFINE_STOP)' $$log; then \

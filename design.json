@@ -3,6 +3,7 @@
   "files": [
     "rtl/mzd_pkg.sv",
     "rtl/crg_clock_gate.sv",
+    "rtl/crg_test_mux.sv",
     "rtl/crg_sync2.sv",
     "rtl/crg_reset.sv",
     "rtl/mzd_fifo.sv",

@@ -57,7 +57,8 @@ given in the interface specification.
      - input FIFO and region writer, output FIFO
    * - ``u_crg``
      - ``crg_reset``
-     - reset synchronizers of both domains and their cross-domain copies
+     - reset synchronizers of both domains and their cross-domain copies, and the test-mode bypass
+       of each reset through a kit multiplexer behind ``crg_test_mux``
 
 Pipeline
 --------

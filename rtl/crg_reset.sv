@@ -13,6 +13,7 @@ module crg_reset (
 
   logic core_sync;
   logic core_in_reset;
+  logic core_out_of_reset;
   logic host_sync;
   logic core_in_hclk;
   logic host_in_clk;
@@ -32,8 +33,22 @@ module crg_reset (
     core_in_reset <= !core_sync;
   end
 
-  assign core_mem_en = test_mode ? rst_n : core_sync;
-  assign core_rst_n = test_mode ? rst_n : !core_in_reset;
+  // test mode bypasses
+  assign core_out_of_reset = !core_in_reset;
+
+  crg_test_mux u_core_mem_en (
+    .test_mode       (test_mode),
+    .test_value      (rst_n),
+    .functional_value(core_sync),
+    .value           (core_mem_en)
+  );
+
+  crg_test_mux u_core_rst_n (
+    .test_mode       (test_mode),
+    .test_value      (rst_n),
+    .functional_value(core_out_of_reset),
+    .value           (core_rst_n)
+  );
 
   // host reset in hclk
   crg_sync2 u_host_sync (
@@ -43,7 +58,12 @@ module crg_reset (
     .q    (host_sync)
   );
 
-  assign host_rst_n = test_mode ? hrst_n : host_sync;
+  crg_test_mux u_host_rst_n (
+    .test_mode       (test_mode),
+    .test_value      (hrst_n),
+    .functional_value(host_sync),
+    .value           (host_rst_n)
+  );
 
   // cross-domain copies, both edges synchronized
   crg_sync2 u_core_in_hclk (
@@ -60,7 +80,18 @@ module crg_reset (
     .q    (host_in_clk)
   );
 
-  assign core_rst_h = test_mode ? rst_n : core_in_hclk;
-  assign host_rst_c = test_mode ? hrst_n : host_in_clk;
+  crg_test_mux u_core_rst_h (
+    .test_mode       (test_mode),
+    .test_value      (rst_n),
+    .functional_value(core_in_hclk),
+    .value           (core_rst_h)
+  );
+
+  crg_test_mux u_host_rst_c (
+    .test_mode       (test_mode),
+    .test_value      (hrst_n),
+    .functional_value(host_in_clk),
+    .value           (host_rst_c)
+  );
 
 endmodule

@@ -7,10 +7,11 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # sources, and the survivor as its own copy of hif_host and hif_port
-for name in crg_clock_gate crg_sync2 crg_reset hif_host hif_core hif_port; do
+for name in crg_clock_gate crg_test_mux crg_sync2 crg_reset hif_host hif_core hif_port; do
   cp "$root/rtl/$name.sv" "$work/"
 done
-cp "$root/tb/models/sg13g2_slgcp_1.v" "$root/tests/formal/take_ack_miter.sv" "$root/tests/formal/take_ack.sby" "$work/"
+cp "$root/tb/models/sg13g2_slgcp_1.v" "$root/tb/models/sg13g2_mux2_1.v" "$root/tests/formal/take_ack_miter.sv" \
+    "$root/tests/formal/take_ack.sby" "$work/"
 sed -e 's/^module hif_host #(/module hif_host_mutant #(/' \
     -e "s/assign take_ack = (state == REQUEST) \&\& /assign take_ack = ({state[2], 1'b0, state[0]} == REQUEST) \&\& /" \
     "$root/rtl/hif_host.sv" > "$work/hif_host_mutant.sv"
