@@ -860,12 +860,19 @@ foreach inst [macros] {
     set above [expr {[$pin_box yMin] > ([$box yMin] + [$box yMax]) / 2}]
     set edge [expr {$above ? [$box yMax] + 12000 : [$box yMin] - 12000}]
     set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns $edge]]
+    # A buffer that takes the pin past its planned point is taken out again, since the plan allows
+    # 0.25 ns more lead but only 0.05 ns less.
     set added 0
     while {[late_arrival $pin] < $target - 0.03 && $added < 6} {
         set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [$inst getName]/A_CLK] -location $location \
             -buffer_name [$inst getName]_clock_lead -net_name [$inst getName]_clock_lead]
-        set_dont_touch $buffer
         estimate_parasitics -placement
+        if {[late_arrival $pin] > $target} {
+            take_out_buffer $buffer
+            estimate_parasitics -placement
+            break
+        }
+        set_dont_touch $buffer
         incr added
     }
     puts [format "sram clock: %s from %.3f to %.3f ns, mean %.3f ns, %d buffers, %d unloaded tree cells removed" \

@@ -2,11 +2,12 @@ Run 052: layouts of the mended RTL
 ==================================
 
 The mended RTL (run 051) was laid out from synthesis with release 6.1's floorplan, clock plan and
-flow, on eight threads. Synthesis gave 25,518 cells and 6,240 registers (release 6.1: 25,619 cells),
-the seven registers more being STATUS's address register less the GEN write flag. The first layout,
-layout 1 (final.def 60851785), met every sign-off figure on a partial sign-off (placement,
-electrical, slack, power and goals): setup +0.353 ns, hold +0.062 ns, 13.172 mW, 664,030 um2 of
-cells. Its buffer count is over the project's bound.
+flow, on eight threads. Seven layouts were made, and the seventh is release 6.2's. Synthesis gave
+25,518 cells and 6,240 registers (release 6.1: 25,619 cells), the seven registers more being
+STATUS's address register less the GEN write flag. Layout 1 (final.def 60851785) met every figure
+of a partial sign-off (placement, electrical, slack, power and goals): setup +0.353 ns, hold +0.062
+ns, 13.172 mW, 664,030 um2 of cells. Its buffer count is over the project's bound, and a whole
+sign-off later found its reset crossing failing.
 
 Placement
 ---------
@@ -105,10 +106,58 @@ taken on the flow's own routed netlist.
 
 Layout 2 moved the repair to the global route's stage, which made up the difference. Layout 3 kept
 the metric file in place, but the units around it did not follow, and setup repair more than
-doubled. Layout 4 found no gate that a level up brought earlier. No attempt met the bound, so none
-was kept. Layout 1, with the flow unchanged, is release 6.2's layout, and the count stands in
-``signoff/pending`` with its cause and the three attempts.
+doubled. Layout 4 found no gate that a level up brought earlier. None of the three was kept.
 
-No global route of the four had overflow. The track budget of layout 1 keeps every region above the
-band under 85 % at the 95th percentile (metric file at most 68.8 % on Metal5). The east strip of
-the Y banks stays full on Metal2 (100 %) and Metal4 (93.8 %), as in release 6.1.
+The reset crossing
+------------------
+
+A whole ``make signoff`` on layout 1 failed the sign-off's crossing check::
+
+    FAIL  crossings    6 of 7 items passed, 107 s
+        fail reset/rst_n: rst_n reaches u_hif.u_host.u_field_gate.u_cell.GATE, which is no flip-flop,
+        rst_n reaches u_hif.u_host.u_rdata_gate.u_cell.GATE, which is no flip-flop, rst_n to
+        u_hif.u_host.ack_q: stage 1 of 2 (u_hif.u_host.ack_q) must feed one flip-flop of its own clock
+        and nothing else, and feeds host_ack, u_hif.u_host.ack_q and 5 more
+
+Synthesis had built the reset unit's bypass ``core_rst_h = test_mode ? rst_n : core_in_hclk`` as
+``(sync & rst_n) | (test_mode & rst_n) | (sync & !test_mode)``, an ``sg13g2_a21o_1`` and an
+``sg13g2_o21ai_1``, where release 6.1 has an ``sg13g2_mux2_1``. With ``test_mode`` held low the
+first term still reads ``rst_n``, so the pin reaches the host side's clock gates without the
+synchronizer, and the views gained an arc from ``rst_n`` to ``host_ack``. The run was stopped
+there. Layout 5 kept the five bypass nets whole in synthesis, and the same
+form came out inside them: crossings failed as before. Each bypass is now a kit multiplexer behind
+the wrapper ``crg_test_mux`` (layout 6), and crossings pass, 7 of 7.
+
+Layout 6 missed one clock target: ``u_xmem1``'s clock led the registers' mean by 0.566 ns against
+its plan of 0.62 ns (-0.05 to +0.25 ns). The tree stage had climbed its tap to an early net and
+then put one lead buffer before the pin, which took it from early to 0.075 ns after its aim at the
+placement estimate. The stage now takes out a lead buffer that takes the pin past its planned
+point, since the plan allows 0.25 ns more lead but only 0.05 ns less. That is layout 7, release
+6.2's layout.
+
+.. list-table:: Layouts 5 to 7
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Crossings
+     - Buffers and inverters
+     - Clock checks
+   * - 5
+     - bypass nets kept whole in synthesis
+     - fail
+     - 6,537
+     - ``clk`` skew 0.394 ns, ``u_xmem1`` lead 0.554 ns
+   * - 6
+     - bypasses as ``crg_test_mux``
+     - pass
+     - 6,591
+     - skew 0.247 ns, ``u_xmem1`` lead 0.566 ns
+   * - 7
+     - and no lead buffer past the plan
+     - pass
+     - 6,495
+     - skew 0.256 ns, leads 0.317, 0.682, 0.680, 0.625, 0.653 ns, all within their plans
+
+Layout 7 meets every own target, the buffer count among them, and its sign-off is run 053. No
+global route of the seven had overflow.
