@@ -261,11 +261,8 @@ release-views: check-views
 # failing where a pin or arc came or went
 PREVIOUS_VIEWS := views/release-6.1
 
-# Arcs that the current views add, each with its reason. Release 6.2's synthesis builds host_ack's
-# gate from the core reset's hclk copy and rst_n through a gate whose other input is a register,
-# not the test_mode constant, so the timer finds an arc from rst_n in the functional mode. With
-# test_mode low host_ack does not depend on rst_n, and the routed netlist is proved equal to the RTL.
-NEW_ARCS := host_ack:rst_n
+# arcs that the current views add, each with its reason: none against release 6.1
+NEW_ARCS :=
 
 .PHONY: abstract-pins liberty-delta
 # Pins that may move along the west edge with layer and width kept: none against release 6.0. Release

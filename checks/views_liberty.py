@@ -154,8 +154,10 @@ def view_figures(path, loads, derates):
 # Differences that are explained, each by port, check and clock, with the side on which the view
 # may stand and the most it may differ by. A listed figure that differs by more, or on the other
 # side, fails like any other. The reasons are in the hand-off views record (run 013).
-# s_axis_tvalid's hold, once explained by the same kind of gate ahead of the write pointer (run 013),
-# now runs through other gates and stands within the common bound (run 046).
+# s_axis_tvalid, hold: in release 6.2 its shortest paths again end through an sg13g2_a22oi_1, B1 to Y,
+# ahead of the input FIFO's write pointer, the arc of m_axis_tready's cause below, and the view
+# stands 39.0 ps above the block at the slow corner (run 053). For this pin the gate's delay was not
+# set to the timer's to show the view equal to the block.
 # m_axis_tready, hold: its shortest paths run through the input buffer and an sg13g2_a22oi_1 into
 # the output FIFO's read pointer. The model writer times that gate faster than its own timer does.
 # In release 6.0 it takes 42.3 ps off a rising Y through the (!A1*A2) arc and 27.5 ps off a falling
@@ -166,6 +168,7 @@ def view_figures(path, loads, derates):
 # corner for a falling input. The view is pessimistic for the chip's hold check.
 EXPLAINED = {
     ("hold", "m_axis_tready", "clk"): ("view above block", 0.044),
+    ("hold", "s_axis_tvalid", "clk"): ("view above block", 0.044),
 }
 
 

@@ -36,7 +36,8 @@ covers them (run 050).
 
 Release 6.2 mends faults of release 6.1.1 at its ports, rows R14-1 to R14-8: seven in the RTL of
 both builds and one in the canonical decode program. Each row's case fails on release 6.1.1 and
-passes on release 6.2 (run 051). No row changes the architecture.
+passes on release 6.2 (run 051). Row R14-9 was found in release 6.2's first layout (run 052). No row
+changes the architecture.
 
 .. list-table::
    :header-rows: 1
@@ -1327,3 +1328,10 @@ passes on release 6.2 (run 051). No row changes the architecture.
      - medium
      - The last step's first word waits TBIDLE.
      - deep bench run ``stream_host`` (case ``frame_end``)
+   * - R14-9
+     - Synthesis builds a reset bypass as a cover of three terms, one of which reads ``rst_n``
+       beside its synchronizer with ``test_mode`` low, so the pin reaches the host side's clock
+       gates without the synchronizer.
+     - high
+     - Each bypass is a kit multiplexer behind ``crg_test_mux``.
+     - sign-off ``crossings``
