@@ -5,7 +5,7 @@ module meizhou_dsp_deep_tb;
   localparam int SCRIPT_DEPTH = 32768;
   localparam int STREAM_DEPTH = 4096;
   localparam int VALUE_DEPTH = 4096;
-  localparam int VALUE_KEYS = 16;
+  localparam int VALUE_KEYS = 17;
   localparam int HOST_LIMIT = 300;
   localparam real HCLK_PERIOD_NS = 20.0;
   localparam real DRIVE_DELAY_NS = 1.0;
@@ -48,6 +48,7 @@ module meizhou_dsp_deep_tb;
   localparam int KEY_HELD = 13;
   localparam int KEY_ABORT = 14;
   localparam int KEY_REGION_RESET = 15;
+  localparam int KEY_PMEM = 16;
 
   // registers
   localparam logic [10:0] REG_CTRL = 11'h600;
@@ -1562,6 +1563,25 @@ module meizhou_dsp_deep_tb;
     end
   endtask
 
+  // program memory reads while every fetch of a loop reads the SRAM
+  task automatic run_pmem_slip();
+    logic [31:0] seen;
+    logic [31:0] status_word;
+    load_case("pmem_slip");
+    play();
+    step_label = "program memory read while every fetch reads the SRAM";
+    start_program();
+    wait_cycles(100);
+    for (int read = 0; read < 4; read++) begin
+      host_read(value(KEY_PMEM, 0), seen);
+      expect_equal("program word read while the loop runs", seen, value(KEY_PMEM, 1), 32'hffffffff);
+      host_read(REG_STATUS, status_word);
+      expect_true("program still running after the program memory read", status_word[0] === 1'b1);
+    end
+    wait_halted(value(KEY_PMEM, 2) + 2000, status_word);
+    play();
+  endtask
+
   task automatic run_loop_rewrite();
     logic [31:0] before_low;
     logic [31:0] before_high;
@@ -2939,7 +2959,11 @@ module meizhou_dsp_deep_tb;
         next_case();
         run_frame_end();
       end
-      "loop_rewrite": run_loop_rewrite();
+      "loop_rewrite": begin
+        run_loop_rewrite();
+        next_case();
+        run_pmem_slip();
+      end
       "metric_bound": run_metric_bound();
       "reset_core": begin
         run_reset_core();
@@ -2962,6 +2986,7 @@ module meizhou_dsp_deep_tb;
       "reset_acknowledge": run_reset_acknowledge();
       "host_reset_page": run_host_reset_page();
       "status_address": run_status_address();
+      "pmem_slip": run_pmem_slip();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (!script_ended)

@@ -47,6 +47,7 @@ KEY_PAGE = 12
 KEY_HELD = 13
 KEY_ABORT = 14
 KEY_REGION_RESET = 15
+KEY_PMEM = 16
 
 REG = 0x600
 FULL_RATE = 8
@@ -1739,6 +1740,25 @@ def status_address():
     case.check_registers([0x04])
     return case
 
+# Program memory reads while a loop fetches from the SRAM in every cycle: the wrapper must force a
+# slip for the host after its wait, or the read waits for the program to end.
+def pmem_slip():
+    case = Case("pmem_slip")
+    program, labels = load_program("bench_pmem_slip.asm")
+    passes = 60
+    body = labels["body_end"] - labels["start"]
+    require(body == 32, "pmem_slip: body of %d words" % body)
+    case.label("program memory read while every fetch reads the SRAM")
+    case.program(program)
+    case.registers([("CNT0", passes - 1)])
+    word = labels["finish"]
+    case.values(KEY_PMEM, [0x400 + 2 * word, program[word] & 0xFFFFFFFF, body * passes])
+    case.pause()
+    case.label("after the loop")
+    case.check([(REG + 0x02, 0, 0x01)])
+    return case
+
+
 def main():
     global depth, output, note
     parser = argparse.ArgumentParser(description="build the testbench's case files from the reference model")
@@ -1754,7 +1774,7 @@ def main():
                 reset_core, reset_host, reset_min, reset_random, ring_overrun]
     if deep():
         builders += [output_held, steps_wrap, frame_end, abort_frozen, flag_slips, region_reset, gen_move,
-                     reset_acknowledge, host_reset_page, status_address]
+                     reset_acknowledge, host_reset_page, status_address, pmem_slip]
     for builder in builders:
         case = builder()
         size = case.save()
