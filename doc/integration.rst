@@ -9,17 +9,17 @@ specification (Floorplan).
 Views
 -----
 
-The block comes as three products with the same ports and north pins. Release 6.1.1, which has
-release 6.1's layout and views and replaces release 6.0, has X and Y memories of 512 words and runs
-at 135 MHz on the full outline (1563.36 x 1258.74 um).
+The block comes as three products with the same ports and north pins. Release 6.2, which replaces
+releases 6.0 to 6.1.1, has X and Y memories of 512 words and runs at 135 MHz on the full outline
+(1563.36 x 1258.74 um).
 Release 5.0 has the memories of 256 words and runs at 135 MHz on the shorter outline (1563.36 x
 948.78 um) for the chip's next floorplan, and release 4.0 is the 150 MHz grade on the full outline.
-The current tree builds release 6.1.1, the deep build of ``rtl/``, from synthesis on with the kit's
+The current tree builds release 6.2, the deep build of ``rtl/``, from synthesis on with the kit's
 own standard-cell Liberty, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``),
 at every stage, with spare cells for metal-only fixes. ``make views`` builds its views under
 ``build/views`` from a clean checkout. The abstract, the Liberty views and the constraints are also
-kept in ``views/`` (releases 6.1 and 6.1.1, from the layout of runs 045 and 048), and those of the
-earlier releases in ``views/release-6.1/``, ``views/release-6.0/``, ``views/release-5.0/``, ``views/release-4.0/``, ``views/release-3.0/``,
+kept in ``views/`` (release 6.2, from the layout of runs 052 and 053), and those of the earlier
+releases in ``views/release-6.1/`` (also release 6.1.1's), ``views/release-6.0/``, ``views/release-5.0/``, ``views/release-4.0/``, ``views/release-3.0/``,
 ``views/release-2.1/``, ``views/release-2.0/``, ``views/release-1.2/``, ``views/release-1.1/`` and
 ``views/release-1.0/``. ``make release-views`` renews ``views/`` once the views' checks have
 passed, and the release's sign-off holds it to the rebuilt views. ``make signoff-releases``
@@ -133,6 +133,39 @@ difference is the SPEF header, which names the writing session.
 
 The chip should time with the revision that the views were written with: 0.1.4 for releases 1.2
 and 2.0.
+
+Release 6.2
+-----------
+
+Release 6.2 is a new layout of the block: the same floorplan, pins, clock plan and register map
+as release 6.1, with eight faults at the ports mended (release notes, Release 6.2), so the chip
+takes all masks of the block again and runs its timing with the new views. Figures are from the
+sign-off of run 053 and its own checks. What changes for the chip against release 6.1:
+
+- The abstract keeps every pin, the outline, the obstructions and the supply pins (``make
+  abstract-pins`` against ``views/release-6.1``). Only the antenna figures of its pins change.
+- The Liberty views change a figure at 168 of the 170 pins at each corner and keep every arc
+  (``make liberty-delta``). At the slow corner the largest moves are in the host port's setup
+  constraints (``host_addr`` +0.50 to +1.11 ns, ``host_wdata`` up to +0.77 ns), in the clock to
+  output of ``m_axis_tvalid`` (-0.75 ns), ``host_rdata`` (+0.23 to +0.60 ns) and ``host_ack``
+  (+0.42 ns), and in ``m_axis_tready``'s and ``s_axis_tdata``'s constraints (-0.49 ns, -0.44 to
+  +0.45 ns). At the fast corner they stay within -0.25 to +0.42 ns.
+- ``hclk`` presents 39.8 fF at the slow corner (19.0 fF in release 6.1): its pin drives the tree's
+  first buffer, an ``sg13g2_buf_16``. ``clk`` presents 72.5 fF (79.8 fF).
+- The views ask up to 39.0 ps more hold at ``s_axis_tvalid`` and 17.9 ps more at
+  ``m_axis_tready`` than the block needs (slow corner), on the pessimistic side, through the
+  ``sg13g2_a22oi_1`` arc that the model writer times faster than its timer (run 046).
+- ``clk`` reaches the registers 1.329 to 1.586 ns after its pin at the slow corner (mean 1.461 ns,
+  skew 0.256 ns; port registers 1.392 to 1.546 ns, mean 1.471 ns) and 0.577 to 0.663 ns at the
+  fast corner. ``hclk`` reaches them 0.880 to 0.922 ns and 0.390 to 0.410 ns after its pin. The
+  SRAM clocks lead the ``clk`` registers by 0.317 ns (``u_pmem``), 0.682, 0.680, 0.625 and
+  0.653 ns (``u_xmem0``, ``u_xmem1``, ``u_ymem0``, ``u_ymem1``) at the slow corner.
+- Power on the workload is 12.731 mW at the typical corner (13.092 mW in release 6.1), of which
+  the clock takes 4.254 mW. The block's own static IR drop is 0.040 % on the worse rail (0.485 mV,
+  sign-off ``ir``).
+- The decode program's last step waits TBIDLE, and STATUS[15:8] gives the latest word decoded;
+  firmware that reads the field during a WAIT sees the WAIT's own address. Ports, registers, scan
+  chains and cycle counts are otherwise those of release 6.1.
 
 Release 6.1.1
 -------------

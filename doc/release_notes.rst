@@ -24,15 +24,87 @@ release commit, f1e2cdb, in ``build/releases/src-6``, with its hash (ffe095a9) a
 ``views/release-6.0/`` held; its section names that commit's targets and configuration
 (``signoff/meizhou_dsp_deep.toml``). Release 6.1 is rebuilt from its release commit, 05df1af, in
 ``build/releases/src-7``, with its hash (e07a70dd) and the views in ``views/release-6.1/`` held.
-Release 6.1.1 is built by this tree's ``make signoff``.
+Release 6.1.1 is commit a539321, with release 6.1's layout and views, which release 6.1's entry
+holds. Release 6.2 is built by this tree's ``make signoff``.
+
+Release 6.2
+-----------
+
+Release 6.2 is release 6.1.1 with eight faults at its ports mended, laid out again: the same
+product (512-word X and Y banks, release 1.0's die and pins, 135 MHz, the same ports and register
+map), the same configuration, ``signoff/meizhou_dsp_deep.toml``, and the same goals and own bounds.
+``make signoff`` gives SIGNOFF PASS with ``--record`` (run 053), and every own check passes but
+``make reset-seeds``, which fails on 13 of its 78 seeds with the known cause of run 047. What
+changed:
+
+- Host side (``hif_host``): a request raised in a core reset that began while ``host_ack`` was high
+  is acknowledged after the reset; it hung until a host reset. A granted page-1 write cut by
+  ``hrst_n`` with ``host_req`` held into the reset completes on page 1; it could land on page 0.
+- Sequencer (``seq_fetch``): an ABORT written while a WAIT or a register access's slip freezes the
+  core annuls the words in F2 and F3; they ran. The accumulator flags' copies hold under the
+  freeze, so a slip no longer changes which way a JCC or JNC on Z0, N0, Z1 or N1 goes. STATUS[15:8]
+  is the address of the latest word decoded in F3, not of the word held there or annulled.
+- Stream input (``sin_stream``): a write of XP3, XB3 or XL3 empties the region from P3 as it stands
+  after a post-modify at the write's edge; the region read nearly full of old words.
+- Metric file (``pmf_file``): a move to GEN applies from the moving word's own E1; it applied one
+  ACS cycle later.
+- The canonical decode program's last step waits TBIDLE, so that a frame under output
+  back-pressure ends with OVERRUN clear. Only ``long_burst``'s DST_LAST moves among the model
+  figures (11,455 to 21,151 cycles).
+- Each reset's test-mode bypass is a kit multiplexer behind ``crg_test_mux``, because synthesis
+  had built one as a cover that read ``rst_n`` beside its synchronizer in the functional mode,
+  which the sign-off's crossing check failed (run 052).
+- The clock tree stage takes out an SRAM lead buffer that would leave the clock pin after its
+  planned point (run 052).
+- The deep bench carries eight new cases in its twelve runs (run 051), and a ninth that reads the
+  program memory while a loop fetches from the SRAM in every cycle, for a mutant that the sign-off
+  of run 053 left (run 053). The reference model gives STATUS[15:8] as specified. The specification corrects the host memory latency (21 cycles,
+  ``host_ack`` by the third ``hclk`` edge after the 24th ``clk`` edge) and states the input region's
+  bounds, CYCLES, the exact rounding sum, what a start keeps, the fetch address wrap and the
+  program memory's low-half register across resets.
+
+.. list-table:: Release 6.2 against release 6.1 (sign-off, runs 053 and 048)
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 6.2
+     - Release 6.1
+   * - setup slack
+     - at least +0.200 ns
+     - +0.269 ns
+     - +0.295 ns
+   * - hold slack
+     - at least 0
+     - +0.090 ns
+     - +0.059 ns
+   * - power
+     - at most 15.40 mW
+     - 12.731 mW
+     - 13.092 mW
+   * - cell area
+     - at most 665,000 um2
+     - 658,522 um2
+     - 660,084 um2
+   * - buffers and inverters
+     - at most 6,697
+     - 6,495
+     - 6,676
+   * - ``clk`` skew
+     - at most 0.27 ns
+     - 0.256 ns
+     - 0.212 ns
+
+Release 6.2's layout is final.def 789c19d8, and its views are in ``views/``. Open items are listed
+in the README.
 
 Release 6.1.1
 -------------
 
-Release 6.1.1 is release 6.1 with its scripts and reference model corrected: the same product, RTL,
-netlist, layout (final.def e07a70dd) and views, signed off with the same configuration,
-``signoff/meizhou_dsp_deep.toml``, and the same goals and own bounds (run 050). The views in
-``views/`` equal those of ``views/release-6.1/`` byte for byte. What changed:
+Release 6.1.1 is commit a539321. It is release 6.1 with its scripts and reference model corrected:
+the same product, RTL, netlist, layout (final.def e07a70dd) and views, signed off with the same
+configuration, ``signoff/meizhou_dsp_deep.toml``, and the same goals and own bounds (run 050). Its
+views equal those of ``views/release-6.1/`` byte for byte. What changed:
 
 - The route stage's setup repair, cut to steps that change a few cells at a time, takes its option
   from a hook of the tool notes, as the other stages' tool options do. ``flow/route.tcl`` calls

@@ -22,7 +22,8 @@ new pick path from a GEN write's data into ``u_pmf.bf_bm_l`` at +0.830 ns.
 The clock tree came out later: the builder's ``clk`` latency 1.317 to 1.627 ns against 1.238 to
 1.493 ns, the routed insertion 1.443 to 1.700 ns and skew 0.257 ns (release 6.1: 1.343 to 1.555 ns,
 0.212 ns), the metric group 0.073 ns after its aim. The ``hclk`` tree branches at its port net, with
-three buffers on the pin, so the pin's capacitance rose from 19 to 85 fF (integration notes).
+three buffers on the pin, so the pin's capacitance rose from 19 to 85 fF; on layout 7 it is 39.8 fF
+(integration notes).
 
 Buffers and inverters
 ---------------------

@@ -63,3 +63,12 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 048,sign-off,0.295,0,0.059,0,0,660084,release 6.1 (layout 2 of run 045, final.def e07a70dd) with --record: SIGNOFF PASS; power 13.092 mW; buffers and inverters 6,676 against 6,697; every own check passes
 049,sign-off,0.295,0,0.059,0,0,660084,clean clone of 38acc19: make signoff exit 0 with the same final.def e07a70dd; CI passed; releases 1.0 to 6.0 rebuilt and signed off again with all nine hashes and views held
 050,sign-off,0.295,0,0.059,0,0,660084,release 6.1.1 (release 6.1's layout, final.def e07a70dd) with --record: SIGNOFF PASS; every own check passes with bench-steps-wrap and track-budget added; east strip of the Y banks full on Metal2 and Metal4 at global route; clean clone of ce6b733 exit 0 with the same final.def; release 6.1 rebuilt from 05df1af with SIGNOFF PASS; all ten released hashes and views held
+051,bench,,,,,,,release 6.2 function: seven RTL faults and the decode program's frame end; eight deep bench cases failing on release 6.1.1 and passing on the mends; no layout
+052a,route,0.353,0,0.062,0,,664030,release 6.2 layout 1 (final.def 60851785): partial sign-off; 6803 buffers and inverters; the whole sign-off then failed crossings (rst_n read beside its synchronizer)
+052b,route,0.376,0,0.061,0,,,layout 2: tree stage setup repair to 0.0 ns; 6802 buffers and inverters; flow's own estimate after the ECO stage
+052c,route,0.284,0,0.003,0,,,layout 3: metric file registers guided to release 6.1's place; 7768 buffers and inverters; flow's own estimate
+052d,route,0.361,0,0.056,0,,,layout 4: gates of input port registers held within 0.02 ns of the mean; 6853 buffers and inverters; flow's own estimate
+052e,route,0.30,0,0.04,0,,,layout 5: reset bypass nets kept whole in synthesis; crossings still fail; 6537 buffers; clk skew 0.394 ns; flow's report
+052f,route,0.38,0,0.06,0,,,layout 6: bypasses as kit multiplexers; crossings pass; 6591 buffers; u_xmem1 lead 0.566 ns against 0.62; flow's report
+052g,route,0.27,0,0.08,0,,,layout 7 (final.def 789c19d8): no SRAM lead buffer past the plan; 6495 buffers; every own clock check passes; flow's report
+053,sign-off,0.269,0,0.090,0,0,658522,release 6.2 (layout 7 of run 052, final.def 789c19d8) with --record: SIGNOFF PASS; power 12.731 mW; buffers and inverters 6,495 against 6,697; make reset-seeds fails on 13 of 78 seeds with the known cause of run 047; every other own check passes
