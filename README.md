@@ -51,8 +51,10 @@ The canonical decode program waits TBIDLE in its last step, so a frame under out
 ends with OVERRUN clear. Each case fails on release 6.1.1 and passes on release 6.2 in the deep
 bench (run 051, design review R14-1 to R14-8). Each reset's test-mode bypass is now a kit
 multiplexer, since synthesis had built one that read `rst_n` in the functional mode (R14-9), and
-the clock tree stage keeps the SRAM clocks' leads at or above their plan (run 052). The product,
-floorplan, pins and register map are release 6.1's. Figures are from the sign-off of release 6.2 in
+the clock tree stage keeps the SRAM clocks' leads at or above their plan (run 052). The layout is a
+new run of the flow from synthesis, with no ECO or metal change; the ECO scripts of releases 1.1,
+1.2 and 2.1 run at their release commits, d6e0b41 and b5c0d82. The product, floorplan, pins and
+register map are release 6.1's. Figures are from the sign-off of release 6.2 in
 run 053 and its own checks, at the slow (1.08 V, 125 C, maximum RC), typical and fast (1.32 V,
 -40 C, minimum RC) corners with 5% OCV, unless a row names another source.
 
