@@ -1283,10 +1283,10 @@ reference model holds for both depths.
 The depth is the top-level parameter ``XY_WORDS``, 512 with the build define ``MZD_XY_512`` and 256
 without it. It takes only 256 and 512, and a value that differs from the define stops elaboration,
 since the wrappers name their macro by the define. At 256
-the RTL elaborates to release 5.0's units exactly: there is no HPAGE register, the host request copy
-is 11 bits wide, and every instance and register keeps its name. The default build is proved equal
-to release 5.0's sources unit by unit with the equivalence checker. Everything new, the timing
-changes below included, is generated only at 512.
+the RTL elaborates to release 5.0's units with release 6.2's mends: there is no HPAGE register and
+the host request copy is 11 bits wide. The default build is proved equal, unit by unit with the
+equivalence checker, to release 5.0's sources carrying the same mends. Everything new for the depth,
+the timing changes below included, is generated only at 512.
 
 The derivative departs from the requirements in two figures, which are its own: its X and Y banks
 are 512 x 32 instead of 256 x 32, and its starting utilisation is 52.0 % instead of 45 %, because
