@@ -72,3 +72,4 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 052f,route,0.38,0,0.06,0,,,layout 6: bypasses as kit multiplexers; crossings pass; 6591 buffers; u_xmem1 lead 0.566 ns against 0.62; flow's report
 052g,route,0.27,0,0.08,0,,,layout 7 (final.def 789c19d8): no SRAM lead buffer past the plan; 6495 buffers; every own clock check passes; flow's report
 053,sign-off,0.269,0,0.090,0,0,658522,release 6.2 (layout 7 of run 052, final.def 789c19d8) with --record: SIGNOFF PASS; power 12.731 mW; buffers and inverters 6,495 against 6,697; make reset-seeds fails on 13 of 78 seeds with the known cause of run 047; every other own check passes
+053b,sign-off,0.269,0,0.090,0,0,658522,clean clone of 06ba5b6: the same final.def 789c19d8 and SIGNOFF PASS with the record held; make reset-seeds fails on the same 13 seeds; CI passed
