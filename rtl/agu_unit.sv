@@ -33,6 +33,14 @@ module agu_unit #(
 
   import mzd_pkg::*;
 
+  // gates of registers with a reset stay open through the reset
+  // The registers then take clock edges while core_rst_n is low, so a two-state simulation that
+  // starts with the reset already low, and so sees no falling edge, still applies it. The test
+  // enable carries it, which leaves the enables' paths as they were.
+  logic open_in_reset;
+
+  assign open_in_reset = scan_en || !core_rst_n;
+
   localparam int FIELD_LSB = IS_X ? CW_AGUX_LSB : CW_AGUY_LSB;
   localparam logic [1:0] REGISTER_PAGE = IS_X ? 2'b01 : 2'b10;
 
@@ -55,7 +63,7 @@ module agu_unit #(
   crg_clock_gate u_cg_field (
     .clk         (clk),
     .enable      (advance),
-    .test_enable (scan_en),
+    .test_enable (open_in_reset),
     .gclk        (field_clk)
   );
 
@@ -183,28 +191,28 @@ module agu_unit #(
     crg_clock_gate u_cg_pointer (
       .clk         (clk),
       .enable      (pointer_cr_write | pointer_modify),
-      .test_enable (scan_en),
+      .test_enable (open_in_reset),
       .gclk        (pointer_clk)
     );
 
     crg_clock_gate u_cg_modifier (
       .clk         (clk),
       .enable      (cr_wr && cr_page && (cr_group == 2'd1) && (cr_index == p)),
-      .test_enable (scan_en),
+      .test_enable (open_in_reset),
       .gclk        (modifier_clk)
     );
 
     crg_clock_gate u_cg_base (
       .clk         (clk),
       .enable      (cr_wr && cr_page && (cr_group == 2'd2) && (cr_index == p)),
-      .test_enable (scan_en),
+      .test_enable (open_in_reset),
       .gclk        (base_clk)
     );
 
     crg_clock_gate u_cg_length (
       .clk         (clk),
       .enable      (cr_wr && cr_page && (cr_group == 2'd3) && (cr_index == p)),
-      .test_enable (scan_en),
+      .test_enable (open_in_reset),
       .gclk        (length_clk)
     );
 
@@ -280,7 +288,7 @@ module agu_unit #(
   crg_clock_gate u_cg_address (
     .clk         (clk),
     .enable      (advance),
-    .test_enable (scan_en),
+    .test_enable (open_in_reset),
     .gclk        (address_clk)
   );
 

@@ -33,6 +33,14 @@ module dp_datapath #(
 
   import mzd_pkg::*;
 
+  // gates of registers with a reset stay open through the reset
+  // The registers then take clock edges while core_rst_n is low, so a two-state simulation that
+  // starts with the reset already low, and so sees no falling edge, still applies it. The test
+  // enable carries it, which leaves the enables' paths as they were.
+  logic open_in_reset;
+
+  assign open_in_reset = scan_en || !core_rst_n;
+
   localparam int FIELD_LSB = (SIDE == 0) ? CW_DP0_LSB : CW_DP1_LSB;
   localparam int OWN_LSB = (SIDE == 0) ? 0 : 16;
   localparam int OTHER_LSB = (SIDE == 0) ? 16 : 0;
@@ -66,12 +74,15 @@ module dp_datapath #(
   );
 
 `ifndef SYNTHESIS
-  // A random start can hold core_rst_n high, or low with no falling edge, while the registers keep
-  // their start values, so the checks wait until core_rst_n has fallen once.
+  // A random start can hold core_rst_n high, or low for a single clock edge, while the registers
+  // keep their start values, so the checks wait until it has been low at two clock edges in a row.
+  logic reset_edge = 1'b0;
   logic reset_seen = 1'b0;
 
-  always @(negedge core_rst_n) begin
-    reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    reset_edge <= !core_rst_n;
+    if (!core_rst_n && reset_edge)
+      reset_seen <= 1'b1;
   end
 
   // what the closed gate holds: zeros in, zeros held
@@ -119,14 +130,14 @@ module dp_datapath #(
   crg_clock_gate u_cg_x_copy (
     .clk         (clk),
     .enable      (advance & xv_m2),
-    .test_enable (scan_en),
+    .test_enable (open_in_reset),
     .gclk        (x_copy_clk)
   );
 
   crg_clock_gate u_cg_y_copy (
     .clk         (clk),
     .enable      (advance & yv_m2),
-    .test_enable (scan_en),
+    .test_enable (open_in_reset),
     .gclk        (y_copy_clk)
   );
 
@@ -159,14 +170,14 @@ module dp_datapath #(
   crg_clock_gate u_cg_x_operand (
     .clk         (clk),
     .enable      (advance & (multiply_t | load_x_t)),
-    .test_enable (scan_en),
+    .test_enable (open_in_reset),
     .gclk        (x_operand_clk)
   );
 
   crg_clock_gate u_cg_y_operand (
     .clk         (clk),
     .enable      (advance & multiply_t),
-    .test_enable (scan_en),
+    .test_enable (open_in_reset),
     .gclk        (y_operand_clk)
   );
 
@@ -197,14 +208,14 @@ module dp_datapath #(
   crg_clock_gate u_cg_product (
     .clk         (clk),
     .enable      (advance & multiply_e1),
-    .test_enable (scan_en),
+    .test_enable (open_in_reset),
     .gclk        (product_clk)
   );
 
   crg_clock_gate u_cg_x_e2 (
     .clk         (clk),
     .enable      (advance & load_x_e1),
-    .test_enable (scan_en),
+    .test_enable (open_in_reset),
     .gclk        (x_e2_clk)
   );
 
@@ -345,14 +356,14 @@ module dp_datapath #(
   crg_clock_gate u_cg_acc0 (
     .clk         (clk),
     .enable      (advance & write_acc0),
-    .test_enable (scan_en),
+    .test_enable (open_in_reset),
     .gclk        (acc0_clk)
   );
 
   crg_clock_gate u_cg_acc1 (
     .clk         (clk),
     .enable      (advance & write_acc1),
-    .test_enable (scan_en),
+    .test_enable (open_in_reset),
     .gclk        (acc1_clk)
   );
 
@@ -392,7 +403,7 @@ module dp_datapath #(
   crg_clock_gate u_cg_sr (
     .clk         (clk),
     .enable      (advance & store),
-    .test_enable (scan_en),
+    .test_enable (open_in_reset),
     .gclk        (sr_clk)
   );
 

@@ -99,7 +99,9 @@ module hif_host #(
     end
   end
 
-  assign host_ack = ack_q && core_rst_h;
+  // host_rst_n gates the acknowledge as well as clearing ack_q, so that it is low in a two-state
+  // simulation that starts with host_rst_n already low and no hclk edge yet
+  assign host_ack = ack_q && core_rst_h && host_rst_n;
 
   // host page, carried with every request as address bit 11
   // a write of the page takes effect at its own take, so that write still carries the old page

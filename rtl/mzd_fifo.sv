@@ -36,12 +36,15 @@ module mzd_fifo #(
 
 `ifndef SYNTHESIS
   // checks of the registers kept in step
-  // A simulation can start with the reset high and the registers at any value, so the checks wait
-  // until the reset has been applied once.
+  // A simulation can start with the reset high, or low for a single clock edge, and the registers
+  // at any value, so the checks wait until the reset has been low at two clock edges in a row.
+  logic reset_edge = 1'b0;
   logic reset_seen = 1'b0;
 
-  always @(negedge rst_n) begin
-    reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    reset_edge <= !rst_n;
+    if (!rst_n && reset_edge)
+      reset_seen <= 1'b1;
   end
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)

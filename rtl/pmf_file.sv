@@ -33,6 +33,14 @@ module pmf_file #(
 
   import mzd_pkg::*;
 
+  // gates of registers with a reset stay open through the reset
+  // The registers then take clock edges while core_rst_n is low, so a two-state simulation that
+  // starts with the reset already low, and so sees no falling edge, still applies it. The test
+  // enable carries it, which leaves the enables' paths as they were.
+  logic open_in_reset;
+
+  assign open_in_reset = scan_en || !core_rst_n;
+
   localparam int NBANK = 2 * NUM_BFLY;
   localparam int BANK_BITS = $clog2(NBANK);
   localparam int ENTRY_BITS = 6 - BANK_BITS;
@@ -210,14 +218,14 @@ module pmf_file #(
   crg_clock_gate u_gen_gate (
     .clk        (clk),
     .enable     (gen_write),
-    .test_enable(scan_en),
+    .test_enable(open_in_reset),
     .gclk       (gen_clk)
   );
 
   crg_clock_gate u_vinit_gate (
     .clk        (clk),
     .enable     (vinit_write),
-    .test_enable(scan_en),
+    .test_enable(open_in_reset),
     .gclk       (vinit_clk)
   );
 
@@ -277,12 +285,15 @@ module pmf_file #(
   assign flags_d[4] = (dec_d == DEC_VFLUSH);
 
 `ifndef SYNTHESIS
-  // A random start can hold core_rst_n high, or low with no falling edge, while the registers keep
-  // their start values, so the checks wait until core_rst_n has fallen once.
+  // A random start can hold core_rst_n high, or low for a single clock edge, while the registers
+  // keep their start values, so the checks wait until it has been low at two clock edges in a row.
+  logic reset_edge = 1'b0;
   logic reset_seen = 1'b0;
 
-  always @(negedge core_rst_n) begin
-    reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    reset_edge <= !core_rst_n;
+    if (!core_rst_n && reset_edge)
+      reset_seen <= 1'b1;
   end
 
   // what the closed gate holds: zeros in, zeros held
@@ -358,7 +369,7 @@ module pmf_file #(
   crg_clock_gate u_count_gate (
     .clk        (clk),
     .enable     (count_go),
-    .test_enable(scan_en),
+    .test_enable(open_in_reset),
     .gclk       (count_clk)
   );
 

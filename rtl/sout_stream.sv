@@ -21,6 +21,14 @@ module sout_stream (
 
   import mzd_pkg::*;
 
+  // gates of registers with a reset stay open through the reset
+  // The registers then take clock edges while core_rst_n is low, so a two-state simulation that
+  // starts with the reset already low, and so sees no falling edge, still applies it. The test
+  // enable carries it, which leaves the enables' paths as they were.
+  logic open_in_reset;
+
+  assign open_in_reset = scan_en || !core_rst_n;
+
   logic        fifo_full;
   logic        fifo_empty;
   logic        fifo_pop;
@@ -56,12 +64,15 @@ module sout_stream (
   assign fifo_pop = !fifo_empty && m_axis_tready;
 
 `ifndef SYNTHESIS
-  // A random start can hold core_rst_n high, or low with no falling edge, while the registers keep
-  // their start values, so the checks wait until core_rst_n has fallen once.
+  // A random start can hold core_rst_n high, or low for a single clock edge, while the registers
+  // keep their start values, so the checks wait until it has been low at two clock edges in a row.
+  logic reset_edge = 1'b0;
   logic reset_seen = 1'b0;
 
-  always @(negedge core_rst_n) begin
-    reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    reset_edge <= !core_rst_n;
+    if (!core_rst_n && reset_edge)
+      reset_seen <= 1'b1;
   end
 
   // the traceback unit checks ow_room before it sends
@@ -75,7 +86,7 @@ module sout_stream (
   crg_clock_gate u_cg_count (
     .clk        (clk),
     .enable     (fifo_pop),
-    .test_enable(scan_en),
+    .test_enable(open_in_reset),
     .gclk       (count_clk)
   );
 

@@ -17,6 +17,14 @@ module vit_bmu (
 
   import mzd_pkg::*;
 
+  // gates of registers with a reset stay open through the reset
+  // The registers then take clock edges while core_rst_n is low, so a two-state simulation that
+  // starts with the reset already low, and so sees no falling edge, still applies it. The test
+  // enable carries it, which leaves the enables' paths as they were.
+  logic open_in_reset;
+
+  assign open_in_reset = scan_en || !core_rst_n;
+
   // configuration
   logic        cfg_write;
   logic        cfg_clk;
@@ -29,7 +37,7 @@ module vit_bmu (
   crg_clock_gate u_cfg_gate (
     .clk        (clk),
     .enable     (cfg_write),
-    .test_enable(scan_en),
+    .test_enable(open_in_reset),
     .gclk       (cfg_clk)
   );
 

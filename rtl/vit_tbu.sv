@@ -31,6 +31,14 @@ module vit_tbu #(
 
   import mzd_pkg::*;
 
+  // gates of registers with a reset stay open through the reset
+  // The registers then take clock edges while core_rst_n is low, so a two-state simulation that
+  // starts with the reset already low, and so sees no falling edge, still applies it. The test
+  // enable carries it, which leaves the enables' paths as they were.
+  logic open_in_reset;
+
+  assign open_in_reset = scan_en || !core_rst_n;
+
   // the ring leaves 64 words of each Y bank to coefficients
   localparam int RING_STEPS = XY_WORDS - 64;
   localparam logic [WORD_BITS-1:0] RING_LAST = WORD_BITS'(RING_STEPS - 1);
@@ -60,7 +68,7 @@ module vit_tbu #(
   crg_clock_gate u_cfg_gate (
     .clk        (clk),
     .enable     (cfg_write),
-    .test_enable(scan_en),
+    .test_enable(open_in_reset),
     .gclk       (cfg_clk)
   );
 
@@ -93,7 +101,7 @@ module vit_tbu #(
   crg_clock_gate u_count_gate (
     .clk        (clk),
     .enable     (dst_s | vinit_e1),
-    .test_enable(scan_en),
+    .test_enable(open_in_reset),
     .gclk       (count_clk)
   );
 
@@ -131,14 +139,14 @@ module vit_tbu #(
   crg_clock_gate u_first_gate (
     .clk        (clk),
     .enable     (dst_s & first_pending & ~vinit_e1),
-    .test_enable(scan_en),
+    .test_enable(open_in_reset),
     .gclk       (first_clk)
   );
 
   crg_clock_gate u_last_gate (
     .clk        (clk),
     .enable     (dst_s & ~vinit_e1),
-    .test_enable(scan_en),
+    .test_enable(open_in_reset),
     .gclk       (last_clk)
   );
 
@@ -443,12 +451,15 @@ module vit_tbu #(
   // overruns the ring on purpose runs with +ring_overrun, which tells the first assertion to expect
   // the overrun; the second, which always holds, checks that the overrun is reported.
 `ifndef SYNTHESIS
-  // A random start can hold core_rst_n high, or low with no falling edge, while the registers keep
-  // their start values, so the checks wait until core_rst_n has fallen once.
+  // A random start can hold core_rst_n high, or low for a single clock edge, while the registers
+  // keep their start values, so the checks wait until it has been low at two clock edges in a row.
+  logic reset_edge = 1'b0;
   logic reset_seen = 1'b0;
 
-  always @(negedge core_rst_n) begin
-    reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    reset_edge <= !core_rst_n;
+    if (!core_rst_n && reset_edge)
+      reset_seen <= 1'b1;
   end
 
   assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !reset_seen || $test$plusargs("ring_overrun"))
