@@ -106,16 +106,19 @@ tool-check:
 
 # units changed for 150 MHz whose registers are unchanged, each proved equal to its release 3.0
 # version; the path metric file's selects are re-encoded and stand on their assertions instead
-# The sequencer is compared with release 3.0's carrying release 6.2's mends.
+# The sequencer and both datapaths are compared with release 3.0's carrying the later mends. The
+# output stream's word count, free-running in release 3.0, now takes the clock at the reset's release
+# edge through its open gate, so that proof takes the edge as settled (race hold): the sign-off
+# times the release by its removal checks.
 UNIT_EQUIV = CPUS=$(SIM_CPUS) tools/unit_equivalence.sh
 UNIT_FAULT_DIR = $(BUILD)/equivalence_unit/fault
 
 .PHONY: unit-equivalence unit-equivalence-fault
 unit-equivalence:
 	$(UNIT_EQUIV) -p tests/equivalence/release-3.0-mends.patch seq_fetch
-	$(UNIT_EQUIV) dp_datapath SIDE=0 NUM_BFLY=4
-	$(UNIT_EQUIV) dp_datapath SIDE=1 NUM_BFLY=4
-	$(UNIT_EQUIV) -b mzd_fifo sout_stream
+	$(UNIT_EQUIV) -p tests/equivalence/release-3.0-mends.patch dp_datapath SIDE=0 NUM_BFLY=4
+	$(UNIT_EQUIV) -p tests/equivalence/release-3.0-mends.patch dp_datapath SIDE=1 NUM_BFLY=4
+	$(UNIT_EQUIV) -H -b mzd_fifo sout_stream
 	$(UNIT_EQUIV) -R rst_n=0 mzd_fifo WIDTH=33 DEPTH=8
 
 # The proof must fail on a copy whose zero flag is inverted.
@@ -123,11 +126,11 @@ unit-equivalence-fault:
 	rm -rf $(UNIT_FAULT_DIR) && mkdir -p $(UNIT_FAULT_DIR) && cp -r rtl $(UNIT_FAULT_DIR)/rtl
 	sed -i 's/      a0_zero <= next_zero;/      a0_zero <= !next_zero;/' $(UNIT_FAULT_DIR)/rtl/dp_datapath.sv
 	! cmp -s rtl/dp_datapath.sv $(UNIT_FAULT_DIR)/rtl/dp_datapath.sv
-	if $(UNIT_EQUIV) -r $(UNIT_FAULT_DIR)/rtl -o $(UNIT_FAULT_DIR)/run dp_datapath SIDE=0 NUM_BFLY=4 \
+	if $(UNIT_EQUIV) -p tests/equivalence/release-3.0-mends.patch -r $(UNIT_FAULT_DIR)/rtl -o $(UNIT_FAULT_DIR)/run dp_datapath SIDE=0 NUM_BFLY=4 \
 			> $(UNIT_FAULT_DIR)/run.log 2>&1; then \
 		echo "unit equivalence passed an inverted zero flag"; exit 1; \
 	fi
-	grep 'FAIL' $(UNIT_FAULT_DIR)/run.log
+	grep 'FAIL' $(UNIT_FAULT_DIR)/run.log | $(EXPECTED_FAIL)
 
 # units changed for the deep build, each proved equal at the default depth to its release 5.0
 # version carrying release 6.2's mends, the top level included
@@ -155,4 +158,4 @@ unit-equivalence-depth-fault:
 			> $(UNIT_DEPTH_FAULT_DIR)/run.log 2>&1; then \
 		echo "unit equivalence passed a ring that stops late"; exit 1; \
 	fi
-	grep 'FAIL' $(UNIT_DEPTH_FAULT_DIR)/run.log
+	grep 'FAIL' $(UNIT_DEPTH_FAULT_DIR)/run.log | $(EXPECTED_FAIL)

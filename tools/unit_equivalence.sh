@@ -9,11 +9,13 @@ patch_file=
 boxes=()
 box_names=()
 reset_lines=
+race_lines=
 clocks=()
-while getopts r:o:c:p:b:R:k: option; do
+while getopts r:o:c:p:b:R:k:H option; do
   case $option in
     p) patch_file=$(cd "$(dirname "$OPTARG")" && pwd)/$(basename "$OPTARG") ;;
     k) clocks+=("$OPTARG") ;;
+    H) race_lines="race: hold" ;;
     R) reset_lines="reset: {${OPTARG%%=*}: ${OPTARG#*=}}"$'\n'"reset_cycles: 1" ;;
     b) boxes+=(--blackbox "$OPTARG"); box_names+=("$OPTARG") ;;
     r) rtl_dir=$(cd "$OPTARG" && pwd) ;;
@@ -25,7 +27,7 @@ done
 shift $((OPTIND - 1))
 [ ${#clocks[@]} -gt 0 ] || clocks=(clk)
 if [ $# -lt 1 ]; then
-  echo "usage: $0 [-r RTL_DIR] [-o OUT_DIR] [-c COMMIT] [-p PATCH] [-b BOX_MODULE].. [-R RESET=LEVEL] [-k CLOCK].. MODULE [PARAMETER=VALUE..]"
+  echo "usage: $0 [-r RTL_DIR] [-o OUT_DIR] [-c COMMIT] [-p PATCH] [-b BOX_MODULE].. [-R RESET=LEVEL] [-H] [-k CLOCK].. MODULE [PARAMETER=VALUE..]"
   exit 4
 fi
 module=$1
@@ -119,6 +121,7 @@ verilog_design2_top: '$module'
 liberty_files: [${lib_list%, }]
 mode: replace
 ${reset_lines}
+${race_lines}
 golden_x: free
 coarse_cells: true
 ${clock_lines}
