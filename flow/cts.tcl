@@ -459,7 +459,20 @@ proc group_tree {names prefix sink_pattern aim} {
         $prefix [llength $names] $branches [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] \
         [mean_late_arrival $sink_pattern] $aim [expr {$delay eq "" ? "" : ", delayed by $delay"}]]
 }
-set register_aim [mean_clock_arrival clk slow]
+# The metrics aim at the registers' mean late arrival, the measure of the skew target. The SDC's
+# mean_clock_arrival reads about 0.1 ns earlier, and metrics built to it came out that much before
+# the registers' mean, the earliest of the tree (run 054).
+set aim_total 0.0
+set aim_count 0
+foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+    if {![string match spare_* [get_full_name $pin]] && ![string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set aim_total [expr {$aim_total + [late_arrival $pin]}]
+        incr aim_count
+    }
+}
+set register_aim [expr {$aim_total / $aim_count}]
+puts [format "clock tree: registers' mean late arrival %.3f ns, the SDC's mean arrival %.3f ns" \
+    $register_aim [mean_clock_arrival clk slow]]
 group_tree $metric_gates metric_group {u_pmf.g_bank*.g_entry*.stored*/CLK} $register_aim
 foreach object $kept_clock_objects {
     $object setDoNotTouch 1
