@@ -57,7 +57,7 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -tries 4 -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
