@@ -28,6 +28,10 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# A fault target gives a check an input with a known fault and passes only when the check fails on
+# it. The check's failure lines are shown marked, so that they are not read as a failure of the run.
+EXPECTED_FAIL = sed 's/^/expected on the fault: /'
+
 # cell library
 # Synthesis, every layout stage, the views and the project's checks read the kit's own cell
 # Liberty, revision 0.1.4, at the sign-off's corners.
@@ -256,12 +260,12 @@ release-views: check-views
 	@mkdir -p $(RELEASE_DIR)
 	cp $(RELEASED_VIEWS) $(RELEASE_DIR)/
 
-# against the previous release: the abstract's pins and blockages must equal release 6.1's (the
+# against the previous release: the abstract's pins and blockages must equal release 6.2's (the
 # antenna figures follow the wiring inside), and the Liberty views' change is listed port by port,
 # failing where a pin or arc came or went
-PREVIOUS_VIEWS := views/release-6.1
+PREVIOUS_VIEWS := views/release-6.2
 
-# arcs that the current views add, each with its reason: none against release 6.1
+# arcs that the current views add, each with its reason: none against release 6.2
 NEW_ARCS :=
 
 .PHONY: abstract-pins liberty-delta
@@ -277,7 +281,7 @@ abstract-pins-fault: $(VIEWS_DIR)/$(TOP).lef checks/abstract_pins.py
 	$(PYTHON_EXE) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 		print(re.sub(r"(RECT +)([0-9.]+)", lambda m: "%s%.2f" % (m.group(1), float(m.group(2)) + 1), text, count=1), end="")' \
 		$< > $(VIEWS_DIR)/abstract_fault.lef
-	if $(PYTHON_EXE) checks/abstract_pins.py $< $(VIEWS_DIR)/abstract_fault.lef; then \
+	if $(PYTHON_EXE) checks/abstract_pins.py $< $(VIEWS_DIR)/abstract_fault.lef | $(EXPECTED_FAIL); then \
 		echo "abstract check passed a moved pin shape"; exit 1; \
 	fi
 
@@ -308,7 +312,7 @@ check-clocks-fault: release-tree
 			$(OPENROAD) checks/clock_tree.tcl > $(BUILD)/clocks_fault.log 2>&1; then \
 		echo "clock check passed release 3.0's metric spread"; exit 1; \
 	fi
-	grep 'FAIL metric registers: skew' $(BUILD)/clocks_fault.log
+	grep 'FAIL metric registers: skew' $(BUILD)/clocks_fault.log | $(EXPECTED_FAIL)
 # Tree cells that reach no clock pin must fail on release 6.0's routed layout, whose SRAM taps left
 # seven of the builder's buffers with no load. That layout is built from its release commit first.
 RELEASE_6_PNR = $(RELEASES_DIR_6)/build/pnr
@@ -323,7 +327,7 @@ check-clocks-dead-fault: release-tree
 		echo "clock check passed release 6.0's unloaded tree cells"; exit 1; \
 	fi
 	for cell in $(RELEASE_6_UNLOADED); do \
-		grep "^FAIL clock tree cell $$cell " $(BUILD)/clocks_dead_fault.log || exit 1; \
+		grep "^FAIL clock tree cell $$cell " $(BUILD)/clocks_dead_fault.log | $(EXPECTED_FAIL) || exit 1; \
 	done
 	test $$(grep -c '^FAIL clock tree cell ' $(BUILD)/clocks_dead_fault.log) -eq $(words $(RELEASE_6_UNLOADED))
 # The planned leads must fail on a copy of the layout whose u_ymem0 clock pin hangs on its holding
@@ -335,7 +339,7 @@ check-clocks-plan-fault: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef
 			> $(BUILD)/clocks_plan_fault.log 2>&1; then \
 		echo "clock check passed a layout without the lead of $(CLOCK_FAULT_MACRO)"; exit 1; \
 	fi
-	grep 'FAIL clk: $(CLOCK_FAULT_MACRO).u_sram/A_CLK leads' $(BUILD)/clocks_plan_fault.log
+	grep 'FAIL clk: $(CLOCK_FAULT_MACRO).u_sram/A_CLK leads' $(BUILD)/clocks_plan_fault.log | $(EXPECTED_FAIL)
 check-acs-loop: $(FINAL_DEF) $(PNR_DIR)/final_slow.spef
 	CHECK_CORNER=slow $(CHECK_ENV) $(OPENROAD) checks/acs_loop.tcl 2>&1 | grep -v '^\[INFO ODB'
 check-pins-final: $(FINAL_DEF)
@@ -354,7 +358,7 @@ check-pins-fault: $(FINAL_DEF)
 	if tclsh checks/pin_order.tcl $(BUILD)/pin_fault/moved.def $(PIN_REFERENCE) > $(BUILD)/pin_fault/check.log; then \
 		echo "pin check passed a moved north pin"; exit 1; \
 	fi
-	grep '^FAIL host_req' $(BUILD)/pin_fault/check.log
+	grep '^FAIL host_req' $(BUILD)/pin_fault/check.log | $(EXPECTED_FAIL)
 	awk '/^    - scan_en \+ NET/ { moving = 1 } \
 		moving && match($$0, /(FIXED|PLACED) \( [0-9]+ [0-9]+ /) { \
 			split(substr($$0, RSTART, RLENGTH), field, " "); \
@@ -364,7 +368,7 @@ check-pins-fault: $(FINAL_DEF)
 	if tclsh checks/pin_order.tcl $(BUILD)/pin_fault/moved_west.def $(PIN_REFERENCE) > $(BUILD)/pin_fault/check_west.log; then \
 		echo "pin check passed a moved west pin"; exit 1; \
 	fi
-	grep '^FAIL scan_en' $(BUILD)/pin_fault/check_west.log
+	grep '^FAIL scan_en' $(BUILD)/pin_fault/check_west.log | $(EXPECTED_FAIL)
 
 # worst setup and hold path of each path group, one session for each mode and corner
 .PHONY: report-paths
@@ -397,21 +401,21 @@ check-spares-faults: $(FINAL_DEF) checks/spares.tcl checks/spare_faults.py
 				> $(SPARE_FAULTS)/$$fault.log 2>&1; then \
 			echo "spare check passed a layout with a spare $$fault"; exit 1; \
 		fi; \
-		grep '^FAIL' $(SPARE_FAULTS)/$$fault.log; \
+		grep '^FAIL' $(SPARE_FAULTS)/$$fault.log | $(EXPECTED_FAIL); \
 	done
 	$(PYTHON_EXE) checks/spare_faults.py halo $(FINAL_DEF) $(SPARE_PLAN) $(SPARE_FAULTS)/halo.def $(SPARES_USED) \
 		$(addprefix --lef=,$(LAYOUT_LEFS))
 	if LAYOUT_DEF=$(SPARE_FAULTS)/halo.def $(SPARE_ENV) $(OPENROAD) checks/spares.tcl > $(SPARE_FAULTS)/halo.log 2>&1; then \
 		echo "spare check passed a layout with a group in a macro's halo"; exit 1; \
 	fi
-	grep '^FAIL spare_[0-9]* stands .* inside its 10 um halo' $(SPARE_FAULTS)/halo.log
+	grep '^FAIL spare_[0-9]* stands .* inside its 10 um halo' $(SPARE_FAULTS)/halo.log | $(EXPECTED_FAIL)
 	if [ -n "$(SPARES_USED)" ]; then \
 		tail -n +2 $(SPARES_USED) > $(SPARE_FAULTS)/unlisted.txt; \
 		if LAYOUT_DEF=$(FINAL_DEF) SPARE_PLAN=$(SPARE_PLAN) SPARES_USED=$(SPARE_FAULTS)/unlisted.txt \
 				$(OPENROAD) checks/spares.tcl > $(SPARE_FAULTS)/unlisted.log 2>&1; then \
 			echo "spare check passed a used spare left out of the list"; exit 1; \
 		fi; \
-		grep '^FAIL' $(SPARE_FAULTS)/unlisted.log; \
+		grep '^FAIL' $(SPARE_FAULTS)/unlisted.log | $(EXPECTED_FAIL); \
 	fi
 
 # the spare groups' table of the integration notes
@@ -452,7 +456,7 @@ track-budget-fault: checks/track_budget.py
 			> $(TRACK_FAULT_DIR)/cut.log 2>&1; then \
 		echo "track budget passed a guide file with a cut line"; exit 1; \
 	fi
-	grep 'line 2 of .*guides.tsv cannot be read' $(TRACK_FAULT_DIR)/cut.log
+	grep 'line 2 of .*guides.tsv cannot be read' $(TRACK_FAULT_DIR)/cut.log | $(EXPECTED_FAIL)
 	awk -F'\t' -v OFS='\t' '$$1 == "y_east_strip" { $$3 += 20; $$5 += 20 } 1' $(PNR_DIR)/track_budget/regions.tsv \
 		> $(TRACK_FAULT_DIR)/regions.tsv
 	if $(PYTHON_EXE) checks/track_budget.py $(PNR_DIR)/track_budget/gcells.tsv $(TRACK_FAULT_DIR)/regions.tsv \
@@ -460,7 +464,7 @@ track-budget-fault: checks/track_budget.py
 			> $(TRACK_FAULT_DIR)/moved.log 2>&1; then \
 		echo "track budget passed an east strip off the die"; exit 1; \
 	fi
-	grep 'region y_east_strip holds no gcell' $(TRACK_FAULT_DIR)/moved.log
+	grep 'region y_east_strip holds no gcell' $(TRACK_FAULT_DIR)/moved.log | $(EXPECTED_FAIL)
 
 # path budget of the X and Y SRAMs, the program SRAM and their holding registers, on a routed layout
 # with a chosen Liberty for the data banks (release 4.0's layout with the 512 x 32 Liberty in run 038),
@@ -502,20 +506,20 @@ sram-budget-fault: checks/sram_budget.tcl checks/sram_budget.py
 				$(SRAM_BUDGET_DIR)/paths_fast.tsv > $(SRAM_BUDGET_FAULT)/$$fault.log; then \
 			echo "sram budget passed a Liberty with the A_CLK pulse width $$fault"; exit 1; \
 		fi; \
-		grep '^FAIL' $(SRAM_BUDGET_FAULT)/$$fault.log; \
+		grep '^FAIL' $(SRAM_BUDGET_FAULT)/$$fault.log | $(EXPECTED_FAIL); \
 	done
 	grep -v '^u_pmem' $(SRAM_BUDGET_PLAN) > $(SRAM_BUDGET_FAULT)/plan.tsv
 	if $(PYTHON_EXE) checks/sram_budget.py --plan $(SRAM_BUDGET_FAULT)/plan.tsv $(SRAM_BUDGET_DIR)/paths_slow.tsv \
 			$(SRAM_BUDGET_DIR)/paths_fast.tsv > $(SRAM_BUDGET_FAULT)/plan.log; then \
 		echo "sram budget passed a clock plan without u_pmem"; exit 1; \
 	fi
-	grep '^FAIL' $(SRAM_BUDGET_FAULT)/plan.log
+	grep '^FAIL' $(SRAM_BUDGET_FAULT)/plan.log | $(EXPECTED_FAIL)
 	if RESULTS=$(SRAM_BUDGET_FAULT) BUDGET_LAYOUT=$(SRAM_BUDGET_LAYOUT) BUDGET_MEMORY=$(SRAM_BUDGET_MEMORY) \
 			BUDGET_BAND=$(SRAM_BUDGET_BAND) BUDGET_CORNER=slow BUDGET_TABLE=$(SRAM_BUDGET_FAULT)/paths_missing.tsv \
 			BUDGET_BANKS="u_xmem0 u_pmem1" $(RUN_LAYOUT) checks/sram_budget.tcl > $(SRAM_BUDGET_FAULT)/missing.log 2>&1; then \
 		echo "sram budget passed a bank that is not in the layout"; exit 1; \
 	fi
-	grep 'no macro u_pmem1.u_sram' $(SRAM_BUDGET_FAULT)/missing.log
+	grep 'no macro u_pmem1.u_sram' $(SRAM_BUDGET_FAULT)/missing.log | $(EXPECTED_FAIL)
 	test ! -e $(SRAM_BUDGET_FAULT)/paths_missing.tsv
 
 # each SRAM's read and address slack at the slow corner, on the routed layout or a stage given
@@ -529,21 +533,31 @@ sram-paths: $(PNR_DIR)/$(SRAM_STAGE).odb
 review-paths: $(PNR_DIR)/final.odb checks/review_paths.tcl
 	$(RUN_LAYOUT) checks/review_paths.tcl 2>&1 | tee $(PNR_DIR)/review_paths.log | grep '^review paths'
 
-# sign-off of release 6.2
+# sign-off of release 6.3
 # The layout is built from the deep build of rtl/ and signed off with its own configuration, its frozen
 # check against the release 1.0 layout rebuilt from its release commit, and gets the own checks and proofs.
 CONFIG := signoff/meizhou_dsp_deep.toml
 SIGNOFF_OUT := $(BUILD)/signoff/release
 SIGNOFF_PATHS := $(BUILD)/signoff/paths.txt
+# Each own check runs in a make of its own, so that the last line names every one that failed.
+OWN_CHECKS := checks signoff-paths reset-order bench-x routed-equivalence abstract-pins abstract-pins-fault \
+	liberty-delta buffer-causes buffer-causes-fault proof-overrun stage-gates stage-gates-fault \
+	register-faults timing-causes timing-causes-fault sram-paths sram-budget sram-budget-fault \
+	reset-seeds bench-output-held bench-steps-wrap depth-define depth-define-fault review-paths \
+	track-budget track-budget-fault \
+	unit-equivalence unit-equivalence-fault unit-equivalence-depth unit-equivalence-depth-fault
 signoff: views release-start
-	status=0; $(PIN) signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-		$(MAKE) -k checks signoff-paths reset-order bench-x routed-equivalence abstract-pins abstract-pins-fault \
-			liberty-delta buffer-causes buffer-causes-fault proof-overrun stage-gates stage-gates-fault \
-			register-faults timing-causes timing-causes-fault sram-paths sram-budget sram-budget-fault \
-			reset-seeds bench-output-held bench-steps-wrap depth-define depth-define-fault review-paths \
-			track-budget track-budget-fault \
-			unit-equivalence unit-equivalence-fault unit-equivalence-depth unit-equivalence-depth-fault || status=1; \
-		exit $$status
+	status=0; failed=; \
+	$(PIN) signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || { status=1; failed=" signoff"; }; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) -k --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status = 0 ]; then \
+		echo "make signoff: the sign-off command and the $(words $(OWN_CHECKS)) own check targets passed"; \
+	else \
+		echo "make signoff FAIL:$$failed"; \
+	fi; \
+	exit $$status
 
 # buffers and inverters of the routed layout by cause, and power by group, from the sign-off's
 # copy of the layout and its power report
@@ -570,7 +584,7 @@ buffer-causes-fault: checks/buffer_causes.py
 			> $(CAUSES_DIR)/fault.log 2>&1; then \
 		echo "cause table passed a netlist with a broken line"; exit 1; \
 	fi
-	grep FAIL $(CAUSES_DIR)/fault.log
+	grep FAIL $(CAUSES_DIR)/fault.log | $(EXPECTED_FAIL)
 
 # buffers and inverters of two routed layouts by what each serves: its worst setup path at the slow
 # corner and the stage that put it in, from each layout's sign-off copy and layout folder
@@ -607,7 +621,7 @@ buffer-table-fault: checks/buffer_compare.py
 				> $(BUFFER_TABLE_DIR)/fault.log 2>&1; then \
 			echo "buffer comparison passed a path table with a buffer left out"; exit 1; \
 		fi; \
-		grep FAIL $(BUFFER_TABLE_DIR)/fault.log
+		grep FAIL $(BUFFER_TABLE_DIR)/fault.log | $(EXPECTED_FAIL)
 
 # setup endpoints by class and start register, at the slow corner of one layout stage
 CAUSE_STAGE := 7_place
@@ -628,7 +642,7 @@ timing-causes-fault: checks/timing_causes.py
 	if $(PYTHON_EXE) checks/timing_causes.py $(BUILD)/timing_causes/fault.tsv > $(BUILD)/timing_causes/fault.log; then \
 		echo "cause grouping passed a table with a cut line"; exit 1; \
 	fi
-	grep FAIL $(BUILD)/timing_causes/fault.log
+	grep FAIL $(BUILD)/timing_causes/fault.log | $(EXPECTED_FAIL)
 
 # equivalence of the routed netlist with the RTL
 .PHONY: routed-equivalence
@@ -667,7 +681,7 @@ check-floorplan-fault: $(PNR_DIR)/7_place.odb
 	if LAYOUT_DEF=$(BUILD)/floorplan_fault/moved.def openroad -exit checks/floorplan.tcl > $(BUILD)/floorplan_fault/check.log 2>&1; then \
 		echo "floorplan check passed a moved macro"; exit 1; \
 	fi
-	grep '^FAIL u_xmem1' $(BUILD)/floorplan_fault/check.log
+	grep '^FAIL u_xmem1' $(BUILD)/floorplan_fault/check.log | $(EXPECTED_FAIL)
 
 # report
 $(PNR_DIR)/report/summary.txt: $(PNR_DIR)/7_place.odb flow/report.tcl $(FLOW_COMMON)
@@ -844,14 +858,8 @@ bench-x:
 
 # reset_random of both benches from a random start for each seed of SEEDS (CI keeps the sign-off's
 # single seed)
-# The list holds the seeds up to 100 on which both benches pass (run 047). The others stop where an
-# asynchronous reset starts low with no falling edge, which the simulation never applies: the
-# testbench then reads the Viterbi start and generator registers at their start values, or sees
-# host_ack ungated as hrst_n falls.
 SEEDS_DIR := $(BUILD)/seeds
-SEEDS := 2 3 4 7 8 9 10 12 14 15 16 17 18 19 20 21 22 24 26 27 28 29 30 31 33 34 36 39 40 41 42 43 \
-	44 45 46 47 48 49 50 51 52 53 54 56 57 58 59 60 62 63 64 65 66 67 69 70 71 72 73 74 75 76 77 80 \
-	83 84 85 86 87 88 90 91 92 94 95 96 97 98
+SEEDS := $(shell seq 1 100)
 
 .PHONY: reset-seeds
 reset-seeds:
@@ -930,7 +938,7 @@ depth-define-fault:
 			DEPTH_RTL="$(addprefix $(DEPTH_FAULT_DIR)/,$(RTL_FILES))" > $(DEPTH_FAULT_DIR)/run.log 2>&1; then \
 		echo "depth check passed wrappers that take a depth apart from the define"; exit 1; \
 	fi
-	grep 'depth-define FAIL' $(DEPTH_FAULT_DIR)/run.log
+	grep 'depth-define FAIL' $(DEPTH_FAULT_DIR)/run.log | $(EXPECTED_FAIL)
 
 # continuous integration
 .PHONY: ci
