@@ -65,20 +65,20 @@ meizhou_dsp_compact,timed_endpoints,29944
 meizhou_dsp_compact,wire_length_um,2.23495e+06
 meizhou_dsp_deep,bench_ring_peak,448
 meizhou_dsp_deep,bench_step_cycles,8
-meizhou_dsp_deep,cell_area_um2,658522
+meizhou_dsp_deep,cell_area_um2,660975
 meizhou_dsp_deep,core_area_um2,1.90749e+06
 meizhou_dsp_deep,die_area_um2,1.96786e+06
 meizhou_dsp_deep,die_aspect,1.242
 meizhou_dsp_deep,excepted_endpoints,5342
 meizhou_dsp_deep,exceptions,10
-meizhou_dsp_deep,hold_slack_ns,0.089838
+meizhou_dsp_deep,hold_slack_ns,0.040618
 meizhou_dsp_deep,max_delays_ns,67.407
 meizhou_dsp_deep,period_ns,7.407
-meizhou_dsp_deep,power_mw,12.7313
-meizhou_dsp_deep,setup_slack_ns,0.268524
-meizhou_dsp_deep,synth_cells,25454
-meizhou_dsp_deep,timed_endpoints,30338
-meizhou_dsp_deep,wire_length_um,2.35013e+06
+meizhou_dsp_deep,power_mw,13.2707
+meizhou_dsp_deep,setup_slack_ns,0.375139
+meizhou_dsp_deep,synth_cells,25556
+meizhou_dsp_deep,timed_endpoints,30401
+meizhou_dsp_deep,wire_length_um,2.43724e+06
 meizhou_dsp_overrun,bench_ring_peak,192
 meizhou_dsp_overrun,bench_step_cycles,8
 meizhou_dsp_overrun,cell_area_um2,658856
