@@ -796,7 +796,7 @@ stage-gates-fault: tb/stage_gate_check.sv
 			tb/stage_gate_check.sv +test=workload +period_ns=$(BENCH_PERIOD) > $$folder/run.log 2>&1 || true; \
 		failed=$$(grep -o 'stage gate FAIL: .*' $$folder/run.log || true); \
 		if [ "$$failed" = "stage gate FAIL: $$gate" ] && grep -q '^BENCH PASS' $$folder/run.log; then \
-			echo "fault $$name: $$failed, testbench passed"; \
+			echo "expected on the fault $$name: $$failed, testbench passed"; \
 		else \
 			echo "fault $$name: not found by the stage gate check alone ($$folder/run.log)"; status=1; \
 		fi; \
