@@ -39,6 +39,10 @@ both builds and one in the canonical decode program. Each row's case fails on re
 passes on release 6.2 (run 051). Row R14-9 was found in release 6.2's first layout (run 052). No row
 changes the architecture.
 
+Release 6.3 mends rows R15-1 to R15-3, found when release 6.2's random starts failed on seeds of 1
+to 100, and row R15-4, found in release 6.3's first layout (run 054). No row changes the
+architecture.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -1335,3 +1339,31 @@ changes the architecture.
      - high
      - Each bypass is a kit multiplexer behind ``crg_test_mux``.
      - sign-off ``crossings``
+   * - R15-1
+     - A random start holds ``core_rst_n`` low from time zero with no falling edge; the registers
+       behind a clock gate that only a write opens (VINIT, GEN) see no edge in the reset and read
+       back their start values.
+     - medium
+     - The 63 gates whose registers have a reset, and whose enable does not open in reset, take
+       ``scan_en || !core_rst_n`` on their test enable.
+     - ``make reset-seeds``, seeds 1 to 100 of both benches
+   * - R15-2
+     - A random start holds ``host_rst_n`` low before ``hrst_n`` falls, so ``ack_q`` keeps a high
+       start value and ``host_ack`` is high 0.2 ns after ``hrst_n`` falls.
+     - medium
+     - ``host_ack`` is gated by ``host_rst_n``.
+     - ``make reset-seeds``; the testbench's check of ``host_ack`` as ``hrst_n`` falls
+   * - R15-3
+     - The unit assertions wait for a first falling edge of the reset, so on a start with no edge
+       they never run.
+     - low
+     - They wait until the reset has been low at two ``clk`` edges in a row.
+     - ``make reset-seeds`` with the gates of R15-1 left as they were: 8 runs fail on
+       ``pmf_file``'s assertions (run 054)
+   * - R15-4
+     - The clock tree stage aims the metric group at the SDC's mean arrival, 0.09 ns before the
+       registers' mean late arrival, so the metrics and their selects are the earliest registers and
+       ``clk`` skew reaches 0.354 ns.
+     - medium
+     - The aim is the registers' mean late arrival.
+     - ``make check-clocks`` (run 054, layouts 1 and 5)

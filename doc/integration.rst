@@ -9,22 +9,23 @@ specification (Floorplan).
 Views
 -----
 
-The block comes as three products with the same ports and north pins. Release 6.2, which replaces
-releases 6.0 to 6.1.1, has X and Y memories of 512 words and runs at 135 MHz on the full outline
+The block comes as three products with the same ports and north pins. Release 6.3, which replaces
+releases 6.0 to 6.2, has X and Y memories of 512 words and runs at 135 MHz on the full outline
 (1563.36 x 1258.74 um).
 Release 5.0 has the memories of 256 words and runs at 135 MHz on the shorter outline (1563.36 x
 948.78 um) for the chip's next floorplan, and release 4.0 is the 150 MHz grade on the full outline.
-The current tree builds release 6.2, the deep build of ``rtl/``, from synthesis on with the kit's
+The current tree builds release 6.3, the deep build of ``rtl/``, from synthesis on with the kit's
 own standard-cell Liberty, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``),
 at every stage, with spare cells for metal-only fixes. ``make views`` builds its views under
 ``build/views`` from a clean checkout. The abstract, the Liberty views and the constraints are also
-kept in ``views/`` (release 6.2, from the layout of runs 052 and 053), and those of the earlier
-releases in ``views/release-6.1/`` (also release 6.1.1's), ``views/release-6.0/``, ``views/release-5.0/``, ``views/release-4.0/``, ``views/release-3.0/``,
-``views/release-2.1/``, ``views/release-2.0/``, ``views/release-1.2/``, ``views/release-1.1/`` and
-``views/release-1.0/``. ``make release-views`` renews ``views/`` once the views' checks have
-passed, and the release's sign-off holds it to the rebuilt views. ``make signoff-releases``
-rebuilds releases 1.0 to 6.1 and their views from their release commits, d6e0b41, b5c0d82,
-8e6b349, c7b3e41, 556a7c0, f1e2cdb and 05df1af.
+kept in ``views/`` (release 6.3, from the layout of run 054), and those of the earlier releases in
+``views/release-6.2/``, ``views/release-6.1/`` (also release 6.1.1's), ``views/release-6.0/``,
+``views/release-5.0/``, ``views/release-4.0/``, ``views/release-3.0/``, ``views/release-2.1/``,
+``views/release-2.0/``, ``views/release-1.2/``, ``views/release-1.1/`` and ``views/release-1.0/``.
+``make release-views`` renews ``views/`` once the views' checks have passed, and the release's
+sign-off holds it to the rebuilt views. ``make signoff-releases`` rebuilds releases 1.0 to 6.1 and
+their views from their release commits, d6e0b41, b5c0d82, 8e6b349, c7b3e41, 556a7c0, f1e2cdb and
+05df1af; release 6.2 is commit c7a99e1.
 Each file begins with a line that names the make target that wrote it. The layout, netlist and
 parasitics are built only. The SRAM views are the kit's in every release.
 
@@ -134,12 +135,48 @@ difference is the SPEF header, which names the writing session.
 The chip should time with the revision that the views were written with: 0.1.4 for releases 1.2
 and 2.0.
 
+Release 6.3
+-----------
+
+Release 6.3 is a new layout of the block: the same floorplan, pins, clock plan and register map as
+release 6.2, with the clock gates of registers with a reset held open while the core is in reset
+and ``host_ack`` gated by the host reset (release notes, Release 6.3). Nothing changes at the ports'
+function, but the chip takes all masks of the block again and runs its timing with the new views.
+Figures are from the sign-off of run 054 and its own checks. What changes for the chip against
+release 6.2:
+
+- The abstract keeps every pin, the outline, the obstructions and the supply pins (``make
+  abstract-pins`` against ``views/release-6.2``). Only the antenna figures of its pins change.
+- The Liberty views change a figure at 170 of the 170 pins at the slow corner and 169 at the fast
+  corner, and keep every arc (``make liberty-delta``). At the slow corner the host port's setup
+  constraints fall (``host_addr`` -0.95 to -1.20 ns, ``host_wdata`` -0.54 to -0.88 ns, ``host_we``
+  -0.95 ns, ``host_req`` -0.72 ns), and so do the clock to output of ``host_ack`` (-0.45 ns) and
+  ``hclk``'s minimum period (-0.73 ns). ``s_axis_tdata``'s constraints move -0.45 to +0.69 ns and
+  ``m_axis_tdata``'s clock to output +0.21 to +0.37 ns. At the fast corner they stay within -0.41 to
+  +0.21 ns.
+- ``hclk`` presents 19.0 fF at the slow corner (39.8 fF in release 6.2): its pin drives an
+  ``sg13g2_buf_16`` beside it, where release 6.2's first buffer had been moved among the host side's
+  registers. ``clk`` presents 74.7 fF (72.5 fF).
+- ``clk`` reaches the registers 1.436 to 1.700 ns after its pin at the slow corner (mean 1.561 ns,
+  skew 0.264 ns; port registers 1.465 to 1.645 ns, mean 1.576 ns) and 0.601 to 0.718 ns at the fast
+  corner. ``hclk`` reaches them 1.009 to 1.025 ns and 0.427 to 0.434 ns after its pin. The SRAM
+  clocks lead the ``clk`` registers by 0.260 ns (``u_pmem``), 0.666, 0.645, 0.635 and 0.621 ns
+  (``u_xmem0``, ``u_xmem1``, ``u_ymem0``, ``u_ymem1``) at the slow corner.
+- The views ask 16.6 ps more hold at ``m_axis_tready`` than the block needs (slow corner, 12.6 ps at
+  the fast corner), on the pessimistic side, through the ``sg13g2_a22oi_1`` arc that the model writer
+  times faster than its timer (run 046). Every other figure, ``s_axis_tvalid``'s hold among them, is
+  within 2 % or 10 ps of the block (``make check-views``).
+- Power on the workload is 13.271 mW at the typical corner (12.731 mW in release 6.2), of which
+  the clock takes 4.757 mW and the five SRAMs 1.594 mW. The block's own static IR drop is 0.048 % on
+  the worse rail (0.575 mV, sign-off ``ir``).
+- Ports, registers, scan chains and cycle counts are those of release 6.2.
+
 Release 6.2
 -----------
 
-Release 6.2 is a new layout of the block: the same floorplan, pins, clock plan and register map
-as release 6.1, with eight faults at the ports mended (release notes, Release 6.2), so the chip
-takes all masks of the block again and runs its timing with the new views. Figures are from the
+Release 6.2 is commit c7a99e1, a new layout of the block: the same floorplan, pins, clock plan and
+register map as release 6.1, with eight faults at the ports mended (release notes, Release 6.2), so
+the chip takes all masks of the block again and runs its timing with the new views. Figures are from the
 sign-off of run 053 and its own checks. What changes for the chip against release 6.1:
 
 - The abstract keeps every pin, the outline, the obstructions and the supply pins (``make

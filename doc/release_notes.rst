@@ -25,17 +25,82 @@ release commit, f1e2cdb, in ``build/releases/src-6``, with its hash (ffe095a9) a
 (``signoff/meizhou_dsp_deep.toml``). Release 6.1 is rebuilt from its release commit, 05df1af, in
 ``build/releases/src-7``, with its hash (e07a70dd) and the views in ``views/release-6.1/`` held.
 Release 6.1.1 is commit a539321, with release 6.1's layout and views, which release 6.1's entry
-holds. Release 6.2 is built by this tree's ``make signoff``.
+holds. Release 6.2 is commit c7a99e1, with its views in ``views/release-6.2/``; ``make
+signoff-releases`` does not rebuild it. Release 6.3 is built by this tree's ``make signoff``.
+
+Release 6.3
+-----------
+
+Release 6.3 is release 6.2 with the clock gates of registers with a reset held open while the core
+is in reset and ``host_ack`` gated by the host reset, laid out again: the same product,
+configuration (``signoff/meizhou_dsp_deep.toml``), goals and own bounds. ``make signoff`` gives
+SIGNOFF PASS with ``--record`` (run 054), and every own check passes but ``make buffer-causes``
+(6,800 buffers and inverters against the bound of 6,697), which stands in ``signoff/pending``. What
+changed:
+
+- The 63 clock gates whose registers have a reset, and whose enable did not open in reset, take
+  ``scan_en || !core_rst_n`` on their test enable, so their registers see ``clk`` while the core is
+  in reset. A random start that held ``core_rst_n`` low from time zero, with no falling edge, had
+  left VINIT and GEN at their start values in simulation. ``host_ack`` is gated by ``host_rst_n``,
+  so it is low as soon as ``hrst_n`` falls from such a start. No function changes at the ports.
+- The unit assertions wait until the reset has been low at two ``clk`` edges in a row, where they
+  had waited for a falling edge and so never ran on a start without one.
+- ``make reset-seeds`` runs every seed of 1 to 100, which pass on both benches (run 054).
+- ``make signoff`` names every own check target that failed on its last line, and the fault
+  targets mark the failure lines that they expect with ``expected on the fault:``.
+- The clock tree stage aims the metric group at the registers' mean late arrival, where it used the
+  SDC's mean arrival, 0.09 ns earlier; ``clk`` skew on the first layout fell from 0.354 to 0.232 ns
+  (run 054).
+- Synthesis keeps the best of four builds, which gave the layout with the fewest
+  buffers and inverters of those made, 6,800. That is over the bound of 6,697, and the count stands
+  in ``signoff/pending``.
+- The unit proofs apply the gate change to releases 3.0 and 5.0 as a patch, and the output
+  stream's proof against release 3.0 takes the reset's release edge as settled.
+
+.. list-table:: Release 6.3 against release 6.2 (sign-off, runs 054 and 053)
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 6.3
+     - Release 6.2
+   * - setup slack
+     - at least +0.200 ns
+     - +0.375 ns
+     - +0.269 ns
+   * - hold slack
+     - at least 0
+     - +0.041 ns
+     - +0.090 ns
+   * - power
+     - at most 15.40 mW
+     - 13.271 mW
+     - 12.731 mW
+   * - cell area
+     - at most 665,000 um2
+     - 660,975 um2
+     - 658,522 um2
+   * - buffers and inverters
+     - at most 6,697
+     - 6,800
+     - 6,495
+   * - ``clk`` skew
+     - at most 0.27 ns
+     - 0.264 ns
+     - 0.256 ns
+
+Release 6.3's layout is final.def c8219ccb, and its views are in ``views/``. Open items are listed
+in the README.
 
 Release 6.2
 -----------
 
-Release 6.2 is release 6.1.1 with eight faults at its ports mended, laid out again: the same
-product (512-word X and Y banks, release 1.0's die and pins, 135 MHz, the same ports and register
-map), the same configuration, ``signoff/meizhou_dsp_deep.toml``, and the same goals and own bounds.
-``make signoff`` gives SIGNOFF PASS with ``--record`` (run 053), and every own check passes but
-``make reset-seeds``, which fails on 13 of its 78 seeds with the known cause of run 047. What
-changed:
+Release 6.2 is commit c7a99e1. It is release 6.1.1 with eight faults at its ports mended, laid out
+again: the same product (512-word X and Y banks, release 1.0's die and pins, 135 MHz, the same
+ports and register map), the same configuration, ``signoff/meizhou_dsp_deep.toml``, and the same
+goals and own bounds. ``make signoff`` gives SIGNOFF PASS with ``--record`` (run 053), and every own
+check passes but ``make reset-seeds``, which fails on 13 of its 78 seeds with the known cause of run
+047. What changed:
 
 - Host side (``hif_host``): a request raised in a core reset that began while ``host_ack`` was high
   is acknowledged after the reset; it hung until a host reset. A granted page-1 write cut by
@@ -95,8 +160,7 @@ changed:
      - 0.256 ns
      - 0.212 ns
 
-Release 6.2's layout is final.def 789c19d8, and its views are in ``views/``. Open items are listed
-in the README.
+Release 6.2's layout is final.def 789c19d8, and its views are in ``views/release-6.2/``.
 
 Release 6.1.1
 -------------

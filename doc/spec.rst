@@ -826,7 +826,10 @@ Clocking and budgets
      - host side of ``u_hif``
 
 Every register group that shares an enable is clock gated through ``crg_clock_gate`` (on
-sg13g2_slgcp_1, with ``scan_en`` on its test input). The stage registers of both datapaths and of
+sg13g2_slgcp_1, with ``scan_en`` on its test input). Every gate whose registers have a reset is open
+while ``core_rst_n`` is low, through its enable or, from release 6.3, through its test input, which
+takes ``scan_en || !core_rst_n``. Its registers then see ``clk`` during the reset, so a simulation
+that starts with the reset already low, and applies it only on an edge, resets them too. The stage registers of both datapaths and of
 the path-metric file's decoder control advance with every cycle that does not stall, and from
 release 3.0 their gates also close once the sequencer has drained and stopped, when those stages
 hold only zeros; an assertion in each unit holds that they do. The two clocks meet only in the host handshake
@@ -880,7 +883,8 @@ leaves a gate by its enable logic, up to 500 um from them. Each of the path metr
 gates then gets its branch rebuilt alike (a sg13g2_buf_4 beside the gate and one for each eight
 metrics), and the 64 gates get a tree of their own: a sg13g2_buf_8 root at their centre and a
 sg13g2_buf_4 for each eight gates, hung on the builder's net whose arrival brings the metrics to the
-mean register arrival. The select registers aim 0.04 ns ahead of the metrics' mean, the routed
+mean register arrival. From release 6.3 that mean is the registers' mean late arrival at the slow
+corner, the measure of the skew target. The select registers aim 0.04 ns ahead of the metrics' mean, the routed
 tree's difference from the estimate. Loop buffer gates whose registers come more than 0.02 ns after
 the mean are hung a level up where their latest register gains, and a leaf buffer whose registers
 come more than 0.06 ns after the mean is sized up a step where that brings them earlier. The
@@ -1283,9 +1287,9 @@ reference model holds for both depths.
 The depth is the top-level parameter ``XY_WORDS``, 512 with the build define ``MZD_XY_512`` and 256
 without it. It takes only 256 and 512, and a value that differs from the define stops elaboration,
 since the wrappers name their macro by the define. At 256
-the RTL elaborates to release 5.0's units with release 6.2's mends: there is no HPAGE register and
-the host request copy is 11 bits wide. The default build is proved equal, unit by unit with the
-equivalence checker, to release 5.0's sources carrying the same mends. Everything new for the depth,
+the RTL elaborates to release 5.0's units with the changes of releases 6.2 and 6.3: there is no
+HPAGE register and the host request copy is 11 bits wide. The default build is proved equal, unit by
+unit with the equivalence checker, to release 5.0's sources carrying the same changes. Everything new for the depth,
 the timing changes below included, is generated only at 512.
 
 The derivative departs from the requirements in two figures, which are its own: its X and Y banks

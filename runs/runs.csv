@@ -73,3 +73,11 @@ run,stage reached,setup wns (ns),setup tns (ns),hold wns (ns),global-route overf
 052g,route,0.27,0,0.08,0,,,layout 7 (final.def 789c19d8): no SRAM lead buffer past the plan; 6495 buffers; every own clock check passes; flow's report
 053,sign-off,0.269,0,0.090,0,0,658522,release 6.2 (layout 7 of run 052, final.def 789c19d8) with --record: SIGNOFF PASS; power 12.731 mW; buffers and inverters 6,495 against 6,697; make reset-seeds fails on 13 of 78 seeds with the known cause of run 047; every other own check passes
 053b,sign-off,0.269,0,0.090,0,0,658522,clean clone of 06ba5b6: the same final.def 789c19d8 and SIGNOFF PASS with the record held; make reset-seeds fails on the same 13 seeds; CI passed
+054a,route,0.311,0,0.023,,,,layout 1 of the gate change (one synthesis build): 7075 buffers; clk skew 0.354 ns; flow's report
+054b,route,0.298,0,0.042,,,,layout 2: best of four synthesis builds; 6762 buffers; clk skew 0.355 ns; flow's report
+054c,route,0.419,0,0.073,0,,,layout 3: best of eight synthesis builds; 7009 buffers; clk skew 0.206 ns; metric skew 0.112 ns; flow's report
+054d,cts,,,,,,,layout 4: layout 1 with late gates hung up to three levels up; 6 of 32 hung as in layout 1; stopped
+054e,route,0.314,0,0.034,,,,layout 5: layout 1 with the metric group aimed at the registers' mean late arrival; 7082 buffers; clk skew 0.232 ns; flow's report
+054f,route,0.375,0,0.042,0,,,layout 6 (final.def c8219ccb): layout 2 with that aim; 6800 buffers; clk skew 0.264 ns; flow's report
+054,sign-off,0.375,0,0.041,0,0,660975,release 6.3 (layout 6 of run 054; final.def c8219ccb) with --record: SIGNOFF PASS; power 13.271 mW; buffers and inverters 6800 against 6697 (pending); every other own check passes; reset-seeds 200 of 200
+054g,sign-off,0.375,0,0.041,0,0,660975,clean clone of b5501f9: the same final.def c8219ccb and SIGNOFF PASS with the record held; only the buffer count fails; CI passed
